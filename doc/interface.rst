@@ -1,0 +1,382 @@
+SAFT engine interface
+=====================
+
+The SAFT engine reconstructs a C-scan volume from A-scans that you replay into it from DRAM. For
+every raster position (x, y) of a scan line and every depth z it sums 29 interpolated samples from
+the positions inside a disk of radius 3 around (x, y), and it returns the voxels of each column
+followed by the column's peak. You load two delay tables and a few registers through the register
+port, start the engine, stream the volume in on the A-scan port and take the voxels from the
+voxel port.
+
+This document states what you see at the ports and in the registers. It is written so that a
+testbench can be built from it alone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 
+     - Engine clock, 82 MHz (12.2 ns). Enters at the southwest corner.
+   * - ``rst_core_n``
+     - in
+     - async
+     - Reset of the ``clk_core`` domain, asserted low.
+   * - ``clk_reg``
+     - in
+     - 
+     - Register port clock, 25 MHz (40 ns), asynchronous to ``clk_core``.
+   * - ``rst_reg_n``
+     - in
+     - async
+     - Reset of the ``clk_reg`` domain, asserted low.
+   * - ``ain_data[31:0]``
+     - in
+     - clk_core
+     - A-scan word, four signed 8-bit samples.
+   * - ``ain_valid``
+     - in
+     - clk_core
+     - ``ain_data`` holds a word.
+   * - ``ain_ready``
+     - out
+     - clk_core
+     - The engine takes the word at this edge.
+   * - ``vox_data[31:0]``
+     - out
+     - clk_core
+     - Voxel word (two voxels) or peak word.
+   * - ``vox_valid``
+     - out
+     - clk_core
+     - ``vox_data`` holds a word.
+   * - ``vox_ready``
+     - in
+     - clk_core
+     - You take the word at this edge.
+   * - ``reg_req``
+     - in
+     - clk_reg
+     - Register request, four-phase.
+   * - ``reg_write``
+     - in
+     - clk_reg
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[9:0]``
+     - in
+     - clk_reg
+     - Word address.
+   * - ``reg_wdata[31:0]``
+     - in
+     - clk_reg
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - clk_reg
+     - Acknowledge, four-phase.
+   * - ``reg_rdata[31:0]``
+     - out
+     - clk_reg
+     - Read data, valid while ``reg_ack`` is high after a read.
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in function. 1 in test, which holds every SRAM chip select off.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable, also the clock gates' test enable. 0 in function.
+   * - ``scan_in[15:0]``
+     - in
+     - clk_core, clk_reg
+     - Scan chain inputs. Chains 0 to 14 are clocked by ``clk_core``, chain 15 by ``clk_reg``.
+   * - ``scan_out[15:0]``
+     - out
+     - clk_core, clk_reg
+     - Scan chain outputs. They read 0 until the chains are stitched in the layout.
+
+Both streams transfer a word at a rising edge of ``clk_core`` at which valid and ready are both
+high. A word that is offered stays on the bus with valid high until it is taken. Either side may
+hold its signal low for any number of cycles.
+
+Data formats
+------------
+
+Input volume
+~~~~~~~~~~~~
+
+A volume has N scan lines (register ``N``). A scan line holds 32 positions, and each position
+holds one A-scan of 64 samples, sent as 16 words. Word k of a position carries sample 4k+i in bits
+8i+7 to 8i, as a signed 8-bit value. The lines arrive in order, and within a line the positions
+arrive in order, so line L, position p, word k is the input word number 512L + 16p + k. The engine
+takes exactly 512N words for one volume.
+
+Offsets and classes
+~~~~~~~~~~~~~~~~~~~
+
+Each offset (dx, dy) with dx² + dy² ≤ 9 is one sample stream, 29 in all. The streams are grouped
+into classes by their squared distance r² = dx² + dy².
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r²
+     - Streams
+     - Extra delay
+   * - 0
+     - 0
+     - 1
+     - none
+   * - 1
+     - 1
+     - 4
+     - table 0, bits 9:0
+   * - 2
+     - 2
+     - 4
+     - table 0, bits 19:10
+   * - 3
+     - 4
+     - 4
+     - table 0, bits 29:20
+   * - 4
+     - 5
+     - 8
+     - table 1, bits 9:0
+   * - 5
+     - 8
+     - 4
+     - table 1, bits 19:10
+   * - 6
+     - 9
+     - 4
+     - table 1, bits 29:20
+
+Delay tables
+~~~~~~~~~~~~
+
+Each table holds 256 words. The word at address {SET, z} (SET in bits 7:6, depth z in bits 5:0)
+holds three extra delays E for depth z in its bits 9:0, 19:10 and 29:20. An extra delay is
+unsigned with 6 integer and 4 fraction bits (0 to 63.9375 samples). Bits 31:30 are stored and
+read back but not used.
+
+Travel time
+~~~~~~~~~~~
+
+All times are in samples, unsigned, with 8 fraction bits. For depth z (0 to 63) and class c:
+
+- the on-axis time is t0(z) = T0 + z·STEP, exact,
+- the class time is tc(z) = t0(z) + 16·Ec(z), where E0 = 0 and Ec comes from the table,
+- the held time is hc(0) = tc(0), and hc(z) = max(hc(z−1), tc(z)) for z > 0.
+
+When tc(z) < hc(z−1) the engine uses the held time and sets STATUS.HELD. The class times are
+recomputed for every position, so the flag sets again after you clear it while the volume runs.
+
+The sample index is s = floor(hc(z) / 256) and the fraction is f = floor(hc(z) / 16) mod 16, the
+upper four fraction bits.
+
+Interpolation and sum
+~~~~~~~~~~~~~~~~~~~~~
+
+A stream with offset (dx, dy) that serves voxel (x, y, z) reads the A-scan of position x + dx of
+line y + dy. Let S(i) be sample i of that A-scan, and S(i) = 0 when i > 63, when x + dx lies
+outside 0 to 31, or when y + dy lies outside 0 to N−1. With s and f of the stream's class:
+
+- a = S(s), b = S(s+1),
+- p = 16a + f·(b − a), a signed 12-bit value, exact.
+
+The voxel is
+
+- V = Σc Wc · Σ p over the streams of class c, a signed 26-bit value, exact,
+- Q = V when SHIFT = 0, and Q = floor((V + 2^(SHIFT−1)) / 2^SHIFT) otherwise (rounding half up),
+- Q saturated to the signed 16-bit range −32768 to 32767.
+
+Output stream
+~~~~~~~~~~~~~
+
+The engine produces N output lines, in order. Output line y is computed from input lines y−3 to
+y+3 and holds the 32 columns x = 0 to 31 in order. A column is 33 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:16
+     - Bits 15:0
+   * - j = 0 to 31
+     - Q(x, y, 2j+1)
+     - Q(x, y, 2j)
+   * - 32 (peak)
+     - bits 31:22 zero, bits 21:16 depth
+     - magnitude
+
+The peak word holds the largest magnitude |Q| over the column's 64 voxels as an unsigned 16-bit
+value (|−32768| reads 0x8000), and the smallest depth z at which it occurs. One volume gives
+1056N words.
+
+Registers
+---------
+
+The register port addresses 32-bit words. Fields not listed read as 0, and writing them has no
+effect. Reset values apply after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x000-0x0FF
+     - TABLE0
+     - kept
+     - Delay table 0 (classes 1 to 3), 32 bits a word.
+   * - 0x100-0x1FF
+     - TABLE1
+     - kept
+     - Delay table 1 (classes 4 to 6), 32 bits a word.
+   * - 0x200
+     - CTRL
+     - 0
+     - Bit 0 START, bit 1 ABORT. Write 1 to act. Reads as 0.
+   * - 0x201
+     - STATUS
+     - 0
+     - Bit 0 BUSY (read only). Bit 1 DONE, bit 2 DROPPED, bit 3 HELD, each sticky and cleared by
+       writing 1.
+   * - 0x202
+     - N
+     - 0
+     - Bits 9:0, lines in the volume.
+   * - 0x203
+     - T0
+     - 0
+     - Bits 15:0, on-axis time at z = 0, 8 integer and 8 fraction bits.
+   * - 0x204
+     - STEP
+     - 0
+     - Bits 15:0, on-axis time step per depth, 8 integer and 8 fraction bits.
+   * - 0x205
+     - SHIFT
+     - 0
+     - Bits 3:0, right shift of the voxel sum.
+   * - 0x206
+     - SET
+     - 0
+     - Bits 1:0, delay set, bits 7:6 of the table address.
+   * - 0x207-0x20D
+     - W0-W6
+     - 0
+     - Bits 7:0, unsigned apodization weight of class 0 to 6.
+
+Other addresses from 0x20E to 0x3FF read as 0 and ignore writes. Every access is acknowledged.
+
+Engine states
+~~~~~~~~~~~~~
+
+The engine is idle after reset. Writing CTRL.START while it is idle starts a volume, and
+STATUS.BUSY reads 1 from the acknowledge of that write until the last word of the volume has been
+taken at the voxel port. Then BUSY falls and DONE is set. START with N = 0 sets DONE and leaves the
+engine idle. START while busy is ignored.
+
+Writing CTRL.ABORT while busy returns the engine to idle at once. The rest of the volume is
+discarded: ``ain_ready`` and ``vox_valid`` are low from the edge after the write takes effect,
+words still in the output buffer are dropped, and DONE is not set. ABORT while idle has no effect.
+START and ABORT written together act as ABORT.
+
+Accesses that meet
+~~~~~~~~~~~~~~~~~~
+
+- Writes to N, T0, STEP, SHIFT, SET, W0 to W6 and both tables take effect only while the engine
+  is idle. A write while busy is dropped and sets STATUS.DROPPED. CTRL and STATUS writes always
+  take effect.
+- Reads are always allowed. A table read while busy returns the stored word. The host and the
+  delay generator use different ports of a table macro, and the host cannot write while the
+  delay generator reads, so a read never meets a write.
+- When the engine sets a STATUS flag in the same cycle as a write of 1 clears it, the flag stays
+  set.
+- The fill of line banks and the aperture reads never meet on a bank: the bank that fills holds
+  no line that the current output line reads.
+- Back-pressure on either stream only delays words. Output words come in the order above
+  whatever the timing of ``ain_valid`` and ``vox_ready``.
+
+Register port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``clk_reg``:
+
+1. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
+2. The engine performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid from
+   the edge at which ``reg_ack`` rises until ``reg_ack`` falls.
+3. You lower ``reg_req``, and hold the address and data stable until then.
+4. The engine lowers ``reg_ack``. You may raise ``reg_req`` for the next access at any edge after
+   ``reg_ack`` has fallen.
+
+An access takes about 5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
+
+Resets
+------
+
+Each reset pin may be asserted at any time, alone or together with the other, and the clocks
+must keep running while it is asserted. Hold each reset low for at least 320 ns (8 ``clk_reg``
+cycles). That covers both synchronizers of both domains and one full register handshake.
+
+Edge counts below start at the pin change. Each can be one more when a synchronizer's first stage
+misses the change.
+
+Core reset
+~~~~~~~~~~
+
+The core reset takes effect at the 16th rising edge of ``clk_core`` after ``rst_core_n`` falls. From
+that edge:
+
+- ``ain_ready`` and ``vox_valid`` are low, the engine is idle, the volume is discarded, and
+  registers CTRL to W6 take their reset values,
+- the tables and the line banks keep their contents,
+- no register access is acknowledged. ``reg_ack`` does not rise at or after the 4th rising edge of
+  ``clk_reg`` after ``rst_core_n`` falls, which comes before the core reset takes effect, so
+  ``reg_ack`` never rises while the core is in reset.
+
+A word that the A-scan or voxel port transferred at an earlier edge was transferred normally.
+The core leaves reset at the 16th rising edge of ``clk_core`` after ``rst_core_n`` rises. A register
+access that was pending and not yet acknowledged when the core reset took effect is performed
+after the core leaves reset, and then acknowledged. Its effect therefore lands on the reset
+registers. An access that had been acknowledged is never repeated.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+The register port reset takes effect at the 3rd rising edge of ``clk_reg`` after ``rst_reg_n``
+falls. From that edge ``reg_ack`` is low and any pending access is abandoned. An access that
+was not acknowledged when ``rst_reg_n`` fell may or may not have been performed, and it is
+performed at most once. The engine, its registers and both streams are not affected. The port
+takes a new request from the 3rd rising edge of ``clk_reg`` after ``rst_reg_n`` rises.
+
+Test mode
+---------
+
+With ``test_mode`` high every SRAM chip select is held off, so scan shifting never writes or reads
+a macro. ``scan_en`` selects shift in every scan flip-flop and opens every clock gate. Both must be
+0 in function.
+
+Throughput
+----------
+
+The engine produces one voxel per ``clk_core`` cycle while its inputs are ready, about 2,060
+cycles per output line. It guarantees an output line within 2,400 cycles while every held class
+time rises by at most 1.25 samples per depth, while the input lines that the output line needs
+have arrived and ``vox_ready`` is high. Steeper class times still give the correct output,
+more slowly.
+
+The line time is measured from the first word of one output line to the first word of the next,
+in steady state.
