@@ -219,8 +219,8 @@ y+3 and holds the 32 columns x = 0 to 31 in order. A column is 33 words:
      - bits 31:22 zero, bits 21:16 depth
      - magnitude
 
-The peak word holds the largest magnitude |Q| over the column's 64 voxels as an unsigned 16-bit
-value (|−32768| reads 0x8000), and the smallest depth z at which it occurs. One volume gives
+The peak word holds the largest magnitude of Q over the column's 64 voxels as an unsigned 16-bit
+value (the magnitude of −32768 reads 0x8000), and the smallest depth z at which it occurs. One volume gives
 1056N words.
 
 Registers

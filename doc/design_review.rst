@@ -1,0 +1,132 @@
+SAFT engine design review
+=========================
+
+Before design work the plan was reviewed by reviewers who had no part in it and were given only
+the block implementation specification and the plan. They worked concrete cases through it step
+by step, recomputed its budgets, and reported only faults that they could show with a failing
+case. R1 to R10 are the findings of the Hohhot-SAFT design review of the architecture plan. R11
+to R14 come from a second review of the revised plan. R15 records a later
+change of the arbitration. The plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With T0 = 0 and STEP = 1.0 the center stream ends a position holding word 15. At the next
+       position the head needs word 0, so word 15 is never popped, and after three positions no
+       slot is free and the engine hangs in line 0.
+     - high
+     - Each buffered or in-flight word carries its position and word number, and the words of a
+       position the head has left are dropped.
+     - testbench run r1_position
+   * - R2
+     - A class time that jumps forward (a table step of 20 samples at z = 11, a large STEP, or an
+       unloaded delay set) leaves old words in flight. They land after the head has passed them,
+       fill the slots, and the needed word is never requested.
+     - high
+     - Each cycle, stored and arriving words below the head's current word are dropped, and the
+       request pointer jumps forward to that word.
+     - testbench run r2_jump
+   * - R3
+     - With the 16-word output FIFO empty at z = 32 and ``vox_ready`` low, a room check that counts
+       only voxels admits voxels 32 to 63, 16 words. The column's peak word then meets a full FIFO
+       behind a pipeline that cannot stall, is lost, and every later column shifts by a word.
+     - medium
+     - Output credits are counted in words, with one more word for each column whose last voxel
+       is in flight.
+     - testbench runs r3_outstall and backpressure
+   * - R4
+     - At STEP = 2.0 the center row needs 3.5 words a cycle from two ports, and a line takes about
+       2,530 cycles against the limit of 2,400.
+     - medium
+     - The limit is guaranteed while every held class time rises by at most 1.25 samples a depth.
+       Steeper times give correct output, more slowly.
+     - testbench runs workload and slope125
+   * - R5
+     - A core reset that asserts just before a table write reaches the macro clears the address
+       flops while the chip select is active, so word 0x000 is written and stays corrupted.
+     - medium
+     - Resets act only at clock edges through each domain's synchronizer. No flip-flop has an
+       asynchronous reset.
+     - testbench run reset_core
+   * - R6
+     - ``reg_rdata`` came from ``clk_core`` flops but was budgeted on ``clk_reg``. Setup failed by
+       about 21 ns, and declaring the clocks unrelated left 32 endpoints unconstrained.
+     - medium
+     - A ``clk_reg`` read register loads at the edge at which the synchronized acknowledge rises.
+     - placed timing run, sign-off timing
+   * - R7
+     - An asynchronous reset could clear the output FIFO pointer before the ``vox_valid`` flop,
+       and the consumer would take a word from the wrong entry. ``ain_ready`` had the same window.
+     - medium
+     - The synchronized reset forces ``ain_ready`` and ``vox_valid`` low from the edge at which
+       it asserts.
+     - testbench runs reset_core and reset_both
+   * - R8
+     - A clock trunk tapped at each bank gap gave tap arrivals from 0.42 to 2.65 ns, 2.2 ns of
+       spread against the skew limit of 0.6 ns.
+     - high
+     - An untapped trunk runs from the corner to the die center, then a balanced H-tree.
+     - clock-tree run, not run yet
+   * - R9
+     - The farthest sink is 5.1 mm from the clock corner. The tapped trunk and the leaf level gave
+       3.6 ns of insertion delay, 3.9 ns with the late derate, against 3.5 ns.
+     - medium
+     - Trunk stages of about 1.3 mm with ``clkbuf_16`` and one leaf level, budgeted at 2.0 ns
+       plus 1.0 ns.
+     - clock-tree run, not run yet
+   * - R10
+     - Port 1's ``addr1[8:2]`` face the center band, not the outer band. Driving them from the
+       outer band lengthened bank 3's route from 2.0 to 3.1 mm, about 0.67 ns of the one-cycle
+       address path.
+     - medium
+     - ``addr1[8:2]`` are driven from the center side of the gap east of each bank.
+     - placed timing run, sign-off timing
+   * - R11
+     - The 10% derate on the typical-only SRAM views covers OCV and aging but not the step from
+       typical to the slow corner, where cells are about 1.7 times slower. Every path through a
+       macro was optimistic by about that factor on the macro's share.
+     - medium
+     - SRAM delays are scaled by the kit's typical-to-slow cell ratio before the late derate of
+       1.092 is applied, and figures that rest on them are estimates.
+     - derate set-up script, sign-off timing
+   * - R12
+     - A rule that every clock-gate enable includes its domain's reset opened the gates of the
+       handshake's holding flops. A ``clk_reg`` reset then reloaded the held address and data while
+       the core was using them, so a table write could land on another word. A core reset did the
+       same to the read data.
+     - high
+     - The holding flops have no reset, and their gate enables leave the reset out, so they load
+       only on a new access.
+     - testbench runs reset_reg and reset_core
+   * - R13
+     - With a two-flop core reset synchronizer the core reset acts about 25 ns after the pin,
+       while ``clk_reg`` learns of it up to 160 ns later. An acknowledge on its way raises
+       ``reg_ack`` while the core is in reset. The reset clears the core's acknowledge while the
+       request is still high, so after a short reset the core performs the access again.
+     - high
+     - The core reset chain has 16 stages, so ``clk_reg`` blocks the acknowledge (by 160 ns after
+       the pin) before the core reset acts (from 183 ns). A blocked access stays requested and is
+       performed once after the core reset.
+     - testbench run reset_core
+   * - R14
+     - Only the trunk and the H-tree were routed on met3 and met4 at double width. The nets from
+       the H-tree taps down to the last buffer level were left to the router's defaults and
+       escape the trunk rule, which the hand-off report must show clean.
+     - high
+     - Every net that drives a clock buffer or a clock gate counts as trunk and gets the rule,
+       and the trunk report finds these nets by connectivity.
+     - clock-trunk report, not run yet
+   * - R15
+     - Change: one arbiter per aperture row, in front of the bank-select mux, replaces one per
+       bank. The row-to-bank map is fixed during a line, so the path from request flop to address
+       pin stays one cycle, with fewer muxes.
+     - change
+     - Checked against the one-cycle limit by reasoning. Placed timing will show it.
+     - placed timing run, sign-off timing, testbench run workload

@@ -1,0 +1,660 @@
+SAFT engine plan
+================
+
+The SAFT engine is one flat block, ``saft``, on sky130hd at 82 MHz (12.2 ns) with about 36,000
+standard cells and ten SRAM macros. It rebuilds a C-scan volume one scan line at a time. For every
+raster position and depth it sums 29 interpolated samples from the A-scans inside a disk of radius
+3 positions, weights them by distance class, and streams out the voxels of each column followed by
+the column's peak. The data formats, the registers and the behaviour at the ports are those of the
+SAFT engine interface, which you should read first.
+
+Units
+-----
+
+Input lines are written into a ring of line banks, one line a bank. While an output line is
+computed, seven aperture rows read seven banks and the eighth bank fills with a later line. The
+delay generator turns the on-axis time and the host's delay tables into a sample index and a
+fraction for each class and depth. Each of the 29 streams fetches the words that its class needs
+from the bank of its row and keeps them in a buffer of four words. The interpolation head steps
+through the output line, one voxel a cycle, when the active streams hold their words and the
+output has room. The interpolators, the class sum and the output follow the head as a pipeline
+without stalls.
+
+The layout scripts find objects by the instance names below, so they are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_reset_core``
+     - ``saft_reset_sync``, 16 stages
+     - clk_core
+     - Core reset ``rst`` from ``rst_core_n``
+   * - ``u_reset_reg``
+     - ``saft_reset_sync``, 3 stages
+     - clk_reg
+     - Register port reset ``reg_rst`` from ``rst_reg_n``
+   * - ``u_core_reset_seen``
+     - ``saft_sync``, 2 stages
+     - clk_reg
+     - ``rst_core_n`` low, seen in clk_reg. Blocks acknowledges.
+   * - ``u_reg_reset_seen``
+     - ``saft_sync``, 2 stages
+     - clk_core
+     - ``rst_reg_n`` low, seen in clk_core. Blocks new accesses.
+   * - ``u_reg_port``
+     - ``saft_reg_port``
+     - clk_reg
+     - Front end of the register handshake
+   * - ``u_regs``
+     - ``saft_regs``
+     - clk_core
+     - Core side of the handshake, register file, host port of the tables
+   * - ``u_sequencer``
+     - ``saft_sequencer``
+     - clk_core
+     - Volume and line order, bank rotation, row-to-bank map
+   * - ``u_delay_gen``
+     - ``saft_delay_gen``
+     - clk_core
+     - Time accumulator, class sweep, record stream, tables ``g_table[t].u_table``
+   * - ``u_line_banks``
+     - ``saft_line_banks``
+     - clk_core
+     - Banks ``g_bank[b].u_bank``, fill path, bank-port address select, read registers
+   * - ``u_stream_fetch``
+     - ``saft_stream_fetch``
+     - clk_core
+     - Streams ``g_stream[s].u_stream``, row arbiters ``g_row[r].u_arbiter``, ``u_crossbar``,
+       interpolation head, output credits
+   * - ``g_interp[s].u_interp``
+     - ``saft_interp``
+     - clk_core
+     - One interpolator a stream
+   * - ``u_class_sum``
+     - ``saft_class_sum``
+     - clk_core
+     - Class sums, weights, rounding, shift and saturation
+   * - ``u_output``
+     - ``saft_output``
+     - clk_core
+     - Voxel packing, column peak, output FIFO
+
+The macros, clock gates and synchronizers sit behind wrappers. ``saft_sram_512x32`` holds a
+``sky130_sram_2kbyte_1rw1r_32x512_8`` and ``saft_sram_256x32`` a
+``sky130_sram_1kbyte_1rw1r_32x256_8``, each as ``u_sram``. ``saft_clock_gate`` holds a
+``sky130_fd_sc_hd__sdlclkp_1``. The wrappers turn ``test_mode`` into a forced-off chip select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Size (um)
+     - Port 0
+     - Port 1
+   * - 8 line banks, 512 x 32
+     - 683.1 x 416.5
+     - Fill writes, aperture reads
+     - Aperture reads
+   * - 2 delay tables, 256 x 32
+     - 479.8 x 397.5
+     - Host writes and reads
+     - Delay generator reads
+
+A macro registers its address at a rising edge and drives its read data after the following
+falling edge. The read register that takes the data at the next rising edge stands beside the
+macro port.
+
+Line banks and sequencing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input line L is stored in bank L mod 8. During output line y, row r serves dy = r − 3, reads bank
+(y + dy) mod 8 on both ports, and is valid while 0 ≤ y + dy ≤ N − 1. Output line y starts once input
+line min(y + 3, N − 1) is complete, output line y − 1 has finished and the stream fetch is idle.
+Input line L may fill once output line L − 5 has finished (lines 0 to 7 need not wait), because its
+bank last held line L − 8, which output line L − 5 reads last. During output line y the free bank
+therefore takes line y + 4. The filling bank writes on port 0 and is never an aperture bank, so
+fill and aperture reads never meet on a bank. ``ain_ready`` falls at the edge that takes the last
+word of a line and rises again when the next line may fill. The volume ends when output line N − 1
+has finished and the output FIFO is empty.
+
+Delay generator
+~~~~~~~~~~~~~~~
+
+Times are 23 bits, 15 integer and 8 fraction bits. At START the delay generator sweeps z = 0 to 63
+once, builds the held time of each class, and derives for class c, with s_c(z) the sample index of
+the held time:
+
+- first(c) = s_c(0) >> 2, the first word that the class reads,
+- last(c) = min(s_c(63) + 1, 63) >> 2, the last word,
+- empty(c) = s_c(0) > 63, a class whose samples all lie beyond the record.
+
+Held times never decrease and do not depend on the position, so the streams of a class read the
+same contiguous words first(c) to last(c) at each position, at most 16 of them. After the sweep
+the delay generator emits one record per depth, z = 0 to 63 and again from 0, until the volume
+ends. A record holds, per class, the sample index (0 to 63, or 64 for any index past the record)
+and the 4-bit fraction. The head takes a record each time it advances. The tables are read on
+port 1, and the host uses port 0.
+
+Request path and fixed latencies
+--------------------------------
+
+A word request of a stream passes these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 0
+     - The stream's request flop holds valid, bank address {x + dx, word} and slot number.
+   * - 1
+     - The row arbiter grants up to two of its row's request flops, round robin, one to each
+       port of the row's bank. The bank-port select passes the granted addresses to the SRAM
+       address pins. A granted flop reloads at this edge.
+   * - 1.5
+     - The SRAM drives the data after the falling edge.
+   * - 2
+     - The read register beside the macro port takes the data.
+   * - 3
+     - The crossbar register of row r, port p takes the read register of bank ``row_bank[r]``.
+   * - 4
+     - The tag selects the stream and slot, and the slot is written.
+
+The block implementation specification fixes two latencies, and the request path meets both.
+
+Arbitration and address select take one cycle, from the stream request flops to the SRAM address
+pins. There is one arbiter per aperture row (seven), in front of the bank-select mux. The
+row-to-bank map is fixed during an output line, so this is the same one-cycle path as an arbiter
+per bank, with fewer muxes. Port 1's address pins ``addr1[8:2]`` face the center band and are
+driven from the center side of the gap east of each bank.
+
+A request lands in its buffer at edge 4, within the specification's limit of 5 cycles without
+contention. One register stage may therefore be added on the crossbar bus where distance needs
+it. The stream rules below do not depend on the latency.
+
+The SRAM read has half a cycle, 6.1 ns, from the falling edge to the read register. The macro's
+clock-to-output at the slow corner, derated as described in Timing set-up, is about 1.0 ns, and the
+read register stands within about 100 um of the port, so about 4 ns remain after setup and
+uncertainty. This figure rests on the typical-only SRAM view and is an estimate.
+
+Stream buffers
+--------------
+
+At head position x, stream s with offset (dx, dy), row r and class c is active when row r is
+valid, 0 ≤ x + dx ≤ 31 and class c is not empty. With s the current record's index of its class,
+it needs word s >> 2 when s ≤ 63 and word (s + 1) >> 2 when s + 1 ≤ 63. A word past the record
+reads as zero without a fetch.
+
+Each stream has four slots. A slot is FREE, FLIGHT (requested, not yet written) or FULL, and
+carries a tag of head position and word number with its 32 data bits. The needed words may sit in
+any slot, so readiness and the selection of a and b search all four slots by tag.
+
+Stale words are dropped each cycle. A slot is stale when its tag position is below the head's x,
+or equal to it with a word below min(s, 64) >> 2 of the current record. A stale FULL slot is freed
+at once. A stale FLIGHT slot is freed when its word arrives, and the data is discarded. A request
+that turns stale before it is granted is withdrawn and its slot freed. Without these rules a
+stream keeps a word of the previous position, or a word that a forward jump of a class time has
+passed, in one of its slots, and the engine hangs.
+
+The request pointer (px, pw) of a stream starts at the first active position of the line, word
+first(c). It requests the words first(c) to last(c) in order and then moves to the next active
+position. Requests for the next position go out while the head finishes the current one, but
+the pointer never runs more than one position ahead of the head (px ≤ x + 1). It never falls
+behind the head's need either. Each cycle (px, pw) becomes the larger of itself and
+(x, min(s, 64) >> 2) in position-then-word order, moving to the next position when the word
+passes last(c). A request loads the stream's request flop and turns a FREE slot into FLIGHT.
+
+At the end of an output line all slots become stale. The stream fetch is idle when no slot is
+FLIGHT and no tag is in the request path. The next line starts only then, because the row-to-bank
+map changes between lines. ``line_start`` clears the slots and restarts the pointers.
+
+Head and output credits
+-----------------------
+
+The head holds the position x (0 to 31) and depth z of the current output line. It advances when a
+record is valid, a line is active, each active stream holds the words that it needs, and the
+output credits allow it. On an advance it loads the interpolation registers with a = S(s) and
+b = S(s + 1) of each stream under the zero rules of the SAFT engine interface, the fractions, x
+and z. It steps z, and x after z = 63. After x = 31, z = 63 it reports the end of the line and
+waits for the next line start.
+
+The output credit counter starts at the output FIFO depth, 16 words. An advance at depth z
+reserves one word when z is even and one more when z = 63 for the peak word, and it is allowed only
+when the counter holds that many. Each word that leaves the FIFO returns one credit. The pipeline
+behind the head cannot stall, so these credits are what keep the FIFO from overflowing.
+
+Behind the head, each interpolator computes p = 16a + f·(b − a) as a signed 12-bit value in one or
+two stages. The class sum adds the streams of each class, multiplies by the class weight, adds the
+classes to a 26-bit voxel, then rounds, shifts and saturates in about four stages. The output packs
+two voxels a word, tracks the column peak and pushes the peak word after z = 63. These stages are
+tagged by valid and clock-gated by it.
+
+Sizing
+------
+
+The aperture radius is the RTL parameter ``RADIUS``. It is planned at 3 and allowed at 2, and
+everything below follows from it in the parameter package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - RADIUS 3, planned
+     - RADIUS 2, allowed
+   * - Aperture rows and row arbiters
+     - 7
+     - 5
+   * - Line banks
+     - 8
+     - 6
+   * - Streams and interpolators
+     - 29
+     - 13
+   * - Classes
+     - 7
+     - 4
+   * - Delay tables
+     - 2
+     - 1
+   * - SRAM macros
+     - 10
+     - 7
+   * - Fill of line L waits for output line
+     - L − 5
+     - L − 4
+
+The cell estimate at RADIUS 3 is below. At RADIUS 2 the stream fetch, interpolators and class sum
+shrink with the stream count, and the floorplan is derived again by the same method with six
+banks and one table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Stream fetch (3,700 buffer flops, crossbar, arbiters)
+     - 14,000
+   * - Interpolators
+     - 7,500
+   * - Class sum and scaling
+     - 3,500
+   * - Delay generator
+     - 1,200
+   * - Line bank fill path and read registers
+     - 1,500
+   * - Output
+     - 1,500
+   * - Sequencer, registers, register port
+     - 2,000
+   * - Clock gates, buffers and ties after synthesis
+     - 4,800
+   * - Total
+     - 36,000
+
+.. note::
+
+   RADIUS is chosen from the first synthesis, as the value that comes nearest 36,000 cells with
+   ten macros. The cell counts of that synthesis and the choice are recorded in the run records.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Domain
+     - func
+     - shift
+   * - ``clk_core``
+     - Engine, line banks, tables, core side of the register port
+     - 12.2 ns
+     - 40 ns
+   * - ``clk_reg``
+     - Front end of the register port, asynchronous to ``clk_core``
+     - 40 ns
+     - 40 ns
+
+No flip-flop has an asynchronous reset. Each reset pin is sampled by a chain of plain flops in its
+own domain, and the synchronized reset (``rst`` in clk_core, ``reg_rst`` in clk_reg) is active high
+and acts only at clock edges, when it asserts and when it releases. A reset that acted between
+edges could clear the flops that drive a macro's address while its chip select is still active,
+and write a wrong SRAM word. The clocks run during reset. What each reset does at the ports, and
+its minimum length of 320 ns, are given in the SAFT engine interface, section Resets.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The clk_reg front end has three states. In IDLE it captures ``reg_write``, ``reg_addr`` and
+``reg_wdata`` into holding flops on a new request, raises its internal request and moves to WAIT.
+It does not capture while the synchronized acknowledge is still high, while ``reg_ack`` is high,
+during its own reset, or while the core reset is seen. In WAIT it loads ``reg_rdata`` from the
+core's read holding flops when the synchronized acknowledge rises, raises ``reg_ack``, drops the
+request and moves to DONE. In DONE it lowers ``reg_ack`` when ``reg_req`` falls. The core side
+synchronizes the request, performs the access with the held address and data, loads its read
+holding flops on a read, and raises its acknowledge until it sees the request fall. ``reg_ack`` and
+``reg_rdata`` come from clk_reg flops, so the port's budget is met on clk_reg alone.
+
+The holding flops on both sides have no reset, and their clock gates open only for a new access.
+A reset of either domain therefore cannot change the data while the other domain samples it.
+
+Reset chains
+~~~~~~~~~~~~
+
+The core reset chain has 16 stages, because the acknowledge must be blocked in clk_reg before the
+core reset acts. The clk_reg front end sees ``rst_core_n`` low through two flops and ignores the
+acknowledge from then on. While blocked it keeps its request high, so an access that was not yet
+acknowledged is performed once after the core reset and acknowledged then. Counted from the pin,
+``reg_ack`` can rise at the 3rd clk_reg edge at the latest (when the first flop misses the change),
+at most 3 × 40 = 120 ns, and is blocked from the 4th, at most 160 ns. Two conditions follow.
+
+- ``reg_ack`` must not rise while the core is in reset, so the core reset must act after 160 ns.
+- An access acknowledged at the 3rd edge must not be performed again. Its request falls at the
+  same edge, and the core sees that within three clk_core cycles, by 156.6 ns. The core's
+  acknowledge must clear normally before the reset acts. A reset that cleared it while the
+  request was still high would leave the core free to perform the access again.
+
+A chain of n stages acts at the n-th clk_core edge, at least (n − 1) × 12.2 ns after the pin.
+Fifteen stages give 170.8 ns and would meet both conditions by 10.8 ns. The 16th stage gives
+183.0 ns, 23 ns of margin for the skew of the reset pin between the two domains and the difference
+in clock insertion delay.
+
+The register port chain has 3 stages, because the core must stop starting accesses before the
+register port's reset acts. The core sees ``rst_reg_n`` low through two flops, at most
+3 × 12.2 = 36.6 ns after the pin. A chain of n stages acts at least (n − 1) × 40 ns after the pin.
+Two stages give 40 ns, only 3.4 ns after the core's block and less than the clock insertion
+difference between the domains. Three stages give 80 ns, 43.4 ns of margin.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core`` 12.2 ns, ``clk_reg`` 40 ns
+   * - shift
+     - 1
+     - 1
+     - both 40 ns
+
+Clock gating
+~~~~~~~~~~~~
+
+Every data register group of 8 bits or more that loads under an enable sits behind
+``saft_clock_gate``, whose test enable is ``scan_en``. In front of resettable flops the gate's
+enable includes the domain reset, so a reset loads them. The register handshake's holding flops
+are the exception described above. Control state (state machines, counters and single-bit flags)
+runs on the ungated clock. The pipeline stages behind the head are gated by their valid bit.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flop, including the reset chains, so test patterns control the
+synchronized resets directly. The flops are swapped for scan flops after the floorplan and
+stitched by location after a first global placement into 16 chains: chains 0 to 14 on
+``clk_core`` and chain 15 on ``clk_reg``. The RTL ties ``scan_out`` to zero until the chains are
+stitched. Both clocks shift at 40 ns. ``scan_en`` selects shift in the scan flops and opens the
+clock gates, and it is buffered as a tree. In test mode the SRAM chip selects are held off, so
+shifting never writes or reads a macro.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle, wider than tall, sized so that the synthesized cell area plus the
+macros fill 46% of it at the start. Start utilization is measured the same way by the floorplan
+check. Taps and the scan flop swap add about 1.7 points to the placed figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macro area, 8 x 683.1 x 416.5 um + 2 x 479.8 x 397.5 um
+     - 2.658 mm²
+   * - Cell area, synthesized (provisional)
+     - 0.42 mm²
+   * - Core area, (cells + macros) / 0.46
+     - 6.690 mm²
+   * - Core width, √(1.6 × core area)
+     - 3,272 um
+   * - Core height, width / 1.6
+     - 2,045 um
+
+The cell area is provisional until RTL freeze. It is taken from synthesis as the sum of the
+synthesized cells' areas, before taps and the scan swap, and the core is derived again from it by the
+table above. The figure 0.42 mm² is the planned one, from about 36,000 cells of 11.7 um² on average.
+
+The banks form two rows across the core, and the logic fills the band between them, where the
+data flows from the west edge to the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Region
+     - Size
+     - Contents
+   * - South outer band
+     - 100 um high
+     - Port 1 read registers of banks 0 to 3. ``csb1``, ``addr1[1:0]`` and ``clk1`` reach the
+       center through the bank gaps.
+   * - South row
+     - 416.5 um high
+     - Banks 0 to 3, mirrored so that port 0 faces north
+   * - Center band
+     - 1,012 um high
+     - From west to east: fill path, both tables with the delay generator and register file,
+       arbiters and crossbar at the die center, streams and interpolators, class sum, output
+   * - North row
+     - 416.5 um high
+     - Banks 4 to 7, unmirrored so that port 0 faces south
+   * - North outer band
+     - 100 um high
+     - Port 1 read registers of banks 4 to 7
+   * - West channel
+     - 250 um wide
+     - Clock entry, clk_reg logic, register port pins
+   * - Bank gaps
+     - 72.4 um wide
+     - One east of each bank, the last against the east edge. Drivers of ``addr1[8:2]`` on
+       their center side.
+
+Vertically, 2 × 100 + 2 × 416.5 + 1,012 = 2,045 um. Horizontally, 250 + 4 × 683.1 + 4 × 72.4 =
+3,272 um. Each bank has a gap on its east side because port 1's ``addr1[6:2]`` lie low on the
+macro's east side and ``addr1[8:7]`` on its port 0 edge. Driving them from the outer band would add
+about 1.1 mm to the one-cycle address path. The macros block met1 to met4, so wires between the
+bands run in the bank gaps and the west channel.
+
+Macros stand on the placement grid with a 10 um halo. Soft blockages keep the placer out of the
+mouths of the bank gaps. Pins are placed by script on their edges, found by name, as listed in the
+SAFT engine integration notes, section Pins and clocks.
+
+Clock plan
+----------
+
+``clk_core`` enters at the southwest corner, 5.1 mm Manhattan from its farthest sink (``clk1`` of
+bank 7). A trunk of ``clkbuf_16`` placed by script runs without taps from the corner up the west
+channel and along the center band to the die center, 2.66 mm. From there a balanced H-tree reaches
+tap points in the center band, both macro rows and both outer bands, with each tap at the same
+wire length from the root. Its arms run in the bands, the west channel and the bank gaps. The tree
+builder adds one leaf level below the taps. A trunk tapped along its way was estimated at 2.2 ns
+of spread between taps, far over the skew limit, and the tree builder does not balance between
+taps, so it is not used.
+
+The specification's limits are 3.5 ns insertion delay and 0.6 ns skew over every sink, SRAM clock
+pins included, measured at the slow corner with the late derate. A ``clkbuf_16`` driving 1.3 mm of
+double-width met3 or met4 and the next buffer (about 0.2 pF) takes about 0.48 ns at the slow
+corner with a 0.32 ns output transition, inside the 0.5 ns clock limit. The longest route from the
+root to a tap is about 5.2 mm, so four such stages cover it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget at ss
+   * - Trunk and H-tree, four ``clkbuf_16`` stages
+     - 2.0 ns
+   * - Leaf level, one buffer level and the clock gates
+     - 1.0 ns
+   * - Insertion delay
+     - 3.0 ns, 3.3 ns with the late derate of 1.092
+   * - Skew, H-tree taps matched in length and load
+     - 0.1 ns
+   * - Skew, leaf level bounded in the tree builder
+     - 0.3 ns
+   * - Skew in all
+     - 0.4 ns
+
+Sign-off also holds the transition at every clock pin to 150 ps at the typical corner, which
+bounds the fanout and the wire of each leaf net.
+
+Trunk nets run on met3 and met4 only, at double width and double spacing (0.6 um and 0.6 um).
+Every net that drives a clock buffer or a clock gate counts as trunk, so the rule covers the root,
+the trunk, the H-tree and also the nets from the taps down to the last buffer level. The nets
+from the last buffers and the clock gates to the sinks are not trunk. The clock-trunk report
+finds trunk nets by connectivity, from the clock ports through the buffers and gates, and lists
+each one's layers and width. None may leave met3 and met4 or fall below double width.
+``clk_reg`` enters on the south edge in the west channel and gets its own small tree under the
+same rule.
+
+Power plan
+----------
+
+Met1 follow-pin rails, met4 vertical straps and met5 horizontal straps cover the core. Met5 crosses
+the macros and connects to the met4 ring edges of each macro. The supply pins are the met5 strap
+ends on the west and east edges, where sign-off feeds the grid. Routing stays on met1 to met5.
+
+The met5 straps are 1.6 um wide at a pitch of 150 um for each net. The static drop on each rail is
+limited to 3% of 1.8 V, 54 mV. A strap of length L fed at both ends, with its load I spread along
+it, drops I·R/8 at its middle, where R = ρ·L/w. With the kit's met5 sheet resistance of 0.0285 Ω
+per square (0.0358 at its maximum corner), a strap across the 3,272 um core has R = 58 Ω (73 Ω).
+
+The block's power is taken as 100 mW: the ten SRAMs at the specification's 6 mW each, and the
+logic at an assumed 40 mW with its clock tree, about 1.1 uW a cell at 82 MHz. The activity of
+testbench run workload will replace the assumption. A macro row is 416.5 um high and holds 2.8 straps of each
+net, which carry its four banks' 24 mW, 4.8 mA a strap on each rail. The center band's 6.7 straps carry the
+logic, 3.3 mA a strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Current
+     - Drop, nominal
+     - Drop, maximum sheet resistance
+   * - Across a macro row
+     - 4.8 mA
+     - 35 mV
+     - 44 mV
+   * - Across the center band
+     - 3.3 mA
+     - 24 mV
+     - 30 mV
+
+The worst strap leaves 10 mV for met4, the vias and the rails. The drop grows with the pitch, so
+the pitch must stay at or below 150 um.
+
+Timing set-up
+-------------
+
+Two set-up scripts apply the derates and the transition limits, and the SDCs of both modes source
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Checks
+     - Cell derate, early and late
+     - Net derate, early and late
+   * - ss_100C_1v60
+     - setup and hold
+     - 0.95 and 1.092
+     - 0.95 and 1.05
+   * - ff_n40C_1v95
+     - hold
+     - 0.95 and 1.05
+     - 0.95 and 1.05
+
+The late cell derate at the slow corner is 1.05 × 1.04, the 5% OCV with the 4% end-of-life aging
+derate. It also reaches the late clock in hold checks at the slow corner, which is more pessimistic
+than required and is accepted. The fast corner carries no aging. Clock uncertainty is 0.4 ns for
+setup and 50 ps for hold on both clocks in both modes. The maximum transition is 1.0 ns on data
+nets and 0.5 ns on clock nets.
+
+The SRAM Liberty views are typical only (tt, 1.8 V, 25 C). The derate set-up script first moves
+their delays to the corner by the kit's typical-to-corner cell ratio and then derates them like the
+cells. The ratio is the geometric mean, over eight common cell arcs (inverter, buffer, nand, nor,
+and, mux, xor and the flip-flop's clock to output) at 0.1 ns input transition and 10 fF load, of
+the corner's delay over the typical delay. It is 1.696 for ss_100C_1v60 and 0.687 for
+ff_n40C_1v95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM derate, early
+     - SRAM derate, late
+   * - ss_100C_1v60
+     - 0.90
+     - 1.696 × 1.092 = 1.852, also on the macros' setup checks
+   * - ff_n40C_1v95
+     - 0.687 × 0.95 = 0.653
+     - 1.10
+
+The early factor at the slow corner and the late factor at the fast corner stay at least 10% off
+the typical view, so hold remains pessimistic. Figures that rest on the SRAM views are estimates.
+
+The SRAM views limit the transition at the address, mask and chip-select pins to 0.04 ns, the
+largest transition at which the macros were characterized. No cell of the kit meets it, so these pins
+are listed as macro pins in the sign-off configuration and held to the SDC's 1.0 ns data limit.
+
+Throughput
+----------
+
+One output line is 32 × 64 = 2,048 voxel cycles. The center row's seven streams need
+7 × slope / 4 words a cycle while their samples are in range, where the slope is the rise of a held
+class time per depth step. The two ports of a bank carry that at full rate up to a slope of 8/7,
+about 1.14, and the four-word buffers absorb somewhat more. A cycle model of the rules above gives
+these line times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slope (samples per depth)
+     - Cycles per line, model estimate
+   * - 1.0
+     - 2,060
+   * - 1.25
+     - 2,150
+   * - 1.5
+     - 2,270
+   * - 2.0
+     - 2,530
+
+The figures are model estimates until the testbench measures them. The specification's limit of
+2,400 cycles a line is therefore guaranteed only while every held class time rises by at most 1.25
+samples a depth, as the SAFT engine interface, section Throughput, states. Testbench run workload
+(STEP = 1.0, water-path tables) and testbench run slope125 print the measured line time as
+``FIGURE line_cycles``. The peak word adds no cycles, because the output carries 0.52 words a
+cycle.
+
+RTL freeze
+----------
+
+The outline is fixed at RTL freeze, which is not yet declared. Until then the core is derived
+again from each synthesis by the method in Floorplan. At RTL freeze the die area joins the
+specification's limits, and later changes to the frozen design are made as ECOs.
