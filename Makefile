@@ -1,0 +1,93 @@
+# SAFT engine build
+
+SHELL := /bin/bash
+THREADS ?= 8
+include tools/tools.mk
+
+RTL := rtl/saft_pkg.sv $(filter-out rtl/saft_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := constraints/saft_func.sdc constraints/derate.tcl constraints/transition.tcl
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+KIT_DIR := build/kit
+HASH_DIR := build/hash
+export SYNTH_DIR FLOW_DIR
+
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_FILES := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad picture equivalence ci-flow kit clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Content stamps: a stage reruns when the content of an input changes, not its time
+hash = $(patsubst %,$(HASH_DIR)/%.sha,$(1))
+$(HASH_DIR)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# Run-time SRAM views
+# The Liberty copy drops the 0.04 ns pin limit, which stops repair, and the LEF copy gives
+# every input an antenna gate area, so that the router protects the macro pins.
+kit: $(KIT_FILES)
+$(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+$(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e '/^NAMESCASESENSITIVE/d' -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# Synthesis
+synth: $(SYNTH_DIR)/saft.v
+$(SYNTH_DIR)/saft.v: $(call hash,$(RTL) tools/synth.tcl $(CONSTRAINTS)) $(KIT_FILES)
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout stages, each on the database of the one before
+SETTINGS := $(call hash,flow/settings.tcl)
+$(FLOW_DIR)/2_floorplan.odb: $(call hash,$(SYNTH_DIR)/saft.v flow/floorplan.tcl) $(SETTINGS) $(KIT_FILES)
+$(FLOW_DIR)/3_macros.odb: $(FLOW_DIR)/2_floorplan.odb $(call hash,flow/macros.tcl) $(SETTINGS)
+$(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/3_macros.odb $(call hash,flow/pins.tcl) $(SETTINGS)
+$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_pins.odb $(call hash,flow/pdn.tcl) $(SETTINGS)
+$(FLOW_DIR)/6_scan.odb: $(FLOW_DIR)/5_pdn.odb $(call hash,flow/scan.tcl) $(SETTINGS)
+$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_scan.odb $(call hash,flow/place.tcl $(CONSTRAINTS)) $(SETTINGS)
+$(FLOW_DIR)/%.odb:
+	@mkdir -p $(@D)
+	$(ROUTE) $(FLOW_DIR)/$*.log flow/$(word 2,$(subst _, ,$*)).tcl
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/7_place.odb
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_place.odb
+
+# Picture of the placed layout
+picture: $(FLOW_DIR)/placed.png
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def $(call hash,flow/picture.tcl)
+	$(PICTURE) flow/picture.tcl
+
+# Early sign-off on the placed DEF
+early: $(FLOW_DIR)/placed.def
+	$(SIGNOFF) run signoff/saft.toml --early $(FLOW_DIR)/placed.def
+
+# Floorplan and scan check, and its run on a DEF with a moved pin, which must fail
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --figures $(FLOW_DIR)/floorplan.txt --settings flow/settings.tcl \
+  --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(KIT_DIR)/$(sram).lef)
+check-floorplan: $(FLOW_DIR)/placed.def
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/placed.def
+check-floorplan-bad: $(FLOW_DIR)/placed.def
+	python3 tests/cases/moved_pin.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/moved_pin.def
+	@if $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/moved_pin.def; then \
+	  echo "the floorplan check passed a DEF with a moved pin"; exit 1; \
+	else \
+	  echo "the floorplan check failed the DEF with a moved pin, as it must"; \
+	fi
+
+# Equivalence of the placed netlist with the RTL
+include tools/equivalence.mk
+
+# Continuous integration
+ci-flow: synth place equivalence early check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(HASH_DIR)/$(FLOW_DIR)
