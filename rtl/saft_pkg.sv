@@ -89,7 +89,6 @@ package saft_pkg;
 
   localparam int STREAMS = count_streams(RADIUS);
   localparam int CLASSES = count_classes(RADIUS);
-  localparam int CLASS_BITS = $clog2(CLASSES);
   localparam int TABLES = (CLASSES + 1) / 3;
   localparam int ROW_STREAMS_MAX = ROWS;
   localparam int ROW_INDEX_BITS = $clog2(ROW_STREAMS_MAX);
