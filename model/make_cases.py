@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import saft_model as model  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+# immersion geometry of the workload
+WATER_PATH_MM: float = 25.0
+PITCH_MM: float = 0.8
+WATER_SPEED_MM_PER_US: float = 1.48
+PART_SPEED_MM_PER_US: float = 5.90
+SAMPLE_RATE_MHZ: float = 40.0
+CENTER_FREQUENCY_MHZ: float = 5.0
+GATE_LEAD_SAMPLES: float = 2.0
+
+ONE = 0x100  # 1.0 sample in the T0 and STEP format
+EXTRA_MAX = 0x3FF
+
+
+def one_way_us(offset_mm, depth_mm):
+    """Shortest travel time from a probe offset_mm to the side, through water and the flat surface, to depth_mm."""
+    def time(crossing_mm):
+        water = math.hypot(WATER_PATH_MM, offset_mm - crossing_mm) / WATER_SPEED_MM_PER_US
+        part = math.hypot(crossing_mm, depth_mm) / PART_SPEED_MM_PER_US
+        return water + part
+
+    # golden-section search over the surface crossing, the path being convex in it
+    low, high = 0.0, offset_mm
+    ratio = (math.sqrt(5) - 1) / 2
+    for _ in range(80):
+        left, right = high - ratio * (high - low), low + ratio * (high - low)
+        if time(left) < time(right):
+            high = right
+        else:
+            low = left
+    return time((low + high) / 2)
+
+
+def depth_mm(time_samples):
+    """Depth below the surface of the on-axis pulse-echo time counted from the gate start."""
+    return max(0.0, time_samples - GATE_LEAD_SAMPLES) * PART_SPEED_MM_PER_US / (2 * SAMPLE_RATE_MHZ)
+
+
+def extra_delay_samples(r2, depth):
+    offset = PITCH_MM * math.sqrt(r2)
+    return 2 * (one_way_us(offset, depth) - one_way_us(0.0, depth)) * SAMPLE_RATE_MHZ
+
+
+def water_path_delays(t0, step, frozen_depth=None):
+    """Ec(z) in 1/16 samples for classes 1 to 6; frozen_depth holds every depth at one value."""
+    delays = []
+    for r2 in model.CLASS_R2[1:]:
+        row = []
+        for z in range(model.DEPTHS):
+            depth = depth_mm((t0 + z * step) / ONE) if frozen_depth is None else frozen_depth
+            row.append(min(EXTRA_MAX, round(16 * extra_delay_samples(r2, depth))))
+        delays.append(row)
+    return delays
+
+
+def monotone_delays(rng, step, rise_max=12):
+    """Random Ec(z) for classes 1 to 6 whose class times never decrease at this STEP."""
+    fall_max = min(step // 16, 24)
+    delays = []
+    for _ in range(6):
+        value = rng.randrange(0, 240)
+        row = []
+        for z in range(model.DEPTHS):
+            if z:
+                value = max(0, min(EXTRA_MAX, value + rng.randint(-fall_max, rise_max)))
+            row.append(value)
+        delays.append(row)
+    return delays
+
+
+def put_set(tables, delay_set, delays, rng):
+    """Pack classes 1 to 6 into both tables at one set; bits 31:30 get random filler."""
+    for z in range(model.DEPTHS):
+        address = (delay_set << 6) | z
+        for table in range(2):
+            first = 3 * table
+            word = delays[first][z] | (delays[first + 1][z] << 10) | (delays[first + 2][z] << 20)
+            tables[table][address] = word | (rng.randrange(4) << 30)
+
+
+def random_tables(rng):
+    """Every set holds random delays that stay monotone down to STEP = 0.5."""
+    tables = [[0] * model.TABLE_WORDS for _ in range(2)]
+    for delay_set in range(4):
+        put_set(tables, delay_set, monotone_delays(rng, ONE // 2), rng)
+    return tables
+
+
+def pack(samples):
+    return sum((sample & 0xFF) << (8 * i) for i, sample in enumerate(samples))
+
+
+def random_volume(rng, lines):
+    return [rng.getrandbits(32) for _ in range(lines * model.LINE_WORDS)]
+
+
+def wavelet(time_samples, amplitude):
+    sigma = 1.4
+    phase = 2 * math.pi * CENTER_FREQUENCY_MHZ / SAMPLE_RATE_MHZ * time_samples
+    return amplitude * math.exp(-0.5 * (time_samples / sigma) ** 2) * math.cos(phase)
+
+
+def echo_volume(rng, lines, reflectors):
+    """A-scans of point reflectors (x, y in positions, depth in mm, amplitude) under a flat surface."""
+    beam_mm = 1.6
+    surface_us = one_way_us(0.0, 0.0)
+    words = []
+    for line in range(lines):
+        for position in range(model.POSITIONS):
+            trace = [wavelet(i - GATE_LEAD_SAMPLES, 110.0) for i in range(model.SAMPLES)]
+            for x, y, depth, amplitude in reflectors:
+                offset = PITCH_MM * math.hypot(position - x, line - y)
+                arrival = GATE_LEAD_SAMPLES + 2 * (one_way_us(offset, depth) - surface_us) * SAMPLE_RATE_MHZ
+                gain = amplitude * math.exp(-((offset / beam_mm) ** 2))
+                for i in range(model.SAMPLES):
+                    trace[i] += wavelet(i - arrival, gain)
+            samples = [max(-128, min(127, round(value + rng.gauss(0.0, 2.0)))) for value in trace]
+            words.extend(pack(samples[4 * k:4 * k + 4]) for k in range(model.WORDS_PER_POSITION))
+    return words
+
+
+def random_weights(rng):
+    return [rng.randrange(256) for _ in range(model.CLASSES)]
+
+
+APODIZATION = [64, 60, 56, 48, 44, 36, 32]
+
+
+class Case:
+    def __init__(self, name, seed, about):
+        self.name = name
+        self.about = about
+        self.rng = random.Random(seed)
+        self.tables = random_tables(self.rng)
+        self.volumes = []
+        self.inputs = []
+        self.expected = []
+
+    def volume(self, config, words=None, load=True, unloaded=False):
+        if words is None:
+            words = random_volume(self.rng, config.lines)
+        flags = (model.FLAG_LOAD if load else 0) | (model.FLAG_UNLOADED if unloaded else 0)
+        output = []
+        if not unloaded:
+            output, held = model.run_volume(config, self.tables, words)
+            flags |= model.FLAG_HELD if held else 0
+        self.volumes.append((config, flags, len(self.inputs), len(self.expected), len(output)))
+        self.inputs.extend(words)
+        self.expected.extend(output)
+        return output
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        title = f"generated by model/make_cases.py, case {self.name}: "
+        config = [len(self.volumes)] + [0] * (model.CONFIG_STRIDE - 1)
+        for settings, flags, input_base, expected_base, expected_words in self.volumes:
+            fields = [settings.lines, settings.t0, settings.step, settings.shift, settings.delay_set,
+                      *settings.weights, flags, input_base, expected_base, expected_words]
+            config.extend(fields)
+        model.write_hex(folder / "config.hex", config, title + "volume count, then 16 words a volume")
+        model.write_hex(folder / "tables.hex", self.tables[0] + self.tables[1], title + "TABLE0 then TABLE1")
+        model.write_hex(folder / "ascan.hex", self.inputs, title + "A-scan words of every volume")
+        model.write_hex(folder / "expected.hex", self.expected, title + "expected voxel port words")
+        print(f"{self.name}: {len(self.volumes)} volumes, {len(self.inputs)} input words, "
+              f"{len(self.expected)} output words ({self.about})")
+
+
+def saturated(output):
+    voxels = [half for word in output for half in (word & 0xFFFF, word >> 16)]
+    return sum(1 for value in voxels if value in (0x7FFF, 0x8000))
+
+
+def workload():
+    case = Case("workload", 1, "water path, STEP 1.0, N 12")
+    t0, step = int(GATE_LEAD_SAMPLES * ONE), ONE
+    put_set(case.tables, 0, water_path_delays(t0, step), case.rng)
+    reflectors = [(8.3, 4.0, 1.5, 70.0), (20.0, 7.5, 3.0, 60.0), (26.4, 2.2, 4.2, 80.0),
+                  (13.0, 9.0, 0.8, 50.0), (4.0, 10.6, 3.6, 65.0)]
+    words = echo_volume(case.rng, 12, reflectors)
+    config = model.Config(12, t0, step, 5, 0, APODIZATION)
+    output = case.volume(config, words)
+    print(f"  workload: {saturated(output)} saturated voxels")
+    case.write()
+
+
+def slope125():
+    case = Case("slope125", 2, "every class time rising 1.25 samples a depth, N 7")
+    depth = depth_mm(32 * 1.25)
+    put_set(case.tables, 1, water_path_delays(0, 0x140, frozen_depth=depth), case.rng)
+    case.volume(model.Config(7, 0, 0x140, 9, 1, random_weights(case.rng)))
+    case.write()
+
+
+def backpressure():
+    case = Case("backpressure", 3, "random data and tables under stalls")
+    case.volume(model.Config(3, 0x0100, 0x0100, 9, 2, random_weights(case.rng)))
+    case.write()
+
+
+def small():
+    case = Case("small", 4, "N = 1 to 5 back to back")
+    settings = [(0x0000, 0x0100, 0, 0), (0x0380, 0x00C0, 3, 1), (0x0100, 0x0120, 15, 2),
+                (0x0050, 0x0080, 12, 3), (0x0A00, 0x00E0, 8, 0)]
+    for lines, (t0, step, shift, delay_set) in enumerate(settings, 1):
+        output = case.volume(model.Config(lines, t0, step, shift, delay_set, random_weights(case.rng)))
+        print(f"  small N = {lines}: {saturated(output)} saturated voxels")
+    case.write()
+
+
+def regs():
+    case = Case("regs", 5, "busy, dropped writes, abort and a clean volume")
+    case.volume(model.Config(2, 0x0200, 0x0100, 9, 1, random_weights(case.rng)))
+    case.volume(model.Config(2, 0x0080, 0x0110, 9, 1, random_weights(case.rng)))
+    case.volume(model.Config(1, 0x0300, 0x00F0, 9, 2, random_weights(case.rng)))
+    case.write()
+
+
+def r1_position():
+    case = Case("r1_position", 6, "T0 = 0, records ending exactly at z = 63")
+    zero = [[0] * model.DEPTHS for _ in range(6)]
+    put_set(case.tables, 2, zero, case.rng)
+    put_set(case.tables, 0, water_path_delays(0x00F0, ONE), case.rng)
+    ending = []
+    for share in (0.1, 0.3, 0.45, 0.6, 0.8, 0.95):
+        ending.append([round(16 * share * (63 - z)) for z in range(model.DEPTHS)])
+    put_set(case.tables, 1, ending, case.rng)
+    case.volume(model.Config(2, 0x0000, ONE, 9, 2, random_weights(case.rng)))
+    case.volume(model.Config(1, 0x00F0, ONE, 9, 0, random_weights(case.rng)))
+    case.volume(model.Config(1, 0x0000, ONE, 9, 1, random_weights(case.rng)))
+    case.write()
+
+
+def r2_jump():
+    case = Case("r2_jump", 7, "forward jumps, the largest STEP, an unloaded delay set")
+    jumps = [[0] * model.DEPTHS for _ in range(6)]
+    for z in range(model.DEPTHS):
+        jumps[5][z] = 0 if z < 11 else 20 * 16
+        jumps[2][z] = 5 * 16 if z < 30 else 25 * 16
+        jumps[0][z] = 0 if z < 40 else 8 * 16
+        jumps[3][z] = 20 * 16
+        jumps[4][z] = 0 if z < 5 else (63 * 16 if z >= 50 else 30 * 16)
+    put_set(case.tables, 0, jumps, case.rng)
+    put_set(case.tables, 1, water_path_delays(0x0200, ONE), case.rng)
+    case.volume(model.Config(2, 0x0000, ONE, 9, 0, random_weights(case.rng)))
+    case.volume(model.Config(1, 0x0123, 0xFFFF, 9, 1, random_weights(case.rng)))
+    case.volume(model.Config(1, 0x0180, 0x1400, 9, 1, random_weights(case.rng)))
+    case.volume(model.Config(1, 0x0000, ONE, 9, 3, random_weights(case.rng)), load=False, unloaded=True)
+    case.write()
+
+
+def r3_outstall():
+    case = Case("r3_outstall", 8, "vox_ready low at every phase of a column")
+    put_set(case.tables, 1, water_path_delays(0x0200, ONE), case.rng)
+    case.volume(model.Config(2, 0x0200, ONE, 9, 1, random_weights(case.rng)))
+    case.write()
+
+
+def reset_core():
+    case = Case("reset_core", 9, "core reset in traffic and in table writes")
+    put_set(case.tables, 0, water_path_delays(0x0200, ONE), case.rng)
+    case.volume(model.Config(2, 0x0200, ONE, 9, 0, random_weights(case.rng)))
+    case.write()
+
+
+def reset_reg():
+    case = Case("reset_reg", 10, "register port reset while the engine runs")
+    case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng)))
+    case.write()
+
+
+def reset_both():
+    case = Case("reset_both", 11, "both resets from a random state")
+    case.volume(model.Config(1, 0x0100, ONE, 9, 3, random_weights(case.rng)))
+    case.write()
+
+
+def held():
+    case = Case("held", 12, "decreasing class times")
+    delays = monotone_delays(case.rng, ONE)
+    for z in range(model.DEPTHS):
+        delays[1][z] = 4 * 16 if z < 20 else 16
+        delays[4][z] = 40 + (24 if z % 2 else 0)
+        delays[3][z] = 300 - 24 * min(max(z - 30, 0), 10)
+    put_set(case.tables, 1, delays, case.rng)
+    case.volume(model.Config(1, 0x0100, ONE, 9, 1, random_weights(case.rng)))
+    case.volume(model.Config(1, 0x0100, ONE, 9, 2, random_weights(case.rng)))
+    case.write()
+
+
+def main():
+    for make in (workload, slope125, backpressure, small, regs, r1_position, r2_jump, r3_outstall,
+                 reset_core, reset_reg, reset_both, held):
+        make()
+    total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
+    print(f"cases: {total / 1e6:.2f} MB in {CASES.relative_to(ROOT)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+# SAFT engine reference model
+
+import argparse
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+RADIUS = 3
+POSITIONS = 32
+SAMPLES = 64
+DEPTHS = 64
+WORDS_PER_POSITION = SAMPLES // 4
+LINE_WORDS = POSITIONS * WORDS_PER_POSITION
+COLUMN_WORDS = DEPTHS // 2 + 1
+LINE_OUT_WORDS = POSITIONS * COLUMN_WORDS
+TABLE_WORDS = 256
+
+# squared distance of each class, in class order
+CLASS_R2 = (0, 1, 2, 4, 5, 8, 9)
+CLASSES = len(CLASS_R2)
+
+VOXEL_MIN = -(1 << 15)
+VOXEL_MAX = (1 << 15) - 1
+
+
+def stream_offsets():
+    """(dx, dy, class) of every stream, row by row from dy = -RADIUS."""
+    offsets = []
+    for dy in range(-RADIUS, RADIUS + 1):
+        for dx in range(-RADIUS, RADIUS + 1):
+            r2 = dx * dx + dy * dy
+            if r2 <= RADIUS * RADIUS:
+                offsets.append((dx, dy, CLASS_R2.index(r2)))
+    return offsets
+
+
+STREAMS = stream_offsets()
+
+
+@dataclass
+class Config:
+    lines: int
+    t0: int
+    step: int
+    shift: int
+    delay_set: int
+    weights: list = field(default_factory=lambda: [0] * CLASSES)
+
+    def masked(self):
+        """The register values as the engine stores them."""
+        return Config(self.lines & 0x3FF, self.t0 & 0xFFFF, self.step & 0xFFFF, self.shift & 0xF,
+                      self.delay_set & 0x3, [weight & 0xFF for weight in self.weights])
+
+
+def signed8(value):
+    value &= 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 65536 if value & 0x8000 else value
+
+
+def extra_delay(tables, delay_set, z, class_index):
+    """Ec(z) in 1/16 samples; class 0 has none."""
+    if class_index == 0:
+        return 0
+    table = tables[(class_index - 1) // 3]
+    word = table[(delay_set << 6) | z]
+    return (word >> (10 * ((class_index - 1) % 3))) & 0x3FF
+
+
+def class_times(config, tables):
+    """Held class times hc(z) in 1/256 samples, and whether any class time decreased."""
+    config = config.masked()
+    decreased = False
+    times = []
+    for class_index in range(CLASSES):
+        row = []
+        for z in range(DEPTHS):
+            time = config.t0 + z * config.step + 16 * extra_delay(tables, config.delay_set, z, class_index)
+            if row and time < row[-1]:
+                decreased = True
+                time = row[-1]
+            row.append(time)
+        times.append(row)
+    return times, decreased
+
+
+def index_and_fraction(time):
+    return time >> 8, (time >> 4) & 0xF
+
+
+def interpolate(a, b, fraction):
+    """p = 16a + f(b - a), a signed 12-bit value."""
+    return 16 * a + fraction * (b - a)
+
+
+def scale(total, shift):
+    """Round half up by 2^shift, then saturate to 16 bits."""
+    if shift:
+        total = (total + (1 << (shift - 1))) >> shift
+    return max(VOXEL_MIN, min(VOXEL_MAX, total))
+
+
+def unpack(words, lines):
+    """Samples [line][position][i] of a volume given as 512 words a line."""
+    if len(words) != LINE_WORDS * lines:
+        raise ValueError(f"a volume of {lines} lines has {LINE_WORDS * lines} words, not {len(words)}")
+    volume = []
+    for line in range(lines):
+        positions = []
+        for position in range(POSITIONS):
+            base = (line * POSITIONS + position) * WORDS_PER_POSITION
+            samples = []
+            for word in words[base:base + WORDS_PER_POSITION]:
+                samples.extend(signed8(word >> (8 * i)) for i in range(4))
+            positions.append(samples)
+        volume.append(positions)
+    return volume
+
+
+def column(config, volume, times, y, x):
+    """Q(x, y, z) for z = 0..63."""
+    config = config.masked()
+    silent = [0] * (SAMPLES + 2)
+    sources = []
+    for dx, dy, class_index in STREAMS:
+        line, position = y + dy, x + dx
+        if 0 <= line < config.lines and 0 <= position < POSITIONS:
+            sources.append((volume[line][position] + [0, 0], class_index))
+        else:
+            sources.append((silent, class_index))
+    voxels = []
+    for z in range(DEPTHS):
+        sums = [0] * CLASSES
+        for samples, class_index in sources:
+            index, fraction = index_and_fraction(times[class_index][z])
+            a = samples[index] if index < SAMPLES else 0
+            b = samples[index + 1] if index + 1 < SAMPLES else 0
+            sums[class_index] += interpolate(a, b, fraction)
+        total = sum(weight * value for weight, value in zip(config.weights, sums))
+        voxels.append(scale(total, config.shift))
+    return voxels
+
+
+def peak(voxels):
+    """(magnitude, depth) of the largest |Q|, the smaller depth on a tie."""
+    best, depth = -1, 0
+    for z, value in enumerate(voxels):
+        if abs(value) > best:
+            best, depth = abs(value), z
+    return best, depth
+
+
+def column_words(voxels):
+    words = [((voxels[2 * j + 1] & 0xFFFF) << 16) | (voxels[2 * j] & 0xFFFF) for j in range(DEPTHS // 2)]
+    magnitude, depth = peak(voxels)
+    words.append((depth << 16) | magnitude)
+    return words
+
+
+def run_volume(config, tables, words):
+    """Output words of one volume, and the HELD flag that it leaves."""
+    config = config.masked()
+    times, decreased = class_times(config, tables)
+    if config.lines == 0:
+        return [], False
+    volume = unpack(words, config.lines)
+    output = []
+    for y in range(config.lines):
+        for x in range(POSITIONS):
+            output.extend(column_words(column(config, volume, times, y, x)))
+    return output, decreased
+
+
+# case files
+
+def read_hex(path):
+    values = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        text = line.split("//")[0].strip()
+        if text:
+            values.extend(int(word, 16) for word in text.split())
+    return values
+
+
+def write_hex(path, values, title):
+    with open(path, "w") as out:
+        out.write(f"// {title}\n")
+        out.writelines(f"{value & 0xFFFFFFFF:08x}\n" for value in values)
+
+
+# config.hex: word 0 holds the volume count, then 16 words a volume
+CONFIG_STRIDE = 16
+FIELD_LINES, FIELD_T0, FIELD_STEP, FIELD_SHIFT, FIELD_SET, FIELD_WEIGHTS = 0, 1, 2, 3, 4, 5
+FIELD_FLAGS, FIELD_INPUT_BASE, FIELD_EXPECTED_BASE, FIELD_EXPECTED_WORDS = 12, 13, 14, 15
+FLAG_HELD, FLAG_LOAD, FLAG_UNLOADED = 1, 2, 4
+
+
+def read_case(folder):
+    """The volumes of a case folder: [(Config, flags, input words, expected words)], and the tables."""
+    folder = pathlib.Path(folder)
+    config = read_hex(folder / "config.hex")
+    table_words = read_hex(folder / "tables.hex")
+    inputs = read_hex(folder / "ascan.hex")
+    expected = read_hex(folder / "expected.hex")
+    if len(table_words) != 2 * TABLE_WORDS:
+        raise ValueError(f"{folder}: tables.hex holds {len(table_words)} words, not {2 * TABLE_WORDS}")
+    volumes = []
+    for number in range(config[0]):
+        fields = config[CONFIG_STRIDE * (number + 1):CONFIG_STRIDE * (number + 2)]
+        if len(fields) != CONFIG_STRIDE:
+            raise ValueError(f"{folder}: config.hex ends inside volume {number}")
+        settings = Config(fields[FIELD_LINES], fields[FIELD_T0], fields[FIELD_STEP], fields[FIELD_SHIFT],
+                          fields[FIELD_SET], fields[FIELD_WEIGHTS:FIELD_WEIGHTS + CLASSES])
+        base, count = fields[FIELD_INPUT_BASE], LINE_WORDS * settings.lines
+        expected_base, expected_count = fields[FIELD_EXPECTED_BASE], fields[FIELD_EXPECTED_WORDS]
+        volumes.append((settings, fields[FIELD_FLAGS], inputs[base:base + count],
+                        expected[expected_base:expected_base + expected_count]))
+    return volumes, [table_words[:TABLE_WORDS], table_words[TABLE_WORDS:]]
+
+
+def check_case(folder):
+    """Recompute every volume of a case folder; return the number of mismatches."""
+    volumes, tables = read_case(folder)
+    failures = 0
+    for number, (settings, flags, inputs, expected) in enumerate(volumes):
+        if flags & FLAG_UNLOADED:
+            print(f"{folder}: volume {number} runs on an unloaded delay set, checked by the testbench")
+            continue
+        output, held = run_volume(settings, tables, inputs)
+        wrong = sum(1 for seen, wanted in zip(output, expected) if seen != wanted) + abs(len(output) - len(expected))
+        if bool(flags & FLAG_HELD) != held:
+            wrong += 1
+        print(f"{folder}: volume {number}, N = {settings.lines}, {len(output)} words, "
+              f"HELD {int(held)}, {'ok' if not wrong else f'{wrong} mismatches'}")
+        failures += wrong
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check case folders against the reference model.")
+    parser.add_argument("folders", nargs="+")
+    arguments = parser.parse_args()
+    failures = sum(check_case(folder) for folder in arguments.folders)
+    print("model: " + ("all cases agree" if not failures else f"{failures} mismatches"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

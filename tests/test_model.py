@@ -1,0 +1,149 @@
+# Reference model checks
+
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+import saft_model as model  # noqa: E402
+
+
+def single_position_volume(samples, position=0):
+    """One line whose only non-zero A-scan is at the given position."""
+    words = [0] * model.LINE_WORDS
+    for k in range(model.WORDS_PER_POSITION):
+        words[position * 16 + k] = sum((samples[4 * k + i] & 0xFF) << (8 * i) for i in range(4))
+    return words
+
+
+def ramp_samples():
+    return [(10 * i) % 120 for i in range(model.SAMPLES)]
+
+
+def empty_tables():
+    return [[0] * model.TABLE_WORDS, [0] * model.TABLE_WORDS]
+
+
+def test_stream_count():
+    assert len(model.STREAMS) == 29
+    counts = [sum(1 for _, _, c in model.STREAMS if c == class_index) for class_index in range(7)]
+    assert counts == [1, 4, 4, 4, 8, 4, 4]
+
+
+def test_interpolation():
+    assert model.interpolate(10, 20, 8) == 240
+    assert model.interpolate(-128, 127, 15) == 1777
+    assert model.interpolate(127, -128, 0) == 2032
+    assert model.interpolate(-128, -128, 15) == -2048
+
+
+def test_rounding_half_up():
+    assert model.scale(5, 1) == 3
+    assert model.scale(-5, 1) == -2
+    assert model.scale(-6, 2) == -1
+    assert model.scale(-7, 2) == -2
+    assert model.scale(33554431, 15) == 1024
+    assert model.scale(-33554432, 15) == -1024
+
+
+def test_saturation():
+    assert model.scale(32767, 0) == 32767
+    assert model.scale(32768, 0) == 32767
+    assert model.scale(-32768, 0) == -32768
+    assert model.scale(-32769, 0) == -32768
+    assert model.scale(65534, 1) == 32767
+    assert model.scale(65535, 1) == 32767
+
+
+def test_peak_tie_takes_smaller_depth():
+    voxels = [0] * 64
+    voxels[5], voxels[3], voxels[9] = 700, -700, 699
+    assert model.peak(voxels) == (700, 3)
+    voxels[60] = -32768
+    assert model.peak(voxels) == (32768, 60)
+    words = model.column_words(voxels)
+    assert words[32] == (60 << 16) | 0x8000
+    assert words[1] == (-700 & 0xFFFF) << 16
+    assert words[2] == 700 << 16
+
+
+def test_index_and_fraction():
+    assert model.index_and_fraction(0x0128) == (1, 2)
+    assert model.index_and_fraction(0x3FF0) == (63, 15)
+    assert model.index_and_fraction(0x4000) == (64, 0)
+
+
+def test_held_time():
+    tables = empty_tables()
+    tables[0][0] = 0x020
+    config = model.Config(1, 0x0100, 0x0100, 0, 0)
+    times, decreased = model.class_times(config, tables)
+    assert decreased
+    assert times[1][0] == 768 and times[1][1] == 768 and times[1][2] == 768 and times[1][3] == 1024
+    assert times[0][1] == 512
+
+
+def test_extra_delay_fields_and_set():
+    tables = empty_tables()
+    tables[0][(2 << 6) | 5] = (3 << 30) | (0x123 << 20) | (0x045 << 10) | 0x3FF
+    tables[1][(2 << 6) | 5] = (0x001 << 20) | (0x200 << 10) | 0x010
+    assert [model.extra_delay(tables, 2, 5, c) for c in range(7)] == [0, 0x3FF, 0x045, 0x123, 0x010, 0x200, 0x001]
+    assert model.extra_delay(tables, 1, 5, 1) == 0
+
+
+def test_center_voxel_by_hand():
+    words = single_position_volume(ramp_samples())
+    config = model.Config(1, 0x0180, 0x0100, 0, 0, [1, 0, 0, 0, 0, 0, 0])
+    output, held = model.run_volume(config, empty_tables(), words)
+    assert not held and len(output) == 1056
+    # z = 0 reads samples 1 and 2 (10, 20) at f = 8, z = 1 samples 2 and 3 (20, 30)
+    assert output[0] == (400 << 16) | 240
+    # columns of other positions are silent
+    assert output[33:65] == [0] * 32 and output[65] == 0
+
+
+def test_edge_position_and_line():
+    words = single_position_volume(ramp_samples(), position=1)
+    config = model.Config(1, 0x0200, 0x0100, 0, 0, [0, 1, 0, 0, 0, 0, 0])
+    output, _ = model.run_volume(config, empty_tables(), words)
+    # x = 0 sees position 1 through dx = +1 only; lines -1 and 1 read as zero
+    assert output[0] & 0xFFFF == 16 * 20
+    # x = 2 sees position 1 through dx = -1
+    assert output[2 * 33] & 0xFFFF == 16 * 20
+
+
+def test_last_sample_and_beyond():
+    samples = ramp_samples()
+    words = single_position_volume(samples)
+    config = model.Config(1, 63 * 256 + 0x80, 0x0100, 0, 0, [1, 0, 0, 0, 0, 0, 0])
+    output, _ = model.run_volume(config, empty_tables(), words)
+    # s = 63, f = 8 reads b = S(64) = 0; z = 1 is past the record
+    assert output[0] == 8 * samples[63]
+
+
+def test_weighted_sum_and_shift():
+    words = single_position_volume([100] * 64, position=5)
+    config = model.Config(1, 0x0000, 0x0100, 4, 0, [3, 7, 0, 0, 0, 0, 0])
+    output, _ = model.run_volume(config, empty_tables(), words)
+    # x = 5: 3 * 1600 = 4800 -> 300, x = 4 and 6: 7 * 1600 = 11200 -> 700
+    assert output[5 * 33] & 0xFFFF == 300
+    assert output[4 * 33] & 0xFFFF == 700
+    assert output[6 * 33] & 0xFFFF == 700
+    assert output[5 * 33 + 32] == 300
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+            print(f"{test.__name__}: ok")
+        except AssertionError as error:
+            failed += 1
+            print(f"{test.__name__}: FAILED {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
