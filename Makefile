@@ -86,6 +86,9 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
 
+# Later stages, each in a make fragment of its own
+include $(sort $(wildcard make/*.mk))
+
 # Continuous integration
 ci-flow: synth place equivalence early check-floorplan
 

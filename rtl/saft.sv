@@ -306,6 +306,8 @@ module saft
   logic [STREAMS-1:0][INTERP_BITS-1:0] interp_p;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_interp
+    localparam int CLASS_INDEX = stream_class(s);
+
     saft_interp u_interp (
       .clk      (clk_core),
       .rst      (rst),
@@ -314,7 +316,7 @@ module saft
       .iv_valid (iv_valid),
       .a        (iv_a[s]),
       .b        (iv_b[s]),
-      .frac     (iv_frac[stream_class(s)]),
+      .frac     (iv_frac[CLASS_INDEX]),
       .p        (interp_p[s])
     );
   end

@@ -128,7 +128,8 @@ module saft_class_sum
 
     for (genvar k = 0; k < GROUP_SIZE; k++) begin : g_term
       if (FIRST + k < class_streams(CLASS_INDEX)) begin : g_used
-        assign group_term[g][k] = GROUP_BITS'(signed'(p[class_member(CLASS_INDEX, FIRST + k)]));
+        localparam int MEMBER = class_member(CLASS_INDEX, FIRST + k);
+        assign group_term[g][k] = GROUP_BITS'(signed'(p[MEMBER]));
       end else begin : g_empty
         assign group_term[g][k] = '0;
       end
