@@ -86,6 +86,17 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
 
+# Tests: the model, the cases, and the sign-off function checks of the bench
+# Mutants and coverage run from the first landing whose bench passes.
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
+.PHONY: test test-model test-bench
+test: test-model test-bench
+test-model:
+	python3 tests/test_model.py
+	python3 model/saft_model.py $(sort $(wildcard tests/cases/*/))
+test-bench:
+	$(SIGNOFF) run signoff/saft.toml --only $(TEST_CHECKS) -j $(THREADS) --out build/signoff/test
+
 # Later stages, each in a make fragment of its own
 include $(sort $(wildcard make/*.mk))
 
