@@ -14,3 +14,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # Sign-off
 SIGNOFF = signoff
+
+# Scan and reset simulations: four states, compiled and run at once from a file list
+SIMULATE_FOUR_STATE = poppy sim --threads 4 --seed 1
+SIMULATE_NETLIST = $(SIMULATE_FOUR_STATE) -nospecify
