@@ -61,6 +61,12 @@ set dont_use_cells {
   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
 }
 
+# Scan
+# Chains 0 to 14 run on clk_core and chain 15 on clk_reg.
+set scan_core_chains 15
+set scan_pin_margin 20.0
+set scan_pin_pitch 1.84
+
 # Read a stage's database with the slow libraries and its wire values
 proc read_stage {name} {
   foreach lib $::slow_libs { read_liberty $lib }

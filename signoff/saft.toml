@@ -64,10 +64,10 @@ reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell o
 
 # Scan, added in the layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the chains"
+reason = "the layout swaps every flop for its scan twin and stitches the chains from scan_in to scan_out, which the RTL leaves unconnected and tied low"
 
 # Register handshake between clk_reg and clk_core
 [[crossing]]
