@@ -15,17 +15,22 @@ module saft_sram_256x32 (
   output logic [31:0] p1_rdata
 );
 
-  // Hold both chip selects off in test mode
   logic p0_select_n;
+  logic p0_write_n;
   logic p1_select_n;
 
+  // Hold both chip selects off in test mode
   assign p0_select_n = !(p0_enable && !test_mode);
   assign p1_select_n = !(p1_enable && !test_mode);
+
+  // Qualify the write with the enable
+  // The write flag has no reset, so it would leave web0 unknown until the first access.
+  assign p0_write_n = !(p0_write && p0_enable);
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (clk),
     .csb0   (p0_select_n),
-    .web0   (!p0_write),
+    .web0   (p0_write_n),
     .wmask0 (4'hF),
     .addr0  (p0_addr),
     .din0   (p0_wdata),

@@ -20,7 +20,9 @@ module saft_sram_512x32 (
   // Hold both chip selects off in test mode
   assign p0_select_n = !(p0_enable && !test_mode);
   assign p1_select_n = !(p1_enable && !test_mode);
-  assign p0_write_n = !p0_write;
+
+  // Qualify the write with the enable
+  assign p0_write_n = !(p0_write && p0_enable);
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
     .clk0   (clk),
