@@ -17,7 +17,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_FILES := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad picture equivalence ci-flow kit clean-flow FORCE
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-stitched check-floorplan-bad picture equivalence ci-flow kit clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -75,6 +75,8 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --figures $(FLOW_DIR)/floor
   --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(KIT_DIR)/$(sram).lef)
 check-floorplan: $(FLOW_DIR)/placed.def
 	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/placed.def
+check-floorplan-stitched: $(FLOW_DIR)/8_stitch.def
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/8_stitch.def
 check-floorplan-bad: $(FLOW_DIR)/placed.def
 	python3 tests/cases/moved_pin.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/moved_pin.def
 	@if $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/moved_pin.def; then \
@@ -101,7 +103,10 @@ test-bench:
 include $(sort $(wildcard make/*.mk))
 
 # Continuous integration
-ci-flow: synth place equivalence early check-floorplan
+# The equivalence check and the early sign-off read the placed design, before stitching. The
+# stitched design then gets the floorplan check with its chains and the scan-shift simulation.
+ci-flow: synth place equivalence early check-floorplan check-floorplan-bad \
+  stitch check-floorplan-stitched scan-shift check-scan-bad reset-sim check-reset-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(HASH_DIR)/$(FLOW_DIR)

@@ -335,7 +335,8 @@ foreach pin [lsort -real -index 1 $wanted] {
   while {$moved} {
     set moved 0
     foreach other $taken {
-      if {abs($x - $other) < $scan_pin_pitch} {
+      # Allow for rounding, or a pin exactly one pitch away counts as too close forever
+      if {abs($x - $other) < $scan_pin_pitch - 1e-6} {
         set x [expr {$other + $scan_pin_pitch}]
         set moved 1
       }
