@@ -27,7 +27,7 @@ Test cases
 
 ``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run. Each folder
 holds four files that the testbench reads with ``$readmemh``. Each file starts with a comment line
-that says it was generated and by what. The cases take about 0.9 MB.
+that says it was generated and by what. The cases take about 1.2 MB.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +168,19 @@ design review.
    * - r1_position
      - T0 = 0 with STEP = 1.0 over every position with all extra delays zero, a record whose time
        at depth 63 is 63.9375, and delays that bring every class to sample 63 exactly at depth 63.
-     - R1
+       Then STEP = 0 with every class time at 1.3125 samples, N = 4, so that each stream reads
+       one word a position and its requests reach the next position at once. Last, class times
+       rising 10 to 14 samples a depth in five classes, N = 4, so that the head passes words
+       whose requests still wait for a grant in the rows above and below the center.
+     - R1, R2
    * - r2_jump
      - Class delays stepping forward by 20 samples (class 6 at depth 11, as in the finding) and by
-       8, 30 and 33 samples, STEP = 255.996 and 20.0, and a delay set that was never loaded. That set is
-       read back over the register port, the expected words are computed in the testbench from it,
-       and it is read again after the volume.
+       8, 12, 24, 30 and 33 samples, STEP = 255.996 and 20.0, and a delay set that was never
+       loaded. That set is read back over the register port, the expected words are computed in
+       the testbench from it, and it is read again after the volume. STEP = 20.0 and the stepping
+       delays are then repeated with N = 4, so that every row of the aperture is in use, and a last
+       volume has class times rising 10 to 14 samples a depth, whose waiting requests the head
+       passes.
      - R2
    * - r3_outstall
      - ``vox_ready`` held low for 48 cycles when the next word is word k of column k, for every k
@@ -234,7 +241,8 @@ Results
 
 All twelve runs pass on the current RTL, both when the testbench is run directly and in the signoff
 command's ``design`` and ``bench`` checks (14 of 14 and 16 of 16 items). The cycles are simulated
-``clk_core`` cycles, and the times are the simulator's CPU time on one thread.
+``clk_core`` cycles with seed 1, and the times are the CPU time of each run in the ``bench`` check,
+taken while the machine was running other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -248,68 +256,68 @@ command's ``design`` and ``bench`` checks (14 of 14 and 16 of 16 items). The cyc
    * - workload
      - pass
      - 30,554
-     - 12.7
+     - 1.8
      - line_cycles 2,060
    * - slope125
      - pass
      - 20,807
-     - 7.5
+     - 1.4
      - line_cycles 2,139
    * - backpressure
      - pass
-     - 13,879
-     - 3.3
+     - 14,305
+     - 0.9
      -
    * - small
      - pass
      - 53,879
-     - 16.3
+     - 2.7
      -
    * - regs
      - pass
      - 29,935
-     - 5.4
+     - 1.2
      -
    * - r1_position
      - pass
-     - 21,492
-     - 4.5
-     -
+     - 50,384
+     - 2.9
+     - 3,117 cycles a line in the steep volume
    * - r2_jump
      - pass
-     - 30,068
-     - 5.8
-     - 2,714 cycles a line with the jumps
+     - 78,754
+     - 3.3
+     - 3,383 cycles a line with the jumps and N = 4
    * - r3_outstall
      - pass
      - 9,787
-     - 2.3
+     - 0.6
      -
    * - reset_core
      - pass
-     - 45,180
-     - 5.7
+     - 45,275
+     - 2.4
      -
    * - reset_reg
      - pass
-     - 11,574
-     - 3.4
+     - 17,317
+     - 0.7
      -
    * - reset_both
      - pass
      - 12,535
-     - 3.2
+     - 0.7
      -
    * - held
      - pass
      - 12,735
-     - 2.4
+     - 0.7
      -
 
-The runs take about 73 s together, against the 40 s that keeps the gate-level and mutant checks
-short. Most of the time goes into the class sum, whose combinational logic the simulator evaluates
-at about 3 million instructions a cycle. The runs also pass from random and all-ones start states
-with other seeds, as the gate-level check will run them.
+The runs take about 19 s together, within the 40 s that keeps the gate-level and mutant checks
+short. A line of the steep volumes of r1_position and r2_jump takes up to 3,400 cycles, because
+there a row needs more words than the two ports of its bank deliver, so the watchdog of those two
+runs allows twice the usual time a volume.
 
 Each check of the testbench was also seen to fail. A behavioural stand-in of the engine, written
 from the specification for this purpose and not part of the project, was given one fault at a
@@ -317,6 +325,117 @@ time: START restarting a busy engine, dropped writes not setting DROPPED, ABORT 
 buffer, no room kept for the peak word, an acknowledge let through during a core reset, one A-scan
 word too many, the larger depth on a peak tie, and held address flops reloaded by the port reset
 during a long table write. Each made the run that aims at it fail.
+
+Coverage, mutants and gate-level runs
+-------------------------------------
+
+The signoff command also measures which RTL lines and branches the runs reach, injects drawn
+mutants into the RTL and checks that some run fails on each, and repeats every run on the
+synthesized and the final netlist from three random start states and from all ones. You run each
+of these checks alone, since each takes a few minutes:
+
+.. code-block:: sh
+
+   signoff run signoff/saft.toml --only coverage
+   signoff run signoff/saft.toml --only mutants -j 6
+   signoff run signoff/saft.toml --only gatesim -j 6
+
+The first column below is the twelve runs as first written, the second the runs with the volumes
+added to r1_position and r2_jump since. The gate-level figures are for the synthesized netlist of
+the current RTL and the final netlist written from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Required
+     - First runs
+     - Current runs
+   * - coverage, lines
+     - 90%
+     - 98.9% (748 of 756)
+     - 99.7% (747 of 749)
+   * - coverage, branches
+     - 90%
+     - 98.6% (278 of 282)
+     - 99.6% (277 of 278)
+   * - mutants, all modules
+     - 26 of 30
+     - 28 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 14 of 20
+     - 14 of 20
+     - 17 of 20
+   * - gate level, synthesized netlist
+     - every run passes
+     - 12 of 12
+     - 12 of 12
+   * - gate level, final netlist
+     - every run passes
+     - no layout yet
+     - 12 of 12
+
+Three branches are excluded from coverage in ``signoff/saft.toml``: the ``default`` arms of the
+state machines of ``saft_reg_port``, ``saft_regs`` and ``saft_sequencer``. Each state register
+resets to a named state and is only ever loaded with named states, so no input reaches them. The
+one branch left (``saft_stream_fetch``, line 120) is the head advancing while neither its spare
+register nor the record stream holds a record. The delay generator kept one record a cycle
+flowing in every run, so the head never waited for one.
+
+The first mutants run left eight survivors, all in the stream fetch and the line banks. Four of
+them hang the engine or give wrong words in cases that no run reached, and the runs now catch
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Mutant
+     - Why no run failed
+     - Caught now by
+   * - Stream 10 (dx = 2, dy = -1) jumps its request pointer to the wrong word and never
+       requests the needed one.
+     - No class 4 time jumped while the row of dy = -1 was in use.
+     - r1_position and r2_jump, where class 4 rises steeply or steps forward with that row in
+       use
+   * - Stream 19 (dx = -1, dy = 1) or stream 2 (dx = -1, dy = -2) keeps slot 2 busy after
+       withdrawing its request, so fetch never goes idle at the end of a line.
+     - Requests were withdrawn only in the center row, whose seven streams share two ports.
+     - r2_jump (stream 19) and r1_position (stream 2), steep volumes
+   * - Stream 26 (dx = 1, dy = 2) requests past the next position, and a word from four
+       positions ahead is taken for the head's position.
+     - Every class read enough words a position to fill its slots before the next position.
+     - r1_position, STEP = 0 volume
+
+The other four survive, because they change no word at the ports and no figure that the
+specification bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Effect
+   * - Stream 4 (dx = 1, dy = -2) does not free slot 3 when the head passes its word while bit 2
+       of the needed word is set.
+     - The slot is freed at the next position, so the stream works with three slots for part of a
+       position. The slope125 line time moves from 2,139 to 2,144 cycles.
+   * - Bank 5 reads on port 0 whenever the row of dy = 3 requests port 0.
+     - The extra read uses the address of the row that reads bank 5, or 0, and no tag waits for
+       its data, so the crossbar never takes it. A fill write keeps its address and data.
+   * - Stream 9 (dx = 1, dy = -1) requests nothing in the cycle after its pointer jumps forward.
+     - Each jump costs one cycle.
+   * - Stream 25 (dx = 0, dy = 2) never moves its pointer forward to the head's need.
+     - The stream requests every word of the class at each position and drops the stale ones on
+       arrival. Its words come later, and no line of the workload or slope125 gets slower.
+
+Every run passes on both netlists from seeds 1 to 3 and from all ones (24 of 24 items). A run on
+the final netlist takes seven to nine times its RTL time, 132 s for the twelve runs from one
+start, and r2_jump is the longest at 29 s. An earlier layout gave each clock trunk buffer the
+name of the net that it drives, which a Verilog module cannot hold, so its netlist did not build.
+The layout now names the buffers apart, and the check passes.
 
 What is not covered
 -------------------
@@ -326,4 +445,10 @@ What is not covered
 - The allowance of one more edge when a synchronizer's first stage misses a reset pin change is
   not exercised, since the pins change away from the clock edges.
 - Test mode and scan shift are not simulated here. ``test_mode`` and ``scan_en`` stay at 0.
-- Gate-level runs, coverage and mutants were not run for this document.
+- Logic that only changes how fast words are fetched is checked only through the line times of
+  workload and slope125, which stay well below the limit. Three surviving mutants are of this
+  kind (see above).
+- The rows of dy = -3 and dy = 3 hold one stream each, whose request is granted in the cycle
+  after it is made, so the withdrawal of a request that turned stale never acts there.
+- The head never waits for a record from the delay generator, so that branch of the stream fetch
+  is not reached.

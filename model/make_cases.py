@@ -81,6 +81,12 @@ def monotone_delays(rng, step, rise_max=12):
     return delays
 
 
+def steep_delays(rises, offsets):
+    """Ec(z) rising by rises[c] samples a depth from offsets[c] sixteenths, up to the largest delay."""
+    return [[min(EXTRA_MAX, offset + 16 * rise * z) for z in range(model.DEPTHS)]
+            for rise, offset in zip(rises, offsets)]
+
+
 def put_set(tables, delay_set, delays, rng):
     """Pack classes 1 to 6 into both tables at one set; bits 31:30 get random filler."""
     for z in range(model.DEPTHS):
@@ -230,7 +236,7 @@ def regs():
 
 
 def r1_position():
-    case = Case("r1_position", 6, "T0 = 0, records ending exactly at z = 63")
+    case = Case("r1_position", 6, "T0 = 0, records ending exactly at z = 63, STEP 0, requests passed while waiting")
     zero = [[0] * model.DEPTHS for _ in range(6)]
     put_set(case.tables, 2, zero, case.rng)
     put_set(case.tables, 0, water_path_delays(0x00F0, ONE), case.rng)
@@ -241,17 +247,23 @@ def r1_position():
     case.volume(model.Config(2, 0x0000, ONE, 9, 2, random_weights(case.rng)))
     case.volume(model.Config(1, 0x00F0, ONE, 9, 0, random_weights(case.rng)))
     case.volume(model.Config(1, 0x0000, ONE, 9, 1, random_weights(case.rng)))
+    # Read one word a position, so that requests run ahead to the next position at once
+    case.volume(model.Config(4, 0x0150, 0x0000, 9, 2, random_weights(case.rng)))
+    # Leave requests waiting for a grant in rows other than the center when the head passes them
+    put_set(case.tables, 3, steep_delays((10, 0, 12, 14, 14, 0), (0, 12, 36, 28, 28, 20)), case.rng)
+    case.volume(model.Config(4, 0x0280, 0x0020, 9, 3, random_weights(case.rng)))
     case.write()
 
 
 def r2_jump():
-    case = Case("r2_jump", 7, "forward jumps, the largest STEP, an unloaded delay set")
+    case = Case("r2_jump", 7, "forward jumps, the largest STEP, an unloaded delay set, every row in use")
     jumps = [[0] * model.DEPTHS for _ in range(6)]
     for z in range(model.DEPTHS):
         jumps[5][z] = 0 if z < 11 else 20 * 16
         jumps[2][z] = 5 * 16 if z < 30 else 25 * 16
         jumps[0][z] = 0 if z < 40 else 8 * 16
-        jumps[3][z] = 20 * 16
+        jumps[1][z] = 0 if z < 25 else 12 * 16
+        jumps[3][z] = 4 * 16 if z < 20 else 28 * 16
         jumps[4][z] = 0 if z < 5 else (63 * 16 if z >= 50 else 30 * 16)
     put_set(case.tables, 0, jumps, case.rng)
     put_set(case.tables, 1, water_path_delays(0x0200, ONE), case.rng)
@@ -259,6 +271,12 @@ def r2_jump():
     case.volume(model.Config(1, 0x0123, 0xFFFF, 9, 1, random_weights(case.rng)))
     case.volume(model.Config(1, 0x0180, 0x1400, 9, 1, random_weights(case.rng)))
     case.volume(model.Config(1, 0x0000, ONE, 9, 3, random_weights(case.rng)), load=False, unloaded=True)
+    # Repeat the steep cases with every row of the aperture in use
+    case.volume(model.Config(4, 0x0180, 0x1400, 9, 1, random_weights(case.rng)))
+    case.volume(model.Config(4, 0x0000, ONE, 9, 0, random_weights(case.rng)))
+    # Pass words whose requests still wait for a grant
+    put_set(case.tables, 2, steep_delays((14, 14, 10, 14, 10, 0), (20, 20, 20, 20, 28, 28)), case.rng)
+    case.volume(model.Config(4, 0x0300, 0x0010, 9, 2, random_weights(case.rng)))
     case.write()
 
 

@@ -102,3 +102,19 @@ scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer stages are scan flops that take scan data, not the pins"
+
+# Coverage
+[[coverage.exclude]]
+module = "saft_reg_port"
+text = ["default: begin"]
+reason = "the state register resets to IDLE and is only ever loaded with IDLE, WAIT or DONE, so from reset on the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "saft_regs"
+text = ["default: begin"]
+reason = "the access state resets to ACCESS_IDLE and is only ever loaded with its three named codes, so from reset on the fourth never occurs"
+
+[[coverage.exclude]]
+module = "saft_sequencer"
+text = ["default: begin"]
+reason = "the sequencer state resets to IDLE and is only ever loaded with its six named codes, so from reset on the two spare codes never occur"

@@ -1235,16 +1235,18 @@ module saft_tb;
 
   task automatic run_r1_position();
     note("r1_position: T0 = 0 with STEP 1.0 over every position, and records whose last sample falls exactly at z = 63");
+    note("r1_position: STEP 0 with one word a position, and steep class times that pass words still waiting for a grant");
     load_case("r1_position");
     for (int volume = 0; volume < volume_count; volume++) begin
-      run_volume(volume, 1);
+      run_volume(volume, 2);
     end
   endtask
 
   task automatic run_r2_jump();
     bit decreased;
     logic [31:0] first_read [2 * DEPTHS];
-    note("r2_jump: class delays stepping forward by 20 samples, STEP 255.996 and 20.0, and a delay set that was never loaded");
+    note("r2_jump: class delays stepping forward by 8 to 33 samples, STEP 255.996 and 20.0, and a delay set that was never loaded;");
+    note("r2_jump: then STEP 20.0, the jumps and class times rising 10 to 14 samples a depth with every aperture row in use");
     load_case("r2_jump");
     for (int volume = 0; volume < volume_count; volume++) begin
       if ((field(volume, FIELD_FLAGS) & FLAG_UNLOADED) != 0) begin
