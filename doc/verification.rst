@@ -444,7 +444,10 @@ What is not covered
   testbench outside the engine cannot place a write in that cycle, so this rule is not tested.
 - The allowance of one more edge when a synchronizer's first stage misses a reset pin change is
   not exercised, since the pins change away from the clock edges.
-- Test mode and scan shift are not simulated here. ``test_mode`` and ``scan_en`` stay at 0.
+- Test mode and scan shift are not simulated by this testbench. ``test_mode`` and ``scan_en``
+  stay at 0. The scan-shift simulation (``make scan-shift``) flushes every chain of the stitched
+  netlist instead, and the four-state reset simulation (``make reset-sim``) checks that no control
+  output or SRAM control pin is unknown after both resets, on the RTL and the synthesized netlist.
 - Logic that only changes how fast words are fetched is checked only through the line times of
   workload and slope125, which stay well below the limit. Three surviving mutants are of this
   kind (see above).

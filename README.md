@@ -18,11 +18,14 @@ The layout is placed, not routed. **The block is not signed off.**
 | Clock `clk_core` | 12.2 ns | placed worst setup slack +0.32 ns at ss with derates, ideal clocks | placed_trial, 4b7252e |
 | Clock `clk_reg` | 40 ns | placed worst setup slack +17.50 ns; crossings +2.59 ns against their 12.2 ns bound | placed_trial, 4b7252e |
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Cells | about 36,000 (ceiling 72,000) | 38,954 synthesized | trial_synthesis, 4b7252e |
+| Cells | about 36,000 (ceiling 72,000) | 38,991 synthesized | trial_synthesis, 24d188b |
 | Start utilization | 46% | 46.02% | placed_trial |
 | Aspect ratio | 1.6:1 | 1.601:1 (core 3,274.28 x 2,045.44 µm) | placed_trial |
-| Coverage | 90% lines and branches | 98.9% lines, 98.6% branches | signoff coverage, 4b7252e |
-| Mutants | 26 of 30, 14 of 20 | pass, 8 survivors listed | signoff mutants, 4b7252e |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | signoff coverage, 6f1c3d7 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, 6f1c3d7 |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | signoff gatesim, 6f1c3d7 |
+| Scan shift | every chain | 16 chains pass (716 or 717 flops, 87 on clk_reg) | make scan-shift, c45a31a |
+| Four-state reset | no unknown control output | 0 unknown of 5,298 values, RTL and netlist | make reset-sim, 24d188b |
 | Hold, both modes | ≥ 0 at ss and ff | not run yet (needs the clock tree) | |
 | Max transition | 1.0 ns data, 0.5 ns clock | not run yet | |
 | Clock insertion and skew | ≤ 3.5 ns, ≤ 0.6 ns | not run yet | |
