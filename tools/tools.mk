@@ -18,3 +18,10 @@ SIGNOFF = signoff
 # Scan and reset simulations: four states, compiled and run at once from a file list
 SIMULATE_FOUR_STATE = poppy sim --threads 4 --seed 1
 SIMULATE_NETLIST = $(SIMULATE_FOUR_STATE) -nospecify
+
+# Layout tools beside the router
+# The router's command for the layers of single nets, which OpenROAD lacks; the layout scripts
+# call it with a layer range and a list of nets.
+export NET_LAYER_COMMAND = set_net_routing -layers
+# KLayout in batch mode for the GDS merge
+KLAYOUT = klayout -zz
