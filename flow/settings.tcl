@@ -67,6 +67,165 @@ set scan_core_chains 15
 set scan_pin_margin 20.0
 set scan_pin_pitch 1.84
 
+# Clock tree
+# The trunk runs untapped from the clock pin to the middle of the bank array, and the H-tree
+# branches from there two, four, four and two ways, to 64 taps. Gates drive at most gate_fanout
+# registers, so that their edges meet the clock slew limit without a buffer behind them.
+set clock_start [expr {[info exists ::env(CLOCK_START)] ? $::env(CLOCK_START) : "8_stitch"}]
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate sky130_fd_sc_hd__sdlclkp_4
+set trunk_stage_length 1300.0
+set htree_levels {{425.0 0.0} {212.0 250.0} {106.0 125.0} {53.0 0.0}}
+set gate_fanout 10
+set gate_span 100.0
+set gate_cluster_size 16
+set register_cluster_size 48
+set leaf_span 500.0
+set tap_share 1.1
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set delay_buffer sky130_fd_sc_hd__clkbuf_2
+set delay_step 0.2
+set leaf_max_skew 0.15
+set leaf_sink_slew 0.22
+set trunk_layers met3-met4
+set trunk_rule_width 2
+set trunk_rule_spacing 2
+
+# Timing repair behind the tree
+# Hold is repaired at both corners. The slow corner is the harder one for hold, because the
+# late aging derate also slows the capturing clock there.
+set fast_libs [concat $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib [lrange $slow_libs 1 end]]
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+# Signals keep off met5. A met5 wire over bank 3 or 7 to their port 1 pins against the east
+# edge collects more antenna charge than any diode can take, while met1 to met4 reach those pins
+# through the outer bands. The adjustments keep the global routes off the last tracks of the
+# lower layers, which the detailed router needs for pin access.
+set route_signal_layers met1-met4
+set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.15 met5 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set eco_hold_margin 0.02
+
+# Cells kept a site apart from their neighbours
+# The npc of these cells, beside some neighbours, leaves gaps under the 0.27 um that npc.2 asks.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
+
+# Find the trunk nets: every clock net that drives a clock buffer, inverter or gate
+proc clock_cell_input {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  expr {([regexp {__(clk)?(buf|inv)_\d+$} $master] && $pin eq "A") || ([regexp {__s?dlclkp_\d+$} $master] && $pin eq "CLK")}
+}
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_reg] getNet]]
+  set found {}
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![clock_cell_input $iterm]} {
+        continue
+      }
+      set trunk 1
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {$trunk} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Keep the trunk nets on the trunk layers
+# set_routing_layers leaves out clock nets that reach gates or registers, so the router's own
+# command for the layers of single nets is taken from the tool include.
+proc hold_trunk_layers {} {
+  if {![info exists ::env(NET_LAYER_COMMAND)]} {
+    error "NET_LAYER_COMMAND is not set"
+  }
+  set names [lmap net [trunk_nets] {$net getName}]
+  {*}$::env(NET_LAYER_COMMAND) $::trunk_layers $names
+  puts "[llength $names] trunk nets held to $::trunk_layers"
+}
+
+# Test mode and scan enable
+# Both are held by case analysis in every mode, so timing repair sees their nets as idle and
+# may strip their buffers, while scan enable switches when shifting starts and stops and its
+# slew is judged. Their nets are kept from timing repair and repaired for slew with both free.
+proc test_nets {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm test_mode] getNet] [[$block findBTerm scan_en] getNet]]
+  set found {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__(buf|inv|clkbuf)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc keep_test_nets {} {
+  set_dont_touch [get_nets [test_nets]]
+}
+proc repair_test_nets {} {
+  unset_dont_touch [get_nets [test_nets]]
+  foreach corner {slow fast} {
+    set_mode $corner
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  repair_design
+  foreach corner {slow fast} {
+    set_mode $corner
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+  }
+  set_mode slow
+}
+
+# Time the slow and the fast corner in one session, each with its own derates
+proc time_corners {} {
+  read_liberty [lindex $::fast_libs 0]
+  foreach corner {slow fast} {
+    set ::flow_corner $corner
+    read_sdc -mode $corner $::func_sdc
+  }
+  define_scene slow -mode slow -liberty $::slow_libs
+  define_scene fast -mode fast -liberty $::fast_libs
+  foreach corner {slow fast} {
+    set_mode $corner
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode slow
+  set ::flow_corner slow
+}
+set clock_tree_built 0
+
 # Read a stage's database with the slow libraries and its wire values
 proc read_stage {name} {
   foreach lib $::slow_libs { read_liberty $lib }

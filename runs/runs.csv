@@ -2,3 +2,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,notes
 trial_synthesis_radius3,4b7252e,synthesis,,,,,,424251,"38954 cells, 10834 registers; slow corner estimate met by 0.005 ns"
 trial_synthesis_radius2,4b7252e,synthesis,,,,,,223772,"19808 cells, 5938 registers; RADIUS 2 in a scratch copy, not used"
 placed_trial,4b7252e,detailed placement,0.00,0.00,,,,545097,"worst setup slack +0.32 ns at ss with derates, ideal clocks; hold not judged before the tree"
+cts_stock_tree,working tree,detailed route,0.31,0.00,0.29,,0,,"stock tree builder behind the same repairs, slow corner on extracted max RC; clk_core insertion 5.71 ns, skew 0.73 ns; see clock_tree.rst"
+cts_own_leaves_32_taps,working tree,detailed route,0.23,0.00,0.18,,0,,"scripted trunk and H-tree (4-4-2), own leaf clusters; insertion 5.27 ns, skew 1.16 ns, 148 clock pins over 0.5 ns slew"
+cts_builder_leaves_16_taps,working tree,detailed route,0.85,0.00,0.17,,0,,"builder below 16 taps; insertion 5.88 ns, skew 1.31 ns, 5 clock pins over 0.5 ns slew"
+cts_own_leaves_64_taps,working tree,detailed route,0.62,0.00,0.18,,0,,"H-tree 2-4-4-2, clkbuf_8 leaves; insertion 5.50 ns, skew 1.03 ns, no clock slew fault"
+route_signals_met5,working tree,detailed route,0.28,0.00,0.02,1587,0,,"slack at global route; 13 SRAM-pin nets break antenna rules on met5 over banks 3 and 7; see routing.rst"
+route_signals_met4,working tree,detailed route,0.30,0.00,0.03,177,0,,"slack at global route; no antenna fault; overflow is over the adjusted capacity, no edge short of tracks"
+signoff_first_whole,working tree,signoff,0.336,0.00,0.076,202,2,600150,"balanced leaves, insertion 5.82 ns, skew 0.64 ns; FAIL: equiv and rtl (web0, netlist older than the RTL), crossings, antenna (1 net), drc (npc.2 x2), electrical (scan enable slew), record; see signoff_first_whole.rst"
+signoff_padded_o21ai,working tree,signoff,0.379,0.00,0.096,340,3,601297,"rebuilt from the sources with diodes at shared SRAM inputs, scan enable repair and o21ai_0 padding; FAIL: drc only (npc.2 x3, each at an and2_0), crossings open; see signoff_final_whole.rst"
+signoff_final_whole,working tree,signoff,0.321,0.00,0.092,241,0,598510,"and2_0 padded too; SIGNOFF OPEN, 28 checks passed, crossings open; clk_core insertion 5.87 ns, skew 0.74 ns at ss (clock report fails, pending); trunk report passes 1124 nets; see signoff_final_whole.rst"

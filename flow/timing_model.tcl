@@ -1,0 +1,37 @@
+# Liberty view of the SAFT engine at one corner
+
+source flow/settings.tcl
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+
+# Read the corner's libraries, the final database and its parasitics
+# Only one corner is loaded, so that the view gets that corner's clock-to-output delays.
+switch $corner {
+  slow {
+    set libs $slow_libs
+    set rc max
+    set library saft_ss_100C_1v60
+  }
+  fast {
+    set libs $fast_libs
+    set rc min
+    set library saft_ff_n40C_1v95
+  }
+  default {
+    error "timing_model: unknown corner $corner"
+  }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $flow_dir/12_finish.odb
+
+# Time with the built tree, from a copy of the constraints without the board's driving cells
+# A driving cell on the clock port would be counted into every arc of the view.
+set flow_corner $corner
+set clock_tree_built 1
+read_sdc $view_dir/model/saft_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $view_dir/saft_$rc.spef
+
+write_timing_model -library_name $library -cell_name saft $view_dir/$library.lib

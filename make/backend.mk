@@ -1,0 +1,127 @@
+# Clock tree, routing, hand-off views and the sign-off run
+
+.PHONY: cts route eco finish gds lef lib netlist spef sdc views routed-picture clock-report trunk-report \
+  check-trunk-bad signoff
+
+# Database the clock tree starts from
+CLOCK_START ?= 8_stitch
+export CLOCK_START
+
+VIEW_DIR := build/views
+export VIEW_DIR
+CORNER_RC := slow:max typical:nom fast:min
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+
+# Layout stages behind placement and scan stitching
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/$(CLOCK_START).odb $(call hash,flow/cts.tcl $(CONSTRAINTS)) $(SETTINGS)
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_cts.odb $(call hash,flow/route.tcl) $(SETTINGS)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/route_max.spef $(call hash,flow/eco.tcl) $(SETTINGS)
+$(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/11_eco.odb $(call hash,flow/finish.tcl) $(SETTINGS)
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_finish.odb
+cts: $(FLOW_DIR)/9_cts.odb
+route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
+finish: $(FLOW_DIR)/12_finish.odb
+
+# Parasitics of the routed database, for the timing repair behind routing
+$(FLOW_DIR)/route_max.spef $(FLOW_DIR)/route_nom.spef $(FLOW_DIR)/route_min.spef &: $(FLOW_DIR)/10_route.odb $(call hash,flow/extract.tcl)
+	EXTRACT_STAGE=10_route EXTRACT_OUTPUT=$(FLOW_DIR)/route $(ROUTE) $(FLOW_DIR)/route_extract.log flow/extract.tcl
+
+# GDS: the DEF merged with the kit's cell and SRAM layouts
+gds: $(FLOW_DIR)/final.gds $(VIEW_DIR)/saft.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call hash,flow/gds.py) $(KIT_FILES)
+	$(KLAYOUT) -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)" \
+	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd output=$@ 2>&1 | tee $(FLOW_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+$(VIEW_DIR)/saft.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract
+lef: $(VIEW_DIR)/saft.lef
+$(VIEW_DIR)/saft.lef: $(FLOW_DIR)/12_finish.odb $(call hash,flow/abstract.tcl)
+	@mkdir -p $(@D)
+	$(ROUTE) $(VIEW_DIR)/abstract.log flow/abstract.tcl
+
+# Parasitics of the final layout at each RC corner
+spef: $(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef
+$(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &: $(FLOW_DIR)/12_finish.odb $(call hash,flow/extract.tcl)
+	@mkdir -p $(@D)
+	EXTRACT_STAGE=12_finish EXTRACT_OUTPUT=$(VIEW_DIR)/saft $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
+
+# Constraints of both modes with their set-up scripts
+sdc: $(addprefix $(VIEW_DIR)/,saft_func.sdc saft_shift.sdc derate.tcl transition.tcl)
+$(VIEW_DIR)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Liberty view at each corner, one session each, from constraints without the board's drivers
+lib: $(VIEW_DIR)/saft_ss_100C_1v60.lib $(VIEW_DIR)/saft_ff_n40C_1v95.lib
+MODEL_SDC := $(addprefix $(VIEW_DIR)/model/,saft_func.sdc derate.tcl transition.tcl)
+$(VIEW_DIR)/model/%: constraints/%
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+	VIEW_CORNER=slow $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_min.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+	VIEW_CORNER=fast $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
+
+# Sign-off netlist: the routed cells without fill and taps
+netlist: $(VIEW_DIR)/saft.v
+$(VIEW_DIR)/saft.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: gds lef lib netlist spef sdc
+
+# Picture of the routed layout
+routed-picture: $(FLOW_DIR)/routed.png
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def $(call hash,flow/routed_picture.tcl)
+	$(PICTURE) flow/routed_picture.tcl
+
+# Clock insertion and skew at each corner, on the final parasitics
+clock-report: $(foreach corner,slow typical fast,$(FLOW_DIR)/clock_$(corner).txt)
+$(FLOW_DIR)/clock_%.txt: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
+	CLOCK_CORNER=$* CLOCK_DATABASE=$(FLOW_DIR)/12_finish.odb CLOCK_REPORT=$@.part \
+	  CLOCK_PARASITICS=$(VIEW_DIR)/saft_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
+	  $(ROUTE) $(FLOW_DIR)/clock_$*.log scripts/clock_report.tcl
+	mv $@.part $@
+
+# Clock trunk report on the final database, and its run on a database with a narrow trunk
+# segment and one off the trunk layers, which must fail
+trunk-report: $(FLOW_DIR)/trunk.txt
+$(FLOW_DIR)/trunk.txt: $(FLOW_DIR)/12_finish.odb $(call hash,scripts/trunk_report.tcl)
+	TRUNK_DATABASE=$(FLOW_DIR)/12_finish.odb TRUNK_REPORT=$@.part $(ROUTE) $(FLOW_DIR)/trunk.log scripts/trunk_report.tcl
+	mv $@.part $@
+check-trunk-bad: $(FLOW_DIR)/12_finish.odb
+	BAD_INPUT=$(FLOW_DIR)/12_finish.odb BAD_OUTPUT=$(FLOW_DIR)/trunk_bad.odb \
+	  $(ROUTE) $(FLOW_DIR)/trunk_bad_make.log tests/cases/bad_trunk.tcl
+	@if TRUNK_DATABASE=$(FLOW_DIR)/trunk_bad.odb TRUNK_REPORT=$(FLOW_DIR)/trunk_bad.txt \
+	  $(ROUTE) $(FLOW_DIR)/trunk_bad.log scripts/trunk_report.tcl; then \
+	  echo "the trunk report passed a trunk with a narrow and a met2 segment"; exit 1; \
+	else \
+	  echo "the trunk report failed the trunk with a narrow and a met2 segment, as it must"; \
+	fi
+
+# Whole sign-off from the sources to GDS, with the project's own checks
+# Each own check that fails must have a row under its key in signoff/pending.
+OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim
+SIGNOFF_FLAGS ?=
+signoff: views routed-picture
+	@status=0; \
+	$(SIGNOFF) run signoff/saft.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: running $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW_DIR)/final.v > build/signoff_$$check.log 2>&1; then \
+	    echo "signoff: $$check passed"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "signoff: $$check failed and is pending, see build/signoff_$$check.log"; \
+	  else \
+	    echo "signoff: $$check failed, see build/signoff_$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
