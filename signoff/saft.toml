@@ -97,12 +97,6 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset pin reaches only its reset synchronizer and the reset-seen synchronizer of the other domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan flops that take scan data, not the pins"
-
 # Coverage
 [[coverage.exclude]]
 module = "saft_reg_port"
