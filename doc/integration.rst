@@ -40,10 +40,10 @@ Views
      - ``make sdc``
    * - Clock-trunk report
      - Layers and width of each clock trunk net
-     - with the routing flow
+     - ``make trunk-report``
 
-``make sdc`` needs only the checkout. The other views are made from the placed and routed block,
-so they come with the routing flow and are not built yet.
+``make sdc`` needs only the checkout. The other views are made from the routed block, and
+``make views`` builds them all into ``build/views``.
 
 Pins and clocks
 ---------------
@@ -154,12 +154,11 @@ mode, and the shift mode's budgets for the scan pins are set in its SDC.
 Sign-off state
 --------------
 
-Nothing is signed off yet. The block is signed off when a full sign-off run passes at the level
-``saft`` together with the project's own checks: clock insertion delay and skew, the floorplan
-check, the clock-trunk report, scan shift through every chain and the four-state reset
-simulation. The hand-off asks in particular that timing closes with the aging derate in both
-modes, and that the clock-trunk report shows no trunk segment off met3 and met4 or below double
-width. The views that follow placement do not exist yet, so none of this has been checked. Until
-it has, treat the timing, clock and drop figures of the SAFT engine plan as estimates. Those that
-rest on the typical-only SRAM views remain estimates after sign-off. The run records list each
-run, its figures and what it left unchecked.
+The block is not signed off. The last whole run (run record "Whole sign-off rebuilt
+from the sources") passed every check of the sign-off command but crossings, which was then fixed and passed
+alone. The project's own clock report fails at the slow corner with the aging derate: insertion
+5.87 ns against 3.5 ns and skew 0.74 ns against 0.6 ns. The floorplan check, the clock-trunk
+report, the scan shift and the reset simulation pass. Timing closes with the aging derate in both
+modes (setup +0.32 ns, hold +0.09 ns). The clock-trunk report finds no trunk net off met3 and met4
+or below double width, apart from the short segments within a few microns of each cell pin where
+the wire must drop to the pin. Figures that rest on the typical-only SRAM views remain estimates.

@@ -433,7 +433,7 @@ check. Taps and the scan flop swap add about 1.7 points to the placed figure.
    * - Core height, width / 1.6
      - 2,045 um
 
-The cell area is provisional until RTL freeze. It is taken from synthesis as the sum of the
+The cell area was taken at RTL freeze (see RTL freeze below). It is taken from synthesis as the sum of the
 synthesized cells' areas, before taps and the scan swap, and the core is derived again from it by the
 table above. The figure 0.42 mm² is the planned one, from about 36,000 cells of 11.7 um² on average.
 
@@ -655,6 +655,22 @@ cycle.
 RTL freeze
 ----------
 
-The outline is fixed at RTL freeze, which is not yet declared. Until then the core is derived
-again from each synthesis by the method in Floorplan. At RTL freeze the die area joins the
-specification's limits, and later changes to the frozen design are made as ECOs.
+RTL freeze is declared at the commit "Declare RTL freeze". The frozen netlist has 38,991 cells
+with 424,166 um² of cell area, and the ten macros take 2,657,733 um². At 46% start utilization and
+1.6:1 they give the outline below, which the floorplan keeps from now on whatever the netlist
+(settings ``frozen_core_width`` and ``frozen_core_height``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 3,274.28 x 2,045.44 um
+   * - Die
+     - 3,309.24 x 2,067.20 um, 6,840,901 um²
+   * - Start utilization
+     - 46.02%
+
+Later changes to the frozen design need a reason from a report, a review or a failing test, and
+are made as ECOs.

@@ -49,6 +49,10 @@ set core_height [expr {sqrt($core_area / $width_to_height)}]
 set core_width [expr {$core_height * $width_to_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -25,6 +25,10 @@ set site_width 0.46
 set row_height 2.72
 set core_margin_y [expr {4 * $row_height}]
 set core_margin_x [expr {38 * $site_width}]
+# Keep the outline of RTL freeze
+# The core was sized from the frozen netlist at 46% and 1.6:1, and later netlists keep it.
+set frozen_core_width 3274.28
+set frozen_core_height 2045.44
 
 # Macros
 # The outer bands hold the port 1 read registers, the gaps let their wires reach the center.

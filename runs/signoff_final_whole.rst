@@ -54,3 +54,11 @@ insertion and 0.74 ns of skew, and passed at the typical (3.05 ns, 0.37 ns) and 
 
 The settings file was reordered after this run, which changes no value, so the next ``make`` redoes
 the layout from the floorplan on.
+
+Crossings after the run
+-----------------------
+
+The open crossings item was the shift-mode entry of the reset pins, which matched nothing because
+the shift SDC times both pins against their clocks. With the entry removed, ``signoff run --only
+crossings`` on the same routed netlist passed 7 of 7 items, and its pending row was removed. The
+whole run was not repeated after this change.
