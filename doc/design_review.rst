@@ -60,7 +60,7 @@ change of the arbitration. The plan carries every fix below.
        about 21 ns, and declaring the clocks unrelated left 32 endpoints unconstrained.
      - medium
      - A ``clk_reg`` read register loads at the edge at which the synchronized acknowledge rises.
-     - placed timing run, sign-off timing
+     - placed timing run, sign-off timing in run signoff_final_whole
    * - R7
      - An asynchronous reset could clear the output FIFO pointer before the ``vox_valid`` flop,
        and the consumer would take a word from the wrong entry. ``ain_ready`` had the same window.
@@ -73,21 +73,23 @@ change of the arbitration. The plan carries every fix below.
        spread against the skew limit of 0.6 ns.
      - high
      - An untapped trunk runs from the corner to the die center, then a balanced H-tree.
-     - clock-tree run, not run yet
+     - clock report in run signoff_final_whole: skew 0.74 ns at ss with aging, still over 0.6 ns
+       (listed in the pending list); 0.37 ns typical
    * - R9
      - The farthest sink is 5.1 mm from the clock corner. The tapped trunk and the leaf level gave
        3.6 ns of insertion delay, 3.9 ns with the late derate, against 3.5 ns.
      - medium
      - Trunk stages of about 1.3 mm with ``clkbuf_16`` and one leaf level, budgeted at 2.0 ns
        plus 1.0 ns.
-     - clock-tree run, not run yet
+     - clock report in run signoff_final_whole: insertion 5.87 ns at ss with aging, still over
+       3.5 ns (listed in the pending list); 3.05 ns typical
    * - R10
      - Port 1's ``addr1[8:2]`` face the center band, not the outer band. Driving them from the
        outer band lengthened bank 3's route from 2.0 to 3.1 mm, about 0.67 ns of the one-cycle
        address path.
      - medium
      - ``addr1[8:2]`` are driven from the center side of the gap east of each bank.
-     - placed timing run, sign-off timing
+     - placed timing run, sign-off timing in run signoff_final_whole
    * - R11
      - The 10% derate on the typical-only SRAM views covers OCV and aging but not the step from
        typical to the slow corner, where cells are about 1.7 times slower. Every path through a
@@ -95,7 +97,7 @@ change of the arbitration. The plan carries every fix below.
      - medium
      - SRAM delays are scaled by the kit's typical-to-slow cell ratio before the late derate of
        1.092 is applied, and figures that rest on them are estimates.
-     - derate set-up script, sign-off timing
+     - derate set-up script, sign-off timing in run signoff_final_whole
    * - R12
      - A rule that every clock-gate enable includes its domain's reset opened the gates of the
        handshake's holding flops. A ``clk_reg`` reset then reloaded the held address and data while
@@ -122,11 +124,12 @@ change of the arbitration. The plan carries every fix below.
      - high
      - Every net that drives a clock buffer or a clock gate counts as trunk and gets the rule,
        and the trunk report finds these nets by connectivity.
-     - clock-trunk report, not run yet
+     - clock-trunk report in run signoff_final_whole: 1,124 trunk nets found by connectivity, none
+       off the rule
    * - R15
      - Change: one arbiter per aperture row, in front of the bank-select mux, replaces one per
        bank. The row-to-bank map is fixed during a line, so the path from request flop to address
        pin stays one cycle, with fewer muxes.
      - change
      - Checked against the one-cycle limit by reasoning. Placed timing will show it.
-     - placed timing run, sign-off timing, testbench run workload
+     - placed timing run, sign-off timing in run signoff_final_whole, testbench run workload
