@@ -668,7 +668,7 @@ with 424,166 um² of cell area, and the ten macros take 2,657,733 um². At 46% s
    * - Core
      - 3,274.28 x 2,045.44 um
    * - Die
-     - 3,309.24 x 2,067.20 um, 6,840,901 um²
+     - 3,309.24 x 2,067.20 um, 6,840,861 um²
    * - Start utilization
      - 46.02%
 
