@@ -485,38 +485,132 @@ SAFT engine integration notes, section Pins and clocks.
 Clock plan
 ----------
 
-``clk_core`` enters at the southwest corner, 5.1 mm Manhattan from its farthest sink (``clk1`` of
-bank 7). A trunk of ``clkbuf_16`` placed by script runs without taps from the corner up the west
-channel and along the center band to the die center, 2.66 mm. From there a balanced H-tree reaches
-tap points in the center band, both macro rows and both outer bands, with each tap at the same
-wire length from the root. Its arms run in the bands, the west channel and the bank gaps. The tree
-builder adds one leaf level below the taps. A trunk tapped along its way was estimated at 2.2 ns
-of spread between taps, far over the skew limit, and the tree builder does not balance between
-taps, so it is not used.
+``clk_core`` enters at the southwest corner. Its sinks fall into two groups. About 10,400
+registers and their clock gates sit in the center band, in a region of about 1.3 x 0.9 mm east of
+the tables. The 20 SRAM clock pins and the 264 port 1 read registers of the outer bands are few
+and spread over the whole die, up to 5.1 mm Manhattan from the pin (``clk1`` of bank 7). The tree
+has one branch for each group, both of the same depth, and every sink is driven by a leaf cell
+that is either a clock gate or a clock buffer of about the same delay.
 
-The specification's limits are 3.5 ns insertion delay and 0.6 ns skew over every sink, SRAM clock
-pins included, measured at the slow corner with the late derate. A ``clkbuf_16`` driving 1.3 mm of
-double-width met3 or met4 and the next buffer (about 0.2 pF) takes about 0.48 ns at the slow
-corner with a 0.32 ns output transition, inside the 0.5 ns clock limit. The longest route from the
-root to a tap is about 5.2 mm, so four such stages cover it.
+The register branch is an inverter trunk and an inverter H-tree fitted to the register region:
+
+* ``T1`` at the clock pin and ``T2`` halfway, both ``clkinv_16``, with no taps, carry the clock
+  2.63 mm to the middle of the register region.
+* Two ``clkinv_16`` there (``HUB``) each drive one half of the first H level, so that no
+  inverter sees more than 0.25 pF.
+* Levels ``L1``, ``L2`` and ``L3`` are ``clkinv_16`` with four arms each, to 64 taps. Arm lengths
+  are a quarter, an eighth and a sixteenth of the region's width and height, so every tap lies
+  the same wire length from ``HUB``.
+* Each tap drives up to about 20 leaf cells within about 150 um. A leaf cell is a copy of a
+  clock gate (``sdlclkp_4``) with at most 10 registers, or a ``clkbuf_8`` with up to 20 ungated
+  registers. The gate is the last cell before its registers, so gated registers see no extra
+  level.
+
+``T1``, ``T2``, ``HUB``, ``L1``, ``L2`` and ``L3`` are six inverters, so the leaf cells receive
+the clock uninverted. A ``clkinv_16`` has about half the delay of a ``clkbuf_16`` at the slow corner
+(0.23 ns against 0.42 ns at 0.1 pF), and its higher input capacitance (0.038 pF) is a small part
+of each load below.
+
+The macro branch leaves the end of the trunk beside ``HUB``. Three levels of ``clkbuf_16`` reach
+groups of leaf cells at the SRAM clock pins and in the outer bands. ``M0`` at the middle of the
+region drives two ``M1`` buffers, west and east, which drive one ``M2`` buffer for each group.
+A group is the leaf cells of one bank gap end or of one table, and its ``M2`` sits on the
+center-band side of the gap. The leaf cells are a ``clkbuf_4`` beside each SRAM clock pin and the
+copies of each bank's port 1 read gate. Being three buffers against four inverters, the branch
+matches the register branch in delay while it covers 2.5 mm from the middle of the region to the
+farthest pin.
+
+Both branches are balanced by load and cell size, not by delay cells, which add insertion. After
+the tree is placed, the mean arrival at the sinks of each tap and each ``M2`` group is measured,
+and taps that arrive early are given a weaker inverter (``clkinv_8``), and ``M2`` buffers and SRAM
+leaf buffers a smaller or larger drive, until the spread is within the budget. ``clk_reg`` gets
+its own small tree from the tree builder.
+
+The budget below is for the latest register path and the latest macro path at the slow corner
+(ss_100C_1v60) with the late derate of 1.092, from the kit's slow Liberty at an input transition
+of about 0.25 ns. Wire is double-width met3 or met4 at about 0.15 fF/um once routed (the trunk of
+the first layout gave 0.21 pF for a 1.4 mm stage with its load).
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 16 30 14 12
 
-   * - Part
-     - Budget at ss
-   * - Trunk and H-tree, four ``clkbuf_16`` stages
-     - 2.0 ns
-   * - Leaf level, one buffer level and the clock gates
-     - 1.0 ns
-   * - Insertion delay
-     - 3.0 ns, 3.3 ns with the late derate of 1.092
-   * - Skew, H-tree taps matched in length and load
-     - 0.1 ns
-   * - Skew, leaf level bounded in the tree builder
-     - 0.3 ns
-   * - Skew in all
-     - 0.4 ns
+   * - Stage
+     - Cell
+     - Load
+     - Wire
+     - Delay
+   * - ``T1``
+     - ``clkinv_16``
+     - wire and ``T2``, 0.24 pF
+     - 1,315 um
+     - 0.36 ns
+   * - ``T2``
+     - ``clkinv_16``
+     - wire, two ``HUB`` and ``M0``, 0.28 pF
+     - 1,315 um
+     - 0.40 ns
+   * - ``HUB``
+     - ``clkinv_16``
+     - half an H, two ``L1``, 0.19 pF
+     - 780 um
+     - 0.33 ns
+   * - ``L1``
+     - ``clkinv_16``
+     - H of 325 x 225 um, four ``L2``, 0.27 pF
+     - 780 um
+     - 0.38 ns
+   * - ``L2``
+     - ``clkinv_16``
+     - H of 160 x 110 um, four ``L3``, 0.21 pF
+     - 390 um
+     - 0.35 ns
+   * - ``L3`` (tap)
+     - ``clkinv_16``
+     - about 20 leaf cells, 0.17 pF
+     - 500 um
+     - 0.33 ns
+   * - Leaf
+     - ``sdlclkp_4``
+     - 10 registers, 0.04 pF
+     - 150 um
+     - 0.55 ns
+   * - Register branch
+     -
+     -
+     - 5.3 mm
+     - 2.70 ns
+   * - ``M0``
+     - ``clkbuf_16``
+     - two ``M1`` and wire, 0.20 pF
+     - 1,300 um
+     - 0.57 ns
+   * - ``M1``
+     - ``clkbuf_16``
+     - up to five ``M2`` and wire, 0.20 pF
+     - 1,300 um
+     - 0.57 ns
+   * - ``M2``
+     - ``clkbuf_8``
+     - two or three leaf cells, 0.08 pF
+     - 500 um
+     - 0.49 ns
+   * - Leaf
+     - ``clkbuf_4``
+     - SRAM clock pin, 0.02 pF
+     - 20 um
+     - 0.42 ns
+   * - Macro branch
+     -
+     -
+     - 5.7 mm
+     - 2.81 ns
+
+Both branches come to about 2.7 to 2.8 ns, which leaves 0.3 ns of the 3.1 ns planning figure and
+0.7 ns of the specification's 3.5 ns for routing detours, via resistance and the input transition
+at the pin. The skew budget is 0.1 ns between taps of one branch, matched by length and load, 0.15
+ns between the two branches after sizing, and 0.15 ns inside a leaf net, 0.4 ns in all against
+the limit of 0.6 ns.
 
 Sign-off also holds the transition at every clock pin to 150 ps at the typical corner, which
 bounds the fanout and the wire of each leaf net.
