@@ -17,7 +17,8 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_FILES := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-stitched check-floorplan-bad picture equivalence ci-flow kit clean-flow FORCE
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-stitched check-floorplan-bad picture equivalence ci-flow kit \
+  check-derate check-derate-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -38,6 +39,20 @@ $(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e '/^NAMESCASESENSITIVE/d' -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# SRAM corner ratios of the derate set-up against the installed kit, and the same check on a copy
+# with one ratio raised by 0.01, which must fail
+RATIO_CHECK = python3 scripts/corner_ratio.py --ratio sram_slow_ratio=ss_100C_1v60 --ratio sram_fast_ratio=ff_n40C_1v95
+check-derate:
+	$(RATIO_CHECK) --derate constraints/derate.tcl
+check-derate-bad:
+	@mkdir -p build/derate_bad
+	python3 tests/cases/changed_ratio.py constraints/derate.tcl build/derate_bad/derate.tcl sram_slow_ratio
+	@if $(RATIO_CHECK) --derate build/derate_bad/derate.tcl; then \
+	  echo "the ratio check passed a derate file with a changed ratio"; exit 1; \
+	else \
+	  echo "the ratio check failed the derate file with a changed ratio, as it must"; \
+	fi
 
 # Synthesis
 synth: $(SYNTH_DIR)/saft.v
@@ -105,7 +120,7 @@ include $(sort $(wildcard make/*.mk))
 # Continuous integration
 # The equivalence check and the early sign-off read the placed design, before stitching. The
 # stitched design then gets the floorplan check with its chains and the scan-shift simulation.
-ci-flow: synth place equivalence early check-floorplan check-floorplan-bad \
+ci-flow: check-derate check-derate-bad synth place equivalence early check-floorplan check-floorplan-bad \
   stitch check-floorplan-stitched scan-shift check-scan-bad reset-sim check-reset-bad
 
 clean-flow:

@@ -108,7 +108,7 @@ check-trunk-bad: $(FLOW_DIR)/12_finish.odb
 
 # Whole sign-off from the sources to GDS, with the project's own checks
 # Each own check that fails must have a row under its key in signoff/pending.
-OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim
+OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-derate
 SIGNOFF_FLAGS ?=
 signoff: views routed-picture
 	@status=0; \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Standard-cell delay ratio between the typical corner and the slow and fast corners."""
 
+import argparse
 import math
 import os
 import re
@@ -96,12 +97,36 @@ def arc_delay(text, cell, output, related):
     sys.exit(f"error: no arc {related} to {cell}/{output}")
 
 
+def committed_ratios(path, pairs):
+    """Values of the named variables in a Tcl file, by corner."""
+    text = Path(path).read_text()
+    found = {}
+    for pair in pairs:
+        variable, corner = pair.split("=")
+        match = re.findall(rf"^\s*set\s+{variable}\s+(\S+)\s*$", text, re.M)
+        if len(match) != 1:
+            sys.exit(f"error: {path} sets {variable} {len(match)} times, not once")
+        found[corner] = (variable, float(match[0]))
+    return found
+
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--derate", help="Tcl file whose ratios are compared with the kit's")
+    parser.add_argument("--ratio", action="append", default=[], metavar="VARIABLE=CORNER",
+                        help="variable of the derate file that holds the ratio to CORNER")
+    args = parser.parse_args()
+    committed = committed_ratios(args.derate, args.ratio) if args.derate else {}
+    unknown = sorted(set(committed) - set(CORNERS))
+    if unknown:
+        sys.exit(f"error: no corner {unknown[0]} in the kit's list {CORNERS}")
+
     texts = {}
     for corner in [TYPICAL] + CORNERS:
         path = LIBRARY / f"sky130_fd_sc_hd__{corner}.lib"
         print(f"reading {path.name}", flush=True)
         texts[corner] = path.read_text()
+    disagree = 0
     for corner in CORNERS:
         logs = []
         for cell, output, related in ARCS:
@@ -111,6 +136,18 @@ def main():
             print(f"  {corner} {cell:26s} {typical:.4f} -> {other:.4f} ns  x{other / typical:.3f}")
         ratio = math.exp(sum(logs) / len(logs))
         print(f"RATIO {TYPICAL} {corner} {ratio:.3f}")
+
+        # Compare with the committed value at the printed precision
+        if corner in committed:
+            variable, value = committed[corner]
+            same = f"{value:.3f}" == f"{ratio:.3f}"
+            print(f"{args.derate}: {variable} {value:.3f}, kit {ratio:.3f}, {'agrees' if same else 'DISAGREES'}")
+            disagree += not same
+
+    if args.derate:
+        if disagree:
+            sys.exit(f"RATIO CHECK FAIL: {disagree} of {len(committed)} ratios in {args.derate} disagree with the kit")
+        print(f"RATIO CHECK PASS: {len(committed)} ratios in {args.derate} agree with the kit")
 
 
 if __name__ == "__main__":
