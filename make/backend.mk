@@ -91,7 +91,7 @@ $(FLOW_DIR)/clock_%.txt: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(c
 	mv $@.part $@
 
 # Clock trunk report on the final database, and its run on a database with a narrow trunk
-# segment and one off the trunk layers, which must fail
+# segment, one off the trunk layers and one too long for pin access, which must fail on all three
 trunk-report: $(FLOW_DIR)/trunk.txt
 $(FLOW_DIR)/trunk.txt: $(FLOW_DIR)/12_finish.odb $(call hash,scripts/trunk_report.tcl)
 	TRUNK_DATABASE=$(FLOW_DIR)/12_finish.odb TRUNK_REPORT=$@.part $(ROUTE) $(FLOW_DIR)/trunk.log scripts/trunk_report.tcl
@@ -101,9 +101,11 @@ check-trunk-bad: $(FLOW_DIR)/12_finish.odb
 	  $(ROUTE) $(FLOW_DIR)/trunk_bad_make.log tests/cases/bad_trunk.tcl
 	@if TRUNK_DATABASE=$(FLOW_DIR)/trunk_bad.odb TRUNK_REPORT=$(FLOW_DIR)/trunk_bad.txt \
 	  $(ROUTE) $(FLOW_DIR)/trunk_bad.log scripts/trunk_report.tcl; then \
-	  echo "the trunk report passed a trunk with a narrow and a met2 segment"; exit 1; \
+	  echo "the trunk report passed a trunk with three faults"; exit 1; \
+	elif [ "$$(grep -c '^    off the rule:' $(FLOW_DIR)/trunk_bad.txt)" -lt 3 ]; then \
+	  echo "the trunk report failed the bad trunk but listed fewer than its three faults"; exit 1; \
 	else \
-	  echo "the trunk report failed the trunk with a narrow and a met2 segment, as it must"; \
+	  echo "the trunk report failed the trunk with three faults, as it must"; \
 	fi
 
 # Whole sign-off from the sources to GDS, with the project's own checks

@@ -16,19 +16,25 @@ if {![file exists $database]} {
 set trunk_layers {met3 met4}
 set clock_ports {clk_core clk_reg}
 
-# A wire shape within this reach of a pin of its net counts as the way into or out of that pin's
-# cell, and a narrower shape on a trunk layer no longer than the jog length as a jog at a via.
-# Both are counted in the report but break no rule.
-set pin_reach 3.0
-set jog_length 1.5
+# Allow the way into each cell pin
+# The clock pins of the cells are on li1 and met1, so the way into each pin must use met1, met2 and vias.
+set pin_access_reach 2.5
 
 puts "trunk report: reading $database"
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($pin_access_reach * $dbu)}]
+set lowest_trunk_level [tcl::mathfunc::min {*}[lmap layer $trunk_layers {[$tech findLayer $layer] getRoutingLevel}]]
+set highest_trunk_level [tcl::mathfunc::max {*}[lmap layer $trunk_layers {[$tech findLayer $layer] getRoutingLevel}]]
 foreach layer $trunk_layers {
-  set double_width($layer) [expr {2 * [[$tech findLayer $layer] getWidth]}]
+  set tech_layer [$tech findLayer $layer]
+  set double_width($layer) [expr {2 * [$tech_layer getWidth]}]
+  set double_spacing($layer) [expr {2 * [$tech_layer getSpacing]}]
+}
+proc microns {value} {
+  format "%.2f" [expr {double($value) / $::dbu}]
 }
 
 # Input pins of clock buffers, inverters and gates
@@ -46,12 +52,12 @@ foreach port $clock_ports {
     puts "trunk report: clock port $port is missing or open"
     exit 2
   }
-  lappend queue [$term getNet]
+  lappend queue [list [$term getNet] 0 $port]
 }
 set trunk {}
 set seen [dict create]
 while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
+  lassign [lindex $queue 0] net level clock
   set queue [lrange $queue 1 end]
   if {[dict exists $seen [$net getName]]} {
     continue
@@ -65,12 +71,12 @@ while {[llength $queue] > 0} {
     set drives_clock_cell 1
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
+        lappend queue [list [$output getNet] [expr {$level + 1}] $clock]
       }
     }
   }
   if {$drives_clock_cell} {
-    lappend trunk $net
+    lappend trunk [list $net $level $clock]
   }
 }
 if {[llength $trunk] == 0} {
@@ -79,117 +85,206 @@ if {[llength $trunk] == 0} {
 }
 puts "trunk report: [llength $trunk] trunk nets"
 
-# Pin boxes of a net, grown by the reach
-proc pin_boxes {net} {
-  set reach [expr {round($::pin_reach * $::dbu)}]
+# Pin boxes of a net, grown by the pin access reach
+proc reach_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lappend boxes [$iterm getBBox]
   }
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
-      set box [$pin getBBox]
-      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      lappend boxes [$pin getBBox]
     }
   }
-  return $boxes
+  lmap box $boxes {
+    list [expr {[$box xMin] - $::reach}] [expr {[$box yMin] - $::reach}] \
+      [expr {[$box xMax] + $::reach}] [expr {[$box yMax] + $::reach}]
+  }
+}
+proc inside_any {rect boxes} {
+  lassign $rect x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box a b c d
+    if {$x0 >= $a && $y0 >= $b && $x1 <= $c && $y1 <= $d} {
+      return 1
+    }
+  }
+  return 0
 }
 
-# Check every wire shape of every trunk net
+# Parts of a rectangle that a list of rectangles leaves uncovered
+proc uncovered {rect covers} {
+  set pieces [list $rect]
+  foreach cover $covers {
+    lassign $cover a b c d
+    set rest {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$a >= $x1 || $c <= $x0 || $b >= $y1 || $d <= $y0} {
+        lappend rest $piece
+        continue
+      }
+      if {$a > $x0} { lappend rest [list $x0 $y0 $a $y1] }
+      if {$c < $x1} { lappend rest [list $c $y0 $x1 $y1] }
+      set left [expr {max($x0, $a)}]
+      set right [expr {min($x1, $c)}]
+      if {$b > $y0} { lappend rest [list $left $y0 $right $b] }
+      if {$d < $y1} { lappend rest [list $left $d $right $y1] }
+    }
+    set pieces $rest
+  }
+  return $pieces
+}
+
+# Judge every wire shape and via of every trunk net
+# Metal on a trunk layer at double width is trunk wire. A narrower shape that lies inside the
+# net's own double-width metal, at a turn or a via landing, adds no narrow wire. Any other piece
+# is pin access when it lies within the reach of a pin of its net and not above the trunk layers,
+# and breaks the rule otherwise.
 set failures 0
 set lines {}
+set access_count [dict create]
+set access_longest 0
+set access_longest_net ""
+set access_vias 0
+set covered_count 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
-foreach net $trunk {
+foreach item $trunk {
+  lassign $item net level clock
   set name [$net getName]
+  set driver "port $clock"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    lappend lines [format "%-40s not routed  FAIL" $name]
+    lappend lines [format "%-40s level %2d  not routed  FAIL" $name $level]
     incr failures
     continue
   }
+  set stray {}
+
+  # Check the net's rule for double width and spacing
   set rule [$net getNonDefaultRule]
   set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
-  set boxes [pin_boxes $net]
-  set length [dict create]
-  set narrowest [dict create]
-  set stray {}
-  set access 0
-  set jogs 0
+  foreach layer $trunk_layers {
+    set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule [$tech findLayer $layer]]}]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] < $double_width($layer) || [$layer_rule getSpacing] < $double_spacing($layer)} {
+      lappend stray "rule $rule_name gives no double width and spacing on $layer"
+    }
+  }
+
+  # Sort the shapes into trunk wire, covered shapes, pin access and breaks
+  set boxes [reach_boxes $net]
+  set wide [dict create]
+  set others {}
   $shapes begin $wire
   while {[$shapes next $shape]} {
+    set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      if {[[$via getBottomLayer] getRoutingLevel] < $lowest_trunk_level} {
+        if {[inside_any $rect $boxes]} {
+          incr access_vias
+        } else {
+          lappend stray [format "via %s at %s %s, %s um from every pin" [$via getName] [microns [lindex $rect 0]] [microns [lindex $rect 1]] $pin_access_reach]
+        }
+      }
       continue
     }
     set layer [[$shape getTechLayer] getName]
-    set dx [expr {[$shape xMax] - [$shape xMin]}]
-    set dy [expr {[$shape yMax] - [$shape yMin]}]
-    set width [expr {min($dx, $dy)}]
-    dict incr length $layer [expr {max($dx, $dy)}]
-    set near_pin 0
-    foreach box $boxes {
-      if {[$shape xMin] >= [lindex $box 0] && [$shape yMin] >= [lindex $box 1] &&
-          [$shape xMax] <= [lindex $box 2] && [$shape yMax] <= [lindex $box 3]} {
-        set near_pin 1
-        break
-      }
+    set width [expr {min([$shape getDX], [$shape getDY])}]
+    if {$layer in $trunk_layers && $width >= $double_width($layer)} {
+      dict lappend wide $layer $rect
+    } else {
+      lappend others [list $layer $rect]
     }
-    set jog [expr {max($dx, $dy) <= round($::jog_length * $dbu)}]
-    if {$layer in $trunk_layers && $width < $double_width($layer) && ($jog || [$shapes isPatch]) && !$near_pin} {
-      incr jogs
-      continue
-    }
-    if {$layer in $trunk_layers} {
-      if {$width < $double_width($layer) && !$near_pin} {
-        lappend stray [format "%s %.2f um wide, %.2f um long at %.1f %.1f" $layer [expr {double($width) / $dbu}] [expr {double(max($dx, $dy)) / $dbu}] \
-          [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
-      }
-      if {![$shapes isPatch] && (![dict exists $narrowest $layer] || $width < [dict get $narrowest $layer]) && !$near_pin} {
+  }
+  set length [dict create]
+  set narrowest [dict create]
+  dict for {layer rects} $wide {
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      dict incr length $layer [expr {max($x1 - $x0, $y1 - $y0)}]
+      set width [expr {min($x1 - $x0, $y1 - $y0)}]
+      if {![dict exists $narrowest $layer] || $width < [dict get $narrowest $layer]} {
         dict set narrowest $layer $width
       }
-    } elseif {$near_pin} {
-      incr access
-    } else {
-      lappend stray [format "%s segment of %.2f um at %.1f %.1f" $layer [expr {double(max($dx, $dy)) / $dbu}] \
-        [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
     }
   }
-  set layers {}
-  foreach layer [lsort [dict keys $length]] {
-    lappend layers [format "%s %.0f um" $layer [expr {double([dict get $length $layer]) / $dbu}]]
+  set access [dict create]
+  foreach other $others {
+    lassign $other layer rect
+    set covers [expr {[dict exists $wide $layer] ? [dict get $wide $layer] : {}}]
+    set pieces [uncovered $rect $covers]
+    if {[llength $pieces] == 0} {
+      incr covered_count
+      continue
+    }
+    set above [expr {[[$tech findLayer $layer] getRoutingLevel] > $highest_trunk_level}]
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      set run [expr {max($x1 - $x0, $y1 - $y0)}]
+      if {!$above && [inside_any $piece $boxes]} {
+        dict incr access $layer
+        dict incr access_count $layer
+        if {$run > $access_longest} {
+          set access_longest $run
+          set access_longest_net $name
+        }
+      } else {
+        lappend stray [format "%s %s um wide, %s um long at %s %s" $layer [microns [expr {min($x1 - $x0, $y1 - $y0)}]] \
+          [microns $run] [microns $x0] [microns $y0]]
+      }
+    }
   }
-  set widths {}
-  foreach layer [lsort [dict keys $narrowest]] {
-    lappend widths [format "%s %.2f um" $layer [expr {double([dict get $narrowest $layer]) / $dbu}]]
-  }
+
+  # Write the net's line
+  set layers [lmap layer [lsort [dict keys $length]] {format "%s %.0f um" $layer [expr {double([dict get $length $layer]) / $dbu}]}]
+  set widths [lmap layer [lsort [dict keys $narrowest]] {format "%s %s um" $layer [microns [dict get $narrowest $layer]]}]
+  set pin_access [lmap layer [lsort [dict keys $access]] {format "%s %d" $layer [dict get $access $layer]}]
   set verdict ok
   if {[llength $stray] > 0} {
     set verdict FAIL
     incr failures
   }
-  lappend lines [format "%-40s rule %-12s layers {%s}  narrowest {%s}  pin access %d  jogs %d  %s" \
-    $name $rule_name [join $layers ", "] [join $widths ", "] $access $jogs $verdict]
+  lappend lines [format "%-40s level %2d  %-30s rule %-12s trunk wire {%s}  width {%s}  pin access {%s}  %s" \
+    $name $level $driver $rule_name [join $layers ", "] [join $widths ", "] [join $pin_access ", "] $verdict]
   foreach item [lrange $stray 0 4] {
-    lappend lines "    off the trunk rule: $item"
+    lappend lines "    off the rule: $item"
   }
   if {[llength $stray] > 5} {
     lappend lines "    and [expr {[llength $stray] - 5}] more"
   }
 }
 
+# Summarize
+set levels [lmap item $trunk {lindex $item 1}]
+set access_total [tcl::mathop::+ 0 {*}[dict values $access_count]]
+set access_layers [lmap layer [lsort [dict keys $access_count]] {format "%s %d" $layer [dict get $access_count $layer]}]
+set summary [list \
+  "trunk nets: [llength $trunk], every clock net from the clock ports to the last buffer level (levels 0 to [tcl::mathfunc::max {*}$levels])" \
+  "rule: wire on [join $trunk_layers { and }] only, at double width and under a rule of double spacing ([join [lmap layer $trunk_layers {format "%s width %s um, spacing %s um" $layer [microns $double_width($layer)] [microns $double_spacing($layer)]}] {; }])" \
+  "pin access: $access_total wire pieces ([join $access_layers {, }]), longest [microns $access_longest] um on $access_longest_net, and $access_vias vias below [lindex $trunk_layers 0], each within $pin_access_reach um of the bounding box of a pin of its net" \
+  "narrower shapes inside the double-width wire of their net: $covered_count" \
+  "nets off the rule: $failures"]
+
 # Write and print the report
 set out [open $report_file w]
-puts $out "# trunk nets: every clock net that drives a clock buffer, inverter or gate"
-puts $out "# rule: wires on [join $trunk_layers { and }] at twice the layer's width; shapes within $pin_reach um of a pin are the way into it,"
-puts $out "# and narrower shapes on those layers up to $jog_length um long are jogs at vias"
+foreach line $summary {
+  puts $out "# $line"
+}
 foreach line $lines {
   puts $out $line
 }
 close $out
-puts "trunk report: [llength $trunk] nets, $failures off the rule, see $report_file"
+foreach line $summary {
+  puts "trunk report: $line"
+}
+puts "trunk report: see $report_file"
 if {$failures > 0} {
   puts "TRUNK REPORT FAIL: $failures nets"
   exit 1

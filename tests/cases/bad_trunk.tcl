@@ -1,4 +1,4 @@
-# Routed database with a narrow and a met2 segment on a trunk net
+# Routed database with three faults on the first trunk net
 
 # Take the input and output databases from the environment
 set input $::env(BAD_INPUT)
@@ -8,21 +8,42 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Add two 20 um runs to the wire of the hub's output net, one on met3 at the default width
-# and one on met2, both at the hub buffer
-set net [$block findNet clock_hub]
-set box [[$block findInst clock_hub_buffer] getBBox]
-set x [$box xMin]
-set y [expr {([$box yMin] + [$box yMax]) / 2}]
-set run [expr {20 * $dbu}]
+# Find the first clock buffer behind the clk_core pin
+set buffer NULL
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp {__clkbuf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+    set buffer [$iterm getInst]
+    break
+  }
+}
+if {$buffer eq "NULL"} {
+  puts "bad trunk: no clock buffer on the clk_core net"
+  exit 2
+}
+foreach iterm [$buffer getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set output_pin $iterm
+  }
+}
+set net [$output_pin getNet]
+
+# Point the faults from the buffer towards the middle of the die, so that they stay inside it
+set die [$block getDieArea]
+set pin_box [$output_pin getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set step [expr {([$die xMin] + [$die xMax]) / 2 > $x ? $dbu : -$dbu}]
+set rise [expr {([$die yMin] + [$die yMax]) / 2 > $y ? $dbu : -$dbu}]
+
+# Add a 20 um met3 run at the default width and a 20 um met2 run, both 20 um away from the pin,
+# and a 10 um met2 run from the middle of the pin, which ends far beyond the pin access reach
 set encoder [odb::dbWireEncoder]
 $encoder append [$net getWire]
-foreach layer {met3 met2} {
+foreach {layer start end offset} {met3 20 40 0 met2 20 40 5 met2 0 10 0} {
   $encoder newPath [$tech findLayer $layer] ROUTED
-  $encoder addPoint [expr {$x - $run}] $y
-  $encoder addPoint [expr {$x - 2 * $run}] $y
-  set y [expr {$y + 5 * $dbu}]
+  $encoder addPoint [expr {$x + $start * $step}] [expr {$y + $offset * $rise}]
+  $encoder addPoint [expr {$x + $end * $step}] [expr {$y + $offset * $rise}]
 }
 $encoder end
-puts "bad trunk: clock_hub has a 20 um met3 run at the default width and a 20 um met2 run"
+puts "bad trunk: [$net getName] from [$buffer getName] has a narrow met3 run, a met2 run and a 10 um met2 run at its pin"
 write_db $output
