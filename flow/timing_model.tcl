@@ -12,6 +12,11 @@ switch $corner {
     set rc max
     set library saft_ss_100C_1v60
   }
+  typical {
+    set libs [concat $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib [lrange $slow_libs 1 end]]
+    set rc nom
+    set library saft_tt_025C_1v80
+  }
   fast {
     set libs $fast_libs
     set rc min
@@ -33,5 +38,6 @@ set clock_tree_built 1
 read_sdc $view_dir/model/saft_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $view_dir/saft_$rc.spef
+puts [format "timing model: %s from %s parasitics, late cell derate %.3f, SRAM derates %.3f early and %.3f late" $library $rc $derate_cell_late $sram_early $sram_late]
 
 write_timing_model -library_name $library -cell_name saft $view_dir/$library.lib

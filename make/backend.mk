@@ -1,7 +1,7 @@
 # Clock tree, routing, hand-off views and the sign-off run
 
-.PHONY: cts route eco finish gds lef lib netlist spef sdc views routed-picture clock-report trunk-report \
-  check-trunk-bad signoff
+.PHONY: cts route eco finish gds lef lib netlist spef sdc views check-views check-views-bad routed-picture \
+  clock-report trunk-report check-trunk-bad signoff
 
 # Database the clock tree starts from
 CLOCK_START ?= 8_stitch
@@ -59,23 +59,69 @@ $(VIEW_DIR)/%: constraints/%
 	cp $< $@
 
 # Liberty view at each corner, one session each, from constraints without the board's drivers
-lib: $(VIEW_DIR)/saft_ss_100C_1v60.lib $(VIEW_DIR)/saft_ff_n40C_1v95.lib
+# The slow view carries the aging derate, and the typical view rests on the nominal parasitics.
+LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_ss_100C_1v60.lib saft_tt_025C_1v80.lib saft_ff_n40C_1v95.lib)
+lib: $(LIBERTY_VIEWS)
 MODEL_SDC := $(addprefix $(VIEW_DIR)/model/,saft_func.sdc derate.tcl transition.tcl)
 $(VIEW_DIR)/model/%: constraints/%
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 $(VIEW_DIR)/saft_ss_100C_1v60.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
 	VIEW_CORNER=slow $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_nom.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+	VIEW_CORNER=typical $(ROUTE) $(VIEW_DIR)/model_typical.log flow/timing_model.tcl
 $(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_min.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
 	VIEW_CORNER=fast $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
 
-# Sign-off netlist: the routed cells without fill and taps
-netlist: $(VIEW_DIR)/saft.v
+# Netlists: the sign-off netlist, routed with its scan chains and without fill and taps, and the
+# synthesized one
+netlist: $(VIEW_DIR)/saft.v $(VIEW_DIR)/saft_synth.v
 $(VIEW_DIR)/saft.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/saft_synth.v: $(SYNTH_DIR)/saft.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 views: gds lef lib netlist spef sdc
+
+# Read-back of the views, one session for each file that the others are read against
+# The abstract and the timing views are read in a fresh router session, each netlist is linked
+# with the kit's cells, and each parasitics file and mode is read on the sign-off netlist. A
+# second parasitics file in one session would only add to the first, so each gets its own.
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,saft.gds saft.lef saft.v saft_synth.v saft_max.spef saft_nom.spef \
+  saft_min.spef saft_func.sdc saft_shift.sdc derate.tcl transition.tcl) $(LIBERTY_VIEWS)
+check_views = VIEW_LEF=$(VIEW_DIR)/saft.lef $(1) $(ROUTE) $(2) scripts/check_views.tcl
+CHECK_GDS = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(VIEW_DIR)/saft.gds -rd lef_file=$(VIEW_DIR)/saft.lef \
+  -rd netlist_file=$(VIEW_DIR)/saft.v -rd macros="$(SRAMS)"
+SIGNOFF_NETLIST := VIEW_NETLIST=$(VIEW_DIR)/saft.v
+check-views: $(VIEW_FILES)
+	$(call check_views,VIEW_LIBERTY="$(LIBERTY_VIEWS)",$(VIEW_DIR)/check_abstract.log)
+	$(call check_views,$(SIGNOFF_NETLIST) VIEW_CHAINS='scan_out*' VIEW_SPEF=$(VIEW_DIR)/saft_max.spef \
+	  VIEW_SDC=$(VIEW_DIR)/saft_func.sdc,$(VIEW_DIR)/check_func.log)
+	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_max.spef VIEW_SDC=$(VIEW_DIR)/saft_shift.sdc,$(VIEW_DIR)/check_shift.log)
+	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_nom.spef,$(VIEW_DIR)/check_nom.log)
+	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_min.spef,$(VIEW_DIR)/check_min.log)
+	$(call check_views,VIEW_NETLIST=$(VIEW_DIR)/saft_synth.v,$(VIEW_DIR)/check_synth.log)
+	$(CHECK_GDS) 2>&1 | tee $(VIEW_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
+	@echo "check-views: every view read back"
+
+# The read-back on a LEF without one pin and on a SPEF cut after half its nets, each of which must fail
+VIEW_BAD_DIR := build/views_bad
+check-views-bad: $(VIEW_FILES)
+	@mkdir -p $(VIEW_BAD_DIR)
+	python3 tests/cases/dropped_pin.py $(VIEW_DIR)/saft.lef $(VIEW_BAD_DIR)/saft.lef
+	python3 tests/cases/cut_spef.py $(VIEW_DIR)/saft_max.spef $(VIEW_BAD_DIR)/saft_max.spef
+	@if $(call check_views,VIEW_LEF=$(VIEW_BAD_DIR)/saft.lef VIEW_LIBERTY="$(LIBERTY_VIEWS)" $(SIGNOFF_NETLIST),$(VIEW_BAD_DIR)/check_lef.log); then \
+	  echo "the read-back passed a LEF without a pin"; exit 1; \
+	else \
+	  echo "the read-back failed the LEF without a pin, as it must"; \
+	fi
+	@if $(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_BAD_DIR)/saft_max.spef,$(VIEW_BAD_DIR)/check_spef.log); then \
+	  echo "the read-back passed a SPEF without half its nets"; exit 1; \
+	else \
+	  echo "the read-back failed the SPEF without half its nets, as it must"; \
+	fi
 
 # Picture of the routed layout
 routed-picture: $(FLOW_DIR)/routed.png
@@ -110,7 +156,7 @@ check-trunk-bad: $(FLOW_DIR)/12_finish.odb
 
 # Whole sign-off from the sources to GDS, with the project's own checks
 # Each own check that fails must have a row under its key in signoff/pending.
-OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-derate
+OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-views check-derate
 SIGNOFF_FLAGS ?=
 signoff: views routed-picture
 	@status=0; \
