@@ -85,8 +85,8 @@ if {[llength $trunk] == 0} {
 }
 puts "trunk report: [llength $trunk] trunk nets"
 
-# Pin boxes of a net, grown by the pin access reach
-proc reach_boxes {net} {
+# Pin boxes of a net
+proc pin_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
     lappend boxes [$iterm getBBox]
@@ -96,20 +96,21 @@ proc reach_boxes {net} {
       lappend boxes [$pin getBBox]
     }
   }
-  lmap box $boxes {
-    list [expr {[$box xMin] - $::reach}] [expr {[$box yMin] - $::reach}] \
-      [expr {[$box xMax] + $::reach}] [expr {[$box yMax] + $::reach}]
-  }
+  lmap box $boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}
 }
-proc inside_any {rect boxes} {
+
+# Distance by which a rectangle reaches out of the nearest pin box
+proc reach_out {rect boxes} {
   lassign $rect x0 y0 x1 y1
+  set nearest ""
   foreach box $boxes {
     lassign $box a b c d
-    if {$x0 >= $a && $y0 >= $b && $x1 <= $c && $y1 <= $d} {
-      return 1
+    set out [expr {max(0, $a - $x0, $x1 - $c, $b - $y0, $y1 - $d)}]
+    if {$nearest eq "" || $out < $nearest} {
+      set nearest $out
     }
   }
-  return 0
+  return $nearest
 }
 
 # Parts of a rectangle that a list of rectangles leaves uncovered
@@ -139,14 +140,15 @@ proc uncovered {rect covers} {
 # Judge every wire shape and via of every trunk net
 # Metal on a trunk layer at double width is trunk wire. A narrower shape that lies inside the
 # net's own double-width metal, at a turn or a via landing, adds no narrow wire. Any other piece
-# is pin access when it lies within the reach of a pin of its net and not above the trunk layers,
-# and breaks the rule otherwise.
+# is pin access when it reaches no farther than pin_access_reach out of the bounding box of a pin
+# of its net and lies not above the trunk layers, and breaks the rule otherwise.
 set failures 0
 set lines {}
 set access_count [dict create]
 set access_longest 0
 set access_longest_net ""
 set access_vias 0
+set access_farthest 0
 set covered_count 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -178,7 +180,7 @@ foreach item $trunk {
   }
 
   # Sort the shapes into trunk wire, covered shapes, pin access and breaks
-  set boxes [reach_boxes $net]
+  set boxes [pin_boxes $net]
   set wide [dict create]
   set others {}
   $shapes begin $wire
@@ -187,8 +189,10 @@ foreach item $trunk {
     if {[$shape isVia]} {
       set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
       if {[[$via getBottomLayer] getRoutingLevel] < $lowest_trunk_level} {
-        if {[inside_any $rect $boxes]} {
+        set out [reach_out $rect $boxes]
+        if {$out ne "" && $out <= $reach} {
           incr access_vias
+          set access_farthest [expr {max($access_farthest, $out)}]
         } else {
           lappend stray [format "via %s at %s %s, %s um from every pin" [$via getName] [microns [lindex $rect 0]] [microns [lindex $rect 1]] $pin_access_reach]
         }
@@ -228,7 +232,9 @@ foreach item $trunk {
     foreach piece $pieces {
       lassign $piece x0 y0 x1 y1
       set run [expr {max($x1 - $x0, $y1 - $y0)}]
-      if {!$above && [inside_any $piece $boxes]} {
+      set out [reach_out $piece $boxes]
+      if {!$above && $out ne "" && $out <= $reach} {
+        set access_farthest [expr {max($access_farthest, $out)}]
         dict incr access $layer
         dict incr access_count $layer
         if {$run > $access_longest} {
@@ -268,7 +274,8 @@ set access_layers [lmap layer [lsort [dict keys $access_count]] {format "%s %d" 
 set summary [list \
   "trunk nets: [llength $trunk], every clock net from the clock ports to the last buffer level (levels 0 to [tcl::mathfunc::max {*}$levels])" \
   "rule: wire on [join $trunk_layers { and }] only, at double width and under a rule of double spacing ([join [lmap layer $trunk_layers {format "%s width %s um, spacing %s um" $layer [microns $double_width($layer)] [microns $double_spacing($layer)]}] {; }])" \
-  "pin access: $access_total wire pieces ([join $access_layers {, }]), longest [microns $access_longest] um on $access_longest_net, and $access_vias vias below [lindex $trunk_layers 0], each within $pin_access_reach um of the bounding box of a pin of its net" \
+  "pin access: $access_total wire pieces ([join $access_layers {, }]), longest [microns $access_longest] um on $access_longest_net, and $access_vias vias below [lindex $trunk_layers 0]" \
+  "pin access reaches at most [microns $access_farthest] um out of the bounding box of a pin of its net, against an allowance of $pin_access_reach um" \
   "narrower shapes inside the double-width wire of their net: $covered_count" \
   "nets off the rule: $failures"]
 
