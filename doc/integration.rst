@@ -1,95 +1,207 @@
 SAFT engine integration notes
 =============================
 
-The SAFT engine is a hard block, ``saft``, on sky130hd with ten SRAM macros inside. You place it
-as one macro, feed it two clocks and two resets, and connect its A-scan input on the west, its
-voxel output on the east and its register port on the south. Its behaviour at the ports is given
-in the SAFT engine interface, and its layout in the SAFT engine plan.
+The SAFT engine is a hard block, ``saft``, on sky130hd. It measures 3,309.24 x 2,067.20 um and
+contains ten SRAM macros. You place it as one macro of class BLOCK, feed it two clocks, two resets
+and one 1.8 V supply, and connect its A-scan input on the west edge, its voxel output on the east
+edge and its register port on the south edge. What the ports do is specified in the SAFT engine
+interface, and the layout is described in the SAFT engine plan.
 
-Views
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 50 24
-
-   * - View
-     - Contents
-     - Make target
-   * - GDS
-     - Layout with the macros merged
-     - ``make gds``
-   * - LEF abstract
-     - Outline, pins, obstructions, supply pins
-     - ``make lef``
-   * - Liberty
-     - Timing model of the block, one per corner, ss_100C_1v60 and ff_n40C_1v95
-     - ``make lib``
-   * - Sign-off netlist
-     - Routed netlist, Verilog
-     - ``make netlist``
-   * - SPEF
-     - Parasitics of the routed block
-     - ``make spef``
-   * - SDC
-     - One per mode, func and shift
-     - ``make sdc``
-   * - Derate and transition set-up scripts
-     - Sourced by both SDCs. They set the derates and transition limits of the SAFT engine
-       plan, section Timing set-up.
-     - ``make sdc``
-   * - Clock-trunk report
-     - Layers and width of each clock trunk net
-     - ``make trunk-report``
-
-``make sdc`` needs only the checkout. The other views are made from the routed block, and
-``make views`` builds them all into ``build/views``.
+The block is not signed off, because its clock tree misses the insertion and skew limits at the
+slow corner (see Known limits and open items). Every figure below names the run that made it, and
+the runs are recorded in ``runs/``. Figures that rest on the SRAMs are estimates.
 
 Pins and clocks
 ---------------
 
+Every signal pin lies on the outline. The pins on the west and east edges are met3 rectangles of
+0.80 x 0.30 um, and those on the south edge are met2 rectangles of 0.14 x 0.48 um. The north edge
+has no pins. The LEF abstract gives each pin's position, and the spans below are those of the
+layout of run ``handoff_views``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 8 56 20
 
    * - Edge
+     - Layer
      - Pins
-   * - Southwest corner
-     - ``clk_core``
+     - Span (um)
    * - West
-     - ``ain_data[31:0]``, ``ain_valid``, ``ain_ready``, facing the center band
+     - met3
+     - ``ain_data[31:0]``, ``ain_valid``, ``ain_ready``
+     - y 1,480 to 1,525
    * - East
-     - ``vox_data[31:0]``, ``vox_valid``, ``vox_ready``, facing the center band
+     - met3
+     - ``vox_data[31:0]``, ``vox_valid``, ``vox_ready``
+     - y 554 to 693
+   * - South, at the southwest corner
+     - met2
+     - ``clk_core``
+     - x 20
    * - South
-     - ``reg_req``, ``reg_write``, ``reg_addr[9:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
-       ``reg_rdata[31:0]``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``test_mode``,
-       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-   * - West and east, met5
-     - Supply pins, the ends of the met5 power and ground straps
+     - met2
+     - ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr[9:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - x 98 to 340
+   * - South
+     - met2
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 361 to 3,144
+   * - West and east
+     - met5
+     - ``VDD`` and ``VSS``, the ends of the met5 power straps (see Power and IR drop)
+     - y 48 to 1,999
 
 ``clk_core`` enters at the southwest corner, because the clock generator sits beside the analog
-front end there. Bring it to that corner on your own clock route. The block's tree starts at the
-pin, and its insertion delay, at most 3.5 ns, counts from there. ``clk_reg`` is asynchronous to
-``clk_core``, and the block assumes no phase relation between them.
+front end there. Bring it to the pin on your own clock route. The tree inside starts at the pin,
+so the insertion delay counts from there. ``clk_reg`` enters on the south edge beside the register
+port and has a small tree of its own. The two clocks are asynchronous, and the block assumes no
+phase relation between them.
 
-Supply and IR drop
-------------------
+The table below gives the arrival of each clock at the block's registers and SRAM clock pins,
+counted from the pin, with the late derates of the timing set-up (1.092 on cells at the slow
+corner). The specification's limits are 3.5 ns of insertion delay and 0.6 ns of skew. The figures
+change with every new clock tree, and the table is updated from ``make clock-report``
+(``build/flow/clock_*.txt``) each time.
 
-The block draws about 100 mW in the plan's estimate: 6 mW for each of the ten SRAMs and an assumed
-40 mW of logic. Connect both the west and the east supply pins, because the grid is designed to be
-fed from both ends of every met5 strap.
+.. list-table::
+   :header-rows: 1
 
-The block's share of the static drop is 3% of 1.8 V, 54 mV on each rail, measured from its supply
-pins. The drops of the levels of a hierarchy add, so the chip's budget must hold the drop of its
-own grid up to these pins on top of the block's 3%.
+   * - Clock
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Median arrival (ns)
+     - Run
+   * - ``clk_core``
+     - ss_100C_1v60
+     - **5.87**
+     - **0.74**
+     - 5.57
+     - ``signoff_final_whole``
+   * - ``clk_core``
+     - tt_025C_1v80
+     - 3.05
+     - 0.37
+     - 2.90
+     - ``signoff_final_whole``
+   * - ``clk_core``
+     - ff_n40C_1v95
+     - 1.98
+     - 0.23
+     - 1.90
+     - ``signoff_final_whole``
+   * - ``clk_reg``
+     - ss_100C_1v60
+     - 2.14
+     - 0.07
+     - 2.11
+     - ``handoff_views``
+   * - ``clk_reg``
+     - tt_025C_1v80
+     - 1.13
+     - 0.04
+     - 1.11
+     - ``handoff_views``
+   * - ``clk_reg``
+     - ff_n40C_1v95
+     - 0.75
+     - 0.04
+     - 0.74
+     - ``handoff_views``
+
+The median arrivals of ``clk_core`` come from run ``handoff_views``, which repeated the clock
+report of ``signoff_final_whole`` on the same layout with the same results.
+
+Port budgets
+------------
+
+A port budget is the time that the chip uses outside the block. An input delay runs from the
+clock edge to the pin, and an output delay from the pin to the capturing edge of the next
+register. Both count from the mean arrival of the port's clock at the block's registers, which is
+close to the median in the clock table. You must therefore deliver the clock to the registers that
+face the block at that arrival, and balance your tree with the insertion delay of the block. The
+Liberty views carry that insertion in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Clock
+     - func, in and out (ns)
+     - shift, in and out (ns)
+   * - A-scan input
+     - ``ain_*``
+     - ``clk_core``
+     - 4.9 and 4.9
+     - 4.9 and 4.9
+   * - Voxel output
+     - ``vox_*``
+     - ``clk_core``
+     - 5.5 and 5.5
+     - 5.5 and 5.5
+   * - Register port
+     - ``reg_*``
+     - ``clk_reg``
+     - 20 and 20
+     - 20 and 20
+   * - Scan, chains 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_core``
+     - 2.0 and 2.0
+     - 8.0 and 8.0
+   * - Scan, chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - 2.0 and 2.0
+     - 8.0 and 8.0
+
+The budgets assume the following, and the SDC of each mode states them:
+
+- ``clk_core`` runs at 12.2 ns and ``clk_reg`` at 40 ns in func mode. Both run at 40 ns in shift
+  mode.
+- Every port is driven by a ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
+- The minimum input and output delays are 0, so hold at the pins assumes that your data changes
+  no earlier than the mean clock arrival.
+- The clock uncertainty is 0.4 ns for setup and 50 ps for hold, and the derates and transition
+  limits are those of ``derate.tcl`` and ``transition.tcl``.
+- In func mode ``test_mode`` and ``scan_en`` are 0, and the scan ports keep a short budget only
+  so that their paths stay timed. In shift mode both are 1, the tester drives ``scan_in`` 8 ns
+  after the edge and samples ``scan_out`` 8 ns before the next one, and the functional ports keep
+  their functional budgets.
+- ``reg_ack`` and ``reg_rdata`` come from ``clk_reg`` flops, so the register port's budget holds on
+  ``clk_reg`` alone.
+- The resets are asynchronous. The block bounds each one to its synchronizers at 12.2 ns and
+  checks no hold on them.
 
 Resets
 ------
 
-Hold each reset low for at least 320 ns while both clocks run. The pins are synchronized inside
-the block, so they may assert and release at any time, alone or together. A core reset keeps the
-tables and line banks and returns the engine to idle. A register port reset leaves the engine
-running. The SAFT engine interface, section Resets, gives the edges at which each takes effect.
+Each reset pin is synchronized inside the block, by 16 stages for ``rst_core_n`` in ``clk_core``
+and 3 stages for ``rst_reg_n`` in ``clk_reg``. You may assert and release either at any time, alone
+or together, while both clocks run. Hold each reset low for at least 320 ns (8 ``clk_reg``
+cycles), which covers both synchronizers of both domains and one full register handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Takes effect
+     - Effect
+   * - ``rst_core_n``
+     - At the 16th rising ``clk_core`` edge after it falls
+     - ``ain_ready`` and ``vox_valid`` are low, the engine is idle and the volume is discarded.
+       The registers take their reset values, and the tables and line banks keep their contents.
+       ``reg_ack`` does not rise while the core is in reset.
+   * - ``rst_reg_n``
+     - At the 3rd rising ``clk_reg`` edge after it falls
+     - ``reg_ack`` is low and a pending access is abandoned. The engine and both streams run on.
+
+No port accepts a transfer while the logic behind it is in reset. Each edge count can be one more
+when the first synchronizer stage misses the change. The SAFT engine interface, section Resets,
+gives the edges at which each reset ends and what happens to an access that was pending.
 
 Test mode and scan
 ------------------
@@ -105,60 +217,130 @@ Test mode and scan
    * - ``scan_en``
      - 1 during shift, 0 in function. It also opens every clock gate.
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - Chains 0 to 14, shifted by ``clk_core``
+     - Chains 0 to 14, shifted by ``clk_core``, of 716 or 717 flops each
    * - ``scan_in[15]``, ``scan_out[15]``
-     - Chain 15, shifted by ``clk_reg``
+     - Chain 15, shifted by ``clk_reg``, of 87 flops
 
-In shift mode both clocks run at 40 ns (25 MHz). The reset synchronizers are in the chains, so
-the tester controls the synchronized resets directly. The macros are outside the scan test, and
-the block contains no memory self-test. The chains are stitched in the layout, so ``scan_out``
-reads 0 in the RTL.
+The chain lengths are those of the scan-shift simulation of ``signoff_final_whole``. The reset
+synchronizers are in the chains, so the tester controls the synchronized resets directly. The
+macros are outside the scan test, and the block contains no memory self-test. The chains are
+stitched in the layout, so ``scan_out`` reads 0 in the RTL and in the synthesized netlist.
 
-Port budgets
-------------
+Power and IR drop
+-----------------
 
-The budgets below hold in func mode. The input delay is the time that the chip uses outside the
-block before a pin, and the output delay the time that it needs after a pin before its capturing
-edge. Both count from the mean clock arrival at the block's registers, so balance your clock tree
-with the block's insertion delay, which the Liberty view carries, at the registers that face the
-block.
+The block has one supply, ``VDD`` at 1.8 V with ``VSS``. Its supply pins are the ends of its met5
+straps on the west and east edges, each 1.6 um wide and 2 um deep. There are 13 ``VDD`` and 14
+``VSS`` straps, one every 150 um for each net, with the two nets 75 um apart. Connect both ends of
+every strap, because the grid is designed and measured fed from both edges.
+
+Inside, met1 follow-pin rails are strapped by met4 every 54.28 um and by the met5 straps, which
+cross the SRAMs and join the met4 rings of each macro.
+
+The specification limits the static drop to 3% of 1.8 V, 54 mV, on each rail, with 6 mW for each
+active SRAM. Sign-off measured at most 28.7 mV (1.60%) from the supply pins at 164 mW, the power of
+the workload run (``signoff_final_whole``), so the block uses 53% of its limit. The drops of the
+levels of a hierarchy add, so the drop of your grid up to these pins comes on top. If the chip
+holds the cells in this block to the same 3%, your grid may drop at most 25 mV (1.40%) up to the
+block's pins at this power.
+
+Keep-outs and routing blockages
+-------------------------------
+
+The LEF abstract obstructs the whole outline on li1 and met1 to met5, so you can neither place
+cells nor route wires over the block. Route to the pins from outside the outline, and join the
+grid only at the met5 strap ends. Inside, the SRAMs block met1 to met4, the block's met5 straps run
+over them, and no signal of the block uses met5, so a route across the block would meet the
+macros or the grid on every layer. The pins carry antenna gate and metal areas in the LEF, so that
+your router can protect the block's inputs.
+
+SRAM timing
+-----------
+
+The SRAMs have a typical Liberty view only (tt, 1.8 V, 25 C). The timing set-up moves their delays
+to each corner by the kit's standard-cell ratio, 1.696 to ss_100C_1v60 and 0.687 to ff_n40C_1v95,
+and then derates them like the cells. ``make check-derate`` holds these ratios to the installed kit.
+Every figure through an SRAM is therefore an estimate: the paths from and to the SRAM pins inside
+the block and the slack they leave, the arrivals at the SRAM clock pins, the block's Liberty views
+to the extent that such paths shape them, and the SRAM power in the drop analysis, which is the
+specification's 6 mW a macro.
+
+Views
+-----
+
+``make views`` builds every view into ``build/views``, and ``make check-views`` reads them back as
+the chip will. From a clean checkout the views need the whole layout flow. ``make sdc`` needs only
+the checkout.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 44 28
 
-   * - Interface
-     - Pins
-     - Clock
-     - Input delay
-     - Output delay
-   * - A-scan input
-     - ``ain_*``
-     - ``clk_core``
-     - 4.9 ns
-     - 4.9 ns
-   * - Voxel output
-     - ``vox_*``
-     - ``clk_core``
-     - 5.5 ns
-     - 5.5 ns
-   * - Register port
-     - ``reg_*``
-     - ``clk_reg``
-     - 20 ns
-     - 20 ns
+   * - Step at the chip
+     - Files in ``build/views``
+     - Make target
+   * - Floorplan, placement and routing
+     - ``saft.lef``
+     - ``make lef``
+   * - Timing with the block as a macro
+     - ``saft_ss_100C_1v60.lib`` for setup, with the aging derate, ``saft_tt_025C_1v80.lib``, and
+       ``saft_ff_n40C_1v95.lib`` for hold
+     - ``make lib``
+   * - Flat timing across the block
+     - ``saft.v`` with ``saft_max.spef`` (slow), ``saft_nom.spef`` (typical) and
+       ``saft_min.spef`` (fast), and the block's constraints below
+     - ``make netlist spef``
+   * - The block's constraints as signed off
+     - ``saft_func.sdc``, ``saft_shift.sdc``, ``derate.tcl``, ``transition.tcl``
+     - ``make sdc``
+   * - Gate-level simulation, equivalence and LVS
+     - ``saft.v``, the routed netlist with its scan chains, without fill and taps
+     - ``make netlist``
+   * - Equivalence with the RTL, and simulation before layout
+     - ``saft_synth.v``, the synthesized netlist, without scan chains
+     - ``make netlist``
+   * - GDS merge, DRC and LVS
+     - ``saft.gds``, with the SRAM and cell layouts merged
+     - ``make gds``
+   * - Clock trunks
+     - ``build/flow/trunk.txt``, every trunk net with its layers and widths
+     - ``make trunk-report``
 
-Each port is timed as driven by a ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF. ``reg_ack``
-and ``reg_rdata`` come from ``clk_reg`` flops. ``test_mode`` and ``scan_en`` are static in func
-mode, and the shift mode's budgets for the scan pins are set in its SDC.
+Load one corner a session when you time with the Liberty views. With several corners loaded, the
+fast view gets the slow corner's clock-to-output delays, which hides hold misses at the chip. Read
+each SPEF file in a session of its own or for its own corner, because a second file in the same
+place only adds to the first.
 
-Sign-off state
---------------
+The SDCs source the sign-off command's helper ``/opt/signoff/sdc.tcl``, which places the port
+budgets at the mean clock arrival, and ``derate.tcl``, which takes the corner from ``SIGNOFF_ROLE``
+or ``flow_corner`` (``slow``, ``typical`` or ``fast``). Outside sign-off, set ``flow_corner`` and
+set ``clock_tree_built`` to 1 before you read an SDC on the linked sign-off netlist, as
+``make check-views`` does.
 
-The block is not signed off. The last whole run (run record "Whole sign-off rebuilt
-from the sources") passed every check of the sign-off command but crossings, which was then fixed and passed
-alone. The project's own clock report fails at the slow corner with the aging derate: insertion
-5.87 ns against 3.5 ns and skew 0.74 ns against 0.6 ns. The floorplan check, the clock-trunk
-report, the scan shift and the reset simulation pass. Timing closes with the aging derate in both
-modes (setup +0.32 ns, hold +0.09 ns). The clock-trunk report finds no trunk net off met3 and met4
-or below double width, apart from the short segments within a few microns of each cell pin where
-the wire must drop to the pin. Figures that rest on the typical-only SRAM views remain estimates.
+In the GDS every pin is drawn on the metal's drawing datatype (20) as well as its pin datatype, with
+its label on datatype 5, so that your wires connect to it in DRC and LVS.
+
+Known limits and open items
+---------------------------
+
+- The block is not signed off. ``clk_core`` reaches its registers at up to 5.87 ns with 0.74 ns of
+  skew at the slow corner with the aging derate, against 3.5 ns and 0.6 ns. The clock tree is being
+  rebuilt, and the clock table and the views will change with it.
+- The Liberty views model func mode. Time shift mode at the chip flat, with ``saft.v``, the SPEF
+  files and ``saft_shift.sdc``.
+- The Liberty views leave out the block's exceptions with ``-through`` or ``-to``, so the reset
+  pins carry setup and hold arcs to both clocks as if they were synchronous. Time the resets as
+  asynchronous inputs at the chip, as the block does, with a bound and no hold check.
+- The hold arcs of the inputs are large at the slow corner (about 3.2 ns on ``ain_valid``),
+  because they carry the block's insertion delay. They hold only if your clock reaches the
+  registers that face the block at the block's mean arrival.
+- The SRAM figures are estimates (see SRAM timing).
+- The power of 164 mW is sign-off's figure for the workload run, against 100 mW in the plan. The
+  SRAMs count at the specification's 6 mW each.
+- The clock-trunk report counts wire within 2.5 um of the bounding box of a cell pin as the way
+  into that pin, because the clock pins of the cells are on li1 and met1. In run ``handoff_views``
+  that is 5,692 pieces on met1 to met4, reaching at most 1.98 um out of the pin and at most
+  1.41 um long. Every other trunk wire is on met3 and met4 at double width under a rule of double
+  spacing.
+- ``make check-views`` holds the views to one another and to the kit. It does not compare the
+  Liberty views' timing with flat timing of the netlist, and no chip has yet placed the block.
