@@ -526,7 +526,10 @@ Every net that drives a clock buffer or a clock gate counts as trunk, so the rul
 the trunk, the H-tree and also the nets from the taps down to the last buffer level. The nets
 from the last buffers and the clock gates to the sinks are not trunk. The clock-trunk report
 finds trunk nets by connectivity, from the clock ports through the buffers and gates, and lists
-each one's layers and width. None may leave met3 and met4 or fall below double width.
+each one's layers and width. None may leave met3 and met4 or fall below double width. The way
+into each cell pin is the exception, because the clock pins of the cells are on li1 and met1. The
+report takes wire within 2.5 um of a pin's bounding box as that way in, and states how much
+there is and how far it reaches.
 ``clk_reg`` enters on the south edge in the west channel and gets its own small tree under the
 same rule.
 

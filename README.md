@@ -27,7 +27,7 @@ late derate.
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
 | Clock insertion, `clk_core` | ≤ 3.5 ns | **5.87 ns** at ss with aging, 3.05 ns typical, 1.98 ns ff | make clock-report, signoff_final_whole |
 | Clock skew, `clk_core` | ≤ 0.6 ns | **0.74 ns** at ss with aging, 0.37 ns typical, 0.23 ns ff | make clock-report, signoff_final_whole |
-| Clock trunks | met3/met4, double width and spacing | 1,124 trunk nets, none off the rule away from pin access | make trunk-report, signoff_final_whole |
+| Clock trunks | met3/met4, double width and spacing | 1,124 trunk nets, none off the rule, with pin access at most 1.98 um out of its pin (allowance 2.5 um) | make trunk-report, signoff_final_whole, handoff_views |
 | Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | signoff_final_whole |
 | Static IR drop | 3% per rail | 1.60% (28.7 mV) at 164 mW | signoff_final_whole |
 | DRC, LVS, antennas | clean | clean | signoff_final_whole |
@@ -77,7 +77,10 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make ci-flow` | `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF and the floorplan check. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
 | `make picture` | The picture of the placed layout. |
-| `make signoff` | The flow to GDS, the hand-off views (`make views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the whole sign-off and the project's own checks: floorplan, clock report, trunk report, scan shift and reset simulation. |
+| `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty at the slow, typical and fast corners, the sign-off and synthesized netlists, SPEF and SDC, as [doc/integration.rst](doc/integration.rst) describes. |
+| `make check-views` | Reads every view back: the LEF and Liberty in a fresh router session, both netlists linked with the kit's cells, each SPEF and SDC on the sign-off netlist, and the GDS. `make check-views-bad` must fail on a LEF without a pin and on a cut SPEF. |
+| `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
+| `make signoff` | The flow to GDS, the hand-off views, the whole sign-off and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back and SRAM ratios. |
 
 `build/` holds every result and is not kept in git. Link it to a cache folder if you want results
 to survive a fresh checkout.
