@@ -95,7 +95,7 @@ check_views = VIEW_LEF=$(VIEW_DIR)/saft.lef $(1) $(ROUTE) $(2) scripts/check_vie
 CHECK_GDS = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(VIEW_DIR)/saft.gds -rd lef_file=$(VIEW_DIR)/saft.lef \
   -rd netlist_file=$(VIEW_DIR)/saft.v -rd macros="$(SRAMS)"
 SIGNOFF_NETLIST := VIEW_NETLIST=$(VIEW_DIR)/saft.v
-check-views: $(VIEW_FILES)
+check-views: $(VIEW_FILES) $(KIT_FILES)
 	$(call check_views,VIEW_LIBERTY="$(LIBERTY_VIEWS)",$(VIEW_DIR)/check_abstract.log)
 	$(call check_views,$(SIGNOFF_NETLIST) VIEW_CHAINS='scan_out*' VIEW_SPEF=$(VIEW_DIR)/saft_max.spef \
 	  VIEW_SDC=$(VIEW_DIR)/saft_func.sdc,$(VIEW_DIR)/check_func.log)
@@ -108,7 +108,7 @@ check-views: $(VIEW_FILES)
 
 # The read-back on a LEF without one pin and on a SPEF cut after half its nets, each of which must fail
 VIEW_BAD_DIR := build/views_bad
-check-views-bad: $(VIEW_FILES)
+check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	@mkdir -p $(VIEW_BAD_DIR)
 	python3 tests/cases/dropped_pin.py $(VIEW_DIR)/saft.lef $(VIEW_BAD_DIR)/saft.lef
 	python3 tests/cases/cut_spef.py $(VIEW_DIR)/saft_max.spef $(VIEW_BAD_DIR)/saft_max.spef
