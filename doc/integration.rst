@@ -331,8 +331,8 @@ Known limits and open items
 - The Liberty views leave out the block's exceptions with ``-through`` or ``-to``, so the reset
   pins carry setup and hold arcs to both clocks as if they were synchronous. Time the resets as
   asynchronous inputs at the chip, as the block does, with a bound and no hold check.
-- The hold arcs of the inputs are large at the slow corner (about 3.2 ns on ``ain_valid``),
-  because they carry the block's insertion delay. They hold only if your clock reaches the
+- The hold arcs of the inputs are large at the slow corner (about 3.2 ns on ``ain_valid`` in the
+  views of run ``handoff_views``), because they carry the insertion delay of the block. They hold only if your clock reaches the
   registers that face the block at the block's mean arrival.
 - The SRAM figures are estimates (see SRAM timing).
 - The power of 164 mW is sign-off's figure for the workload run, against 100 mW in the plan. The
