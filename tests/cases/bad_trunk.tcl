@@ -8,16 +8,16 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the first clock buffer behind the clk_core pin
+# Find the first clock buffer or inverter behind the clk_core pin
 set buffer NULL
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [regexp {__clkbuf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+  if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
     set buffer [$iterm getInst]
     break
   }
 }
 if {$buffer eq "NULL"} {
-  puts "bad trunk: no clock buffer on the clk_core net"
+  puts "bad trunk: no clock buffer or inverter on the clk_core net"
   exit 2
 }
 foreach iterm [$buffer getITerms] {
