@@ -17,49 +17,35 @@ proc microns {value} {
   expr {double($value) / $::dbu}
 }
 
-# Middle of a pin or an instance, in microns
+# Middle of a pin, in microns
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Find the bank rows, the gaps between banks and the lanes beside the tables
-set south_row {}
-set north_row {}
-set tables {}
+# Find the banks and the center band between the bank rows
+set south_row_top 0.0
+set north_row_bottom 1e9
+set macros {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $bank_master} {
-    if {[$inst getOrient] eq "MX"} {
-      lappend south_row $inst
-    } else {
-      lappend north_row $inst
-    }
-  } elseif {$master eq $table_master} {
-    lappend tables $inst
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set south_row_top [expr {max($south_row_top, [microns [$box yMax]])}]
+  } else {
+    set north_row_bottom [expr {min($north_row_bottom, [microns [$box yMin]])}]
   }
 }
-if {[llength $south_row] != 4 || [llength $north_row] != 4 || [llength $tables] != 2} {
-  error "cts: found [llength $south_row] and [llength $north_row] banks in the rows and [llength $tables] tables"
+if {[llength $macros] != 10 || $south_row_top == 0.0 || $north_row_bottom == 1e9} {
+  error "cts: found [llength $macros] macros and no bank rows"
 }
-proc west_first {a b} {
-  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-}
-set south_row [lsort -command west_first $south_row]
-set bank_array_west [microns [[[lindex $south_row 0] getBBox] xMin]]
-set bank_array_east [microns [[[lindex $south_row end] getBBox] xMax]]
-set south_row_top [microns [[[lindex $south_row 0] getBBox] yMax]]
-set north_row_bottom [microns [[[lindex $north_row 0] getBBox] yMin]]
-set table_bottom 1e9
-set table_top 0.0
-foreach table $tables {
-  set table_bottom [expr {min($table_bottom, [microns [[$table getBBox] yMin]])}]
-  set table_top [expr {max($table_top, [microns [[$table getBBox] yMax]])}]
-}
-set hub_x [expr {($bank_array_west + $bank_array_east) / 2}]
-set hub_y [expr {($south_row_top + $north_row_bottom) / 2}]
-set south_lane [expr {($south_row_top + $table_bottom) / 2}]
-puts [format "cts: hub at %.1f %.1f, south lane at %.1f" $hub_x $hub_y $south_lane]
+puts [format "cts: center band from %.1f to %.1f" $south_row_top $north_row_bottom]
 
 # Orientation of the rows at a height, from the first row there
 foreach row [$block getRows] {
@@ -72,6 +58,25 @@ proc row_orientation {y} {
   expr {(($y - [$::core yMin]) / $::row_step) % 2 ? "MX" : "R0"}
 }
 
+# Index the placed cells and the macros with their halos in bins of 50 um
+set bin_size [expr {round(50.0 * $dbu)}]
+proc add_to_bins {box} {
+  lassign $box x_low y_low x_high y_high
+  for {set bin_x [expr {$x_low / $::bin_size}]} {$bin_x <= $x_high / $::bin_size} {incr bin_x} {
+    for {set bin_y [expr {$y_low / $::bin_size}]} {$bin_y <= $y_high / $::bin_size} {incr bin_y} {
+      lappend ::taken($bin_x,$bin_y) $box
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [expr {[[$inst getMaster] isBlock] ? round($macro_halo * $dbu) : 0}]
+  add_to_bins [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
 # Place a cell on the nearest free sites of the rows around x y, inside the core and clear of
 # macros and their halos
 proc put_cell {inst x y} {
@@ -80,17 +85,12 @@ proc put_cell {inst x y} {
   set target_x [expr {round($x * $::dbu)}]
   set target_y [expr {round($y * $::dbu)}]
   set reach [expr {round(60.0 * $::dbu)}]
-  set taken {}
-  foreach other [$::block getInsts] {
-    if {[$other getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$other getBBox]
-    set halo [expr {[[$other getMaster] isBlock] ? round($::macro_halo * $::dbu) : 0}]
-    if {[$box xMax] + $halo > $target_x - $reach && [$box xMin] - $halo < $target_x + $reach &&
-        [$box yMax] + $halo > $target_y - $reach && [$box yMin] - $halo < $target_y + $reach} {
-      lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set nearby {}
+  for {set bin_x [expr {($target_x - $reach) / $::bin_size}]} {$bin_x <= ($target_x + $reach) / $::bin_size} {incr bin_x} {
+    for {set bin_y [expr {($target_y - $reach) / $::bin_size}]} {$bin_y <= ($target_y + $reach) / $::bin_size} {incr bin_y} {
+      if {[info exists ::taken($bin_x,$bin_y)]} {
+        lappend nearby {*}$::taken($bin_x,$bin_y)
+      }
     }
   }
   set best {}
@@ -110,7 +110,7 @@ proc put_cell {inst x y} {
         continue
       }
       set free 1
-      foreach box $taken {
+      foreach box $nearby {
         if {$cell_x < [lindex $box 2] && $cell_x + $width > [lindex $box 0] &&
             $cell_y < [lindex $box 3] && $cell_y + $::row_step > [lindex $box 1]} {
           set free 0
@@ -118,7 +118,7 @@ proc put_cell {inst x y} {
         }
       }
       if {$free} {
-        set best [list $cell_x $cell_y $row]
+        set best [list $cell_x $cell_y]
         set best_distance $distance
       }
     }
@@ -126,10 +126,11 @@ proc put_cell {inst x y} {
   if {$best eq {}} {
     error "cts: no free sites within 60 um of [format {%.1f %.1f} $x $y] for [$inst getName]"
   }
-  lassign $best cell_x cell_y row
+  lassign $best cell_x cell_y
   $inst setOrient [row_orientation $cell_y]
   $inst setLocation $cell_x $cell_y
   $inst setPlacementStatus FIRM
+  add_to_bins [list $cell_x $cell_y [expr {$cell_x + $width}] [expr {$cell_y + $::row_step}]]
 }
 
 # Place a cell at x y for the legalizer, which moves it to free sites nearby
@@ -142,39 +143,59 @@ proc drop_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Add a clock buffer at x y, driven by a net, and return the net that it drives
-# The net takes the node's name and the buffer the name with _buffer added, because a net and an
+# Input and output pin of a one-input clock cell
+proc cell_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no $direction pin"
+}
+
+# Add a clock cell at x y, driven by a net, and return the net that it drives
+# The net takes the node's name and the cell the name with _driver added, because a net and an
 # instance of one name make the parasitics file ambiguous.
-set clock_master [$db findMaster $clock_buffer]
 set clock_cells {}
-proc clock_stage {name x y input {place put_cell} {master ""}} {
-  set inst [odb::dbInst_create $::block [expr {$master eq "" ? $::clock_master : $master}] ${name}_buffer]
+proc clock_cell {name master x y input {place put_cell}} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_driver]
   $place $inst $x $y
-  [$inst findITerm A] connect $input
+  [cell_pin $inst input] connect $input
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
-  [$inst findITerm X] connect $net
+  [cell_pin $inst output] connect $net
   lappend ::clock_cells $inst
   return $net
 }
 
-# Split items {name x y} into groups of at most size items and span microns, halving along the
-# wider spread
+# Move sink pins onto a net
+proc move_sinks {items net} {
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Split items {object x y} into groups of at most size items and span microns
+# Each cut goes across the wider spread at the item count that leaves groups of equal size.
 proc split_groups {items size span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] == 1 || ([llength $items] <= $size && $spread_x + $spread_y <= $span)} {
+  set count [llength $items]
+  if {$count == 1 || ($count <= $size && $spread_x + $spread_y <= $span)} {
     return [list $items]
   }
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set cut [expr {max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts)))}]
   set sorted [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-    [split_groups [lrange $sorted $half end] $size $span]
+  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_groups [lrange $sorted $cut end] $size $span]
 }
 
-# Middle of a group of items {name x y}
+# Middle of a group of items {object x y}
 proc group_center {items} {
   set x 0.0
   set y 0.0
@@ -185,9 +206,24 @@ proc group_center {items} {
   list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
 }
 
+# Move a point that falls on a macro or its halo to the nearest free row above or below it
+proc off_macros {x y} {
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    set low [expr {[microns [$box yMin]] - $::macro_halo - $::row_height}]
+    set high [expr {[microns [$box yMax]] + $::macro_halo + $::row_height}]
+    if {$x > [microns [$box xMin]] - $::macro_halo && $x < [microns [$box xMax]] + $::macro_halo && $y > $low && $y < $high} {
+      set moved [expr {$y - $low < $high - $y ? $low : $high}]
+      puts [format "cts: point %.0f %.0f lies on %s, moved to %.0f" $x $y [$inst getName] $moved]
+      return [list $x $moved]
+    }
+  }
+  list $x $y
+}
+
 # Copy each clock gate until no copy drives more than gate_fanout registers
-# A gate that drives more would need a buffer behind it to keep its edge sharp, one more stage
-# than the registers without a gate have. The copies share the enable and the scan enable.
+# A gate that drives more would need a buffer behind it to keep its edge sharp, one more level
+# than the other registers have. The copies share the enable and the scan enable.
 set gate_master [$db findMaster $clock_gate]
 set gates {}
 foreach inst [$block getInsts] {
@@ -222,11 +258,7 @@ foreach gate $gates {
       set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
-      foreach item $group {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      move_sinks $group $net
       incr copies
     }
     drop_cell $copy {*}[group_center $group]
@@ -235,10 +267,105 @@ foreach gate $gates {
 global_connect
 puts "cts: [llength $gates] clock gates, $copies copies added, each drives $gate_fanout registers at most"
 
-# Build the trunk from the clock pin up the west channel and along the south lane
-# It carries no tap on its way, so that every branch starts from the hub at the same time.
+# Sort the sinks of clk_core into gates, ungated registers and SRAM clock pins
 set clock_net [[$block findBTerm clk_core] getNet]
-set root_sinks [$clock_net getITerms]
+set gate_pins {}
+set register_pins {}
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend sram_pins [list $iterm {*}[pin_center $iterm]]
+  } elseif {[string match *__sdlclkp_* [$master getName]]} {
+    lappend gate_pins [list $iterm {*}[pin_center $iterm]]
+  } else {
+    lappend register_pins [list $iterm {*}[pin_center $iterm]]
+  }
+}
+puts "cts: [llength $gate_pins] gates, [llength $register_pins] ungated registers, [llength $sram_pins] SRAM clock pins"
+
+# Give each group of ungated registers a leaf buffer, and each SRAM clock pin one beside it
+# A leaf is {pins x y kind}. Gates are leaves of their own.
+set leaves {}
+foreach item $gate_pins {
+  lappend leaves [list [list $item] [lindex $item 1] [lindex $item 2] gate]
+}
+foreach group [split_groups $register_pins $register_leaf_size $register_leaf_span] {
+  lappend leaves [list $group {*}[group_center $group] registers]
+}
+set reach [expr {$macro_halo + 2 * $row_height}]
+foreach item $sram_pins {
+  lassign $item iterm x y
+  set macro [[$iterm getInst] getBBox]
+  set gaps [list [expr {$x - [microns [$macro xMin]]}] [expr {[microns [$macro xMax]] - $x}] \
+    [expr {$y - [microns [$macro yMin]]}] [expr {[microns [$macro yMax]] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[microns [$macro xMin]] - $reach}] }
+    1 { set x [expr {[microns [$macro xMax]] + $reach}] }
+    2 { set y [expr {[microns [$macro yMin]] - $reach}] }
+    3 { set y [expr {[microns [$macro yMax]] + $reach}] }
+  }
+  lappend leaves [list [list $item] $x $y sram]
+}
+
+# Fit the H-tree to the leaves of the center band, inside the quantiles of their positions
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
+}
+set xs {}
+set ys {}
+foreach leaf $leaves {
+  lassign $leaf pins x y kind
+  if {$kind ne "sram" && $y > $south_row_top && $y < $north_row_bottom} {
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set region_west [quantile $xs $region_quantile]
+set region_east [quantile $xs [expr {1.0 - $region_quantile}]]
+set region_south [quantile $ys $region_quantile]
+set region_north [quantile $ys [expr {1.0 - $region_quantile}]]
+set hub_x [expr {($region_west + $region_east) / 2}]
+set hub_y [expr {($region_south + $region_north) / 2}]
+set region_width [expr {$region_east - $region_west}]
+set region_height [expr {$region_north - $region_south}]
+puts [format "cts: register region %.0f to %.0f by %.0f to %.0f, hub at %.0f %.0f" \
+  $region_west $region_east $region_south $region_north $hub_x $hub_y]
+
+# Split the leaves between the register branch and the macro branch
+# Leaves in the center band and SRAM pins inside the register region go to the H-tree. The
+# other SRAM pins and the outer bands go to the macro branch.
+set register_leaves {}
+set macro_leaves {}
+foreach leaf $leaves {
+  lassign $leaf pins x y kind
+  if {$kind eq "sram"} {
+    set inside [expr {$x > $region_west && $x < $region_east && $y > $region_south && $y < $region_north}]
+  } else {
+    set inside [expr {$y > $south_row_top && $y < $north_row_bottom}]
+  }
+  if {$inside} {
+    lappend register_leaves $leaf
+  } else {
+    lappend macro_leaves $leaf
+  }
+}
+puts "cts: [llength $register_leaves] leaves on the register branch, [llength $macro_leaves] on the macro branch"
+
+# Build the trunk from the clock pin up the west channel and along the lane south of the tables
+# It carries no tap on its way, so that both branches start at the same time. Its stages are
+# inverters, an even count.
+set table_bottom 1e9
+set bank_array_west 1e9
+foreach inst $macros {
+  set box [$inst getBBox]
+  set bank_array_west [expr {min($bank_array_west, [microns [$box xMin]])}]
+  if {[[$inst getMaster] getName] eq $table_master} {
+    set table_bottom [expr {min($table_bottom, [microns [$box yMin]])}]
+  }
+}
+set south_lane [expr {($south_row_top + $table_bottom) / 2}]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {max([microns [$pin_box xMin]], [microns [$core xMin]])}]
 set pin_y [microns [$core yMin]]
@@ -249,10 +376,12 @@ set path_length 0.0
 foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
   set path_length [expr {$path_length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
-set stages [expr {max(1, round($path_length / $trunk_stage_length))}]
-set stage_length [expr {$path_length / $stages}]
+if {$trunk_stages % 2} {
+  error "cts: the trunk needs an even number of inverters"
+}
+set stage_length [expr {$path_length / $trunk_stages}]
 set net $clock_net
-for {set stage 0} {$stage < $stages} {incr stage} {
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
   set left [expr {$stage * $stage_length}]
   foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
     set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
@@ -264,119 +393,234 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     }
     set left [expr {$left - $leg}]
   }
-  set net [clock_stage clock_trunk_$stage $x $y $net]
+  set stage_input $net
+  set net [clock_cell clock_trunk_$stage $clock_inverter {*}[off_macros $x $y] $net]
 }
-set trunk_net [clock_stage clock_hub $hub_x $hub_y $net]
-puts [format "cts: trunk of %.0f um in %d stages of %.0f um" $path_length $stages $stage_length]
+set trunk_end $net
 
-# Move a point that falls on a macro or its halo up or down to the nearer free row
-proc off_macros {x y} {
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set low [expr {[microns [$box yMin]] - $::macro_halo - $::row_height}]
-    set high [expr {[microns [$box yMax]] + $::macro_halo + $::row_height}]
-    if {$x > [microns [$box xMin]] - $::macro_halo && $x < [microns [$box xMax]] + $::macro_halo && $y > $low && $y < $high} {
-      set moved [expr {$y - $low < $high - $y ? $low : $high}]
-      puts [format "cts: H-tree point %.0f %.0f lies on %s, moved to %.0f" $x $y [$inst getName] $moved]
-      return [list $x $moved]
-    }
+
+# Give the east half of the H-tree and the macro branch last trunk stages of their own beside the
+# last one, so that each drives one long wire and at most two hub inverters
+set second_trunk_end [clock_cell clock_trunk_east $clock_inverter {*}[off_macros $x $y] $stage_input]
+set macro_trunk_end [clock_cell clock_trunk_macro $clock_inverter {*}[off_macros $x $y] $stage_input]
+puts [format "cts: trunk of %.0f um in %d inverters of %.0f um" $path_length $trunk_stages $stage_length]
+
+# Build the H-tree of the register branch
+# Four hub inverters each drive one arm of the first level. Every level below puts an inverter
+# at each end of its four arms, so that every tap point lies the same wire length from the hub.
+set nodes {}
+foreach sign_x {-1 1} {
+  foreach sign_y {-1 1} {
+    set name clock_hub_[expr {$sign_x < 0 ? "west" : "east"}]_[expr {$sign_y < 0 ? 0 : 1}]
+    set hub_net [clock_cell ${name}_root $clock_inverter [expr {$hub_x + $sign_x * 2 * $row_height}] \
+      [expr {$hub_y + $sign_y * $row_height}] [expr {$sign_x < 0 ? $trunk_end : $second_trunk_end}]]
+    lappend nodes [list $name [expr {$hub_x + $sign_x * $region_width / 4}] [expr {$hub_y + $sign_y * $region_height / 4}] $hub_net]
   }
-  list $x $y
 }
-
-# Build the H-tree from the hub
-# Each level puts a buffer at every offset of its arms, four ways or two, so that every tap lies
-# the same length of wire from the hub.
-set nodes [list [list clock_hub $hub_x $hub_y $trunk_net]]
-set tap_length 0.0
-foreach level $htree_levels {
-  lassign $level arm_x arm_y
-  set offsets {}
-  foreach sign_x [expr {$arm_x > 0 ? {-1 1} : {0}}] {
-    foreach sign_y [expr {$arm_y > 0 ? {-1 1} : {0}}] {
-      lappend offsets [list [expr {$sign_x * $arm_x}] [expr {$sign_y * $arm_y}]]
-    }
-  }
+set taps {}
+set tap_drivers {}
+for {set level 1} {$level <= $htree_levels} {incr level} {
+  set arm_x [expr {$region_width / pow(2, $level + 2)}]
+  set arm_y [expr {$region_height / pow(2, $level + 2)}]
   set next {}
   foreach node $nodes {
-    lassign $node name x y net
+    lassign $node name x y input
+    if {$level == $htree_levels} {
+      lappend taps $node
+      continue
+    }
+    set net [clock_cell $name $clock_inverter {*}[off_macros $x $y] $input]
+    if {$level == $htree_levels - 1} {
+      lappend tap_drivers [lindex $clock_cells end]
+    }
     set branch 0
-    foreach offset $offsets {
-      lassign [off_macros [expr {$x + [lindex $offset 0]}] [expr {$y + [lindex $offset 1]}]] branch_x branch_y
-      lappend next [list ${name}_$branch $branch_x $branch_y [clock_stage ${name}_$branch $branch_x $branch_y $net]]
-      incr branch
+    foreach sign_x {-1 1} {
+      foreach sign_y {-1 1} {
+        lappend next [list ${name}_$branch [expr {$x + $sign_x * $arm_x}] [expr {$y + $sign_y * $arm_y}] $net]
+        incr branch
+      }
     }
   }
   set nodes $next
-  set tap_length [expr {$tap_length + $arm_x + $arm_y}]
 }
-puts [format "cts: %d taps, each %.0f um of H-tree from the hub" [llength $nodes] $tap_length]
+puts "cts: [llength $taps] taps"
 
-# Group the sinks of clk_core into leaf clusters, gates and registers apart
-# A net that drives gates is a trunk net and keeps to met3 and met4. The registers' nets are
-# handed to the tree builder, which adds the level that the gates themselves give the others.
-set gate_sinks {}
-set register_sinks {}
-foreach iterm $root_sinks {
-  if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gate_sinks [list $iterm {*}[pin_center $iterm]]
-  } else {
-    lappend register_sinks [list $iterm {*}[pin_center $iterm]]
-  }
-}
-set leaf_master [$db findMaster $leaf_buffer]
-set clusters {}
-foreach group [split_groups $gate_sinks $gate_cluster_size $leaf_span] {
-  lappend clusters [list gates $group {*}[group_center $group]]
-}
-foreach group [split_groups $register_sinks $register_cluster_size $leaf_span] {
-  lappend clusters [list registers $group {*}[group_center $group]]
-}
-
-# Share the clusters out between the taps, nearest first, no tap over its share
-# The clusters that lose most by going elsewhere choose first.
-set share [expr {int(ceil($tap_share * [llength $clusters] / [llength $nodes]))}]
+# Share the register leaves out between the taps, nearest first, no tap over its share
+# The leaves that lose most by going elsewhere choose first.
+set share [expr {int(ceil($tap_share * [llength $register_leaves] / [llength $taps]))}]
 set ranked {}
-foreach cluster $clusters {
-  lassign $cluster kind group x y
-  set distances [lsort -real [lmap node $nodes {expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}}]]
-  lappend ranked [list [expr {[lindex $distances 1] - [lindex $distances 0]}] $cluster]
+foreach leaf $register_leaves {
+  lassign $leaf pins x y kind
+  set distances [lsort -real [lmap tap $taps {expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}}]]
+  lappend ranked [list [expr {[lindex $distances 1] - [lindex $distances 0]}] $leaf]
 }
-foreach node $nodes {
-  set tap_load([lindex $node 0]) 0
+foreach tap $taps {
+  set tap_leaves([lindex $tap 0]) {}
 }
-set register_nets {}
-set leaf_count 0
 foreach entry [lsort -real -index 0 -decreasing $ranked] {
-  lassign [lindex $entry 1] kind group x y
+  set leaf [lindex $entry 1]
+  lassign $leaf pins x y kind
   set nearest ""
   set distance 1e12
-  foreach node $nodes {
-    set here [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
-    if {$here < $distance && $tap_load([lindex $node 0]) < $share} {
+  foreach tap $taps {
+    set here [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]
+    if {$here < $distance && [llength $tap_leaves([lindex $tap 0])] < $share} {
       set distance $here
-      set nearest $node
+      set nearest [lindex $tap 0]
     }
   }
-  incr tap_load([lindex $nearest 0])
-  set net [clock_stage clock_leaf_$leaf_count $x $y [lindex $nearest 3] drop_cell $leaf_master]
-  foreach item $group {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  if {$kind eq "registers"} {
-    lappend register_nets [$net getName]
-  }
-  incr leaf_count
+  lappend tap_leaves($nearest) $leaf
 }
-puts "cts: $leaf_count leaf clusters, at most $share on a tap"
-foreach node $nodes {
-  puts [format "cts: tap %s at %.0f %.0f drives %d clusters" [lindex $node 0] [lindex $node 1] [lindex $node 2] $tap_load([lindex $node 0])]
+
+# Hang the leaves on a driving net
+# A gate is its own leaf cell. Groups of registers and SRAM pins get a leaf buffer.
+set leaf_count 0
+proc hang_leaf {leaf net} {
+  lassign $leaf pins x y kind
+  if {$kind eq "gate"} {
+    move_sinks $pins $net
+    return [[lindex $pins 0 0] getInst]
+  }
+  set master [expr {$kind eq "sram" ? $::sram_leaf_buffer : $::register_leaf_buffer}]
+  set place [expr {$kind eq "sram" ? "put_cell" : "drop_cell"}]
+  set leaf_net [clock_cell clock_leaf_$::leaf_count $master $x $y $net $place]
+  move_sinks $pins $leaf_net
+  incr ::leaf_count
+  return [lindex $::clock_cells end]
 }
+
+# Give the leaves of nearly empty tap points to the nearest well-filled one
+# A tap with a handful of leaves comes far ahead of the others even at its weakest size.
+foreach tap $taps {
+  lassign $tap name x y input
+  set count [llength $tap_leaves($name)]
+  if {$count == 0 || $count >= $tap_minimum} {
+    continue
+  }
+  set nearest ""
+  set distance 1e12
+  foreach other $taps {
+    set here [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
+    if {[lindex $other 0] ne $name && [llength $tap_leaves([lindex $other 0])] >= $tap_minimum && $here < $distance} {
+      set distance $here
+      set nearest [lindex $other 0]
+    }
+  }
+  lappend tap_leaves($nearest) {*}$tap_leaves($name)
+  set tap_leaves($name) {}
+  puts "cts: tap point $name gives its $count leaves to $nearest"
+}
+
+# Put each tap in the middle of its leaves and hang the leaves on it
+# The arm to the tap then changes length a little, while the tap's own net, the heaviest of the
+# tree, gets shorter. A tap point with more than tap_split leaves gets two taps, each with the
+# leaves of one half.
+set balanced {}
+set tap_leaf_cells {}
+foreach tap $taps {
+  lassign $tap name x y input
+  set count [llength $tap_leaves($name)]
+  if {$count == 0} {
+    continue
+  }
+  set halves [expr {$count > $tap_split ? [split_groups $tap_leaves($name) [expr {($count + 1) / 2}] 1e9] : [list $tap_leaves($name)]}]
+  set half 0
+  foreach group $halves {
+    set net [clock_cell ${name}[expr {$half ? "_$half" : ""}] $clock_inverter {*}[off_macros {*}[group_center $group]] $input]
+    lappend balanced [list [lindex $clock_cells end] $tap_sizes]
+    foreach leaf $group {
+      lappend tap_leaf_cells [hang_leaf $leaf $net]
+    }
+    incr half
+  }
+}
+set tap_count [llength $balanced]
+foreach inst $tap_drivers {
+  lappend balanced [list $inst $tap_sizes]
+}
+foreach inst $tap_leaf_cells {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $buffer_sizes $master] >= 0} {
+    lappend balanced [list $inst $buffer_sizes]
+  } else {
+    lappend balanced [list $inst $gate_sizes]
+  }
+}
+
+# Find the mouths of the bank gaps on the center-band side
+# The west channel and the gap east of each bank each get one group of macro leaves, whose
+# buffer stands at the mouth. Wires to the outer band run down the gap.
+set mouths {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set east [microns [$box xMax]]
+  set next [microns [$core xMax]]
+  foreach other $macros {
+    set other_west [microns [[$other getBBox] xMin]]
+    if {[[$other getMaster] getName] eq $bank_master && $other_west > $east && $other_west < $next &&
+        [$other getOrient] eq [$inst getOrient]} {
+      set next $other_west
+    }
+  }
+  set mouth_y [expr {[$inst getOrient] eq "MX" ? $south_row_top + $macro_halo + 2 * $row_height : $north_row_bottom - $macro_halo - 2 * $row_height}]
+  lappend mouths [list [expr {($east + $next) / 2}] $mouth_y]
+  if {[microns [$box xMin]] == $bank_array_west} {
+    lappend mouths [list $channel_x $mouth_y]
+  }
+}
+
+# Group the macro leaves by the nearest mouth, the outer band apart from the center band
+foreach mouth $mouths {
+  foreach band {inner outer} {
+    set group_leaves($mouth,$band) {}
+  }
+}
+foreach leaf $macro_leaves {
+  lassign $leaf pins x y kind
+  set nearest ""
+  set distance 1e12
+  foreach mouth $mouths {
+    set here [expr {abs([lindex $mouth 0] - $x) + abs([lindex $mouth 1] - $y)}]
+    if {$here < $distance} {
+      set distance $here
+      set nearest $mouth
+    }
+  }
+  set band [expr {$y > $south_row_top && $y < $north_row_bottom ? "inner" : "outer"}]
+  lappend group_leaves($nearest,$band) $leaf
+}
+
+# Build the macro branch
+# Each group gets two buffers, M0 beside the hub on the end of the trunk and M1 in the middle of
+# its leaves, so that every group has a long wire of its own. The small input of the buffers
+# keeps the load on the trunk low.
+set macro_groups {}
+foreach mouth $mouths {
+  foreach band {inner outer} {
+    if {[llength $group_leaves($mouth,$band)] > 0} {
+      lappend macro_groups $group_leaves($mouth,$band)
+    }
+  }
+}
+set group_count 0
+foreach group $macro_groups {
+  lassign [group_center $group] x y
+  set side [expr {$x < $hub_x ? -1 : 1}]
+  set near_net [clock_cell clock_macro_$group_count $clock_buffer \
+    [expr {$hub_x + $side * 4 * $row_height}] [expr {$hub_y + 2 * $row_height}] $macro_trunk_end]
+  lappend balanced [list [lindex $clock_cells end] $buffer_sizes]
+  set group_net [clock_cell clock_macro_${group_count}_group $clock_buffer {*}[off_macros $x $y] $near_net]
+  lappend balanced [list [lindex $clock_cells end] $buffer_sizes]
+  foreach leaf $group {
+    set inst [hang_leaf $leaf $group_net]
+    lappend balanced [list $inst [expr {[lindex $leaf 3] eq "gate" ? $gate_sizes : $buffer_sizes}]]
+  }
+  incr group_count
+}
+puts "cts: $leaf_count leaf buffers, $group_count macro groups"
 
 # Legalize the gates and leaf buffers and hold the scripted tree in place
 global_connect
@@ -386,22 +630,27 @@ check_placement -verbose
 foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst $clock_cells {$inst getName}]
 
-# Let the tree builder add the leaf level of the registers and the tree of clk_reg
-clock_tree_synthesis -clk_nets [concat $register_nets clk_reg] -buf_list $leaf_buffers \
-  -root_buf $clock_buffer -max_skew $leaf_max_skew -max_sink_slew $leaf_sink_slew -apply_ndr none
+# Let the tree builder build the tree of clk_reg
+clock_tree_synthesis -clk_nets clk_reg -buf_list $reg_tree_buffers -root_buf $clock_buffer \
+  -max_skew $reg_tree_max_skew -max_sink_slew $reg_tree_sink_slew -apply_ndr none
 
-# Delay the leaf buffers that the tree reaches early
-# Leaves whose registers are reached more than half a delay step ahead of the latest leaf, on
-# average, get a chain of small clock buffers in front, so that gated and plain registers and
-# near and far taps line up.
+# Give every trunk net double width and double spacing on met3 and met4
+# The rule goes on before the balance, so that the estimates price the wider wire.
+create_ndr -name clock_trunk -width [list met3:met4 *$trunk_rule_width] -spacing [list met3:met4 *$trunk_rule_spacing]
+set trunk [trunk_nets]
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: [llength $trunk] trunk nets with the double rule"
+
+# Mean arrival at the sinks below a cell, through any clock cells on the way
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc mean_sink_arrival {net} {
+proc mean_sink_arrival {inst} {
   set total 0.0
   set count 0
-  set queue [list $net]
+  set queue [list [[cell_pin $inst output] getNet]]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -410,11 +659,7 @@ proc mean_sink_arrival {net} {
         continue
       }
       if {[clock_cell_input $iterm]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
+        lappend queue [[cell_pin [$iterm getInst] output] getNet]
         continue
       }
       set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
@@ -426,39 +671,79 @@ proc mean_sink_arrival {net} {
   }
   expr {$count > 0 ? $total / $count : 0.0}
 }
-set leaf_arrivals {}
+
+# Whether a cell drives only clock buffers and inverters, whose inputs are no clock pins
+# The transition at clock pins is held to 150 ps at the typical corner, elsewhere to the limit.
+proc drives_only_clock_cells {inst} {
+  foreach iterm [[[cell_pin $inst output] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {__clk(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Balance the taps and the macro branch by cell size
+# The target is the median tap. A cell whose sinks come earlier or later than the window around
+# it tries each weaker or stronger size and keeps the one that brings its sinks nearest the
+# target within the slew limit. A weaker cell can also come earlier, because the stage before it
+# then sees less load, so every size is tried.
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set arrivals {}
+  foreach entry $balanced {
+    lappend arrivals [mean_sink_arrival [lindex $entry 0]]
+  }
+  set target [quantile [lrange $arrivals 0 [expr {$tap_count - 1}]] 0.5]
+  set changes 0
+  foreach entry $balanced arrival $arrivals {
+    lassign $entry inst sizes
+    if {abs($arrival - $target) <= $balance_window} {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    set kept $original
+    set best_error [expr {abs($arrival - $target)}]
+    set slew_limit [expr {[string match *__sdlclkp_* $kept] || [string match clock_leaf* [$inst getName]] ? $balance_sink_slew : $balance_slew}]
+    if {[drives_only_clock_cells $inst]} {
+      set slew_limit $balance_inner_slew
+    }
+    set output [get_pins [$inst getName]/[[[cell_pin $inst output] getMTerm] getName]]
+    set slew_limit [expr {max($slew_limit, [get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+    foreach size $sizes {
+      if {$size eq [[$inst getMaster] getName]} {
+        continue
+      }
+      replace_cell [$inst getName] $size
+      set error [expr {abs([mean_sink_arrival $inst] - $target)}]
+      set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+      if {$error < $best_error - 0.01 && $slew <= $slew_limit} {
+        set best_error $error
+        set kept $size
+      }
+    }
+    replace_cell [$inst getName] $kept
+    if {$kept ne $original} {
+      incr changes
+    }
+  }
+  puts [format "cts: balance round %d, target %.3f ns, from %.3f to %.3f ns, %d cells resized" $round \
+    $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $changes]
+  if {$changes == 0} {
+    break
+  }
+}
 foreach inst $clock_cells {
-  if {[string match clock_leaf_* [$inst getName]]} {
-    lappend leaf_arrivals [list $inst [mean_sink_arrival [[$inst findITerm X] getNet]]]
-  }
+  $inst setPlacementStatus PLACED
 }
-set target [tcl::mathfunc::max {*}[lmap item $leaf_arrivals {lindex $item 1}]]
-set delay_master [$db findMaster $delay_buffer]
-set delays 0
-foreach item $leaf_arrivals {
-  lassign $item inst arrival
-  unset_dont_touch [$inst getName]
-  set steps [expr {int(round(($target - $arrival) / $delay_step))}]
-  set location [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]
-  for {set step 0} {$step < $steps} {incr step} {
-    insert_buffer -buffer_cell $delay_buffer -load_pins [list [$inst getName]/A] -location $location \
-      -buffer_name [$inst getName]_delay$step -net_name [$inst getName]_delayed$step
-    set_dont_touch [$inst getName]_delay$step
-    incr delays
-  }
-  set_dont_touch [$inst getName]
-}
-puts [format "cts: the latest leaf reaches its registers at %.2f ns on average, %d delay buffers added" $target $delays]
 detailed_placement
 check_placement
-
-# Give every trunk net double width and double spacing on met3 and met4
-create_ndr -name clock_trunk -width [list met3:met4 *$trunk_rule_width] -spacing [list met3:met4 *$trunk_rule_spacing]
-set trunk [trunk_nets]
-foreach net $trunk {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
 }
-puts "cts: [llength $trunk] trunk nets with the double rule"
+set_dont_touch [lmap inst $clock_cells {$inst getName}]
 
 # Time with the built tree at both corners
 set clock_tree_built 1

@@ -50,10 +50,12 @@ set table_master_db [[dict get $tables 0] getMaster]
 set table_width [expr {double([$table_master_db getWidth]) / $dbu}]
 set table_height [expr {double([$table_master_db getHeight]) / $dbu}]
 
-# Columns of the bank rows, flush with the east core edge
-# The west channel takes what is left, for the clock entry and the clk_reg logic.
+# Columns of the bank rows, each with a gap on its east side
+# The gap east of the last column lets port 1's addr1[6:2], low on the bank's east side, take a
+# short route from the center band. The west channel takes what is left, for the clock entry and
+# the clk_reg logic.
 set columns {}
-set x [expr {$core_right - $bank_width}]
+set x [expr {$core_right - $bank_gap - $bank_width}]
 for {set column 3} {$column >= 0} {incr column -1} {
   set columns [linsert $columns 0 [on_grid_x $x]]
   set x [expr {$x - $bank_gap - $bank_width}]
@@ -109,9 +111,9 @@ foreach {bank inst} $banks {
 # Keep soft blockages at both mouths of each bank gap
 # The placer would fill the gaps, whose ends then overflow with the port 1 wires.
 foreach row_y [list $south_y $north_y] {
-  for {set column 0} {$column < 3} {incr column} {
+  for {set column 0} {$column < 4} {incr column} {
     set left [expr {[lindex $columns $column] + $bank_width + $macro_halo}]
-    set right [expr {[lindex $columns [expr {$column + 1}]] - $macro_halo}]
+    set right [expr {$column < 3 ? [lindex $columns [expr {$column + 1}]] - $macro_halo : $core_right}]
     foreach {low high} [list $row_y [expr {$row_y + $gap_mouth_depth}] \
         [expr {$row_y + $bank_height - $gap_mouth_depth}] [expr {$row_y + $bank_height}]] {
       create_blockage -region [list $left $low $right $high] -soft

@@ -29,8 +29,11 @@ if {$band_low <= 0.0 || $band_high >= 1e9 || $band_high <= $band_low} {
 }
 puts [format "pins: center band %.1f to %.1f um, west channel %.1f um" $band_low $band_high $west_channel]
 
-# Put the core clock at the southwest corner
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -force_to_die_boundary
+# Put the core clock at the southwest corner and clk_reg beside it, both on a trunk layer
+# The clock roots are trunk nets, which keep to met3 and met4 from the pin on. Both pins lie
+# between the met4 straps of the grid.
+place_pin -pin_name clk_core -layer $clock_pin_layer -location [list $clock_pin_offset 0] -force_to_die_boundary
+place_pin -pin_name clk_reg -layer $clock_pin_layer -location [list $reg_clock_pin_offset 0] -force_to_die_boundary
 
 # Put the A-scan input on the west edge and the voxel output on the east edge
 set_io_pin_constraint -pin_names [get_ports {ain_data[*] ain_valid ain_ready}] \
@@ -38,10 +41,10 @@ set_io_pin_constraint -pin_names [get_ports {ain_data[*] ain_valid ain_ready}] \
 set_io_pin_constraint -pin_names [get_ports {vox_data[*] vox_valid vox_ready}] \
   -region right:$band_low-$band_high
 
-# Put the register port, clk_reg and the resets on the south edge below the west channel
+# Put the register port and the resets on the south edge below the west channel
 set port_start [expr {$clock_pin_offset + 20.0}]
 set port_end [expr {max($west_channel, $port_start + 300.0)}]
-set_io_pin_constraint -pin_names [get_ports {rst_core_n clk_reg rst_reg_n reg_*}] \
+set_io_pin_constraint -pin_names [get_ports {rst_core_n rst_reg_n reg_*}] \
   -region bottom:$port_start-$port_end
 
 # Spread the test pins along the rest of the south edge

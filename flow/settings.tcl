@@ -33,7 +33,7 @@ set frozen_core_height 2045.44
 # Macros
 # The outer bands hold the port 1 read registers, the gaps let their wires reach the center.
 set outer_band 100.0
-set bank_gap 80.0
+set bank_gap 72.4
 set table_gap 80.0
 set macro_halo 10.0
 set gap_mouth_depth 60.0
@@ -41,7 +41,9 @@ set gap_mouth_depth 60.0
 # Pins
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+set clock_pin_layer met4
 set clock_pin_offset 20.0
+set reg_clock_pin_offset 45.0
 
 # Power grid
 set rail_width 0.48
@@ -72,26 +74,47 @@ set scan_pin_margin 20.0
 set scan_pin_pitch 1.84
 
 # Clock tree
-# The trunk runs untapped from the clock pin to the middle of the bank array, and the H-tree
-# branches from there two, four, four and two ways, to 64 taps. Gates drive at most gate_fanout
-# registers, so that their edges meet the clock slew limit without a buffer behind them.
+# Two inverters carry the clock from the pin to the middle of the register region. There an
+# inverter H-tree of three levels below two hub inverters reaches 64 taps, and a branch of three
+# buffer levels reaches the SRAM clock pins and the outer bands. Every sink hangs on a leaf cell,
+# a clock gate with at most gate_fanout registers or a buffer of about the same delay.
 set clock_start [expr {[info exists ::env(CLOCK_START)] ? $::env(CLOCK_START) : "8_stitch"}]
+set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate sky130_fd_sc_hd__sdlclkp_4
-set trunk_stage_length 1300.0
-set htree_levels {{425.0 0.0} {212.0 250.0} {106.0 125.0} {53.0 0.0}}
+set trunk_stages 2
+set htree_levels 3
+set region_quantile 0.03
 set gate_fanout 10
 set gate_span 100.0
-set gate_cluster_size 16
-set register_cluster_size 48
-set leaf_span 500.0
+set register_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set register_leaf_size 16
+set register_leaf_span 100.0
+set sram_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set tap_share 1.1
-set leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set delay_buffer sky130_fd_sc_hd__clkbuf_2
-set delay_step 0.2
-set leaf_max_skew 0.15
-set leaf_sink_slew 0.22
+set tap_minimum 8
+set tap_split 40
+
+# Balance by cell size
+# Taps and macro-branch cells that reach their sinks early get a weaker cell, late ones a
+# stronger one, in rounds, until each lies within balance_window of the target.
+# The clock delay buffers at the slow end let a leaf near the root wait for the far ones.
+set tap_sizes {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set buffer_sizes {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set balance_rounds 6
+set balance_window 0.06
+set balance_slew 0.3
+set balance_inner_slew 0.45
+set balance_sink_slew 0.28
+set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+
+# Tree of clk_reg, from the tree builder
+set reg_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set reg_tree_max_skew 0.15
+set reg_tree_sink_slew 0.22
 set trunk_layers met3-met4
 set trunk_rule_width 2
 set trunk_rule_spacing 2
