@@ -4,7 +4,9 @@ SAFT engine verification
 The engine is verified by one self-checking testbench, ``tb/saft_tb.sv``, that drives only the
 ports of ``saft`` and compares every voxel port word with the output of a reference model. The
 model, ``model/saft_model.py``, was written from the interface specification alone, and so was the
-testbench. Neither uses the RTL's package or internal signals.
+testbench. Neither uses the RTL's package or internal signals. One rule of the register map cannot
+be reached from the ports, so a small testbench of the register file alone, ``tb/saft_regs_tb.sv``,
+covers it (see Register file testbench).
 
 Reference model
 ---------------
@@ -326,6 +328,41 @@ buffer, no room kept for the peak word, an acknowledge let through during a core
 word too many, the larger depth on a peak tie, and held address flops reloaded by the port reset
 during a long table write. Each made the run that aims at it fail.
 
+Register file testbench
+-----------------------
+
+When the engine sets a STATUS flag in the same cycle as a write of 1 clears it, the flag must stay
+set. The top-level testbench cannot place a register write in a chosen ``clk_core`` cycle, because
+the request crosses a synchronizer, so ``tb/saft_regs_tb.sv`` drives ``saft_regs`` directly on
+its core-side access port and its event inputs.
+
+It checks DONE, DROPPED and HELD alone first: each is set by its event (``volume_done``, a write to
+N while ``busy``, ``held_event``) and cleared by a write of 1. Then, for DONE and for HELD, set and
+clear beforehand, it writes 1 to the flag and raises the flag's event for one cycle at each of the
+first seven rising edges after the request. The edge at which the acknowledge rises is the edge
+that takes the write, so the flag must read 1 afterwards exactly when the event came at that edge
+or later. Last, it clears DONE while HELD is raised at each of the same edges, and HELD must stay
+set. DROPPED is set only by an access, and the port serves one access at a time, so it never
+meets a clear. The run fails unless at least four trials put the event on the edge of the clear,
+and it prints each of them.
+
+``make test`` runs it in the four-state simulator of ``tools/tools.mk`` with the clock gate model
+of ``tb/models``, and passes on the line ``REGS UNIT PASS`` with exit status 0. ``make
+test-regs-bad``, which ``make test`` also runs, builds a copy of ``saft_regs`` in ``build/unit``
+whose clear wins over an event in the same cycle, and passes only when the testbench fails on it:
+
+.. code-block:: text
+
+   ERROR at 1471.1 ns: DONE clear before, event at edge 112, clear taken at edge 112: STATUS reads 00000000, expected 00000002
+   ERROR at 3057.1 ns: DONE set before, event at edge 242, clear taken at edge 242: STATUS reads 00000000, expected 00000002
+   ERROR at 4655.3 ns: HELD clear before, event at edge 373, clear taken at edge 373: STATUS reads 00000000, expected 00000008
+   ERROR at 6241.3 ns: HELD set before, event at edge 503, clear taken at edge 503: STATUS reads 00000000, expected 00000008
+   the register file testbench failed the copy whose clear wins, as it must
+
+On the RTL the testbench passes, with four trials on the edge of the clear. It also builds and
+passes in Verilator. The signoff command does not run it, because its own benches must drive the
+top level, so it adds nothing to the coverage and mutant figures below.
+
 Coverage, mutants and gate-level runs
 -------------------------------------
 
@@ -341,8 +378,16 @@ of these checks alone, since each takes a few minutes:
    signoff run signoff/saft.toml --only gatesim -j 6
 
 The first column below is the twelve runs as first written, the second the runs with the volumes
-added to r1_position and r2_jump since. The gate-level figures are for the synthesized netlist of
-the current RTL and the final netlist written from the routed layout.
+added to r1_position and r2_jump since. The coverage and mutant figures of the second column were
+repeated unchanged at commit 1c75b06 by the run ``signoff_closure`` (run record Mutant closure),
+which also passed the bench check with 16 of 16 items:
+
+.. code-block:: sh
+
+   signoff run signoff/saft.toml --only bench,coverage,mutants -j 4 --out build/signoff_closure
+
+The gate-level figures are for the synthesized netlist of the current RTL and the final netlist
+written from the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -409,27 +454,52 @@ them:
      - Every class read enough words a position to fill its slots before the next position.
      - r1_position, STEP = 0 volume
 
-The other four survive, because they change no word at the ports and no figure that the
-specification bounds:
+Four survive, the same four in the run of commit 6f1c3d7 and in ``signoff_closure``. Each was
+worked against the specification, and none changes a word at the ports or a figure that the
+specification bounds. The numbers are those of the signoff command's draw.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Mutant
-     - Effect
-   * - Stream 4 (dx = 1, dy = -2) does not free slot 3 when the head passes its word while bit 2
-       of the needed word is set.
+     - Effect, and why no test from the specification catches it
+   * - 21: stream 4 (dx = 1, dy = -2) does not free slot 3 when the head passes its word while
+       bit 2 of the needed word is set.
      - The slot is freed at the next position, so the stream works with three slots for part of a
-       position. The slope125 line time moves from 2,139 to 2,144 cycles.
-   * - Bank 5 reads on port 0 whenever the row of dy = 3 requests port 0.
+       position and the head waits more often. Lines get slower also within the throughput
+       guarantee (every held class time rising at most 1.25 samples a depth): 2,089 to 2,237
+       cycles in the N = 4 volume of small, 2,139 to 2,144 in slope125, and up to 2,271 in a
+       search of legal delay tables (run record Mutant closure). The specification bounds a line
+       only by 2,400 cycles there, and neither the engine nor this mutant came near it in any
+       legal case tried (2,195 and 2,271 cycles at most).
+   * - 91: bank 5 reads on port 0 whenever the row of dy = 3 requests port 0.
      - The extra read uses the address of the row that reads bank 5, or 0, and no tag waits for
-       its data, so the crossbar never takes it. A fill write keeps its address and data.
-   * - Stream 9 (dx = 1, dy = -1) requests nothing in the cycle after its pointer jumps forward.
-     - Each jump costs one cycle.
-   * - Stream 25 (dx = 0, dy = 2) never moves its pointer forward to the head's need.
-     - The stream requests every word of the class at each position and drops the stale ones on
-       arrival. Its words come later, and no line of the workload or slope125 gets slower.
+       its data. Its word reaches the bank's read register no earlier than the edge at which the
+       crossbar takes the word of the read before it, so the crossbar never takes it, and a fill
+       write keeps its address and data. Only the power of the macro changes, and the
+       specification states none.
+   * - 95: stream 9 (dx = 1, dy = -1) requests nothing in the cycle after its pointer jumps
+       forward.
+     - The pointer jumps when the head's need passes the words already requested, which in the
+       runs happened only in volumes whose class times rise by more than 1.25 samples a depth.
+       Each jump then costs a cycle: the N = 4 volume of r2_jump with STEP = 20.0 goes from 3,055
+       to 3,092 cycles a line. The specification states only that such volumes give the correct
+       output, more slowly. Within the guarantee no line changed in 24 legal delay tables.
+   * - 101: stream 25 (dx = 0, dy = 2) never moves its pointer forward to the head's need.
+     - The stream then requests every word of its class at each position and drops the stale ones
+       on arrival. This too acts only where the pointer would jump: the steep N = 4 volume of
+       r2_jump goes from 3,383 to 3,389 cycles a line, and no line changed in 24 legal delay
+       tables.
+
+The bench holds no assertion on internal signals, such as one that every bank read is taken by a
+waiting tag or that a granted word lands in its stream buffer within the 5 cycles of the
+specification. The signoff command's bench may not reach inside the design, and its mutants check
+runs the bench on a flattened netlist without the RTL's own assertions, so no such assertion could
+catch a mutant. None of the four changes the latency of a granted request either. Only a
+specification that bounds the line time more tightly than 2,400 cycles for class times below 1.25
+samples a depth would catch mutant 21, and only one that bounds the line time of steeper volumes
+would catch mutants 95 and 101. The interface specification gives neither.
 
 Every run passes on both netlists from seeds 1 to 3 and from all ones (24 of 24 items). A run on
 the final netlist takes seven to nine times its RTL time, 132 s for the twelve runs from one
@@ -440,8 +510,9 @@ The layout now names the buffers apart, and the check passes.
 What is not covered
 -------------------
 
-- A STATUS flag set by the engine in the same cycle as a write of 1 clears it must stay set. A
-  testbench outside the engine cannot place a write in that cycle, so this rule is not tested.
+- A STATUS flag set by the engine in the same cycle as a write of 1 clears it is tested on the
+  register file alone, not through the ports of the engine. The signoff command's coverage and
+  mutants checks do not run that testbench.
 - The allowance of one more edge when a synchronizer's first stage misses a reset pin change is
   not exercised, since the pins change away from the clock edges.
 - Test mode and scan shift are not simulated by this testbench. ``test_mode`` and ``scan_en``
@@ -449,8 +520,8 @@ What is not covered
   netlist instead, and the four-state reset simulation (``make reset-sim``) checks that no control
   output or SRAM control pin is unknown after both resets, on the RTL and the synthesized netlist.
 - Logic that only changes how fast words are fetched is checked only through the line times of
-  workload and slope125, which stay well below the limit. Three surviving mutants are of this
-  kind (see above).
+  workload and slope125 against 2,400 cycles, which they stay well below. Three of the four
+  surviving mutants are of this kind, and the fourth adds a read that no output uses (see above).
 - The rows of dy = -3 and dy = 3 hold one stream each, whose request is granted in the cycle
   after it is made, so the withdrawal of a request that turned stale never acts there.
 - The head never waits for a record from the delay generator, so that branch of the stream fetch

@@ -11,3 +11,4 @@ route_signals_met4,working tree,detailed route,0.30,0.00,0.03,177,0,,"slack at g
 signoff_first_whole,working tree,signoff,0.336,0.00,0.076,202,2,600150,"balanced leaves, insertion 5.82 ns, skew 0.64 ns; FAIL: equiv and rtl (web0, netlist older than the RTL), crossings, antenna (1 net), drc (npc.2 x2), electrical (scan enable slew), record; see signoff_first_whole.rst"
 signoff_padded_o21ai,working tree,signoff,0.379,0.00,0.096,340,3,601297,"rebuilt from the sources with diodes at shared SRAM inputs, scan enable repair and o21ai_0 padding; FAIL: drc only (npc.2 x3, each at an and2_0), crossings open; see signoff_final_whole.rst"
 signoff_final_whole,working tree,signoff,0.321,0.00,0.092,241,0,598510,"and2_0 padded too; SIGNOFF OPEN, 28 checks passed, crossings open; clk_core insertion 5.87 ns, skew 0.74 ns at ss (clock report fails, pending); trunk report passes 1124 nets; see signoff_final_whole.rst"
+mutants_closure,1c75b06,function checks,,,,,,,"bench 16 of 16, line_cycles 2060 (largest 2139); coverage 99.7% lines, 99.6% branches; mutants 29 of 30 and 17 of 20, survivors 21, 91, 95 and 101 kept with reasons; register file testbench passes and fails its faulty copy; see mutants_closure.rst"

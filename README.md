@@ -34,8 +34,8 @@ late derate.
 | Cells | about 36,000 (ceiling 72,000) | 38,991 synthesized | trial_synthesis, 24d188b |
 | Start utilization | 46% | 46.02% | placed_trial |
 | Outline | 1.6:1 | die 3,309.24 x 2,067.20 µm, core 3,274.28 x 2,045.44 µm | placed_trial |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | signoff coverage, 6f1c3d7 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff mutants, 6f1c3d7 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | signoff_closure, 1c75b06 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, four survivors with their reasons in the verification document | signoff_closure, 1c75b06 |
 | Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | signoff_final_whole |
 | Scan shift | every chain | 16 chains pass (716 or 717 flops, 87 on clk_reg) | make scan-shift, signoff_final_whole |
 | Four-state reset | no unknown control output | 0 unknown of 5,298 values, RTL and netlist | make reset-sim, signoff_final_whole |
@@ -72,7 +72,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, and `signoff run --only lock,design,bench,coverage,mutants`. This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), and `signoff run --only lock,design,bench,coverage,mutants`. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
 | `make ci-flow` | `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF and the floorplan check. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
