@@ -50,8 +50,106 @@ check_placement
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
-check_antennas -report_file $flow_dir/eco_antennas.txt
 puts [format "eco: setup slack %.3f ns, hold slack %.3f ns after repair, on the old parasitics of untouched nets" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Narrow pieces of trunk wire away from the pins of their net
+# The router narrows a trunk wire to the default width where the double spacing would fail, which
+# happens beside the via stacks of the met4 straps. A piece counts when no double-width shape of
+# its net contains it and it lies farther than trunk_repair_reach from every pin of the net.
+proc narrow_trunk_pieces {} {
+  set tech [ord::get_db_tech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($::trunk_repair_reach * $dbu)}]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set pieces {}
+  foreach net [trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set wide {}
+    set narrow {}
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni {met3 met4}} {
+        continue
+      }
+      set rect [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {min([$shape getDX], [$shape getDY]) >= $::trunk_rule_width * [$layer getWidth]} {
+        lappend wide $rect
+      } else {
+        lappend narrow $rect
+      }
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        lappend pins [$pin getBBox]
+      }
+    }
+    foreach piece $narrow {
+      lassign $piece layer x0 y0 x1 y1
+      set inside 0
+      foreach cover $wide {
+        lassign $cover cover_layer a b c d
+        if {$cover_layer eq $layer && $a <= $x0 && $b <= $y0 && $c >= $x1 && $d >= $y1} {
+          set inside 1
+          break
+        }
+      }
+      set near 0
+      foreach pin $pins {
+        if {$x1 > [$pin xMin] - $reach && $x0 < [$pin xMax] + $reach && $y1 > [$pin yMin] - $reach && $y0 < [$pin yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$inside && !$near} {
+        lappend pieces [list $net $layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      }
+    }
+  }
+  return $pieces
+}
+
+# Route the nets with narrow trunk pieces again, with a small blockage over each piece
+# The blockages keep the new route off the spot that narrowed the old one, and go once the nets
+# are routed.
+set block [ord::get_db_block]
+set blockage_half [expr {round($trunk_repair_blockage / 2 * [$block getDbUnitsPerMicron])}]
+for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
+  set pieces [narrow_trunk_pieces]
+  puts "eco: round $round, [llength $pieces] narrow trunk pieces"
+  if {[llength $pieces] == 0} {
+    break
+  }
+  set blockages {}
+  set nets [dict create]
+  foreach piece $pieces {
+    lassign $piece net layer x y
+    puts [format "eco: %s narrows on %s at %.2f %.2f" [$net getName] [$layer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    lappend blockages [odb::dbObstruction_create $block $layer [expr {$x - $blockage_half}] [expr {$y - $blockage_half}] \
+      [expr {$x + $blockage_half}] [expr {$y + $blockage_half}]]
+    dict set nets [$net getName] $net
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+check_antennas -report_file $flow_dir/eco_antennas.txt
 
 write_db $flow_dir/11_eco.odb
