@@ -400,7 +400,7 @@ set trunk_end $net
 
 
 # Give the east half of the H-tree and the macro branch last trunk stages of their own beside the
-# last one, so that each drives one long wire and at most two hub inverters
+# last one, so that each drives one long wire and at most two hub inverters or a few macro groups
 set second_trunk_end [clock_cell clock_trunk_east $clock_inverter {*}[off_macros $x $y] $stage_input]
 set macro_trunk_end [clock_cell clock_trunk_macro $clock_inverter {*}[off_macros $x $y] $stage_input]
 puts [format "cts: trunk of %.0f um in %d inverters of %.0f um" $path_length $trunk_stages $stage_length]
@@ -595,8 +595,10 @@ foreach leaf $macro_leaves {
 
 # Build the macro branch
 # Each group gets two buffers, M0 beside the hub on the end of the trunk and M1 in the middle of
-# its leaves, so that every group has a long wire of its own. The small input of the buffers
-# keeps the load on the trunk low.
+# its leaves, so that every group has a long wire of its own, which M0 drives at full size. The small input of the buffers
+# keeps the load on the trunk low. A group farther than macro_stage_length from the hub gets an
+# inverter halfway and an inverter for M1, which keep the edge on the long wire within the clock
+# transition limit at about the delay of the one buffer.
 set macro_groups {}
 foreach mouth $mouths {
   foreach band {inner outer} {
@@ -609,14 +611,22 @@ set group_count 0
 foreach group $macro_groups {
   lassign [group_center $group] x y
   set side [expr {$x < $hub_x ? -1 : 1}]
+  set distance [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
+  set far [expr {$distance > $macro_stage_length}]
   set near_net [clock_cell clock_macro_$group_count $clock_buffer \
     [expr {$hub_x + $side * 4 * $row_height}] [expr {$hub_y + 2 * $row_height}] $macro_trunk_end]
-  lappend balanced [list [lindex $clock_cells end] $buffer_sizes]
-  set group_net [clock_cell clock_macro_${group_count}_group $clock_buffer {*}[off_macros $x $y] $near_net]
-  lappend balanced [list [lindex $clock_cells end] $buffer_sizes]
+  if {$far} {
+    set across [expr {min(abs($x - $hub_x), $distance / 2)}]
+    set middle_x [expr {$hub_x + ($x < $hub_x ? -$across : $across)}]
+    set middle_y [expr {$hub_y + ($y < $hub_y ? -1 : 1) * ($distance / 2 - $across)}]
+    set near_net [clock_cell clock_macro_${group_count}_middle $clock_inverter {*}[off_macros $middle_x $middle_y] $near_net]
+  }
+  set group_net [clock_cell clock_macro_${group_count}_group [expr {$far ? $clock_inverter : $clock_buffer}] \
+    {*}[off_macros $x $y] $near_net]
+  lappend balanced [list [lindex $clock_cells end] [expr {$far ? $tap_sizes : $buffer_sizes}] $balance_macro_offset]
   foreach leaf $group {
     set inst [hang_leaf $leaf $group_net]
-    lappend balanced [list $inst [expr {[lindex $leaf 3] eq "gate" ? $gate_sizes : $buffer_sizes}]]
+    lappend balanced [list $inst [expr {[lindex $leaf 3] eq "gate" ? $gate_sizes : $buffer_sizes}] $balance_macro_offset]
   }
   incr group_count
 }
@@ -672,6 +682,64 @@ proc mean_sink_arrival {inst} {
   expr {$count > 0 ? $total / $count : 0.0}
 }
 
+# Move leaves from late taps to early ones nearby
+# A tap whose sinks come late by more than migrate_window gives its farthest leaves, a few a
+# round, to the nearest tap that comes early. The late tap gets lighter and the early one heavier,
+# which sizing alone can do only for the early one.
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set taps_placed [lmap entry [lrange $balanced 0 [expr {$tap_count - 1}]] {lindex $entry 0}]
+for {set round 1} {$round <= $migrate_rounds} {incr round} {
+  set tap_arrival [dict create]
+  foreach tap $taps_placed {
+    dict set tap_arrival $tap [mean_sink_arrival $tap]
+  }
+  set target [quantile [dict values $tap_arrival] 0.5]
+  set moved 0
+  foreach tap $taps_placed {
+    if {[dict get $tap_arrival $tap] <= $target + $migrate_window} {
+      continue
+    }
+    lassign [cell_center $tap] tap_x tap_y
+    set leaves {}
+    foreach iterm [[[cell_pin $tap output] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [cell_center [$iterm getInst]] x y
+        lappend leaves [list $iterm [expr {abs($x - $tap_x) + abs($y - $tap_y)}] $x $y]
+      }
+    }
+    foreach leaf [lrange [lsort -real -index 1 -decreasing $leaves] 0 [expr {$migrate_leaves - 1}]] {
+      lassign $leaf iterm distance x y
+      set nearest ""
+      set best 1e18
+      foreach other $taps_placed {
+        if {[dict get $tap_arrival $other] >= $target} {
+          continue
+        }
+        lassign [cell_center $other] other_x other_y
+        set here [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$here < $best && $here < $distance + round($migrate_reach * $dbu)} {
+          set best $here
+          set nearest $other
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[cell_pin $nearest output] getNet]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: migration round %d, target %.3f ns, %d leaves moved" $round $target $moved]
+  if {$moved == 0} {
+    break
+  }
+}
+
 # Whether a cell drives only clock buffers and inverters, whose inputs are no clock pins
 # The transition at clock pins is held to 150 ps at the typical corner, elsewhere to the limit.
 proc drives_only_clock_cells {inst} {
@@ -687,7 +755,8 @@ proc drives_only_clock_cells {inst} {
 }
 
 # Balance the taps and the macro branch by cell size
-# The target is the median tap. A cell whose sinks come earlier or later than the window around
+# The target is the median tap, and balance_macro_offset later for the macro branch, whose long
+# wires are estimated closer to their routed delay than the taps' nets. A cell whose sinks come earlier or later than the window around
 # it tries each weaker or stronger size and keeps the one that brings its sinks nearest the
 # target within the slew limit. A weaker cell can also come earlier, because the stage before it
 # then sees less load, so every size is tried.
@@ -699,13 +768,14 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set target [quantile [lrange $arrivals 0 [expr {$tap_count - 1}]] 0.5]
   set changes 0
   foreach entry $balanced arrival $arrivals {
-    lassign $entry inst sizes
-    if {abs($arrival - $target) <= $balance_window} {
+    lassign $entry inst sizes offset
+    set aim [expr {$target + ($offset eq "" ? 0.0 : $offset)}]
+    if {abs($arrival - $aim) <= $balance_window} {
       continue
     }
     set original [[$inst getMaster] getName]
     set kept $original
-    set best_error [expr {abs($arrival - $target)}]
+    set best_error [expr {abs($arrival - $aim)}]
     set slew_limit [expr {[string match *__sdlclkp_* $kept] || [string match clock_leaf* [$inst getName]] ? $balance_sink_slew : $balance_slew}]
     if {[drives_only_clock_cells $inst]} {
       set slew_limit $balance_inner_slew
@@ -717,7 +787,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         continue
       }
       replace_cell [$inst getName] $size
-      set error [expr {abs([mean_sink_arrival $inst] - $target)}]
+      set error [expr {abs([mean_sink_arrival $inst] - $aim)}]
       set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
       if {$error < $best_error - 0.01 && $slew <= $slew_limit} {
         set best_error $error

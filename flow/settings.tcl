@@ -91,6 +91,7 @@ set register_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set register_leaf_size 16
 set register_leaf_span 100.0
 set sram_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set macro_stage_length 1200.0
 set tap_share 1.1
 set tap_minimum 8
 set tap_split 40
@@ -106,10 +107,15 @@ set buffer_sizes {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s2
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set balance_rounds 6
 set balance_window 0.06
+set balance_macro_offset 0.08
+set migrate_rounds 4
+set migrate_window 0.08
+set migrate_leaves 3
+set migrate_reach 60.0
 set balance_slew 0.3
 set balance_inner_slew 0.45
-set balance_sink_slew 0.28
-set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set balance_sink_slew 0.2
+set gate_sizes {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 
 # Tree of clk_reg, from the tree builder
 set reg_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
