@@ -55,10 +55,10 @@ puts [format "eco: setup slack %.3f ns, hold slack %.3f ns after repair, on the 
 
 # Narrow pieces of trunk wire away from the pins of their net
 # The router narrows a trunk wire to the default width where the double spacing would fail, which
-# happens beside the via stacks of the met4 straps. A piece counts when no double-width shape of
-# its net contains it and it lies farther than trunk_repair_reach from every pin of the net.
+# happens beside the via stacks of the met4 straps and on some ways into a pin. A piece counts
+# when no double-width shape of its net contains it and it reaches farther than
+# trunk_repair_reach out of the nearest pin box of its net. Each piece comes with that reach.
 proc narrow_trunk_pieces {} {
-  set tech [ord::get_db_tech]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($::trunk_repair_reach * $dbu)}]
   set shape [odb::dbShape]
@@ -105,26 +105,26 @@ proc narrow_trunk_pieces {} {
           break
         }
       }
-      set near 0
+      set out 1e18
       foreach pin $pins {
-        if {$x1 > [$pin xMin] - $reach && $x0 < [$pin xMax] + $reach && $y1 > [$pin yMin] - $reach && $y0 < [$pin yMax] + $reach} {
-          set near 1
-          break
-        }
+        set out [expr {min($out, max(0, [$pin xMin] - $x0, $x1 - [$pin xMax], [$pin yMin] - $y0, $y1 - [$pin yMax]))}]
       }
-      if {!$inside && !$near} {
-        lappend pieces [list $net $layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      if {!$inside && $out > $reach} {
+        lappend pieces [list $net $layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $out]
       }
     }
   }
   return $pieces
 }
 
-# Route the nets with narrow trunk pieces again, with a small blockage over each piece
-# The blockages keep the new route off the spot that narrowed the old one, and go once the nets
-# are routed.
+# Route the nets with narrow trunk pieces again, holding the other trunk nets
+# A piece far from every pin gets a small blockage over it, which keeps the new route off the spot
+# that narrowed the old one. A way into a pin that was narrowed too far is routed again as it is,
+# with another seed, since a blockage there could close the pin. The blockages go once the nets
+# are routed. The other trunk nets are held, so that the router does not move them aside.
 set block [ord::get_db_block]
-set blockage_half [expr {round($trunk_repair_blockage / 2 * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set blockage_half [expr {round($trunk_repair_blockage / 2 * $dbu)}]
 for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
   set pieces [narrow_trunk_pieces]
   puts "eco: round $round, [llength $pieces] narrow trunk pieces"
@@ -134,18 +134,29 @@ for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
   set blockages {}
   set nets [dict create]
   foreach piece $pieces {
-    lassign $piece net layer x y
-    puts [format "eco: %s narrows on %s at %.2f %.2f" [$net getName] [$layer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    lappend blockages [odb::dbObstruction_create $block $layer [expr {$x - $blockage_half}] [expr {$y - $blockage_half}] \
-      [expr {$x + $blockage_half}] [expr {$y + $blockage_half}]]
+    lassign $piece net layer x y out
+    puts [format "eco: %s narrows on %s at %.2f %.2f, %.2f um out of its pins" [$net getName] [$layer getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($out) / $dbu}]]
+    if {$out > $blockage_half + round($trunk_repair_reach * $dbu)} {
+      lappend blockages [odb::dbObstruction_create $block $layer [expr {$x - $blockage_half}] [expr {$y - $blockage_half}] \
+        [expr {$x + $blockage_half}] [expr {$y + $blockage_half}]]
+    }
     dict set nets [$net getName] $net
   }
+  set held {}
+  foreach net [trunk_nets] {
+    if {![dict exists $nets [$net getName]]} {
+      lappend held [$net getName]
+    }
+  }
+  set_dont_touch [get_nets $held]
   global_route -start_incremental
   dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1 -or_seed $round
+  unset_dont_touch [get_nets $held]
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }

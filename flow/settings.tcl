@@ -146,7 +146,7 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set eco_hold_margin 0.02
 set trunk_repair_reach 2.5
 set trunk_repair_blockage 3.0
-set trunk_repair_rounds 3
+set trunk_repair_rounds 5
 
 # Cells kept a site apart from their neighbours
 # The npc of these cells, beside some neighbours, leaves gaps under the 0.27 um that npc.2 asks.
