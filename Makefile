@@ -74,7 +74,10 @@ $(FLOW_DIR)/%.odb:
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/7_place.odb
+# The stage writes these files too. The recipe makes make read their dates again, without which
+# the views behind them were not rebuilt after the stage ran.
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_place.odb
+	@test -f $@
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/placed.png

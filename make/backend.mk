@@ -20,7 +20,10 @@ $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/$(CLOCK_START).odb $(call hash,flow/cts.tcl $
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_cts.odb $(call hash,flow/route.tcl) $(SETTINGS)
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/route_max.spef $(call hash,flow/eco.tcl) $(SETTINGS)
 $(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/11_eco.odb $(call hash,flow/finish.tcl) $(SETTINGS)
+# The stage writes these files too. The recipe makes make read their dates again, without which
+# the views behind them were not rebuilt after the stage ran.
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_finish.odb
+	@test -f $@
 cts: $(FLOW_DIR)/9_cts.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/11_eco.odb
