@@ -6,7 +6,8 @@ the block implementation specification and the plan. They worked concrete cases 
 by step, recomputed its budgets, and reported only faults that they could show with a failing
 case. R1 to R10 are the findings of the Hohhot-SAFT design review of the architecture plan. R11
 to R14 come from a second review of the revised plan. R15 records a later
-change of the arbitration. The plan carries every fix below.
+change of the arbitration. R16 to R22 come from a review of the clock plan that replaced the first
+clock tree, by a reviewer who had no part in it. The plan carries every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +134,56 @@ change of the arbitration. The plan carries every fix below.
      - change
      - Checked against the one-cycle limit by reasoning. Placed timing will show it.
      - placed timing run, sign-off timing in run signoff_final_whole, testbench run workload
+   * - R16
+     - The macro branch's loads were taken from path lengths, not net lengths. The east ``M1``
+       buffer drives five ``M2`` buffers over a 3,259 um net (0.51 pF, not 0.20 pF), and a gap
+       group drives six leaf cells over 1,032 um. Recomputed at ss with the derate, the chain
+       reaches the SRAM pins at 3.78 ns and the port 1 read registers at 3.92 ns, with 0.78 ns of
+       slew after ``M1``, against 2.59 ns on the register branch.
+     - high
+     - Each group of macro leaves gets its own long wire: a ``clkbuf_16`` beside the hub on its
+       own last trunk stage, and a buffer in the middle of the group. A group farther than
+       1,200 um gets an inverter halfway and an inverter in place of the group buffer.
+     - clock report and routed stage arrivals in run clock_tree_final
+   * - R17
+     - Registers outside the H-tree's region (fill path and table registers in the west, class
+       sum and output in the east, port 0 read registers beside the macros) lie up to 1,124 um
+       from the nearest tap. Reached by a tap net, they add 0.21 ns of insertion and break the
+       clock-pin transition at the typical corner.
+     - high
+     - The region is fitted to the 3% and 97% quantiles of the leaf positions, taps sit in the
+       middle of their leaves, leaves in the bank rows and outer bands hang on the macro branch,
+       and late taps hand their farthest leaves to early taps nearby.
+     - clock report in run clock_tree_final, sign-off check clocks
+   * - R18
+     - Hold at SRAM inputs: with the SRAM clock 1.1 ns after the registers that drive its
+       address and data pins, a register-to-pin path with no logic misses hold by 0.77 ns at ss
+       and 0.32 ns at ff.
+     - high
+     - Both branches are balanced to one target, and the SRAM clock pins come within the clock
+       skew of the registers.
+     - sign-off hold timing at ss and ff, clock report in run clock_tree_final
+   * - R19
+     - The 150 ps transition at the typical corner holds at every clock pin, so the nets of the
+       leaf cells bound their size. A leaf cell weakened to balance the tree breaks it.
+     - medium
+     - Balancing keeps each leaf cell's transition at the slow corner under 0.2 ns on placement
+       parasitics, and never uses the weakest clock gate.
+     - sign-off check clocks, which judges the register clock pins
+   * - R20
+     - ``clk0`` of banks 0 and 4 lies on the west edge and faces the west channel, not a bank gap,
+       so it had no group.
+     - low
+     - The west channel is a mouth of its own for grouping.
+     - clock report in run clock_tree_final
+   * - R21
+     - A clock gate with 10 registers reaches them about 0.11 ns later than a ``clkbuf_8`` with
+       20 ungated registers on the same tap, which the skew budget left out.
+     - low
+     - Ungated leaves take 16 registers at most, and every leaf cell is balanced by size.
+     - clock report in run clock_tree_final
+   * - R22
+     - The root net started on the met2 clock pin, off the trunk layers.
+     - low
+     - ``clk_core`` and ``clk_reg`` pins are on met4, between the straps of the grid.
+     - clock-trunk report in run clock_tree_final

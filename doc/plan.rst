@@ -486,131 +486,120 @@ Clock plan
 ----------
 
 ``clk_core`` enters at the southwest corner. Its sinks fall into two groups. About 10,400
-registers and their clock gates sit in the center band, in a region of about 1.3 x 0.9 mm east of
+registers and their clock gates sit in the center band, in a region of about 1.2 x 0.9 mm east of
 the tables. The 20 SRAM clock pins and the 264 port 1 read registers of the outer bands are few
 and spread over the whole die, up to 5.1 mm Manhattan from the pin (``clk1`` of bank 7). The tree
-has one branch for each group, both of the same depth, and every sink is driven by a leaf cell
-that is either a clock gate or a clock buffer of about the same delay.
+has one branch for each group, and every sink hangs on a leaf cell: a copy of a clock gate
+(``sdlclkp``) with at most 10 registers within 100 um, a ``clkbuf`` with up to 16 ungated
+registers, or a ``clkbuf`` beside an SRAM clock pin. Gated registers so see no extra level.
 
-The register branch is an inverter trunk and an inverter H-tree fitted to the register region:
+The register branch is an inverter trunk and an inverter H-tree:
 
-* ``T1`` at the clock pin and ``T2`` halfway, both ``clkinv_16``, with no taps, carry the clock
-  2.63 mm to the middle of the register region.
-* Two ``clkinv_16`` there (``HUB``) each drive one half of the first H level, so that no
-  inverter sees more than 0.25 pF.
-* Levels ``L1``, ``L2`` and ``L3`` are ``clkinv_16`` with four arms each, to 64 taps. Arm lengths
-  are a quarter, an eighth and a sixteenth of the region's width and height, so every tap lies
-  the same wire length from ``HUB``.
-* Each tap drives up to about 20 leaf cells within about 150 um. A leaf cell is a copy of a
-  clock gate (``sdlclkp_4``) with at most 10 registers, or a ``clkbuf_8`` with up to 20 ungated
-  registers. The gate is the last cell before its registers, so gated registers see no extra
-  level.
+* ``T1`` at the clock pin and ``T2`` halfway, both ``clkinv_16``, carry the clock without taps up
+  the west channel and along the lane south of the tables to the middle of the register region,
+  2.64 mm in all. A second ``T2`` beside the first drives the east half of the H-tree, and a third
+  the macro branch, so that each last trunk stage drives one long wire.
+* Four ``clkinv_16`` at the hub each drive one arm of the first level. Levels ``L1``, ``L2`` and
+  the taps are ``clkinv_16``, four arms each, at a quarter, an eighth and a sixteenth of the
+  region, so that all 64 tap points lie the same wire length from the hub. The region spans the
+  3% to 97% quantiles of the leaf positions.
+* Each tap sits in the middle of its leaves, about 28 on average. A tap point with fewer than 8
+  leaves gives them to the nearest tap.
 
-``T1``, ``T2``, ``HUB``, ``L1``, ``L2`` and ``L3`` are six inverters, so the leaf cells receive
+``T1``, ``T2``, the hub, ``L1``, ``L2`` and the tap are six inverters, so the leaf cells receive
 the clock uninverted. A ``clkinv_16`` has about half the delay of a ``clkbuf_16`` at the slow corner
-(0.23 ns against 0.42 ns at 0.1 pF), and its higher input capacitance (0.038 pF) is a small part
-of each load below.
+(0.23 ns against 0.42 ns at 0.1 pF).
 
-The macro branch leaves the end of the trunk beside ``HUB``. Three levels of ``clkbuf_16`` reach
-groups of leaf cells at the SRAM clock pins and in the outer bands. ``M0`` at the middle of the
-region drives two ``M1`` buffers, west and east, which drive one ``M2`` buffer for each group.
-A group is the leaf cells of one bank gap end or of one table, and its ``M2`` sits on the
-center-band side of the gap. The leaf cells are a ``clkbuf_4`` beside each SRAM clock pin and the
-copies of each bank's port 1 read gate. Being three buffers against four inverters, the branch
-matches the register branch in delay while it covers 2.5 mm from the middle of the region to the
-farthest pin.
+The macro branch starts at its own last trunk stage. The SRAM pins and leaves in the bank rows
+and outer bands are grouped by the nearest mouth of a bank gap or the west channel, the outer band
+apart from the inner edge, twelve groups in all. Each group has a wire of its own: a ``clkbuf_16``
+(``M0``) beside the hub and a buffer (``M1``) in the middle of the group. A group farther than
+1.2 mm from the hub gets an inverter halfway and an inverter in place of ``M1``, which keeps the
+transition on the long wire under 0.5 ns. SRAM clock pins inside the register region hang on
+taps.
 
-Both branches are balanced by load and cell size, not by delay cells, which add insertion. After
-the tree is placed, the mean arrival at the sinks of each tap and each ``M2`` group is measured,
-and taps that arrive early are given a weaker inverter (``clkinv_8``), and ``M2`` buffers and SRAM
-leaf buffers a smaller or larger drive, until the spread is within the budget. ``clk_reg`` gets
-its own small tree from the tree builder.
+Both branches are balanced by cell size. With the tree placed and every trunk net under its
+double rule, the mean arrival at the sinks of each tap, second-level node, ``M1`` and leaf cell is
+measured on placement parasitics. Each cell that lies more than 0.06 ns off the target tries every
+size of its kind and keeps the one nearest the target, within a transition of 0.3 ns where it
+drives clock pins, 0.2 ns for a leaf cell, and 0.45 ns where it drives only clock buffers and
+inverters. The weakest leaf buffers are the kit's clock delay buffers, so a leaf near the root can
+wait for the far ones without adding insertion. The target is the median tap, and 0.08 ns later
+for the macro branch, because routing adds about 0.1 ns more to the tap nets than to the macro
+branch's long wires. Leaves of taps that come late by more than 0.08 ns move, three a round, to an
+early tap within 60 um more wire. ``clk_reg`` gets its own small tree from the tree builder.
 
-The budget below is for the latest register path and the latest macro path at the slow corner
-(ss_100C_1v60) with the late derate of 1.092, from the kit's slow Liberty at an input transition
-of about 0.25 ns. Wire is double-width met3 or met4 at about 0.15 fF/um once routed (the trunk of
-the first layout gave 0.21 pF for a 1.4 mm stage with its load).
+The budget below was set before the tree was built, for the latest register path at the slow
+corner (ss_100C_1v60) with the late derate of 1.092, from the kit's slow Liberty at an input
+transition of about 0.25 ns and double-width met3 or met4 at about 0.15 fF/um. The last column is
+the latest arrival at each stage's output on the routed layout of run clock_tree_final. The first
+budget's macro branch, three buffer levels shared by quadrants, was dropped after review (R16) in
+favour of one wire per group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 30 14 12
+   :widths: 14 14 32 12 14 14
 
    * - Stage
      - Cell
      - Load
      - Wire
-     - Delay
+     - Budget
+     - Routed arrival
    * - ``T1``
      - ``clkinv_16``
-     - wire and ``T2``, 0.24 pF
-     - 1,315 um
+     - wire and three ``T2``, 0.24 pF
+     - 1,320 um
      - 0.36 ns
+     - 0.66 ns
    * - ``T2``
      - ``clkinv_16``
-     - wire, two ``HUB`` and ``M0``, 0.28 pF
-     - 1,315 um
+     - wire and two hub inverters, 0.24 pF
+     - 1,320 um
      - 0.40 ns
-   * - ``HUB``
+     - 1.12 ns
+   * - Hub
      - ``clkinv_16``
-     - half an H, two ``L1``, 0.19 pF
-     - 780 um
+     - one arm and ``L1``, 0.12 pF
+     - 520 um
      - 0.33 ns
+     - 1.48 ns
    * - ``L1``
      - ``clkinv_16``
-     - H of 325 x 225 um, four ``L2``, 0.27 pF
-     - 780 um
+     - H of 300 x 225 um, four ``L2``, 0.27 pF
+     - 750 um
      - 0.38 ns
+     - 1.87 ns
    * - ``L2``
      - ``clkinv_16``
-     - H of 160 x 110 um, four ``L3``, 0.21 pF
-     - 390 um
+     - H of 150 x 110 um, four tap inputs, 0.21 pF
+     - 380 um
      - 0.35 ns
-   * - ``L3`` (tap)
+     - 2.27 ns
+   * - Tap
      - ``clkinv_16``
-     - about 20 leaf cells, 0.17 pF
+     - about 28 leaf cells (31 on this path), 0.2 pF
      - 500 um
      - 0.33 ns
+     - 2.75 ns
    * - Leaf
      - ``sdlclkp_4``
      - 10 registers, 0.04 pF
      - 150 um
      - 0.55 ns
-   * - Register branch
+     - 3.35 ns
+   * - Insertion
      -
      -
-     - 5.3 mm
+     -
      - 2.70 ns
-   * - ``M0``
-     - ``clkbuf_16``
-     - two ``M1`` and wire, 0.20 pF
-     - 1,300 um
-     - 0.57 ns
-   * - ``M1``
-     - ``clkbuf_16``
-     - up to five ``M2`` and wire, 0.20 pF
-     - 1,300 um
-     - 0.57 ns
-   * - ``M2``
-     - ``clkbuf_8``
-     - two or three leaf cells, 0.08 pF
-     - 500 um
-     - 0.49 ns
-   * - Leaf
-     - ``clkbuf_4``
-     - SRAM clock pin, 0.02 pF
-     - 20 um
-     - 0.42 ns
-   * - Macro branch
-     -
-     -
-     - 5.7 mm
-     - 2.81 ns
+     - 3.35 ns
 
-Both branches come to about 2.7 to 2.8 ns, which leaves 0.3 ns of the 3.1 ns planning figure and
-0.7 ns of the specification's 3.5 ns for routing detours, via resistance and the input transition
-at the pin. The skew budget is 0.1 ns between taps of one branch, matched by length and load, 0.15
-ns between the two branches after sizing, and 0.15 ns inside a leaf net, 0.4 ns in all against
-the limit of 0.6 ns.
+The budget missed by about 0.65 ns. The port's driving cell takes 0.26 ns before ``T1`` that the
+budget left out, and routed double-width wire with its via stacks to every gate came out about
+0.1 ns slower a stage than 0.15 fF/um predicted. The result keeps 0.15 ns of the specification's
+3.5 ns. Skew came to 0.50 ns against the 0.6 ns limit, from a spread of tap arrivals of 0.22 ns
+and leaf cells of 0.35 to 0.6 ns.
 
 Sign-off also holds the transition at every clock pin to 150 ps at the typical corner, which
 bounds the fanout and the wire of each leaf net.
@@ -623,8 +612,10 @@ finds trunk nets by connectivity, from the clock ports through the buffers and g
 each one's layers and width. None may leave met3 and met4 or fall below double width. The way
 into each cell pin is the exception, because the clock pins of the cells are on li1 and met1. The
 report takes wire within 2.5 um of a pin's bounding box as that way in, and states how much
-there is and how far it reaches.
-``clk_reg`` enters on the south edge in the west channel and gets its own small tree under the
+there is and how far it reaches. Beside the via stacks of the met4 straps the router sometimes
+narrows a trunk wire to the default width, and the ECO stage routes such a net again under a
+small blockage over the narrowed piece. ``clk_core`` and ``clk_reg`` enter on met4 on the south
+edge in the west channel, between two straps, and ``clk_reg`` gets its own small tree under the
 same rule.
 
 Power plan

@@ -44,7 +44,7 @@ In both the global router reported that every edge over its adjusted capacity st
 tracks, so no edge was short of tracks. Lower adjustments (met1 0.4, met2 0.3, met3 0.15, met4
 0.1) cut the excess to 110 tracks but left a hot spot at 106% of what detailed routing can fill,
 so the kept values stay at 0.45, 0.35, 0.2 and 0.15. The gap east of the last bank that the plan
-asks for would give these pins a short route and is worth restoring in the macro placement.
+asks for would give these pins a short route and was restored later (below).
 
 Trunk nets on their layers
 --------------------------
@@ -82,3 +82,69 @@ both pins, while the sign-off check judges the met4 at each pin apart. Each SRAM
 shares its net with another SRAM now gets its own diode before global routing, 58 in all.
 
 Not checked by these runs: DRC and LVS of the GDS, which only the whole sign-off run does.
+
+Gap east of the last bank column
+--------------------------------
+
+The banks stood flush with the east core edge, against the plan, which puts a 72.4 um gap east of
+every bank and a 250 um west channel. The macro script now leaves that gap on the east side of
+every column and soft blockages at both mouths of each gap, the west channel shrinks from 302 to
+252 um, and the outline stays as frozen. Both runs below routed the earlier clock tree on the same
+netlist, so that only the macro placement differs; slack is at ss on the route stage's maximum
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Banks flush with the east edge
+     - Gap east of every bank
+   * - Overflow over the adjusted capacity
+     - 256 on 3 / 2 edges (max H / V)
+     - 392 on 3 / 3 edges
+   * - Tightest area
+     - 103% of what detailed routing can fill
+     - 102%
+   * - Antenna nets after routing
+     - 0
+     - 0
+   * - Worst setup slack, global route
+     - +0.26 ns
+     - +0.45 ns
+   * - ``addr1[6:2]`` wire, bank 7
+     - 848 to 917 um
+     - 638 to 951 um (three of five under 670)
+   * - ``addr1[8:7]`` wire, bank 3
+     - 545 and 559 um
+     - 314 and 318 um
+   * - ``addr1[6:2]`` wire, bank 3
+     - 869 to 947 um
+     - 880 to 960 um
+   * - Worst ``addr1`` setup slack, banks 3 and 7
+     - +3.52 and +4.63 ns
+     - +3.11 and +4.51 ns
+
+The gap gave bank 7's ``addr1[5:3]`` and bank 3's ``addr1[8:7]`` the short route of the plan.
+Bank 3's ``addr1[6:2]`` stayed at about 900 um, because the placer put their drivers, the
+arbiter's address registers, away from the gap's center side. Their slack moved by 0.4 ns with
+the placement and stays above 3 ns, so nothing holds them nearer. Every figure through an SRAM pin
+rests on its typical-only view and is an estimate.
+
+Trunk pieces narrowed beside the straps
+---------------------------------------
+
+After the new clock tree, the trunk report failed one to three nets in each route, each with a
+piece of met3 or met4 under the trunk width::
+
+  clock_hub_west_0_1  level 5  sky130_fd_sc_hd__clkinv_2  rule clock_trunk  ...  FAIL
+      off the rule: met4 0.09 um wide, 0.30 um long at 1196.48 819.37
+
+The router had narrowed the wire to the default width (``TAPER`` in the DEF) where a jog or a via
+lay within the double spacing of a met4 strap or of the via stack under it, 9 to 40 um from any
+pin. Routing the trunk first, another seed and off-track wires left the same pieces. The ECO stage
+now finds every piece of trunk wire under the trunk width that lies farther than 2.5 um from the
+pins of its net and is not inside a double-width shape of the same net, puts a 3 um blockage on
+that layer over it, routes the net again and removes the blockage, up to three rounds. On the
+first trial, six pieces on four nets went in two rounds, and the trunk report passed with the ECO's
+router check clean; in the kept flow one net went in one round.
