@@ -73,24 +73,26 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - A clock trunk tapped at each bank gap gave tap arrivals from 0.42 to 2.65 ns, 2.2 ns of
        spread against the skew limit of 0.6 ns.
      - high
-     - An untapped trunk runs from the corner to the die center, then a balanced H-tree.
-     - clock report in run signoff_final_whole: skew 0.74 ns at ss with aging, still over 0.6 ns
-       (listed in the pending list); 0.37 ns typical
+     - An untapped trunk runs from the corner to the middle of the register region, then a
+       balanced H-tree there and a matched macro branch (R16 to R22).
+     - clock report in run signoff_record: skew 0.503 ns at ss with aging, 0.290 ns typical
    * - R9
      - The farthest sink is 5.1 mm from the clock corner. The tapped trunk and the leaf level gave
        3.6 ns of insertion delay, 3.9 ns with the late derate, against 3.5 ns.
      - medium
-     - Trunk stages of about 1.3 mm with ``clkbuf_16`` and one leaf level, budgeted at 2.0 ns
-       plus 1.0 ns.
-     - clock report in run signoff_final_whole: insertion 5.87 ns at ss with aging, still over
-       3.5 ns (listed in the pending list); 3.05 ns typical
+     - Trunk stages of about 1.3 mm and one leaf level. The first tree, of ``clkbuf_16``, reached
+       5.87 ns; the tree that replaced it has ``clkinv_16`` stages and the clock gates as its
+       leaf level (R16 to R22).
+     - clock report in run signoff_record: insertion 3.349 ns at ss with aging, 1.832 ns typical
    * - R10
      - Port 1's ``addr1[8:2]`` face the center band, not the outer band. Driving them from the
        outer band lengthened bank 3's route from 2.0 to 3.1 mm, about 0.67 ns of the one-cycle
        address path.
      - medium
-     - ``addr1[8:2]`` are driven from the center side of the gap east of each bank.
-     - placed timing run, sign-off timing in run signoff_final_whole
+     - ``addr1[8:2]`` are driven from the center side of the gap east of each bank, the last
+       against the east edge.
+     - sign-off timing in run signoff_record; wire lengths and slack before and after the gap in
+       the routing record, section Gap east of the last bank column
    * - R11
      - The 10% derate on the typical-only SRAM views covers OCV and aging but not the step from
        typical to the slow corner, where cells are about 1.7 times slower. Every path through a
@@ -144,7 +146,7 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - Each group of macro leaves gets its own long wire: a ``clkbuf_16`` beside the hub on its
        own last trunk stage, and a buffer in the middle of the group. A group farther than
        1,200 um gets an inverter halfway and an inverter in place of the group buffer.
-     - clock report and routed stage arrivals in run clock_tree_final
+     - clock report in run signoff_record, routed stage arrivals in the clocking section of the plan
    * - R17
      - Registers outside the H-tree's region (fill path and table registers in the west, class
        sum and output in the east, port 0 read registers beside the macros) lie up to 1,124 um
@@ -154,7 +156,7 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - The region is fitted to the 3% and 97% quantiles of the leaf positions, taps sit in the
        middle of their leaves, leaves in the bank rows and outer bands hang on the macro branch,
        and late taps hand their farthest leaves to early taps nearby.
-     - clock report in run clock_tree_final, sign-off check clocks
+     - clock report and sign-off check clocks in run signoff_record
    * - R18
      - Hold at SRAM inputs: with the SRAM clock 1.1 ns after the registers that drive its
        address and data pins, a register-to-pin path with no logic misses hold by 0.77 ns at ss
@@ -162,28 +164,28 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - high
      - Both branches are balanced to one target, and the SRAM clock pins come within the clock
        skew of the registers.
-     - sign-off hold timing at ss and ff, clock report in run clock_tree_final
+     - sign-off hold timing at ss and ff in run signoff_record (worst +0.076 ns)
    * - R19
      - The 150 ps transition at the typical corner holds at every clock pin, so the nets of the
        leaf cells bound their size. A leaf cell weakened to balance the tree breaks it.
      - medium
      - Balancing keeps each leaf cell's transition at the slow corner under 0.2 ns on placement
        parasitics, and never uses the weakest clock gate.
-     - sign-off check clocks, which judges the register clock pins
+     - sign-off check clocks in run signoff_record: 142 ps worst, no register clock pin over
    * - R20
      - ``clk0`` of banks 0 and 4 lies on the west edge and faces the west channel, not a bank gap,
        so it had no group.
      - low
      - The west channel is a mouth of its own for grouping.
-     - clock report in run clock_tree_final
+     - clock report in run signoff_record
    * - R21
      - A clock gate with 10 registers reaches them about 0.11 ns later than a ``clkbuf_8`` with
        20 ungated registers on the same tap, which the skew budget left out.
      - low
      - Ungated leaves take 16 registers at most, and every leaf cell is balanced by size.
-     - clock report in run clock_tree_final
+     - clock report in run signoff_record
    * - R22
      - The root net started on the met2 clock pin, off the trunk layers.
      - low
      - ``clk_core`` and ``clk_reg`` pins are on met4, between the straps of the grid.
-     - clock-trunk report in run clock_tree_final
+     - clock-trunk report in run signoff_record

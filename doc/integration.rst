@@ -7,17 +7,17 @@ and one 1.8 V supply, and connect its A-scan input on the west edge, its voxel o
 edge and its register port on the south edge. What the ports do is specified in the SAFT engine
 interface, and the layout is described in the SAFT engine plan.
 
-The block is not signed off, because its clock tree misses the insertion and skew limits at the
-slow corner (see Known limits and open items). Every figure below names the run that made it, and
-the runs are recorded in ``runs/``. Figures that rest on the SRAMs are estimates.
+Every figure below names the run that made it, and the runs are recorded in ``runs/``. Figures
+that rest on the SRAMs are estimates. Whether the block is signed off is stated at the top of the
+README, with the run that decides it.
 
 Pins and clocks
 ---------------
 
 Every signal pin lies on the outline. The pins on the west and east edges are met3 rectangles of
-0.80 x 0.30 um, and those on the south edge are met2 rectangles of 0.14 x 0.48 um. The north edge
-has no pins. The LEF abstract gives each pin's position, and the spans below are those of the
-layout of run ``handoff_views``.
+0.80 x 0.30 um, the two clock pins met4 rectangles of 0.30 x 0.80 um, and the other pins on the
+south edge met2 rectangles of 0.14 x 0.48 um. The north edge has no pins. The LEF abstract gives
+each pin's position, and the spans below are those of the layout of run ``signoff_record``.
 
 .. list-table::
    :header-rows: 1
@@ -30,24 +30,24 @@ layout of run ``handoff_views``.
    * - West
      - met3
      - ``ain_data[31:0]``, ``ain_valid``, ``ain_ready``
-     - y 1,480 to 1,525
+     - y 1,475 to 1,520
    * - East
      - met3
      - ``vox_data[31:0]``, ``vox_valid``, ``vox_ready``
-     - y 554 to 693
+     - y 569 to 761
    * - South, at the southwest corner
-     - met2
-     - ``clk_core``
-     - x 20
+     - met4
+     - ``clk_core``, ``clk_reg``
+     - x 19.8 and 44.6
    * - South
      - met2
-     - ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr[9:0]``,
+     - ``rst_core_n``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr[9:0]``,
        ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
-     - x 98 to 340
+     - x 153 to 340
    * - South
      - met2
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x 361 to 3,144
+     - x 361 to 3,073
    * - West and east
      - met5
      - ``VDD`` and ``VSS``, the ends of the met5 power straps (see Power and IR drop)
@@ -55,8 +55,9 @@ layout of run ``handoff_views``.
 
 ``clk_core`` enters at the southwest corner, because the clock generator sits beside the analog
 front end there. Bring it to the pin on your own clock route. The tree inside starts at the pin,
-so the insertion delay counts from there. ``clk_reg`` enters on the south edge beside the register
-port and has a small tree of its own. The two clocks are asynchronous, and the block assumes no
+so the insertion delay counts from there. ``clk_reg`` enters on the south edge beside it and has a
+small tree of its own. Both clock pins are on met4, a trunk layer, so that the trunk rule holds
+from the pin on; bring your clock routes to them on met3 or met4 at double width and spacing. The two clocks are asynchronous, and the block assumes no
 phase relation between them.
 
 The table below gives the arrival of each clock at the block's registers and SRAM clock pins,
@@ -76,43 +77,43 @@ change with every new clock tree, and the table is updated from ``make clock-rep
      - Run
    * - ``clk_core``
      - ss_100C_1v60
-     - **5.87**
-     - **0.74**
-     - 5.57
-     - ``signoff_final_whole``
+     - 3.349
+     - 0.503
+     - 3.165
+     - ``signoff_record``
    * - ``clk_core``
      - tt_025C_1v80
-     - 3.05
-     - 0.37
-     - 2.90
-     - ``signoff_final_whole``
+     - 1.832
+     - 0.290
+     - 1.719
+     - ``signoff_record``
    * - ``clk_core``
      - ff_n40C_1v95
-     - 1.98
-     - 0.23
-     - 1.90
-     - ``signoff_final_whole``
+     - 1.227
+     - 0.195
+     - 1.165
+     - ``signoff_record``
    * - ``clk_reg``
      - ss_100C_1v60
-     - 2.14
-     - 0.07
-     - 2.11
-     - ``handoff_views``
+     - 2.229
+     - 0.141
+     - 2.134
+     - ``signoff_record``
    * - ``clk_reg``
      - tt_025C_1v80
-     - 1.13
-     - 0.04
-     - 1.11
-     - ``handoff_views``
+     - 1.185
+     - 0.089
+     - 1.117
+     - ``signoff_record``
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.75
-     - 0.04
-     - 0.74
-     - ``handoff_views``
+     - 0.792
+     - 0.063
+     - 0.742
+     - ``signoff_record``
 
-The median arrivals of ``clk_core`` come from run ``handoff_views``, which repeated the clock
-report of ``signoff_final_whole`` on the same layout with the same results.
+The latest ``clk_core`` sink at the slow corner is a register of the output FIFO, the earliest a
+port 0 register of bank 1. At the typical and fast corners the latest is ``clk0`` of table 0.
 
 Port budgets
 ------------
@@ -221,7 +222,7 @@ Test mode and scan
    * - ``scan_in[15]``, ``scan_out[15]``
      - Chain 15, shifted by ``clk_reg``, of 87 flops
 
-The chain lengths are those of the scan-shift simulation of ``signoff_final_whole``. The reset
+The chain lengths are those of the scan-shift simulation of ``signoff_record``. The reset
 synchronizers are in the chains, so the tester controls the synchronized resets directly. The
 macros are outside the scan test, and the block contains no memory self-test. The chains are
 stitched in the layout, so ``scan_out`` reads 0 in the RTL and in the synthesized netlist.
@@ -238,10 +239,10 @@ Inside, met1 follow-pin rails are strapped by met4 every 54.28 um and by the met
 cross the SRAMs and join the met4 rings of each macro.
 
 The specification limits the static drop to 3% of 1.8 V, 54 mV, on each rail, with 6 mW for each
-active SRAM. Sign-off measured at most 28.7 mV (1.60%) from the supply pins at 164 mW, the power of
-the workload run (``signoff_final_whole``), so the block uses 53% of its limit. The drops of the
+active SRAM. Sign-off measured at most 27.6 mV (1.53%) from the supply pins at 158 mW, the power of
+the workload run (``signoff_record``), so the block uses 51% of its limit. The drops of the
 levels of a hierarchy add, so the drop of your grid up to these pins comes on top. If the chip
-holds the cells in this block to the same 3%, your grid may drop at most 25 mV (1.40%) up to the
+holds the cells in this block to the same 3%, your grid may drop at most 26.4 mV (1.47%) up to the
 block's pins at this power.
 
 Keep-outs and routing blockages
@@ -323,24 +324,22 @@ its label on datatype 5, so that your wires connect to it in DRC and LVS.
 Known limits and open items
 ---------------------------
 
-- The block is not signed off. ``clk_core`` reaches its registers at up to 5.87 ns with 0.74 ns of
-  skew at the slow corner with the aging derate, against 3.5 ns and 0.6 ns. The clock tree is being
-  rebuilt, and the clock table and the views will change with it.
 - The Liberty views model func mode. Time shift mode at the chip flat, with ``saft.v``, the SPEF
   files and ``saft_shift.sdc``.
 - The Liberty views leave out the block's exceptions with ``-through`` or ``-to``, so the reset
   pins carry setup and hold arcs to both clocks as if they were synchronous. Time the resets as
   asynchronous inputs at the chip, as the block does, with a bound and no hold check.
-- The hold arcs of the inputs are large at the slow corner (about 3.2 ns on ``ain_valid`` in the
-  views of run ``handoff_views``), because they carry the insertion delay of the block. They hold only if your clock reaches the
-  registers that face the block at the block's mean arrival.
+- The hold arcs of the inputs carry the insertion delay of the block, about 0.95 ns on
+  ``ain_valid`` at the slow corner in the views of run ``signoff_record``. They hold only if
+  your clock reaches the registers that face the block at the block's mean arrival.
 - The SRAM figures are estimates (see SRAM timing).
-- The power of 164 mW is sign-off's figure for the workload run, against 100 mW in the plan. The
-  SRAMs count at the specification's 6 mW each.
+- The power of 158 mW is sign-off's figure for the workload run in ``signoff_record``, against
+  100 mW in the plan, of which the SRAMs take 103 mW. The SRAMs count at the specification's 6 mW
+  each in the drop analysis.
 - The clock-trunk report counts wire within 2.5 um of the bounding box of a cell pin as the way
-  into that pin, because the clock pins of the cells are on li1 and met1. In run ``handoff_views``
-  that is 5,692 pieces on met1 to met4, reaching at most 1.98 um out of the pin and at most
-  1.41 um long. Every other trunk wire is on met3 and met4 at double width under a rule of double
-  spacing.
+  into that pin, because the clock pins of the cells are on li1 and met1. In run
+  ``signoff_record`` that is 3,710 pieces (361 on met1, 3,134 on met2, 208 on met3 and 7 on
+  met4), reaching at most 2.35 um out of the pin and at most 2.76 um long. Every other trunk wire is
+  on met3 and met4 at double width under a rule of double spacing.
 - ``make check-views`` holds the views to one another and to the kit. It does not compare the
   Liberty views' timing with flat timing of the netlist, and no chip has yet placed the block.

@@ -532,7 +532,7 @@ early tap within 60 um more wire. ``clk_reg`` gets its own small tree from the t
 The budget below was set before the tree was built, for the latest register path at the slow
 corner (ss_100C_1v60) with the late derate of 1.092, from the kit's slow Liberty at an input
 transition of about 0.25 ns and double-width met3 or met4 at about 0.15 fF/um. The last column is
-the latest arrival at each stage's output on the routed layout of run clock_tree_final. The first
+the latest arrival at each stage's output on the routed layout of run signoff_record. The first
 budget's macro branch, three buffer levels shared by quadrants, was dropped after review (R16) in
 favour of one wire per group.
 

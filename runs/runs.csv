@@ -13,3 +13,12 @@ signoff_padded_o21ai,working tree,signoff,0.379,0.00,0.096,340,3,601297,"rebuilt
 signoff_final_whole,working tree,signoff,0.321,0.00,0.092,241,0,598510,"and2_0 padded too; SIGNOFF OPEN, 28 checks passed, crossings open; clk_core insertion 5.87 ns, skew 0.74 ns at ss (clock report fails, pending); trunk report passes 1124 nets; see signoff_final_whole.rst"
 handoff_views,a73ff90,views,,,,,,,"hand-off views of the routed database whose clock and trunk figures equal signoff_final_whole; check-views passes, each bad-input run fails; trunk report 1124 nets, pin access within 1.98 um against 2.5; see handoff_views.rst"
 mutants_closure,1c75b06,function checks,,,,,,,"bench 16 of 16, line_cycles 2060 (largest 2139); coverage 99.7% lines, 99.6% branches; mutants 29 of 30 and 17 of 20, survivors 21, 91, 95 and 101 kept with reasons; register file testbench passes and fails its faulty copy; see mutants_closure.rst"
+bank_gap_east,3b3199a,detailed route,0.45,0.00,0.10,392,0,,"gap east of every bank column, earlier clock tree, slack at global route; overflow over the adjusted capacity 392 against 256 flush with the east edge, tightest 102%; no antenna net; worst addr1 slack of banks 3 and 7 +3.11 and +4.51 ns; see routing.rst"
+clock_quadrant_buffers,working tree,clock tree,,,,,,,"estimate; the reviewed plan's macro branch of three buffer levels shared by quadrants; insertion 3.676 ns, skew 1.144 ns, port 1 read registers last; see clock_tree_budget.rst"
+clock_group_inverters,working tree,clock tree,,,,,,,"estimate; two inverters for each macro group on three extra last trunk stages; insertion 3.457 ns, skew 1.098 ns, near groups 0.7 ns early; see clock_tree_budget.rst"
+clock_group_buffers_first,working tree,detailed route,,,,,,,"routed; one buffer pair for each macro group, two hub inverters; insertion 3.673 ns, skew 1.049 ns; see clock_tree_budget.rst"
+clock_group_buffers_kept,3b3199a,detailed route,0.425,0.00,0.086,,0,,"routed; four hub inverters, split last trunk stage, best-size balance; insertion 3.463 ns, skew 0.590 ns at ss, clock report passes at ss, typical and fast; see clock_tree_budget.rst"
+signoff_tree_first,7a4a679,signoff,0.481,0.00,0.098,,,590440,"make signoff; FAIL clocks (859 register clock pins over 150 ps at the typical corner) and record; 28 passed; own checks run after the layout had moved on; see clock_tree_budget.rst"
+clock_tree_final,a36d315,detailed route,,,,,0,,"routed; inverter halfway on far macro groups, leaf transition held, leaves moved from late taps; insertion 3.349 ns, skew 0.503 ns at ss; no register clock pin over 150 ps at the typical corner; see clock_tree_budget.rst"
+signoff_tree_second,0642e32,signoff,0.298,0.00,0.076,267,,585720,"make signoff; FAIL drc and lvs (the GDS was older than the final DEF: 384 wires missing), record; 27 passed; every own check passed: clock report, trunk report, floorplan, scan shift, reset simulation, view read-back, SRAM ratios"
+signoff_record,9dc6c76,signoff,0.298,0.00,0.076,267,0,585721,"make signoff with --record on the build of signoff_tree_second; SIGNOFF PASS, 29 passed, every own check passed; clk_core 3.349 ns and 0.503 ns at ss; static drop 1.53% at 158 mW; see signoff_record.rst"

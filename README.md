@@ -9,36 +9,40 @@ SRAMs.
 
 ![Routed layout](doc/images/routed.png)
 
-The block is routed and the sign-off command passes every check on it, but **the block is not
-signed off**: the project's own clock report misses the insertion-delay and skew limits at the
-slow corner (see `signoff/pending`). RTL freeze is declared below.
+The whole sign-off run `signoff_record` (`make signoff`) ended in **SIGNOFF PASS**, and every
+check of the project's own (floorplan, clock report, clock-trunk report, scan shift, four-state
+reset simulation, view read-back, SRAM corner ratios) passed in the same run. Release 1.0 is
+tagged `v1.0`. Its sign-off from a clean checkout with an empty `build/`, followed by
+`signoff run signoff/saft.toml --release` on the same build, is recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst). Nothing stands open in a pending list.
 
 ## Targets and results
 
-Figures from the whole sign-off run `signoff_final_whole` (`make signoff`, 28 checks passed and
-crossings open, then passed alone after the fix in commit "Drop the shift-mode crossing entry")
-unless another run is named. Timing is on extracted parasitics with 5% OCV and, at ss, the 1.092
-late derate.
+Figures from the whole sign-off run `signoff_record` (`make signoff SIGNOFF_FLAGS=--record`, commit `9dc6c76`) unless
+another run is named. Timing is on extracted parasitics with 5% OCV and, at ss, the 1.092 late
+derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | ≥ 0 at ss | +0.321 ns (func, ss), +3.74 ns (shift, ss) | signoff_final_whole |
-| Hold, both modes | ≥ 0 at ss and ff | +0.092 ns worst | signoff_final_whole |
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.298 ns (func, ss), +4.18 ns (shift, ss) | signoff_record |
+| Hold, both modes | ≥ 0 at ss and ff | +0.076 ns worst (ff), +0.255 ns at ss | signoff_record |
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Clock insertion, `clk_core` | ≤ 3.5 ns | **5.87 ns** at ss with aging, 3.05 ns typical, 1.98 ns ff | make clock-report, signoff_final_whole |
-| Clock skew, `clk_core` | ≤ 0.6 ns | **0.74 ns** at ss with aging, 0.37 ns typical, 0.23 ns ff | make clock-report, signoff_final_whole |
-| Clock trunks | met3/met4, double width and spacing | 1,124 trunk nets, none off the rule, with pin access at most 1.98 um out of its pin (allowance 2.5 um) | make trunk-report, signoff_final_whole, handoff_views |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | signoff_final_whole |
-| Static IR drop | 3% per rail | 1.60% (28.7 mV) at 164 mW | signoff_final_whole |
-| DRC, LVS, antennas | clean | clean | signoff_final_whole |
-| Cells | about 36,000 (ceiling 72,000) | 38,991 synthesized | trial_synthesis, 24d188b |
-| Start utilization | 46% | 46.02% | placed_trial |
-| Outline | 1.6:1 | die 3,309.24 x 2,067.20 µm, core 3,274.28 x 2,045.44 µm | placed_trial |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | signoff_closure, 1c75b06 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, four survivors with their reasons in the verification document | signoff_closure, 1c75b06 |
-| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | signoff_final_whole |
-| Scan shift | every chain | 16 chains pass (716 or 717 flops, 87 on clk_reg) | make scan-shift, signoff_final_whole |
-| Four-state reset | no unknown control output | 0 unknown of 5,298 values, RTL and netlist | make reset-sim, signoff_final_whole |
+| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.349 ns at ss with aging, 1.832 ns typical, 1.227 ns ff | make clock-report, signoff_record |
+| Clock skew, `clk_core` | ≤ 0.6 ns | 0.503 ns at ss with aging, 0.290 ns typical, 0.195 ns ff | make clock-report, signoff_record |
+| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.229 ns and 0.141 ns at ss with aging | make clock-report, signoff_record |
+| Clock-pin transition | 150 ps at typical (sign-off) | 142 ps worst, 0 of 10,834 register clock pins over | signoff_record |
+| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule; pin access 3,710 pieces reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, signoff_record |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | signoff_record |
+| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158 mW | signoff_record |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean (518,571 instances compared), 0 antenna nets | signoff_record |
+| Cells | about 36,000 (ceiling 72,000) | 38,981 standard cells and 10 SRAMs synthesized | signoff_record |
+| Start utilization | 46% | 46.02% | make check-floorplan, signoff_record |
+| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | signoff_record |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | signoff_record |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, four survivors with their reasons in the verification document | signoff_record |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | signoff_record |
+| Scan shift | every chain | 16 chains pass (716 or 717 flops, 87 on clk_reg) | make scan-shift, signoff_record |
+| Four-state reset | no unknown control output | 0 unknown of 5,298 control values, RTL and netlist | make reset-sim, signoff_record |
 
 SRAM timing rests on the macros' typical-only view, scaled to the corners by the kit's cell
 ratios, so every figure through an SRAM is an estimate.
