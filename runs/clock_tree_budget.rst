@@ -91,6 +91,30 @@ second level then drove up to 8 inputs, 3.68 to 3.81 ns routed); a tap share of 
 distant taps, 0.70 ns transition); keeping tree cells a few rows clear of the macro halos (no
 effect on the trunk rule, see Routing: trunk pieces narrowed beside the straps).
 
+The latest path
+---------------
+
+On the layout of run signoff_record the latest ``clk_core`` sink is ``u_output.g_entry[6].word[24]``
+at 3.349 ns, and the earliest ``u_line_banks.g_bank[1].read_issued[1]`` at 2.846 ns. Stage by
+stage at ss with the derate, on the maximum extraction::
+
+  clk_core (in)                              0.25 ns   port drive, 0.33 ns transition
+  clock_trunk_0_driver      clkinv_16        0.66 ns
+  clock_trunk_east_driver   clkinv_16        1.12 ns
+  clock_hub_east_0_root     clkinv_16        1.48 ns
+  clock_hub_east_0          clkinv_16        1.87 ns   L1
+  clock_hub_east_0_2        clkinv_16        2.27 ns   L2
+  clock_hub_east_0_2_3      clkinv_16        2.75 ns   tap, 31 leaves
+  u_output.g_entry[6].u_gate_entry.u_cell_copy4  sdlclkp_4  3.35 ns  8 registers
+
+The earliest sink is on the macro branch::
+
+  clock_trunk_0_driver      clkinv_16        0.66 ns
+  clock_trunk_macro_driver  clkinv_16        1.16 ns   12 groups
+  clock_macro_3             clkbuf_16        1.82 ns   M0
+  clock_macro_3_group       clkbuf_16        2.42 ns   M1, 7 leaves
+  clock_leaf_213            clkbuf_4         2.85 ns   2 registers
+
 Why the placement estimate was not enough
 -----------------------------------------
 
