@@ -81,8 +81,8 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
        3.6 ns of insertion delay, 3.9 ns with the late derate, against 3.5 ns.
      - medium
      - Trunk stages of about 1.3 mm and one leaf level. The first tree, of ``clkbuf_16``, reached
-       5.87 ns; the tree that replaced it has ``clkinv_16`` stages and the clock gates as its
-       leaf level (R16 to R22).
+       5.87 ns. The tree that replaced it has ``clkinv_16`` stages and the clock gates as its leaf
+       level (R16 to R22).
      - clock report in run signoff_record: insertion 3.349 ns at ss with aging, 1.832 ns typical
    * - R10
      - Port 1's ``addr1[8:2]`` face the center band, not the outer band. Driving them from the
@@ -91,8 +91,8 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - medium
      - ``addr1[8:2]`` are driven from the center side of the gap east of each bank, the last
        against the east edge.
-     - sign-off timing in run signoff_record; wire lengths and slack before and after the gap in
-       the routing record, section Gap east of the last bank column
+     - sign-off timing in run signoff_record, and wire lengths and slack before and after the gap
+       in the routing record, section Gap east of the last bank column
    * - R11
      - The 10% derate on the typical-only SRAM views covers OCV and aging but not the step from
        typical to the slow corner, where cells are about 1.7 times slower. Every path through a

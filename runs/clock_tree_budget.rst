@@ -86,10 +86,11 @@ routed layout, above the specification's 0.5 ns. The last row fixes both: a leaf
 farther than 1,200 um from the hub get an inverter halfway and an inverter in place of the group
 buffer, with ``M0`` kept at full size.
 
-Tried and dropped: two taps at tap points with more than 24 or 28 leaves (111 taps, and the
-second level then drove up to 8 inputs, 3.68 to 3.81 ns routed); a tap share of 1.0 (far leaves on
-distant taps, 0.70 ns transition); keeping tree cells a few rows clear of the macro halos (no
-effect on the trunk rule, see Routing: trunk pieces narrowed beside the straps).
+Three ideas were tried and dropped. Two taps at tap points with more than 24 or 28 leaves gave
+111 taps, and the second level then drove up to 8 inputs (3.68 to 3.81 ns routed). A tap share of
+1.0 put far leaves on distant taps, with 0.70 ns of transition. Keeping tree cells a few rows clear
+of the macro halos had no effect on the trunk rule (see the routing record, section Trunk pieces
+narrowed beside the straps).
 
 The latest path
 ---------------

@@ -90,7 +90,7 @@ The banks stood flush with the east core edge, against the plan, which puts a 72
 every bank and a 250 um west channel. The macro script now leaves that gap on the east side of
 every column and soft blockages at both mouths of each gap, the west channel shrinks from 302 to
 252 um, and the outline stays as frozen. Both runs below routed the earlier clock tree on the same
-netlist, so that only the macro placement differs; slack is at ss on the route stage's maximum
+netlist, so that only the macro placement differs. Slack is at ss on the route stage's maximum
 extraction.
 
 .. list-table::
@@ -143,8 +143,11 @@ piece of met3 or met4 under the trunk width::
 The router had narrowed the wire to the default width (``TAPER`` in the DEF) where a jog or a via
 lay within the double spacing of a met4 strap or of the via stack under it, 9 to 40 um from any
 pin. Routing the trunk first, another seed and off-track wires left the same pieces. The ECO stage
-now finds every piece of trunk wire under the trunk width that lies farther than 2.5 um from the
-pins of its net and is not inside a double-width shape of the same net, puts a 3 um blockage on
-that layer over it, routes the net again and removes the blockage, up to three rounds. On the
-first trial, six pieces on four nets went in two rounds, and the trunk report passed with the ECO's
-router check clean; in the kept flow one net went in one round.
+now finds every piece of trunk wire under the trunk width that reaches farther than 2.5 um out of
+the nearest pin of its net and is not inside a double-width shape of the same net. It routes those
+nets again, up to five rounds, with the router's seed changed each round and the other trunk nets
+held. A piece far from every pin gets a 3 um blockage on its layer, which goes once the round is
+routed. A first version, which judged pin access by overlap and held nothing, moved other trunk
+nets aside and left three nets off the rule on the new tree, one with 4.8 um of narrowed met3 into
+a pin. With the kept version the rounds found thirteen pieces, then two, then none, and the trunk
+report passed with the ECO's router check clean.

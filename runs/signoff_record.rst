@@ -21,7 +21,7 @@ failed ``drc`` and ``lvs`` on the same item::
   fail gds/wires: 384 shapes of the database are missing from the GDS: met4 at (2057.64, 625.80), ...
 
 The GDS was older than the final DEF. The rule that names the DEF as an output of the final stage
-had no recipe, so make never read its new date and did not merge the GDS again; the own check of
+had no recipe, so make never read its new date and did not merge the GDS again. The own check of
 the views merged it 20 minutes later. Such rules now have a recipe, which makes make read the date
 again (commit "Give the files that a layout stage writes beside its database a recipe").
 
@@ -76,9 +76,9 @@ The clock-trunk report of the same run found 165 trunk nets, none off the rule. 
 3,710 pieces of pin access (361 on met1, 3,134 on met2, 208 on met3 and 7 on met4), the longest
 2.76 um on ``clock_hub_west_0_3_0``, reaching at most 2.35 um out of the bounding box of their pin
 against the script's fixed allowance of 2.5 um. The clock pins of the cells are on li1 and met1,
-so the way into each pin must use met1, met2 and vias below the trunk layers; the met3 and met4
+so the way into each pin must use met1, met2 and vias below the trunk layers. The met3 and met4
 pieces are the narrowed ends of trunk wire at those vias.
 
 The worst setup path runs in the class sum, from ``group_sum[30]`` to ``product[65]``. The worst
 hold is the scan path from ``scan_in[8]`` into a port 0 register of bank 2. The run was not from a
-clean checkout; the release run is.
+clean checkout, and the release run is.

@@ -31,7 +31,7 @@ derate.
 | Clock skew, `clk_core` | ≤ 0.6 ns | 0.503 ns at ss with aging, 0.290 ns typical, 0.195 ns ff | make clock-report, signoff_record |
 | Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.229 ns and 0.141 ns at ss with aging | make clock-report, signoff_record |
 | Clock-pin transition | 150 ps at typical (sign-off) | 142 ps worst, 0 of 10,834 register clock pins over | signoff_record |
-| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule; pin access 3,710 pieces reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, signoff_record |
+| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,710 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, signoff_record |
 | Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | signoff_record |
 | Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158 mW | signoff_record |
 | DRC, LVS, antennas | clean | 0 DRC violations, LVS clean (518,571 instances compared), 0 antenna nets | signoff_record |
