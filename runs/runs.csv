@@ -22,3 +22,4 @@ signoff_tree_first,7a4a679,signoff,0.481,0.00,0.098,,,590440,"make signoff; FAIL
 clock_tree_final,a36d315,detailed route,,,,,0,,"routed; inverter halfway on far macro groups, leaf transition held, leaves moved from late taps; insertion 3.349 ns, skew 0.503 ns at ss; no register clock pin over 150 ps at the typical corner; see clock_tree_budget.rst"
 signoff_tree_second,0642e32,signoff,0.298,0.00,0.076,267,,585720,"make signoff; FAIL drc and lvs (the GDS was older than the final DEF: 384 wires missing), record; 27 passed; every own check passed: clock report, trunk report, floorplan, scan shift, reset simulation, view read-back, SRAM ratios"
 signoff_record,9dc6c76,signoff,0.298,0.00,0.076,267,0,585721,"make signoff with --record on the build of signoff_tree_second; SIGNOFF PASS, 29 passed, every own check passed; clk_core 3.349 ns and 0.503 ns at ss; static drop 1.53% at 158 mW; see signoff_record.rst"
+release_1_0,3404ba6,signoff,0.298,0.00,0.076,267,0,585721,"tag v1.0, clean clone with an empty build; make signoff SIGNOFF PASS (30 passed) with every own check passing, then signoff --release SIGNOFF PASS on the same build; figures equal signoff_record; see release_1_0.rst"

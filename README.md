@@ -9,40 +9,40 @@ SRAMs.
 
 ![Routed layout](doc/images/routed.png)
 
-The whole sign-off run `signoff_record` (`make signoff`) ended in **SIGNOFF PASS**, and every
-check of the project's own (floorplan, clock report, clock-trunk report, scan shift, four-state
-reset simulation, view read-back, SRAM corner ratios) passed in the same run. Release 1.0 is
-tagged `v1.0`. Its sign-off from a clean checkout with an empty `build/`, followed by
-`signoff run signoff/saft.toml --release` on the same build, is recorded in
-[runs/release_1_0.rst](runs/release_1_0.rst). Nothing stands open in a pending list.
+**The block is signed off.** Release 1.0, tagged `v1.0` (commit `3404ba6`), was built from a
+clean checkout with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, every check of
+the project's own (floorplan, clock report, clock-trunk report, scan shift, four-state reset
+simulation, view read-back, SRAM corner ratios) passed in the same run, and
+`signoff run signoff/saft.toml --release` on the same build ended in SIGNOFF PASS as well
+([runs/release_1_0.rst](runs/release_1_0.rst)). Nothing stands open in a pending list.
 
 ## Targets and results
 
-Figures from the whole sign-off run `signoff_record` (`make signoff SIGNOFF_FLAGS=--record`, commit `9dc6c76`) unless
-another run is named. Timing is on extracted parasitics with 5% OCV and, at ss, the 1.092 late
-derate.
+Figures from the release run `release_1_0` (`make signoff` from a clean checkout at `v1.0`),
+which equal those of the earlier run `signoff_record`, unless another run is named. Timing is on
+extracted parasitics with 5% OCV and, at ss, the 1.092 late derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | ≥ 0 at ss | +0.298 ns (func, ss), +4.18 ns (shift, ss) | signoff_record |
-| Hold, both modes | ≥ 0 at ss and ff | +0.076 ns worst (ff), +0.255 ns at ss | signoff_record |
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.298 ns (func, ss), +4.18 ns (shift, ss) | release_1_0 |
+| Hold, both modes | ≥ 0 at ss and ff | +0.076 ns worst (ff), +0.255 ns at ss | release_1_0 |
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.349 ns at ss with aging, 1.832 ns typical, 1.227 ns ff | make clock-report, signoff_record |
-| Clock skew, `clk_core` | ≤ 0.6 ns | 0.503 ns at ss with aging, 0.290 ns typical, 0.195 ns ff | make clock-report, signoff_record |
-| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.229 ns and 0.141 ns at ss with aging | make clock-report, signoff_record |
-| Clock-pin transition | 150 ps at typical (sign-off) | 142 ps worst, 0 of 10,834 register clock pins over | signoff_record |
-| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,710 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, signoff_record |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | signoff_record |
-| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158 mW | signoff_record |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean (518,571 instances compared), 0 antenna nets | signoff_record |
-| Cells | about 36,000 (ceiling 72,000) | 38,981 standard cells and 10 SRAMs synthesized | signoff_record |
-| Start utilization | 46% | 46.02% | make check-floorplan, signoff_record |
-| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | signoff_record |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | signoff_record |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, four survivors with their reasons in the verification document | signoff_record |
-| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | signoff_record |
-| Scan shift | every chain | 16 chains pass (716 or 717 flops, 87 on clk_reg) | make scan-shift, signoff_record |
-| Four-state reset | no unknown control output | 0 unknown of 5,298 control values, RTL and netlist | make reset-sim, signoff_record |
+| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.349 ns at ss with aging, 1.832 ns typical, 1.227 ns ff | make clock-report, release_1_0 |
+| Clock skew, `clk_core` | ≤ 0.6 ns | 0.503 ns at ss with aging, 0.290 ns typical, 0.195 ns ff | make clock-report, release_1_0 |
+| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.229 ns and 0.141 ns at ss with aging | make clock-report, release_1_0 |
+| Clock-pin transition | 150 ps at typical (sign-off) | 142 ps worst, 0 of 10,834 register clock pins over | release_1_0 |
+| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,710 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_0 |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_0 |
+| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158 mW | release_1_0 |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean (518,571 instances compared), 0 antenna nets | release_1_0 |
+| Cells | about 36,000 (ceiling 72,000) | 38,981 standard cells and 10 SRAMs synthesized | release_1_0 |
+| Start utilization | 46% | 46.02% | make check-floorplan, release_1_0 |
+| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_0 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_0 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, four survivors with their reasons in the verification document | release_1_0 |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_0 |
+| Scan shift | every chain | 16 chains pass (716 or 717 flops, 87 on clk_reg) | make scan-shift, release_1_0 |
+| Four-state reset | no unknown control output | 0 unknown of 5,298 control values, RTL and netlist | make reset-sim, release_1_0 |
 
 SRAM timing rests on the macros' typical-only view, scaled to the corners by the kit's cell
 ratios, so every figure through an SRAM is an estimate.
