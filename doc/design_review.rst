@@ -61,7 +61,7 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
        about 21 ns, and declaring the clocks unrelated left 32 endpoints unconstrained.
      - medium
      - A ``clk_reg`` read register loads at the edge at which the synchronized acknowledge rises.
-     - placed timing run, sign-off timing in run signoff_final_whole
+     - placed timing run, sign-off timing in runs signoff_final_whole and release_1_0
    * - R7
      - An asynchronous reset could clear the output FIFO pointer before the ``vox_valid`` flop,
        and the consumer would take a word from the wrong entry. ``ain_ready`` had the same window.
@@ -100,7 +100,7 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - medium
      - SRAM delays are scaled by the kit's typical-to-slow cell ratio before the late derate of
        1.092 is applied, and figures that rest on them are estimates.
-     - derate set-up script, sign-off timing in run signoff_final_whole
+     - derate set-up script, sign-off timing in runs signoff_final_whole and release_1_0
    * - R12
      - A rule that every clock-gate enable includes its domain's reset opened the gates of the
        handshake's holding flops. A ``clk_reg`` reset then reloaded the held address and data while
@@ -127,15 +127,15 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - high
      - Every net that drives a clock buffer or a clock gate counts as trunk and gets the rule,
        and the trunk report finds these nets by connectivity.
-     - clock-trunk report in run signoff_final_whole: 1,124 trunk nets found by connectivity, none
-       off the rule
+     - clock-trunk report in runs signoff_final_whole (1,124 trunk nets of the first tree) and
+       release_1_0 (165 trunk nets of the tree that replaced it), none off the rule
    * - R15
      - Change: one arbiter per aperture row, in front of the bank-select mux, replaces one per
        bank. The row-to-bank map is fixed during a line, so the path from request flop to address
        pin stays one cycle, with fewer muxes.
      - change
      - Checked against the one-cycle limit by reasoning. Placed timing will show it.
-     - placed timing run, sign-off timing in run signoff_final_whole, testbench run workload
+     - placed timing run, sign-off timing in runs signoff_final_whole and release_1_0, testbench run workload
    * - R16
      - The macro branch's loads were taken from path lengths, not net lengths. The east ``M1``
        buffer drives five ``M2`` buffers over a 3,259 um net (0.51 pF, not 0.20 pF), and a gap
