@@ -78,7 +78,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), and `signoff run --only lock,design,bench,coverage,mutants`. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
-| `make ci-flow` | `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF and the floorplan check. |
+| `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, and the scan shift and four-state reset simulations with their bad-input runs. With `make test` it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
 | `make picture` | The picture of the placed layout. |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty at the slow, typical and fast corners, the sign-off and synthesized netlists, SPEF and SDC, as [doc/integration.rst](doc/integration.rst) describes. |
