@@ -219,8 +219,11 @@ y+3 and holds the 32 columns x = 0 to 31 in order. A column is 33 words:
      - bits 31:22 zero, bits 21:16 depth
      - magnitude
 
-The peak word holds the largest magnitude of Q over the column's 64 voxels as an unsigned 16-bit
-value (the magnitude of −32768 reads 0x8000), and the smallest depth z at which it occurs. One volume gives
+The peak word holds the largest magnitude of Q over the column's voxels whose depth lies in the
+depth gate, START ≤ z ≤ END (register GATE), as an unsigned 16-bit value (the magnitude of −32768
+reads 0x8000), and the smallest depth z in the gate at which it occurs. When START > END no depth
+is in the gate and the peak word is 0. The gate selects only the peak, so the voxel words do not
+depend on it. At its reset value (START 0, END 63) the gate holds all 64 depths. One volume gives
 1056N words.
 
 Registers
@@ -278,8 +281,14 @@ effect. Reset values apply after a core reset.
      - W0-W6
      - 0
      - Bits 7:0, unsigned apodization weight of class 0 to 6.
+   * - 0x20E
+     - GATE
+     - 0x0000_3F00
+     - Bits 5:0 START, bits 13:8 END, the first and last depth of the peak's depth gate.
 
-Other addresses from 0x20E to 0x3FF read as 0 and ignore writes. Every access is acknowledged.
+Other addresses from 0x20F to 0x3FF read as 0 and ignore writes. Every access is acknowledged.
+Release 1.0 of the block has no GATE register. It reads 0x20E as 0 and always takes the peak over
+all 64 depths, which equals release 1.1 with GATE at its reset value.
 
 Engine states
 ~~~~~~~~~~~~~
@@ -297,8 +306,8 @@ START and ABORT written together act as ABORT.
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
 
-- Writes to N, T0, STEP, SHIFT, SET, W0 to W6 and both tables take effect only while the engine
-  is idle. A write while busy is dropped and sets STATUS.DROPPED. CTRL and STATUS writes always
+- Writes to N, T0, STEP, SHIFT, SET, W0 to W6, GATE and both tables take effect only while the
+  engine is idle. A write while busy is dropped and sets STATUS.DROPPED. CTRL and STATUS writes always
   take effect.
 - Reads are always allowed. A table read while busy returns the stored word. The host and the
   delay generator use different ports of a table macro, and the host cannot write while the
@@ -341,7 +350,7 @@ The core reset takes effect at the 16th rising edge of ``clk_core`` after ``rst_
 that edge:
 
 - ``ain_ready`` and ``vox_valid`` are low, the engine is idle, the volume is discarded, and
-  registers CTRL to W6 take their reset values,
+  registers CTRL to GATE take their reset values,
 - the tables and the line banks keep their contents,
 - no register access is acknowledged. ``reg_ack`` does not rise at or after the 4th rising edge of
   ``clk_reg`` after ``rst_core_n`` falls, which comes before the core reset takes effect, so
