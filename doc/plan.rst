@@ -762,3 +762,85 @@ with 424,166 um² of cell area, and the ten macros take 2,657,733 um². At 46% s
 
 Later changes to the frozen design need a reason from a report, a review or a failing test, and
 are made as ECOs.
+
+ECO for release 1.1
+-------------------
+
+Release 1.1 adds the depth gate of the column peak (register GATE, see the interface document,
+sections "Output stream" and "Registers"). The change reached the specification after RTL freeze,
+so it is built into the signed-off 1.0 layout as an ECO rather than by a new layout. The 1.0 RTL,
+testbench and flow scripts stay as they are, so that make still rebuilds the 1.0 database, and
+the change lives in eco/: the RTL and testbench changes as patches that make applies to a copy in
+``build/eco/src``, and the ECO's own scripts.
+
+Start database
+~~~~~~~~~~~~~~
+
+The ECO starts from the 1.0 final database (stage ``12_finish``, with fill), which make rebuilds
+from the checkout at 8 threads. At a fixed thread count the flow repeats exactly, so the rebuilt
+database is the one that release 1.0 signed off, and the ECO run record compares the two.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the unchanged synthesis script. A script then compares the
+1.0 and 1.1 netlists endpoint by endpoint. The endpoints are the flop D pins, the clock gates'
+enables, the SRAM inputs and the output ports, and each endpoint's fan-in cone stops at flop
+outputs, SRAM outputs and input ports, which are named by their register, macro pin or port in
+both netlists. Two cones with the same structure are equal. Every other pair is compared by a SAT
+proof, and an endpoint whose cones differ, or whose proof does not end, takes its cone from the
+1.1 netlist. Registers and clock gates that only the 1.1 netlist has take theirs too. The script
+fails if a 1.0 register is missing from the 1.1 netlist. No tool computes the patch.
+
+Inserting the patch
+~~~~~~~~~~~~~~~~~~~
+
+The cone cells are copied into the database under new names (``eco_`` and a number), and their
+leaves join the database nets of the same register, macro pin or port. Each changed endpoint is
+then moved to the copied cone, which includes every copy of a clock gate that the clock tree
+made. Cells whose outputs no longer drive anything are removed, repeatedly, with their nets.
+The new flops are scan flops (``sdfxtp_1``).
+
+Placement
+~~~~~~~~~
+
+Every 1.0 cell keeps its place and orientation. The fill is removed, the 1.0 cells are locked,
+and each new cell is placed at the centre of the pins that it connects to within its unit, the
+unit being that of the registers whose cones it belongs to. A few rounds of this bring cells that
+only meet other new cells next to them. So the GATE flops and the read-back logic land in the
+register file beside the write-data flops and the read-data register, and the gated-peak logic in
+the output unit beside the peak registers. The legalizer then moves only the new and resized
+cells into free sites near those points, and the fill goes back. Pins, outline, macros and the
+power grid do not change.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The GATE flops sit behind their own clock gate (``sdlclkp_4``), split like every other gate so
+that no copy drives more than 10 registers. The gates hang on the leaf net of the nearest 1.0
+clock gate of the register file, which is driven by an H-tree tap, so no other clock cell
+changes. The clock report must stay within 3.5 ns of insertion and 0.6 ns of skew at ss with the
+aging derate. Each new flop joins a ``clk_core`` chain at the point that adds the least wire,
+one flop to each of the chains with the fewest flops, so the chains stay within one flop of each
+other. The chain list is rewritten, and the scan shift simulation runs on the ECO netlist.
+
+Routing and timing repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routing is incremental. Only the wires of nets whose pins changed or moved are removed, and
+global and detailed routing route those nets again. The trunk nets are held, and the trunk report
+must pass. After routing, timing is measured on the extracted parasitics of the patched layout,
+and setup, hold and transition misses are repaired with the 1.0 cells locked, so that only new
+and resized cells move. Antennas are repaired, the changed nets are routed again, and the last
+violations are fixed in the same scripted stage. The tightest new path is expected from the GATE
+flops in the register file to the peak compare in the output unit, about 900 um apart, within the
+12.2 ns core period.
+
+What stays untouched
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO keeps the 1.0 cells' places and orientations, the pins and the outline, the macros and
+the power grid, the clock tree's cells with their places and sinks (except the new gates and
+flops), and the 1.0 flow scripts. Sign-off's ``[frozen]`` table holds the 1.1 layout to the 1.0
+database on placement, pins, outline, ports and clock tree, and its equivalence check proves the
+patched layout against the 1.1 RTL's netlist.
