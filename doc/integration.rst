@@ -64,7 +64,7 @@ The table below gives the arrival of each clock at the block's registers and SRA
 counted from the pin, with the late derates of the timing set-up (1.092 on cells at the slow
 corner). The specification's limits are 3.5 ns of insertion delay and 0.6 ns of skew. The figures
 change with every new clock tree, and the table is updated from ``make clock-report``
-(``build/flow/clock_*.txt``) each time.
+(``clock_*.txt`` beside the final database, ``build/flow`` for release 1.0) each time.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +273,14 @@ Views
 the chip will. From a clean checkout the views need the whole layout flow. ``make sdc`` needs only
 the checkout.
 
+The view rules, the clock report, the trunk report and the routed picture read the final layout
+only through the make variables ``FINAL_ODB``, ``FINAL_DEF``, ``FINAL_NETLIST``, ``FINAL_GDS`` and
+``SYNTH_NETLIST``, and write the views into ``VIEW_DIR``. Their defaults are the files of release
+1.0 in ``build/flow`` and ``build/synth`` and the folder ``build/views``. Give them on make's
+command line to build the views of another database, for example an ECO of this one. The reports
+are then written into the folder of that database (``REPORT_DIR``), and ``build/flow`` is not
+touched.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
@@ -304,7 +312,7 @@ the checkout.
      - ``saft.gds``, with the SRAM and cell layouts merged
      - ``make gds``
    * - Clock trunks
-     - ``build/flow/trunk.txt``, every trunk net with its layers and widths
+     - ``trunk.txt`` beside the final database, every trunk net with its layers and widths
      - ``make trunk-report``
 
 Load one corner a session when you time with the Liberty views. With several corners loaded, the

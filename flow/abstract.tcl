@@ -1,5 +1,8 @@
 # LEF abstract of the SAFT engine
 
 source flow/settings.tcl
-read_stage 12_finish
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DATABASE)
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/saft.lef

@@ -8,7 +8,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $flow_dir/final.def
+read_def $::env(PICTURE_DEF)
 
 # Leave the supply straps out of the picture, so that the signal and clock wires show
 foreach net_name {VDD VSS} {
@@ -17,4 +17,4 @@ foreach net_name {VDD VSS} {
   }
 }
 
-save_image -width 1600 $flow_dir/routed.png
+save_image -width 1600 $::env(PICTURE_FILE)

@@ -29,7 +29,7 @@ switch $corner {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $flow_dir/12_finish.odb
+read_db $::env(VIEW_DATABASE)
 
 # Time with the built tree, from a copy of the constraints without the board's driving cells
 # A driving cell on the clock port would be counted into every arc of the view.

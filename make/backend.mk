@@ -7,7 +7,17 @@
 CLOCK_START ?= 8_stitch
 export CLOCK_START
 
-VIEW_DIR := build/views
+# Final database and the files written beside it
+# The view and report rules read only these, so that another database (an ECO of this one) gets
+# the same views and reports. Set them on make's command line, because the rules expand them when
+# this file is read. The reports go beside the database.
+FINAL_ODB ?= $(FLOW_DIR)/12_finish.odb
+FINAL_DEF ?= $(FLOW_DIR)/final.def
+FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+FINAL_GDS ?= $(FLOW_DIR)/final.gds
+SYNTH_NETLIST ?= $(SYNTH_DIR)/saft.v
+VIEW_DIR ?= build/views
+REPORT_DIR ?= $(patsubst %/,%,$(dir $(FINAL_ODB)))
 export VIEW_DIR
 CORNER_RC := slow:max typical:nom fast:min
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -34,26 +44,29 @@ $(FLOW_DIR)/route_max.spef $(FLOW_DIR)/route_nom.spef $(FLOW_DIR)/route_min.spef
 	EXTRACT_STAGE=10_route EXTRACT_OUTPUT=$(FLOW_DIR)/route $(ROUTE) $(FLOW_DIR)/route_extract.log flow/extract.tcl
 
 # GDS: the DEF merged with the kit's cell and SRAM layouts
-gds: $(FLOW_DIR)/final.gds $(VIEW_DIR)/saft.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call hash,flow/gds.py) $(KIT_FILES)
-	$(KLAYOUT) -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+gds: $(FINAL_GDS) $(VIEW_DIR)/saft.gds
+$(FINAL_GDS): $(FINAL_DEF) $(call hash,flow/gds.py) $(KIT_FILES)
+	$(KLAYOUT) -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)" \
-	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd output=$@ 2>&1 | tee $(FLOW_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
-$(VIEW_DIR)/saft.gds: $(FLOW_DIR)/final.gds
+	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd output=$@ 2>&1 | tee $(@D)/gds.log; test $${PIPESTATUS[0]} -eq 0
+$(VIEW_DIR)/saft.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # LEF abstract
 lef: $(VIEW_DIR)/saft.lef
-$(VIEW_DIR)/saft.lef: $(FLOW_DIR)/12_finish.odb $(call hash,flow/abstract.tcl)
+$(VIEW_DIR)/saft.lef: $(FINAL_ODB) $(call hash,flow/abstract.tcl)
 	@mkdir -p $(@D)
-	$(ROUTE) $(VIEW_DIR)/abstract.log flow/abstract.tcl
+	VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/abstract.log flow/abstract.tcl
 
 # Parasitics of the final layout at each RC corner
+# The extraction script reads the stage EXTRACT_STAGE from FLOW_DIR, and it is left as it is
+# because routing's own extraction runs it too, so both are pointed at the final database.
 spef: $(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef
-$(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &: $(FLOW_DIR)/12_finish.odb $(call hash,flow/extract.tcl)
+$(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &: $(FINAL_ODB) $(call hash,flow/extract.tcl)
 	@mkdir -p $(@D)
-	EXTRACT_STAGE=12_finish EXTRACT_OUTPUT=$(VIEW_DIR)/saft $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
+	FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_ODB))) EXTRACT_STAGE=$(basename $(notdir $(FINAL_ODB))) \
+	  EXTRACT_OUTPUT=$(VIEW_DIR)/saft $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
 
 # Constraints of both modes with their set-up scripts
 sdc: $(addprefix $(VIEW_DIR)/,saft_func.sdc saft_shift.sdc derate.tcl transition.tcl)
@@ -69,20 +82,20 @@ MODEL_SDC := $(addprefix $(VIEW_DIR)/model/,saft_func.sdc derate.tcl transition.
 $(VIEW_DIR)/model/%: constraints/%
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
-$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
-	VIEW_CORNER=slow $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_nom.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
-	VIEW_CORNER=typical $(ROUTE) $(VIEW_DIR)/model_typical.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_min.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
-	VIEW_CORNER=fast $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(FINAL_ODB) $(VIEW_DIR)/saft_max.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+	VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(FINAL_ODB) $(VIEW_DIR)/saft_nom.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+	VIEW_CORNER=typical VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_typical.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(FINAL_ODB) $(VIEW_DIR)/saft_min.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+	VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
 
 # Netlists: the sign-off netlist, routed with its scan chains and without fill and taps, and the
 # synthesized one
 netlist: $(VIEW_DIR)/saft.v $(VIEW_DIR)/saft_synth.v
-$(VIEW_DIR)/saft.v: $(FLOW_DIR)/final.v
+$(VIEW_DIR)/saft.v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEW_DIR)/saft_synth.v: $(SYNTH_DIR)/saft.v
+$(VIEW_DIR)/saft_synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -110,7 +123,7 @@ check-views: $(VIEW_FILES) $(KIT_FILES)
 	@echo "check-views: every view read back"
 
 # The read-back on a LEF without one pin and on a SPEF cut after half its nets, each of which must fail
-VIEW_BAD_DIR := build/views_bad
+VIEW_BAD_DIR ?= $(VIEW_DIR)_bad
 check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	@mkdir -p $(VIEW_BAD_DIR)
 	python3 tests/cases/dropped_pin.py $(VIEW_DIR)/saft.lef $(VIEW_BAD_DIR)/saft.lef
@@ -127,31 +140,31 @@ check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	fi
 
 # Picture of the routed layout
-routed-picture: $(FLOW_DIR)/routed.png
-$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def $(call hash,flow/routed_picture.tcl)
-	$(PICTURE) flow/routed_picture.tcl
+routed-picture: $(REPORT_DIR)/routed.png
+$(REPORT_DIR)/routed.png: $(FINAL_DEF) $(call hash,flow/routed_picture.tcl)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ $(PICTURE) flow/routed_picture.tcl
 
 # Clock insertion and skew at each corner, on the final parasitics
-clock-report: $(foreach corner,slow typical fast,$(FLOW_DIR)/clock_$(corner).txt)
-$(FLOW_DIR)/clock_%.txt: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
-	CLOCK_CORNER=$* CLOCK_DATABASE=$(FLOW_DIR)/12_finish.odb CLOCK_REPORT=$@.part \
+clock-report: $(foreach corner,slow typical fast,$(REPORT_DIR)/clock_$(corner).txt)
+$(REPORT_DIR)/clock_%.txt: $(FINAL_ODB) $(VIEW_DIR)/saft_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
+	CLOCK_CORNER=$* CLOCK_DATABASE=$(FINAL_ODB) CLOCK_REPORT=$@.part \
 	  CLOCK_PARASITICS=$(VIEW_DIR)/saft_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
-	  $(ROUTE) $(FLOW_DIR)/clock_$*.log scripts/clock_report.tcl
+	  $(ROUTE) $(REPORT_DIR)/clock_$*.log scripts/clock_report.tcl
 	mv $@.part $@
 
 # Clock trunk report on the final database, and its run on a database with a narrow trunk
 # segment, one off the trunk layers and one too long for pin access, which must fail on all three
-trunk-report: $(FLOW_DIR)/trunk.txt
-$(FLOW_DIR)/trunk.txt: $(FLOW_DIR)/12_finish.odb $(call hash,scripts/trunk_report.tcl)
-	TRUNK_DATABASE=$(FLOW_DIR)/12_finish.odb TRUNK_REPORT=$@.part $(ROUTE) $(FLOW_DIR)/trunk.log scripts/trunk_report.tcl
+trunk-report: $(REPORT_DIR)/trunk.txt
+$(REPORT_DIR)/trunk.txt: $(FINAL_ODB) $(call hash,scripts/trunk_report.tcl)
+	TRUNK_DATABASE=$(FINAL_ODB) TRUNK_REPORT=$@.part $(ROUTE) $(REPORT_DIR)/trunk.log scripts/trunk_report.tcl
 	mv $@.part $@
-check-trunk-bad: $(FLOW_DIR)/12_finish.odb
-	BAD_INPUT=$(FLOW_DIR)/12_finish.odb BAD_OUTPUT=$(FLOW_DIR)/trunk_bad.odb \
-	  $(ROUTE) $(FLOW_DIR)/trunk_bad_make.log tests/cases/bad_trunk.tcl
-	@if TRUNK_DATABASE=$(FLOW_DIR)/trunk_bad.odb TRUNK_REPORT=$(FLOW_DIR)/trunk_bad.txt \
-	  $(ROUTE) $(FLOW_DIR)/trunk_bad.log scripts/trunk_report.tcl; then \
+check-trunk-bad: $(FINAL_ODB)
+	BAD_INPUT=$(FINAL_ODB) BAD_OUTPUT=$(REPORT_DIR)/trunk_bad.odb \
+	  $(ROUTE) $(REPORT_DIR)/trunk_bad_make.log tests/cases/bad_trunk.tcl
+	@if TRUNK_DATABASE=$(REPORT_DIR)/trunk_bad.odb TRUNK_REPORT=$(REPORT_DIR)/trunk_bad.txt \
+	  $(ROUTE) $(REPORT_DIR)/trunk_bad.log scripts/trunk_report.tcl; then \
 	  echo "the trunk report passed a trunk with three faults"; exit 1; \
-	elif [ "$$(grep -c '^    off the rule:' $(FLOW_DIR)/trunk_bad.txt)" -lt 3 ]; then \
+	elif [ "$$(grep -c '^    off the rule:' $(REPORT_DIR)/trunk_bad.txt)" -lt 3 ]; then \
 	  echo "the trunk report failed the bad trunk but listed fewer than its three faults"; exit 1; \
 	else \
 	  echo "the trunk report failed the trunk with three faults, as it must"; \

@@ -83,6 +83,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make picture` | The picture of the placed layout. |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty at the slow, typical and fast corners, the sign-off and synthesized netlists, SPEF and SDC, as [doc/integration.rst](doc/integration.rst) describes. |
 | `make check-views` | Reads every view back: the LEF and Liberty in a fresh router session, both netlists linked with the kit's cells, each SPEF and SDC on the sign-off netlist, and the GDS. `make check-views-bad` must fail on a LEF without a pin and on a cut SPEF. |
+| `make views FINAL_ODB=... VIEW_DIR=...` | The same views, `check-views`, `clock-report`, `trunk-report` and `routed-picture` from another final database. `FINAL_ODB`, `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_GDS` and `SYNTH_NETLIST` name its files (by default those of `build/flow` and `build/synth`), `VIEW_DIR` its views, and the reports go into the database's folder (`REPORT_DIR`). |
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
 | `make signoff` | The flow to GDS, the hand-off views, the whole sign-off and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back and SRAM ratios. |
 
