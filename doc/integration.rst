@@ -270,8 +270,7 @@ Views
 -----
 
 ``make views`` builds every view into ``build/views``, and ``make check-views`` reads them back as
-the chip will. From a clean checkout the views need the whole layout flow. ``make sdc`` needs only
-the checkout.
+the chip will. From a clean checkout the views need the whole layout flow.
 
 The view rules, the clock report, the trunk report and the routed picture read the final layout
 only through the make variables ``FINAL_ODB``, ``FINAL_DEF``, ``FINAL_NETLIST``, ``FINAL_GDS`` and
@@ -299,8 +298,10 @@ touched.
      - ``saft.v`` with ``saft_max.spef`` (slow), ``saft_nom.spef`` (typical) and
        ``saft_min.spef`` (fast), and the block's constraints below
      - ``make netlist spef``
-   * - The block's constraints as signed off
-     - ``saft_func.sdc``, ``saft_shift.sdc``, ``derate.tcl``, ``transition.tcl``
+   * - The block's constraints as signed off, one file for each mode and corner
+     - ``saft_func_ss_100C_1v60.sdc``, ``saft_func_tt_025C_1v80.sdc``,
+       ``saft_func_ff_n40C_1v95.sdc``, the same three of ``saft_shift``, and the set-up scripts
+       ``derate.tcl`` and ``transition.tcl``
      - ``make sdc``
    * - Gate-level simulation, equivalence and LVS
      - ``saft.v``, the routed netlist with its scan chains, without fill and taps
@@ -320,11 +321,32 @@ fast view gets the slow corner's clock-to-output delays, which hides hold misses
 each SPEF file in a session of its own or for its own corner, because a second file in the same
 place only adds to the first.
 
-The SDCs source the sign-off command's helper ``/opt/signoff/sdc.tcl``, which places the port
-budgets at the mean clock arrival, and ``derate.tcl``, which takes the corner from ``SIGNOFF_ROLE``
-or ``flow_corner`` (``slow``, ``typical`` or ``fast``). Outside sign-off, set ``flow_corner`` and
-set ``clock_tree_built`` to 1 before you read an SDC on the linked sign-off netlist, as
-``make check-views`` does.
+The SDC files contain standard SDC only, with every value written out, so they load in any
+timer without the sign-off command or the set-up scripts. Each one is written by the router's
+``write_sdc`` from the final database, in a session that holds the libraries and the parasitics of
+one corner, after the mode's sign-off SDC from ``constraints/`` has been read there as sign-off
+reads it. Each file therefore holds the mode's clocks (propagated), uncertainties, case analysis,
+board drivers and loads, the transition limits, the derates of its corner, and the crossing bounds
+with their pins listed. The sign-off SDC counts every port budget from the mean clock arrival at
+the registers, by a helper of the sign-off command. The written file names the register clock pin
+nearest that mean at its corner as the ``-reference_pin`` of each budget, so the reference
+changes from corner to corner. Sign-off's own session of a corner may pick another register within
+a few picoseconds of the same mean. The resets are asynchronous and bounded by their crossing
+constraints, so their input delays have no reference pin.
+
+Read the file of the corner that you time, with that corner's cell Liberty and the SRAMs' typical
+view, because the derates name the SRAM libraries by name. Do not source ``derate.tcl`` or
+``transition.tcl`` on top of it, because their values are already in the file. The two set-up
+scripts are delivered as the timing set-up of the block. ``derate.tcl`` takes its corner from
+``SIGNOFF_ROLE`` or ``flow_corner`` (``slow``, ``typical`` or ``fast``).
+
+``make check-views`` reads each SDC back on the sign-off netlist with its corner's libraries and
+SPEF, in a session in which sourcing a file is an error. It fails on a command that is not SDC or
+an object query that is not one of SDC's, on a file that sources another, on a missing clock or a
+wrong period, on a port without its budget, and on a reference pin that lies more than 0.02 ns off
+the mean arrival of its clock. It prints the worst setup and hold slack of the session.
+``make check-views-bad`` must fail on the sign-off SDC of shift and on a written func SDC without
+``clk_reg``.
 
 In the GDS every pin is drawn on the metal's drawing datatype (20) as well as its pin datatype, with
 its label on datatype 5, so that your wires connect to it in DRC and LVS.

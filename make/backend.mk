@@ -68,9 +68,20 @@ $(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &:
 	FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_ODB))) EXTRACT_STAGE=$(basename $(notdir $(FINAL_ODB))) \
 	  EXTRACT_OUTPUT=$(VIEW_DIR)/saft $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
 
-# Constraints of both modes with their set-up scripts
-sdc: $(addprefix $(VIEW_DIR)/,saft_func.sdc saft_shift.sdc derate.tcl transition.tcl)
-$(VIEW_DIR)/%: constraints/%
+# Constraints of each mode at each corner, written out as plain SDC, and the set-up scripts
+# The sign-off constraints source the sign-off command's helper, which counts every port budget
+# from the register nearest the mean clock arrival. These files name that register and hold every
+# value, each from a session with its corner and parasitics alone, as sign-off reads them.
+MODE_SDC := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEW_DIR)/saft_$(mode)_$(corner).sdc))
+MODE_SDC_INPUTS := $(FINAL_ODB) $(call hash,flow/mode_sdc.tcl constraints/saft_%.sdc $(CONSTRAINTS))
+sdc: $(MODE_SDC) $(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl
+$(VIEW_DIR)/saft_%_ss_100C_1v60.sdc: $(VIEW_DIR)/saft_max.spef $(MODE_SDC_INPUTS)
+	VIEW_MODE=$* VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_slow.log flow/mode_sdc.tcl
+$(VIEW_DIR)/saft_%_tt_025C_1v80.sdc: $(VIEW_DIR)/saft_nom.spef $(MODE_SDC_INPUTS)
+	VIEW_MODE=$* VIEW_CORNER=typical VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_typical.log flow/mode_sdc.tcl
+$(VIEW_DIR)/saft_%_ff_n40C_1v95.sdc: $(VIEW_DIR)/saft_min.spef $(MODE_SDC_INPUTS)
+	VIEW_MODE=$* VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_fast.log flow/mode_sdc.tcl
+$(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl: $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -106,28 +117,43 @@ views: gds lef lib netlist spef sdc
 # with the kit's cells, and each parasitics file and mode is read on the sign-off netlist. A
 # second parasitics file in one session would only add to the first, so each gets its own.
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,saft.gds saft.lef saft.v saft_synth.v saft_max.spef saft_nom.spef \
-  saft_min.spef saft_func.sdc saft_shift.sdc derate.tcl transition.tcl) $(LIBERTY_VIEWS)
+  saft_min.spef derate.tcl transition.tcl) $(MODE_SDC) $(LIBERTY_VIEWS)
 check_views = VIEW_LEF=$(VIEW_DIR)/saft.lef $(1) $(ROUTE) $(2) scripts/check_views.tcl
 CHECK_GDS = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(VIEW_DIR)/saft.gds -rd lef_file=$(VIEW_DIR)/saft.lef \
   -rd netlist_file=$(VIEW_DIR)/saft.v -rd macros="$(SRAMS)"
 SIGNOFF_NETLIST := VIEW_NETLIST=$(VIEW_DIR)/saft.v
+
+# Read one mode's SDC at one corner: mode, corner, RC corner, library corner, more settings, log,
+# and the SDC's folder if not VIEW_DIR
+# The resets are asynchronous inputs, bounded to their synchronizers, so their delays need no
+# reference pin.
+MODE_CLOCKS_func := clk_core=12.2 clk_reg=40.0
+MODE_CLOCKS_shift := clk_core=40.0 clk_reg=40.0
+check_sdc = $(call check_views,$(SIGNOFF_NETLIST) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/saft_$(3).spef \
+  VIEW_SDC=$(or $(7),$(VIEW_DIR))/saft_$(1)_$(4).sdc VIEW_CLOCKS="$(MODE_CLOCKS_$(1))" VIEW_UNREFERENCED="rst_core_n rst_reg_n" $(5),$(6))
 check-views: $(VIEW_FILES) $(KIT_FILES)
 	$(call check_views,VIEW_LIBERTY="$(LIBERTY_VIEWS)",$(VIEW_DIR)/check_abstract.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_CHAINS='scan_out*' VIEW_SPEF=$(VIEW_DIR)/saft_max.spef \
-	  VIEW_SDC=$(VIEW_DIR)/saft_func.sdc,$(VIEW_DIR)/check_func.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_max.spef VIEW_SDC=$(VIEW_DIR)/saft_shift.sdc,$(VIEW_DIR)/check_shift.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_nom.spef,$(VIEW_DIR)/check_nom.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_min.spef,$(VIEW_DIR)/check_min.log)
+	$(call check_sdc,func,slow,max,ss_100C_1v60,VIEW_CHAINS='scan_out*',$(VIEW_DIR)/check_func_slow.log)
+	$(call check_sdc,func,typical,nom,tt_025C_1v80,,$(VIEW_DIR)/check_func_typical.log)
+	$(call check_sdc,func,fast,min,ff_n40C_1v95,,$(VIEW_DIR)/check_func_fast.log)
+	$(call check_sdc,shift,slow,max,ss_100C_1v60,,$(VIEW_DIR)/check_shift_slow.log)
+	$(call check_sdc,shift,typical,nom,tt_025C_1v80,,$(VIEW_DIR)/check_shift_typical.log)
+	$(call check_sdc,shift,fast,min,ff_n40C_1v95,,$(VIEW_DIR)/check_shift_fast.log)
 	$(call check_views,VIEW_NETLIST=$(VIEW_DIR)/saft_synth.v,$(VIEW_DIR)/check_synth.log)
 	$(CHECK_GDS) 2>&1 | tee $(VIEW_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
 	@echo "check-views: every view read back"
 
-# The read-back on a LEF without one pin and on a SPEF cut after half its nets, each of which must fail
+# The read-back on a LEF without one pin, on a SPEF cut after half its nets, on the sign-off SDC of
+# shift, which sources the helper, and on the plain SDC of func without clk_reg, each of which must
+# fail, the SDCs for their fault
 VIEW_BAD_DIR ?= $(VIEW_DIR)_bad
 check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	@mkdir -p $(VIEW_BAD_DIR)
 	python3 tests/cases/dropped_pin.py $(VIEW_DIR)/saft.lef $(VIEW_BAD_DIR)/saft.lef
 	python3 tests/cases/cut_spef.py $(VIEW_DIR)/saft_max.spef $(VIEW_BAD_DIR)/saft_max.spef
+	cp constraints/saft_shift.sdc $(VIEW_BAD_DIR)/saft_shift_ss_100C_1v60.sdc
+	cp constraints/derate.tcl constraints/transition.tcl $(VIEW_BAD_DIR)/
+	python3 tests/cases/dropped_clock.py $(VIEW_DIR)/saft_func_ss_100C_1v60.sdc $(VIEW_BAD_DIR)/saft_func_ss_100C_1v60.sdc clk_reg
 	@if $(call check_views,VIEW_LEF=$(VIEW_BAD_DIR)/saft.lef VIEW_LIBERTY="$(LIBERTY_VIEWS)" $(SIGNOFF_NETLIST),$(VIEW_BAD_DIR)/check_lef.log); then \
 	  echo "the read-back passed a LEF without a pin"; exit 1; \
 	else \
@@ -137,6 +163,20 @@ check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	  echo "the read-back passed a SPEF without half its nets"; exit 1; \
 	else \
 	  echo "the read-back failed the SPEF without half its nets, as it must"; \
+	fi
+	@if $(call check_sdc,shift,slow,max,ss_100C_1v60,,$(VIEW_BAD_DIR)/check_helper.log,$(VIEW_BAD_DIR)); then \
+	  echo "the read-back passed an SDC that sources the sign-off helper"; exit 1; \
+	elif ! grep -q 'FAIL .*: source .*sdc.tcl' $(VIEW_BAD_DIR)/check_helper.log; then \
+	  echo "the read-back failed the SDC that sources the helper, but not for sourcing"; exit 1; \
+	else \
+	  echo "the read-back failed the SDC that sources the sign-off helper, as it must"; \
+	fi
+	@if $(call check_sdc,func,slow,max,ss_100C_1v60,,$(VIEW_BAD_DIR)/check_clock.log,$(VIEW_BAD_DIR)); then \
+	  echo "the read-back passed an SDC without clk_reg"; exit 1; \
+	elif ! grep -q 'creates no clock clk_reg' $(VIEW_BAD_DIR)/check_clock.log; then \
+	  echo "the read-back failed the SDC without clk_reg, but not for the clock"; exit 1; \
+	else \
+	  echo "the read-back failed the SDC without clk_reg, as it must"; \
 	fi
 
 # Picture of the routed layout

@@ -11,6 +11,9 @@ set netlist_view [setting VIEW_NETLIST]
 set spef_view [setting VIEW_SPEF]
 set sdc_view [setting VIEW_SDC]
 set chain_ports [setting VIEW_CHAINS]
+set corner [setting VIEW_CORNER]
+set expected_clocks [setting VIEW_CLOCKS]
+set unreferenced_ports [setting VIEW_UNREFERENCED]
 if {$lef_view eq ""} {
   puts "check views: VIEW_LEF is not set"
   exit 2
@@ -25,12 +28,37 @@ if {($spef_view ne "" || $sdc_view ne "" || $chain_ports ne "") && $netlist_view
   puts "check views: VIEW_SPEF, VIEW_SDC and VIEW_CHAINS need VIEW_NETLIST"
   exit 2
 }
+if {$sdc_view ne "" && $expected_clocks eq ""} {
+  puts "check views: VIEW_SDC needs VIEW_CLOCKS"
+  exit 2
+}
 source flow/settings.tcl
+
+# Link with the libraries of the corner, the slow one by default
+switch $corner {
+  "" - slow { set corner_libs $slow_libs }
+  typical { set corner_libs [concat $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib [lrange $slow_libs 1 end]] }
+  fast { set corner_libs $fast_libs }
+  default {
+    puts "check views: unknown corner $corner"
+    exit 2
+  }
+}
 
 set problems 0
 proc problem {text} {
   puts "check views: FAIL $text"
   incr ::problems
+}
+
+# Report the first five of a list of problems and count the rest
+proc problems {texts} {
+  foreach text [lrange $texts 0 4] {
+    problem $text
+  }
+  if {[llength $texts] > 5} {
+    problem "and [expr {[llength $texts] - 5}] more like it"
+  }
 }
 
 # Read the abstract on the kit's technology
@@ -171,7 +199,7 @@ if {$netlist_view ne ""} {
   foreach lef $macro_lefs {
     read_lef $lef
   }
-  foreach lib $slow_libs {
+  foreach lib $corner_libs {
     read_liberty $lib
   }
   read_verilog $netlist_view
@@ -290,17 +318,242 @@ if {$spef_view ne ""} {
   }
 }
 
-# Read the mode's constraints at the slow corner with the built tree, as sign-off reads them
+# Read the mode's constraints as plain SDC, in a session that can't reach any other file
+# The text may hold only SDC commands, with object queries inside brackets, and reading it must
+# source nothing. Every port budget needs its reference register written out.
 if {$sdc_view ne ""} {
   puts "check views: reading $sdc_view"
-  set flow_corner slow
-  set clock_tree_built 1
-  read_sdc $sdc_view
+  set sdc_commands {
+    current_design create_clock create_generated_clock group_path set_case_analysis set_clock_gating_check
+    set_clock_groups set_clock_latency set_clock_sense set_clock_transition set_clock_uncertainty
+    set_data_check set_disable_timing set_drive set_driving_cell set_false_path set_fanout_load
+    set_hierarchy_separator set_ideal_latency set_ideal_network set_ideal_transition set_input_delay
+    set_input_transition set_load set_logic_dc set_logic_one set_logic_zero set_max_area
+    set_max_capacitance set_max_delay set_max_fanout set_max_time_borrow set_max_transition
+    set_min_capacitance set_min_delay set_min_pulse_width set_multicycle_path set_operating_conditions
+    set_output_delay set_port_fanout_number set_propagated_clock set_resistance set_sense
+    set_timing_derate set_units set_voltage set_wire_load_min_block_size set_wire_load_mode
+    set_wire_load_model set_wire_load_selection_group
+  }
+  set query_commands {
+    all_clocks all_inputs all_outputs all_registers current_design get_cells get_clocks get_lib_cells
+    get_lib_pins get_libs get_nets get_pins get_ports list
+  }
+
+  # First words of the commands in brackets, outside braces, at every depth
+  proc bracket_commands {text} {
+    set found {}
+    set braces 0
+    set length [string length $text]
+    for {set index 0} {$index < $length} {incr index} {
+      set char [string index $text $index]
+      if {$char eq "\\"} {
+        incr index
+      } elseif {$char eq "\{"} {
+        incr braces
+      } elseif {$char eq "\}"} {
+        incr braces -1
+      } elseif {$char eq "\[" && $braces == 0} {
+        set depth 1
+        set inner_braces 0
+        for {set end [expr {$index + 1}]} {$end < $length} {incr end} {
+          set inner [string index $text $end]
+          if {$inner eq "\\"} {
+            incr end
+          } elseif {$inner eq "\{"} {
+            incr inner_braces
+          } elseif {$inner eq "\}"} {
+            incr inner_braces -1
+          } elseif {$inner_braces == 0 && $inner eq "\["} {
+            incr depth
+          } elseif {$inner_braces == 0 && $inner eq "\]" && [incr depth -1] == 0} {
+            break
+          }
+        }
+        set body [string range $text [expr {$index + 1}] [expr {$end - 1}]]
+        regexp {^\s*(\S+)(.*)$} $body -> word rest
+        lappend found $word {*}[bracket_commands $rest]
+        set index $end
+      }
+    }
+    return $found
+  }
+
+  set handle [open $sdc_view]
+  set text [read $handle]
+  close $handle
+  set command ""
+  set line_number 0
+  set first_line 0
+  set delays {}
+  set constant_ports {}
+  set foreign {}
+  set queries {}
+  foreach line [split $text \n] {
+    incr line_number
+    if {$command eq "" && [regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {$command eq ""} {
+      set first_line $line_number
+    }
+    append command $line \n
+    if {![info complete $command] || [regexp {\\$} $line]} {
+      continue
+    }
+    set name [lindex [regexp -inline {^\s*(\S+)} $command] 1]
+    if {$name ni $sdc_commands} {
+      lappend foreign "$sdc_view line $first_line: [string range [string trim $command] 0 59] is not SDC"
+    }
+    foreach query [bracket_commands $command] {
+      if {$query ni $query_commands} {
+        lappend queries "$sdc_view line $first_line: \[$query\] is not an object query"
+      }
+    }
+    if {$name in {set_input_delay set_output_delay}} {
+      lappend delays [list $first_line $name $command]
+    }
+    if {$name eq "set_case_analysis"} {
+      foreach {match port} [regexp -all -inline {\[get_ports\s+\{([^\}]*)\}\]} $command] {
+        lappend constant_ports $port
+      }
+    }
+    set command ""
+  }
+  problems $foreign
+  problems $queries
+
+  # Cut off every other file and the sign-off helper
+  if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne ""} {
+    problem "the session already knows the sign-off helper's procedures"
+  }
+  rename source source_file
+  proc source {args} {
+    problem "$::sdc_view sources [lindex $args end]"
+    error "check views: the SDC may source no file"
+  }
+  if {[catch {read_sdc $sdc_view} message]} {
+    problem "$sdc_view does not read: [lindex [split $message \n] 0]"
+  }
+  rename source ""
+  rename source_file source
+
+  # Check the clocks: each on its port, with its period, propagated
   set clocks [lmap clock [all_clocks] {get_name $clock}]
   puts "check views: clocks $clocks"
-  if {[llength $clocks] == 0} {
-    problem "$sdc_view creates no clock"
+  foreach expected $expected_clocks {
+    lassign [split $expected =] clock_name period
+    set clock [get_clocks -quiet $clock_name]
+    if {[llength $clock] != 1} {
+      problem "$sdc_view creates no clock $clock_name"
+      continue
+    }
+    set sources [lmap source_pin [get_property $clock sources] {get_full_name $source_pin}]
+    if {$sources ne [list $clock_name]} {
+      problem "$clock_name starts at {$sources}, not at its port"
+    }
+    if {abs([get_property $clock period] - $period) > 0.001} {
+      problem "$clock_name has a period of [get_property $clock period] ns, not $period ns"
+    }
+    if {![get_property $clock is_propagated]} {
+      problem "$clock_name is not propagated"
+    }
   }
+  foreach clock_name $clocks {
+    if {[lsearch -glob $expected_clocks $clock_name=*] < 0} {
+      problem "$sdc_view creates the clock $clock_name, which VIEW_CLOCKS does not list"
+    }
+  }
+
+  # Check that every port but the clocks and the constant ones has its budget, counted from a
+  # register clock pin, except the asynchronous inputs of VIEW_UNREFERENCED
+  set clock_ports [lmap expected $expected_clocks {lindex [split $expected =] 0}]
+  set budgeted [dict create]
+  set references [dict create]
+  set unreferenced {}
+  set unbudgeted {}
+  set register_clock_pins [dict create]
+  foreach clock_pin [all_registers -clock_pins] {
+    dict set register_clock_pins [get_full_name $clock_pin] 1
+  }
+  foreach delay $delays {
+    lassign $delay first_line name command
+    set reference [regexp -inline {\-reference_pin\s+\[get_pins\s+\{([^\}]*)\}\]} $command]
+    set synchronous [expr {![regexp {\[get_ports\s} $command]}]
+    foreach {match port} [regexp -all -inline {\[get_ports\s+\{([^\}]*)\}\]} $command] {
+      dict set budgeted $name $port 1
+      if {$port ni $unreferenced_ports} {
+        set synchronous 1
+      }
+    }
+    if {$reference eq ""} {
+      if {$synchronous} {
+        lappend unreferenced "$sdc_view line $first_line: $name has no reference pin"
+      }
+      continue
+    }
+    set pin_name [lindex $reference 1]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || ![dict exists $register_clock_pins $pin_name]} {
+      problem "$sdc_view line $first_line: reference pin $pin_name is no register clock pin"
+      continue
+    }
+    dict set references $pin_name 1
+  }
+  foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    set direction [get_property $port direction]
+    set name [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
+    if {$port_name in $clock_ports || $port_name in $constant_ports} {
+      continue
+    }
+    if {![dict exists $budgeted $name $port_name]} {
+      lappend unbudgeted "$sdc_view gives $port_name no $name"
+    }
+  }
+  problems $unreferenced
+  problems $unbudgeted
+  puts "check views: [llength $delays] port delays on [llength [get_ports *]] ports, counted from [join [dict keys $references] {, }]"
+
+  # Hold each reference pin to the mean arrival of its clock at the registers
+  # Budgets count from the register nearest the mean, so a pin that lies farther off than
+  # reference_window was written from another layout or before the tree.
+  set reference_window 0.02
+  dict for {pin_name unused} $references {
+    set pin [get_pins $pin_name]
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$clock eq ""} {
+      problem "reference pin $pin_name is reached by no clock"
+      continue
+    }
+    set times {}
+    foreach clock_pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $clock_pin]
+      if {[get_property $cell is_macro] || [regexp {dlclkp} [get_property $cell ref_name]]} {
+        continue
+      }
+      set late [get_property $clock_pin arrival_max_rise]
+      set early [get_property $clock_pin arrival_min_rise]
+      if {[string is double -strict $late] && [string is double -strict $early]} {
+        lappend times [expr {($late + $early) / 2}]
+      }
+    }
+    if {[llength $times] == 0} {
+      problem "[get_name $clock] reaches no register with an arrival"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set own [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    puts [format "check views: %s on %s at %.3f ns, mean of %d registers %.3f ns" $pin_name [get_name $clock] $own [llength $times] $mean]
+    if {abs($own - $mean) > $reference_window} {
+      problem [format "reference pin %s lies %.3f ns from the mean arrival of %s" $pin_name [expr {$own - $mean}] [get_name $clock]]
+    }
+  }
+
+  # Time the mode at the corner
+  with_output_to_variable setup {report_worst_slack -max -digits 3}
+  with_output_to_variable hold {report_worst_slack -min -digits 3}
+  puts "check views: [string trim $setup], [string trim $hold]"
 }
 
 if {$problems > 0} {
