@@ -73,7 +73,7 @@ $(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &:
 # from the register nearest the mean clock arrival. These files name that register and hold every
 # value, each from a session with its corner and parasitics alone, as sign-off reads them.
 MODE_SDC := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEW_DIR)/saft_$(mode)_$(corner).sdc))
-MODE_SDC_INPUTS := $(FINAL_ODB) $(call hash,flow/mode_sdc.tcl constraints/saft_%.sdc $(CONSTRAINTS))
+MODE_SDC_INPUTS := $(FINAL_ODB) $(call hash,flow/mode_sdc.tcl constraints/saft_shift.sdc $(CONSTRAINTS))
 sdc: $(MODE_SDC) $(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl
 $(VIEW_DIR)/saft_%_ss_100C_1v60.sdc: $(VIEW_DIR)/saft_max.spef $(MODE_SDC_INPUTS)
 	VIEW_MODE=$* VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_slow.log flow/mode_sdc.tcl
