@@ -290,9 +290,13 @@ touched.
    * - Floorplan, placement and routing
      - ``saft.lef``
      - ``make lef``
-   * - Timing with the block as a macro
+   * - Timing with the block as a macro, func mode
      - ``saft_ss_100C_1v60.lib`` for setup, with the aging derate, ``saft_tt_025C_1v80.lib``, and
        ``saft_ff_n40C_1v95.lib`` for hold
+     - ``make lib``
+   * - Timing with the block as a macro, shift mode
+     - ``saft_shift_ss_100C_1v60.lib`` for setup, with the aging derate, and
+       ``saft_shift_ff_n40C_1v95.lib`` for hold
      - ``make lib``
    * - Flat timing across the block
      - ``saft.v`` with ``saft_max.spef`` (slow), ``saft_nom.spef`` (typical) and
@@ -320,6 +324,16 @@ Load one corner a session when you time with the Liberty views. With several cor
 fast view gets the slow corner's clock-to-output delays, which hides hold misses at the chip. Read
 each SPEF file in a session of its own or for its own corner, because a second file in the same
 place only adds to the first.
+
+Every Liberty view is written in a session with one corner loaded, from a copy of the mode's
+sign-off SDC without its ``set_driving_cell`` lines. The shift views are written from the shift
+SDC, with ``test_mode`` and ``scan_en`` held at 1, and their libraries are named
+``saft_shift_ss_100C_1v60`` and ``saft_shift_ff_n40C_1v95`` so that they can't be taken for the
+func views. A view holds the block's arcs, not its clock periods or port budgets, which your SDC of
+the mode sets (both clocks at 40 ns in shift). The shift views therefore have the same pins and arcs
+as the func views of their corner. On the release 1.0 layout they differ from them by at most
+3 ps, in the minimum period and pulse width of ``clk_core`` and the hold arcs of ``vox_ready``.
+Time shift at the chip with the shift views and your shift constraints.
 
 The SDC files contain standard SDC only, with every value written out, so they load in any
 timer without the sign-off command or the set-up scripts. Each one is written by the router's
@@ -354,8 +368,8 @@ its label on datatype 5, so that your wires connect to it in DRC and LVS.
 Known limits and open items
 ---------------------------
 
-- The Liberty views model func mode. Time shift mode at the chip flat, with ``saft.v``, the SPEF
-  files and ``saft_shift.sdc``.
+- The shift views exist at the slow and the fast corner only. Time shift at the typical corner
+  flat, with ``saft.v``, ``saft_nom.spef`` and ``saft_shift_tt_025C_1v80.sdc``.
 - The Liberty views leave out the block's exceptions with ``-through`` or ``-to``, so the reset
   pins carry setup and hold arcs to both clocks as if they were synchronous. Time the resets as
   asynchronous inputs at the chip, as the block does, with a bound and no hold check.

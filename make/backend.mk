@@ -87,18 +87,27 @@ $(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl: $(VIEW_DIR)/%: constraints/%
 
 # Liberty view at each corner, one session each, from constraints without the board's drivers
 # The slow view carries the aging derate, and the typical view rests on the nominal parasitics.
-LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_ss_100C_1v60.lib saft_tt_025C_1v80.lib saft_ff_n40C_1v95.lib)
+# Shift has a view of its own at the slow and the fast corner, for the chip's shift timing.
+FUNC_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_ss_100C_1v60.lib saft_tt_025C_1v80.lib saft_ff_n40C_1v95.lib)
+SHIFT_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_shift_ss_100C_1v60.lib saft_shift_ff_n40C_1v95.lib)
+LIBERTY_VIEWS := $(FUNC_LIBERTY_VIEWS) $(SHIFT_LIBERTY_VIEWS)
 lib: $(LIBERTY_VIEWS)
-MODEL_SDC := $(addprefix $(VIEW_DIR)/model/,saft_func.sdc derate.tcl transition.tcl)
+MODEL_SETUP := $(addprefix $(VIEW_DIR)/model/,derate.tcl transition.tcl)
 $(VIEW_DIR)/model/%: constraints/%
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
-$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(FINAL_ODB) $(VIEW_DIR)/saft_max.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+FUNC_MODEL := $(FINAL_ODB) $(VIEW_DIR)/model/saft_func.sdc $(MODEL_SETUP) $(call hash,flow/timing_model.tcl)
+SHIFT_MODEL := $(FINAL_ODB) $(VIEW_DIR)/model/saft_shift.sdc $(MODEL_SETUP) $(call hash,flow/timing_model.tcl)
+$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(VIEW_DIR)/saft_max.spef $(FUNC_MODEL)
 	VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(FINAL_ODB) $(VIEW_DIR)/saft_nom.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(VIEW_DIR)/saft_nom.spef $(FUNC_MODEL)
 	VIEW_CORNER=typical VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_typical.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(FINAL_ODB) $(VIEW_DIR)/saft_min.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
+$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(VIEW_DIR)/saft_min.spef $(FUNC_MODEL)
 	VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_shift_ss_100C_1v60.lib: $(VIEW_DIR)/saft_max.spef $(SHIFT_MODEL)
+	VIEW_MODE=shift VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_shift_slow.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_shift_ff_n40C_1v95.lib: $(VIEW_DIR)/saft_min.spef $(SHIFT_MODEL)
+	VIEW_MODE=shift VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_shift_fast.log flow/timing_model.tcl
 
 # Netlists: the sign-off netlist, routed with its scan chains and without fill and taps, and the
 # synthesized one

@@ -81,7 +81,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, and the scan shift and four-state reset simulations with their bad-input runs. With `make test` it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
 | `make picture` | The picture of the placed layout. |
-| `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty at the slow, typical and fast corners, the sign-off and synthesized netlists, SPEF, and plain SDC for each mode and corner, as [doc/integration.rst](doc/integration.rst) describes. |
+| `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty of func at the slow, typical and fast corners and of shift at the slow and fast ones, the sign-off and synthesized netlists, SPEF, and plain SDC for each mode and corner, as [doc/integration.rst](doc/integration.rst) describes. |
 | `make check-views` | Reads every view back: the LEF and Liberty in a fresh router session, both netlists linked with the kit's cells, each SDC on the sign-off netlist with its corner's SPEF, in a session that can source no file, and the GDS. `make check-views-bad` must fail on a LEF without a pin, on a cut SPEF, on the sign-off SDC of shift, which sources the sign-off helper, and on an SDC without `clk_reg`. |
 | `make views FINAL_ODB=... VIEW_DIR=...` | The same views, `check-views`, `clock-report`, `trunk-report` and `routed-picture` from another final database. `FINAL_ODB`, `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_GDS` and `SYNTH_NETLIST` name its files (by default those of `build/flow` and `build/synth`), `VIEW_DIR` its views, and the reports go into the database's folder (`REPORT_DIR`). |
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
