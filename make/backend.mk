@@ -7,7 +7,17 @@
 CLOCK_START ?= 8_stitch
 export CLOCK_START
 
-VIEW_DIR := build/views
+# Final database and the files written beside it
+# The view and report rules read only these, so that another database (an ECO of this one) gets
+# the same views and reports. Set them on make's command line, because the rules expand them when
+# this file is read. The reports go beside the database.
+FINAL_ODB ?= $(FLOW_DIR)/12_finish.odb
+FINAL_DEF ?= $(FLOW_DIR)/final.def
+FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+FINAL_GDS ?= $(FLOW_DIR)/final.gds
+SYNTH_NETLIST ?= $(SYNTH_DIR)/saft.v
+VIEW_DIR ?= build/views
+REPORT_DIR ?= $(patsubst %/,%,$(dir $(FINAL_ODB)))
 export VIEW_DIR
 CORNER_RC := slow:max typical:nom fast:min
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -34,55 +44,78 @@ $(FLOW_DIR)/route_max.spef $(FLOW_DIR)/route_nom.spef $(FLOW_DIR)/route_min.spef
 	EXTRACT_STAGE=10_route EXTRACT_OUTPUT=$(FLOW_DIR)/route $(ROUTE) $(FLOW_DIR)/route_extract.log flow/extract.tcl
 
 # GDS: the DEF merged with the kit's cell and SRAM layouts
-gds: $(FLOW_DIR)/final.gds $(VIEW_DIR)/saft.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call hash,flow/gds.py) $(KIT_FILES)
-	$(KLAYOUT) -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+gds: $(FINAL_GDS) $(VIEW_DIR)/saft.gds
+$(FINAL_GDS): $(FINAL_DEF) $(call hash,flow/gds.py) $(KIT_FILES)
+	$(KLAYOUT) -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)" \
-	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd output=$@ 2>&1 | tee $(FLOW_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
-$(VIEW_DIR)/saft.gds: $(FLOW_DIR)/final.gds
+	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd output=$@ 2>&1 | tee $(@D)/gds.log; test $${PIPESTATUS[0]} -eq 0
+$(VIEW_DIR)/saft.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # LEF abstract
 lef: $(VIEW_DIR)/saft.lef
-$(VIEW_DIR)/saft.lef: $(FLOW_DIR)/12_finish.odb $(call hash,flow/abstract.tcl)
+$(VIEW_DIR)/saft.lef: $(FINAL_ODB) $(call hash,flow/abstract.tcl)
 	@mkdir -p $(@D)
-	$(ROUTE) $(VIEW_DIR)/abstract.log flow/abstract.tcl
+	VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/abstract.log flow/abstract.tcl
 
 # Parasitics of the final layout at each RC corner
+# The extraction script reads the stage EXTRACT_STAGE from FLOW_DIR, and it is left as it is
+# because routing's own extraction runs it too, so both are pointed at the final database.
 spef: $(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef
-$(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &: $(FLOW_DIR)/12_finish.odb $(call hash,flow/extract.tcl)
+$(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &: $(FINAL_ODB) $(call hash,flow/extract.tcl)
 	@mkdir -p $(@D)
-	EXTRACT_STAGE=12_finish EXTRACT_OUTPUT=$(VIEW_DIR)/saft $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
+	FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_ODB))) EXTRACT_STAGE=$(basename $(notdir $(FINAL_ODB))) \
+	  EXTRACT_OUTPUT=$(VIEW_DIR)/saft $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
 
-# Constraints of both modes with their set-up scripts
-sdc: $(addprefix $(VIEW_DIR)/,saft_func.sdc saft_shift.sdc derate.tcl transition.tcl)
-$(VIEW_DIR)/%: constraints/%
+# Constraints of each mode at each corner, written out as plain SDC, and the set-up scripts
+# The sign-off constraints source the sign-off command's helper, which counts every port budget
+# from the register nearest the mean clock arrival. These files name that register and hold every
+# value, each from a session with its corner and parasitics alone, as sign-off reads them.
+MODE_SDC := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEW_DIR)/saft_$(mode)_$(corner).sdc))
+MODE_SDC_INPUTS := $(FINAL_ODB) $(call hash,flow/mode_sdc.tcl constraints/saft_shift.sdc $(CONSTRAINTS))
+sdc: $(MODE_SDC) $(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl
+$(VIEW_DIR)/saft_%_ss_100C_1v60.sdc: $(VIEW_DIR)/saft_max.spef $(MODE_SDC_INPUTS)
+	VIEW_MODE=$* VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_slow.log flow/mode_sdc.tcl
+$(VIEW_DIR)/saft_%_tt_025C_1v80.sdc: $(VIEW_DIR)/saft_nom.spef $(MODE_SDC_INPUTS)
+	VIEW_MODE=$* VIEW_CORNER=typical VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_typical.log flow/mode_sdc.tcl
+$(VIEW_DIR)/saft_%_ff_n40C_1v95.sdc: $(VIEW_DIR)/saft_min.spef $(MODE_SDC_INPUTS)
+	VIEW_MODE=$* VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_fast.log flow/mode_sdc.tcl
+$(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl: $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Liberty view at each corner, one session each, from constraints without the board's drivers
 # The slow view carries the aging derate, and the typical view rests on the nominal parasitics.
-LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_ss_100C_1v60.lib saft_tt_025C_1v80.lib saft_ff_n40C_1v95.lib)
+# Shift has a view of its own at the slow and the fast corner, for the chip's shift timing.
+FUNC_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_ss_100C_1v60.lib saft_tt_025C_1v80.lib saft_ff_n40C_1v95.lib)
+SHIFT_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_shift_ss_100C_1v60.lib saft_shift_ff_n40C_1v95.lib)
+LIBERTY_VIEWS := $(FUNC_LIBERTY_VIEWS) $(SHIFT_LIBERTY_VIEWS)
 lib: $(LIBERTY_VIEWS)
-MODEL_SDC := $(addprefix $(VIEW_DIR)/model/,saft_func.sdc derate.tcl transition.tcl)
+MODEL_SETUP := $(addprefix $(VIEW_DIR)/model/,derate.tcl transition.tcl)
 $(VIEW_DIR)/model/%: constraints/%
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
-$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
-	VIEW_CORNER=slow $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_nom.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
-	VIEW_CORNER=typical $(ROUTE) $(VIEW_DIR)/model_typical.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_min.spef $(MODEL_SDC) $(call hash,flow/timing_model.tcl)
-	VIEW_CORNER=fast $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
+FUNC_MODEL := $(FINAL_ODB) $(VIEW_DIR)/model/saft_func.sdc $(MODEL_SETUP) $(call hash,flow/timing_model.tcl)
+SHIFT_MODEL := $(FINAL_ODB) $(VIEW_DIR)/model/saft_shift.sdc $(MODEL_SETUP) $(call hash,flow/timing_model.tcl)
+$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(VIEW_DIR)/saft_max.spef $(FUNC_MODEL)
+	VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(VIEW_DIR)/saft_nom.spef $(FUNC_MODEL)
+	VIEW_CORNER=typical VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_typical.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(VIEW_DIR)/saft_min.spef $(FUNC_MODEL)
+	VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_shift_ss_100C_1v60.lib: $(VIEW_DIR)/saft_max.spef $(SHIFT_MODEL)
+	VIEW_MODE=shift VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_shift_slow.log flow/timing_model.tcl
+$(VIEW_DIR)/saft_shift_ff_n40C_1v95.lib: $(VIEW_DIR)/saft_min.spef $(SHIFT_MODEL)
+	VIEW_MODE=shift VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_shift_fast.log flow/timing_model.tcl
 
 # Netlists: the sign-off netlist, routed with its scan chains and without fill and taps, and the
 # synthesized one
 netlist: $(VIEW_DIR)/saft.v $(VIEW_DIR)/saft_synth.v
-$(VIEW_DIR)/saft.v: $(FLOW_DIR)/final.v
+$(VIEW_DIR)/saft.v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEW_DIR)/saft_synth.v: $(SYNTH_DIR)/saft.v
+$(VIEW_DIR)/saft_synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -93,28 +126,43 @@ views: gds lef lib netlist spef sdc
 # with the kit's cells, and each parasitics file and mode is read on the sign-off netlist. A
 # second parasitics file in one session would only add to the first, so each gets its own.
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,saft.gds saft.lef saft.v saft_synth.v saft_max.spef saft_nom.spef \
-  saft_min.spef saft_func.sdc saft_shift.sdc derate.tcl transition.tcl) $(LIBERTY_VIEWS)
+  saft_min.spef derate.tcl transition.tcl) $(MODE_SDC) $(LIBERTY_VIEWS)
 check_views = VIEW_LEF=$(VIEW_DIR)/saft.lef $(1) $(ROUTE) $(2) scripts/check_views.tcl
 CHECK_GDS = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(VIEW_DIR)/saft.gds -rd lef_file=$(VIEW_DIR)/saft.lef \
   -rd netlist_file=$(VIEW_DIR)/saft.v -rd macros="$(SRAMS)"
 SIGNOFF_NETLIST := VIEW_NETLIST=$(VIEW_DIR)/saft.v
+
+# Read one mode's SDC at one corner: mode, corner, RC corner, library corner, more settings, log,
+# and the SDC's folder if not VIEW_DIR
+# The resets are asynchronous inputs, bounded to their synchronizers, so their delays need no
+# reference pin.
+MODE_CLOCKS_func := clk_core=12.2 clk_reg=40.0
+MODE_CLOCKS_shift := clk_core=40.0 clk_reg=40.0
+check_sdc = $(call check_views,$(SIGNOFF_NETLIST) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/saft_$(3).spef \
+  VIEW_SDC=$(or $(7),$(VIEW_DIR))/saft_$(1)_$(4).sdc VIEW_CLOCKS="$(MODE_CLOCKS_$(1))" VIEW_UNREFERENCED="rst_core_n rst_reg_n" $(5),$(6))
 check-views: $(VIEW_FILES) $(KIT_FILES)
 	$(call check_views,VIEW_LIBERTY="$(LIBERTY_VIEWS)",$(VIEW_DIR)/check_abstract.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_CHAINS='scan_out*' VIEW_SPEF=$(VIEW_DIR)/saft_max.spef \
-	  VIEW_SDC=$(VIEW_DIR)/saft_func.sdc,$(VIEW_DIR)/check_func.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_max.spef VIEW_SDC=$(VIEW_DIR)/saft_shift.sdc,$(VIEW_DIR)/check_shift.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_nom.spef,$(VIEW_DIR)/check_nom.log)
-	$(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_DIR)/saft_min.spef,$(VIEW_DIR)/check_min.log)
+	$(call check_sdc,func,slow,max,ss_100C_1v60,VIEW_CHAINS='scan_out*',$(VIEW_DIR)/check_func_slow.log)
+	$(call check_sdc,func,typical,nom,tt_025C_1v80,,$(VIEW_DIR)/check_func_typical.log)
+	$(call check_sdc,func,fast,min,ff_n40C_1v95,,$(VIEW_DIR)/check_func_fast.log)
+	$(call check_sdc,shift,slow,max,ss_100C_1v60,,$(VIEW_DIR)/check_shift_slow.log)
+	$(call check_sdc,shift,typical,nom,tt_025C_1v80,,$(VIEW_DIR)/check_shift_typical.log)
+	$(call check_sdc,shift,fast,min,ff_n40C_1v95,,$(VIEW_DIR)/check_shift_fast.log)
 	$(call check_views,VIEW_NETLIST=$(VIEW_DIR)/saft_synth.v,$(VIEW_DIR)/check_synth.log)
 	$(CHECK_GDS) 2>&1 | tee $(VIEW_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
 	@echo "check-views: every view read back"
 
-# The read-back on a LEF without one pin and on a SPEF cut after half its nets, each of which must fail
-VIEW_BAD_DIR := build/views_bad
+# The read-back on a LEF without one pin, on a SPEF cut after half its nets, on the sign-off SDC of
+# shift, which sources the helper, and on the plain SDC of func without clk_reg, each of which must
+# fail, the SDCs for their fault
+VIEW_BAD_DIR ?= $(VIEW_DIR)_bad
 check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	@mkdir -p $(VIEW_BAD_DIR)
 	python3 tests/cases/dropped_pin.py $(VIEW_DIR)/saft.lef $(VIEW_BAD_DIR)/saft.lef
 	python3 tests/cases/cut_spef.py $(VIEW_DIR)/saft_max.spef $(VIEW_BAD_DIR)/saft_max.spef
+	cp constraints/saft_shift.sdc $(VIEW_BAD_DIR)/saft_shift_ss_100C_1v60.sdc
+	cp constraints/derate.tcl constraints/transition.tcl $(VIEW_BAD_DIR)/
+	python3 tests/cases/dropped_clock.py $(VIEW_DIR)/saft_func_ss_100C_1v60.sdc $(VIEW_BAD_DIR)/saft_func_ss_100C_1v60.sdc clk_reg
 	@if $(call check_views,VIEW_LEF=$(VIEW_BAD_DIR)/saft.lef VIEW_LIBERTY="$(LIBERTY_VIEWS)" $(SIGNOFF_NETLIST),$(VIEW_BAD_DIR)/check_lef.log); then \
 	  echo "the read-back passed a LEF without a pin"; exit 1; \
 	else \
@@ -125,33 +173,47 @@ check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	else \
 	  echo "the read-back failed the SPEF without half its nets, as it must"; \
 	fi
+	@if $(call check_sdc,shift,slow,max,ss_100C_1v60,,$(VIEW_BAD_DIR)/check_helper.log,$(VIEW_BAD_DIR)); then \
+	  echo "the read-back passed an SDC that sources the sign-off helper"; exit 1; \
+	elif ! grep -q 'FAIL .*: source .*sdc.tcl' $(VIEW_BAD_DIR)/check_helper.log; then \
+	  echo "the read-back failed the SDC that sources the helper, but not for sourcing"; exit 1; \
+	else \
+	  echo "the read-back failed the SDC that sources the sign-off helper, as it must"; \
+	fi
+	@if $(call check_sdc,func,slow,max,ss_100C_1v60,,$(VIEW_BAD_DIR)/check_clock.log,$(VIEW_BAD_DIR)); then \
+	  echo "the read-back passed an SDC without clk_reg"; exit 1; \
+	elif ! grep -q 'creates no clock clk_reg' $(VIEW_BAD_DIR)/check_clock.log; then \
+	  echo "the read-back failed the SDC without clk_reg, but not for the clock"; exit 1; \
+	else \
+	  echo "the read-back failed the SDC without clk_reg, as it must"; \
+	fi
 
 # Picture of the routed layout
-routed-picture: $(FLOW_DIR)/routed.png
-$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def $(call hash,flow/routed_picture.tcl)
-	$(PICTURE) flow/routed_picture.tcl
+routed-picture: $(REPORT_DIR)/routed.png
+$(REPORT_DIR)/routed.png: $(FINAL_DEF) $(call hash,flow/routed_picture.tcl)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ $(PICTURE) flow/routed_picture.tcl
 
 # Clock insertion and skew at each corner, on the final parasitics
-clock-report: $(foreach corner,slow typical fast,$(FLOW_DIR)/clock_$(corner).txt)
-$(FLOW_DIR)/clock_%.txt: $(FLOW_DIR)/12_finish.odb $(VIEW_DIR)/saft_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
-	CLOCK_CORNER=$* CLOCK_DATABASE=$(FLOW_DIR)/12_finish.odb CLOCK_REPORT=$@.part \
+clock-report: $(foreach corner,slow typical fast,$(REPORT_DIR)/clock_$(corner).txt)
+$(REPORT_DIR)/clock_%.txt: $(FINAL_ODB) $(VIEW_DIR)/saft_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
+	CLOCK_CORNER=$* CLOCK_DATABASE=$(FINAL_ODB) CLOCK_REPORT=$@.part \
 	  CLOCK_PARASITICS=$(VIEW_DIR)/saft_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
-	  $(ROUTE) $(FLOW_DIR)/clock_$*.log scripts/clock_report.tcl
+	  $(ROUTE) $(REPORT_DIR)/clock_$*.log scripts/clock_report.tcl
 	mv $@.part $@
 
 # Clock trunk report on the final database, and its run on a database with a narrow trunk
 # segment, one off the trunk layers and one too long for pin access, which must fail on all three
-trunk-report: $(FLOW_DIR)/trunk.txt
-$(FLOW_DIR)/trunk.txt: $(FLOW_DIR)/12_finish.odb $(call hash,scripts/trunk_report.tcl)
-	TRUNK_DATABASE=$(FLOW_DIR)/12_finish.odb TRUNK_REPORT=$@.part $(ROUTE) $(FLOW_DIR)/trunk.log scripts/trunk_report.tcl
+trunk-report: $(REPORT_DIR)/trunk.txt
+$(REPORT_DIR)/trunk.txt: $(FINAL_ODB) $(call hash,scripts/trunk_report.tcl)
+	TRUNK_DATABASE=$(FINAL_ODB) TRUNK_REPORT=$@.part $(ROUTE) $(REPORT_DIR)/trunk.log scripts/trunk_report.tcl
 	mv $@.part $@
-check-trunk-bad: $(FLOW_DIR)/12_finish.odb
-	BAD_INPUT=$(FLOW_DIR)/12_finish.odb BAD_OUTPUT=$(FLOW_DIR)/trunk_bad.odb \
-	  $(ROUTE) $(FLOW_DIR)/trunk_bad_make.log tests/cases/bad_trunk.tcl
-	@if TRUNK_DATABASE=$(FLOW_DIR)/trunk_bad.odb TRUNK_REPORT=$(FLOW_DIR)/trunk_bad.txt \
-	  $(ROUTE) $(FLOW_DIR)/trunk_bad.log scripts/trunk_report.tcl; then \
+check-trunk-bad: $(FINAL_ODB)
+	BAD_INPUT=$(FINAL_ODB) BAD_OUTPUT=$(REPORT_DIR)/trunk_bad.odb \
+	  $(ROUTE) $(REPORT_DIR)/trunk_bad_make.log tests/cases/bad_trunk.tcl
+	@if TRUNK_DATABASE=$(REPORT_DIR)/trunk_bad.odb TRUNK_REPORT=$(REPORT_DIR)/trunk_bad.txt \
+	  $(ROUTE) $(REPORT_DIR)/trunk_bad.log scripts/trunk_report.tcl; then \
 	  echo "the trunk report passed a trunk with three faults"; exit 1; \
-	elif [ "$$(grep -c '^    off the rule:' $(FLOW_DIR)/trunk_bad.txt)" -lt 3 ]; then \
+	elif [ "$$(grep -c '^    off the rule:' $(REPORT_DIR)/trunk_bad.txt)" -lt 3 ]; then \
 	  echo "the trunk report failed the bad trunk but listed fewer than its three faults"; exit 1; \
 	else \
 	  echo "the trunk report failed the trunk with three faults, as it must"; \
