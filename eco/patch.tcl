@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
 }
 set start_cells [dict size $start_places]
 
+# Take the fill out and start the incremental router before the first edit
+remove_fillers
+global_route -start_incremental
+
 # Names of the synthesized netlist as the database keeps them
 proc db_name {name} {
   string map {[ \\[ ] \\]} $name
@@ -160,6 +164,9 @@ foreach endpoint $eco_endpoints {
   if {$name eq "port"} {
     error "eco: output port $pin changes, which this ECO does not handle"
   }
+  if {$pin eq "SCE"} {
+    continue
+  }
   set net [reference_net $reference]
   touch $net
   set inst [find_inst $name]
@@ -255,17 +262,9 @@ while 1 {
 }
 puts "eco: [llength $removed] cells removed, $removed_diodes of them antenna diodes"
 
-# Split the new gates like the clock tree's gates
-# Each copy drives at most gate_fanout registers, and the flops are shared out from west to east.
+# Registers behind a gate
 proc flops_of {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
-}
-foreach gate_entry $new_gates {
-  lassign $gate_entry gate pins
-  set gated [[$gate findITerm GCLK] getNet]
-  set flops [flops_of $gated]
-  set copies [expr {int(ceil(double([llength $flops]) / $gate_fanout))}]
-  puts "eco: [$gate getName] drives [llength $flops] flops in $copies gates"
 }
 
 # Connect the new flops' clocks, their gates' enables and scan enables
@@ -314,6 +313,7 @@ proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+set position [dict create]
 set unit_sums [dict create]
 foreach inst [$block getInsts] {
   set unit [unit_of $inst]
@@ -323,7 +323,6 @@ foreach inst [$block getInsts] {
   lassign [center $inst] x y
   dict set unit_sums $unit [lmap a [expr {[dict exists $unit_sums $unit] ? [dict get $unit_sums $unit] : {0 0 0}}] b [list $x $y 1] {expr {$a + $b}}]
 }
-set position [dict create]
 foreach inst $added {
   set unit [unit_of $inst]
   if {![dict exists $unit_sums $unit]} {
@@ -383,7 +382,9 @@ foreach gate_entry $new_gates {
     lappend added $copy
     dict set units [$copy getName] [unit_of $gate]
     foreach pin {GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      if {[[$gate findITerm $pin] getNet] ne "NULL"} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
     }
     set net [new_net "[$gated getName]_copy$index"]
     [$copy findITerm GCLK] connect $net
@@ -410,7 +411,6 @@ foreach gate_entry $new_gates {
 }
 
 # Place the new cells at their positions and legalize them with the 1.0 cells locked
-remove_fillers
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] ne "FIRM"} {
@@ -430,6 +430,7 @@ foreach entry $held {
   $inst setPlacementStatus $status
 }
 check_placement
+set position [dict create]
 
 # Every 1.0 cell must stand where it stood
 set moved 0
@@ -489,3 +490,135 @@ foreach gate_entry $new_gates {
     [[[$gate findITerm CLK] getNet] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 puts [join $clock_report \n]
+
+# Link each new flop into a clk_core chain
+# A flop goes where it adds the least wire, at most eco_chain_share flops to one chain, and
+# never next to a synchronizer stage, so that no chain splits a synchronizer or ends on one.
+set eco_chain_share 6
+proc flop_at {name} {
+  center [find_inst $name]
+}
+set chains {}
+set chain {}
+set handle [open $::env(ECO_CHAINS_IN)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^chain } $line]} {
+    set chain [list $line {}]
+  } elseif {$line eq ""} {
+    if {$chain ne ""} {
+      lappend chains $chain
+      set chain {}
+    }
+  } else {
+    lset chain 1 [concat [lindex $chain 1] [list $line]]
+  }
+}
+if {$chain ne ""} {
+  lappend chains $chain
+}
+close $handle
+set shares [lrepeat [llength $chains] 0]
+set scan_report {}
+foreach flop_entry $new_flops {
+  set flop [lindex $flop_entry 0]
+  lassign [center $flop] fx fy
+  set best ""
+  set best_cost 1e18
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] header members
+    if {[lindex $header 2] ne "clk_core" || [lindex $shares $index] >= $eco_chain_share} {
+      continue
+    }
+    for {set slot 0} {$slot < [llength $members] - 1} {incr slot} {
+      set before [lindex $members $slot]
+      set after [lindex $members [expr {$slot + 1}]]
+      if {[string match {*.stage\[*} $before] || [string match {*.stage\[*} $after]} {
+        continue
+      }
+      lassign [flop_at $before] ax ay
+      lassign [flop_at $after] bx by
+      set cost [expr {abs($ax - $fx) + abs($ay - $fy) + abs($bx - $fx) + abs($by - $fy) - abs($ax - $bx) - abs($ay - $by)}]
+      if {$cost < $best_cost} {
+        set best [list $index $slot $before $after]
+        set best_cost $cost
+      }
+    }
+  }
+  lassign $best index slot before after
+  set next [find_inst $after]
+  set scan_in [[$next findITerm SCD] getNet]
+  [$next findITerm SCD] disconnect
+  [$flop findITerm SCD] connect $scan_in
+  [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
+  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  foreach net [list $scan_in [[$flop findITerm Q] getNet] [[$next findITerm SCE] getNet]] {
+    touch $net
+  }
+  set name [string map {\\ {}} [$flop getName]]
+  lassign [lindex $chains $index] header members
+  lset chains $index [list $header [linsert $members [expr {$slot + 1}] $name]]
+  lset shares $index [expr {[lindex $shares $index] + 1}]
+  lappend scan_report [format "%s into chain %d between %s and %s, %.1f um more wire" $name $index $before $after \
+    [expr {$best_cost / double($dbu)}]]
+}
+puts [join $scan_report \n]
+set handle [open $flow_dir/chains.txt w]
+foreach entry $chains {
+  lassign $entry header members
+  lset header 3 [llength $members]
+  puts $handle [join $header " "]
+  puts $handle [join $members \n]
+  puts $handle ""
+}
+close $handle
+
+# Route the changed nets again, holding every other trunk net
+# The nets of new and removed cells and of moved pins lose their wires, global routing takes them
+# up again and the detailed router routes them.
+global_connect
+set held {}
+foreach net [trunk_nets] {
+  if {![dict exists $touched [$net getName]]} {
+    lappend held [$net getName]
+  }
+}
+set_dont_touch [get_nets $held]
+set rerouted 0
+dict for {name net} $touched {
+  if {[$block findNet $name] eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_patch.rpt
+detailed_route -output_drc $flow_dir/patch_drc.rpt -verbose 1
+unset_dont_touch [get_nets $held]
+check_antennas -report_file $flow_dir/patch_antennas.txt
+
+# Record the patch
+set handle [open $eco_dir/patch_layout.txt w]
+puts $handle "start cells $start_cells, cells added [llength $added], cells removed [llength $removed], 1.0 cells moved 0"
+puts $handle "nets rerouted $rerouted, trunk nets held [llength $held]"
+puts $handle "\nclock gates:\n[join $clock_report \n]"
+puts $handle "\nscan:\n[join $scan_report \n]"
+puts $handle "\ncells added:"
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $handle [format "  %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts $handle "\ncells removed:"
+foreach name $removed {
+  puts $handle "  $name"
+}
+puts $handle "\nnets rerouted:"
+foreach name [lsort [dict keys $touched]] {
+  puts $handle "  $name"
+}
+close $handle
+set handle [open $eco_dir/added.txt w]
+puts $handle [join [lmap inst $added {$inst getName}] \n]
+close $handle
+write_db $flow_dir/13_patch.odb

@@ -1,7 +1,7 @@
 # Fill and final database of the SAFT engine
 
 source flow/settings.tcl
-read_stage 11_eco
+read_stage [expr {[info exists ::env(FINISH_START)] ? $::env(FINISH_START) : "11_eco"}]
 
 # Fill the rows and connect the fill to the rails
 filler_placement $fill_cells

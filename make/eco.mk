@@ -20,3 +20,40 @@ $(ECO_SRC)/applied: $(call hash,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v))
 	touch $@
 $(ECO_RTL): $(ECO_SRC)/applied
 	@test -f $@
+
+# Synthesis of the patched RTL with the unchanged script
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_REPORTS := $(ECO_DIR)/reports
+$(ECO_SYNTH)/saft.v: $(call hash,$(ECO_RTL) tools/synth.tcl $(CONSTRAINTS)) $(KIT_FILES)
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(ECO_SYNTH) $(THREADS) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# The registers whose next state changed, and their cones
+ECO_LIBERTY := $(CELL_LIB) $(SRAM_LIBS)
+$(ECO_REPORTS)/patch.tcl: $(call hash,$(SYNTH_DIR)/saft.v $(ECO_SYNTH)/saft.v eco/find_patch.py) $(KIT_FILES)
+	@mkdir -p $(@D)
+	python3 eco/find_patch.py --old $(SYNTH_DIR)/saft.v --new $(ECO_SYNTH)/saft.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --work $(ECO_DIR)/proof --patch $@.part --report $(ECO_REPORTS)/patch.txt
+	mv $@.part $@
+
+# Layout stages of the ECO on the 1.0 final database
+$(ECO_FLOW)/13_patch.odb: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/chains.txt $(ECO_REPORTS)/patch.tcl $(call hash,eco/patch.tcl) $(SETTINGS)
+	@mkdir -p $(@D)
+	FLOW_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/12_finish.odb ECO_PATCH=$(ECO_REPORTS)/patch.tcl ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_CHAINS_IN=$(FLOW_DIR)/chains.txt $(ROUTE) $(ECO_FLOW)/13_patch.log eco/patch.tcl
+$(ECO_FLOW)/chains.txt: $(ECO_FLOW)/13_patch.odb
+	@test -f $@
+$(ECO_FLOW)/patch_max.spef $(ECO_FLOW)/patch_nom.spef $(ECO_FLOW)/patch_min.spef &: $(ECO_FLOW)/13_patch.odb $(call hash,flow/extract.tcl)
+	FLOW_DIR=$(ECO_FLOW) EXTRACT_STAGE=13_patch EXTRACT_OUTPUT=$(ECO_FLOW)/patch $(ROUTE) $(ECO_FLOW)/patch_extract.log flow/extract.tcl
+$(ECO_FLOW)/14_repair.odb: $(ECO_FLOW)/13_patch.odb $(ECO_FLOW)/patch_max.spef $(call hash,eco/repair.tcl) $(SETTINGS)
+	FLOW_DIR=$(ECO_FLOW) ECO_REPORTS=$(ECO_REPORTS) $(ROUTE) $(ECO_FLOW)/14_repair.log eco/repair.tcl
+$(ECO_FLOW)/12_finish.odb: $(ECO_FLOW)/14_repair.odb $(call hash,flow/finish.tcl) $(SETTINGS)
+	FLOW_DIR=$(ECO_FLOW) FINISH_START=14_repair $(ROUTE) $(ECO_FLOW)/12_finish.log flow/finish.tcl
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/12_finish.odb
+	@test -f $@
+
+.PHONY: eco-synth eco-patch eco-layout
+eco-synth: $(ECO_SYNTH)/saft.v
+eco-patch: $(ECO_REPORTS)/patch.tcl
+eco-layout: $(ECO_FLOW)/12_finish.odb
