@@ -789,8 +789,15 @@ enables, the SRAM inputs and the output ports, and each endpoint's fan-in cone s
 outputs, SRAM outputs and input ports, which are named by their register, macro pin or port in
 both netlists. Two cones with the same structure are equal. Every other pair is compared by a SAT
 proof, and an endpoint whose cones differ, or whose proof does not end, takes its cone from the
-1.1 netlist. Registers and clock gates that only the 1.1 netlist has take theirs too. The script
-fails if a 1.0 register is missing from the 1.1 netlist. No tool computes the patch.
+1.1 netlist. Registers and clock gates that only the 1.1 netlist has take theirs too. The proof
+is one miter with an equality output for each endpoint, swept by SAT, and an output counts as
+equal only when the sweep proves it constant. The script fails if a 1.0 register is missing from
+the 1.1 netlist or is clocked from another gate there. No tool computes the patch.
+
+Synthesis restructures much of the design when the RTL changes, even where the function stays:
+of the 12,297 shared endpoints, 7,416 have cones of another structure in the 1.1 netlist. The
+sweep proves 7,386 of them equal, so 30 endpoints change (16 ``peak_magnitude`` bits, the enable
+of the peak's clock gate, ``dropped_flag`` and 12 ``access_rdata`` bits), and 14 are new.
 
 Inserting the patch
 ~~~~~~~~~~~~~~~~~~~
@@ -799,7 +806,8 @@ The cone cells are copied into the database under new names (``eco_`` and a numb
 leaves join the database nets of the same register, macro pin or port. Each changed endpoint is
 then moved to the copied cone, which includes every copy of a clock gate that the clock tree
 made. Cells whose outputs no longer drive anything are removed, repeatedly, with their nets.
-The new flops are scan flops (``sdfxtp_1``).
+The new flops are scan flops (``sdfxtp_1``). The removed cells are listed under ``except`` of the
+``[frozen]`` table, and ``make eco-check`` fails when that list and the patch stage's list differ.
 
 Placement
 ~~~~~~~~~
@@ -817,24 +825,30 @@ Clock and scan
 ~~~~~~~~~~~~~~
 
 The GATE flops sit behind their own clock gate (``sdlclkp_4``), split like every other gate so
-that no copy drives more than 10 registers. The gates hang on the leaf net of the nearest 1.0
-clock gate of the register file, which is driven by an H-tree tap, so no other clock cell
-changes. The clock report must stay within 3.5 ns of insertion and 0.6 ns of skew at ss with the
-aging derate. Each new flop joins a ``clk_core`` chain at the point that adds the least wire,
-one flop to each of the chains with the fewest flops, so the chains stay within one flop of each
-other. The chain list is rewritten, and the scan shift simulation runs on the ECO netlist.
+that no copy drives more than 10 registers. The gates hang on the tap net that drives the nearest
+1.0 clock gate of the register file, an H-tree tap, so no clock cell changes. The clock report
+must stay within 3.5 ns of insertion and 0.6 ns of skew at ss with the aging derate. Each new
+flop joins a ``clk_core`` chain at the point that adds the least wire, never next to a
+synchronizer stage, and at most six new flops go to one chain. The GATE flops then join the two
+chains that pass through the register file, which grow from 716 to 722 flops while the others
+keep 716 or 717. Spreading them one to a chain would have kept the chains within one flop, at
+the price of up to 1 mm of scan wire for each flop across the center band. The chain list is
+rewritten, and the scan shift simulation runs on the ECO netlist.
 
 Routing and timing repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Routing is incremental. Only the wires of nets whose pins changed or moved are removed, and
-global and detailed routing route those nets again. The trunk nets are held, and the trunk report
-must pass. After routing, timing is measured on the extracted parasitics of the patched layout,
-and setup, hold and transition misses are repaired with the 1.0 cells locked, so that only new
-and resized cells move. Antennas are repaired, the changed nets are routed again, and the last
-violations are fixed in the same scripted stage. The tightest new path is expected from the GATE
-flops in the register file to the peak compare in the output unit, about 900 um apart, within the
-12.2 ns core period.
+global and detailed routing route those nets again. The tap net that the new gates join is one of
+them, and it is routed again under its trunk rule on met3 and met4. Every other trunk net is held,
+and the trunk report must pass. After routing, timing is measured on the extracted parasitics of
+the patched layout, and setup, hold and transition misses are repaired with every 1.0 cell held
+(``dont_touch``), so repair can only buffer nets and size the new cells, and only new cells move.
+The changed nets are routed again, and the router repairs their antennas. The tightest new path
+is the peak's clock-gate enable, from the voxel register through the magnitude, the compare and
+the gate test to ``u_gate_peak``, which is checked at the gate's clock pin, about 0.5 ns before
+the registers' clock. The GATE flops reach the output unit across about 900 um with several
+nanoseconds to spare.
 
 What stays untouched
 ~~~~~~~~~~~~~~~~~~~~

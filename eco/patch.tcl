@@ -200,16 +200,18 @@ proc removable {inst} {
   if {[regexp {__(s?df|s?dl|tap|fill|decap|diode)} $master]} {
     return 0
   }
+
+  # A gate whose outputs were all open in 1.0 is an antenna load of the router's, not logic
   set outputs 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
-    incr outputs
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       continue
     }
+    incr outputs
     if {[llength [$net getBTerms]] > 0} {
       return 0
     }
@@ -617,6 +619,9 @@ puts $handle "\nnets rerouted:"
 foreach name [lsort [dict keys $touched]] {
   puts $handle "  $name"
 }
+close $handle
+set handle [open $eco_dir/removed.txt w]
+puts $handle [join [lmap name $removed {string map {\\ {}} $name}] \n]
 close $handle
 set handle [open $eco_dir/added.txt w]
 puts $handle [join [lmap inst $added {$inst getName}] \n]

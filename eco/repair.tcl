@@ -37,6 +37,12 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 set held {}
+set old_names [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]]} {
+    dict set old_names [$inst getName] 1
+  }
+}
 foreach inst [$block getInsts] {
   if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
     lappend held $inst
@@ -115,6 +121,30 @@ detailed_route -output_drc $flow_dir/repair_drc.rpt -verbose 1
 check_antennas -report_file $flow_dir/repair_antennas.txt
 puts [format "repair: setup slack %.3f ns, hold slack %.3f ns after repair, on the old parasitics of untouched nets" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+# Give new cells names that no removed 1.0 cell had
+# Repair names its cells by counters that may hit the name of a cell that the patch removed,
+# which would read as that cell moved.
+set removed_names [dict create]
+set handle [open $eco_dir/removed.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set removed_names $name 1
+}
+close $handle
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_names $name] && [dict exists $removed_names [string map {\\ {}} $name]]} {
+    $inst rename "eco_$name"
+    puts "repair: new cell $name renamed eco_$name"
+  }
+}
+
+set handle [open $eco_dir/new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 set handle [open $eco_dir/repair_nets.txt w]
 puts $handle [join $rerouted \n]
 close $handle

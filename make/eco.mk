@@ -57,3 +57,15 @@ $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/12_finish.odb
 eco-synth: $(ECO_SYNTH)/saft.v
 eco-patch: $(ECO_REPORTS)/patch.tcl
 eco-layout: $(ECO_FLOW)/12_finish.odb
+
+# The frozen exceptions name exactly the cells that the ECO removes
+.PHONY: eco-check
+eco-check: $(ECO_FLOW)/13_patch.odb
+	python3 eco/check_except.py --config signoff/saft.toml --removed $(ECO_REPORTS)/removed.txt
+
+# Pictures of the new cells, on the whole die and on the register file and output unit
+.PHONY: eco-picture
+eco-picture: $(ECO_REPORTS)/eco_cells.png
+$(ECO_REPORTS)/eco_cells.png: $(ECO_FLOW)/final.def $(call hash,eco/cells_picture.py) $(KIT_FILES)
+	python3 eco/cells_picture.py --def $(ECO_FLOW)/final.def $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
+	  --new-cells $(ECO_REPORTS)/new_cells.txt --output $@ --zoom 850 450 2150 950
