@@ -91,8 +91,9 @@ early: $(FLOW_DIR)/placed.def
 # Floorplan and scan check, and its run on a DEF with a moved pin, which must fail
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --figures $(FLOW_DIR)/floorplan.txt --settings flow/settings.tcl \
   --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(KIT_DIR)/$(sram).lef)
-check-floorplan: $(FLOW_DIR)/placed.def
-	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/placed.def
+FLOORPLAN_DEF ?= $(FLOW_DIR)/placed.def
+check-floorplan: $(FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF)
 check-floorplan-stitched: $(FLOW_DIR)/8_stitch.def
 	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/8_stitch.def
 check-floorplan-bad: $(FLOW_DIR)/placed.def
@@ -108,14 +109,17 @@ include tools/equivalence.mk
 
 # Tests: the model, the cases, and the sign-off function checks of the bench
 # Mutants and coverage run from the first landing whose bench passes.
+# Release 1.1 is tested in full on its patched sources, and the 1.0 bench still on the 1.0 RTL.
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: test test-model test-bench
-test: test-model test-bench
+.PHONY: test test-model test-bench test-bench-1.0
+test: test-model test-bench test-bench-1.0
 test-model:
 	python3 tests/test_model.py
 	python3 model/saft_model.py $(sort $(wildcard tests/cases/*/))
-test-bench:
+test-bench: eco-src
 	$(SIGNOFF) run signoff/saft.toml --only $(TEST_CHECKS) -j $(THREADS) --out build/signoff/test
+test-bench-1.0:
+	$(SIGNOFF) run signoff/saft_1_0.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_1_0
 
 # Later stages, each in a make fragment of its own
 include $(sort $(wildcard make/*.mk))

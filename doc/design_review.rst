@@ -7,7 +7,9 @@ by step, recomputed its budgets, and reported only faults that they could show w
 case. R1 to R10 are the findings of the Hohhot-SAFT design review of the architecture plan. R11
 to R14 come from a second review of the revised plan. R15 records a later
 change of the arbitration. R16 to R22 come from a review of the clock plan that replaced the first
-clock tree, by a reviewer who had no part in it. The plan carries every fix below.
+clock tree, by a reviewer who had no part in it. E1 to E7 come from a review of the ECO plan of
+release 1.1 by a reviewer who had no part in it, who tried its steps on copies of the 1.0 layout.
+H1 to H3 are findings on the hand-off of release 1.0. The plan carries every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +191,70 @@ clock tree, by a reviewer who had no part in it. The plan carries every fix belo
      - low
      - ``clk_core`` and ``clk_reg`` pins are on met4, between the straps of the grid.
      - clock-trunk report in run signoff_record
+   * - E1
+     - The sweep removes 1.0 cells, and ``[frozen]`` placement counts a removed cell as a change
+       (one removed read-mux cell failed the check on a copy of the 1.0 DEF).
+     - high
+     - The patch stage lists the removed cells, ``[frozen]`` lists them under ``except`` with their
+       reason, and ``make eco-check`` fails when the two lists differ.
+     - frozen check and ``make eco-check`` in run release_1_1
+   * - E2
+     - A 1.0 cell that repair resizes and the legalizer then moves fails ``[frozen]`` placement (a
+       resized cell moved by two sites failed on a copy of the DEF).
+     - high
+     - Repair runs with every 1.0 cell held (``dont_touch``) and locked through legalization, so
+       it can only buffer nets and size new cells. The ECO targets ``cells_moved`` at 0.
+     - frozen check and goal ``cells_moved`` in run release_1_1
+   * - E3
+     - The tap net that the new gates join gains pins, so it must be routed again, against the
+       plan's claim that the trunk nets are held.
+     - medium
+     - That tap net is routed again under its trunk rule, every other trunk net is held, and the
+       trunk report runs on the ECO's layout.
+     - trunk report in run release_1_1
+   * - E4
+     - Inserting a new flop at the point of least wire can split a synchronizer in chain 0, whose
+       stages lie in the register file.
+     - medium
+     - A new flop never goes next to a synchronizer stage, and never at a chain's end.
+     - crossings check and scan shift in run release_1_1
+   * - E5
+     - One new flop to each of the shortest chains sends the GATE flops up to about 1 mm away, some
+       10 mm of scan wire across the center band.
+     - low
+     - At most six new flops go to one chain, where they add the least wire. Chains 0 and 1 take
+       six each and hold 722 flops against 716 or 717 elsewhere.
+     - scan shift in run release_1_1
+   * - E6
+     - The patch search compares only data endpoints, so a register moved to another clock gate
+       with an equal D cone would keep its old clock.
+     - low
+     - The search fails when a register's clock source differs between the netlists.
+     - ``make eco-patch`` in run release_1_1
+   * - E7
+     - A 1.1 layout signed off with the 1.0 design description is judged against the 1.0 RTL and
+       testbench, and editing the one configuration leaves none to sign 1.0 off again.
+     - medium
+     - Release 1.1 has its own configuration and design description on the patched sources, and
+       release 1.0 keeps its configuration as ``saft_1_0``.
+     - rtl and bench checks in run release_1_1
+   * - H1
+     - The hand-off SDCs source the sign-off command's helper by its installed path, which a chip
+       team does not have, so they do not load outside this machine.
+     - high
+     - The views hold for each mode and corner an SDC of standard commands only, written from the
+       final database with every value and reference pin written out, and read back in a session
+       that can source no file.
+     - ``make check-views`` and its bad-input run in run release_1_1
+   * - H2
+     - The README names a tag that a clone of the repository does not have.
+     - medium
+     - The README names every release by its commit in a release table with its run record and
+       verdict, and says how to rebuild it.
+     - README release table
+   * - H3
+     - The Liberty views model the functional mode only.
+     - medium
+     - The views add shift-mode Liberty at the slow and fast corners, each written in a session of
+       its own from the shift SDC.
+     - ``make check-views`` in run release_1_1

@@ -53,6 +53,25 @@ foreach inst $held {
   $inst setDoNotTouch 1
   dict set held_names [$inst getName] 1
 }
+# Nets that reach no new cell are held too, so that repair does not take up 1.0 nets
+set free_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $added [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set free_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "repair: [llength $held] cells and [llength $held_nets] nets held, [dict size $free_nets] nets free"
 set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
@@ -65,7 +84,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 keep_test_nets
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -skip_remap
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $held {
@@ -80,6 +99,9 @@ global_connect
 
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # Route the nets that repair changed

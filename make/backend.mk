@@ -220,21 +220,30 @@ check-trunk-bad: $(FINAL_ODB)
 	fi
 
 # Whole sign-off from the sources to GDS, with the project's own checks
+# RELEASE=1.1 (the default) signs off the ECO's layout with its views, RELEASE=1.0 the 1.0 layout.
 # Each own check that fails must have a row under its key in signoff/pending.
+RELEASE ?= 1.1
 OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-views check-derate
+SIGNOFF_CONFIG_1.0 := signoff/saft_1_0.toml
+SIGNOFF_CONFIG_1.1 := signoff/saft.toml
+RELEASE_VARS_1.0 = SCAN_NETLIST=$(FLOW_DIR)/final.v
+RELEASE_VARS_1.1 = $(ECO_VARS)
+RELEASE_TARGETS_1.1 = eco-src eco-picture
+RELEASE_CHECKS_1.1 = eco-check
 SIGNOFF_FLAGS ?=
-signoff: views routed-picture
+signoff:
+	$(MAKE) --no-print-directory views routed-picture $(RELEASE_TARGETS_$(RELEASE)) $(RELEASE_VARS_$(RELEASE))
 	@status=0; \
-	$(SIGNOFF) run signoff/saft.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(RELEASE)) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$(RELEASE).log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(RELEASE_CHECKS_$(RELEASE)); do \
 	  echo "signoff: running $$check"; \
-	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW_DIR)/final.v > build/signoff_$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check $(RELEASE_VARS_$(RELEASE)) > build/signoff_$(RELEASE)_$$check.log 2>&1; then \
 	    echo "signoff: $$check passed"; \
-	  elif grep -q "^$$check " signoff/pending; then \
-	    echo "signoff: $$check failed and is pending, see build/signoff_$$check.log"; \
+	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	    echo "signoff: $$check failed and is pending, see build/signoff_$(RELEASE)_$$check.log"; \
 	  else \
-	    echo "signoff: $$check failed, see build/signoff_$$check.log"; status=1; \
+	    echo "signoff: $$check failed, see build/signoff_$(RELEASE)_$$check.log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

@@ -25,6 +25,12 @@ $(ECO_RTL): $(ECO_SRC)/applied
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_REPORTS := $(ECO_DIR)/reports
+
+# The view, report and check rules on the ECO's layout, for a second make
+ECO_VARS = FINAL_ODB=$(ECO_FLOW)/12_finish.odb FINAL_DEF=$(ECO_FLOW)/final.def FINAL_NETLIST=$(ECO_FLOW)/final.v \
+  FINAL_GDS=$(ECO_FLOW)/final.gds SYNTH_NETLIST=$(ECO_SYNTH)/saft.v VIEW_DIR=$(ECO_DIR)/views \
+  SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/chains.txt FLOORPLAN_DEF=$(ECO_FLOW)/final.def \
+  RESET_RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_SYNTH)/saft.v
 $(ECO_SYNTH)/saft.v: $(call hash,$(ECO_RTL) tools/synth.tcl $(CONSTRAINTS)) $(KIT_FILES)
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(ECO_SYNTH) $(THREADS) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0

@@ -12,13 +12,14 @@ stitch: $(FLOW_DIR)/8_stitch.odb
 
 # Scan shift through every chain of the stitched netlist, or of a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/8_stitch.v
+SCAN_CHAINS ?= $(FLOW_DIR)/chains.txt
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --netlist $(SCAN_NETLIST) \
-  --chains $(FLOW_DIR)/chains.txt
-scan-shift: $(SCAN_NETLIST) $(FLOW_DIR)/chains.txt
+  --chains $(SCAN_CHAINS)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(SCAN_SHIFT) --work build/scan/shift
 
 # The same run on a copy with chain 7 cut, which must fail
-check-scan-bad: $(SCAN_NETLIST) $(FLOW_DIR)/chains.txt
+check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@if $(SCAN_SHIFT) --work build/scan/shift-bad --break-chain 7; then \
 	  echo "the scan shift passed a netlist with a cut chain"; exit 1; \
 	else \
@@ -26,13 +27,15 @@ check-scan-bad: $(SCAN_NETLIST) $(FLOW_DIR)/chains.txt
 	fi
 
 # Four-state reset simulation of the RTL and the synthesized netlist
+RESET_RTL ?= $(RTL)
+RESET_NETLIST ?= $(SYNTH_DIR)/saft.v
 RESET_SIM = python3 scripts/reset_sim.py --simulator "$(SIMULATE_FOUR_STATE)" \
-  --netlist-simulator "$(SIMULATE_NETLIST)" --rtl $(RTL) --netlist $(SYNTH_DIR)/saft.v
-reset-sim: $(RTL) $(SYNTH_DIR)/saft.v
+  --netlist-simulator "$(SIMULATE_NETLIST)" --rtl $(RESET_RTL) --netlist $(RESET_NETLIST)
+reset-sim: $(RESET_RTL) $(RESET_NETLIST)
 	$(RESET_SIM) --work build/scan/reset
 
 # The same run with both resets released after 100 ns, before the core reset acts, which must fail
-check-reset-bad: $(RTL) $(SYNTH_DIR)/saft.v
+check-reset-bad: $(RESET_RTL) $(RESET_NETLIST)
 	@if $(RESET_SIM) --work build/scan/reset-bad --reset-ns 100; then \
 	  echo "the reset simulation passed resets released too early"; exit 1; \
 	else \
