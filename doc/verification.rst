@@ -15,21 +15,23 @@ The model computes, for a volume of A-scan words, the register values and both d
 exact word stream of the voxel port and the HELD flag that the volume leaves. It follows the
 sections Travel time, Interpolation and sum, and Output stream of the interface specification
 step by step: the held class times, the 4-bit interpolation, the weighted 26-bit sum, rounding half
-up, saturation, and the peak word with the smaller depth on a tie. It is plain Python 3 with the
-standard library.
+up, saturation, and the peak word over the depths of the gate (register GATE) with the smaller
+depth on a tie. It is plain Python 3 with the standard library.
 
 ``tests/test_model.py`` holds hand-worked checks of the model: interpolation at the ends of the
 sample range, rounding of negative halves, saturation at both limits, the peak tie and the peak of
--32768, the table field layout, a held time, and single voxels worked out by hand. You run it with
+-32768, the table field layout, a held time, single voxels worked out by hand, and the depth gate
+(reset value, a peak left out, one depth, depth 63, START > END, ties at both ends of the gate, the
+field mask and the flag bits of the case files). You run it with
 ``python3 tests/test_model.py`` (or with pytest), and it ends with a line such as
-``12 passed, 0 failed``.
+``20 passed, 0 failed``.
 
 Test cases
 ----------
 
 ``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run. Each folder
 holds four files that the testbench reads with ``$readmemh``. Each file starts with a comment line
-that says it was generated and by what. The cases take about 1.2 MB.
+that says it was generated and by what. The cases take about 1.3 MB.
 
 .. list-table::
    :header-rows: 1
@@ -39,14 +41,36 @@ that says it was generated and by what. The cases take about 1.2 MB.
      - Contents
    * - ``config.hex``
      - The number of volumes, then 16 words for each volume: N, T0, STEP, SHIFT, SET, W0 to W6,
-       flags (bit 0 HELD expected, bit 1 load the delay set, bit 2 the set is never loaded), the
-       first A-scan word, the first expected word and the number of expected words.
+       flags, the first A-scan word, the first expected word and the number of expected words.
+       Flag bits are listed below.
    * - ``tables.hex``
      - 512 words, TABLE0 then TABLE1, as the host writes them. Bits 31:30 hold random filler.
    * - ``ascan.hex``
      - The A-scan words of every volume, 512 a line.
    * - ``expected.hex``
      - The voxel port words of every volume, 1056 a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag bits
+     - Meaning
+   * - 0
+     - HELD is expected after the volume.
+   * - 1
+     - The testbench loads the delay set before the volume, once a run.
+   * - 2
+     - The delay set is never loaded. The testbench reads it back and computes the expected words.
+   * - 3
+     - Bits 29:16 hold the volume's GATE (START in bits 21:16, END in bits 29:24), which the
+       testbench writes before the volume. When bit 3 is 0 the volume runs with GATE at its reset
+       value 0x0000_3F00, so the release 1.0 cases, whose bits 31:3 are 0, keep their meaning.
+   * - 4
+     - The testbench does not write GATE before the volume. The gate of bits 29:16, or the reset
+       value, must already be in force.
+   * - 5
+     - While the volume runs, the testbench writes another GATE value, which must be dropped.
 
 After you change the model or a case, regenerate the cases with ``python3 model/make_cases.py``
 and check them with ``python3 model/saft_model.py tests/cases/*/``, which recomputes every volume

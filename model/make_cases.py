@@ -155,10 +155,17 @@ class Case:
         self.inputs = []
         self.expected = []
 
-    def volume(self, config, words=None, load=True, unloaded=False):
+    def volume(self, config, words=None, load=True, unloaded=False, gate=None, kept=False, busy=False):
+        """Add a volume. gate is the GATE value that the testbench writes before it, or, when kept
+        is set, the value that must already be in force; busy asks for a dropped GATE write while
+        the volume runs."""
         if words is None:
             words = random_volume(self.rng, config.lines)
         flags = (model.FLAG_LOAD if load else 0) | (model.FLAG_UNLOADED if unloaded else 0)
+        if gate is not None:
+            config.gate = gate
+            flags |= model.gate_flags(gate)
+        flags |= (model.FLAG_GATE_KEPT if kept else 0) | (model.FLAG_GATE_BUSY if busy else 0)
         output = []
         if not unloaded:
             output, held = model.run_volume(config, self.tables, words)
@@ -319,9 +326,100 @@ def held():
     case.write()
 
 
+def gate_value(start, end):
+    return (end << 8) | start
+
+
+def profile_words(columns):
+    """One line whose position x holds the 64 samples columns[x]."""
+    words = []
+    for samples in columns:
+        words.extend(pack(samples[4 * k:4 * k + 4]) for k in range(model.WORDS_PER_POSITION))
+    return words
+
+
+def full_peaks(output):
+    """Peak words of release 1.0, over all 64 depths, recomputed from the voxel words."""
+    peaks = []
+    for base in range(0, len(output), model.COLUMN_WORDS):
+        voxels = [model.signed16(half) for word in output[base:base + 32] for half in (word, word >> 16)]
+        magnitudes = [abs(value) for value in voxels]
+        peaks.append((magnitudes.index(max(magnitudes)) << 16) | max(magnitudes))
+    return peaks
+
+
+def tie_profiles(rng, start, end):
+    """Samples whose voxels tie inside the gate, with larger ones just outside it.
+
+    With class 0 alone, W0 = 1, SHIFT 0, T0 0, STEP 1.0 and no extra delay, Q(z) is 16 S(z).
+    """
+    columns = []
+    for x in range(model.POSITIONS):
+        kind = x % 4
+        if kind == 0:
+            samples = [rng.choice((-1, 1)) * (20 + x)] * model.SAMPLES
+        else:
+            samples = [rng.randint(-40, 40) for _ in range(model.SAMPLES)]
+            level = rng.randint(60, 120)
+            if kind == 1:
+                depths = sorted(rng.sample(range(start + 1, end), 3))
+            elif kind == 2:
+                depths = [start, end]
+            elif x % 8 == 3:
+                depths = [end - 1, end]
+            else:
+                depths = [end]
+            for depth in depths:
+                samples[depth] = rng.choice((-1, 1)) * level
+            samples[start - 1] = -(level + 1)
+            samples[end + 1] = level + 2
+        samples[63] = 0
+        columns.append(samples)
+    return columns
+
+
+def gate():
+    case = Case("gate", 13, "the depth gate of the column peak")
+    no_delay = 3
+    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+    t0 = int(GATE_LEAD_SAMPLES * ONE)
+    put_set(case.tables, 0, water_path_delays(t0, ONE), case.rng)
+    center = [1, 0, 0, 0, 0, 0, 0]
+
+    # GATE at its reset value, never written, gives the peak of release 1.0
+    output = case.volume(model.Config(1, 0x0100, 0x0080, 9, 1, random_weights(case.rng)), kept=True)
+    assert output[32::33] == full_peaks(output)
+
+    # The gate leaves out the front-surface echo, which is the true peak of most columns
+    reflectors = [(6.0, 0.0, 1.5, 70.0), (18.0, 0.5, 3.0, 60.0), (27.0, 1.0, 4.2, 80.0)]
+    words = echo_volume(case.rng, 2, reflectors)
+    output = case.volume(model.Config(2, t0, ONE, 5, 0, APODIZATION), words, gate=gate_value(12, 60))
+    moved = sum(1 for seen, full in zip(output[32::33], full_peaks(output)) if seen != full)
+    assert moved >= 32, moved
+    print(f"  gate 12 to 60: the peak moves in {moved} of 64 columns")
+
+    # One depth, the last depth alone, and an empty gate
+    case.volume(model.Config(1, 0x0200, 0x00C0, 8, 2, random_weights(case.rng)), gate=gate_value(37, 37))
+    case.volume(model.Config(1, 0x0000, 0x00F0, 8, 1, random_weights(case.rng)), gate=gate_value(63, 63))
+    output = case.volume(model.Config(1, 0x0100, 0x0100, 9, 2, random_weights(case.rng)), gate=gate_value(33, 32))
+    assert all(word == 0 for word in output[32::33])
+
+    # Ties inside the gate, with larger magnitudes at START - 1 and END + 1
+    start, end = 10, 40
+    words = profile_words(tie_profiles(case.rng, start, end))
+    output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), words, gate=gate_value(start, end))
+    depths = [(word >> 16) & 0x3F for word in output[32::33]]
+    assert depths.count(start) >= 16 and depths.count(end) == 4, depths
+
+    # A GATE write while busy is dropped, and the gate before it stays for the next volume too
+    case.volume(model.Config(1, 0x0080, 0x00E0, 9, 1, random_weights(case.rng)), gate=gate_value(5, 58), busy=True)
+    case.volume(model.Config(1, 0x0180, 0x00A0, 9, 2, random_weights(case.rng)), gate=gate_value(5, 58), kept=True)
+    case.write()
+
+
 def main():
     for make in (workload, slope125, backpressure, small, regs, r1_position, r2_jump, r3_outstall,
-                 reset_core, reset_reg, reset_both, held):
+                 reset_core, reset_reg, reset_both, held, gate):
         make()
     total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
     print(f"cases: {total / 1e6:.2f} MB in {CASES.relative_to(ROOT)}")

@@ -23,6 +23,10 @@ CLASSES = len(CLASS_R2)
 VOXEL_MIN = -(1 << 15)
 VOXEL_MAX = (1 << 15) - 1
 
+# GATE register: START in bits 5:0, END in bits 13:8
+GATE_RESET = 0x3F00
+GATE_MASK = 0x3F3F
+
 
 def stream_offsets():
     """(dx, dy, class) of every stream, row by row from dy = -RADIUS."""
@@ -46,11 +50,12 @@ class Config:
     shift: int
     delay_set: int
     weights: list = field(default_factory=lambda: [0] * CLASSES)
+    gate: int = GATE_RESET
 
     def masked(self):
         """The register values as the engine stores them."""
         return Config(self.lines & 0x3FF, self.t0 & 0xFFFF, self.step & 0xFFFF, self.shift & 0xF,
-                      self.delay_set & 0x3, [weight & 0xFF for weight in self.weights])
+                      self.delay_set & 0x3, [weight & 0xFF for weight in self.weights], self.gate & GATE_MASK)
 
 
 def signed8(value):
@@ -146,18 +151,29 @@ def column(config, volume, times, y, x):
     return voxels
 
 
-def peak(voxels):
-    """(magnitude, depth) of the largest |Q|, the smaller depth on a tie."""
+def gate_depths(gate):
+    """(START, END) of a GATE value."""
+    return gate & 0x3F, (gate >> 8) & 0x3F
+
+
+def peak(voxels, gate=GATE_RESET):
+    """(magnitude, depth) of the largest |Q| with START <= z <= END, the smaller depth on a tie.
+
+    With START > END no depth is in the gate, and the peak word is 0.
+    """
+    start, end = gate_depths(gate)
     best, depth = -1, 0
     for z, value in enumerate(voxels):
-        if abs(value) > best:
+        if start <= z <= end and abs(value) > best:
             best, depth = abs(value), z
+    if best < 0:
+        return 0, 0
     return best, depth
 
 
-def column_words(voxels):
+def column_words(voxels, gate=GATE_RESET):
     words = [((voxels[2 * j + 1] & 0xFFFF) << 16) | (voxels[2 * j] & 0xFFFF) for j in range(DEPTHS // 2)]
-    magnitude, depth = peak(voxels)
+    magnitude, depth = peak(voxels, gate)
     words.append((depth << 16) | magnitude)
     return words
 
@@ -172,7 +188,7 @@ def run_volume(config, tables, words):
     output = []
     for y in range(config.lines):
         for x in range(POSITIONS):
-            output.extend(column_words(column(config, volume, times, y, x)))
+            output.extend(column_words(column(config, volume, times, y, x), config.gate))
     return output, decreased
 
 
@@ -199,6 +215,21 @@ FIELD_LINES, FIELD_T0, FIELD_STEP, FIELD_SHIFT, FIELD_SET, FIELD_WEIGHTS = 0, 1,
 FIELD_FLAGS, FIELD_INPUT_BASE, FIELD_EXPECTED_BASE, FIELD_EXPECTED_WORDS = 12, 13, 14, 15
 FLAG_HELD, FLAG_LOAD, FLAG_UNLOADED = 1, 2, 4
 
+# Release 1.1 flags. A volume without FLAG_GATE runs with GATE at its reset value, so the cases
+# of release 1.0, whose flag bits 3 and up are 0, keep their meaning.
+FLAG_GATE, FLAG_GATE_KEPT, FLAG_GATE_BUSY = 8, 16, 32
+FLAGS_GATE_SHIFT = 16
+
+
+def flags_gate(flags):
+    """The GATE value of a volume from its flags word: bits 29:16 when FLAG_GATE is set."""
+    return (flags >> FLAGS_GATE_SHIFT) & GATE_MASK if flags & FLAG_GATE else GATE_RESET
+
+
+def gate_flags(gate):
+    """The flags bits that give a volume this GATE value."""
+    return FLAG_GATE | ((gate & GATE_MASK) << FLAGS_GATE_SHIFT)
+
 
 def read_case(folder):
     """The volumes of a case folder: [(Config, flags, input words, expected words)], and the tables."""
@@ -215,7 +246,8 @@ def read_case(folder):
         if len(fields) != CONFIG_STRIDE:
             raise ValueError(f"{folder}: config.hex ends inside volume {number}")
         settings = Config(fields[FIELD_LINES], fields[FIELD_T0], fields[FIELD_STEP], fields[FIELD_SHIFT],
-                          fields[FIELD_SET], fields[FIELD_WEIGHTS:FIELD_WEIGHTS + CLASSES])
+                          fields[FIELD_SET], fields[FIELD_WEIGHTS:FIELD_WEIGHTS + CLASSES],
+                          flags_gate(fields[FIELD_FLAGS]))
         base, count = fields[FIELD_INPUT_BASE], LINE_WORDS * settings.lines
         expected_base, expected_count = fields[FIELD_EXPECTED_BASE], fields[FIELD_EXPECTED_WORDS]
         volumes.append((settings, fields[FIELD_FLAGS], inputs[base:base + count],
@@ -235,7 +267,7 @@ def check_case(folder):
         wrong = sum(1 for seen, wanted in zip(output, expected) if seen != wanted) + abs(len(output) - len(expected))
         if bool(flags & FLAG_HELD) != held:
             wrong += 1
-        print(f"{folder}: volume {number}, N = {settings.lines}, {len(output)} words, "
+        print(f"{folder}: volume {number}, N = {settings.lines}, GATE {settings.gate:04x}, {len(output)} words, "
               f"HELD {int(held)}, {'ok' if not wrong else f'{wrong} mismatches'}")
         failures += wrong
     return failures

@@ -131,6 +131,95 @@ def test_weighted_sum_and_shift():
     assert output[5 * 33 + 32] == 300
 
 
+# depth gate
+
+def ungated_peak(voxels):
+    """The column peak of release 1.0, over all 64 depths."""
+    best = max(abs(value) for value in voxels)
+    return best, [abs(value) for value in voxels].index(best)
+
+
+def gate(start, end):
+    return (end << 8) | start
+
+
+def test_gate_reset_value_takes_every_depth():
+    assert model.gate_depths(model.GATE_RESET) == (0, 63)
+    assert model.Config(1, 0, 0, 0, 0).gate == 0x3F00
+    voxels = [((z * 7919) % 4001) - 2000 for z in range(64)]
+    voxels[0], voxels[63] = 1999, -2000
+    assert model.peak(voxels) == ungated_peak(voxels)
+    assert model.peak(voxels, model.GATE_RESET) == model.peak(voxels)
+
+
+def test_gate_leaves_out_the_true_peak():
+    voxels = [100] * 64
+    voxels[2] = -9000
+    voxels[50] = 8000
+    voxels[30] = -700
+    assert model.peak(voxels) == (9000, 2)
+    assert model.peak(voxels, gate(10, 40)) == (700, 30)
+    assert model.peak(voxels, gate(3, 63)) == (8000, 50)
+
+
+def test_gate_of_one_depth():
+    voxels = [-(z + 1) for z in range(64)]
+    assert model.peak(voxels, gate(17, 17)) == (18, 17)
+    assert model.peak(voxels, gate(0, 0)) == (1, 0)
+    assert model.peak(voxels, gate(63, 63)) == (64, 63)
+    voxels[63] = -32768
+    assert model.column_words(voxels, gate(63, 63))[32] == (63 << 16) | 0x8000
+
+
+def test_gate_start_after_end_gives_zero():
+    voxels = [5000] * 64
+    assert model.peak(voxels, gate(41, 40)) == (0, 0)
+    assert model.peak(voxels, gate(63, 0)) == (0, 0)
+    words = model.column_words(voxels, gate(1, 0))
+    assert words[32] == 0
+    assert words[:32] == model.column_words(voxels)[:32]
+
+
+def test_gate_tie_takes_smallest_depth_inside():
+    voxels = [0] * 64
+    voxels[4], voxels[12], voxels[20], voxels[33] = 900, -800, 800, 800
+    assert model.peak(voxels, gate(10, 40)) == (800, 12)
+    assert model.peak(voxels, gate(13, 40)) == (800, 20)
+    # equal values just outside both ends of the gate
+    voxels = [300] * 64
+    voxels[9], voxels[41] = 301, 301
+    assert model.peak(voxels, gate(10, 40)) == (300, 10)
+    assert model.peak(voxels, gate(9, 41)) == (301, 9)
+
+
+def test_gate_register_fields():
+    assert model.Config(1, 0, 0, 0, 0, gate=0xFFFF_FFFF).masked().gate == 0x3F3F
+    assert model.Config(1, 0, 0, 0, 0, gate=0xC0C0).masked().gate == 0
+
+
+def test_gate_in_case_flags():
+    # release 1.0 cases use flag bits 2:0 only, which leave GATE at its reset value
+    for flags in range(8):
+        assert model.flags_gate(flags) == model.GATE_RESET
+    assert model.flags_gate(model.gate_flags(0)) == 0
+    assert model.flags_gate(model.gate_flags(gate(5, 44)) | model.FLAG_LOAD) == gate(5, 44)
+    assert model.gate_flags(gate(63, 63)) == model.FLAG_GATE | (0x3F3F << 16)
+
+
+def test_gate_changes_only_peak_words():
+    words = single_position_volume([((7 * i) % 200) - 100 for i in range(64)], position=3)
+    config = model.Config(1, 0x0100, 0x0100, 0, 0, [5, 3, 0, 0, 0, 0, 0])
+    reference, _ = model.run_volume(config, empty_tables(), words)
+    config.gate = gate(20, 30)
+    gated, _ = model.run_volume(config, empty_tables(), words)
+    for index, (seen, wanted) in enumerate(zip(gated, reference)):
+        if index % 33 != 32:
+            assert seen == wanted
+    voxels = [model.signed16(half) for word in reference[3 * 33:3 * 33 + 32] for half in (word, word >> 16)]
+    magnitude, depth = model.peak(voxels, gate(20, 30))
+    assert gated[3 * 33 + 32] == (depth << 16) | magnitude and 20 <= depth <= 30
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
