@@ -119,14 +119,17 @@ def wavelet(time_samples, amplitude):
     return amplitude * math.exp(-0.5 * (time_samples / sigma) ** 2) * math.cos(phase)
 
 
-def echo_volume(rng, lines, reflectors):
-    """A-scans of point reflectors (x, y in positions, depth in mm, amplitude) under a flat surface."""
+def echo_volume(rng, lines, reflectors, back_wall=None):
+    """A-scans of point reflectors (x, y in positions, depth in mm, amplitude) under a flat surface,
+    with a back-wall echo at the sample time back_wall if given."""
     beam_mm = 1.6
     surface_us = one_way_us(0.0, 0.0)
     words = []
     for line in range(lines):
         for position in range(model.POSITIONS):
             trace = [wavelet(i - GATE_LEAD_SAMPLES, 110.0) for i in range(model.SAMPLES)]
+            if back_wall is not None:
+                trace = [value + wavelet(i - back_wall, 60.0) for i, value in enumerate(trace)]
             for x, y, depth, amplitude in reflectors:
                 offset = PITCH_MM * math.hypot(position - x, line - y)
                 arrival = GATE_LEAD_SAMPLES + 2 * (one_way_us(offset, depth) - surface_us) * SAMPLE_RATE_MHZ
@@ -390,13 +393,15 @@ def gate():
     output = case.volume(model.Config(1, 0x0100, 0x0080, 9, 1, random_weights(case.rng)), kept=True)
     assert output[32::33] == full_peaks(output)
 
-    # The gate leaves out the front-surface echo, which is the true peak of most columns
+    # The gate leaves out the front-surface echo and the back wall, which hold the true peaks
+    start, end = 12, 54
     reflectors = [(6.0, 0.0, 1.5, 70.0), (18.0, 0.5, 3.0, 60.0), (27.0, 1.0, 4.2, 80.0)]
-    words = echo_volume(case.rng, 2, reflectors)
-    output = case.volume(model.Config(2, t0, ONE, 5, 0, APODIZATION), words, gate=gate_value(12, 60))
-    moved = sum(1 for seen, full in zip(output[32::33], full_peaks(output)) if seen != full)
-    assert moved >= 32, moved
-    print(f"  gate 12 to 60: the peak moves in {moved} of 64 columns")
+    words = echo_volume(case.rng, 2, reflectors, back_wall=60.0)
+    output = case.volume(model.Config(2, t0, ONE, 5, 0, APODIZATION), words, gate=gate_value(start, end))
+    full = [(word >> 16) & 0x3F for word in full_peaks(output)]
+    front, back = sum(1 for depth in full if depth < start), sum(1 for depth in full if depth > end)
+    assert front >= 8 and back >= 8, (front, back)
+    print(f"  gate {start} to {end}: the true peak lies before it in {front} and after it in {back} of 64 columns")
 
     # One depth, the last depth alone, and an empty gate
     case.volume(model.Config(1, 0x0200, 0x00C0, 8, 2, random_weights(case.rng)), gate=gate_value(37, 37))
