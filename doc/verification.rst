@@ -531,6 +531,175 @@ start, and r2_jump is the longest at 29 s. An earlier layout gave each clock tru
 name of the net that it drives, which a Verilog module cannot hold, so its netlist did not build.
 The layout now names the buffers apart, and the check passes.
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1 adds register GATE and the depth-gated column peak. Its testbench is
+``tb/saft_tb.sv`` with ``eco/tb.patch`` applied, which ``make eco-src`` writes to
+``build/eco/src/tb/`` beside the patched RTL, and ``eco/design.json`` describes that copy for the
+signoff command. ``tb/saft_tb.sv`` and ``design.json`` stay as release 1.0 has them and still pass
+on the 1.0 RTL.
+
+The patch changes these parts of every run:
+
+- Before each volume the testbench writes GATE from the case, or the reset value when flag bit 3
+  is clear, and reads it back when the case gives a gate. With flag bit 4 it writes nothing and
+  reads back the gate that must still be in force.
+- The reset values that regs, reset_core, reset_both and gate check include GATE at
+  0x0000_3F00, and the configuration read back in regs and reset_reg includes GATE.
+- In regs, GATE joins the field masks (0x3F3F), the writes to unlisted addresses and the writes
+  dropped while busy. The unlisted addresses are 0x20F, 0x210, GATE's address with one of bits 4
+  to 8 changed (0x21E, 0x22E, 0x24E, 0x28E, 0x30E), 0x2A5, 0x300 and 0x3FF. Each must read 0 and
+  leave every register unchanged.
+- The run small also plays the held case after its own volumes. The signoff command takes twelve
+  runs at most, so the 1.1 list drops ``+test=held`` to make room for gate. ``+test=held`` still
+  runs alone.
+
+The new run, gate, plays the case ``tests/cases/gate`` in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Volume
+     - GATE (START to END)
+     - What it checks
+   * - 0
+     - reset value, never written
+     - GATE reads 0x0000_3F00 after reset and the peak covers all 64 depths, so every word equals
+       release 1.0's. Then GATE is written with 0xFFFF_FFFF, 0xA5A5_5A5A, 0x5A5A_A5A5,
+       0x0000_C0C0 and 0, and reads back each masked with 0x3F3F, with N, W6 and STATUS unchanged.
+   * - 1
+     - 12 to 54, N = 2
+     - A-scans with a front-surface echo, three point reflectors and a back-wall echo. The true
+       peak of a column lies before the gate in 47 columns and after it in 17.
+   * - 2
+     - 37 to 37
+     - A gate of one depth. Every peak word holds depth 37.
+   * - 3
+     - 63 to 63
+     - The last depth alone.
+   * - 4
+     - 33 to 32
+     - START > END. Every peak word is 0, and the voxel words are unchanged.
+   * - 5
+     - 10 to 40
+     - Ties. Only class 0 is weighted, with T0 = 0, STEP = 1.0 and no extra delay, so Q(z) is
+       16 S(z) and each column is set sample by sample: constant columns, equal magnitudes of
+       either sign inside the gate, ties at START and END, END alone, and larger magnitudes at
+       depths 9 and 41. The smallest depth in the gate must win.
+   * - 6
+     - 5 to 58
+     - A write of 0x0000_003F (START 63, END 0) after a quarter of the line. STATUS reads BUSY
+       and DROPPED, GATE still reads 0x0000_3A05, the peaks follow the old gate to the end, and
+       STATUS reads DONE and DROPPED after the last word.
+   * - 7
+     - 5 to 58, not written
+     - The old gate is still in force for the next volume.
+   * - 0 again
+     - 10 to 20, then a core reset
+     - GATE reads 0x0000_3F00 after the core reset, and volume 0 gives release 1.0's words again.
+
+You run the 1.1 checks on the patched copy with a copy of ``signoff/saft.toml`` in ``build/``
+whose ``design`` key names ``eco/design.json``:
+
+.. code-block:: sh
+
+   make eco-src
+   sed 's#^design = .*#design = "eco/design.json"#' signoff/saft.toml > build/saft_eco.toml
+   signoff run build/saft_eco.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/verif
+
+These figures are from that command at the commit that adds this section, with the RTL patch of
+the depth gate applied, and from the same checks of ``signoff/saft.toml`` on the 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.1 bench on the patched RTL
+     - Release 1.0 bench on the 1.0 RTL
+   * - design
+     - 14 of 14
+     - 14 of 14
+   * - bench
+     - 16 of 16, 12 runs in 15.3 s
+     - 16 of 16, 12 runs
+   * - coverage, lines
+     - 99.7% (755 of 757)
+     - not run
+   * - coverage, branches
+     - 99.6% (282 of 283)
+     - not run
+   * - mutants, all modules
+     - 29 of 30
+     - not run
+   * - mutants, control logic
+     - 17 of 20
+     - not run
+
+The gate run takes 44,010 ``clk_core`` cycles and 1.5 s, and small with the held volumes 66,712
+cycles and 2.5 s. The line not reached is the same as in release 1.0 (``saft_stream_fetch``, line
+120, and the line after it). The four survivors are mutants 21, 91, 95 and 101 of the list
+above, in the stream fetch and the line banks. No mutant of this draw falls in the new logic, so
+the gate run was also checked against copies of the patched RTL with one fault each, kept in
+``build/`` only. The gate run fails on each of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Fault
+     - gate
+     - regs
+   * - The peak ignores END
+     - fails
+     - passes
+   * - The peak ignores START
+     - fails (volume 4 only)
+     - passes
+   * - START or END excluded from the gate
+     - fails
+     - fails for START
+   * - The larger depth wins a tie
+     - fails
+     - passes
+   * - The peak restarts at depth 0 instead of START
+     - fails
+     - passes
+   * - An empty gate keeps a magnitude, or is not seen as empty
+     - fails
+     - passes
+   * - END resets to 0, or START to 1
+     - fails
+     - fails
+   * - The GATE clock gate opens only for writes, not in reset
+     - fails
+     - fails
+   * - A write of GATE while busy takes effect
+     - fails
+     - fails
+   * - A write of GATE while busy does not set DROPPED
+     - fails
+     - passes
+   * - GATE reads back without the two zero bits between its fields
+     - fails
+     - fails
+   * - Bit 5 of END taken from bit 14 of the write
+     - fails
+     - fails
+
+Two other draws of the mutants check (``--seed 2`` and ``--seed 3``, same command) held no
+mutant in the new logic either. They gave 26 of 30 and 17 of 20 (pass), and 25 of 30 and 19 of
+20 (fail, one short of 26), with their survivors in the stream fetch, the clock gate of a crossbar
+register, the read data gate of the register port and the CTRL write strobe. Those survivors have
+not been worked through yet.
+
+A peak that ignores START differs only when the gate is empty, because the peak restarts at
+START in any case. The 1.1 testbench also fails on the 1.0 RTL in the runs that read GATE:
+regs, reset_core, reset_reg, reset_both and gate (11 of 16 items of the bench check). The other
+seven runs pass there, since a write of 0x0000_3F00 to 0x20E has no effect on release 1.0.
+
 What is not covered
 -------------------
 
