@@ -4,7 +4,7 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # Router: runs one stage script, with a log of its own
-ROUTE = laypnr -exit -no_splash -threads $(THREADS) -log
+ROUTE = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log
 
 # Equivalence check of a job file
 EQUIVALENCE = eqcheck --config
