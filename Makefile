@@ -2,6 +2,9 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
+# Synthesis and layout always run at 8 threads, since their results repeat exactly only at a
+# fixed count, and the ECO's frozen exceptions name cells of that layout.
+FLOW_THREADS := 8
 include tools/tools.mk
 
 RTL := rtl/saft_pkg.sv $(filter-out rtl/saft_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -58,7 +61,7 @@ check-derate-bad:
 synth: $(SYNTH_DIR)/saft.v
 $(SYNTH_DIR)/saft.v: $(call hash,$(RTL) tools/synth.tcl $(CONSTRAINTS)) $(KIT_FILES)
 	@mkdir -p $(@D)
-	$(SYNTHESIZE) $(SYNTH_DIR) $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Layout stages, each on the database of the one before
 SETTINGS := $(call hash,flow/settings.tcl)

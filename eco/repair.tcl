@@ -140,6 +140,10 @@ dict for {name net} $changed {
 puts "repair: [llength $rerouted] nets changed by repair"
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
 detailed_route -output_drc $flow_dir/repair_drc.rpt -verbose 1
+
+# Route again the trunk nets that the router narrowed beside the changed nets
+source flow/trunk_repair.tcl
+repair_trunk_pieces $flow_dir/repair_drc.rpt
 check_antennas -report_file $flow_dir/repair_antennas.txt
 puts [format "repair: setup slack %.3f ns, hold slack %.3f ns after repair, on the old parasitics of untouched nets" \
   [sta::worst_slack -max] [sta::worst_slack -min]]

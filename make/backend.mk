@@ -28,7 +28,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 # Layout stages behind placement and scan stitching
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/$(CLOCK_START).odb $(call hash,flow/cts.tcl $(CONSTRAINTS)) $(SETTINGS)
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_cts.odb $(call hash,flow/route.tcl) $(SETTINGS)
-$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/route_max.spef $(call hash,flow/eco.tcl) $(SETTINGS)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/route_max.spef $(call hash,flow/eco.tcl flow/trunk_repair.tcl) $(SETTINGS)
 $(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/11_eco.odb $(call hash,flow/finish.tcl) $(SETTINGS)
 # The stage writes these files too. The recipe makes make read their dates again, without which
 # the views behind them were not rebuilt after the stage ran.

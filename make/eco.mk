@@ -33,7 +33,7 @@ ECO_VARS = FINAL_ODB=$(ECO_FLOW)/12_finish.odb FINAL_DEF=$(ECO_FLOW)/final.def F
   RESET_RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_SYNTH)/saft.v
 $(ECO_SYNTH)/saft.v: $(call hash,$(ECO_RTL) tools/synth.tcl $(CONSTRAINTS)) $(KIT_FILES)
 	@mkdir -p $(@D)
-	$(SYNTHESIZE) $(ECO_SYNTH) $(THREADS) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(SYNTHESIZE) $(ECO_SYNTH) $(FLOW_THREADS) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # The registers whose next state changed, and their cones
 ECO_LIBERTY := $(CELL_LIB) $(SRAM_LIBS)
@@ -52,7 +52,7 @@ $(ECO_FLOW)/chains.txt: $(ECO_FLOW)/13_patch.odb
 	@test -f $@
 $(ECO_FLOW)/patch_max.spef $(ECO_FLOW)/patch_nom.spef $(ECO_FLOW)/patch_min.spef &: $(ECO_FLOW)/13_patch.odb $(call hash,flow/extract.tcl)
 	FLOW_DIR=$(ECO_FLOW) EXTRACT_STAGE=13_patch EXTRACT_OUTPUT=$(ECO_FLOW)/patch $(ROUTE) $(ECO_FLOW)/patch_extract.log flow/extract.tcl
-$(ECO_FLOW)/14_repair.odb: $(ECO_FLOW)/13_patch.odb $(ECO_FLOW)/patch_max.spef $(call hash,eco/repair.tcl) $(SETTINGS)
+$(ECO_FLOW)/14_repair.odb: $(ECO_FLOW)/13_patch.odb $(ECO_FLOW)/patch_max.spef $(call hash,eco/repair.tcl flow/trunk_repair.tcl) $(SETTINGS)
 	FLOW_DIR=$(ECO_FLOW) ECO_REPORTS=$(ECO_REPORTS) $(ROUTE) $(ECO_FLOW)/14_repair.log eco/repair.tcl
 $(ECO_FLOW)/12_finish.odb: $(ECO_FLOW)/14_repair.odb $(call hash,flow/finish.tcl) $(SETTINGS)
 	FLOW_DIR=$(ECO_FLOW) FINISH_START=14_repair $(ROUTE) $(ECO_FLOW)/12_finish.log flow/finish.tcl
