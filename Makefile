@@ -131,7 +131,7 @@ include $(sort $(wildcard make/*.mk))
 # The equivalence check and the early sign-off read the placed design, before stitching. The
 # stitched design then gets the floorplan check with its chains and the scan-shift simulation.
 ci-flow: check-derate check-derate-bad synth place equivalence early check-floorplan check-floorplan-bad \
-  stitch check-floorplan-stitched scan-shift check-scan-bad reset-sim check-reset-bad
+  stitch check-floorplan-stitched scan-shift check-scan-bad reset-sim check-reset-bad eco-patch
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(HASH_DIR)/$(FLOW_DIR)

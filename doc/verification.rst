@@ -719,3 +719,24 @@ What is not covered
   after it is made, so the withdrawal of a request that turned stale never acts there.
 - The head never waits for a record from the delay generator, so that branch of the stream fetch
   is not reached.
+
+Mutants in the release 1.1 logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw of the sign-off run puts no mutant in the logic that release 1.1 adds. A second
+draw was therefore held to the register file and the output unit, in a scratch copy of the 1.1
+configuration with every other module under ``[[mutants.keep]]`` (run ``eco_1_1``). It put three
+mutants into the new logic, and all were caught: ``offset == ADDR_GATE`` inverted in the GATE
+write strobe, drawn twice, and ``gate_empty`` stuck at 1. Its five survivors all lie in 1.0 logic
+and are listed here as weaknesses of the testbench:
+
+- ``iv_valid`` stuck at 1 at the last interpolator, and ``scan_en`` stuck at 0 at the test pin of
+  two clock gates, change nothing in function mode.
+- ``!rst`` stuck at 1 in ``accept`` of the register file lets an access start in the cycle in
+  which the core reset acts. The reset branches win over every register that it would load, so
+  only holding flops without reset change, which no port reads during reset.
+- ``!out_valid`` stuck at 0 in the output buffer's pop makes ``vox_valid`` wait for ``vox_ready``
+  while the output register is empty. Words and their order stay the same, so the testbench
+  passes, but a consumer that waits for ``vox_valid`` before raising ``vox_ready`` would hang. The
+  interface document does not yet state that ``vox_valid`` never waits for ``vox_ready``, and the
+  testbench does not check it.

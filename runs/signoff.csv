@@ -1,15 +1,29 @@
 name,figure,value
 saft,bench_line_cycles,2060
-saft,cell_area_um2,585721
+saft,cell_area_um2,587169
 saft,core_area_um2,6.69734e+06
 saft,die_area_um2,6.84086e+06
-saft,excepted_endpoints,976
+saft,excepted_endpoints,1032
 saft,exceptions,28
-saft,hold_slack_ns,0.076487
+saft,hold_slack_ns,0.084832
 saft,max_delays_ns,12.2
 saft,period_ns,12.2
-saft,power_mw,158.372
-saft,setup_slack_ns,0.298147
-saft,synth_cells,38981
-saft,timed_endpoints,47778
-saft,wire_length_um,3.97059e+06
+saft,power_mw,158.516
+saft,setup_slack_ns,0.271452
+saft,synth_cells,39036
+saft,timed_endpoints,47830
+saft,wire_length_um,4.01693e+06
+saft_1_0,bench_line_cycles,2060
+saft_1_0,cell_area_um2,585721
+saft_1_0,core_area_um2,6.69734e+06
+saft_1_0,die_area_um2,6.84086e+06
+saft_1_0,excepted_endpoints,976
+saft_1_0,exceptions,28
+saft_1_0,hold_slack_ns,0.076487
+saft_1_0,max_delays_ns,12.2
+saft_1_0,period_ns,12.2
+saft_1_0,power_mw,158.372
+saft_1_0,setup_slack_ns,0.298147
+saft_1_0,synth_cells,38981
+saft_1_0,timed_endpoints,47778
+saft_1_0,wire_length_um,3.97059e+06

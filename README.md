@@ -3,46 +3,66 @@
 The SAFT engine is the synthetic aperture focusing block of an immersion ultrasonic C-scan SoC. It
 reconstructs a volume from A-scans replayed from DRAM: for every raster position and depth it sums
 29 interpolated samples from the positions inside a disk of radius three, weights them by distance
-class, and streams out voxels with each column's peak. It is one flat level, `saft`, on sky130hd at
+class, and streams out voxels with each column's peak inside a programmable depth gate. It is one flat level, `saft`, on sky130hd at
 82 MHz, with about 39,000 standard cells, eight 512x32 line-bank SRAMs and two 256x32 delay-table
 SRAMs.
 
 ![Routed layout](doc/images/routed.png)
 
-**The block is signed off.** Release 1.0, tagged `v1.0` (commit `3404ba6`), was built from a
-clean checkout with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, every check of
-the project's own (floorplan, clock report, clock-trunk report, scan shift, four-state reset
-simulation, view read-back, SRAM corner ratios) passed in the same run, and
-`signoff run signoff/saft.toml --release` on the same build ended in SIGNOFF PASS as well
-([runs/release_1_0.rst](runs/release_1_0.rst)). Nothing stands open in a pending list.
+Release 1.1 adds the depth gate of the column peak (register GATE) by an ECO on the signed-off
+1.0 layout. Its whole sign-off on the working build (run `eco_1_1`) passed every check of the
+command, the `[frozen]` comparison with the 1.0 layout included, except the record of figures,
+and every check of the project's own except the trunk report. Both were fixed after that run
+(the figures were recorded again, and the ECO's repair stage routes again a trunk net that the
+router narrowed). The release run from a clean checkout is recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst). Release 1.0 is signed off.
+
+## Releases
+
+| Release | Commit | Content | Run record | Verdict |
+|---|---|---|---|---|
+| 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release` |
+| 1.1 | the commit that its run record names | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | see the run record |
+
+A checkout of release 1.1 rebuilds both layouts from its own files, without git history. The 1.0
+RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0 layout
+in `build/flow`, byte for byte the one that release 1.0 signed off (the flow runs at a fixed 8
+threads). The 1.1 change lives in `eco/`: the RTL and testbench patches, which make applies to a
+copy in `build/eco/src`, and the ECO's scripts, which `make eco-layout` runs on the 1.0 final
+database into `build/eco/flow`. `make signoff` signs off release 1.1 with
+`signoff/saft.toml`, and `make signoff RELEASE=1.0` release 1.0 with `signoff/saft_1_0.toml`.
+Release 1.0 can also be rebuilt from its own commit with `git checkout 3404ba6` and
+`make signoff`.
 
 ## Targets and results
 
-Figures from the release run `release_1_0` (`make signoff` from a clean checkout at `v1.0`),
-which equal those of the earlier run `signoff_record`, unless another run is named. Timing is on
-extracted parasitics with 5% OCV and, at ss, the 1.092 late derate.
+Figures of release 1.1 from the run `eco_1_1` (`make signoff` on the working build) and, after
+its fixes, the ECO stages and reports of the same sources, unless another run is named. Timing is on extracted parasitics with 5% OCV and, at ss, the 1.092
+late derate. The ECO's own figures and the 1.0 figures beside them are in
+[runs/eco_1_1.rst](runs/eco_1_1.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | ≥ 0 at ss | +0.298 ns (func, ss), +4.18 ns (shift, ss) | release_1_0 |
-| Hold, both modes | ≥ 0 at ss and ff | +0.076 ns worst (ff), +0.255 ns at ss | release_1_0 |
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.271 ns (func, ss), +1.88 ns (shift, ss) | eco_1_1 |
+| Hold, both modes | ≥ 0 at ss and ff | +0.085 ns worst (ff) | eco_1_1 |
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.349 ns at ss with aging, 1.832 ns typical, 1.227 ns ff | make clock-report, release_1_0 |
-| Clock skew, `clk_core` | ≤ 0.6 ns | 0.503 ns at ss with aging, 0.290 ns typical, 0.195 ns ff | make clock-report, release_1_0 |
-| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.229 ns and 0.141 ns at ss with aging | make clock-report, release_1_0 |
-| Clock-pin transition | 150 ps at typical (sign-off) | 142 ps worst, 0 of 10,834 register clock pins over | release_1_0 |
-| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,710 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_0 |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_0 |
-| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158 mW | release_1_0 |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean (518,571 instances compared), 0 antenna nets | release_1_0 |
-| Cells | about 36,000 (ceiling 72,000) | 38,981 standard cells and 10 SRAMs synthesized | release_1_0 |
-| Start utilization | 46% | 46.02% | make check-floorplan, release_1_0 |
-| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_0 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_0 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, four survivors with their reasons in the verification document | release_1_0 |
-| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_0 |
-| Scan shift | every chain | 16 chains pass (716 or 717 flops, 87 on clk_reg) | make scan-shift, release_1_0 |
-| Four-state reset | no unknown control output | 0 unknown of 5,298 control values, RTL and netlist | make reset-sim, release_1_0 |
+| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.358 ns at ss with aging, 1.824 ns typical, 1.229 ns ff | make clock-report, eco_1_1 |
+| Clock skew, `clk_core` | ≤ 0.6 ns | 0.514 ns at ss with aging, 0.283 ns typical, 0.197 ns ff | make clock-report, eco_1_1 |
+| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, eco_1_1 |
+| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | eco_1_1 |
+| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, eco_1_1 |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | eco_1_1 |
+| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.5 mW | eco_1_1 |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | eco_1_1 |
+| Cells | about 36,000 (ceiling 72,000) | 39,046 standard cells and 10 SRAMs synthesized for 1.1 (38,991 for 1.0) | eco_1_1 |
+| ECO | 1.0 cells keep their places | 0 moved, 0 resized, 213 removed, 414 added, pins and outline unchanged | frozen check, eco_1_1 |
+| Start utilization | 46% | 46.02% | make check-floorplan, eco_1_1 |
+| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | eco_1_1 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | eco_1_1 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | eco_1_1 |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | eco_1_1 |
+| Scan shift | every chain | 16 chains pass (716 to 722 flops, 87 on clk_reg) | make scan-shift, eco_1_1 |
+| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, eco_1_1 |
 
 SRAM timing rests on the macros' typical-only view, scaled to the corners by the kit's cell
 ratios, so every figure through an SRAM is an estimate.
@@ -54,6 +74,12 @@ netlist has 38,991 cells with 424,166 µm² of cell area, and the ten macros tak
 At 46% start utilization and 1.6:1 they give a core of 3,274.28 x 2,045.44 µm and a die of
 3,309.24 x 2,067.20 µm (6,840,861 µm²), which the floorplan now keeps whatever the netlist.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+Release 1.1 changes the RTL after freeze for a change of the specification: the interface
+document now specifies the GATE register at 0x20E and the depth-gated peak word (sections
+"Output stream" and "Registers"). The change is the patch `eco/rtl.patch`, applied to a copy of
+the frozen RTL, and was built into the frozen layout as an ECO (the plan, section "ECO for
+release 1.1"), so the outline, pins and every 1.0 cell's place stay as frozen.
 
 Runs are recorded in [runs/](runs/). Figures that rest on the SRAMs' typical-only timing view are
 estimates.
@@ -76,16 +102,17 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), and `signoff run --only lock,design,bench,coverage,mutants`. This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's patched sources, and the 1.0 bench on the 1.0 RTL. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
-| `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, and the scan shift and four-state reset simulations with their bad-input runs. With `make test` it is what CI runs. |
+| `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test` it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
 | `make picture` | The picture of the placed layout. |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty of func at the slow, typical and fast corners and of shift at the slow and fast ones, the sign-off and synthesized netlists, SPEF, and plain SDC for each mode and corner, as [doc/integration.rst](doc/integration.rst) describes. |
 | `make check-views` | Reads every view back: the LEF and Liberty in a fresh router session, both netlists linked with the kit's cells, each SDC on the sign-off netlist with its corner's SPEF, in a session that can source no file, and the GDS. `make check-views-bad` must fail on a LEF without a pin, on a cut SPEF, on the sign-off SDC of shift, which sources the sign-off helper, and on an SDC without `clk_reg`. |
 | `make views FINAL_ODB=... VIEW_DIR=...` | The same views, `check-views`, `clock-report`, `trunk-report` and `routed-picture` from another final database. `FINAL_ODB`, `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_GDS` and `SYNTH_NETLIST` name its files (by default those of `build/flow` and `build/synth`), `VIEW_DIR` its views, and the reports go into the database's folder (`REPORT_DIR`). |
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
-| `make signoff` | The flow to GDS, the hand-off views, the whole sign-off and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back and SRAM ratios. |
+| `make eco-layout` | Release 1.1's ECO: the patched sources in `build/eco/src`, their synthesis, the patch search (`make eco-patch`), and the patch, repair and finish stages on the 1.0 final database, in `build/eco/flow`. `make eco-check` holds the frozen exceptions to the cells that the ECO removes, and `make eco-picture` draws the new cells. |
+| `make signoff` | Release 1.1: the 1.0 flow to GDS, the ECO, the hand-off views of the ECO's layout in `build/eco/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and the ECO's exceptions. `make signoff RELEASE=1.0` does the same for the 1.0 layout with `signoff/saft_1_0.toml`. |
 
 `build/` holds every result and is not kept in git. Link it to a cache folder if you want results
 to survive a fresh checkout.
