@@ -7,6 +7,11 @@ and one 1.8 V supply, and connect its A-scan input on the west edge, its voxel o
 edge and its register port on the south edge. What the ports do is specified in the SAFT engine
 interface, and the layout is described in the SAFT engine plan.
 
+Release 1.1 is an ECO of release 1.0 and keeps its outline, pins, macros, power grid and the
+place of every 1.0 cell, so the block drops into a floorplan made for 1.0 unchanged. It adds the
+GATE register at 0x20E, which release 1.0 reads as 0. The views of release 1.1 come from the ECO's
+layout in ``build/eco/flow`` and are written into ``build/eco/views`` by ``make signoff``.
+
 Every figure below names the run that made it, and the runs are recorded in ``runs/``. Figures
 that rest on the SRAMs are estimates. Whether the block is signed off is stated at the top of the
 README, with the run that decides it.
@@ -64,7 +69,9 @@ The table below gives the arrival of each clock at the block's registers and SRA
 counted from the pin, with the late derates of the timing set-up (1.092 on cells at the slow
 corner). The specification's limits are 3.5 ns of insertion delay and 0.6 ns of skew. The figures
 change with every new clock tree, and the table is updated from ``make clock-report``
-(``clock_*.txt`` beside the final database, ``build/flow`` for release 1.0) each time.
+(``clock_*.txt`` beside the final database, ``build/flow`` for release 1.0 and
+``build/eco/flow`` for release 1.1) each time. The figures are those of release 1.1, whose two
+new clock gates hang on an existing tap.
 
 .. list-table::
    :header-rows: 1
@@ -77,40 +84,40 @@ change with every new clock tree, and the table is updated from ``make clock-rep
      - Run
    * - ``clk_core``
      - ss_100C_1v60
-     - 3.349
-     - 0.503
-     - 3.165
-     - ``signoff_record``
+     - 3.358
+     - 0.514
+     - 3.178
+     - ``eco_1_1``
    * - ``clk_core``
      - tt_025C_1v80
-     - 1.832
-     - 0.290
-     - 1.719
-     - ``signoff_record``
+     - 1.824
+     - 0.283
+     - 1.726
+     - ``eco_1_1``
    * - ``clk_core``
      - ff_n40C_1v95
-     - 1.227
-     - 0.195
-     - 1.165
-     - ``signoff_record``
+     - 1.229
+     - 0.197
+     - 1.168
+     - ``eco_1_1``
    * - ``clk_reg``
      - ss_100C_1v60
-     - 2.229
-     - 0.141
-     - 2.134
-     - ``signoff_record``
+     - 2.232
+     - 0.143
+     - 2.135
+     - ``eco_1_1``
    * - ``clk_reg``
      - tt_025C_1v80
-     - 1.185
-     - 0.089
-     - 1.117
-     - ``signoff_record``
+     - 1.187
+     - 0.090
+     - 1.118
+     - ``eco_1_1``
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.792
-     - 0.063
-     - 0.742
-     - ``signoff_record``
+     - 0.793
+     - 0.064
+     - 0.743
+     - ``eco_1_1``
 
 The latest ``clk_core`` sink at the slow corner is a register of the output FIFO, the earliest a
 port 0 register of bank 1. At the typical and fast corners the latest is ``clk0`` of table 0.

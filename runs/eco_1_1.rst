@@ -6,9 +6,10 @@ by an ECO (the plan, section "ECO for release 1.1"). The stages are ``make eco-l
 patched sources, their synthesis with the unchanged script, the patch search, the patch stage on
 the 1.0 final database (``13_patch``), its extraction, the repair stage (``14_repair``) and the
 finish with fill (``12_finish`` in ``build/eco/flow``). All ran at 8 threads. The figures below
-are from the run ``eco_1_1`` on the sources of the release commit, and the sign-off figures from
-the whole sign-off of that build (see the release record for the same figures from a clean
-checkout).
+are from the run ``eco_1_1``: ``make signoff`` on the working build (23 minutes), then, after the
+two fixes at the end of this record, the ECO stages, the clock and trunk reports and a sign-off
+run of the changed figures on the same sources. The release record gives the same figures from a
+clean checkout.
 
 Start database
 --------------
@@ -48,8 +49,8 @@ Layout changes
      - ECO stages
      - Sign-off ``frozen``
    * - Cells added
-     - 308 in the patch, 107 in repair and routing
-     - 415
+     - 308 in the patch, 106 in repair and routing
+     - 414
    * - Cells removed (dead 1.0 cones)
      - 213
      - 213
@@ -61,7 +62,7 @@ Layout changes
      - 0
    * - Nets routed again
      - 571 in the patch, 232 in repair
-     - see the release record
+     - 1,109
 
 The new cells stand beside the units that they join: the GATE flops, their gates and the read-back
 logic in the register file at about (1,100, 720) um, the gated-peak logic in the output unit
@@ -85,16 +86,16 @@ Clock
      - 10,779
    * - Insertion and skew, ss with the aging derate
      - 3.349 / 0.503 ns
-     - 3.358 / 0.516 ns
+     - 3.358 / 0.514 ns
    * - Typical
      - 1.832 / 0.290 ns
-     - 1.824 / 0.284 ns
+     - 1.824 / 0.283 ns
    * - Fast
      - 1.227 / 0.195 ns
-     - 1.229 / 0.198 ns
+     - 1.229 / 0.197 ns
 
-``clk_reg`` moved from 2.229 / 0.141 to 2.232 / 0.142 ns at ss. The trunk report passes on the
-ECO's layout: 165 trunk nets, none off the rule, 3,712 pieces of pin access reaching at most
+``clk_reg`` moved from 2.229 / 0.141 to 2.232 / 0.143 ns at ss. The trunk report passes on the
+ECO's layout: 165 trunk nets, none off the rule, 3,722 pieces of pin access reaching at most
 2.35 um out of their pin. The tap net that the gates joined was routed again under its trunk rule,
 and the 164 other trunk nets were held.
 
@@ -115,10 +116,17 @@ in sign-off). Sign-off then measured:
      - Release 1.1
    * - Setup, func at ss with the aging derate
      - +0.298 ns
-     - +0.272 ns
+     - +0.271 ns
+   * - Setup, shift at ss
+     - +4.18 ns
+     - +1.88 ns
    * - Hold, worst of both modes and corners
      - +0.076 ns
-     - +0.085 ns
+     - +0.085 ns (ff)
+
+Shift setup fell because its worst path is now the read-back path from ``access_addr`` to
+``access_rdata``, which the crossing bound of 12.2 ns times in both modes and which the GATE case
+lengthened.
 
 The worst setup path is the 1.0 path ``u_class_sum.group_sum[30]`` to ``product[65]``. The worst
 paths through the new logic at ss::
@@ -144,6 +152,16 @@ Each was found on the way and fixed in the scripts before the figures above:
   capacitance margins.
 - Repair with margins buffered 1.0 nets and SRAM nets too, which the ECO has no cause to touch.
   Nets that reach no new cell are now held.
+- The whole sign-off of ``eco_1_1`` passed 30 checks and failed ``record``: the excepted endpoints
+  rose from 976 to 1,032, over 2%, because the read-back logic adds paths under the crossing
+  bound. The figures were recorded again (``runs/signoff.csv``), and the 1.0 figures stay under
+  ``saft_1_0``.
+- Its trunk report failed one net: the router had narrowed ``clock_hub_east_0_0_2``, the tap of
+  the peak's clock gates, to 0.14 um over 0.23 um of met3 at (1929.48, 614.03) while routing the
+  new cells beneath it, although the net was held. The trunk repair rounds of the 1.0 ECO stage now
+  sit in ``flow/trunk_repair.tcl``, which the repair stage runs too. Its first round routed that net
+  again, the second found no narrow piece, and the 1.0 layout that the 1.0 stage makes is still
+  byte for byte the same.
 
 Mutants in the new logic
 ------------------------
