@@ -9,6 +9,12 @@ SRAMs.
 
 ![Routed layout](doc/images/routed.png)
 
+The cells that the release 1.1 ECO added, in red, in the register file (west) and the output unit
+(east) of the center band, with repair buffers along the new wires between them
+([whole die](doc/images/eco_cells.png)):
+
+![New cells of the ECO](doc/images/eco_cells_units.png)
+
 Release 1.1 adds the depth gate of the column peak (register GATE) by an ECO on the signed-off
 1.0 layout. Its whole sign-off on the working build (run `eco_1_1`) passed every check of the
 command, the `[frozen]` comparison with the 1.0 layout included, except the record of figures,
