@@ -24,3 +24,4 @@ signoff_tree_second,0642e32,signoff,0.298,0.00,0.076,267,,585720,"make signoff; 
 signoff_record,9dc6c76,signoff,0.298,0.00,0.076,267,0,585721,"make signoff with --record on the build of signoff_tree_second; SIGNOFF PASS, 29 passed, every own check passed; clk_core 3.349 ns and 0.503 ns at ss; static drop 1.53% at 158 mW; see signoff_record.rst"
 release_1_0,3404ba6,signoff,0.298,0.00,0.076,267,0,585721,"tag v1.0, clean clone with an empty build; make signoff SIGNOFF PASS (30 passed) with every own check passing, then signoff --release SIGNOFF PASS on the same build; figures equal signoff_record; see release_1_0.rst"
 eco_1_1,b406449,signoff,0.271,0.00,0.085,,0,587169,"ECO of release 1.1 on the 1.0 final database; make signoff: 30 passed, record failed (excepted endpoints), trunk report failed one narrowed tap net, both fixed and the ECO rerun; clk_core 3.358 ns and 0.514 ns at ss; 414 cells added, 213 removed, 0 moved; see eco_1_1.rst"
+release_1_1,b406449,signoff,0.271,0.00,0.085,,0,587169,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged) with every own check passing, then signoff --release SIGNOFF PASS on the same build; see release_1_1.rst"

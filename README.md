@@ -15,20 +15,19 @@ The cells that the release 1.1 ECO added, in red, in the register file (west) an
 
 ![New cells of the ECO](doc/images/eco_cells_units.png)
 
-Release 1.1 adds the depth gate of the column peak (register GATE) by an ECO on the signed-off
-1.0 layout. Its whole sign-off on the working build (run `eco_1_1`) passed every check of the
-command, the `[frozen]` comparison with the 1.0 layout included, except the record of figures,
-and every check of the project's own except the trunk report. Both were fixed after that run
-(the figures were recorded again, and the ECO's repair stage routes again a trunk net that the
-router narrowed). The release run from a clean checkout is recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst). Release 1.0 is signed off.
+**The block is signed off.** Release 1.1, commit `b406449`, adds the depth gate of the column
+peak (register GATE) by an ECO on the signed-off 1.0 layout. It was built from a clean checkout
+with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, with the `[frozen]` comparison
+against the 1.0 layout judged and every check of the project's own passing, and
+`signoff run signoff/saft.toml --release` on the same build ended in SIGNOFF PASS as well
+([runs/release_1_1.rst](runs/release_1_1.rst)). Nothing stands open in a pending list.
 
 ## Releases
 
 | Release | Commit | Content | Run record | Verdict |
 |---|---|---|---|---|
 | 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release` |
-| 1.1 | the commit that its run record names | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | see the run record |
+| 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release` |
 
 A checkout of release 1.1 rebuilds both layouts from its own files, without git history. The 1.0
 RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0 layout
@@ -42,33 +41,34 @@ Release 1.0 can also be rebuilt from its own commit with `git checkout 3404ba6` 
 
 ## Targets and results
 
-Figures of release 1.1 from the run `eco_1_1` (`make signoff` on the working build) and, after
-its fixes, the ECO stages and reports of the same sources, unless another run is named. Timing is on extracted parasitics with 5% OCV and, at ss, the 1.092
+Figures of release 1.1 from the release run `release_1_1` (`make signoff` from a clean checkout
+at `b406449`), which equal those of the ECO run `eco_1_1` after its fixes, unless another run is
+named. Timing is on extracted parasitics with 5% OCV and, at ss, the 1.092
 late derate. The ECO's own figures and the 1.0 figures beside them are in
 [runs/eco_1_1.rst](runs/eco_1_1.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | ≥ 0 at ss | +0.271 ns (func, ss), +1.88 ns (shift, ss) | eco_1_1 |
-| Hold, both modes | ≥ 0 at ss and ff | +0.085 ns worst (ff) | eco_1_1 |
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.271 ns (func, ss), +1.88 ns (shift, ss) | release_1_1 |
+| Hold, both modes | ≥ 0 at ss and ff | +0.085 ns worst (ff) | release_1_1 |
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.358 ns at ss with aging, 1.824 ns typical, 1.229 ns ff | make clock-report, eco_1_1 |
-| Clock skew, `clk_core` | ≤ 0.6 ns | 0.514 ns at ss with aging, 0.283 ns typical, 0.197 ns ff | make clock-report, eco_1_1 |
-| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, eco_1_1 |
-| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | eco_1_1 |
-| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, eco_1_1 |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | eco_1_1 |
-| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.5 mW | eco_1_1 |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | eco_1_1 |
-| Cells | about 36,000 (ceiling 72,000) | 39,046 standard cells and 10 SRAMs synthesized for 1.1 (38,991 for 1.0) | eco_1_1 |
-| ECO | 1.0 cells keep their places | 0 moved, 0 resized, 213 removed, 414 added, pins and outline unchanged | frozen check, eco_1_1 |
-| Start utilization | 46% | 46.02% | make check-floorplan, eco_1_1 |
-| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | eco_1_1 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | eco_1_1 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | eco_1_1 |
-| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | eco_1_1 |
-| Scan shift | every chain | 16 chains pass (716 to 722 flops, 87 on clk_reg) | make scan-shift, eco_1_1 |
-| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, eco_1_1 |
+| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.358 ns at ss with aging, 1.824 ns typical, 1.229 ns ff | make clock-report, release_1_1 |
+| Clock skew, `clk_core` | ≤ 0.6 ns | 0.514 ns at ss with aging, 0.283 ns typical, 0.197 ns ff | make clock-report, release_1_1 |
+| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_1 |
+| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | release_1_1 |
+| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_1 |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_1 |
+| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.5 mW | release_1_1 |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_1 |
+| Cells | about 36,000 (ceiling 72,000) | 39,046 standard cells and 10 SRAMs synthesized for 1.1 (38,991 for 1.0) | release_1_1 |
+| ECO | 1.0 cells keep their places | 0 moved, 0 resized, 213 removed, 414 added, pins and outline unchanged | frozen check, release_1_1 |
+| Start utilization | 46% | 46.02% | make check-floorplan, release_1_1 |
+| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_1 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_1 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | release_1_1 |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_1 |
+| Scan shift | every chain | 16 chains pass (716 to 722 flops, 87 on clk_reg) | make scan-shift, release_1_1 |
+| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, release_1_1 |
 
 SRAM timing rests on the macros' typical-only view, scaled to the corners by the kit's cell
 ratios, so every figure through an SRAM is an estimate.
