@@ -858,3 +858,138 @@ the power grid, the clock tree's cells with their places and sinks (except the n
 flops), and the 1.0 flow scripts. Sign-off's ``[frozen]`` table holds the 1.1 layout to the 1.0
 database on placement, pins, outline, ports and clock tree, and its equivalence check proves the
 patched layout against the 1.1 RTL's netlist.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 1.2 puts spare cells into the base layers of the 1.1 layout, so that a fix found after
+the masks are made changes only the metal masks. It adds no function: every spare's inputs are
+held by a tie cell and its output is open, so the 1.2 layout is equivalent to the 1.1 netlist. A
+scripted metal-only ECO then builds a functional patch from these spares alone, and a rehearsal
+patch of the 1.1 RTL, which is not a release, proves the flow on the 1.2 layout.
+
+Spare types
+~~~~~~~~~~~
+
+Late fixes of this RTL are inverted or added conditions, changed compares, reset values, one more
+flag or mux input, and now and then one more register. After restructuring by synthesis such
+fixes map onto a few inverting gates, so each cluster holds the types below. The gates have
+drive 2 where they may drive a few hundred microns of new wire, and the buffer drives a long new
+net across a unit. The flop is the design's own scan flop, so that a new register joins a scan
+chain like every other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a single cluster
+     - In a double cluster
+   * - inverter
+     - ``inv_2``
+     - 2
+     - 4
+   * - nand2, nor2
+     - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - 4 each
+   * - a21oi, o21ai
+     - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 2 each
+   * - mux2
+     - ``mux2_2``
+     - 1
+     - 2
+   * - xor2, xnor2
+     - ``xor2_1``, ``xnor2_1``
+     - 1 each
+     - 2 each
+   * - buffer
+     - ``buf_8``
+     - 1
+     - 2
+   * - scan flop
+     - ``sdfxtp_1``
+     - 1
+     - 2
+   * - tie
+     - ``conb_1``
+     - 1
+     - 1
+
+Clusters and spacing
+~~~~~~~~~~~~~~~~~~~~
+
+The clusters stand on a lattice of 200 um squares over the core, one in every square that holds
+logic cells, aimed at the logic cell nearest the square's centre so that they land on free rows
+among the logic rather than beside a macro. No logic cell is then more than 141 um from a
+cluster. At the slow corner a spare gate of drive 2 that drives a net there and back, about
+300 um of met2 and met3 (about 270 ohm and 60 fF), switches in about 0.5 ns with a transition
+well within 1.0 ns. A new net longer than about 400 um takes the cluster's ``buf_8`` near its
+driver.
+
+A square that holds registers of the sequencer, the register file, the register port, the output
+unit or the reset chains, or control registers (valid, grant, pointer, state and record fields)
+of the stream fetch and the delay generator, gets a double cluster, because fixes are likeliest
+there. On the 1.1 layout this gives 138 clusters, 40 of them double, with 2,452 spare cells
+including 138 ties and 20,562 um2, which is 3.5% of the cell area and 6.3% of the synthesized
+cells. Release 1.2's run record gives the counts as built.
+
+Insertion
+~~~~~~~~~
+
+The spare stage starts from the 1.1 final database. It takes the fill out, locks every 1.1 cell,
+places each cluster's cells at its target and lets the legalizer move only the spares into free
+sites nearby, then puts the fill back around them. Every 1.1 cell keeps its place and orientation,
+and the stage fails if one moved. A tie cell is padded by one site on each side, like every tie
+of the flow. The spares are named ``spare_`` with their cluster and type, for example
+``spare_c07_04_nand2_1``, and the tie ``spare_c07_04_tie``. Each cluster's tie drives every input
+of its spares from its LO output, flop clocks included, and the spares are ``dont_touch``. Only the
+tie nets are routed, incrementally, with every 1.1 net held.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops' clock pins are tied low, not hung on leaves of ``clk_core``. The 1.2 clock tree
+is then the 1.1 tree exactly, with no sinks, skew or clock power added for flops that may never be
+used. When a fix uses a spare flop, its clock pin joins in metal the nearest leaf net of
+``clk_core`` that fits the flop, an ungated leaf for a register with its enable in logic (no
+clock gate is a spare), and the clock report must still show at most 3.5 ns of insertion and
+0.6 ns of skew at ss with the aging derate. A used flop joins a ``clk_core`` scan chain in
+metal: its scan input takes the net between two neighbouring flops of a chain, never next to a
+synchronizer stage, its output drives the next flop's scan input, and its scan enable joins that
+flop's. The chain list is rewritten and the scan shift simulation runs on the patched netlist.
+
+Mapping a fix onto spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch is found as for release 1.1: the new RTL is synthesized with the unchanged script, and
+the endpoints whose cones differ are found by structure and by SAT. Each changed cone is then cut
+to the fewest gates. Walking back from the endpoint, a net of the new cone that random simulation
+and a SAT proof show equal to a net of the layout, or to its complement, becomes an input of the
+patch, and the walk stops there. The gates that remain are mapped again by synthesis with only
+the spare types allowed. Each mapped gate takes the free spare of its type nearest to the centre
+of the pins it connects, the gates with the fewest choices first, and a net longer than about
+400 um takes a spare buffer. A used spare's inputs leave its tie net and join the patch nets. The
+1.1 cells that the patch replaces stay in place and drive nothing.
+
+Routing and antennas without cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the patch nets, the tie nets that lose pins and the nets whose loads moved are routed again,
+incrementally, with every other trunk net held, and the trunk repair of the 1.1 ECO runs after.
+No cell is added, removed, moved or resized, fill included, so antenna repair cannot use a
+diode. A net that breaks an antenna rule is routed again with its layer range raised, so that
+its long runs lie on upper metal and the gate joins only at the last via, for up to three rounds.
+A miss after that is listed.
+
+What stays untouched
+~~~~~~~~~~~~~~~~~~~~
+
+The spare stage changes no 1.1 cell, pin, port, the outline, the power grid or the clock tree.
+The metal-only ECO changes no cell of any kind and no base layer, nor the power grid and the clock
+trunks. Sign-off holds each to its start: release 1.2's ``[frozen]`` table starts from the 1.1
+final DEF and keeps ports, placement, pins, pin order, outline and clock tree, and the
+rehearsal's starts from the 1.2 final DEF and keeps base layers, ports, pins, pin order and
+outline.

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# Spare cell clusters of release 1.2
+
+import argparse
+import math
+import pathlib
+import re
+
+# Cluster contents
+SINGLE = [
+    ('inv', 'sky130_fd_sc_hd__inv_2', 2),
+    ('nand2', 'sky130_fd_sc_hd__nand2_2', 2),
+    ('nor2', 'sky130_fd_sc_hd__nor2_2', 2),
+    ('a21oi', 'sky130_fd_sc_hd__a21oi_1', 1),
+    ('o21ai', 'sky130_fd_sc_hd__o21ai_1', 1),
+    ('mux2', 'sky130_fd_sc_hd__mux2_2', 1),
+    ('xor2', 'sky130_fd_sc_hd__xor2_1', 1),
+    ('xnor2', 'sky130_fd_sc_hd__xnor2_1', 1),
+    ('buf', 'sky130_fd_sc_hd__buf_8', 1),
+    ('flop', 'sky130_fd_sc_hd__sdfxtp_1', 1),
+]
+TIE = ('tie', 'sky130_fd_sc_hd__conb_1')
+
+# Units where late fixes are likeliest
+# Every register of these units counts, and of the stream fetch and the delay generator only
+# their control: handshakes, states, pointers, grants and record fields.
+FIX_UNITS = ('u_sequencer.', 'u_regs.', 'u_reg_port.', 'u_output.', 'u_reset_core.', 'u_reset_reg.')
+CONTROL = re.compile(r'^u_(stream_fetch|delay_gen)\.(?!.*\.(data|word|sample_[ab]|request_address|position)\[)'
+                     r'.*(valid|allowed|full|used|stale|grant|round_robin|active|empty|need|pointer|_z|index|slot|state|count)')
+NOT_LOGIC = re.compile(r'__(fill|decap|tapvpwrvgnd|diode)')
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
+    cells = []
+    for match in re.finditer(r'- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)', section):
+        name, master, x, y = match.groups()
+        cells.append((name.replace('\\', ''), master, int(x) / units, int(y) / units))
+    core = re.search(r'ROW \S+ \S+ (\d+) (\d+)', text)
+    return cells, units
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Place spare clusters over the logic of a layout.')
+    parser.add_argument('--def', dest='def_path', required=True)
+    parser.add_argument('--pitch', type=float, default=200.0)
+    parser.add_argument('--tcl', required=True, help='cluster list for the spare stage')
+    parser.add_argument('--report', required=True)
+    args = parser.parse_args()
+
+    # Logic cells, and the registers that mark a tile as likely to need fixes
+    cells, _ = read_def(args.def_path)
+    logic = [(name, x, y) for name, master, x, y in cells
+             if master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master)]
+    registers = [(name, x, y) for name, master, x, y in cells if '__sdfxtp' in master]
+    print(f'spare_clusters: {len(logic)} logic cells, {len(registers)} registers')
+
+    # One cluster in every tile of the lattice that holds logic
+    pitch = args.pitch
+    tiles = {}
+    for name, x, y in logic:
+        tiles.setdefault((int(x // pitch), int(y // pitch)), []).append((x, y))
+    likely = set()
+    for name, x, y in registers:
+        if name.startswith(FIX_UNITS) or CONTROL.search(name):
+            likely.add((int(x // pitch), int(y // pitch)))
+
+    # Aim at the logic cell nearest the tile's center, which stands on free rows
+    clusters = []
+    for (column, row), points in sorted(tiles.items()):
+        cx = (column + 0.5) * pitch
+        cy = (row + 0.5) * pitch
+        x, y = min(points, key=lambda point: (point[0] - cx) ** 2 + (point[1] - cy) ** 2)
+        kind = 'double' if (column, row) in likely else 'single'
+        clusters.append((f'c{column:02d}_{row:02d}', x, y, kind))
+
+    # Largest distance from a logic cell to its cluster target
+    targets = [(x, y) for _, x, y, _ in clusters]
+    worst = 0.0
+    for name, x, y in logic:
+        distance = min(math.hypot(x - tx, y - ty) for tx, ty in targets)
+        worst = max(worst, distance)
+
+    # Counts and area
+    widths = {'sky130_fd_sc_hd__inv_2': 1.38, 'sky130_fd_sc_hd__nand2_2': 2.30, 'sky130_fd_sc_hd__nor2_2': 2.30,
+              'sky130_fd_sc_hd__a21oi_1': 1.84, 'sky130_fd_sc_hd__o21ai_1': 1.84, 'sky130_fd_sc_hd__mux2_2': 4.14,
+              'sky130_fd_sc_hd__xor2_1': 3.22, 'sky130_fd_sc_hd__xnor2_1': 3.22, 'sky130_fd_sc_hd__buf_8': 5.52,
+              'sky130_fd_sc_hd__sdfxtp_1': 9.66, 'sky130_fd_sc_hd__conb_1': 1.38}
+    count = 0
+    area = 0.0
+    by_type = {}
+    for _, _, _, kind in clusters:
+        factor = 2 if kind == 'double' else 1
+        for label, master, number in SINGLE:
+            by_type[label] = by_type.get(label, 0) + number * factor
+            count += number * factor
+            area += number * factor * widths[master] * 2.72
+        by_type['tie'] = by_type.get('tie', 0) + 1
+        count += 1
+        area += widths[TIE[1]] * 2.72
+    doubles = sum(1 for cluster in clusters if cluster[3] == 'double')
+
+    # Cluster list for the spare stage
+    with open(args.tcl, 'w') as handle:
+        handle.write('set spare_types {\n')
+        for label, master, number in SINGLE:
+            handle.write(f'  {label} {master} {number}\n')
+        handle.write('}\n')
+        handle.write(f'set spare_tie {TIE[1]}\n')
+        handle.write('set spare_clusters {\n')
+        for name, x, y, kind in clusters:
+            handle.write(f'  {{{name} {x:.2f} {y:.2f} {kind}}}\n')
+        handle.write('}\n')
+
+    lines = [
+        f'lattice pitch {pitch:.0f} um, {len(clusters)} clusters ({doubles} double, {len(clusters) - doubles} single)',
+        f'spare cells {count} including {len(clusters)} ties, area {area:.0f} um2',
+        f'largest distance from a logic cell to a cluster target {worst:.1f} um',
+        'cells by type: ' + ', '.join(f'{label} {number}' for label, number in by_type.items()),
+    ]
+    pathlib.Path(args.report).write_text('\n'.join(lines) + '\n')
+    print('\n'.join(f'spare_clusters: {line}' for line in lines))
+
+
+if __name__ == '__main__':
+    main()
