@@ -27,6 +27,11 @@ TIE = ('tie', 'sky130_fd_sc_hd__conb_1')
 FIX_UNITS = ('u_sequencer.', 'u_regs.', 'u_reg_port.', 'u_output.', 'u_reset_core.', 'u_reset_reg.')
 CONTROL = re.compile(r'^u_(stream_fetch|delay_gen)\.(?!.*\.(data|word|sample_[ab]|request_address|position)\[)'
                      r'.*(valid|allowed|full|used|stale|grant|round_robin|active|empty|need|pointer|_z|index|slot|state|count)')
+WIDTHS = {'sky130_fd_sc_hd__inv_2': 1.38, 'sky130_fd_sc_hd__nand2_2': 2.30, 'sky130_fd_sc_hd__nor2_2': 2.30,
+          'sky130_fd_sc_hd__a21oi_1': 1.84, 'sky130_fd_sc_hd__o21ai_1': 1.84, 'sky130_fd_sc_hd__mux2_2': 4.14,
+          'sky130_fd_sc_hd__xor2_1': 3.22, 'sky130_fd_sc_hd__xnor2_1': 3.22, 'sky130_fd_sc_hd__buf_8': 5.52,
+          'sky130_fd_sc_hd__sdfxtp_1': 9.66, 'sky130_fd_sc_hd__conb_1': 1.38}
+BIN = 10.0
 NOT_LOGIC = re.compile(r'__(fill|decap|tapvpwrvgnd|diode)')
 
 
@@ -38,17 +43,64 @@ def read_def(path):
     for match in re.finditer(r'- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)', section):
         name, master, x, y = match.groups()
         cells.append((name.replace('\\', ''), master, int(x) / units, int(y) / units))
-    core = re.search(r'ROW \S+ \S+ (\d+) (\d+)', text)
     return cells, units
+
+
+def measure(def_path, inventory, report):
+    """Distances from the logic to the spares as placed, and the spare counts and area."""
+    cells, _ = read_def(def_path)
+    spares = {}
+    for line in pathlib.Path(inventory).read_text().splitlines():
+        name, master, cluster, x, y = line.split()
+        spares[name] = (master, cluster, float(x), float(y))
+    placed = {name for name, *_ in cells}
+    missing = sorted(set(spares) - placed)
+    if missing:
+        raise SystemExit(f'spare_clusters: {len(missing)} spares of the inventory are not in the layout, first {missing[0]}')
+    logic = [(x, y) for name, master, x, y in cells
+             if master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master) and name not in spares]
+    total = sum(1 for name, master, *_ in cells if master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master))
+
+    # Cluster centres, and the nearest cluster of each logic cell
+    members = {}
+    for master, cluster, x, y in spares.values():
+        members.setdefault(cluster, []).append((x, y))
+    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for points in members.values()]
+    distances = sorted(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in logic)
+    spread = max(math.hypot(x - cx, y - cy) for points, (cx, cy) in zip(members.values(), centres) for x, y in points)
+
+    # Counts and area by master
+    sizes = {}
+    area = 0.0
+    for master, *_ in spares.values():
+        sizes[master] = sizes.get(master, 0) + 1
+        area += WIDTHS[master] * 2.72
+    lines = [
+        f'spare cells {len(spares)} in {len(members)} clusters, area {area:.0f} um2, '
+        f'{100.0 * len(spares) / (total - len(spares)):.1f}% of the {total - len(spares)} other logic cells of the layout',
+        f'distance from a logic cell to the nearest cluster centre: largest {distances[-1]:.1f} um, '
+        f'99% within {distances[int(0.99 * (len(distances) - 1))]:.1f} um, mean {sum(distances) / len(distances):.1f} um',
+        f'largest distance from a spare to its cluster centre {spread:.1f} um',
+        'spares by master: ' + ', '.join(f'{master.split("__")[1]} {count}' for master, count in sorted(sizes.items())),
+    ]
+    pathlib.Path(report).write_text('\n'.join(lines) + '\n')
+    print('\n'.join(f'spare_clusters: {line}' for line in lines))
 
 
 def main():
     parser = argparse.ArgumentParser(description='Place spare clusters over the logic of a layout.')
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--pitch', type=float, default=200.0)
-    parser.add_argument('--tcl', required=True, help='cluster list for the spare stage')
+    parser.add_argument('--tcl', help='cluster list for the spare stage')
+    parser.add_argument('--measure', help='spare inventory of the placed layout, to measure instead of plan')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
+    if args.measure:
+        measure(args.def_path, args.measure, args.report)
+        return
+    if not args.tcl:
+        parser.error('--tcl or --measure is needed')
 
     # Logic cells, and the registers that mark a tile as likely to need fixes
     cells, _ = read_def(args.def_path)
@@ -67,14 +119,42 @@ def main():
         if name.startswith(FIX_UNITS) or CONTROL.search(name):
             likely.add((int(x // pitch), int(y // pitch)))
 
-    # Aim at the logic cell nearest the tile's center, which stands on free rows
+    # Free sites, as the fill of the layout holds them, in bins of 10 um
+    free = {}
+    for name, master, x, y in cells:
+        match = re.search(r'__fill_(\d+)$', master)
+        if match:
+            key = (int(x // BIN), int(y // BIN))
+            free[key] = free.get(key, 0.0) + int(match.group(1)) * 0.46
+
+    # Aim at the free bins nearest the logic cell that stands closest to the tile's centre
+    # A bin counts when it and the bins within 20 um hold one and a half times the cluster's
+    # width in free sites, so that the legalizer finds room without moving spares far. A tile
+    # with no such bin takes its roomiest.
+    single_width = sum(WIDTHS[master] * number for _, master, number in SINGLE) + WIDTHS[TIE[1]]
     clusters = []
     for (column, row), points in sorted(tiles.items()):
         cx = (column + 0.5) * pitch
         cy = (row + 0.5) * pitch
-        x, y = min(points, key=lambda point: (point[0] - cx) ** 2 + (point[1] - cy) ** 2)
+        anchor_x, anchor_y = min(points, key=lambda point: (point[0] - cx) ** 2 + (point[1] - cy) ** 2)
         kind = 'double' if (column, row) in likely else 'single'
-        clusters.append((f'c{column:02d}_{row:02d}', x, y, kind))
+        need = 1.5 * single_width * (2 if kind == 'double' else 1)
+        best = None
+        roomiest = None
+        for bin_x in range(int(column * pitch // BIN), int((column + 1) * pitch // BIN)):
+            for bin_y in range(int(row * pitch // BIN), int((row + 1) * pitch // BIN)):
+                room = sum(free.get((bin_x + dx, bin_y + dy), 0.0) for dx in range(-2, 3) for dy in range(-2, 3))
+                x = (bin_x + 0.5) * BIN
+                y = (bin_y + 0.5) * BIN
+                distance = math.hypot(x - anchor_x, y - anchor_y)
+                if room >= need and (best is None or distance < best[0]):
+                    best = (distance, x, y)
+                if roomiest is None or room > roomiest[0]:
+                    roomiest = (room, x, y)
+        if best is None:
+            print(f'spare_clusters: tile {column},{row} has no bin with room for a {kind} cluster, taking its roomiest')
+            best = roomiest
+        clusters.append((f'c{column:02d}_{row:02d}', best[1], best[2], kind))
 
     # Largest distance from a logic cell to its cluster target
     targets = [(x, y) for _, x, y, _ in clusters]
@@ -84,10 +164,6 @@ def main():
         worst = max(worst, distance)
 
     # Counts and area
-    widths = {'sky130_fd_sc_hd__inv_2': 1.38, 'sky130_fd_sc_hd__nand2_2': 2.30, 'sky130_fd_sc_hd__nor2_2': 2.30,
-              'sky130_fd_sc_hd__a21oi_1': 1.84, 'sky130_fd_sc_hd__o21ai_1': 1.84, 'sky130_fd_sc_hd__mux2_2': 4.14,
-              'sky130_fd_sc_hd__xor2_1': 3.22, 'sky130_fd_sc_hd__xnor2_1': 3.22, 'sky130_fd_sc_hd__buf_8': 5.52,
-              'sky130_fd_sc_hd__sdfxtp_1': 9.66, 'sky130_fd_sc_hd__conb_1': 1.38}
     count = 0
     area = 0.0
     by_type = {}
@@ -96,10 +172,10 @@ def main():
         for label, master, number in SINGLE:
             by_type[label] = by_type.get(label, 0) + number * factor
             count += number * factor
-            area += number * factor * widths[master] * 2.72
+            area += number * factor * WIDTHS[master] * 2.72
         by_type['tie'] = by_type.get('tie', 0) + 1
         count += 1
-        area += widths[TIE[1]] * 2.72
+        area += WIDTHS[TIE[1]] * 2.72
     doubles = sum(1 for cluster in clusters if cluster[3] == 'double')
 
     # Cluster list for the spare stage
