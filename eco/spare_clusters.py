@@ -7,17 +7,22 @@ import pathlib
 import re
 
 # Cluster contents
+# Type, cell, count in a single and in a double cluster
+# Gates drive 2 or more, so that each can drive the new wire to the farthest logic of its
+# cluster at the slow corner within the transition limit.
 SINGLE = [
-    ('inv', 'sky130_fd_sc_hd__inv_2', 2),
-    ('nand2', 'sky130_fd_sc_hd__nand2_2', 2),
-    ('nor2', 'sky130_fd_sc_hd__nor2_2', 2),
-    ('a21oi', 'sky130_fd_sc_hd__a21oi_1', 1),
-    ('o21ai', 'sky130_fd_sc_hd__o21ai_1', 1),
-    ('mux2', 'sky130_fd_sc_hd__mux2_2', 1),
-    ('xor2', 'sky130_fd_sc_hd__xor2_1', 1),
-    ('xnor2', 'sky130_fd_sc_hd__xnor2_1', 1),
-    ('buf', 'sky130_fd_sc_hd__buf_8', 1),
-    ('flop', 'sky130_fd_sc_hd__sdfxtp_1', 1),
+    ('inv', 'sky130_fd_sc_hd__inv_2', 2, 4),
+    ('nand2', 'sky130_fd_sc_hd__nand2_2', 2, 4),
+    ('nor2', 'sky130_fd_sc_hd__nor2_4', 2, 4),
+    ('a21oi', 'sky130_fd_sc_hd__a21oi_2', 1, 2),
+    ('o21ai', 'sky130_fd_sc_hd__o21ai_2', 1, 2),
+    ('mux2', 'sky130_fd_sc_hd__mux2_2', 1, 2),
+    ('xor2', 'sky130_fd_sc_hd__xor2_2', 1, 2),
+    ('xnor2', 'sky130_fd_sc_hd__xnor2_2', 1, 2),
+    ('buf', 'sky130_fd_sc_hd__buf_8', 1, 2),
+    ('delay', 'sky130_fd_sc_hd__dlygate4sd3_1', 1, 2),
+    ('flop', 'sky130_fd_sc_hd__sdfxtp_1', 1, 2),
+    ('gate', 'sky130_fd_sc_hd__sdlclkp_4', 0, 1),
 ]
 TIE = ('tie', 'sky130_fd_sc_hd__conb_1')
 
@@ -27,10 +32,11 @@ TIE = ('tie', 'sky130_fd_sc_hd__conb_1')
 FIX_UNITS = ('u_sequencer.', 'u_regs.', 'u_reg_port.', 'u_output.', 'u_reset_core.', 'u_reset_reg.')
 CONTROL = re.compile(r'^u_(stream_fetch|delay_gen)\.(?!.*\.(data|word|sample_[ab]|request_address|position)\[)'
                      r'.*(valid|allowed|full|used|stale|grant|round_robin|active|empty|need|pointer|_z|index|slot|state|count)')
-WIDTHS = {'sky130_fd_sc_hd__inv_2': 1.38, 'sky130_fd_sc_hd__nand2_2': 2.30, 'sky130_fd_sc_hd__nor2_2': 2.30,
-          'sky130_fd_sc_hd__a21oi_1': 1.84, 'sky130_fd_sc_hd__o21ai_1': 1.84, 'sky130_fd_sc_hd__mux2_2': 4.14,
-          'sky130_fd_sc_hd__xor2_1': 3.22, 'sky130_fd_sc_hd__xnor2_1': 3.22, 'sky130_fd_sc_hd__buf_8': 5.52,
-          'sky130_fd_sc_hd__sdfxtp_1': 9.66, 'sky130_fd_sc_hd__conb_1': 1.38}
+WIDTHS = {'sky130_fd_sc_hd__inv_2': 1.38, 'sky130_fd_sc_hd__nand2_2': 2.30, 'sky130_fd_sc_hd__nor2_4': 4.14,
+          'sky130_fd_sc_hd__a21oi_2': 3.22, 'sky130_fd_sc_hd__o21ai_2': 3.22, 'sky130_fd_sc_hd__mux2_2': 4.14,
+          'sky130_fd_sc_hd__xor2_2': 5.98, 'sky130_fd_sc_hd__xnor2_2': 5.98, 'sky130_fd_sc_hd__buf_8': 5.52,
+          'sky130_fd_sc_hd__dlygate4sd3_1': 3.68, 'sky130_fd_sc_hd__sdfxtp_1': 9.66,
+          'sky130_fd_sc_hd__sdlclkp_4': 8.28, 'sky130_fd_sc_hd__conb_1': 1.38}
 BIN = 10.0
 NOT_LOGIC = re.compile(r'__(fill|decap|tapvpwrvgnd|diode)')
 
@@ -131,14 +137,15 @@ def main():
     # A bin counts when it and the bins within 20 um hold one and a half times the cluster's
     # width in free sites, so that the legalizer finds room without moving spares far. A tile
     # with no such bin takes its roomiest.
-    single_width = sum(WIDTHS[master] * number for _, master, number in SINGLE) + WIDTHS[TIE[1]]
+    widths = {kind: sum(WIDTHS[master] * counts[index] for _, master, *counts in SINGLE) + WIDTHS[TIE[1]]
+              for index, kind in enumerate(('single', 'double'))}
     clusters = []
     for (column, row), points in sorted(tiles.items()):
         cx = (column + 0.5) * pitch
         cy = (row + 0.5) * pitch
         anchor_x, anchor_y = min(points, key=lambda point: (point[0] - cx) ** 2 + (point[1] - cy) ** 2)
         kind = 'double' if (column, row) in likely else 'single'
-        need = 1.5 * single_width * (2 if kind == 'double' else 1)
+        need = 1.5 * widths[kind]
         best = None
         roomiest = None
         for bin_x in range(int(column * pitch // BIN), int((column + 1) * pitch // BIN)):
@@ -168,11 +175,11 @@ def main():
     area = 0.0
     by_type = {}
     for _, _, _, kind in clusters:
-        factor = 2 if kind == 'double' else 1
-        for label, master, number in SINGLE:
-            by_type[label] = by_type.get(label, 0) + number * factor
-            count += number * factor
-            area += number * factor * WIDTHS[master] * 2.72
+        for label, master, single, double in SINGLE:
+            number = double if kind == 'double' else single
+            by_type[label] = by_type.get(label, 0) + number
+            count += number
+            area += number * WIDTHS[master] * 2.72
         by_type['tie'] = by_type.get('tie', 0) + 1
         count += 1
         area += WIDTHS[TIE[1]] * 2.72
@@ -181,8 +188,8 @@ def main():
     # Cluster list for the spare stage
     with open(args.tcl, 'w') as handle:
         handle.write('set spare_types {\n')
-        for label, master, number in SINGLE:
-            handle.write(f'  {label} {master} {number}\n')
+        for label, master, single, double in SINGLE:
+            handle.write(f'  {label} {master} {single} {double}\n')
         handle.write('}\n')
         handle.write(f'set spare_tie {TIE[1]}\n')
         handle.write('set spare_clusters {\n')

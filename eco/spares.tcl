@@ -38,13 +38,13 @@ set spares {}
 set ties {}
 foreach cluster $spare_clusters {
   lassign $cluster name x y kind
-  set copies [expr {$kind eq "double" ? 2 : 1}]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${name}_tie]
   set tie_net [odb::dbNet_create $block spare_${name}_tie_lo]
   [$tie findITerm LO] connect $tie_net
   lappend ties [list $tie $name $x $y]
-  foreach {type master count} $spare_types {
-    for {set index 1} {$index <= $count * $copies} {incr index} {
+  foreach {type master single double} $spare_types {
+    set count [expr {$kind eq "double" ? $double : $single}]
+    for {set index 1} {$index <= $count} {incr index} {
       set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${type}_$index]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {

@@ -67,7 +67,7 @@ eco-layout: $(ECO_FLOW)/12_finish.odb
 # The frozen exceptions name exactly the cells that the ECO removes
 .PHONY: eco-check
 eco-check: $(ECO_FLOW)/13_patch.odb
-	python3 eco/check_except.py --config signoff/saft.toml --removed $(ECO_REPORTS)/removed.txt
+	python3 eco/check_except.py --config signoff/saft_1_1.toml --removed $(ECO_REPORTS)/removed.txt
 
 # Pictures of the new cells, on the whole die and on the register file and output unit
 .PHONY: eco-picture

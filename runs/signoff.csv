@@ -27,3 +27,17 @@ saft_1_0,setup_slack_ns,0.298147
 saft_1_0,synth_cells,38981
 saft_1_0,timed_endpoints,47778
 saft_1_0,wire_length_um,3.97059e+06
+saft_1_1,bench_line_cycles,2060
+saft_1_1,cell_area_um2,587169
+saft_1_1,core_area_um2,6.69734e+06
+saft_1_1,die_area_um2,6.84086e+06
+saft_1_1,excepted_endpoints,1032
+saft_1_1,exceptions,28
+saft_1_1,hold_slack_ns,0.084832
+saft_1_1,max_delays_ns,12.2
+saft_1_1,period_ns,12.2
+saft_1_1,power_mw,158.516
+saft_1_1,setup_slack_ns,0.271452
+saft_1_1,synth_cells,39036
+saft_1_1,timed_endpoints,47830
+saft_1_1,wire_length_um,4.01693e+06
