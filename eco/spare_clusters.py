@@ -74,6 +74,8 @@ def measure(def_path, inventory, report):
     centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
                for points in members.values()]
     distances = sorted(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in logic)
+    manhattan = sorted(min(abs(x - cx) + abs(y - cy) for cx, cy in centres) for x, y in logic)
+    far = sum(1 for distance in distances if distance > 150.0)
     spread = max(math.hypot(x - cx, y - cy) for points, (cx, cy) in zip(members.values(), centres) for x, y in points)
 
     # Counts and area by master
@@ -87,6 +89,9 @@ def measure(def_path, inventory, report):
         f'{100.0 * len(spares) / (total - len(spares)):.1f}% of the {total - len(spares)} other logic cells of the layout',
         f'distance from a logic cell to the nearest cluster centre: largest {distances[-1]:.1f} um, '
         f'99% within {distances[int(0.99 * (len(distances) - 1))]:.1f} um, mean {sum(distances) / len(distances):.1f} um',
+        f'Manhattan distance from a logic cell to the nearest cluster centre: largest {manhattan[-1]:.1f} um, '
+        f'99% within {manhattan[int(0.99 * (len(manhattan) - 1))]:.1f} um',
+        f'logic cells farther than 150 um from every cluster centre: {far}',
         f'largest distance from a spare to its cluster centre {spread:.1f} um',
         'spares by master: ' + ', '.join(f'{master.split("__")[1]} {count}' for master, count in sorted(sizes.items())),
     ]
