@@ -873,10 +873,12 @@ Spare types
 
 Late fixes of this RTL are inverted or added conditions, changed compares, reset values, one more
 flag or mux input, and now and then one more register. After restructuring by synthesis such
-fixes map onto a few inverting gates, so each cluster holds the types below. The gates have
-drive 2 where they may drive a few hundred microns of new wire, and the buffer drives a long new
-net across a unit. The flop is the design's own scan flop, so that a new register joins a scan
-chain like every other.
+fixes map onto a few inverting gates, so each cluster holds the types below. Every gate can drive
+the new wire to the farthest logic of its cluster at the slow corner, which is why the two-input
+gates other than nand2 come in drive 2 or 4. The buffer drives a long new net across a unit, the
+delay cell mends a hold miss, and the flop is the design's own scan flop, so that a new register
+joins a scan chain like every other. A double cluster adds a clock gate for a new group of
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -890,11 +892,11 @@ chain like every other.
      - 2
      - 4
    * - nand2, nor2
-     - ``nand2_2``, ``nor2_2``
+     - ``nand2_2``, ``nor2_4``
      - 2 each
      - 4 each
    * - a21oi, o21ai
-     - ``a21oi_1``, ``o21ai_1``
+     - ``a21oi_2``, ``o21ai_2``
      - 1 each
      - 2 each
    * - mux2
@@ -902,17 +904,25 @@ chain like every other.
      - 1
      - 2
    * - xor2, xnor2
-     - ``xor2_1``, ``xnor2_1``
+     - ``xor2_2``, ``xnor2_2``
      - 1 each
      - 2 each
    * - buffer
      - ``buf_8``
      - 1
      - 2
+   * - delay
+     - ``dlygate4sd3_1``
+     - 1
+     - 2
    * - scan flop
      - ``sdfxtp_1``
      - 1
      - 2
+   * - clock gate
+     - ``sdlclkp_4``
+     - 0
+     - 1
    * - tie
      - ``conb_1``
      - 1
@@ -922,19 +932,28 @@ Clusters and spacing
 ~~~~~~~~~~~~~~~~~~~~
 
 The clusters stand on a lattice of 200 um squares over the core, one in every square that holds
-logic cells, aimed at the logic cell nearest the square's centre so that they land on free rows
-among the logic rather than beside a macro. No logic cell is then more than 141 um from a
-cluster. At the slow corner a spare gate of drive 2 that drives a net there and back, about
-300 um of met2 and met3 (about 270 ohm and 60 fF), switches in about 0.5 ns with a transition
-well within 1.0 ns. A new net longer than about 400 um takes the cluster's ``buf_8`` near its
-driver.
+logic cells. Each is aimed at the free sites nearest the logic cell closest to the square's
+centre, so that it lands on free rows among the logic rather than beside a macro. A logic cell is
+then at most 141 um from a cluster in a straight line and 200 um along the routing grid. Wire
+resistance matters little over such a distance (about 10 ps), so the distance is set by the load
+that a spare gate can drive at the slow corner within the 1.0 ns transition limit less a fifth.
+At 0.2 fF per um and an input transition of 0.3 ns the slow Liberty gives about 535 um for
+``inv_2``, 465 um for ``nand2_2`` and ``mux2_2``, 380 um for ``nor2_4`` and 170 to 185 um for
+``a21oi_2``, ``o21ai_2``, ``xor2_2`` and ``xnor2_2``. The mapping of a fix holds each net within
+its driver's reach and puts a spare ``buf_8`` on a longer one.
 
 A square that holds registers of the sequencer, the register file, the register port, the output
 unit or the reset chains, or control registers (valid, grant, pointer, state and record fields)
 of the stream fetch and the delay generator, gets a double cluster, because fixes are likeliest
-there. On the 1.1 layout this gives 138 clusters, 40 of them double, with 2,452 spare cells
-including 138 ties and 20,562 um2, which is 3.5% of the cell area and 6.3% of the synthesized
-cells. Release 1.2's run record gives the counts as built.
+there. On the 1.1 layout this gives 138 clusters, 40 of them double, with 2,670 spare cells
+including 138 ties and 29,035 um2. That is 4.9% of the cell area and 5.3% of the layout's other
+logic cells.
+
+The outer bands between the banks and the core edge, which hold the port 1 read registers and
+the port buffers, are covered by the wiring of the macro pins. The legalizer keeps spares out
+from under routed wire, so the clusters aimed at those bands stand in the mouths of the bank gaps
+instead, up to about 360 um from the farthest read register. A fix there takes the cluster's
+buffer. Release 1.2's run record gives the distances as built.
 
 Insertion
 ~~~~~~~~~
@@ -945,18 +964,22 @@ sites nearby, then puts the fill back around them. Every 1.1 cell keeps its plac
 and the stage fails if one moved. A tie cell is padded by one site on each side, like every tie
 of the flow. The spares are named ``spare_`` with their cluster and type, for example
 ``spare_c07_04_nand2_1``, and the tie ``spare_c07_04_tie``. Each cluster's tie drives every input
-of its spares from its LO output, flop clocks included, and the spares are ``dont_touch``. Only the
-tie nets are routed, incrementally, with every 1.1 net held.
+of its spares from its LO output, flop and gate clocks included. The spares are connected first and
+then made ``dont_touch``, which a metal-only ECO clears on the spares it uses. The tie nets are
+routed incrementally, with every trunk net held. Where a spare stands under a 1.1 wire the
+router moves that wire, which is allowed in release 1.2 since only the cells are frozen.
 
 Spare flops
 ~~~~~~~~~~~
 
 The spare flops' clock pins are tied low, not hung on leaves of ``clk_core``. The 1.2 clock tree
 is then the 1.1 tree exactly, with no sinks, skew or clock power added for flops that may never be
-used. When a fix uses a spare flop, its clock pin joins in metal the nearest leaf net of
-``clk_core`` that fits the flop, an ungated leaf for a register with its enable in logic (no
-clock gate is a spare), and the clock report must still show at most 3.5 ns of insertion and
-0.6 ns of skew at ss with the aging derate. A used flop joins a ``clk_core`` scan chain in
+used. When a fix uses a spare flop, its clock pin joins in metal a leaf net of ``clk_core``
+that fits the flop: an ungated leaf for a register with its enable in logic, or the output of a
+spare clock gate for a new group. The leaf is the nearest one with at most 15 sinks whose arrival
+lies within about 0.1 ns of the registers that the flop talks to, which for a register at a port
+are the other port registers, and it gains at most about 50 um of wire. The clock report must
+still show at most 3.5 ns of insertion and 0.6 ns of skew at ss with the aging derate. A used flop joins a ``clk_core`` scan chain in
 metal: its scan input takes the net between two neighbouring flops of a chain, never next to a
 synchronizer stage, its output drives the next flop's scan input, and its scan enable joins that
 flop's. The chain list is rewritten and the scan shift simulation runs on the patched netlist.
@@ -968,11 +991,14 @@ The patch is found as for release 1.1: the new RTL is synthesized with the uncha
 the endpoints whose cones differ are found by structure and by SAT. Each changed cone is then cut
 to the fewest gates. Walking back from the endpoint, a net of the new cone that random simulation
 and a SAT proof show equal to a net of the layout, or to its complement, becomes an input of the
-patch, and the walk stops there. The gates that remain are mapped again by synthesis with only
-the spare types allowed. Each mapped gate takes the free spare of its type nearest to the centre
-of the pins it connects, the gates with the fewest choices first, and a net longer than about
-400 um takes a spare buffer. A used spare's inputs leave its tie net and join the patch nets. The
-1.1 cells that the patch replaces stay in place and drive nothing.
+patch, and the walk stops there. Among equal nets the nearest is taken. The gates that remain
+are mapped again by synthesis with only the spare types allowed, at a cost per type that
+reflects how many of that type are free near the patch. Each mapped gate takes the free spare of
+its type nearest to the centre of the pins it connects, the gates with the fewest choices first,
+and a net beyond its driver's reach takes a spare buffer. A used spare's inputs leave its tie net
+and join the patch nets. The 1.1 cells that the patch replaces stay in place and drive nothing.
+The stage times the patch on extracted parasitics and fails with a list of the misses when a
+type runs out within reach or a path misses, rather than reach far.
 
 Routing and antennas without cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
