@@ -9,7 +9,10 @@ to R14 come from a second review of the revised plan. R15 records a later
 change of the arbitration. R16 to R22 come from a review of the clock plan that replaced the first
 clock tree, by a reviewer who had no part in it. E1 to E7 come from a review of the ECO plan of
 release 1.1 by a reviewer who had no part in it, who tried its steps on copies of the 1.0 layout.
-H1 to H3 are findings on the hand-off of release 1.0. The plan carries every fix below.
+H1 to H3 are findings on the hand-off of release 1.0. S1 to S8 come from a review of the spare
+cell and metal-only ECO plan of release 1.2 by a reviewer who had no part in it, who recomputed
+its figures from the slow Liberty and tried the spare cells in small timing and database runs. G1
+to G3 are findings on release 1.1. The plan carries every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +261,79 @@ H1 to H3 are findings on the hand-off of release 1.0. The plan carries every fix
      - The views add shift-mode Liberty at the slow and fast corners, each written in a session of
        its own from the shift SDC.
      - ``make check-views`` in run release_1_1
+   * - S1
+     - A spare gate of drive 1 cannot drive the wire to the farthest logic of its cluster at the
+       slow corner: ``xnor2_1`` switches in about 1.9 ns with a 2.2 ns transition at 65 fF, and
+       ``nor2_2`` breaks the 1.0 ns limit. Distances along the routing grid reach 200 um, not
+       141 um.
+     - high
+     - The two-input gates other than nand2 are of drive 2 or 4, the plan gives each type its
+       reach at the slow corner, and the mapping holds each net within its driver's reach.
+     - electrical check in runs release_1_2 and metal_eco_rehearsal
+   * - S2
+     - The mapping does not know how many spares of each type lie near the patch, and the
+       clusters have no clock gate and no delay cell.
+     - high
+     - Mapping costs each type by the free spares within reach and fails with a list rather than
+       reach far. Each cluster has a delay cell and each double cluster a clock gate.
+     - run metal_eco_rehearsal
+   * - S3
+     - The metal-only ECO had no timing closure, and the tie-rule change of the rehearsal runs
+       through the tightest new path of release 1.1, which needed buffers and sizing then.
+     - high
+     - The stage times the patch on extracted parasitics, chooses spares by slack as well as
+       distance, and fails with the misses listed.
+     - slack check in run metal_eco_rehearsal
+   * - S4
+     - A patch input joins a 1.1 net wherever it is, which may be far away or on a tight path.
+     - medium
+     - Among equal nets the nearest is taken, a long branch takes a spare buffer, and the stage
+       reports the slack of every 1.1 net that gains a load.
+     - run metal_eco_rehearsal
+   * - S5
+     - "The nearest leaf that fits" is not defined, while the sticky flag of the rehearsal is a
+       port register held to the port skew, and only 0.14 ns of insertion and 0.09 ns of skew
+       are left.
+     - medium
+     - The leaf is the nearest ungated leaf with at most 15 sinks and an arrival within about
+       0.1 ns of the registers that the flop talks to, with at most about 50 um of new wire.
+     - clock report, clocks check and scan shift in run metal_eco_rehearsal
+   * - S6
+     - A database refuses to connect or disconnect a pin of a ``dont_touch`` instance, so the
+       plan's order would block the ECO. Flops with a tied clock may show as unclocked.
+     - medium
+     - The spares are connected before they are made ``dont_touch``, and the ECO clears the flag
+       on the spares it uses. The clocks, slack and equiv checks judge the tied flops.
+     - clocks, slack and equiv checks in run release_1_2
+   * - S7
+     - The trunk repair of release 1.1 reroutes trunk nets, which the metal-only ECO must keep.
+     - medium
+     - The ECO holds the trunk nets and the power grid, runs the trunk report, and the rehearsal's
+       frozen table holds what it can of the metal.
+     - trunk report and frozen check in run metal_eco_rehearsal
+   * - S8
+     - About a fifth of the free sites lie under a 1.1 met1 wire, so spares placed there short
+       against it unless that wire moves.
+     - medium
+     - The router moves the 1.1 wires that cross a spare, which release 1.2 allows, and must end
+       with no violation. The legalizer keeps spares out from under wire where it can.
+     - routing, drc and lvs checks in run release_1_2
+   * - G1
+     - The README gives 39,046 synthesized cells for release 1.1 and the release record 39,036,
+       the same netlist counted with and without its ten SRAMs.
+     - low
+     - Every table gives the standard cells of the synthesized netlist, SRAMs aside, the figure
+       that sign-off calls ``synth_cells``: 38,981 for 1.0 and 39,036 for 1.1 and 1.2.
+     - README and run records
+   * - G2
+     - The interface does not say that ``vox_valid`` never waits for ``vox_ready``, and a mutant
+       that makes it wait survives, so a consumer that waits for ``vox_valid`` could hang.
+     - medium
+     - The interface states the rule, and the testbench checks it with a consumer that raises
+       ``vox_ready`` only after ``vox_valid``.
+     - bench check and ``make test-vox-wait-bad``
+   * - G3
+     - The focused mutant draw of the 1.1 logic ran on a scratch configuration that no reader has.
+     - low
+     - The configuration is committed with its own make target.
+     - ``make mutants-focus``

@@ -743,8 +743,8 @@ cycle.
 RTL freeze
 ----------
 
-RTL freeze is declared at the commit "Declare RTL freeze". The frozen netlist has 38,991 cells
-with 424,166 um² of cell area, and the ten macros take 2,657,733 um². At 46% start utilization and
+RTL freeze is declared at the commit "Declare RTL freeze". The frozen netlist has 38,981 standard cells
+(SRAMs aside) with 424,166 um² of cell area, and the ten macros take 2,657,733 um². At 46% start utilization and
 1.6:1 they give the outline below, which the floorplan keeps from now on whatever the netlist
 (settings ``frozen_core_width`` and ``frozen_core_height``).
 

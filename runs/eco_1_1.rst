@@ -28,7 +28,7 @@ Patch search
   new state elements 13, endpoints of them 14
   cone cells to copy 294, cone nets 294, leaves 191
 
-Synthesis of the patched RTL gave 39,046 cells against 38,991 (cell area 425,040 against
+Synthesis of the patched RTL gave 39,036 standard cells against 38,981, SRAMs aside (cell area 425,040 against
 424,166 um²), with the 12 GATE flops and one clock gate as the only new state elements and none
 missing. It restructured the cones of 7,416 endpoints whose function did not change, most in the
 stream fetch, so structure alone could not find the patch. A first proof with one SAT call for

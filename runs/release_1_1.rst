@@ -84,7 +84,7 @@ Figures
      -
      - 585,721 um²
      - 587,169 um²
-   * - Synthesized cells (sign-off count, buffers and ties aside)
+   * - Synthesized standard cells (sign-off count, SRAMs aside)
      -
      - 38,981
      - 39,036

@@ -76,7 +76,7 @@ ratios, so every figure through an SRAM is an estimate.
 ## RTL freeze
 
 The RTL is frozen at the commit that declares this section ("Declare RTL freeze"). The frozen
-netlist has 38,991 cells with 424,166 µm² of cell area, and the ten macros take 2,657,733 µm².
+netlist has 38,981 standard cells (SRAMs aside) with 424,166 µm² of cell area, and the ten macros take 2,657,733 µm².
 At 46% start utilization and 1.6:1 they give a core of 3,274.28 x 2,045.44 µm and a die of
 3,309.24 x 2,067.20 µm (6,840,861 µm²), which the floorplan now keeps whatever the netlist.
 Later RTL changes need a reason from a report, a review or a failing test.
