@@ -1,18 +1,18 @@
 name,figure,value
 saft,bench_line_cycles,2060
-saft,cell_area_um2,587169
+saft,cell_area_um2,616205
 saft,core_area_um2,6.69734e+06
 saft,die_area_um2,6.84086e+06
 saft,excepted_endpoints,1032
 saft,exceptions,28
-saft,hold_slack_ns,0.084832
+saft,hold_slack_ns,0.08531
 saft,max_delays_ns,12.2
 saft,period_ns,12.2
-saft,power_mw,158.516
-saft,setup_slack_ns,0.271452
+saft,power_mw,158.527
+saft,setup_slack_ns,0.270809
 saft,synth_cells,39036
 saft,timed_endpoints,47830
-saft,wire_length_um,4.01693e+06
+saft,wire_length_um,4.02972e+06
 saft_1_0,bench_line_cycles,2060
 saft_1_0,cell_area_um2,585721
 saft_1_0,core_area_um2,6.69734e+06
