@@ -226,6 +226,9 @@ is in the gate and the peak word is 0. The gate selects only the peak, so the vo
 depend on it. At its reset value (START 0, END 63) the gate holds all 64 depths. One volume gives
 1056N words.
 
+A word that is ready to leave is offered whatever ``vox_ready`` does, so ``vox_valid`` never
+waits for ``vox_ready``. You may hold ``vox_ready`` low until you see ``vox_valid``.
+
 Registers
 ---------
 

@@ -122,8 +122,8 @@ The testbench has these parts:
 - an A-scan source that offers the words of the volume in order, holds an offered word until it is
   taken, stalls at random when asked, and offers one word past the volume, which must never be
   taken,
-- a voxel sink that takes words with random or scripted stalls and compares each with the expected
-  word,
+- a voxel sink that takes words with random or scripted stalls, or raises ``vox_ready`` only for a
+  word already offered, and compares each with the expected word,
 - monitors of the handshake rules and of both resets, which count edges from each reset pin
   change,
 - a watchdog on every wait and on the whole run.
@@ -139,6 +139,11 @@ The testbench checks these rules in every run:
 - every voxel port word equals the expected word, and the volume gives exactly 1056N words,
 - the engine takes exactly 512N A-scan words,
 - a voxel word that is offered stays unchanged until it is taken,
+- ``vox_valid`` does not wait for ``vox_ready``. While ``vox_valid`` is low, ``vox_ready`` must
+  not matter, so the engine has to offer words as it would with ``vox_ready`` high. The run fails
+  when, for 2,400 cycles in a row (the line time limit), the engine owes voxel words, offers none
+  and takes no offered A-scan word while ``vox_ready`` is low. On the RTL such a stall lasts at
+  most 24 cycles in any run,
 - BUSY reads 1 after START, and after the last word STATUS reads DONE, with HELD as the model says
   and no other flag,
 - ``reg_ack`` rises only while ``reg_req`` is high, falls only after ``reg_req`` has fallen, and
@@ -211,7 +216,9 @@ design review.
    * - r3_outstall
      - ``vox_ready`` held low for 48 cycles when the next word is word k of column k, for every k
        from 0 to 32 (the last one the peak word), then for 1 to 23 cycles. No word lost or repeated.
-     - R3
+       Then the same volume with a sink that raises ``vox_ready`` only in the cycle after it sees
+       ``vox_valid`` and lowers it after each word.
+     - R3, ``vox_valid`` never waits for ``vox_ready``
    * - reset_core
      - Core reset alone at 320 ns in mid-traffic, taking effect with A-scan words flowing, with
        ``ain_valid`` low, with ``ain_valid`` high and ``ain_ready`` low, with a voxel word offered and
@@ -316,9 +323,9 @@ taken while the machine was running other jobs.
      - 3,383 cycles a line with the jumps and N = 4
    * - r3_outstall
      - pass
-     - 9,787
-     - 0.6
-     -
+     - 15,404
+     - 0.5
+     - 2,112 cycles a line with the waiting sink
    * - reset_core
      - pass
      - 45,275
@@ -340,8 +347,9 @@ taken while the machine was running other jobs.
      - 0.7
      -
 
-The runs take about 19 s together, within the 40 s that keeps the gate-level and mutant checks
-short. A line of the steep volumes of r1_position and r2_jump takes up to 3,400 cycles, because
+The r3_outstall row is from ``make test-bench-1.0`` at the commit that adds the waiting sink
+(9,787 cycles before it). The runs take about 19 s together, within the 40 s that keeps the
+gate-level and mutant checks short. A line of the steep volumes of r1_position and r2_jump takes up to 3,400 cycles, because
 there a row needs more words than the two ports of its bank deliver, so the watchdog of those two
 runs allows twice the usual time a volume.
 
@@ -351,6 +359,21 @@ time: START restarting a busy engine, dropped writes not setting DROPPED, ABORT 
 buffer, no room kept for the peak word, an acknowledge let through during a core reset, one A-scan
 word too many, the larger depth on a peak tie, and held address flops reloaded by the port reset
 during a long table write. Each made the run that aims at it fail.
+
+The check that ``vox_valid`` does not wait for ``vox_ready`` is seen to fail on the RTL itself.
+``make test-vox-wait-bad``, which ``make test`` also runs, copies the release 1.1 sources with the
+output register loaded only while ``vox_ready`` is high (``!out_valid`` stuck at 0 in the output
+buffer's pop), runs r3_outstall on that copy in the four-state simulator of ``tools/tools.mk``,
+and passes only when the testbench fails with the message of the check:
+
+.. code-block:: text
+
+   ERROR at 165938.3 ns, core cycle 13602: vox_valid waits for vox_ready: no voxel word offered for 2400 cycles with vox_ready low, while the engine takes no A-scan word and owes word 0 of 2112
+   ERROR at 536269.3 ns, core cycle 43957: watchdog: 0 of 2112 voxel words after 33744 cycles, 1024 of 1024 A-scan words taken
+   the testbench failed the copy whose vox_valid waits for vox_ready, as it must
+
+The first volume of the run, with the scripted stalls, passes on that copy, as every run did in the
+mutants check. The release 1.0 testbench fails the same change in the 1.0 RTL in the same way.
 
 Register file testbench
 -----------------------
@@ -728,15 +751,16 @@ draw was therefore held to the register file and the output unit, in a scratch c
 configuration with every other module under ``[[mutants.keep]]`` (run ``eco_1_1``). It put three
 mutants into the new logic, and all were caught: ``offset == ADDR_GATE`` inverted in the GATE
 write strobe, drawn twice, and ``gate_empty`` stuck at 1. Its five survivors all lie in 1.0 logic
-and are listed here as weaknesses of the testbench:
+and four are listed here as weaknesses of the testbench:
 
 - ``iv_valid`` stuck at 1 at the last interpolator, and ``scan_en`` stuck at 0 at the test pin of
   two clock gates, change nothing in function mode.
 - ``!rst`` stuck at 1 in ``accept`` of the register file lets an access start in the cycle in
   which the core reset acts. The reset branches win over every register that it would load, so
   only holding flops without reset change, which no port reads during reset.
-- ``!out_valid`` stuck at 0 in the output buffer's pop makes ``vox_valid`` wait for ``vox_ready``
-  while the output register is empty. Words and their order stay the same, so the testbench
-  passes, but a consumer that waits for ``vox_valid`` before raising ``vox_ready`` would hang. The
-  interface document does not yet state that ``vox_valid`` never waits for ``vox_ready``, and the
-  testbench does not check it.
+
+The fifth, ``!out_valid`` stuck at 0 in the output buffer's pop, makes ``vox_valid`` wait for
+``vox_ready`` while the output register is empty. Words and their order stay the same, so no run
+failed, but a consumer that waits for ``vox_valid`` before raising ``vox_ready`` would hang. The
+interface document now states that ``vox_valid`` never waits for ``vox_ready``, and r3_outstall
+checks it with a sink that waits, which fails on this change (``make test-vox-wait-bad``).

@@ -1,5 +1,5 @@
 diff --git a/tb/saft_tb.sv b/tb/saft_tb.sv
-index 0363be6..f50e7db 100644
+index 8787aff..47947b9 100644
 --- a/tb/saft_tb.sv
 +++ b/tb/saft_tb.sv
 @@ -15,6 +15,7 @@ module saft_tb;
@@ -31,7 +31,7 @@ index 0363be6..f50e7db 100644
  
    // timing from the specification
    localparam real REG_PERIOD_NS = 40.0;
-@@ -227,6 +235,13 @@ module saft_tb;
+@@ -229,6 +237,13 @@ module saft_tb;
      return field(volume, FIELD_LINES);
    endfunction
  
@@ -45,7 +45,7 @@ index 0363be6..f50e7db 100644
    task automatic load_case(input string name);
      string folder;
      case_name = name;
-@@ -236,6 +251,9 @@ module saft_tb;
+@@ -238,6 +253,9 @@ module saft_tb;
      $readmemh({folder, "ascan.hex"}, input_words);
      $readmemh({folder, "expected.hex"}, expected_words);
      volume_count = int'(config_words[0]);
@@ -55,7 +55,7 @@ index 0363be6..f50e7db 100644
      if (volume_count < 1 || volume_count > 8) begin
        fail($sformatf("case %s: config.hex gives %0d volumes", name, volume_count));
        finish_run();
-@@ -774,6 +792,14 @@ module saft_tb;
+@@ -799,6 +817,14 @@ module saft_tb;
      for (int class_index = 0; class_index < CLASSES; class_index++) begin
        reg_write_word(ADDR_W0 + 10'(class_index), 32'(field(volume, FIELD_WEIGHTS + class_index)));
      end
@@ -70,7 +70,7 @@ index 0363be6..f50e7db 100644
      if ((field(volume, FIELD_FLAGS) & FLAG_LOAD) != 0 && !set_loaded[field(volume, FIELD_SET)]) begin
        load_set(field(volume, FIELD_SET));
      end
-@@ -788,12 +814,14 @@ module saft_tb;
+@@ -813,12 +839,14 @@ module saft_tb;
      for (int class_index = 0; class_index < CLASSES; class_index++) begin
        reg_expect(ADDR_W0 + 10'(class_index), 32'(field(volume, FIELD_WEIGHTS + class_index)), what);
      end
@@ -85,7 +85,7 @@ index 0363be6..f50e7db 100644
    endtask
  
    // Change the stream state between clock edges, where the source and sink do not act
-@@ -1079,6 +1107,7 @@ module saft_tb;
+@@ -1104,6 +1132,7 @@ module saft_tb;
      for (int volume = 0; volume < volume_count; volume++) begin
        run_volume(volume, 1);
      end
@@ -93,7 +93,7 @@ index 0363be6..f50e7db 100644
    endtask
  
    // From the acknowledge of the write on, neither stream may move
-@@ -1104,8 +1133,10 @@ module saft_tb;
+@@ -1129,8 +1158,10 @@ module saft_tb;
    task automatic run_regs();
      logic [31:0] kept;
      logic [9:0] address;
@@ -106,7 +106,7 @@ index 0363be6..f50e7db 100644
      note("regs: reset values, field masks, unlisted addresses, table read-back, CTRL with START and ABORT while idle");
      load_case("regs");
      check_reset_values("after reset");
-@@ -1114,26 +1145,26 @@ module saft_tb;
+@@ -1139,26 +1170,26 @@ module saft_tb;
      for (int step = 0; step < 3; step++) begin
        logic [31:0] pattern;
        pattern = step == 0 ? 32'hFFFF_FFFF : (step == 1 ? 32'hA5A5_5A5A : 32'h5A5A_A5A5);
@@ -140,7 +140,7 @@ index 0363be6..f50e7db 100644
                   "registers after writes to unlisted addresses");
      end
      status_expect(32'h0, "STATUS after writes to unlisted addresses");
-@@ -1190,7 +1221,7 @@ module saft_tb;
+@@ -1215,7 +1246,7 @@ module saft_tb;
      status_expect(STATUS_BUSY | STATUS_DROPPED, "write to N while busy");
      reg_write_word(ADDR_STATUS, STATUS_DROPPED);
      status_expect(STATUS_BUSY, "DROPPED cleared while busy");
@@ -149,7 +149,7 @@ index 0363be6..f50e7db 100644
        reg_write_word(ADDR_CTRL + 10'(register), 32'h0000_0055 + 32'(register));
      end
      address = 10'(field(0, FIELD_SET) * DEPTHS + 5);
-@@ -1303,6 +1334,49 @@ module saft_tb;
+@@ -1332,6 +1363,49 @@ module saft_tb;
      run_volume(1, 1);
    endtask
  
@@ -199,7 +199,7 @@ index 0363be6..f50e7db 100644
    // core reset in traffic
  
    // Words transferred up to the effect edge are checked; after it none may pass, and word 0 is offered again
-@@ -1615,6 +1689,7 @@ module saft_tb;
+@@ -1644,6 +1718,7 @@ module saft_tb;
        "reset_reg": run_reset_reg();
        "reset_both": run_reset_both();
        "held": run_held();

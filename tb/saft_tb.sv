@@ -63,6 +63,8 @@ module saft_tb;
   localparam int REG_RESET_EDGES = 3;
   localparam int CORE_RESET_ACK_EDGES = 4;
   localparam int LINE_CYCLES_MAX = 2400;
+  // A stall of both streams this long, with no voxel word offered, can only be vox_valid waiting for vox_ready
+  localparam int VOX_WAIT_CYCLES = LINE_CYCLES_MAX;
   localparam int REG_TIMEOUT_CYCLES = 400;
 
   // ports
@@ -319,6 +321,7 @@ module saft_tb;
   int sink_stall = 0;
   int sink_hold = 0;
   bit sink_script = 1'b0;
+  bit sink_waits = 1'b0;
   int scripted_column = -1;
   bit vox_closed = 1'b0;
   string vox_closed_why = "";
@@ -386,7 +389,10 @@ module saft_tb;
       offered_before = vox_valid && !vox_ready;
       data_before = vox_data;
       #(DRIVE_NS);
-      if (sink_hold > 0) begin
+      if (sink_waits) begin
+        // Raise vox_ready only for a word already offered, and drop it after each word
+        vox_ready = offered_before;
+      end else if (sink_hold > 0) begin
         sink_hold = sink_hold - 1;
         vox_ready = 1'b0;
       end else begin
@@ -403,6 +409,25 @@ module saft_tb;
         if (vox_ready && sink_stall > 0 && $urandom_range(99) < sink_stall) begin
           vox_ready = 1'b0;
         end
+      end
+    end
+  end
+
+  // vox_valid must not wait for vox_ready
+  initial begin : voxel_wait_monitor
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      if (checks_armed && sink_on && sink_index < sink_count && !vox_closed
+          && ain_valid && !ain_ready && !vox_valid && !vox_ready) begin
+        waited = waited + 1;
+      end else begin
+        waited = 0;
+      end
+      if (waited == VOX_WAIT_CYCLES) begin
+        fail($sformatf("vox_valid waits for vox_ready: no voxel word offered for %0d cycles with vox_ready low, while the engine takes no A-scan word and owes word %0d of %0d",
+                       waited, sink_index, sink_count));
       end
     end
   end
@@ -1279,10 +1304,14 @@ module saft_tb;
   task automatic run_r3_outstall();
     note("r3_outstall: vox_ready held low when the next word is each word 0 to 32 of a column, for 48 cycles");
     note("r3_outstall: and then for 1 to 23 cycles; checks that no word is lost or repeated");
+    note("r3_outstall: then the volume again with a sink that raises vox_ready only after it sees vox_valid, for one word");
     load_case("r3_outstall");
     sink_script = 1'b1;
     run_volume(0, 3);
     sink_script = 1'b0;
+    sink_waits = 1'b1;
+    run_volume(0, 3);
+    sink_waits = 1'b0;
   endtask
 
   task automatic run_held();
