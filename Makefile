@@ -113,9 +113,10 @@ include tools/equivalence.mk
 # Tests: the model, the cases, and the sign-off function checks of the bench
 # Mutants and coverage run from the first landing whose bench passes.
 # Release 1.1 is tested in full on its patched sources, and the 1.0 bench still on the 1.0 RTL.
+# The focused mutant draw of the 1.1 logic takes about two minutes at 4 threads, so it runs here too.
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: test test-model test-bench test-bench-1.0
-test: test-model test-bench test-bench-1.0
+test: test-model test-bench test-bench-1.0 mutants-focus
 test-model:
 	python3 tests/test_model.py
 	python3 model/saft_model.py $(sort $(wildcard tests/cases/*/))
@@ -123,6 +124,11 @@ test-bench: eco-src
 	$(SIGNOFF) run signoff/saft.toml --only $(TEST_CHECKS) -j $(THREADS) --out build/signoff/test
 test-bench-1.0:
 	$(SIGNOFF) run signoff/saft_1_0.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_1_0
+
+# Mutants drawn from the register file and the output unit alone, which release 1.1 changes
+.PHONY: mutants-focus
+mutants-focus: eco-src
+	$(SIGNOFF) run signoff/saft_mutants_focus.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants_focus
 
 # Later stages, each in a make fragment of its own
 include $(sort $(wildcard make/*.mk))

@@ -747,11 +747,48 @@ Mutants in the release 1.1 logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The default draw of the sign-off run puts no mutant in the logic that release 1.1 adds. A second
-draw was therefore held to the register file and the output unit, in a scratch copy of the 1.1
-configuration with every other module under ``[[mutants.keep]]`` (run ``eco_1_1``). It put three
-mutants into the new logic, and all were caught: ``offset == ADDR_GATE`` inverted in the GATE
-write strobe, drawn twice, and ``gate_empty`` stuck at 1. Its five survivors all lie in 1.0 logic
-and four are listed here as weaknesses of the testbench:
+draw is therefore held to the register file and the output unit by
+``signoff/saft_mutants_focus.toml``, which includes ``signoff/saft.toml`` and lists every other
+module under ``[[mutants.keep]]``. Modules instantiated only inside a kept one (streams, arbiters,
+crossbar and SRAM wrappers) are kept with it and need no entry. The top module is not kept, so
+mutants of its port connections are drawn too. You run the draw with ``make mutants-focus``, which
+``make test`` also runs, since it takes about two minutes:
+
+.. code-block:: sh
+
+   signoff run signoff/saft_mutants_focus.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mutants_focus
+
+The draw was first made in run ``eco_1_1``, on a scratch copy of the configuration, and then at the
+commit that adds the configuration, with the waiting sink of r3_outstall in the testbench. Both
+drew the same 51 mutants, 30 over all modules and 20 in control logic plus one that replaced a
+mutant proved equivalent (``state[1]`` stuck at 0 in the acknowledge of the register file), and
+only mutant 103 changed its verdict. Three lie in the new logic and are caught in both: ``offset ==
+ADDR_GATE`` inverted in the GATE write strobe, drawn twice, and ``gate_empty`` stuck at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Draw
+     - Required
+     - ``eco_1_1``
+     - ``make mutants-focus``
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - control logic
+     - 14 of 20
+     - 19 of 20
+     - 20 of 20
+   * - mutants check
+     - pass
+     - failed on five ``[[mutants.keep]]`` entries for modules that have no instance outside a
+       kept module
+     - pass, 12 of 12 items
+
+The four survivors of ``make mutants-focus`` all lie in 1.0 logic and are weaknesses of the
+testbench:
 
 - ``iv_valid`` stuck at 1 at the last interpolator, and ``scan_en`` stuck at 0 at the test pin of
   two clock gates, change nothing in function mode.
@@ -759,8 +796,9 @@ and four are listed here as weaknesses of the testbench:
   which the core reset acts. The reset branches win over every register that it would load, so
   only holding flops without reset change, which no port reads during reset.
 
-The fifth, ``!out_valid`` stuck at 0 in the output buffer's pop, makes ``vox_valid`` wait for
-``vox_ready`` while the output register is empty. Words and their order stay the same, so no run
-failed, but a consumer that waits for ``vox_valid`` before raising ``vox_ready`` would hang. The
-interface document now states that ``vox_valid`` never waits for ``vox_ready``, and r3_outstall
-checks it with a sink that waits, which fails on this change (``make test-vox-wait-bad``).
+A fifth survived in run ``eco_1_1``: ``!out_valid`` stuck at 0 in the output buffer's pop makes
+``vox_valid`` wait for ``vox_ready`` while the output register is empty. Words and their order stay
+the same, so no run failed then, but a consumer that waits for ``vox_valid`` before raising
+``vox_ready`` would hang. The interface document now states that ``vox_valid`` never waits for
+``vox_ready``, and the waiting sink of r3_outstall catches this mutant in ``make mutants-focus``
+(mutant 103), as it fails the same change in ``make test-vox-wait-bad``.

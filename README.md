@@ -108,7 +108,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), the top-level testbench's run on an RTL copy whose `vox_valid` waits for `vox_ready` (`make test-vox-wait-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's patched sources, and the 1.0 bench on the 1.0 RTL. This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), the top-level testbench's run on an RTL copy whose `vox_valid` waits for `vox_ready` (`make test-vox-wait-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's patched sources, the mutant draw held to the register file and output unit (`make mutants-focus`, about two minutes), and the 1.0 bench on the 1.0 RTL. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
 | `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test` it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
