@@ -748,11 +748,12 @@ Mutants in the release 1.1 logic
 
 The default draw of the sign-off run puts no mutant in the logic that release 1.1 adds. A second
 draw is therefore held to the register file and the output unit by
-``signoff/saft_mutants_focus.toml``, which includes ``signoff/saft.toml`` and lists every other
-module under ``[[mutants.keep]]``. Modules instantiated only inside a kept one (streams, arbiters,
-crossbar and SRAM wrappers) are kept with it and need no entry. The top module is not kept, so
-mutants of its port connections are drawn too. You run the draw with ``make mutants-focus``, which
-``make test`` also runs, since it takes about two minutes:
+``signoff/saft_mutants_focus.toml``, which includes the release 1.1 configuration
+``signoff/saft_1_1.toml`` and lists every other module under ``[[mutants.keep]]``. Modules
+instantiated only inside a kept one (streams, arbiters, crossbar and SRAM wrappers) are kept with it
+and need no entry. The top module is not kept, so mutants of its port connections are drawn too.
+You run the draw with ``make mutants-focus``, which ``make test`` also runs, since it takes about
+two minutes:
 
 .. code-block:: sh
 

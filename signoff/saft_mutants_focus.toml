@@ -1,5 +1,5 @@
 # Hohhot-SAFT engine, release 1.1, mutants of the register file and output unit
-include = "signoff/saft.toml"
+include = "signoff/saft_1_1.toml"
 
 # Every other module, simulated as written
 # A module instantiated only inside one listed here (streams, arbiters, crossbar, SRAM wrappers) is
