@@ -22,16 +22,17 @@ depth on a tie. It is plain Python 3 with the standard library.
 sample range, rounding of negative halves, saturation at both limits, the peak tie and the peak of
 -32768, the table field layout, a held time, single voxels worked out by hand, and the depth gate
 (reset value, a peak left out, one depth, depth 63, START > END, ties at both ends of the gate, the
-field mask and the flag bits of the case files). You run it with
-``python3 tests/test_model.py`` (or with pytest), and it ends with a line such as
-``20 passed, 0 failed``.
+field mask and the flag bits of the case files), and the rehearsal option (see Rehearsal
+testbench). You run it with ``python3 tests/test_model.py`` (or with pytest), and it ends with a
+line such as ``24 passed, 0 failed``.
 
 Test cases
 ----------
 
-``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run. Each folder
+``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run, and two
+folders for the rehearsal (``rehearsal`` and ``rehearsal_gate``). Each folder
 holds four files that the testbench reads with ``$readmemh``. Each file starts with a comment line
-that says it was generated and by what. The cases take about 1.3 MB.
+that says it was generated and by what. The cases take about 1.6 MB.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +72,10 @@ that says it was generated and by what. The cases take about 1.3 MB.
        value, must already be in force.
    * - 5
      - While the volume runs, the testbench writes another GATE value, which must be dropped.
+   * - 6
+     - The expected words follow the rehearsal (a tie keeps the larger depth). With bit 4 and
+       without bit 3, GATE must hold the rehearsal's reset value 0x0000_3F01. Without bits 3 and 4
+       the volume still runs with GATE at 0x0000_3F00, all 64 depths.
 
 After you change the model or a case, regenerate the cases with ``python3 model/make_cases.py``
 and check them with ``python3 model/saft_model.py tests/cases/*/``, which recomputes every volume
@@ -803,3 +808,130 @@ the same, so no run failed then, but a consumer that waits for ``vox_valid`` bef
 ``vox_ready`` would hang. The interface document now states that ``vox_valid`` never waits for
 ``vox_ready``, and the waiting sink of r3_outstall catches this mutant in ``make mutants-focus``
 (mutant 103), as it fails the same change in ``make test-vox-wait-bad``.
+
+Rehearsal testbench
+-------------------
+
+The rehearsal of the metal-only ECO is not a release. Its RTL is the 1.1 RTL with
+``eco/rehearsal/rtl.patch`` applied on top, which makes three changes:
+
+- a peak tie keeps the largest depth instead of the smallest, so a column whose magnitudes in the
+  gate are all equal (all zero, for example) gives depth END,
+- GATE resets to 0x0000_3F01 (START 1, END 63), so the reset value leaves out depth 0,
+- STATUS bit 4, STALL, is set in every ``clk_core`` cycle in which ``vox_valid`` is high and
+  ``vox_ready`` low, cleared by writing 1 like the other flags, and cleared by the core reset.
+
+Its testbench is written from these three statements and the interface document, not from the
+patch. It is ``tb/saft_tb.sv`` with ``eco/tb.patch`` and then ``eco/rehearsal/tb.patch`` applied,
+and ``eco/rehearsal/design.json`` describes it with the RTL in ``build/metal/src``, where the
+metal-only ECO's make fragment lays the patched copy.
+
+The model runs the rehearsal with ``run_volume(..., rehearsal=True)``, which passes
+``larger_depth`` to ``peak``, and ``gate_reset(True)`` gives its reset value. Without the option
+every result is as before, and the cases of releases 1.0 and 1.1 are written unchanged. Flag bit 6
+marks a volume of the rehearsal, so ``python3 model/saft_model.py tests/cases/*/`` checks the
+rehearsal's cases by its rule and every other case by the release's. ``model/make_cases.py``
+writes two cases for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Contents
+   * - ``rehearsal_gate``
+     - The gate case from the same seed, with the expected words of the rehearsal. Volume 0 runs at
+       the rehearsal's reset value, and the tie volume now gives END or the last of the tied depths
+       in every column.
+   * - ``rehearsal``
+     - Volume 0 at the reset value, never written, with the largest magnitude of every column at
+       depth 0 and ties behind it (constant columns, depths 1 and 63, three random depths), and
+       eight columns whose peak lies at depth 1 alone. Volume 1 with GATE at 0 to 63 and depth 0
+       tied to later depths. Volume 2, N = 4 with random data, for the stall trials.
+
+The rehearsal's bench patch changes these parts of every run:
+
+- A monitor records each ``clk_core`` edge at which ``vox_valid`` is high and ``vox_ready`` low,
+  and forgets them when the core reset acts. Every STATUS read that expects an exact value then
+  expects STALL exactly when such an edge came since the last write of 1 to bit 4. A volume with
+  ``vox_ready`` high throughout must therefore end with STALL clear, and one with stalls with it set.
+- The testbench clears STALL with the other flags after each volume.
+- GATE reads 0x0000_3F01 after every reset, and a case volume without a gate of its own is run
+  with GATE written to 0x0000_3F00.
+- The expected words that the testbench computes for a delay set that was never loaded (r2_jump)
+  keep the larger depth on a tie.
+- The run gate plays ``rehearsal_gate``, and the new run rehearsal plays ``rehearsal``.
+
+The signoff command takes twelve runs, so the rehearsal's list leaves out small and r1_position,
+whose expected words hold ties that the rehearsal changes (102 and 129 of their peak words). The
+stream fetch that they aim at is the same in the rehearsal.
+
+The run rehearsal checks these in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - What it checks
+   * - after reset
+     - GATE reads 0x0000_3F01 and STATUS 0.
+   * - idle stall
+     - ``vox_ready`` held low for 400 cycles with no word offered. STATUS reads 0 during it.
+   * - volumes 0 and 1
+     - The peaks of the reset value and of the ties, with ``vox_ready`` high. STATUS reads DONE
+       alone after each.
+   * - one-cycle stall
+     - In volume 2, after 300 words with STATUS at BUSY, ``vox_ready`` is lowered for one cycle
+       every five until that cycle meets an offered word. STATUS then reads BUSY and STALL.
+   * - writes
+     - Writes of 0 and of every bit but bit 4 leave STALL set, and a write of bit 4 clears it.
+   * - clear during a stall
+     - With ``vox_ready`` low and a word offered in every cycle, a write of 1 to STALL leaves it
+       set, since the flag is set in the cycle of the clear too.
+   * - stall ends around a clear
+     - 33 trials (offsets -4 to 28). Each holds ``vox_ready`` low for at least 40 cycles and writes 1 to STALL, with
+       the stall's last edge moved one ``clk_core`` cycle further from the request each time. STALL
+       must read 0 when the stall ended before the request rose and 1 when it lasted past the
+       acknowledge, and change from 0 to 1 exactly once over the trials.
+   * - end of volume 2
+     - STALL cleared once more, and STATUS reads DONE alone after the last word.
+
+At the ports the trials cannot tell which of set and clear wins when both fall in one cycle,
+because the clear's cycle is not seen there, and either rule gives one change from 0 to 1, a
+cycle apart. For DONE and HELD the register file testbench checks that rule, and for STALL it is
+not checked.
+
+You run the rehearsal's bench with a scratch configuration whose ``design`` key names
+``eco/rehearsal/design.json``, once the patched copy is in ``build/metal/src`` (the metal-only
+ECO's ``make metal-src``, or ``cp -r rtl tb build/metal/src`` followed by ``patch -p1`` with
+``eco/*.patch`` and then ``eco/rehearsal/*.patch``):
+
+.. code-block:: sh
+
+   sed 's#^design = .*#design = "eco/rehearsal/design.json"#' signoff/saft_1_1.toml > build/saft_rehearsal.toml
+   signoff run build/saft_rehearsal.toml --only lock,design,bench -j 4 --out build/signoff/rehearsal
+
+At the commit that adds the rehearsal's bench, on ``eco/rehearsal/rtl.patch`` as merged, it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check or run
+     - Result
+   * - design
+     - 14 of 14
+   * - bench
+     - 16 of 16, twelve runs in 11.8 s of simulation
+   * - rehearsal
+     - pass, 26,154 cycles, 33 of 33 trials, STALL cleared for stalls ending up to offset 3 and
+       set from offset 4
+   * - gate on ``rehearsal_gate``
+     - pass, 44,010 cycles
+
+The same bench fails on the 1.1 RTL, run directly in the four-state simulator: rehearsal and
+gate on GATE's reset value (0x0000_3F00 read, 0x0000_3F01 expected) and on the peak words of the
+ties, and r3_outstall and backpressure on STATUS, which reads DONE without STALL after volumes
+with stalls. Held passes there, since no tie, reset value or stall enters it. The coverage and
+mutants checks were not run on the rehearsal.

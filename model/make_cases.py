@@ -149,9 +149,10 @@ APODIZATION = [64, 60, 56, 48, 44, 36, 32]
 
 
 class Case:
-    def __init__(self, name, seed, about):
+    def __init__(self, name, seed, about, rehearsal=False):
         self.name = name
         self.about = about
+        self.rehearsal = rehearsal
         self.rng = random.Random(seed)
         self.tables = random_tables(self.rng)
         self.volumes = []
@@ -168,10 +169,13 @@ class Case:
         if gate is not None:
             config.gate = gate
             flags |= model.gate_flags(gate)
+        elif kept:
+            config.gate = model.gate_reset(self.rehearsal)
         flags |= (model.FLAG_GATE_KEPT if kept else 0) | (model.FLAG_GATE_BUSY if busy else 0)
+        flags |= model.FLAG_REHEARSAL if self.rehearsal else 0
         output = []
         if not unloaded:
-            output, held = model.run_volume(config, self.tables, words)
+            output, held = model.run_volume(config, self.tables, words, self.rehearsal)
             flags |= model.FLAG_HELD if held else 0
         self.volumes.append((config, flags, len(self.inputs), len(self.expected), len(output)))
         self.inputs.extend(words)
@@ -381,8 +385,11 @@ def tie_profiles(rng, start, end):
     return columns
 
 
-def gate():
-    case = Case("gate", 13, "the depth gate of the column peak")
+def gate(rehearsal=False):
+    if rehearsal:
+        case = Case("rehearsal_gate", 13, "the gate case with the rehearsal's tie rule and GATE reset", rehearsal=True)
+    else:
+        case = Case("gate", 13, "the depth gate of the column peak")
     no_delay = 3
     put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
     t0 = int(GATE_LEAD_SAMPLES * ONE)
@@ -391,7 +398,10 @@ def gate():
 
     # GATE at its reset value, never written, gives the peak of release 1.0
     output = case.volume(model.Config(1, 0x0100, 0x0080, 9, 1, random_weights(case.rng)), kept=True)
-    assert output[32::33] == full_peaks(output)
+    if rehearsal:
+        assert all((word >> 16) & 0x3F >= 1 for word in output[32::33])
+    else:
+        assert output[32::33] == full_peaks(output)
 
     # The gate leaves out the front-surface echo and the back wall, which hold the true peaks
     start, end = 12, 54
@@ -414,7 +424,10 @@ def gate():
     words = profile_words(tie_profiles(case.rng, start, end))
     output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), words, gate=gate_value(start, end))
     depths = [(word >> 16) & 0x3F for word in output[32::33]]
-    assert depths.count(start) >= 16 and depths.count(end) == 4, depths
+    if rehearsal:
+        assert depths.count(end) >= 16 and depths.count(start) == 0, depths
+    else:
+        assert depths.count(start) >= 16 and depths.count(end) == 4, depths
 
     # A GATE write while busy is dropped, and the gate before it stays for the next volume too
     case.volume(model.Config(1, 0x0080, 0x00E0, 9, 1, random_weights(case.rng)), gate=gate_value(5, 58), busy=True)
@@ -422,10 +435,67 @@ def gate():
     case.write()
 
 
+def rehearsal_profiles(rng, depth_zero_wins):
+    """Samples of one line whose voxels tie, with class 0 alone as in tie_profiles.
+
+    With depth_zero_wins, depth 0 holds the largest magnitude of every column, and a gate that
+    leaves it out finds the ties behind it. Otherwise depth 0 ties with later depths.
+    """
+    columns = []
+    for x in range(model.POSITIONS):
+        kind = x % 4
+        level = rng.randint(60, 110)
+        if kind == 0:
+            samples = [rng.choice((-1, 1)) * level for _ in range(model.SAMPLES)]
+        else:
+            samples = [rng.randint(-40, 40) for _ in range(model.SAMPLES)]
+            if kind == 1:
+                depths = sorted(rng.sample(range(2, 62), 3))
+            elif kind == 2:
+                depths = [1, 63]
+            else:
+                depths = [1]
+            for depth in depths:
+                samples[depth] = rng.choice((-1, 1)) * level
+        if depth_zero_wins:
+            samples[0] = rng.choice((-1, 1)) * (level + 10)
+        elif kind != 3:
+            samples[0] = rng.choice((-1, 1)) * level
+        else:
+            samples[0], samples[1] = level + 5, 0
+        columns.append(samples)
+    return columns
+
+
+def rehearsal():
+    case = Case("rehearsal", 14, "the rehearsal: ties to the larger depth, GATE reset, STATUS.STALL", rehearsal=True)
+    no_delay = 3
+    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+    center = [1, 0, 0, 0, 0, 0, 0]
+
+    # GATE at the rehearsal's reset value leaves out depth 0, which holds every true peak
+    words = profile_words(rehearsal_profiles(case.rng, True))
+    output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), words, kept=True)
+    depths = [(word >> 16) & 0x3F for word in output[32::33]]
+    assert 0 not in depths and depths.count(63) >= 16 and depths.count(1) == 8, depths
+
+    # All 64 depths, with depth 0 tied to later depths
+    words = profile_words(rehearsal_profiles(case.rng, False))
+    output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), words, gate=gate_value(0, 63))
+    depths = [(word >> 16) & 0x3F for word in output[32::33]]
+    assert depths.count(63) >= 16 and depths.count(0) == 8, depths
+
+    # Random data and tables for the stall flag, long enough for every stall trial
+    case.volume(model.Config(4, 0x0100, ONE, 9, 1, random_weights(case.rng)))
+    case.write()
+
+
 def main():
     for make in (workload, slope125, backpressure, small, regs, r1_position, r2_jump, r3_outstall,
                  reset_core, reset_reg, reset_both, held, gate):
         make()
+    gate(rehearsal=True)
+    rehearsal()
     total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
     print(f"cases: {total / 1e6:.2f} MB in {CASES.relative_to(ROOT)}")
 

@@ -27,6 +27,14 @@ VOXEL_MAX = (1 << 15) - 1
 GATE_RESET = 0x3F00
 GATE_MASK = 0x3F3F
 
+# Rehearsal of a metal-only ECO, which is not a release: a peak tie keeps the larger depth, and
+# GATE resets to START 1, END 63
+REHEARSAL_GATE_RESET = 0x3F01
+
+
+def gate_reset(rehearsal=False):
+    return REHEARSAL_GATE_RESET if rehearsal else GATE_RESET
+
 
 def stream_offsets():
     """(dx, dy, class) of every stream, row by row from dy = -RADIUS."""
@@ -156,30 +164,32 @@ def gate_depths(gate):
     return gate & 0x3F, (gate >> 8) & 0x3F
 
 
-def peak(voxels, gate=GATE_RESET):
-    """(magnitude, depth) of the largest |Q| with START <= z <= END, the smaller depth on a tie.
+def peak(voxels, gate=GATE_RESET, larger_depth=False):
+    """(magnitude, depth) of the largest |Q| with START <= z <= END, the smaller depth on a tie,
+    or the larger one with larger_depth.
 
     With START > END no depth is in the gate, and the peak word is 0.
     """
     start, end = gate_depths(gate)
     best, depth = -1, 0
     for z, value in enumerate(voxels):
-        if start <= z <= end and abs(value) > best:
+        if start <= z <= end and (abs(value) > best or (larger_depth and abs(value) == best)):
             best, depth = abs(value), z
     if best < 0:
         return 0, 0
     return best, depth
 
 
-def column_words(voxels, gate=GATE_RESET):
+def column_words(voxels, gate=GATE_RESET, larger_depth=False):
     words = [((voxels[2 * j + 1] & 0xFFFF) << 16) | (voxels[2 * j] & 0xFFFF) for j in range(DEPTHS // 2)]
-    magnitude, depth = peak(voxels, gate)
+    magnitude, depth = peak(voxels, gate, larger_depth)
     words.append((depth << 16) | magnitude)
     return words
 
 
-def run_volume(config, tables, words):
-    """Output words of one volume, and the HELD flag that it leaves."""
+def run_volume(config, tables, words, rehearsal=False):
+    """Output words of one volume, and the HELD flag that it leaves. With rehearsal a peak tie
+    keeps the larger depth."""
     config = config.masked()
     times, decreased = class_times(config, tables)
     if config.lines == 0:
@@ -188,7 +198,7 @@ def run_volume(config, tables, words):
     output = []
     for y in range(config.lines):
         for x in range(POSITIONS):
-            output.extend(column_words(column(config, volume, times, y, x), config.gate))
+            output.extend(column_words(column(config, volume, times, y, x), config.gate, rehearsal))
     return output, decreased
 
 
@@ -219,11 +229,18 @@ FLAG_HELD, FLAG_LOAD, FLAG_UNLOADED = 1, 2, 4
 # of release 1.0, whose flag bits 3 and up are 0, keep their meaning.
 FLAG_GATE, FLAG_GATE_KEPT, FLAG_GATE_BUSY = 8, 16, 32
 FLAGS_GATE_SHIFT = 16
+# The expected words follow the rehearsal. Such a volume without FLAG_GATE still runs with
+# GATE = 0x3F00, written by the testbench, unless FLAG_GATE_KEPT leaves the rehearsal's reset value.
+FLAG_REHEARSAL = 64
 
 
 def flags_gate(flags):
     """The GATE value of a volume from its flags word: bits 29:16 when FLAG_GATE is set."""
-    return (flags >> FLAGS_GATE_SHIFT) & GATE_MASK if flags & FLAG_GATE else GATE_RESET
+    if flags & FLAG_GATE:
+        return (flags >> FLAGS_GATE_SHIFT) & GATE_MASK
+    if flags & FLAG_GATE_KEPT and flags & FLAG_REHEARSAL:
+        return REHEARSAL_GATE_RESET
+    return GATE_RESET
 
 
 def gate_flags(gate):
@@ -263,11 +280,13 @@ def check_case(folder):
         if flags & FLAG_UNLOADED:
             print(f"{folder}: volume {number} runs on an unloaded delay set, checked by the testbench")
             continue
-        output, held = run_volume(settings, tables, inputs)
+        rehearsal = bool(flags & FLAG_REHEARSAL)
+        output, held = run_volume(settings, tables, inputs, rehearsal)
         wrong = sum(1 for seen, wanted in zip(output, expected) if seen != wanted) + abs(len(output) - len(expected))
         if bool(flags & FLAG_HELD) != held:
             wrong += 1
-        print(f"{folder}: volume {number}, N = {settings.lines}, GATE {settings.gate:04x}, {len(output)} words, "
+        print(f"{folder}: volume {number}{' (rehearsal)' if rehearsal else ''}, N = {settings.lines}, "
+              f"GATE {settings.gate:04x}, {len(output)} words, "
               f"HELD {int(held)}, {'ok' if not wrong else f'{wrong} mismatches'}")
         failures += wrong
     return failures

@@ -220,6 +220,51 @@ def test_gate_changes_only_peak_words():
     assert gated[3 * 33 + 32] == (depth << 16) | magnitude and 20 <= depth <= 30
 
 
+def test_rehearsal_tie_takes_larger_depth():
+    voxels = [0] * 64
+    voxels[5], voxels[3], voxels[9] = 700, -700, 699
+    assert model.peak(voxels, larger_depth=True) == (700, 5)
+    voxels = [300] * 64
+    assert model.peak(voxels, larger_depth=True) == (300, 63)
+    assert model.peak(voxels, gate(10, 40), larger_depth=True) == (300, 40)
+    voxels[0] = -32768
+    assert model.peak(voxels, larger_depth=True) == (0x8000, 0)
+
+
+def test_rehearsal_gate_reset_leaves_out_depth_zero():
+    assert model.gate_reset() == model.GATE_RESET
+    assert model.gate_depths(model.gate_reset(rehearsal=True)) == (1, 63)
+    voxels = [10] * 64
+    voxels[0], voxels[1], voxels[62] = 900, -40, 40
+    assert model.peak(voxels, model.REHEARSAL_GATE_RESET, larger_depth=True) == (40, 62)
+    assert model.peak(voxels, model.REHEARSAL_GATE_RESET) == (40, 1)
+
+
+def test_rehearsal_flags():
+    rehearsal = model.FLAG_REHEARSAL
+    assert model.flags_gate(rehearsal) == model.GATE_RESET
+    assert model.flags_gate(model.FLAG_GATE_KEPT) == model.GATE_RESET
+    assert model.flags_gate(rehearsal | model.FLAG_GATE_KEPT) == model.REHEARSAL_GATE_RESET
+    assert model.flags_gate(rehearsal | model.FLAG_GATE_KEPT | model.gate_flags(gate(2, 9))) == gate(2, 9)
+
+
+def test_rehearsal_changes_only_tied_peaks():
+    samples = [40] * 64
+    samples[7], samples[30] = -90, 90
+    words = single_position_volume(samples, position=5)
+    config = model.Config(1, 0, 0x0100, 0, 0, [1, 0, 0, 0, 0, 0, 0])
+    release, _ = model.run_volume(config, empty_tables(), words)
+    rehearsal, _ = model.run_volume(config, empty_tables(), words, rehearsal=True)
+    for index, (old, new) in enumerate(zip(release, rehearsal)):
+        if index % 33 != 32:
+            assert old == new
+    assert release[5 * 33 + 32] == (7 << 16) | 1440
+    assert rehearsal[5 * 33 + 32] == (30 << 16) | 1440
+    # every voxel of column 20 is 0, a tie over all 64 depths
+    assert release[20 * 33 + 32] == 0
+    assert rehearsal[20 * 33 + 32] == 63 << 16
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
