@@ -9,8 +9,12 @@ interface, and the layout is described in the SAFT engine plan.
 
 Release 1.1 is an ECO of release 1.0 and keeps its outline, pins, macros, power grid and the
 place of every 1.0 cell, so the block drops into a floorplan made for 1.0 unchanged. It adds the
-GATE register at 0x20E, which release 1.0 reads as 0. The views of release 1.1 come from the ECO's
-layout in ``build/eco/flow`` and are written into ``build/eco/views`` by ``make signoff``.
+GATE register at 0x20E, which release 1.0 reads as 0. Release 1.2 adds spare cells to the base
+layers of the 1.1 layout, which keep the function of 1.1 and every 1.1 cell in its place, so that
+a later fix can change only the metal masks (see Spare cells below). The views of release 1.2 come
+from the spare layout in ``build/spares/flow`` and are written into ``build/spares/views`` by
+``make signoff``. ``make signoff RELEASE=1.1`` writes those of release 1.1 into
+``build/eco/views``.
 
 Every figure below names the run that made it, and the runs are recorded in ``runs/``. Figures
 that rest on the SRAMs are estimates. Whether the block is signed off is stated at the top of the
@@ -70,8 +74,10 @@ counted from the pin, with the late derates of the timing set-up (1.092 on cells
 corner). The specification's limits are 3.5 ns of insertion delay and 0.6 ns of skew. The figures
 change with every new clock tree, and the table is updated from ``make clock-report``
 (``clock_*.txt`` beside the final database, ``build/flow`` for release 1.0 and
-``build/eco/flow`` for release 1.1) each time. The figures are those of release 1.1, whose two
-new clock gates hang on an existing tap.
+``build/eco/flow`` for release 1.1, ``build/spares/flow`` for release 1.2) each time. The figures
+are those of release 1.2. Its spare flops and clock gates have their clock pins tied low and join
+no clock, so the tree is that of release 1.1, and the figures differ from 1.1's by a few
+picoseconds where the router moved clock wires around spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -84,40 +90,40 @@ new clock gates hang on an existing tap.
      - Run
    * - ``clk_core``
      - ss_100C_1v60
-     - 3.358
-     - 0.514
-     - 3.178
-     - ``eco_1_1``
+     - 3.360
+     - 0.510
+     - 3.179
+     - ``release_1_2``
    * - ``clk_core``
      - tt_025C_1v80
-     - 1.824
-     - 0.283
+     - 1.825
+     - 0.281
      - 1.726
-     - ``eco_1_1``
+     - ``release_1_2``
    * - ``clk_core``
      - ff_n40C_1v95
      - 1.229
-     - 0.197
-     - 1.168
-     - ``eco_1_1``
+     - 0.196
+     - 1.169
+     - ``release_1_2``
    * - ``clk_reg``
      - ss_100C_1v60
      - 2.232
      - 0.143
      - 2.135
-     - ``eco_1_1``
+     - ``release_1_2``
    * - ``clk_reg``
      - tt_025C_1v80
      - 1.187
      - 0.090
      - 1.118
-     - ``eco_1_1``
+     - ``release_1_2``
    * - ``clk_reg``
      - ff_n40C_1v95
      - 0.793
      - 0.064
      - 0.743
-     - ``eco_1_1``
+     - ``release_1_2``
 
 The latest ``clk_core`` sink at the slow corner is a register of the output FIFO, the earliest a
 port 0 register of bank 1. At the typical and fast corners the latest is ``clk0`` of table 0.
@@ -246,8 +252,9 @@ Inside, met1 follow-pin rails are strapped by met4 every 54.28 um and by the met
 cross the SRAMs and join the met4 rings of each macro.
 
 The specification limits the static drop to 3% of 1.8 V, 54 mV, on each rail, with 6 mW for each
-active SRAM. Sign-off measured at most 27.6 mV (1.53%) from the supply pins at 158 mW, the power of
-the workload run (``signoff_record``), so the block uses 51% of its limit. The drops of the
+active SRAM. Sign-off measured at most 27.6 mV (1.53%) from the supply pins at 158.5 mW, the power of
+the workload run (``release_1_2``, with the spare cells), so the block uses 51% of its limit. The
+spares add leakage only while they are unused. The drops of the
 levels of a hierarchy add, so the drop of your grid up to these pins comes on top. If the chip
 holds the cells in this block to the same 3%, your grid may drop at most 26.4 mV (1.47%) up to the
 block's pins at this power.
@@ -272,6 +279,20 @@ Every figure through an SRAM is therefore an estimate: the paths from and to the
 the block and the slack they leave, the arrivals at the SRAM clock pins, the block's Liberty views
 to the extent that such paths shape them, and the SRAM power in the drop analysis, which is the
 specification's 6 mW a macro.
+
+Spare cells
+-----------
+
+Release 1.2 holds 2,670 spare cells in 138 clusters over the logic, 29,035 um2 of cell area:
+inverters, nand2, nor2, a21oi, o21ai, mux2, xor2 and xnor2 gates, ``buf_8`` buffers, delay cells,
+scan flops and, in 40 clusters, a clock gate (the plan, section "Spare cells and metal-only
+ECOs", gives the types and counts). Their names begin with ``spare_``, followed by the cluster
+and the type. Each cluster's tie cell holds every input low, clock pins included, and the
+outputs are open, so the spares are no function: equivalence proves the 1.2 layout against the
+1.1 netlist. A fix after the masks are made is built from them by the scripted metal-only ECO,
+which changes only metal and vias. If your flow reads the block's netlist, keep the spares as
+they are: they are ``dont_touch`` in the database, and a tool that removes unloaded cells must
+leave them.
 
 Views
 -----
