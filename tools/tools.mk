@@ -25,3 +25,6 @@ SIMULATE_NETLIST = $(SIMULATE_FOUR_STATE) -nospecify
 export NET_LAYER_COMMAND = set_net_routing -layers
 # KLayout in batch mode for the GDS merge
 KLAYOUT = klayout -zz
+
+# Synthesis of a metal-only patch onto the spare cells: tools/spare_map.tcl OUTPUT_DIR SOURCE LIBERTY
+MAP_SPARES = gatesyn tools/spare_map.tcl
