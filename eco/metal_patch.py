@@ -1,0 +1,587 @@
+#!/usr/bin/env python3
+# Metal-only patch on spare cells
+
+import argparse
+import collections
+import contextlib
+import io
+import pathlib
+import re
+import shlex
+import subprocess
+import sys
+
+import numpy
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from find_patch import Cones, Netlist, identifier, prove, read_liberty, tcl_word  # noqa: E402
+
+WORDS = 32
+CANDIDATES = 4
+SCAN_ENABLE = 'scan_en'
+SPARE_FLOP = 'sky130_fd_sc_hd__sdfxtp_1'
+
+
+def read_functions(paths):
+    """The Liberty function of every output pin that has one."""
+    functions = {}
+    for path in paths:
+        cell = None
+        pin = None
+        depth = 0
+        for line in pathlib.Path(path).read_text().splitlines():
+            text = line.strip()
+            match = re.match(r'cell\s*\(\s*"?(\w+)"?\s*\)', text)
+            if match and depth == 1:
+                cell = match.group(1)
+            elif cell is not None:
+                match = re.match(r'pin\s*\(\s*"?([\w\[\]]+)"?\s*\)', text)
+                if match and depth == 2:
+                    pin = match.group(1)
+                match = re.match(r'function\s*:\s*"([^"]*)"', text)
+                if match and pin is not None and depth == 3:
+                    functions.setdefault(cell, {})[pin] = parse_function(match.group(1))
+            depth += line.count('{') - line.count('}')
+            if depth <= 2:
+                pin = None
+            if depth <= 1:
+                cell = None
+    return functions
+
+
+def parse_function(text):
+    """A Liberty expression as a tree of ('pin', name), ('const', bit), ('not', x) and (op, a, b)."""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'&*|+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == '(':
+            tree = either()
+            if take() != ')':
+                raise ValueError(f'unbalanced function {text}')
+        elif token == '!':
+            return ('not', primary())
+        elif token in ('0', '1'):
+            tree = ('const', int(token))
+        else:
+            tree = ('pin', token)
+        while peek() == "'":
+            take()
+            tree = ('not', tree)
+        return tree
+
+    def both():
+        tree = primary()
+        while peek() is not None and peek() not in ('|', '+', '^', ')'):
+            if peek() in ('&', '*'):
+                take()
+            tree = ('and', tree, primary())
+        return tree
+
+    def differ():
+        tree = both()
+        while peek() == '^':
+            take()
+            tree = ('xor', tree, both())
+        return tree
+
+    def either():
+        tree = differ()
+        while peek() in ('|', '+'):
+            take()
+            tree = ('or', tree, differ())
+        return tree
+
+    tree = either()
+    if position != len(tokens):
+        raise ValueError(f'function {text} not read to its end')
+    return tree
+
+
+def pins_of(tree):
+    if tree[0] == 'pin':
+        return {tree[1]}
+    if tree[0] == 'const':
+        return set()
+    return set().union(*(pins_of(part) for part in tree[1:]))
+
+
+def evaluate(tree, values, ones):
+    kind = tree[0]
+    if kind == 'pin':
+        return values[tree[1]]
+    if kind == 'const':
+        return ones if tree[1] else ones ^ ones
+    if kind == 'not':
+        return ~evaluate(tree[1], values, ones)
+    a = evaluate(tree[1], values, ones)
+    b = evaluate(tree[2], values, ones)
+    return a & b if kind == 'and' else a | b if kind == 'or' else a ^ b
+
+
+def verilog(tree, names):
+    kind = tree[0]
+    if kind == 'pin':
+        return names[tree[1]]
+    if kind == 'const':
+        return f"1'b{tree[1]}"
+    if kind == 'not':
+        return f'~{verilog(tree[1], names)}'
+    operator = {'and': '&', 'or': '|', 'xor': '^'}[kind]
+    return f'({verilog(tree[1], names)} {operator} {verilog(tree[2], names)})'
+
+
+class Simulation:
+    """Net values of random patterns, where the leaves of both netlists draw the same values."""
+
+    def __init__(self, functions, seed):
+        self.functions = functions
+        self.random = numpy.random.default_rng(seed)
+        self.leaves = {}
+        self.ones = numpy.full(WORDS, numpy.iinfo(numpy.uint64).max, dtype=numpy.uint64)
+
+    def leaf(self, leaf):
+        if leaf == ('port', SCAN_ENABLE):
+            return self.ones ^ self.ones
+        if leaf not in self.leaves:
+            self.leaves[leaf] = self.random.integers(0, numpy.iinfo(numpy.uint64).max, size=WORDS,
+                                                     dtype=numpy.uint64, endpoint=True)
+        return self.leaves[leaf]
+
+    def run(self, netlist, nets):
+        values = {}
+        stack = list(nets)
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            leaf = netlist.leaf(net)
+            if leaf is not None:
+                values[net] = self.leaf(leaf)
+                stack.pop()
+                continue
+            name, pin = netlist.driver[net]
+            master, connections = netlist.cells[name]
+            tree = self.functions.get(master, {}).get(pin)
+            if tree is None:
+                values[net] = self.leaf((name, pin))
+                stack.pop()
+                continue
+            inputs = {used: connections.get(used) for used in pins_of(tree)}
+            missing = [connected for connected in inputs.values() if connected is not None and connected not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            pin_values = {used: values[connected] if connected is not None else self.ones ^ self.ones
+                          for used, connected in inputs.items()}
+            values[net] = evaluate(tree, pin_values, self.ones)
+            stack.pop()
+        return values
+
+
+def read_places(path):
+    """Cell origins and port positions of a DEF, in microns."""
+    text = pathlib.Path(path).read_text()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    places = {}
+    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
+    for match in re.finditer(r'- (\S+) \S+[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)', section):
+        places[match.group(1).replace('\\', '')] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    section = text[text.index('\nPINS'):text.index('END PINS')]
+    for match in re.finditer(r'- (\S+) \+ NET[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', section):
+        places[('port', match.group(1).replace('\\', ''))] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return places
+
+
+def write_spare_liberty(source, costs, path):
+    """A copy of the cell library with the spare types alone, each with its cost as area.
+
+    A spare's cost is the inverse of its count in a cluster, so that synthesis for the least area
+    takes the fewest spares and the scarce ones last.
+    """
+    lines = pathlib.Path(source).read_text().splitlines()
+    output = []
+    depth = 0
+    cell = None
+    kept = set()
+    for line in lines:
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match and depth == 1:
+            cell = match.group(1)
+        if cell is None:
+            if depth >= 1 or not output:
+                output.append(line)
+        elif cell in costs:
+            if depth == 2 and re.match(r'\s*area\s*:', line):
+                line = re.sub(r'area\s*:\s*[\d.]+', f'area : {costs[cell]:.4f}', line)
+            output.append(line)
+            kept.add(cell)
+        depth += line.count('{') - line.count('}')
+        if depth <= 1:
+            cell = None
+    if depth == 0 and output[-1].strip() != '}':
+        output.append('}')
+    missing = sorted(set(costs) - kept)
+    if missing:
+        sys.exit('metal_patch: no spare cell ' + ' '.join(missing) + ' in ' + str(source))
+    pathlib.Path(path).write_text('\n'.join(output) + '\n')
+
+
+def tie_scan_enable(netlist):
+    """Hold scan enable at 0 in the proof, as in functional mode."""
+    if SCAN_ENABLE in netlist.ports:
+        netlist.cells['metal_scan_tie'] = ('sky130_fd_sc_hd__conb_1', {'LO': SCAN_ENABLE})
+        netlist.driver[SCAN_ENABLE] = ('metal_scan_tie', 'LO')
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Cut the changed cones to the layout and map them onto spare types.')
+    parser.add_argument('--old', required=True, help='netlist synthesized from the RTL of the layout')
+    parser.add_argument('--new', required=True, help='netlist synthesized from the changed RTL')
+    parser.add_argument('--layout', required=True, help='netlist of the layout')
+    parser.add_argument('--def', dest='def_path', required=True, help='DEF of the layout')
+    parser.add_argument('--liberty', required=True, action='append')
+    parser.add_argument('--map', required=True, help='synthesis command that maps the patch: OUTPUT SOURCE LIBERTY')
+    parser.add_argument('--spare', required=True, action='append', help='TYPE=CELL=COUNT, COUNT in a single cluster')
+    parser.add_argument('--work', required=True)
+    parser.add_argument('--patch', required=True, help='Tcl file of the patch, for the layout')
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--seed', type=int, default=1)
+    arguments = parser.parse_args()
+    sys.stdout.reconfigure(line_buffering=True)
+    work = pathlib.Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    spare_types = {}
+    spare_costs = {}
+    for entry in arguments.spare:
+        label, cell, count = entry.split('=')
+        spare_types[cell] = label
+        spare_costs[cell] = 1.0 / int(count)
+
+    library = read_liberty(arguments.liberty)
+    functions = read_functions(arguments.liberty)
+    print('metal_patch: reading the netlists')
+    old = Netlist(arguments.old, library)
+    new = Netlist(arguments.new, library)
+    layout = Netlist(arguments.layout, library)
+    if old.ports != new.ports:
+        sys.exit('metal_patch: the two synthesized netlists have different ports')
+    cell_counts = [len(old.cells), len(new.cells), len(layout.cells)]
+
+    # Changed endpoints, as the patch search of release 1.1 finds them
+    old_ends = old.endpoints()
+    new_ends = new.endpoints()
+    old_state = {name for name in old.cells if old.is_state(name)}
+    new_state = {name for name in new.cells if new.is_state(name)}
+    missing = sorted(old_state - new_state)
+    if missing:
+        sys.exit('metal_patch: registers of the old netlist are missing from the new one: ' + ' '.join(missing[:20]))
+    added = sorted(new_state - old_state)
+    old_cones = Cones(old)
+    new_cones = Cones(new)
+    shared = set(old_ends) & set(new_ends)
+    same = {key for key in shared if old_cones.hash(old_ends[key]) == new_cones.hash(new_ends[key])}
+    print(f'metal_patch: proving {len(shared - same)} endpoints whose cones differ in structure')
+    with contextlib.redirect_stdout(io.StringIO()):
+        proved, differ = prove(shared - same, old, new, old_cones, new_cones, old_ends, new_ends,
+                               arguments.liberty[0], work / 'endpoints') if shared - same else (set(), set())
+    changed = sorted(differ | (set(new_ends) - set(old_ends)))
+    print(f'metal_patch: {len(shared)} shared endpoints, {len(same)} alike in structure, {len(proved)} proved equal, '
+          f'{len(differ)} differ, {len(set(new_ends) - set(old_ends))} new')
+    missing = sorted(name for name in old_state & new_state if name not in layout.cells)
+    if missing:
+        sys.exit('metal_patch: registers missing from the layout: ' + ' '.join(missing[:20]))
+    for name in added:
+        if re.sub(r'_\d+$', '', new.cells[name][0]) != 'sky130_fd_sc_hd__dfxtp':
+            sys.exit(f'metal_patch: new register {name} is a {new.cells[name][0]}, which no spare replaces')
+        clock = new.clock_source(name)
+        if clock != [('port', 'clk_core')]:
+            sys.exit(f'metal_patch: new register {name} is clocked from {clock}; a spare flop hangs on an ungated '
+                     'leaf of clk_core only')
+
+    # Net values of both netlists on random patterns, scan enable at 0
+    print('metal_patch: simulating the changed cones and the layout')
+    cone_cells, _ = new_cones.members([new_ends[key] for key in changed])
+    cone_nets = {new_ends[key] for key in changed}
+    for name in cone_cells:
+        master, connections = new.cells[name]
+        cone_nets |= {net for pin, net in connections.items() if new.base(pin) in library[master]['inputs']}
+        cone_nets |= {net for pin, net in connections.items() if new.base(pin) in library[master]['outputs']}
+    simulation = Simulation(functions, arguments.seed)
+    new_values = simulation.run(new, sorted(cone_nets))
+    layout_nets = sorted(net for net, driver in layout.driver.items()
+                         if not driver[0].startswith('spare_') and driver[0] != 'undriven')
+    layout_values = simulation.run(layout, layout_nets)
+    by_value = collections.defaultdict(list)
+    for net in layout_nets:
+        by_value[layout_values[net].tobytes()].append(net)
+
+    # Rank the layout nets of equal value: same polarity first, then nearest to the endpoints
+    places = read_places(arguments.def_path)
+
+    def place(driver):
+        return places.get(driver if driver[0] == 'port' else driver[0])
+
+    anchors = {}
+    for key in changed:
+        if key[0] in places:
+            anchors[key] = places[key[0]]
+        else:
+            points = [place(leaf) for leaf in new_cones.members([new_ends[key]])[1] if place(leaf)]
+            anchors[key] = tuple(sum(axis) / len(points) for axis in zip(*points)) if points else (0.0, 0.0)
+    net_anchor = collections.defaultdict(list)
+    for key in changed:
+        cells, _ = new_cones.members([new_ends[key]])
+        nets = {new_ends[key]} | {net for name in cells for pin, net in new.cells[name][1].items()}
+        for net in nets:
+            net_anchor[net].append(anchors[key])
+
+    def distance(net, layout_net):
+        point = place(layout.driver[layout_net])
+        if point is None or not net_anchor[net]:
+            return 1e9
+        return sum(abs(point[0] - x) + abs(point[1] - y) for x, y in net_anchor[net]) / len(net_anchor[net])
+
+    candidates = {}
+    for net in sorted(cone_nets):
+        if new.leaf(net) is not None and new.leaf(net)[0] in added:
+            continue
+        value = new_values[net]
+        ranked = [(0, layout_net) for layout_net in by_value.get(value.tobytes(), [])]
+        ranked += [(1, layout_net) for layout_net in by_value.get((~value).tobytes(), [])]
+        ranked.sort(key=lambda item: (layout.driver[item[1]][0] == 'port', item[0], distance(net, item[1]), item[1]))
+        if ranked:
+            candidates[net] = ranked[:CANDIDATES]
+    print(f'metal_patch: {len(cone_nets)} nets in the changed cones, {len(candidates)} equal to layout nets '
+          'on random patterns')
+
+    # Prove the candidates by SAT, with scan enable held at 0 in both netlists
+    # A complement is proved against an inverter added to the layout netlist in memory only.
+    tie_scan_enable(new)
+    tie_scan_enable(layout)
+    pairs = {}
+    layout_ends = {}
+    cone_ends = {}
+    for net, ranked in candidates.items():
+        for inverted, layout_net in ranked:
+            key = (net, layout_net, inverted)
+            pairs[key] = None
+            cone_ends[key] = net
+            if inverted:
+                inverse = f'metal_inverse_{len(layout_ends)}'
+                layout.cells[inverse] = ('sky130_fd_sc_hd__inv_1', {'A': layout_net, 'Y': inverse})
+                layout.driver[inverse] = (inverse, 'Y')
+                layout_ends[key] = inverse
+            else:
+                layout_ends[key] = layout_net
+    print(f'metal_patch: proving {len(pairs)} pairs of nets')
+    with contextlib.redirect_stdout(io.StringIO()):
+        matched_pairs, _ = prove(set(pairs), layout, new, Cones(layout), Cones(new), layout_ends, cone_ends,
+                                 arguments.liberty[0], work / 'cut')
+    matches = {}
+    for net, ranked in candidates.items():
+        for inverted, layout_net in ranked:
+            if (net, layout_net, inverted) in matched_pairs:
+                matches[net] = (layout_net, inverted)
+                break
+    print(f'metal_patch: {len(matches)} nets proved equal to a layout net or its complement')
+
+    # Walk back from each endpoint and stop at the first net that the layout already has
+    patch_cells = set()
+    inputs = {}
+    per_endpoint = {}
+    for key in changed:
+        own = set()
+        queue = collections.deque([new_ends[key]])
+        seen = set()
+        while queue:
+            net = queue.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in matches:
+                inputs[net] = ('layout',) + matches[net]
+                continue
+            leaf = new.leaf(net)
+            if leaf is not None:
+                if leaf[0] in added:
+                    inputs[net] = ('new', leaf[0], leaf[1])
+                    continue
+                sys.exit(f'metal_patch: leaf {leaf} of the new netlist has no equal in the layout')
+            name, _ = new.driver[net]
+            own.add(name)
+            master, connections = new.cells[name]
+            for pin, connected in sorted(connections.items()):
+                if new.base(pin) in library[master]['inputs']:
+                    queue.append(connected)
+        patch_cells |= own
+        per_endpoint[key] = (len(new_cones.members([new_ends[key]])[0]), len(own))
+
+    # Endpoints that the layout already drives with the new function need no patch
+    unchanged = []
+    moved = []
+    for key in changed:
+        net = new_ends[key]
+        if key[0] in layout.cells and net in matches and not matches[net][1]:
+            current = layout.cells[key[0]][1].get(key[1])
+            if current == matches[net][0]:
+                unchanged.append(key)
+                continue
+        moved.append(key)
+
+    # The cut patch as a module whose inputs are layout nets
+    names = {}
+    lines = []
+    ports = []
+    input_references = {}
+    for net, entry in sorted(inputs.items()):
+        if entry[0] == 'layout':
+            _, layout_net, inverted = entry
+            reference = layout.driver[layout_net]
+        else:
+            reference = ('new', entry[1], entry[2])
+            inverted = False
+        if reference not in input_references:
+            input_references[reference] = identifier('in', len(input_references))
+            ports.append(('input', input_references[reference]))
+        if inverted:
+            names[net] = identifier('inverse', len(names))
+            lines.append(f'  assign {names[net]} = ~{input_references[reference]};')
+        else:
+            names[net] = input_references[reference]
+    wires = []
+    for name in sorted(patch_cells):
+        master, connections = new.cells[name]
+        for pin, net in connections.items():
+            if new.base(pin) in library[master]['outputs'] and net not in names:
+                names[net] = identifier('net', len(wires))
+                wires.append(names[net])
+    for name in sorted(patch_cells):
+        master, connections = new.cells[name]
+        for pin, net in sorted(connections.items()):
+            if new.base(pin) not in library[master]['outputs']:
+                continue
+            tree = functions[master][pin]
+            pin_names = {used: names[connections[used]] if used in connections else "1'b0" for used in pins_of(tree)}
+            lines.append(f'  assign {names[net]} = {verilog(tree, pin_names)};')
+    outputs = {}
+    for key in moved:
+        outputs[key] = identifier('out', len(outputs))
+        ports.append(('output', outputs[key]))
+        lines.append(f'  assign {outputs[key]} = {names[new_ends[key]]};')
+    source = work / 'patch.v'
+    with open(source, 'w') as handle:
+        handle.write(f'module metal_patch ({", ".join(name for _, name in ports)});\n')
+        for direction, name in ports:
+            handle.write(f'  {direction} {name};\n')
+        for name in sorted(set(names.values()) - {name for _, name in ports}):
+            handle.write(f'  wire {name};\n')
+        handle.write('\n'.join(lines) + '\nendmodule\n')
+
+    # Map the patch with the spare types alone
+    print(f'metal_patch: mapping {len(patch_cells)} gates onto the spare types')
+    mapped_dir = work / 'mapped'
+    write_spare_liberty(arguments.liberty[0], spare_costs, work / 'spares.lib')
+    command = shlex.split(arguments.map) + [str(mapped_dir), str(source), str(work / 'spares.lib')]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (work / 'map.log').write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not (mapped_dir / 'mapped.v').exists():
+        sys.exit(f'metal_patch: the mapping failed, see {work / "map.log"}')
+    mapped_text = (mapped_dir / 'mapped.v').read_text()
+    mapped = Netlist(mapped_dir / 'mapped.v', library)
+    alias = {}
+    for target, value in re.findall(r'^\s*assign\s+(\\\S+|\w+)\s*=\s*(\\\S+|[\w\']+)\s*;', mapped_text, re.M):
+        if "'" in value:
+            sys.exit(f'metal_patch: the mapped patch ties {target} to a constant, which needs a tie the patch does not take')
+        alias[target.lstrip('\\')] = value.lstrip('\\')
+
+    def resolve(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    gates = []
+    for name, (master, connections) in sorted(mapped.cells.items()):
+        if master not in spare_types:
+            sys.exit(f'metal_patch: the mapped patch holds {master}, which is no spare type')
+        gates.append((name, spare_types[master], master, {pin: resolve(net) for pin, net in connections.items()}))
+
+    # The patch for the layout
+    inverse_input = {name: reference for reference, name in input_references.items()}
+    patch = ['# generated by eco/metal_patch.py from the synthesized netlists and the layout netlist; do not edit']
+    patch.append('set metal_inputs {')
+    for name, reference in sorted(inverse_input.items(), key=lambda item: int(item[0].split('_')[1])):
+        if reference[0] == 'new':
+            text = f'new {tcl_word(reference[1])} {reference[2]}'
+        elif reference[0] == 'port':
+            text = f'port {tcl_word(reference[1])}'
+        else:
+            text = f'pin {tcl_word(reference[0])} {reference[1]}'
+        patch.append(f'  {{{name} {{{text}}}}}')
+    patch.append('}')
+    patch.append('set metal_gates {')
+    for index, (name, label, master, connections) in enumerate(gates):
+        pins = ' '.join(f'{{{pin} {net}}}' for pin, net in sorted(connections.items()))
+        patch.append(f'  {{gate_{index} {label} {master} {{{pins}}}}}')
+    patch.append('}')
+    patch.append('set metal_flops {')
+    for name in added:
+        master, connections = new.cells[name]
+        d_key = (name, 'D')
+        q_reference = input_references.get(('new', name, 'Q'))
+        pins = [f'{{D {resolve(outputs[d_key])}}}'] if d_key in outputs else []
+        if q_reference:
+            pins.append(f'{{Q {q_reference}}}')
+        patch.append(f'  {{{tcl_word(name)} {SPARE_FLOP} clk_core {{{" ".join(pins)}}}}}')
+    patch.append('}')
+    patch.append('set metal_endpoints {')
+    for key in moved:
+        if key[0] in added:
+            continue
+        patch.append(f'  {{{tcl_word(key[0])} {key[1]} {resolve(outputs[key])}}}')
+    patch.append('}')
+    pathlib.Path(arguments.patch).write_text('\n'.join(patch) + '\n')
+
+    # Report
+    by_type = collections.Counter(label for _, label, _, _ in gates)
+    report = [
+        f'old netlist {arguments.old}: {cell_counts[0]} cells, {len(old_state)} state elements',
+        f'new netlist {arguments.new}: {cell_counts[1]} cells, {len(new_state)} state elements',
+        f'layout netlist {arguments.layout}: {cell_counts[2]} cells',
+        f'shared endpoints {len(shared)}: {len(same)} alike in structure, {len(proved)} proved equal, {len(differ)} differ',
+        f'new state elements {len(added)}',
+        f'cone gates {len(cone_cells)}, cut to {len(patch_cells)}, mapped to {len(gates)} spare gates and {len(added)} spare flops',
+        f'nets of the cones {len(cone_nets)}: {len(candidates)} equal to layout nets on {WORDS * 64} random patterns, '
+        f'{len(matches)} proved',
+        'spare gates by type: ' + ', '.join(f'{label} {count}' for label, count in sorted(by_type.items())),
+        '',
+        'changed endpoints (cone gates, cut gates):',
+    ]
+    for key in changed:
+        state = 'new ' if key[0] in added else 'same' if key in unchanged else '    '
+        report.append(f'  {state} {key[0]} {key[1]}: {per_endpoint[key][0]} -> {per_endpoint[key][1]}')
+    report += ['', 'patch inputs:']
+    for name, reference in sorted(inverse_input.items(), key=lambda item: int(item[0].split('_')[1])):
+        nets = sorted({layout_net for entry in inputs.values() if entry[0] == 'layout'
+                       for layout_net in [entry[1]] if layout.driver[layout_net] == reference})
+        report.append(f'  {name} {" ".join(reference)} {" ".join(nets)}')
+    report += ['', 'mapped gates:']
+    for index, (name, label, master, connections) in enumerate(gates):
+        report.append(f'  gate_{index} {master} ' + ' '.join(f'{pin}={net}' for pin, net in sorted(connections.items())))
+    report += ['', 'new flops:'] + [f'  {name} on {SPARE_FLOP}, clock clk_core ungated' for name in added]
+    pathlib.Path(arguments.report).write_text('\n'.join(report) + '\n')
+    print('\n'.join(f'metal_patch: {line}' for line in report[:8]))
+
+
+if __name__ == '__main__':
+    main()
