@@ -26,5 +26,5 @@ export NET_LAYER_COMMAND = set_net_routing -layers
 # KLayout in batch mode for the GDS merge
 KLAYOUT = klayout -zz
 
-# Synthesis of a metal-only patch onto the spare cells: tools/spare_map.tcl OUTPUT_DIR SOURCE LIBERTY
+# Synthesis of a metal-only patch onto the spare cells: tools/spare_map.tcl OUTPUT_DIR SOURCE LIBERTY [PERIOD]
 MAP_SPARES = gatesyn tools/spare_map.tcl
