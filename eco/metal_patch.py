@@ -20,6 +20,7 @@ WORDS = 32
 CANDIDATES = 4
 SCAN_ENABLE = 'scan_en'
 SPARE_FLOP = 'sky130_fd_sc_hd__sdfxtp_1'
+NOT_LOGIC = ('flop', 'gate', 'delay')
 
 
 def read_functions(paths):
@@ -203,6 +204,78 @@ def read_places(path):
     return places
 
 
+def read_transitions(path, masters):
+    """Output transition tables of some cells: (input transitions, loads, rows) for every arc."""
+    tables = collections.defaultdict(list)
+    cell = None
+    kind = None
+    depth = 0
+    table = {}
+    text = pathlib.Path(path).read_text()
+    for line in text.splitlines():
+        stripped = line.strip()
+        match = re.match(r'cell\s*\(\s*"?(\w+)"?\s*\)', stripped)
+        if match and depth == 1:
+            cell = match.group(1) if match.group(1) in masters else None
+        elif cell is not None:
+            match = re.match(r'(rise|fall)_transition\s*\(', stripped)
+            if match:
+                kind = depth
+                table = {}
+            elif kind is not None:
+                match = re.match(r'(index_1|index_2|values)\s*\((.*)', stripped)
+                if match:
+                    table[match.group(1)] = match.group(2)
+                elif 'values' in table and not table['values'].rstrip().endswith(');'):
+                    table['values'] += stripped
+        depth += line.count('{') - line.count('}')
+        if kind is not None and depth <= kind:
+            numbers = lambda field: [float(value) for value in re.findall(r'-?[\d.]+(?:e-?\d+)?', field)]
+            slews = numbers(table['index_1'])
+            loads = numbers(table['index_2'])
+            values = numbers(table['values'])
+            tables[cell].append((slews, loads, [values[row * len(loads):(row + 1) * len(loads)] for row in range(len(slews))]))
+            kind = None
+        if depth <= 1:
+            cell = None
+    return tables
+
+
+def interpolate(points, values, x):
+    for index in range(len(points) - 1):
+        if x <= points[index + 1] or index == len(points) - 2:
+            share = (x - points[index]) / (points[index + 1] - points[index])
+            return values[index] + share * (values[index + 1] - values[index])
+    return values[0]
+
+
+def reach(tables, input_transition, limit, wire_capacitance):
+    """Wire in microns that a cell drives within a transition limit, from its worst arc."""
+    worst = None
+    for slews, loads, rows in tables:
+        column = [interpolate(slews, [row[index] for row in rows], input_transition) for index in range(len(loads))]
+        low, high = 0.0, loads[-1] * 4
+        for _ in range(60):
+            middle = (low + high) / 2
+            if interpolate(loads, column, middle) <= limit:
+                low = middle
+            else:
+                high = middle
+        worst = low if worst is None else min(worst, low)
+    return (worst or 0.0) / (wire_capacitance * 1e-3)
+
+
+def read_spares(path):
+    """The spare inventory: name, master, type, cluster and centre of every spare but the ties."""
+    spares = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        name, master, cluster, x, y = line.split()
+        match = re.match(r'spare_(c\d+_\d+)_([a-z0-9]+)_\d+$', name)
+        if match:
+            spares.append((name, master, match.group(2), cluster, float(x), float(y)))
+    return spares
+
+
 def write_spare_liberty(source, costs, path):
     """A copy of the cell library with the spare types alone, each with its cost as area.
 
@@ -252,7 +325,11 @@ def main():
     parser.add_argument('--def', dest='def_path', required=True, help='DEF of the layout')
     parser.add_argument('--liberty', required=True, action='append')
     parser.add_argument('--map', required=True, help='synthesis command that maps the patch: OUTPUT SOURCE LIBERTY')
-    parser.add_argument('--spare', required=True, action='append', help='TYPE=CELL=COUNT, COUNT in a single cluster')
+    parser.add_argument('--period', help='period in ns that the mapping aims at; the least area without it')
+    parser.add_argument('--spares', required=True, help='spare inventory: name, master, cluster and centre in um')
+    parser.add_argument('--transition', type=float, required=True, help='transition limit in ns that sets a reach')
+    parser.add_argument('--input-transition', type=float, required=True, help='input transition in ns for the reach')
+    parser.add_argument('--wire-capacitance', type=float, required=True, help='wire capacitance in fF per um')
     parser.add_argument('--work', required=True)
     parser.add_argument('--patch', required=True, help='Tcl file of the patch, for the layout')
     parser.add_argument('--report', required=True)
@@ -261,12 +338,6 @@ def main():
     sys.stdout.reconfigure(line_buffering=True)
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    spare_types = {}
-    spare_costs = {}
-    for entry in arguments.spare:
-        label, cell, count = entry.split('=')
-        spare_types[cell] = label
-        spare_costs[cell] = 1.0 / int(count)
 
     library = read_liberty(arguments.liberty)
     functions = read_functions(arguments.liberty)
@@ -488,17 +559,61 @@ def main():
             handle.write(f'  wire {name};\n')
         handle.write('\n'.join(lines) + '\nendmodule\n')
 
-    # Map the patch with the spare types alone
-    print(f'metal_patch: mapping {len(patch_cells)} gates onto the spare types')
-    mapped_dir = work / 'mapped'
-    write_spare_liberty(arguments.liberty[0], spare_costs, work / 'spares.lib')
-    command = shlex.split(arguments.map) + [str(mapped_dir), str(source), str(work / 'spares.lib')]
-    result = subprocess.run(command, capture_output=True, text=True)
-    (work / 'map.log').write_text(result.stdout + result.stderr)
-    if result.returncode != 0 or not (mapped_dir / 'mapped.v').exists():
-        sys.exit(f'metal_patch: the mapping failed, see {work / "map.log"}')
+    # Free spares and the reach of every type and of the drivers of the patch inputs
+    # A spare is free while each of its inputs is on its cluster's tie net.
+    spares = read_spares(arguments.spares)
+    free = []
+    for name, master, label, cluster, x, y in spares:
+        if name not in layout.cells:
+            sys.exit(f'metal_patch: spare {name} of the inventory is not in the layout netlist')
+        cell_master, connections = layout.cells[name]
+        tied = all(net == f'spare_{cluster}_tie_lo' for pin, net in connections.items()
+                   if layout.base(pin) in library[cell_master]['inputs'])
+        if tied and label not in NOT_LOGIC:
+            free.append((name, master, label, x, y))
+    spare_types = {master: label for _, master, label, _, _ in free}
+    driver_masters = {layout.cells[reference[0]][0] for reference in input_references if reference[0] not in ('port', 'new')}
+    tables = read_transitions(arguments.liberty[0], set(spare_types) | driver_masters | {SPARE_FLOP})
+    reaches = {master: reach(tables[master], arguments.input_transition, arguments.transition, arguments.wire_capacitance)
+               for master in tables}
+    points = list(anchors.values())
+
+    def free_within(master):
+        return sum(1 for _, free_master, _, x, y in free if free_master == master
+                   and min(abs(x - px) + abs(y - py) for px, py in points) <= reaches[master])
+
+    available = {master: free_within(master) for master in spare_types}
+    print('metal_patch: free spares within reach of the endpoints: ' +
+          ', '.join(f'{spare_types[master]} {count} ({reaches[master]:.0f} um)' for master, count in sorted(available.items())))
+
+    # Map the patch with the spare types alone, each at a cost that falls with its free count
+    # Where a type is still short, the mapping is run again with that type barred, and the stage
+    # fails with the shortfall rather than reach far for spares.
+    barred = set()
+    while True:
+        costs = {master: 1.0 / max(1, available[master]) for master in spare_types if master not in barred}
+        print(f'metal_patch: mapping {len(patch_cells)} gates onto the spare types'
+              + (f', {", ".join(spare_types[master] for master in sorted(barred))} barred' if barred else ''))
+        mapped_dir = work / 'mapped'
+        write_spare_liberty(arguments.liberty[0], costs, work / 'spares.lib')
+        command = shlex.split(arguments.map) + [str(mapped_dir), str(source), str(work / 'spares.lib')]
+        command += [arguments.period] if arguments.period else []
+        result = subprocess.run(command, capture_output=True, text=True)
+        (work / 'map.log').write_text(result.stdout + result.stderr)
+        if result.returncode != 0 or not (mapped_dir / 'mapped.v').exists():
+            sys.exit(f'metal_patch: the mapping failed, see {work / "map.log"}')
+        mapped = Netlist(mapped_dir / 'mapped.v', library)
+        needed = collections.Counter(master for master, _ in mapped.cells.values())
+        short = {master: count - available[master] for master, count in needed.items() if count > available[master]}
+        if not short:
+            break
+        scarce = max(short, key=lambda master: (short[master], master))
+        if spare_types[scarce] in ('inv', 'nand2', 'buf') or len(costs) <= 3:
+            sys.exit('metal_patch: spares short within reach of the endpoints: ' +
+                     ', '.join(f'{spare_types[master]} {needed[master]} needed, {available[master]} free'
+                               for master in sorted(short)))
+        barred.add(scarce)
     mapped_text = (mapped_dir / 'mapped.v').read_text()
-    mapped = Netlist(mapped_dir / 'mapped.v', library)
     alias = {}
     for target, value in re.findall(r'^\s*assign\s+(\\\S+|\w+)\s*=\s*(\\\S+|[\w\']+)\s*;', mapped_text, re.M):
         if "'" in value:
@@ -512,8 +627,6 @@ def main():
 
     gates = []
     for name, (master, connections) in sorted(mapped.cells.items()):
-        if master not in spare_types:
-            sys.exit(f'metal_patch: the mapped patch holds {master}, which is no spare type')
         gates.append((name, spare_types[master], master, {pin: resolve(net) for pin, net in connections.items()}))
 
     # The patch for the layout
@@ -550,6 +663,21 @@ def main():
             continue
         patch.append(f'  {{{tcl_word(key[0])} {key[1]} {resolve(outputs[key])}}}')
     patch.append('}')
+    patch.append('set metal_reach {')
+    for master, label in sorted(spare_types.items(), key=lambda item: item[1]):
+        patch.append(f'  {label} {reaches[master]:.0f}')
+    patch.append(f'  flop {reaches[SPARE_FLOP]:.0f}')
+    patch.append('}')
+    patch.append('set metal_input_reach {')
+    for name, reference in sorted(inverse_input.items(), key=lambda item: int(item[0].split('_')[1])):
+        if reference[0] == 'new':
+            value = reaches[SPARE_FLOP]
+        elif reference[0] == 'port':
+            value = 0
+        else:
+            value = reaches.get(layout.cells[reference[0]][0], 0)
+        patch.append(f'  {name} {value:.0f}')
+    patch.append('}')
     pathlib.Path(arguments.patch).write_text('\n'.join(patch) + '\n')
 
     # Report
@@ -564,6 +692,9 @@ def main():
         f'nets of the cones {len(cone_nets)}: {len(candidates)} equal to layout nets on {WORDS * 64} random patterns, '
         f'{len(matches)} proved',
         'spare gates by type: ' + ', '.join(f'{label} {count}' for label, count in sorted(by_type.items())),
+        'free within reach of the endpoints: ' + ', '.join(f'{spare_types[master]} {count} ({reaches[master]:.0f} um)'
+                                                            for master, count in sorted(available.items())),
+        'types barred after a shortfall: ' + (', '.join(spare_types[master] for master in sorted(barred)) or 'none'),
         '',
         'changed endpoints (cone gates, cut gates):',
     ]
