@@ -9,6 +9,7 @@ METAL_REPORTS := $(METAL_DIR)/reports
 # The patches of the change on top of release 1.1's, and the 1.2 layout that it starts from
 METAL_PATCHES ?= $(sort $(wildcard eco/rehearsal/*.patch))
 METAL_START := build/spares/flow
+METAL_SPARES := build/spares/reports/spares.txt
 
 .PHONY: metal-src metal-synth
 
@@ -32,19 +33,69 @@ $(METAL_SYNTH)/saft.v: $(call hash,$(METAL_RTL) tools/synth.tcl $(CONSTRAINTS)) 
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(METAL_SYNTH) $(FLOW_THREADS) $(METAL_RTL) 2>&1 | tee $(METAL_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# Spare types with their count in a single cluster
-SPARE_CELL_TYPES := inv=sky130_fd_sc_hd__inv_2=2 nand2=sky130_fd_sc_hd__nand2_2=2 nor2=sky130_fd_sc_hd__nor2_2=2 \
-  a21oi=sky130_fd_sc_hd__a21oi_1=1 o21ai=sky130_fd_sc_hd__o21ai_1=1 mux2=sky130_fd_sc_hd__mux2_2=1 \
-  xor2=sky130_fd_sc_hd__xor2_1=1 xnor2=sky130_fd_sc_hd__xnor2_1=1 buf=sky130_fd_sc_hd__buf_8=1
-
 # The changed cones, cut to the nets that the layout already has and mapped onto the spare types
-# METAL_LAYOUT is the layout that the patch goes into, which has the 1.1 registers by name.
+# METAL_LAYOUT is the layout that the patch goes into, which has the 1.1 registers by name. The
+# mapping aims at a short period, because a patch may land on a critical path and every spare
+# gate adds a few hundred microns of wire there. That takes more spares than the least area.
 METAL_LAYOUT ?= $(METAL_START)
+METAL_MAP_PERIOD ?= 2.0
+# A driver's reach is the wire that keeps its output within the 1.0 ns transition limit less a
+# fifth, at the slow corner, from a 0.3 ns input transition, at 0.2 fF per um.
+METAL_REACH := --transition 0.8 --input-transition 0.3 --wire-capacitance 0.2
 .PHONY: metal-patch
 metal-patch: $(METAL_REPORTS)/patch.tcl
-$(METAL_REPORTS)/patch.tcl: $(call hash,$(ECO_SYNTH)/saft.v $(METAL_SYNTH)/saft.v $(METAL_LAYOUT)/final.v eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl) $(KIT_FILES)
+$(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(ECO_SYNTH)/saft.v $(METAL_SYNTH)/saft.v $(METAL_LAYOUT)/final.v $(METAL_SPARES) eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl) $(KIT_FILES)
 	@mkdir -p $(@D)
 	python3 eco/metal_patch.py --old $(ECO_SYNTH)/saft.v --new $(METAL_SYNTH)/saft.v --layout $(METAL_LAYOUT)/final.v \
 	  --def $(METAL_LAYOUT)/final.def $(addprefix --liberty ,$(ECO_LIBERTY)) --map "$(MAP_SPARES)" \
-	  $(addprefix --spare ,$(SPARE_CELL_TYPES)) --work $(METAL_DIR)/proof --patch $@.part --report $(METAL_REPORTS)/patch.txt
+	  --spares $(METAL_SPARES) $(METAL_REACH) --period $(METAL_MAP_PERIOD) --work $(METAL_DIR)/proof --patch $@.part --report $(METAL_REPORTS)/patch.txt
 	mv $@.part $@
+
+# Netlist edit and routing on the 1.2 final database
+$(METAL_FLOW)/13_metal.odb: $(METAL_START)/12_finish.odb $(METAL_START)/chains.txt $(METAL_REPORTS)/patch.tcl \
+  $(METAL_DIR)/start/start_max.spef $(call hash,eco/metal.tcl eco/metal_procs.tcl flow/trunk_repair.tcl $(CONSTRAINTS)) $(SETTINGS)
+	@mkdir -p $(@D)
+	FLOW_DIR=$(METAL_FLOW) METAL_START=$(METAL_START)/12_finish.odb METAL_PATCH=$(METAL_REPORTS)/patch.tcl \
+	  METAL_START_PARASITICS=$(METAL_DIR)/start/start \
+	  METAL_REPORTS=$(METAL_REPORTS) METAL_CHAINS_IN=$(METAL_START)/chains.txt $(ROUTE) $(METAL_FLOW)/13_metal.log eco/metal.tcl
+$(METAL_FLOW)/chains.txt: $(METAL_FLOW)/13_metal.odb
+	@test -f $@
+
+# Slew repair with spare buffers
+$(METAL_FLOW)/14_metal_repair.odb: $(METAL_FLOW)/13_metal.odb $(call hash,eco/metal_repair.tcl eco/metal_procs.tcl flow/trunk_repair.tcl $(CONSTRAINTS)) $(SETTINGS)
+	FLOW_DIR=$(METAL_FLOW) METAL_REPORTS=$(METAL_REPORTS) $(ROUTE) $(METAL_FLOW)/14_metal_repair.log eco/metal_repair.tcl
+
+# Parasitics and timing of the patched layout, and of the 1.2 layout before it
+# Timing repair would add or resize cells, so the timing stage only reports.
+$(METAL_FLOW)/metal_max.spef $(METAL_FLOW)/metal_nom.spef $(METAL_FLOW)/metal_min.spef &: $(METAL_FLOW)/14_metal_repair.odb $(call hash,flow/extract.tcl)
+	FLOW_DIR=$(METAL_FLOW) EXTRACT_STAGE=14_metal_repair EXTRACT_OUTPUT=$(METAL_FLOW)/metal $(ROUTE) $(METAL_FLOW)/metal_extract.log flow/extract.tcl
+$(METAL_REPORTS)/timing.txt: $(METAL_FLOW)/metal_max.spef $(call hash,eco/metal_timing.tcl $(CONSTRAINTS))
+	FLOW_DIR=$(METAL_FLOW) TIMING_STAGE=14_metal_repair TIMING_PARASITICS=$(METAL_FLOW)/metal TIMING_REPORT=$@.part \
+	  TIMING_SPARES=$(METAL_REPORTS)/used.txt TIMING_MISSES=$(METAL_REPORTS)/misses.txt $(ROUTE) $(METAL_FLOW)/timing.log eco/metal_timing.tcl
+	mv $@.part $@
+$(METAL_DIR)/start/start_max.spef $(METAL_DIR)/start/start_nom.spef $(METAL_DIR)/start/start_min.spef &: $(METAL_START)/12_finish.odb $(call hash,flow/extract.tcl)
+	@mkdir -p $(@D)
+	FLOW_DIR=$(METAL_START) EXTRACT_STAGE=12_finish EXTRACT_OUTPUT=$(METAL_DIR)/start/start $(ROUTE) $(METAL_DIR)/start/extract.log flow/extract.tcl
+$(METAL_REPORTS)/timing_start.txt: $(METAL_DIR)/start/start_max.spef $(call hash,eco/metal_timing.tcl $(CONSTRAINTS))
+	FLOW_DIR=$(METAL_START) TIMING_STAGE=12_finish TIMING_PARASITICS=$(METAL_DIR)/start/start TIMING_REPORT=$@.part \
+	  TIMING_SPARES=$(METAL_REPORTS)/used.txt $(ROUTE) $(METAL_DIR)/start/timing.log eco/metal_timing.tcl
+	mv $@.part $@
+
+# Final database, DEF and netlist, with the fill of the start database
+$(METAL_FLOW)/12_finish.odb: $(METAL_FLOW)/14_metal_repair.odb $(call hash,eco/metal_finish.tcl) $(SETTINGS)
+	FLOW_DIR=$(METAL_FLOW) $(ROUTE) $(METAL_FLOW)/12_finish.log eco/metal_finish.tcl
+$(METAL_FLOW)/final.def $(METAL_FLOW)/final.v: $(METAL_FLOW)/12_finish.odb
+	@test -f $@
+
+.PHONY: metal-layout metal-timing metal-check
+metal-layout: $(METAL_FLOW)/12_finish.odb $(METAL_FLOW)/chains.txt
+metal-timing: $(METAL_REPORTS)/timing.txt $(METAL_REPORTS)/timing_start.txt
+
+# The patch closes only without a miss: no spare or leaf beyond its reach, and no setup, hold or
+# transition miss on the extracted parasitics
+metal-check: $(METAL_REPORTS)/timing.txt
+	@if grep -q '^miss' $<; then \
+	  grep '^miss' $<; echo "metal-check: the patch misses, see $<"; exit 1; \
+	else \
+	  echo "metal-check: the patch closes"; \
+	fi
