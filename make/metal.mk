@@ -99,3 +99,14 @@ metal-check: $(METAL_REPORTS)/timing.txt
 	else \
 	  echo "metal-check: the patch closes"; \
 	fi
+
+# The view, report and check rules on the patched layout, for a second make
+METAL_VARS = FINAL_ODB=$(METAL_FLOW)/12_finish.odb FINAL_DEF=$(METAL_FLOW)/final.def FINAL_NETLIST=$(METAL_FLOW)/final.v \
+  FINAL_GDS=$(METAL_FLOW)/final.gds SYNTH_NETLIST=$(METAL_SYNTH)/saft.v VIEW_DIR=$(METAL_DIR)/views \
+  SCAN_NETLIST=$(METAL_FLOW)/final.v SCAN_CHAINS=$(METAL_FLOW)/chains.txt FLOORPLAN_DEF=$(METAL_FLOW)/final.def \
+  RESET_RTL="$(METAL_RTL)" RESET_NETLIST=$(METAL_SYNTH)/saft.v
+
+# GDS, trunk and clock reports and the scan shift of the patched layout
+.PHONY: metal-reports
+metal-reports: metal-layout
+	$(MAKE) --no-print-directory gds trunk-report clock-report scan-shift $(METAL_VARS)
