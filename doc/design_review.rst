@@ -269,21 +269,24 @@ to G3 are findings on release 1.1. The plan carries every fix below.
      - high
      - The two-input gates other than nand2 are of drive 2 or 4, the plan gives each type its
        reach at the slow corner, and the mapping holds each net within its driver's reach.
-     - electrical check in runs release_1_2 and metal_eco_rehearsal
+     - electrical check in run release_1_2; in run metal_eco_rehearsal 244 pins of the patch
+       still break the limit where no spare buffer was in reach, listed as open
    * - S2
      - The mapping does not know how many spares of each type lie near the patch, and the
        clusters have no clock gate and no delay cell.
      - high
      - Mapping costs each type by the free spares within reach and fails with a list rather than
        reach far. Each cluster has a delay cell and each double cluster a clock gate.
-     - run metal_eco_rehearsal
+     - run metal_eco_rehearsal, where the nand2 and nor2 near the output unit ran out and the
+       stage placed the rest up to 460 um away and listed the nets past reach
    * - S3
      - The metal-only ECO had no timing closure, and the tie-rule change of the rehearsal runs
        through the tightest new path of release 1.1, which needed buffers and sizing then.
      - high
      - The stage times the patch on extracted parasitics, chooses spares by slack as well as
        distance, and fails with the misses listed.
-     - slack check in run metal_eco_rehearsal
+     - slack check in run metal_eco_rehearsal, which fails by 6.82 ns on the peak enable after
+       three attempts, listed as open; the other three changes close
    * - S4
      - A patch input joins a 1.1 net wherever it is, which may be far away or on a tight path.
      - medium

@@ -1004,11 +1004,13 @@ Routing and antennas without cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the patch nets, the tie nets that lose pins and the nets whose loads moved are routed again,
-incrementally, with every other trunk net held, and the trunk repair of the 1.1 ECO runs after.
-No cell is added, removed, moved or resized, fill included, so antenna repair cannot use a
-diode. A net that breaks an antenna rule is routed again with its layer range raised, so that
-its long runs lie on upper metal and the gate joins only at the last via, for up to three rounds.
-A miss after that is listed.
+incrementally. The router moves held wires too, so every trunk net is made a special net with its
+wires as special wires while the patch is routed, and gets its own wires back after. A check
+after each stage fails if a trunk wire differs. No cell is added, removed, moved or resized, fill
+included, so antenna repair cannot use a diode: the diode cell is barred and the router mends an
+antenna with a metal jumper. A net that still breaks a rule is routed again with its layer range
+raised, so that its long runs lie on upper metal, for up to three rounds. A miss after that is
+listed.
 
 What stays untouched
 ~~~~~~~~~~~~~~~~~~~~
@@ -1017,5 +1019,21 @@ The spare stage changes no 1.1 cell, pin, port, the outline, the power grid or t
 The metal-only ECO changes no cell of any kind and no base layer, nor the power grid and the clock
 trunks. Sign-off holds each to its start: release 1.2's ``[frozen]`` table starts from the 1.1
 final DEF and keeps ports, placement, pins, pin order, outline and clock tree, and the
-rehearsal's starts from the 1.2 final DEF and keeps base layers, ports, pins, pin order and
-outline.
+rehearsal's starts from the 1.2 final DEF and keeps base layers, ports, pins, pin order, outline,
+the clock tree but for the spare flop that it uses, and met5 and via4, which hold only the power
+grid.
+
+Rehearsal
+~~~~~~~~~
+
+The rehearsal patch ``eco/rehearsal/rtl.patch`` makes three changes of the kinds that late fixes
+take: the column peak keeps the larger depth on a tie, GATE resets with START = 1, and a sticky
+STATUS flag (STALL, bit 4) records every cycle in which ``vox_valid`` is high and ``vox_ready``
+low, cleared by a write of 1. The flag needs a spare flop on a scan chain. The testbench checks
+the rehearsal with ``eco/rehearsal/tb.patch`` (the verification document, section on the
+rehearsal). It showed the limit of the flow. The layout keeps ``magnitude > peak`` as one net,
+but the new ``>=`` compare shares no net with it, so the whole 16-bit compare is rebuilt from
+spares on the enable of the peak's clock gate, which had 0.19 ns of slack. No choice of spares
+closes that path (run ``metal_eco_rehearsal``). A fix on such a path needs a patch that reuses
+the old compare and adds only the equality of the two words, or a register stage, and a fix
+that cannot meet timing from spares needs new base layers.

@@ -9,18 +9,22 @@ SRAMs.
 
 ![Routed layout](doc/images/routed.png)
 
-The cells that the release 1.1 ECO added, in red, in the register file (west) and the output unit
-(east) of the center band, with repair buffers along the new wires between them
-([whole die](doc/images/eco_cells.png)):
+Release 1.2 adds 2,670 spare cells in 138 clusters, in red, to the base layers of the 1.1 layout,
+so that a later fix can change only the metal masks
+([cells that the release 1.1 ECO added](doc/images/eco_cells_units.png)):
 
-![New cells of the ECO](doc/images/eco_cells_units.png)
+![Spare clusters of release 1.2](doc/images/spare_clusters.png)
 
-**The block is signed off.** Release 1.1, commit `b406449`, adds the depth gate of the column
-peak (register GATE) by an ECO on the signed-off 1.0 layout. It was built from a clean checkout
+**The block is signed off.** Release 1.2, commit `RELEASE_COMMIT`, puts spare cells into the base
+layers of the signed-off 1.1 layout without moving a 1.1 cell. It was built from a clean checkout
 with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, with the `[frozen]` comparison
-against the 1.0 layout judged and every check of the project's own passing, and
+against the 1.1 layout judged and every check of the project's own passing, and
 `signoff run signoff/saft.toml --release` on the same build ended in SIGNOFF PASS as well
-([runs/release_1_1.rst](runs/release_1_1.rst)). Nothing stands open in a pending list.
+([runs/release_1_2.rst](runs/release_1_2.rst)). Nothing of release 1.2 stands open. A
+scripted metal-only ECO builds a fix from the spares alone, and a rehearsal on a patch that is
+not a release judges it ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)): the
+layout passes every layout check with no cell added, moved or resized, but its timing misses
+(see Open items).
 
 ## Releases
 
@@ -28,47 +32,48 @@ against the 1.0 layout judged and every check of the project's own passing, and
 |---|---|---|---|---|
 | 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release` |
 | 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release` |
+| 1.2 | `RELEASE_COMMIT` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release` |
 
-A checkout of release 1.1 rebuilds both layouts from its own files, without git history. The 1.0
-RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0 layout
-in `build/flow`, byte for byte the one that release 1.0 signed off (the flow runs at a fixed 8
-threads). The 1.1 change lives in `eco/`: the RTL and testbench patches, which make applies to a
-copy in `build/eco/src`, and the ECO's scripts, which `make eco-layout` runs on the 1.0 final
-database into `build/eco/flow`. `make signoff` signs off release 1.1 with
-`signoff/saft.toml`, and `make signoff RELEASE=1.0` release 1.0 with `signoff/saft_1_0.toml`.
-Release 1.0 can also be rebuilt from its own commit with `git checkout 3404ba6` and
-`make signoff`.
+A checkout of release 1.2 rebuilds all three layouts from its own files, without git history.
+The 1.0 RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0
+layout in `build/flow`, byte for byte the one that release 1.0 signed off (the flow runs at a
+fixed 8 threads). The 1.1 change lives in `eco/`: the RTL and testbench patches, which make
+applies to a copy in `build/eco/src`, and the ECO's scripts, which `make eco-layout` runs on the
+1.0 final database into `build/eco/flow`. `make spare-layout` puts the spares into the 1.1 final
+database, in `build/spares/flow`. `make signoff` signs off release 1.2 with `signoff/saft.toml`,
+`make signoff RELEASE=1.1` release 1.1 with `signoff/saft_1_1.toml`, and
+`make signoff RELEASE=1.0` release 1.0 with `signoff/saft_1_0.toml`. An older release can also
+be rebuilt from its own commit with `git checkout` and `make signoff`.
 
 ## Targets and results
 
-Figures of release 1.1 from the release run `release_1_1` (`make signoff` from a clean checkout
-at `b406449`), which equal those of the ECO run `eco_1_1` after its fixes, unless another run is
-named. Timing is on extracted parasitics with 5% OCV and, at ss, the 1.092
-late derate. The ECO's own figures and the 1.0 figures beside them are in
-[runs/eco_1_1.rst](runs/eco_1_1.rst).
+Figures of release 1.2 from the release run `release_1_2` (`make signoff` from a clean checkout
+at `RELEASE_COMMIT`) unless another run is named. Timing is on extracted parasitics with 5% OCV
+and, at ss, the 1.092 late derate. The figures of release 1.1 beside them are in
+[runs/release_1_2.rst](runs/release_1_2.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | ≥ 0 at ss | +0.271 ns (func, ss), +1.88 ns (shift, ss) | release_1_1 |
-| Hold, both modes | ≥ 0 at ss and ff | +0.085 ns worst (ff) | release_1_1 |
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.271 ns (func, ss), +1.88 ns (shift, ss) | release_1_2 |
+| Hold, both modes | ≥ 0 at ss and ff | +0.085 ns worst (ff) | release_1_2 |
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.358 ns at ss with aging, 1.824 ns typical, 1.229 ns ff | make clock-report, release_1_1 |
-| Clock skew, `clk_core` | ≤ 0.6 ns | 0.514 ns at ss with aging, 0.283 ns typical, 0.197 ns ff | make clock-report, release_1_1 |
-| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_1 |
-| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | release_1_1 |
-| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_1 |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_1 |
-| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.5 mW | release_1_1 |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_1 |
-| Cells | about 36,000 (ceiling 72,000) | 39,046 standard cells and 10 SRAMs synthesized for 1.1 (38,991 for 1.0) | release_1_1 |
-| ECO | 1.0 cells keep their places | 0 moved, 0 resized, 213 removed, 414 added, pins and outline unchanged | frozen check, release_1_1 |
-| Start utilization | 46% | 46.02% | make check-floorplan, release_1_1 |
-| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_1 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_1 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | release_1_1 |
-| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_1 |
-| Scan shift | every chain | 16 chains pass (716 to 722 flops, 87 on clk_reg) | make scan-shift, release_1_1 |
-| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, release_1_1 |
+| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.360 ns at ss with aging, 1.825 ns typical, 1.229 ns ff | make clock-report, release_1_2 |
+| Clock skew, `clk_core` | ≤ 0.6 ns | 0.510 ns at ss with aging, 0.281 ns typical, 0.196 ns ff | make clock-report, release_1_2 |
+| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_2 |
+| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | release_1_2 |
+| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_2 |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_2 |
+| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.5 mW | release_1_2 |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_2 |
+| Cells | about 36,000 (ceiling 72,000) | 39,036 standard cells and 10 SRAMs synthesized for 1.1 and 1.2 (38,981 for 1.0), SRAMs aside as sign-off counts them | release_1_2 |
+| Spare cells | 1.1 cells keep their places | 2,670 spares in 138 clusters, 29,035 µm² (4.9% of cell area); 0 cells moved, removed or resized | frozen check, make spare-report, release_1_2 |
+| Start utilization | 46% | 46.02% | make check-floorplan, release_1_2 |
+| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_2 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_2 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | release_1_2 |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_2 |
+| Scan shift | every chain | 16 chains pass (716 to 722 flops, 87 on clk_reg) | make scan-shift, release_1_2 |
+| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, release_1_2 |
 
 SRAM timing rests on the macros' typical-only view, scaled to the corners by the kit's cell
 ratios, so every figure through an SRAM is an estimate.
@@ -86,6 +91,20 @@ document now specifies the GATE register at 0x20E and the depth-gated peak word 
 "Output stream" and "Registers"). The change is the patch `eco/rtl.patch`, applied to a copy of
 the frozen RTL, and was built into the frozen layout as an ECO (the plan, section "ECO for
 release 1.1"), so the outline, pins and every 1.0 cell's place stay as frozen.
+
+Release 1.2 adds spare cells and no function, so its RTL is that of release 1.1. The rehearsal
+of the metal-only ECO changes the RTL by `eco/rehearsal/rtl.patch` only on a copy, and is not
+released.
+
+## Open items
+
+`signoff/pending` lists what stands open, all in the rehearsal of the metal-only ECO, which is
+not a release: its tie-rule change rebuilds the 16-bit peak compare from spare gates on a path
+that had 0.19 ns of slack, and misses setup by 6.82 ns at ss with 244 pins over the transition
+limit after three attempts ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)).
+A patch search that reuses the layout's own compare and adds only the equality of the two words
+would be smaller, and is not written. The outer bands under the SRAM port wiring hold no spares,
+so their read registers are up to 360 µm from a cluster.
 
 Runs are recorded in [runs/](runs/). Figures that rest on the SRAMs' typical-only timing view are
 estimates.
@@ -118,7 +137,9 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make views FINAL_ODB=... VIEW_DIR=...` | The same views, `check-views`, `clock-report`, `trunk-report` and `routed-picture` from another final database. `FINAL_ODB`, `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_GDS` and `SYNTH_NETLIST` name its files (by default those of `build/flow` and `build/synth`), `VIEW_DIR` its views, and the reports go into the database's folder (`REPORT_DIR`). |
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
 | `make eco-layout` | Release 1.1's ECO: the patched sources in `build/eco/src`, their synthesis, the patch search (`make eco-patch`), and the patch, repair and finish stages on the 1.0 final database, in `build/eco/flow`. `make eco-check` holds the frozen exceptions to the cells that the ECO removes, and `make eco-picture` draws the new cells. |
-| `make signoff` | Release 1.1: the 1.0 flow to GDS, the ECO, the hand-off views of the ECO's layout in `build/eco/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and the ECO's exceptions. `make signoff RELEASE=1.0` does the same for the 1.0 layout with `signoff/saft_1_0.toml`. |
+| `make spare-layout` | Release 1.2's spare stage on the 1.1 final database and its finish, in `build/spares/flow`. `make spare-report` measures the spares' distances to the logic, and `make spare-picture` draws the clusters. |
+| `make signoff` | Release 1.2: the 1.0 flow to GDS, the 1.1 ECO, the spare stage, the hand-off views of the spare layout in `build/spares/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back and SRAM ratios. `make signoff RELEASE=1.1` does the same for the ECO's layout with `signoff/saft_1_1.toml` and the ECO's exceptions, and `make signoff RELEASE=1.0` for the 1.0 layout with `signoff/saft_1_0.toml`. |
+| `make metal-layout` | The metal-only ECO, rehearsed on `eco/rehearsal/rtl.patch` (not a release): the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it; the rehearsal is judged with `signoff run signoff/metal_eco.toml --only ...` as [runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst) gives. |
 
 `build/` holds every result and is not kept in git. Link it to a cache folder if you want results
 to survive a fresh checkout.
