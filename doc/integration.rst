@@ -290,7 +290,9 @@ ECOs", gives the types and counts). Their names begin with ``spare_``, followed 
 and the type. Each cluster's tie cell holds every input low, clock pins included, and the
 outputs are open, so the spares are no function: equivalence proves the 1.2 layout against the
 1.1 netlist. A fix after the masks are made is built from them by the scripted metal-only ECO,
-which changes only metal and vias. If your flow reads the block's netlist, keep the spares as
+which changes only metal and vias. Its rehearsal showed that a fix on a path with little slack,
+such as the column peak's compare, does not meet timing from spares, so plan for new base layers
+there (run ``metal_eco_rehearsal``). If your flow reads the block's netlist, keep the spares as
 they are: they are ``dont_touch`` in the database, and a tool that removes unloaded cells must
 leave them.
 

@@ -15,12 +15,13 @@ so that a later fix can change only the metal masks
 
 ![Spare clusters of release 1.2](doc/images/spare_clusters.png)
 
-**The block is signed off.** Release 1.2, commit `RELEASE_COMMIT`, puts spare cells into the base
+**The block is signed off.** Release 1.2, commit `1a3add4`, puts spare cells into the base
 layers of the signed-off 1.1 layout without moving a 1.1 cell. It was built from a clean checkout
 with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, with the `[frozen]` comparison
 against the 1.1 layout judged and every check of the project's own passing, and
 `signoff run signoff/saft.toml --release` on the same build ended in SIGNOFF PASS as well
-([runs/release_1_2.rst](runs/release_1_2.rst)). Nothing of release 1.2 stands open. A
+([runs/release_1_2.rst](runs/release_1_2.rst)). Later commits add the metal-only ECO flow and its
+rehearsal, documents and run records, and build nothing of the release. Nothing of release 1.2 stands open. A
 scripted metal-only ECO builds a fix from the spares alone, and a rehearsal on a patch that is
 not a release judges it ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)): the
 layout passes every layout check with no cell added, moved or resized, but its timing misses
@@ -32,7 +33,7 @@ layout passes every layout check with no cell added, moved or resized, but its t
 |---|---|---|---|---|
 | 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release` |
 | 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release` |
-| 1.2 | `RELEASE_COMMIT` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release` |
+| 1.2 | `1a3add4` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release` |
 
 A checkout of release 1.2 rebuilds all three layouts from its own files, without git history.
 The 1.0 RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0
@@ -48,7 +49,7 @@ be rebuilt from its own commit with `git checkout` and `make signoff`.
 ## Targets and results
 
 Figures of release 1.2 from the release run `release_1_2` (`make signoff` from a clean checkout
-at `RELEASE_COMMIT`) unless another run is named. Timing is on extracted parasitics with 5% OCV
+at `1a3add4`) unless another run is named. Timing is on extracted parasitics with 5% OCV
 and, at ss, the 1.092 late derate. The figures of release 1.1 beside them are in
 [runs/release_1_2.rst](runs/release_1_2.rst).
 
