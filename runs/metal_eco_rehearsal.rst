@@ -206,6 +206,18 @@ A second run, ``--only clocks,structure,crossings --out build/signoff/metal_eco_
 three: the STALL flop's leaf keeps the port registers' arrival, the old cells that now drive
 nothing break no structure rule, and the flop's input from ``vox_ready`` is a clk_core path.
 
+The run was repeated in the working checkout's build at commit b525087 with ``make metal-reports``,
+which made the same ``final.def`` (SHA-256 94df8593b23ecda8...), and then the same ``--only`` run
+with the checks of both runs above together (``-j 4``). The pending list now holds the two misses,
+so they read as open:
+
+.. code-block:: text
+
+   PASS  structure, crossings, antenna, equiv, placement, frozen, clocks, routing, lvs, drc
+   OPEN  electrical   7 of 19 items passed
+   OPEN  slack        35 of 36 items passed
+   SIGNOFF PARTIAL metal_eco (not signed off): 10 passed; open: slack, electrical
+
 ``make metal-check`` fails with the same setup and transition misses and the 39 nets past reach.
 Not run here: the function checks (lock, design, bench, coverage, mutants, gatesim, rtl), which
 judge the rehearsal's sources and testbench rather than the layout; size, macros, grid, power and

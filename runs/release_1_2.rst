@@ -16,9 +16,9 @@ sibling folder of the working checkout, in two runs on the same build (8 threads
 The same build then signed off the two earlier releases again:
 
 3. ``make signoff RELEASE=1.1``, with ``signoff/saft_1_1.toml`` on the 1.1 layout. It took
-   MINUTES_1_1 minutes.
+   21 minutes.
 4. ``make signoff RELEASE=1.0``, with ``signoff/saft_1_0.toml`` on the 1.0 layout. It took
-   MINUTES_1_0 minutes.
+   21 minutes.
 
 The clean build made the same ``final.def`` for release 1.0 as release 1.0's build (SHA-256
 6aaf68a8f83ae149...) and for release 1.1 as release 1.1's (573c852b3d580317...). The 1.2 ``final.def`` is
@@ -47,10 +47,14 @@ Verdicts
   SIGNOFF PASS saft: 31 passed; not applicable: rebuilt, levels, faults
 
   make signoff RELEASE=1.1:
-  VERDICT_1_1
+  SIGNOFF PASS saft_1_1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       16 of 16 items passed
+  every own check passed, the ECO's exceptions (eco-check) included
 
   make signoff RELEASE=1.0:
-  VERDICT_1_0
+  SIGNOFF PASS saft_1_0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       16 of 16 items passed
+  every own check passed
 
 ``frozen`` compared the spare layout's DEF with the 1.1 final DEF and was judged: ports, placement,
 pins, pin order, outline and clock tree unchanged. The only exceptions are the 178 spare flops

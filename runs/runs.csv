@@ -26,5 +26,5 @@ release_1_0,3404ba6,signoff,0.298,0.00,0.076,267,0,585721,"tag v1.0, clean clone
 eco_1_1,b406449,signoff,0.271,0.00,0.085,,0,587169,"ECO of release 1.1 on the 1.0 final database; make signoff: 30 passed, record failed (excepted endpoints), trunk report failed one narrowed tap net, both fixed and the ECO rerun; clk_core 3.358 ns and 0.514 ns at ss; 414 cells added, 213 removed, 0 moved; see eco_1_1.rst"
 release_1_1,b406449,signoff,0.271,0.00,0.085,,0,587169,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged) with every own check passing, then signoff --release SIGNOFF PASS on the same build; see release_1_1.rst"
 signoff_1_2,fcfd5ca,signoff,0.271,0.00,0.085,,0,616205,"spare layout of release 1.2 on the working build; make signoff with --record SIGNOFF PASS (30 passed, frozen judged with the spare flops and gates excepted from the clock-tree comparison), every own check passed; 2,670 spares added, 0 moved; clk_core 3.360 ns and 0.510 ns at ss; see release_1_2.rst"
-release_1_2,1a3add4,signoff,0.271,0.00,0.085,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged) with every own check passing, then signoff --release on the same build, then make signoff RELEASE=1.1 and RELEASE=1.0; see release_1_2.rst"
+release_1_2,1a3add4,signoff,0.271,0.00,0.085,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged) with every own check passing, then signoff --release on the same build, then make signoff RELEASE=1.1 (SIGNOFF PASS, 31 passed) and RELEASE=1.0 (SIGNOFF PASS, 30 passed), record within 2% for each; see release_1_2.rst"
 metal_eco_rehearsal,6751ad4,signoff,-6.822,,0.087,,0,616205,"metal-only ECO of the rehearsal patch on the 1.2 layout; 0 cells added, removed, moved or resized, trunks unchanged; signoff --only: equiv, frozen, placement, routing, antenna, drc, lvs, clocks, structure, crossings pass; slack fails by 6.82 ns on the peak enable and electrical on 244 pins; see metal_eco_rehearsal.rst"
