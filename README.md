@@ -20,10 +20,10 @@ layers of the signed-off 1.1 layout without moving a 1.1 cell. It was built from
 with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, with the `[frozen]` comparison
 against the 1.1 layout judged and every check of the project's own passing, and
 `signoff run signoff/saft.toml --release` on the same build ended in SIGNOFF PASS as well
-([runs/release_1_2.rst](runs/release_1_2.rst)). Later commits add the metal-only ECO flow and its
-rehearsal, documents and run records, and build nothing of the release. Nothing of release 1.2 stands open. A
-scripted metal-only ECO builds a fix from the spares alone, and a rehearsal on a patch that is
-not a release judges it ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)): the
+([runs/release_1_2.rst](runs/release_1_2.rst)). Nothing of release 1.2 stands open. Later
+commits add the metal-only ECO flow and its rehearsal, documents and run records, and build
+nothing of the release. The metal-only ECO builds a fix from the spares alone, and a rehearsal on
+a patch that is not a release judges it ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)): the
 layout passes every layout check with no cell added, moved or resized, but its timing misses
 (see Open items).
 
@@ -31,8 +31,8 @@ layout passes every layout check with no cell added, moved or resized, but its t
 
 | Release | Commit | Content | Run record | Verdict |
 |---|---|---|---|---|
-| 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release` |
-| 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release` |
+| 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.0` at `1a3add4` |
+| 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.1` at `1a3add4` |
 | 1.2 | `1a3add4` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release` |
 
 A checkout of release 1.2 rebuilds all three layouts from its own files, without git history.
