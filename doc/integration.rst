@@ -9,9 +9,9 @@ interface, and the layout is described in the SAFT engine plan.
 
 Release 1.1 is an ECO of release 1.0 and keeps its outline, pins, macros, power grid and the
 place of every 1.0 cell, so the block drops into a floorplan made for 1.0 unchanged. It adds the
-GATE register at 0x20E, which release 1.0 reads as 0. Release 1.2 (commit 1a3add4) adds spare cells to
-the base layers of the 1.1 layout, which keep the function of 1.1 and every 1.1 cell in its place, so that
-a later fix can change only the metal masks (see Spare cells below). The views of release 1.2 come
+GATE register at 0x20E, which release 1.0 reads as 0. Release 1.2 (commit 1a3add4) adds spare
+cells to the base layers of the 1.1 layout, which keep the function of 1.1 and every 1.1 cell in
+its place, so that a later fix can change only the metal masks (see Spare cells below). The views of release 1.2 come
 from the spare layout in ``build/spares/flow`` and are written into ``build/spares/views`` by
 ``make signoff``. ``make signoff RELEASE=1.1`` writes those of release 1.1 into
 ``build/eco/views``.

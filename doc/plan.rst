@@ -953,7 +953,8 @@ The outer bands between the banks and the core edge, which hold the port 1 read 
 the port buffers, are covered by the wiring of the macro pins. The legalizer keeps spares out
 from under routed wire, so the clusters aimed at those bands stand in the mouths of the bank gaps
 instead, up to about 360 um from the farthest read register. A fix there takes the cluster's
-buffer. Release 1.2's run record gives the distances as built.
+buffer. Release 1.2 (commit 1a3add4, run ``release_1_2``) was built with these
+counts, and its run record gives the distances as built.
 
 Insertion
 ~~~~~~~~~
