@@ -220,20 +220,24 @@ check-trunk-bad: $(FINAL_ODB)
 	fi
 
 # Whole sign-off from the sources to GDS, with the project's own checks
-# RELEASE=1.2 (the default) signs off the spare layout with its views, RELEASE=1.1 the ECO's
+# RELEASE=1.3 (the default) signs off the metal-only ECO, RELEASE=1.2 the spare layout, RELEASE=1.1 the ECO's
 # layout and RELEASE=1.0 the 1.0 layout.
 # Each own check that fails must have a row under its key in signoff/pending.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-views check-derate
 SIGNOFF_CONFIG_1.0 := signoff/saft_1_0.toml
 SIGNOFF_CONFIG_1.1 := signoff/saft_1_1.toml
-SIGNOFF_CONFIG_1.2 := signoff/saft.toml
+SIGNOFF_CONFIG_1.2 := signoff/saft_1_2.toml
+SIGNOFF_CONFIG_1.3 := signoff/saft.toml
 RELEASE_VARS_1.0 = SCAN_NETLIST=$(FLOW_DIR)/final.v
 RELEASE_VARS_1.1 = $(ECO_VARS)
 RELEASE_TARGETS_1.1 = eco-src eco-picture
 RELEASE_CHECKS_1.1 = eco-check
 RELEASE_VARS_1.2 = $(SPARE_VARS)
 RELEASE_TARGETS_1.2 = eco-src spare-layout spare-report spare-picture
+RELEASE_VARS_1.3 = $(METAL_VARS)
+RELEASE_TARGETS_1.3 = eco-src metal-src metal-layout metal-timing
+RELEASE_CHECKS_1.3 = metal-check
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory views routed-picture $(RELEASE_TARGETS_$(RELEASE)) $(RELEASE_VARS_$(RELEASE))

@@ -1,13 +1,15 @@
-# Metal-only ECO on the release 1.2 layout, rehearsed with a patch of the 1.1 RTL
+# Release 1.3: a metal-only ECO on the release 1.2 layout
+# The rehearsal of this flow builds with METAL_DIR=build/rehearsal and
+# METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch".
 
-METAL_DIR := build/metal
+METAL_DIR ?= build/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
 METAL_SYNTH := $(METAL_DIR)/synth
 METAL_FLOW := $(METAL_DIR)/flow
 METAL_REPORTS := $(METAL_DIR)/reports
 # The patches of the change on top of release 1.1's, and the 1.2 layout that it starts from
-METAL_PATCHES ?= $(sort $(wildcard eco/rehearsal/*.patch))
+METAL_PATCHES ?= $(sort $(wildcard eco/release_1_3/*.patch))
 METAL_START := build/spares/flow
 METAL_SPARES := build/spares/reports/spares.txt
 
@@ -16,7 +18,7 @@ METAL_SPARES := build/spares/reports/spares.txt
 # Patch a copy of the frozen sources, first with release 1.1's patches
 metal-src: $(METAL_SRC)/applied
 $(METAL_SRC)/applied: $(call hash,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v)) $(ECO_PATCHES) $(METAL_PATCHES))
-	@test -n "$(METAL_PATCHES)" || { echo "metal-src: no patch in eco/rehearsal/ and none given in METAL_PATCHES"; exit 1; }
+	@test -n "$(METAL_PATCHES)" || { echo "metal-src: no patch in eco/release_1_3/ and none given in METAL_PATCHES"; exit 1; }
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
 	cp -r rtl tb $(METAL_SRC)/
 	@for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \

@@ -4,14 +4,14 @@ design = "eco/rehearsal/design.json"
 
 # The patched 1.2 layout, and the rehearsal RTL's netlist, against which equivalence proves it
 [files]
-synth = "build/metal/synth/saft.v"
-def = "build/metal/flow/final.def"
-gds = "build/metal/flow/final.gds"
+synth = "build/rehearsal/synth/saft.v"
+def = "build/rehearsal/flow/final.def"
+gds = "build/rehearsal/flow/final.gds"
 
 # A metal-only change of the release 1.2 layout
 # Signal routes keep to met1 to met4, so met5 and via4 hold the power grid alone and stay as they
 # are. The clock tree keeps its cells and sinks but for the spare flop that the patch hangs on a
-# leaf; the patch stage names it in build/metal/reports/metal_layout.txt.
+# leaf; the patch stage names it in build/rehearsal/reports/metal_layout.txt.
 [frozen]
 start = "build/spares/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -1,24 +1,39 @@
-# Hohhot-SAFT engine, level saft, release 1.2
+# Hohhot-SAFT engine, level saft, release 1.3
 include = "signoff/saft.limits.toml"
-design = "eco/design.json"
+design = "eco/release_1_3/design.json"
 
-# The spare layout, and the 1.1 RTL's netlist, against which equivalence proves it
-# Spares add no function, so the 1.1 netlist stays the reference.
+# The patched 1.2 layout, and the 1.3 RTL's netlist, against which equivalence proves it
 [files]
-synth = "build/eco/synth/saft.v"
-def = "build/spares/flow/final.def"
-gds = "build/spares/flow/final.gds"
+synth = "build/metal/synth/saft.v"
+def = "build/metal/flow/final.def"
+gds = "build/metal/flow/final.gds"
 
-# Release 1.2 adds spare cells to the release 1.1 layout
+# A metal-only change of the release 1.2 layout
+# Signal routes keep to met1 to met4, so met5 and via4 hold the power grid alone and stay as they
+# are. The clock tree keeps its cells and sinks but for the spare flop that the patch hangs on a
+# leaf; the patch stage names it in build/metal/reports/metal_layout.txt.
 [frozen]
-start = "build/eco/flow/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_flop_*", "spare_*_gate_*"]
-reason = "the spare flops and clock gates are clock cells that the tree check counts as added, though their clock pins are tied low and join no clock until a metal-only ECO uses them"
+start = "build/spares/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["met5", "via4"]
+except = ["spare_c05_03_flop_1"]
+reason = "the rehearsal's new register STALL is the spare flop spare_c05_03_flop_1, whose clock pin leaves its tie for a leaf of clk_core"
 
-# ECO targets
+# Metal-only targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # Sign-off modes
