@@ -92,9 +92,13 @@ foreach entry $metal_endpoints {
 # Clock and scan pins are left out of the flop's position, since they go to the nearest leaf and
 # chain.
 set items [dict create]
+set near_driver [dict create]
 foreach gate $metal_gates {
-  lassign $gate name type master pins
+  lassign $gate name type master pins near
   dict set items $name [list $type $pins]
+  if {$near eq "near"} {
+    dict set near_driver $name 1
+  }
 }
 foreach flop $metal_flops {
   lassign $flop register master clock pins
@@ -128,9 +132,18 @@ foreach net_name [dict keys $net_items] {
 }
 
 # Target of an item: the mean over its nets of the nearest fixed pin, or of the other items there
+# A repeater of a weak layout net stands at that net, since its driver cannot reach farther.
 proc target {name} {
   set points {}
   set here [dict get $::position $name]
+  if {[dict exists $::near_driver $name]} {
+    foreach pin [lindex [dict get $::items $name] 1] {
+      set net_name [lindex $pin 1]
+      if {[string match in_* $net_name] && [llength [dict get $::fixed $net_name]] > 0} {
+        return [mean [dict get $::fixed $net_name]]
+      }
+    }
+  }
   foreach pin [lindex [dict get $::items $name] 1] {
     set net_name [lindex $pin 1]
     set others {}
@@ -259,6 +272,9 @@ while {[dict size $assigned] < $gate_count} {
       continue
     }
     set critical [expr {[dict get $item_slack $name] < $metal_critical ? 0 : 1}]
+    if {[dict exists $near_driver $name]} {
+      set critical -1
+    }
     set key [list $critical [choices $name]]
     if {[lindex $key 0] < [lindex $pick_key 0] || ([lindex $key 0] == [lindex $pick_key 0] && [lindex $key 1] < [lindex $pick_key 1])} {
       set pick $name

@@ -18,6 +18,7 @@ from find_patch import Cones, Netlist, identifier, prove, read_liberty, tcl_word
 
 WORDS = 32
 CANDIDATES = 4
+WEAK_REACH = 150.0
 SCAN_ENABLE = 'scan_en'
 SPARE_FLOP = 'sky130_fd_sc_hd__sdfxtp_1'
 NOT_LOGIC = ('flop', 'gate', 'delay')
@@ -190,6 +191,35 @@ class Simulation:
         return values
 
 
+STRUCTURE_PORT = re.compile(r'^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*,?\s*//\s*(nets|pins|loads)\s+(.*?)\s*$')
+KEYWORDS = {'assign', 'wire', 'reg', 'logic', 'input', 'output', 'for', 'genvar', 'begin', 'end', 'if', 'else'}
+
+
+def read_structure(path):
+    """Ports and body of a structure module whose ports name layout nets, pins or loads."""
+    text = pathlib.Path(path).read_text()
+    header_end = text.index(');', text.index('module'))
+    ports = []
+    for line in text[:header_end].splitlines():
+        match = STRUCTURE_PORT.match(line)
+        if not match:
+            continue
+        direction, high, low, name, kind, targets = match.groups()
+        width = abs(int(high) - int(low)) + 1 if high else 1
+        targets = targets.split()
+        if kind == 'pins':
+            targets = [tuple(targets[index:index + 2]) for index in range(0, len(targets), 2)]
+        if len(targets) != width or (direction == 'input') != (kind == 'nets') or (kind != 'nets' and width != 1):
+            sys.exit(f'metal_patch: {path}: port {name} names {len(targets)} targets for {width} bits of kind {kind}')
+        ports.append((direction, name, (int(high), int(low)) if high else None, kind, targets))
+    declared = re.findall(r'^\s*(?:input|output)\b', text[:header_end], re.M)
+    if len(declared) != len(ports):
+        sys.exit(f'metal_patch: {path}: {len(declared) - len(ports)} ports name no layout nets, pins or loads')
+    body = re.sub(r'//[^\n]*', '', text[header_end + 2:text.rindex('endmodule')])
+    covers = [tuple(match) for match in re.findall(r'^//\s*covers\s+(\S+)\s+(\S+)\s*$', text, re.M)]
+    return ports, body, covers
+
+
 def read_places(path):
     """Cell origins and port positions of a DEF, in microns."""
     text = pathlib.Path(path).read_text()
@@ -333,6 +363,8 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--patch', required=True, help='Tcl file of the patch, for the layout')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--structure', action='append', default=[],
+                        help='module in layout nets that replaces the cones of the endpoints that it drives')
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -369,6 +401,13 @@ def main():
     changed = sorted(differ | (set(new_ends) - set(old_ends)))
     print(f'metal_patch: {len(shared)} shared endpoints, {len(same)} alike in structure, {len(proved)} proved equal, '
           f'{len(differ)} differ, {len(set(new_ends) - set(old_ends))} new')
+    structures = [read_structure(path) for path in arguments.structure]
+    covered = {target for ports, _, _ in structures for _, _, _, kind, targets in ports if kind == 'pins' for target in targets}
+    covered |= {target for _, _, covers in structures for target in covers}
+    for cell, pin in covered:
+        if cell not in layout.cells or pin not in layout.cells[cell][1]:
+            sys.exit(f'metal_patch: a structure drives {cell}/{pin}, which the layout does not have')
+    changed = [key for key in changed if key not in covered]
     missing = sorted(name for name in old_state & new_state if name not in layout.cells)
     if missing:
         sys.exit('metal_patch: registers missing from the layout: ' + ' '.join(missing[:20]))
@@ -423,6 +462,17 @@ def main():
             return 1e9
         return sum(abs(point[0] - x) + abs(point[1] - y) for x, y in net_anchor[net]) / len(net_anchor[net])
 
+    # Drivers too weak to reach a cluster next door rank after the others
+    # A patch input reaches a spare a cluster away, some 100 um or more.
+    driver_tables = read_transitions(arguments.liberty[0], {master for master, _ in layout.cells.values()
+                                                             if master.startswith('sky130_fd_sc_hd__')})
+    driver_reach = {master: reach(table, arguments.input_transition, arguments.transition, arguments.wire_capacitance)
+                    for master, table in driver_tables.items()}
+
+    def weak(layout_net):
+        driver = layout.driver[layout_net]
+        return driver[0] != 'port' and driver_reach.get(layout.cells[driver[0]][0], 0) < WEAK_REACH
+
     candidates = {}
     for net in sorted(cone_nets):
         if new.leaf(net) is not None and new.leaf(net)[0] in added:
@@ -430,7 +480,8 @@ def main():
         value = new_values[net]
         ranked = [(0, layout_net) for layout_net in by_value.get(value.tobytes(), [])]
         ranked += [(1, layout_net) for layout_net in by_value.get((~value).tobytes(), [])]
-        ranked.sort(key=lambda item: (layout.driver[item[1]][0] == 'port', item[0], distance(net, item[1]), item[1]))
+        ranked.sort(key=lambda item: (layout.driver[item[1]][0] == 'port', weak(item[1]), item[0], distance(net, item[1]),
+                                      item[1]))
         if ranked:
             candidates[net] = ranked[:CANDIDATES]
     print(f'metal_patch: {len(cone_nets)} nets in the changed cones, {len(candidates)} equal to layout nets '
@@ -550,6 +601,36 @@ def main():
         outputs[key] = identifier('out', len(outputs))
         ports.append(('output', outputs[key]))
         lines.append(f'  assign {outputs[key]} = {names[new_ends[key]]};')
+
+    # The structures, in layout nets, beside the cut cones
+    # Inner names take a prefix of their own structure. An output that replaces a layout net
+    # drives every load of that net but those of cells that the structures leave driving nothing.
+    structure_outputs = []
+    structure_wires = []
+    for index, (structure_ports, body, _) in enumerate(structures):
+        prefix = f'structure{index}_'
+        for direction, name, bounds, kind, targets in structure_ports:
+            structure_wires.append((prefix + name, bounds))
+            if direction == 'input':
+                bits = []
+                for net in targets:
+                    if net not in layout.driver:
+                        sys.exit(f'metal_patch: structure input {name} names {net}, which has no driver in the layout')
+                    reference = layout.driver[net]
+                    if reference not in input_references:
+                        input_references[reference] = identifier('in', len(input_references))
+                        ports.append(('input', input_references[reference]))
+                    bits.append(input_references[reference])
+                lines.append(f'  assign {prefix}{name} = {{{", ".join(reversed(bits))}}};')
+            else:
+                out = identifier('out', len(outputs) + len(structure_outputs))
+                ports.append(('output', out))
+                lines.append(f'  assign {out} = {prefix}{name};')
+                structure_outputs.append((out, kind, targets[0]))
+        renamed = re.sub(r"(?<!['\w$\\.])([A-Za-z_]\w*)",
+                         lambda match: match.group(1) if match.group(1) in KEYWORDS or match.group(1) in library
+                         else prefix + match.group(1), body)
+        lines.append(renamed)
     source = work / 'patch.v'
     with open(source, 'w') as handle:
         handle.write(f'module metal_patch ({", ".join(name for _, name in ports)});\n')
@@ -557,6 +638,8 @@ def main():
             handle.write(f'  {direction} {name};\n')
         for name in sorted(set(names.values()) - {name for _, name in ports}):
             handle.write(f'  wire {name};\n')
+        for name, bounds in structure_wires:
+            handle.write(f'  wire [{bounds[0]}:{bounds[1]}] {name};\n' if bounds else f'  wire {name};\n')
         handle.write('\n'.join(lines) + '\nendmodule\n')
 
     # Free spares and the reach of every type and of the drivers of the patch inputs
@@ -577,6 +660,10 @@ def main():
     reaches = {master: reach(tables[master], arguments.input_transition, arguments.transition, arguments.wire_capacitance)
                for master in tables}
     points = list(anchors.values())
+    for _, kind, target in structure_outputs:
+        cells = [target[0]] if kind == 'pins' else [name for name, (_, connections) in layout.cells.items()
+                                                     if target in connections.values()]
+        points += [places[name] for name in cells if name in places]
 
     def free_within(master):
         return sum(1 for _, free_master, _, x, y in free if free_master == master
@@ -605,6 +692,10 @@ def main():
         mapped = Netlist(mapped_dir / 'mapped.v', library)
         needed = collections.Counter(master for master, _ in mapped.cells.values())
         short = {master: count - available[master] for master, count in needed.items() if count > available[master]}
+        # A type that a structure gives by name stays, and its gates beyond reach are listed later
+        fixed_types = {master for _, body, _ in structures for master in re.findall(r'\b(sky130_fd_sc_hd__\w+)\s', body)}
+        for master in sorted(set(short) & fixed_types):
+            print(f'metal_patch: {spare_types[master]} short within reach by {short.pop(master)}, as a structure gives it')
         if not short:
             break
         scarce = max(short, key=lambda master: (short[master], master))
@@ -628,9 +719,116 @@ def main():
     gates = []
     for name, (master, connections) in sorted(mapped.cells.items()):
         gates.append((name, spare_types[master], master, {pin: resolve(net) for pin, net in connections.items()}))
+    near = {name for name in mapped.cells if 'repeat' in name}
+
+    # Structure outputs that replace a layout net: the loads that they take over
+    replaced = {target: out for out, kind, target in structure_outputs if kind == 'loads'}
+    for net in replaced:
+        if net not in layout.driver or layout.driver[net][0] in ('port', 'undriven'):
+            sys.exit(f'metal_patch: a structure replaces {net}, which no cell of the layout drives')
+    dead = set()
+    for name, (master, connections) in layout.cells.items():
+        driven = [net for pin, net in connections.items() if layout.base(pin) in library[master]['outputs']]
+        if driven and all(net in replaced for net in driven):
+            dead.add(name)
+    structure_endpoints = []
+    for out, kind, target in structure_outputs:
+        if kind == 'pins':
+            structure_endpoints.append((target[0], target[1], out))
+            continue
+        loads = sorted((name, pin) for name, (master, connections) in layout.cells.items() if name not in dead
+                       for pin, net in connections.items() if net == target and layout.base(pin) in library[master]['inputs'])
+        structure_endpoints += [(name, pin, out) for name, pin in loads]
+
+    # Prove every output of the mapped patch in the layout netlist
+    # The mapped gates join a copy of the layout netlist, a new register as a flop of its name. An
+    # output that the new netlist has as an endpoint must equal it there, and one that replaces a
+    # layout net or feeds another pin must equal the net that it replaces.
+    inverse_input = {name: reference for reference, name in input_references.items()}
+    patched = Netlist.__new__(Netlist)
+    patched.__dict__.update(layout.__dict__)
+    patched.cells = dict(layout.cells)
+    patched.driver = dict(layout.driver)
+
+    def patched_net(net):
+        net = resolve(net)
+        if net in inverse_input:
+            reference = inverse_input[net]
+            if reference[0] == 'port':
+                return reference[1]
+            if reference[0] == 'new':
+                return f'metal_new_{reference[1]}'
+            return layout.cells[reference[0]][1][reference[1]]
+        return f'metal_mapped_{net}'
+
+    for name in added:
+        q_net = f'metal_new_{name}'
+        patched.cells[name] = ('sky130_fd_sc_hd__dfxtp_1', {'Q': q_net, 'D': 'metal_new_unused', 'CLK': 'clk_core'})
+        patched.driver[q_net] = (name, 'Q')
+    for name, label, master, connections in gates:
+        cell = f'metal_mapped_{name}'
+        patched.cells[cell] = (master, {pin: patched_net(net) for pin, net in connections.items()})
+        for pin, net in connections.items():
+            if patched.base(pin) in library[master]['outputs']:
+                patched.driver[patched_net(net)] = (cell, pin)
+    against_new = {}
+    against_layout = {}
+    for key in moved:
+        against_new[key] = (patched_net(outputs[key]), new_ends[key])
+    for out, kind, target in structure_outputs:
+        if kind == 'loads':
+            against_layout[('net', target)] = (patched_net(out), target)
+
+    # Every state element that a rewired pin reaches must then equal the new netlist
+    # The pins are rewired in the copy, with each copy that the clock tree made of a clock gate.
+    rewired = {}
+    for name, pin, out in structure_endpoints:
+        for cell in [name] + sorted(cell for cell in layout.cells if re.fullmatch(re.escape(name) + r'_copy\d+', cell)):
+            master, connections = patched.cells[cell]
+            patched.cells[cell] = (master, {**connections, pin: patched_net(out)})
+            rewired[(cell, pin)] = patched_net(out)
+    loads = collections.defaultdict(list)
+    for cell, (master, connections) in patched.cells.items():
+        for pin, net in connections.items():
+            if patched.base(pin) in library[master]['inputs']:
+                loads[net].append((cell, pin))
+    queue = collections.deque(rewired)
+    seen = set()
+    while queue:
+        cell, pin = queue.popleft()
+        if (cell, pin) in seen:
+            continue
+        seen.add((cell, pin))
+        if patched.is_state(cell):
+            key = (re.sub(r'_copy\d+$', '', cell), pin)
+            if key not in new_ends:
+                sys.exit(f'metal_patch: the patch reaches {cell}/{pin}, which the new netlist has no endpoint for')
+            against_new[(cell, pin)] = (patched.cells[cell][1][pin], new_ends[key])
+            continue
+        master, connections = patched.cells[cell]
+        for out_pin, net in connections.items():
+            if patched.base(out_pin) in library[master]['outputs']:
+                queue.extend(loads[net])
+    unreached = sorted(key for key in covered if key in new_ends and key not in against_new)
+    if unreached:
+        sys.exit(f'metal_patch: the structures cover endpoints that they do not reach: {unreached}')
+    print(f'metal_patch: proving {len(against_new)} outputs against the new netlist and {len(against_layout)} against '
+          'the layout nets that they replace')
+    failed = []
+    for label, reference, checks in (('new', new, against_new), ('layout', layout, against_layout)):
+        if not checks:
+            continue
+        with contextlib.redirect_stdout(io.StringIO()):
+            _, differ = prove(set(checks), patched, reference, Cones(patched), Cones(reference),
+                              {key: value[0] for key, value in checks.items()},
+                              {key: value[1] for key, value in checks.items()},
+                              arguments.liberty[0], work / f'outputs_{label}')
+        failed += [f'{key} against the {label} netlist' for key in sorted(differ)]
+    if failed:
+        sys.exit('metal_patch: outputs of the mapped patch not proved equal: ' + '; '.join(failed))
+    proved_outputs = len(against_new) + len(against_layout)
 
     # The patch for the layout
-    inverse_input = {name: reference for reference, name in input_references.items()}
     patch = ['# generated by eco/metal_patch.py from the synthesized netlists and the layout netlist; do not edit']
     patch.append('set metal_inputs {')
     for name, reference in sorted(inverse_input.items(), key=lambda item: int(item[0].split('_')[1])):
@@ -645,7 +843,7 @@ def main():
     patch.append('set metal_gates {')
     for index, (name, label, master, connections) in enumerate(gates):
         pins = ' '.join(f'{{{pin} {net}}}' for pin, net in sorted(connections.items()))
-        patch.append(f'  {{gate_{index} {label} {master} {{{pins}}}}}')
+        patch.append(f'  {{gate_{index} {label} {master} {{{pins}}}{" near" if name in near else ""}}}')
     patch.append('}')
     patch.append('set metal_flops {')
     for name in added:
@@ -662,6 +860,8 @@ def main():
         if key[0] in added:
             continue
         patch.append(f'  {{{tcl_word(key[0])} {key[1]} {resolve(outputs[key])}}}')
+    for name, pin, out in structure_endpoints:
+        patch.append(f'  {{{tcl_word(name)} {pin} {resolve(out)}}}')
     patch.append('}')
     patch.append('set metal_reach {')
     for master, label in sorted(spare_types.items(), key=lambda item: item[1]):
@@ -695,12 +895,18 @@ def main():
         'free within reach of the endpoints: ' + ', '.join(f'{spare_types[master]} {count} ({reaches[master]:.0f} um)'
                                                             for master, count in sorted(available.items())),
         'types barred after a shortfall: ' + (', '.join(spare_types[master] for master in sorted(barred)) or 'none'),
+        f'outputs of the mapped patch proved equal by SAT: {proved_outputs}',
+        f'structures {len(structures)}: {len(structure_outputs)} outputs, {len(structure_endpoints)} pins rewired, '
+        f'{len(dead)} layout cells left driving nothing',
         '',
         'changed endpoints (cone gates, cut gates):',
     ]
     for key in changed:
         state = 'new ' if key[0] in added else 'same' if key in unchanged else '    '
         report.append(f'  {state} {key[0]} {key[1]}: {per_endpoint[key][0]} -> {per_endpoint[key][1]}')
+    for out, kind, target in structure_outputs:
+        report.append(f'  structure {out} {kind} {" ".join(target) if kind == "pins" else target}')
+    report += ['', 'layout cells left driving nothing: ' + ' '.join(sorted(dead))]
     report += ['', 'patch inputs:']
     for name, reference in sorted(inverse_input.items(), key=lambda item: int(item[0].split('_')[1])):
         nets = sorted({layout_net for entry in inputs.values() if entry[0] == 'layout'
@@ -711,7 +917,7 @@ def main():
         report.append(f'  gate_{index} {master} ' + ' '.join(f'{pin}={net}' for pin, net in sorted(connections.items())))
     report += ['', 'new flops:'] + [f'  {name} on {SPARE_FLOP}, clock clk_core ungated' for name in added]
     pathlib.Path(arguments.report).write_text('\n'.join(report) + '\n')
-    print('\n'.join(f'metal_patch: {line}' for line in report[:8]))
+    print('\n'.join(f'metal_patch: {line}' for line in report[:13]))
 
 
 if __name__ == '__main__':

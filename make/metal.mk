@@ -37,20 +37,24 @@ $(METAL_SYNTH)/saft.v: $(call hash,$(METAL_RTL) tools/synth.tcl $(CONSTRAINTS)) 
 
 # The changed cones, cut to the nets that the layout already has and mapped onto the spare types
 # METAL_LAYOUT is the layout that the patch goes into, which has the 1.1 registers by name. The
-# mapping aims at a short period, because a patch may land on a critical path and every spare
-# gate adds a few hundred microns of wire there. That takes more spares than the least area.
+# mapping takes the least area. A patch on a critical path comes as a structure whose late gates
+# are given as spare types (the rehearsal mapped for a 2.0 ns period instead, with
+# METAL_MAP_PERIOD=2.0, and took 148 spares where 83 served).
 METAL_LAYOUT ?= $(METAL_START)
-METAL_MAP_PERIOD ?= 2.0
+METAL_MAP_PERIOD ?=
 # A driver's reach is the wire that keeps its output within the 1.0 ns transition limit less a
 # fifth, at the slow corner, from a 0.3 ns input transition, at 0.2 fF per um.
 METAL_REACH := --transition 0.8 --input-transition 0.3 --wire-capacitance 0.2
+# Structures in layout nets that replace the cut cones of the endpoints that they drive
+METAL_STRUCTURES ?= $(sort $(wildcard $(dir $(firstword $(METAL_PATCHES)))*_structure.v))
 .PHONY: metal-patch
 metal-patch: $(METAL_REPORTS)/patch.tcl
-$(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(ECO_SYNTH)/saft.v $(METAL_SYNTH)/saft.v $(METAL_LAYOUT)/final.v $(METAL_SPARES) eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl) $(KIT_FILES)
+$(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(ECO_SYNTH)/saft.v $(METAL_SYNTH)/saft.v $(METAL_LAYOUT)/final.v $(METAL_SPARES) eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl $(METAL_STRUCTURES)) $(KIT_FILES)
 	@mkdir -p $(@D)
 	python3 eco/metal_patch.py --old $(ECO_SYNTH)/saft.v --new $(METAL_SYNTH)/saft.v --layout $(METAL_LAYOUT)/final.v \
 	  --def $(METAL_LAYOUT)/final.def $(addprefix --liberty ,$(ECO_LIBERTY)) --map "$(MAP_SPARES)" \
-	  --spares $(METAL_SPARES) $(METAL_REACH) --period $(METAL_MAP_PERIOD) --work $(METAL_DIR)/proof --patch $@.part --report $(METAL_REPORTS)/patch.txt
+	  --spares $(METAL_SPARES) $(METAL_REACH) $(if $(METAL_MAP_PERIOD),--period $(METAL_MAP_PERIOD)) $(addprefix --structure ,$(METAL_STRUCTURES)) \
+	  --work $(METAL_DIR)/proof --patch $@.part --report $(METAL_REPORTS)/patch.txt
 	mv $@.part $@
 
 # Netlist edit and routing on the 1.2 final database

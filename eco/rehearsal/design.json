@@ -1,25 +1,25 @@
 {
   "top": "saft",
   "files": [
-    "build/metal/src/rtl/saft_pkg.sv",
-    "build/metal/src/rtl/saft.sv",
-    "build/metal/src/rtl/saft_bank_arbiter.sv",
-    "build/metal/src/rtl/saft_class_sum.sv",
-    "build/metal/src/rtl/saft_clock_gate.sv",
-    "build/metal/src/rtl/saft_crossbar.sv",
-    "build/metal/src/rtl/saft_delay_gen.sv",
-    "build/metal/src/rtl/saft_interp.sv",
-    "build/metal/src/rtl/saft_line_banks.sv",
-    "build/metal/src/rtl/saft_output.sv",
-    "build/metal/src/rtl/saft_reg_port.sv",
-    "build/metal/src/rtl/saft_regs.sv",
-    "build/metal/src/rtl/saft_reset_sync.sv",
-    "build/metal/src/rtl/saft_sequencer.sv",
-    "build/metal/src/rtl/saft_sram_256x32.sv",
-    "build/metal/src/rtl/saft_sram_512x32.sv",
-    "build/metal/src/rtl/saft_stream.sv",
-    "build/metal/src/rtl/saft_stream_fetch.sv",
-    "build/metal/src/rtl/saft_sync.sv"
+    "build/rehearsal/src/rtl/saft_pkg.sv",
+    "build/rehearsal/src/rtl/saft.sv",
+    "build/rehearsal/src/rtl/saft_bank_arbiter.sv",
+    "build/rehearsal/src/rtl/saft_class_sum.sv",
+    "build/rehearsal/src/rtl/saft_clock_gate.sv",
+    "build/rehearsal/src/rtl/saft_crossbar.sv",
+    "build/rehearsal/src/rtl/saft_delay_gen.sv",
+    "build/rehearsal/src/rtl/saft_interp.sv",
+    "build/rehearsal/src/rtl/saft_line_banks.sv",
+    "build/rehearsal/src/rtl/saft_output.sv",
+    "build/rehearsal/src/rtl/saft_reg_port.sv",
+    "build/rehearsal/src/rtl/saft_regs.sv",
+    "build/rehearsal/src/rtl/saft_reset_sync.sv",
+    "build/rehearsal/src/rtl/saft_sequencer.sv",
+    "build/rehearsal/src/rtl/saft_sram_256x32.sv",
+    "build/rehearsal/src/rtl/saft_sram_512x32.sv",
+    "build/rehearsal/src/rtl/saft_stream.sv",
+    "build/rehearsal/src/rtl/saft_stream_fetch.sv",
+    "build/rehearsal/src/rtl/saft_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,7 +49,7 @@
   "bench": {
     "top": "saft_tb",
     "files": [
-      "build/metal/src/tb/saft_tb.sv"
+      "build/rehearsal/src/tb/saft_tb.sv"
     ],
     "inc": [],
     "data": [
