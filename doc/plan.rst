@@ -1038,3 +1038,100 @@ spares on the enable of the peak's clock gate, which had 0.19 ns of slack. No ch
 closes that path (run ``metal_eco_rehearsal``). A fix on such a path needs a patch that reuses
 the old compare and adds only the equality of the two words, or a register stage, and a fix
 that cannot meet timing from spares needs new base layers.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the first metal-only release. It starts from the 1.2 final database and changes
+only signal metal and vias, for two changes of the specification: the column peak keeps the
+larger depth on a tie, and STATUS gains the sticky STALL flag (bit 4). The flag is built. The tie
+rule is not: three structures were tried on extracted parasitics, and each misses timing or the
+transition limit because the output unit has too few spares near it (run ``peak_tie_tries``). The
+interface document keeps the 1.2 tie rule, and the tie rule stands open with the base-layer
+change that it needs.
+
+STALL takes a spare flop on an ungated leaf of ``clk_core``, as the section on spare flops gives,
+and its set, clear and read-back come from the cut cones of the 1.3 netlist, mapped onto spares
+of the register file's clusters.
+
+Forming the tie rule
+^^^^^^^^^^^^^^^^^^^^
+
+The 1.2 layout loads the peak when ``magnitude > peak_magnitude``, and the enable of the peak's
+clock gate had 0.19 ns of slack at ss with the aging derate. Its required time is 13.84 ns
+(clock at the gate 14.57 ns, less 0.40 ns of uncertainty and 0.41 ns of setup, plus 0.08 ns of
+reconvergence pessimism). The path runs from ``sv_voxel`` through the carry chain of the
+magnitude's negation, 1.1 ECO cells (``or3_1``, ``or4_1``, ``or4b_2``) that take 7.7 ns, then
+through the compare to the enable gate ``eco_151`` (``a21oi_1``), whose inputs are the late compare
+``eco_net_71``, an early term ``eco_net_90`` and the inverted valid.
+
+The tie rule was to be formed so that the late compare meets no new gate:
+
+* The enable becomes ``valid && !(keep_compare && keep_other && !(in_gate && equal))``, which is
+  the old enable OR a tie inside the gate. Only ``eco_151``'s early input A2 is rewired, to a
+  spare ``a21oi_2`` that forms ``keep_other && !(in_gate && equal)``. The three copies of the peak's
+  clock gate keep their enable net.
+* ``equal`` is the equality of the magnitude and the peak. It comes either from the voxel and peak
+  registers without the negation (a negative voxel matches when voxel + peak is 0, which holds
+  when each bit of voxel ^ peak equals the OR of the two bits below it) or from the layout's own
+  magnitude nets, one XOR a bit and an AND tree of 15 gates.
+* The carry chain is rebuilt as trees of spare ``nor2_4``, ``nand2_2`` and ``inv_2`` that drive
+  the loads of the old chain nets, so that the magnitude nets arrive some 3 ns earlier.
+
+The structure is written in layout nets (``eco/peak_tie/peak_structure.v``) and proved: the patch
+search maps it with the cut cones of the other endpoints and proves by SAT every output and every
+register that a rewired pin reaches against the 1.3 netlist, before layout.
+
+The budget below is from the slow Liberty with the 1.092 late derate (``eco/stage_budget.py``),
+at 0.2 fF per um and the wire lengths given, for the latest bit of the tie path. It assumes spares
+within 100 to 150 um:
+
+.. code-block:: text
+
+   stage                                   load fF  delay ns  arrival ns  transition ns
+   start (sv_voxel buffer)                                         4.360          0.300
+   nor2_4 A to Y, 100 um                      24.4     0.430       4.790          0.292
+   nand2_2 A to Y, 20 um                      12.8     0.255       5.045          0.150
+   nor2_4 A to Y, 20 um                        8.5     0.243       5.288          0.141
+   inv_2 A to Y, 20 um                        12.8     0.163       5.451          0.111
+   nor2_4 A to Y, 20 um                        8.4     0.224       5.675          0.140
+   nand2_2 A to Y, 100 um                     25.0     0.263       5.938          0.225
+   o21ai_0 A2 to Y, 20 um (layout)            12.8     0.776       6.714          0.767
+   xor2_1 A to X, 100 um (layout)             38.1     1.440       8.153          1.251
+   xor2_2 A to X, 150 um                      34.4     1.184       9.338          0.741
+   nand2_2 A to Y, 100 um                     28.8     0.568       9.906          0.334
+   nor2_4 A to Y, 100 um                      24.4     0.444      10.350          0.294
+   nand2_2 A to Y, 100 um                     28.8     0.360      10.710          0.266
+   nor2_4 A to Y, 100 um                      24.9     0.419      11.129          0.294
+   a21oi_2 A2 to Y, 60 um                     14.3     0.492      11.621          0.332
+   a21oi_1 A2 to Y, 20 um (eco_151)           10.0     0.547      12.168          0.400
+   required 13.840 ns, slack 1.672 ns
+
+The budget meets setup with 1.7 ns to spare, but it already shows the limit that decided the
+tries: the layout's magnitude gate (``xor2_1``) reaches 1.25 ns of transition with 100 um of new
+wire, against the 1.0 ns limit. The equality needs 16 XOR-type spares and some 20 other gates next
+to the output unit. The two clusters within 100 um of it hold 68 spares, only 4 ``xor2_2``,
+4 ``xnor2_2`` and 4 ``mux2_2`` among them, and the next clusters stand 219 to 420 um away, beyond
+the reach of the layout's X1 drivers (59 to 116 um) and of the peak flops (270 um). Repeaters at
+the weak nets use up the near clusters, which pushes the carry trees out and lengthens the late
+path instead.
+
+Both other structures need the same equality. Loading only the depth registers on a tie, behind
+their own clock gate, changes which registers the enable reaches but not the logic that forms it.
+Deciding one cycle later needs the magnitude held for a cycle, 16 more spare flops on new clock
+leaves, besides the equality, and pushes the peak word out one cycle after the column, where the
+next column's first pair may already be pushed.
+
+A tie rule built in metal therefore needs a base-layer change first: about 40 cells of equality
+logic, or a cluster with 16 XOR-type spares, placed among the output unit's peak registers.
+
+Outer bands
+^^^^^^^^^^^
+
+Release 1.2 leaves 500 logic cells of the outer bands farther than 150 um from every cluster,
+the farthest 361 um (402 um along the routing grid), because the legalizer kept spares out from
+under the SRAM pin wiring there. A fix in a band takes its cluster's ``buf_8``: from an ``xor2_2``
+through the buffer and 361 um of wire costs 0.81 ns at ss with the aging derate, against 1.38 ns
+and a 1.42 ns transition for the ``xor2_2`` driving the wire itself (``eco/stage_budget.py``). The
+band's read registers are ``sdfxtp_1``, which reach about 270 um, so a fix that reads one of them
+from a cluster beyond that takes a second buffer near the register, and none stands there.

@@ -11,13 +11,13 @@ gds = "build/metal/flow/final.gds"
 # A metal-only change of the release 1.2 layout
 # Signal routes keep to met1 to met4, so met5 and via4 hold the power grid alone and stay as they
 # are. The clock tree keeps its cells and sinks but for the spare flop that the patch hangs on a
-# leaf; the patch stage names it in build/metal/reports/metal_layout.txt.
+# leaf.
 [frozen]
 start = "build/spares/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
 except = ["spare_c05_03_flop_1"]
-reason = "the rehearsal's new register STALL is the spare flop spare_c05_03_flop_1, whose clock pin leaves its tie for a leaf of clk_core"
+reason = "the new STALL register of release 1.3 is the spare flop spare_c05_03_flop_1, whose clock pin leaves its tie for a leaf of clk_core, as the metal-only stage reports in build/metal/reports/metal_layout.txt"
 
 # Metal-only targets
 [[goal]]
