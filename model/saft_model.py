@@ -187,9 +187,9 @@ def column_words(voxels, gate=GATE_RESET, larger_depth=False):
     return words
 
 
-def run_volume(config, tables, words, rehearsal=False):
-    """Output words of one volume, and the HELD flag that it leaves. With rehearsal a peak tie
-    keeps the larger depth."""
+def run_volume(config, tables, words, larger_depth=False):
+    """Output words of one volume, and the HELD flag that it leaves. With larger_depth a peak tie
+    keeps the larger depth, as in release 1.3 and the rehearsal."""
     config = config.masked()
     times, decreased = class_times(config, tables)
     if config.lines == 0:
@@ -198,7 +198,7 @@ def run_volume(config, tables, words, rehearsal=False):
     output = []
     for y in range(config.lines):
         for x in range(POSITIONS):
-            output.extend(column_words(column(config, volume, times, y, x), config.gate, rehearsal))
+            output.extend(column_words(column(config, volume, times, y, x), config.gate, larger_depth))
     return output, decreased
 
 
@@ -232,6 +232,22 @@ FLAGS_GATE_SHIFT = 16
 # The expected words follow the rehearsal. Such a volume without FLAG_GATE still runs with
 # GATE = 0x3F00, written by the testbench, unless FLAG_GATE_KEPT leaves the rehearsal's reset value.
 FLAG_REHEARSAL = 64
+# The expected words follow release 1.3, whose peak tie keeps the larger depth. GATE keeps the
+# reset value of release 1.1.
+FLAG_RELEASE_1_3 = 128
+
+
+def larger_depth_wins(flags):
+    """Whether a volume's peak tie keeps the larger depth, from its flags word."""
+    return bool(flags & (FLAG_REHEARSAL | FLAG_RELEASE_1_3))
+
+
+def rule_name(flags):
+    if flags & FLAG_RELEASE_1_3:
+        return " (release 1.3)"
+    if flags & FLAG_REHEARSAL:
+        return " (rehearsal)"
+    return ""
 
 
 def flags_gate(flags):
@@ -280,12 +296,11 @@ def check_case(folder):
         if flags & FLAG_UNLOADED:
             print(f"{folder}: volume {number} runs on an unloaded delay set, checked by the testbench")
             continue
-        rehearsal = bool(flags & FLAG_REHEARSAL)
-        output, held = run_volume(settings, tables, inputs, rehearsal)
+        output, held = run_volume(settings, tables, inputs, larger_depth_wins(flags))
         wrong = sum(1 for seen, wanted in zip(output, expected) if seen != wanted) + abs(len(output) - len(expected))
         if bool(flags & FLAG_HELD) != held:
             wrong += 1
-        print(f"{folder}: volume {number}{' (rehearsal)' if rehearsal else ''}, N = {settings.lines}, "
+        print(f"{folder}: volume {number}{rule_name(flags)}, N = {settings.lines}, "
               f"GATE {settings.gate:04x}, {len(output)} words, "
               f"HELD {int(held)}, {'ok' if not wrong else f'{wrong} mismatches'}")
         failures += wrong
