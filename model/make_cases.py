@@ -149,15 +149,18 @@ APODIZATION = [64, 60, 56, 48, 44, 36, 32]
 
 
 class Case:
-    def __init__(self, name, seed, about, rehearsal=False):
+    def __init__(self, name, seed, about, rehearsal=False, release_1_3=False):
         self.name = name
         self.about = about
         self.rehearsal = rehearsal
+        self.release_1_3 = release_1_3
         self.rng = random.Random(seed)
         self.tables = random_tables(self.rng)
         self.volumes = []
         self.inputs = []
         self.expected = []
+        # Peak words that release 1.3's tie rule would change in a case of release 1.2
+        self.ties_changed = 0
 
     def volume(self, config, words=None, load=True, unloaded=False, gate=None, kept=False, busy=False):
         """Add a volume. gate is the GATE value that the testbench writes before it, or, when kept
@@ -173,10 +176,15 @@ class Case:
             config.gate = model.gate_reset(self.rehearsal)
         flags |= (model.FLAG_GATE_KEPT if kept else 0) | (model.FLAG_GATE_BUSY if busy else 0)
         flags |= model.FLAG_REHEARSAL if self.rehearsal else 0
+        flags |= model.FLAG_RELEASE_1_3 if self.release_1_3 else 0
+        larger_depth = model.larger_depth_wins(flags)
         output = []
         if not unloaded:
-            output, held = model.run_volume(config, self.tables, words, self.rehearsal)
+            output, held = model.run_volume(config, self.tables, words, larger_depth)
             flags |= model.FLAG_HELD if held else 0
+            if not larger_depth:
+                other, _ = model.run_volume(config, self.tables, words, True)
+                self.ties_changed += sum(1 for old, new in zip(output, other) if old != new)
         self.volumes.append((config, flags, len(self.inputs), len(self.expected), len(output)))
         self.inputs.extend(words)
         self.expected.extend(output)
@@ -197,6 +205,9 @@ class Case:
         model.write_hex(folder / "expected.hex", self.expected, title + "expected voxel port words")
         print(f"{self.name}: {len(self.volumes)} volumes, {len(self.inputs)} input words, "
               f"{len(self.expected)} output words ({self.about})")
+        if not (self.rehearsal or self.release_1_3):
+            print(f"  {self.name}: {self.ties_changed} peak words differ under release 1.3's tie rule")
+        return self
 
 
 def saturated(output):
@@ -214,7 +225,7 @@ def workload():
     config = model.Config(12, t0, step, 5, 0, APODIZATION)
     output = case.volume(config, words)
     print(f"  workload: {saturated(output)} saturated voxels")
-    case.write()
+    return case.write()
 
 
 def slope125():
@@ -222,23 +233,26 @@ def slope125():
     depth = depth_mm(32 * 1.25)
     put_set(case.tables, 1, water_path_delays(0, 0x140, frozen_depth=depth), case.rng)
     case.volume(model.Config(7, 0, 0x140, 9, 1, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def backpressure():
     case = Case("backpressure", 3, "random data and tables under stalls")
     case.volume(model.Config(3, 0x0100, 0x0100, 9, 2, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
-def small():
-    case = Case("small", 4, "N = 1 to 5 back to back")
+def small(release_1_3=False):
+    if release_1_3:
+        case = Case("small_1_3", 4, "the small case with release 1.3's tie rule", release_1_3=True)
+    else:
+        case = Case("small", 4, "N = 1 to 5 back to back")
     settings = [(0x0000, 0x0100, 0, 0), (0x0380, 0x00C0, 3, 1), (0x0100, 0x0120, 15, 2),
                 (0x0050, 0x0080, 12, 3), (0x0A00, 0x00E0, 8, 0)]
     for lines, (t0, step, shift, delay_set) in enumerate(settings, 1):
         output = case.volume(model.Config(lines, t0, step, shift, delay_set, random_weights(case.rng)))
         print(f"  small N = {lines}: {saturated(output)} saturated voxels")
-    case.write()
+    return case.write()
 
 
 def regs():
@@ -246,11 +260,14 @@ def regs():
     case.volume(model.Config(2, 0x0200, 0x0100, 9, 1, random_weights(case.rng)))
     case.volume(model.Config(2, 0x0080, 0x0110, 9, 1, random_weights(case.rng)))
     case.volume(model.Config(1, 0x0300, 0x00F0, 9, 2, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
-def r1_position():
-    case = Case("r1_position", 6, "T0 = 0, records ending exactly at z = 63, STEP 0, requests passed while waiting")
+def r1_position(release_1_3=False):
+    if release_1_3:
+        case = Case("r1_position_1_3", 6, "the r1_position case with release 1.3's tie rule", release_1_3=True)
+    else:
+        case = Case("r1_position", 6, "T0 = 0, records ending exactly at z = 63, STEP 0, requests passed while waiting")
     zero = [[0] * model.DEPTHS for _ in range(6)]
     put_set(case.tables, 2, zero, case.rng)
     put_set(case.tables, 0, water_path_delays(0x00F0, ONE), case.rng)
@@ -266,7 +283,7 @@ def r1_position():
     # Leave requests waiting for a grant in rows other than the center when the head passes them
     put_set(case.tables, 3, steep_delays((10, 0, 12, 14, 14, 0), (0, 12, 36, 28, 28, 20)), case.rng)
     case.volume(model.Config(4, 0x0280, 0x0020, 9, 3, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def r2_jump():
@@ -291,33 +308,33 @@ def r2_jump():
     # Pass words whose requests still wait for a grant
     put_set(case.tables, 2, steep_delays((14, 14, 10, 14, 10, 0), (20, 20, 20, 20, 28, 28)), case.rng)
     case.volume(model.Config(4, 0x0300, 0x0010, 9, 2, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def r3_outstall():
     case = Case("r3_outstall", 8, "vox_ready low at every phase of a column")
     put_set(case.tables, 1, water_path_delays(0x0200, ONE), case.rng)
     case.volume(model.Config(2, 0x0200, ONE, 9, 1, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def reset_core():
     case = Case("reset_core", 9, "core reset in traffic and in table writes")
     put_set(case.tables, 0, water_path_delays(0x0200, ONE), case.rng)
     case.volume(model.Config(2, 0x0200, ONE, 9, 0, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def reset_reg():
     case = Case("reset_reg", 10, "register port reset while the engine runs")
     case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def reset_both():
     case = Case("reset_both", 11, "both resets from a random state")
     case.volume(model.Config(1, 0x0100, ONE, 9, 3, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def held():
@@ -330,7 +347,7 @@ def held():
     put_set(case.tables, 1, delays, case.rng)
     case.volume(model.Config(1, 0x0100, ONE, 9, 1, random_weights(case.rng)))
     case.volume(model.Config(1, 0x0100, ONE, 9, 2, random_weights(case.rng)))
-    case.write()
+    return case.write()
 
 
 def gate_value(start, end):
@@ -385,9 +402,11 @@ def tie_profiles(rng, start, end):
     return columns
 
 
-def gate(rehearsal=False):
+def gate(rehearsal=False, release_1_3=False):
     if rehearsal:
         case = Case("rehearsal_gate", 13, "the gate case with the rehearsal's tie rule and GATE reset", rehearsal=True)
+    elif release_1_3:
+        case = Case("gate_1_3", 13, "the gate case with release 1.3's tie rule", release_1_3=True)
     else:
         case = Case("gate", 13, "the depth gate of the column peak")
     no_delay = 3
@@ -424,7 +443,7 @@ def gate(rehearsal=False):
     words = profile_words(tie_profiles(case.rng, start, end))
     output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), words, gate=gate_value(start, end))
     depths = [(word >> 16) & 0x3F for word in output[32::33]]
-    if rehearsal:
+    if rehearsal or release_1_3:
         assert depths.count(end) >= 16 and depths.count(start) == 0, depths
     else:
         assert depths.count(start) >= 16 and depths.count(end) == 4, depths
@@ -432,7 +451,7 @@ def gate(rehearsal=False):
     # A GATE write while busy is dropped, and the gate before it stays for the next volume too
     case.volume(model.Config(1, 0x0080, 0x00E0, 9, 1, random_weights(case.rng)), gate=gate_value(5, 58), busy=True)
     case.volume(model.Config(1, 0x0180, 0x00A0, 9, 2, random_weights(case.rng)), gate=gate_value(5, 58), kept=True)
-    case.write()
+    return case.write()
 
 
 def rehearsal_profiles(rng, depth_zero_wins):
@@ -487,15 +506,214 @@ def rehearsal():
 
     # Random data and tables for the stall flag, long enough for every stall trial
     case.volume(model.Config(4, 0x0100, ONE, 9, 1, random_weights(case.rng)))
-    case.write()
+    return case.write()
+
+
+def peak_column(rng, peaks, spread=40, level_at=None):
+    """Samples of one column: random ones within +-spread, and the given samples at their depths."""
+    samples = [rng.randint(-spread, spread) for _ in range(model.SAMPLES)]
+    for depth, value in peaks.items():
+        samples[depth] = value
+    return samples
+
+
+def signed(rng, level):
+    return rng.choice((-1, 1)) * level
+
+
+def peak_depths(output):
+    return [(word >> 16) & 0x3F for word in output[32::33]]
+
+
+def peak_magnitudes(output):
+    return [word & 0xFFFF for word in output[32::33]]
+
+
+def tie_columns(rng, lines):
+    """Columns whose largest magnitude occurs at several depths, for a gate over all 64 depths.
+
+    With class 0 alone, W0 = 16, SHIFT 0, T0 0, STEP 1.0 and no extra delay, Q(z) is 256 S(z), so
+    a sample of -128 gives -32768 exactly. Returns the columns and the depth that must win each.
+    """
+    columns, winners = [], []
+    for x in range(lines * model.POSITIONS):
+        kind = x % 8
+        level = rng.randint(60, 127)
+        if kind == 0:
+            depths = sorted(rng.sample(range(64), rng.randint(3, 5)))
+            peaks = {depth: signed(rng, level) for depth in depths}
+            peaks[depths[0]], peaks[depths[-1]] = -level, level
+        elif kind == 1:
+            depths = sorted(rng.sample(range(64), rng.randint(2, 4)))
+            peaks = {depth: -128 for depth in depths}
+            peaks.update({depth: 127 for depth in rng.sample(range(64), 3) if depth not in depths})
+        elif kind == 2:
+            depths = list(range(64))
+            peaks = {depth: signed(rng, level) for depth in depths}
+        elif kind == 3:
+            depths = list(range(64))
+            peaks = {depth: 0 for depth in depths}
+        elif kind == 4:
+            depths = [0] + sorted(rng.sample(range(1, 64), 2))
+            peaks = {depth: signed(rng, level) for depth in depths}
+        elif kind == 5:
+            first = rng.randrange(63)
+            depths = [first, first + 1]
+            peaks = {first: level, first + 1: -level}
+        elif kind == 6:
+            depths = [62, 63]
+            peaks = {62: -level, 63: level}
+        else:
+            depths = [rng.randrange(64)]
+            peaks = {depths[0]: signed(rng, level)}
+        columns.append(peak_column(rng, peaks, spread=min(level - 1, 59)))
+        winners.append(depths[-1])
+    return columns, winners
+
+
+def saturated_columns(rng):
+    """Columns for W0 = 255, where Q(z) = 4080 S(z) saturates at |S| >= 9 and is exact below.
+
+    Returns the columns and the depth that must win each.
+    """
+    columns, winners = [], []
+    for x in range(model.POSITIONS):
+        kind = x % 4
+        if kind == 0:
+            # Positive saturation at several depths ties at 0x7FFF
+            depths = sorted(rng.sample(range(64), 4))
+            peaks = {depth: rng.randint(9, 127) for depth in depths}
+        elif kind == 1:
+            # -32768 beats 32767, and ties with itself
+            depths = sorted(rng.sample(range(64), 3))
+            peaks = {depth: rng.randint(9, 127) for depth in rng.sample(range(64), 6)}
+            peaks.update({depth: rng.randint(-128, -9) for depth in depths})
+        elif kind == 2:
+            # -32640 and 32640 tie below saturation
+            depths = sorted(rng.sample(range(64), 3))
+            peaks = {depth: signed(rng, 8) for depth in depths}
+        else:
+            depths = [rng.randrange(64)]
+            peaks = {depths[0]: -8}
+        columns.append(peak_column(rng, peaks, spread=7))
+        winners.append(depths[-1])
+    return columns, winners
+
+
+def peak_ties():
+    case = Case("peak_ties", 15, "release 1.3: ties of the column peak keep the larger depth", release_1_3=True)
+    no_delay = 3
+    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+
+    # Ties over all 64 depths, -32768 among them
+    columns, winners = tie_columns(case.rng, 2)
+    output = case.volume(model.Config(2, 0x0000, ONE, 0, no_delay, [16, 0, 0, 0, 0, 0, 0]), profile_words(columns),
+                         gate=gate_value(0, 63))
+    assert peak_depths(output) == winners, (peak_depths(output), winners)
+    assert peak_magnitudes(output).count(0x8000) == 8 and peak_magnitudes(output).count(0) == 8
+    full = [(word >> 16) & 0x3F for word in full_peaks(output)]
+    print(f"  peak_ties: {sum(1 for old, new in zip(full, winners) if old != new)} of 64 peaks move to a larger depth")
+
+    # Saturated voxels tie at 0x7FFF and 0x8000
+    columns, winners = saturated_columns(case.rng)
+    output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, [255, 0, 0, 0, 0, 0, 0]), profile_words(columns),
+                         gate=gate_value(0, 63))
+    assert peak_depths(output) == winners, (peak_depths(output), winners)
+    assert set(peak_magnitudes(output)[0::4]) == {0x7FFF} and set(peak_magnitudes(output)[1::4]) == {0x8000}
+    assert set(peak_magnitudes(output)[2::4]) == {32640}
+    return case.write()
+
+
+def edge_columns(rng, start, end):
+    """Columns with ties at START and END of the gate, and equal or larger magnitudes just outside it.
+
+    Q(z) is 256 S(z) as in tie_columns. Returns the columns and the depth that must win each.
+    """
+    before, after = start - 1 if start > 0 else None, end + 1 if end < 63 else None
+    columns, winners = [], []
+    for x in range(model.POSITIONS):
+        kind = x % 8
+        level = rng.randint(60, 126)
+        outside = {}
+        if kind == 0:
+            peaks, winner = {start: signed(rng, level), end: signed(rng, level)}, end
+        elif kind == 1:
+            peaks, winner = {start: signed(rng, level)}, start
+            outside = {before: signed(rng, level)}
+        elif kind == 2:
+            peaks, winner = {end: signed(rng, level)}, end
+            outside = {after: signed(rng, level)}
+        elif kind == 3:
+            peaks, winner = {start: -128, end: -128}, end
+            outside = {before: -128, after: -128}
+        elif kind == 4:
+            peaks, winner = {depth: signed(rng, level) for depth in range(64)}, end
+        elif kind == 5:
+            peaks, winner = {depth: 0 for depth in range(64)}, end
+        elif kind == 6:
+            peaks, winner = {start: level, min(start + 1, end): -level}, min(start + 1, end)
+            outside = {before: level + 1}
+        else:
+            peaks, winner = {max(end - 1, start): -level, end: level}, end
+            outside = {after: -(level + 1)}
+        peaks.update({depth: value for depth, value in outside.items() if depth is not None})
+        spread = 0 if kind == 5 else level - 1
+        columns.append(peak_column(rng, peaks, spread=spread))
+        winners.append(winner)
+    return columns, winners
+
+
+def peak_tie_edges():
+    case = Case("peak_tie_edges", 16, "release 1.3: peak ties at START and END of the gate", release_1_3=True)
+    no_delay = 3
+    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+    center = [16, 0, 0, 0, 0, 0, 0]
+
+    # Gates inside the column, across all of it, at both ends of it, and of one depth
+    for start, end in ((10, 40), (0, 63), (0, 1), (62, 63), (37, 37)):
+        columns, winners = edge_columns(case.rng, start, end)
+        output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), profile_words(columns),
+                             gate=gate_value(start, end))
+        assert peak_depths(output) == winners, (start, end, peak_depths(output), winners)
+        if start < end:
+            assert peak_depths(output).count(end) >= 16, (start, end)
+        print(f"  peak_tie_edges {start} to {end}: {peak_depths(output).count(end)} of 32 peaks at END")
+
+    # An empty gate, with zero and tied voxels at its START and END, still gives peak words of 0
+    columns, _ = edge_columns(case.rng, 41, 40)
+    output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), profile_words(columns),
+                         gate=gate_value(41, 40))
+    assert all(word == 0 for word in output[32::33])
+    return case.write()
+
+
+def stall():
+    case = Case("stall", 17, "release 1.3: random data for the STALL trials", release_1_3=True)
+    case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng)))
+    return case.write()
+
+
+# Cases whose words release 1.3's tie rule changes, written again with it for the release 1.3 bench
+RELEASE_1_3_COPIES = {"small": small, "r1_position": r1_position, "gate": gate}
 
 
 def main():
+    changed = []
     for make in (workload, slope125, backpressure, small, regs, r1_position, r2_jump, r3_outstall,
                  reset_core, reset_reg, reset_both, held, gate):
-        make()
+        case = make()
+        if case.ties_changed:
+            changed.append(case.name)
     gate(rehearsal=True)
     rehearsal()
+
+    # Release 1.3 plays every other case of release 1.2 as it is
+    assert sorted(changed) == sorted(RELEASE_1_3_COPIES), changed
+    for make in RELEASE_1_3_COPIES.values():
+        make(release_1_3=True)
+    peak_ties()
+    peak_tie_edges()
+    stall()
     total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
     print(f"cases: {total / 1e6:.2f} MB in {CASES.relative_to(ROOT)}")
 
