@@ -61,13 +61,14 @@
       "+test=workload",
       "+test=slope125",
       "+test=backpressure",
+      "+test=small",
       "+test=regs",
+      "+test=r1_position",
       "+test=r2_jump",
       "+test=r3_outstall",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=held",
       "+test=gate"
     ]
   },
