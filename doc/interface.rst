@@ -221,8 +221,9 @@ y+3 and holds the 32 columns x = 0 to 31 in order. A column is 33 words:
 
 The peak word holds the largest magnitude of Q over the column's voxels whose depth lies in the
 depth gate, START ≤ z ≤ END (register GATE), as an unsigned 16-bit value (the magnitude of −32768
-reads 0x8000), and the smallest depth z in the gate at which it occurs. When START > END no depth
-is in the gate and the peak word is 0. The gate selects only the peak, so the voxel words do not
+reads 0x8000), and the largest depth z in the gate at which it occurs. A column whose magnitudes
+in the gate are all equal, all zero for example, therefore gives depth END. When START > END no
+depth is in the gate and the peak word is 0. The gate selects only the peak, so the voxel words do not
 depend on it. At its reset value (START 0, END 63) the gate holds all 64 depths. One volume gives
 1056N words.
 
@@ -258,8 +259,8 @@ effect. Reset values apply after a core reset.
    * - 0x201
      - STATUS
      - 0
-     - Bit 0 BUSY (read only). Bit 1 DONE, bit 2 DROPPED, bit 3 HELD, each sticky and cleared by
-       writing 1.
+     - Bit 0 BUSY (read only). Bits 1 to 4 are sticky flags, each cleared by writing 1 to it (see
+       the table below).
    * - 0x202
      - N
      - 0
@@ -290,8 +291,40 @@ effect. Reset values apply after a core reset.
      - Bits 5:0 START, bits 13:8 END, the first and last depth of the peak's depth gate.
 
 Other addresses from 0x20F to 0x3FF read as 0 and ignore writes. Every access is acknowledged.
+
+A flag of STATUS is set by its event and stays set until you write 1 to its bit. Writing 0, or 1
+to another bit, leaves it as it is. Every flag reads 0 after a core reset, and the register port
+reset leaves them as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 0
+     - BUSY
+     - A volume runs (read only, see Engine states).
+   * - 1
+     - DONE
+     - The last word of a volume has been taken, or START was written with N = 0.
+   * - 2
+     - DROPPED
+     - A write was dropped because the engine was busy.
+   * - 3
+     - HELD
+     - The engine used a held class time.
+   * - 4
+     - STALL
+     - At a rising edge of ``clk_core`` ``vox_valid`` was high and ``vox_ready`` low, so a word
+       was offered and not taken. ``vox_ready`` low while no word is offered does not set it.
+
 Release 1.0 of the block has no GATE register. It reads 0x20E as 0 and always takes the peak over
-all 64 depths, which equals release 1.1 with GATE at its reset value.
+all 64 depths, which equals release 1.1 with GATE at its reset value. Release 1.3 changes two
+rules of release 1.2. A peak tie now keeps the largest depth in the gate, where releases 1.0 to
+1.2 keep the smallest, and STALL is new. In releases 1.0 to 1.2 bit 4 of STATUS reads 0 and
+writing it has no effect.
 
 Engine states
 ~~~~~~~~~~~~~
@@ -315,8 +348,9 @@ Accesses that meet
 - Reads are always allowed. A table read while busy returns the stored word. The host and the
   delay generator use different ports of a table macro, and the host cannot write while the
   delay generator reads, so a read never meets a write.
-- When the engine sets a STATUS flag in the same cycle as a write of 1 clears it, the flag stays
-  set.
+- When the engine sets a STATUS flag in the same ``clk_core`` cycle as a write of 1 clears it,
+  the flag stays set. A read of STATUS returns the flags as they stand at the start of the cycle
+  in which it is made, so an event in that cycle shows from the next read on.
 - The fill of line banks and the aperture reads never meet on a bank: the bank that fills holds
   no line that the current output line reads.
 - Back-pressure on either stream only delays words. Output words come in the order above
@@ -334,7 +368,10 @@ The register port is a four-phase handshake on ``clk_reg``:
 4. The engine lowers ``reg_ack``. You may raise ``reg_req`` for the next access at any edge after
    ``reg_ack`` has fallen.
 
-An access takes about 5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
+An access takes about 5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. The engine makes an
+access to a register (0x200 and up) in one ``clk_core`` cycle. Requests raised at the same phase
+of ``clk_reg`` against ``clk_core`` are made the same number of ``clk_core`` cycles after the
+request, whether they read or write and whichever register they address.
 
 Resets
 ------
