@@ -112,23 +112,29 @@ include tools/equivalence.mk
 
 # Tests: the model, the cases, and the sign-off function checks of the bench
 # Mutants and coverage run from the first landing whose bench passes.
-# Release 1.1 is tested in full on its patched sources, and the 1.0 bench still on the 1.0 RTL.
-# The focused mutant draw of the 1.1 logic takes about two minutes at 4 threads, so it runs here too.
+# Release 1.3 is tested in full on its patched sources, the 1.2 bench still on the 1.1 sources and
+# the 1.0 bench on the 1.0 RTL. The focused mutant draws of the 1.1 and 1.3 logic take about two
+# minutes each at 4 threads, so they run here too.
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: test test-model test-bench test-bench-1.0
-test: test-model test-bench test-bench-1.0 mutants-focus
+.PHONY: test test-model test-bench test-bench-1.2 test-bench-1.0
+test: test-model test-bench test-bench-1.2 test-bench-1.0 mutants-focus mutants-focus-1.3
 test-model:
 	python3 tests/test_model.py
 	python3 model/saft_model.py $(sort $(wildcard tests/cases/*/))
-test-bench: eco-src
+test-bench: metal-src
 	$(SIGNOFF) run signoff/saft.toml --only $(TEST_CHECKS) -j $(THREADS) --out build/signoff/test
+test-bench-1.2: eco-src
+	$(SIGNOFF) run signoff/saft_1_2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_1_2
 test-bench-1.0:
 	$(SIGNOFF) run signoff/saft_1_0.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_1_0
 
-# Mutants drawn from the register file and the output unit alone, which release 1.1 changes
-.PHONY: mutants-focus
+# Mutants drawn from the register file, the output unit and the top alone, which releases 1.1 and
+# 1.3 change
+.PHONY: mutants-focus mutants-focus-1.3
 mutants-focus: eco-src
 	$(SIGNOFF) run signoff/saft_mutants_focus.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants_focus
+mutants-focus-1.3: metal-src
+	$(SIGNOFF) run signoff/saft_mutants_1_3.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants_focus_1_3
 
 # Later stages, each in a make fragment of its own
 include $(sort $(wildcard make/*.mk))
