@@ -23,3 +23,42 @@ test-vox-wait-bad: eco-src
 	else \
 	  echo "the testbench gave no verdict on the copy whose vox_valid waits for vox_ready"; exit 1; \
 	fi
+
+# Release 1.3 bench on faulty copies of the release 1.3 RTL
+# $(call bench_bad,FOLDER,RUN,MESSAGE,FAULT): the run must fail with the message
+define bench_bad
+$(SIMULATE_FOUR_STATE) -f $(1)/files.f --top saft_tb +test=$(2) +period_ns=12.2 > $(1)/simulation.log 2>&1 || true
+@if grep -q 'BENCH PASS' $(1)/simulation.log; then \
+  echo "the testbench passed a copy $(4)"; exit 1; \
+elif grep -q '$(3)' $(1)/simulation.log; then \
+  grep '^ERROR' $(1)/simulation.log | head -n 4; \
+  echo "the testbench failed the copy $(4), as it must"; \
+else \
+  echo "the testbench gave no verdict on the copy $(4)"; exit 1; \
+fi
+endef
+
+.PHONY: test-tie-bad test-stall-clear-bad
+test: test-tie-bad test-stall-clear-bad
+
+TIE_BAD := $(BENCH_BAD_DIR)/tie
+STALL_CLEAR_BAD := $(BENCH_BAD_DIR)/stall-clear
+
+# Peak compare back to release 1.2's, so that a tie keeps the smaller depth
+test-tie-bad: metal-src
+	@mkdir -p $(TIE_BAD)
+	sed 's/magnitude >= peak_magnitude/magnitude > peak_magnitude/' $(METAL_SRC)/rtl/saft_output.sv > $(TIE_BAD)/saft_output.sv
+	test $$(grep -c 'magnitude > peak_magnitude' $(TIE_BAD)/saft_output.sv) -eq 1
+	printf '%s\n' $(filter-out $(METAL_SRC)/rtl/saft_output.sv,$(METAL_RTL)) $(TIE_BAD)/saft_output.sv \
+	  $(sort $(wildcard tb/models/*.v)) $(METAL_SRC)/tb/saft_tb.sv > $(TIE_BAD)/files.f
+	$(call bench_bad,$(TIE_BAD),peak_ties,peak word,whose peak tie keeps the smaller depth)
+
+# A write of 1 to STALL that wins over a stall in its own cycle
+test-stall-clear-bad: metal-src
+	@mkdir -p $(STALL_CLEAR_BAD)
+	sed 's/stall_flag <= stall_event || (stall_flag && \(!(.*)\));/stall_flag <= (stall_event || stall_flag) \&\& \1;/' \
+	  $(METAL_SRC)/rtl/saft_regs.sv > $(STALL_CLEAR_BAD)/saft_regs.sv
+	test $$(grep -c 'stall_flag <= (stall_event || stall_flag) && !(write_status' $(STALL_CLEAR_BAD)/saft_regs.sv) -eq 1
+	printf '%s\n' $(filter-out $(METAL_SRC)/rtl/saft_regs.sv,$(METAL_RTL)) $(STALL_CLEAR_BAD)/saft_regs.sv \
+	  $(sort $(wildcard tb/models/*.v)) $(METAL_SRC)/tb/saft_tb.sv > $(STALL_CLEAR_BAD)/files.f
+	$(call bench_bad,$(STALL_CLEAR_BAD),stall,was lost: STALL reads 0,whose clear of STALL wins over a stall in its cycle)
