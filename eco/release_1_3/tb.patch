@@ -133,7 +133,19 @@
        #(DRIVE_NS);
        reg_req = 1'b0;
        waited = 0;
-@@ -561,8 +627,22 @@
+@@ -545,9 +611,10 @@
+     end
+   endtask
+ 
++  // Reads drive ones on reg_wdata, which a read must ignore, so that a read taken as a write shows
+   task automatic reg_read_word(input logic [9:0] address, output logic [31:0] data);
+     bit acked;
+-    reg_access(1'b0, address, 32'h0, data, acked);
++    reg_access(1'b0, address, 32'hFFFF_FFFF, data, acked);
+     if (!acked) begin
+       fail($sformatf("read of %03h was not acknowledged", address));
+     end
+@@ -561,8 +628,22 @@
      end
    endtask
  
@@ -157,7 +169,7 @@
    endtask
  
    // register port protocol and reset monitors
-@@ -573,7 +653,6 @@
+@@ -573,7 +654,6 @@
    bit write_before = 1'b0;
    int core_fall_edges = 0;
    int core_rise_edges = -1;
@@ -165,7 +177,7 @@
    bit core_window = 1'b1;
    bit core_window_before = 1'b1;
    int reg_edges_since_core_fall = 0;
-@@ -844,7 +923,11 @@
+@@ -844,7 +924,11 @@
  
    task automatic check_reset_values(input string what);
      for (int address = int'(ADDR_CTRL); address <= int'(ADDR_W6); address++) begin
@@ -178,7 +190,7 @@
      end
      reg_expect(ADDR_GATE, GATE_RESET, what);
    endtask
-@@ -880,6 +963,7 @@
+@@ -880,6 +964,7 @@
  
    task automatic start_volume(input int volume, input int expected_base, input int word_count);
      logic [31:0] status;
@@ -186,7 +198,7 @@
      arm_streams(volume, expected_base, word_count);
      ain_closed = 1'b0;
      ain_low_required = 1'b0;
-@@ -887,7 +971,8 @@
+@@ -887,7 +972,8 @@
      vox_low_required = 1'b0;
      vox_hold_waived = 1'b0;
      reg_write_word(ADDR_CTRL, CTRL_START);
@@ -196,7 +208,7 @@
      if (volume_lines(volume) > 0 && !status[0]) begin
        fail($sformatf("STATUS reads %08h after START, BUSY expected", status));
      end
-@@ -924,15 +1009,17 @@
+@@ -924,15 +1010,17 @@
  
    task automatic finish_volume(input int volume, input bit held, input bit dropped, input int slowdown);
      logic [31:0] status;
@@ -218,7 +230,7 @@
      end
      note($sformatf("volume %0d done: N = %0d, %0d words checked, %0d mismatches, STATUS %08h, line cycles up to %0d",
                     volume, volume_lines(volume), sink_index, mismatches, status, line_cycles(volume_lines(volume))));
-@@ -1058,7 +1145,7 @@
+@@ -1058,7 +1146,7 @@
              total = -32768;
            end
            voxels[z] = int'(total);
@@ -227,7 +239,7 @@
              best = voxels[z] < 0 ? -voxels[z] : voxels[z];
              depth = z;
            end
-@@ -1128,7 +1215,7 @@
+@@ -1128,7 +1216,7 @@
  
    task automatic run_small();
      note("small: volumes of N = 1, 2, 3, 4 and 5 back to back; checks raster and line edges, word counts, BUSY and DONE");
@@ -236,7 +248,7 @@
      for (int volume = 0; volume < volume_count; volume++) begin
        run_volume(volume, 1);
      end
-@@ -1287,12 +1374,13 @@
+@@ -1287,12 +1375,13 @@
      status_expect(32'h0, "after START with ABORT while busy");
      release_streams();
      run_volume(2, 1);
@@ -251,7 +263,7 @@
      for (int volume = 0; volume < volume_count; volume++) begin
        run_volume(volume, 2);
      end
-@@ -1347,14 +1435,16 @@
+@@ -1347,14 +1436,16 @@
  
    task automatic run_held();
      logic [31:0] status;
@@ -270,7 +282,7 @@
        fail($sformatf("STATUS reads %08h halfway through the volume, expected BUSY and HELD", status));
      end
      reg_write_word(ADDR_STATUS, STATUS_HELD);
-@@ -1365,10 +1455,10 @@
+@@ -1365,10 +1456,10 @@
  
    task automatic run_gate();
      logic [31:0] patterns [5] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0000_C0C0, 32'h0000_0000};
@@ -283,7 +295,7 @@
      check_reset_values("after reset");
      for (int volume = 0; volume < volume_count; volume++) begin
        note($sformatf("gate: volume %0d, GATE %04h%s", volume, volume_gate(volume),
-@@ -1404,6 +1494,280 @@
+@@ -1404,6 +1495,315 @@
      wait_core_out_of_reset();
      check_reset_values("after a core reset");
      run_volume(0, 1);
@@ -544,7 +556,42 @@
 +      fail("the volume ended before the STALL trials did");
 +    end
 +
++    // The last word held: the engine stays busy until it is taken
++    // Let the words through one edge at a time, so that the stop lands exactly on the last word.
++    wait_words(sink_count - 40, 20000);
++    between_edges();
++    sink_stop = 1'b1;
++    repeat (50) @(posedge clk_core);
++    while (sink_index < sink_count - 1) begin
++      between_edges();
++      sink_stop = 1'b0;
++      @(posedge clk_core);
++      #(DRIVE_NS + 0.5);
++      sink_stop = 1'b1;
++      repeat (2) @(posedge clk_core);
++    end
++    repeat (50) @(posedge clk_core);
++    if (sink_index != sink_count - 1) begin
++      fail($sformatf("the last word was not held: %0d of %0d words taken", sink_index, sink_count));
++    end
++    stall_expect(STATUS_BUSY, 1'b1, "the last word of the volume offered and not taken");
++    between_edges();
++    sink_stop = 1'b0;
++    finish_volume(0, (field(0, FIELD_FLAGS) & FLAG_HELD) != 0, 1'b0, 1);
++
++    // START as the last access until the volume has ended: the engine must not start again
++    note("stall: the volume again with no register access from START until 200 cycles after its last word");
++    configure(0);
++    arm_streams(0, field(0, FIELD_EXPECTED_BASE), field(0, FIELD_EXPECTED_WORDS));
++    reg_write_word(ADDR_CTRL, CTRL_START);
++    wait_words(sink_count, volume_cycles(0, 1));
++    repeat (200) @(posedge clk_core);
++    finish_volume(0, (field(0, FIELD_FLAGS) & FLAG_HELD) != 0, 1'b0, 1);
++
 +    // The core reset clears STALL, even while every cycle is a stall
++    configure(0);
++    start_volume(0, field(0, FIELD_EXPECTED_BASE), field(0, FIELD_EXPECTED_WORDS));
++    wait_words(300, 20000);
 +    note("stall: a core reset during a stall");
 +    between_edges();
 +    sink_stop = 1'b1;
@@ -564,7 +611,7 @@
    endtask
  
    // core reset in traffic
-@@ -1719,6 +2083,8 @@
+@@ -1719,6 +2119,8 @@
        "reset_both": run_reset_both();
        "held": run_held();
        "gate": run_gate();
