@@ -16,23 +16,25 @@ exact word stream of the voxel port and the HELD flag that the volume leaves. It
 sections Travel time, Interpolation and sum, and Output stream of the interface specification
 step by step: the held class times, the 4-bit interpolation, the weighted 26-bit sum, rounding half
 up, saturation, and the peak word over the depths of the gate (register GATE) with the smaller
-depth on a tie. It is plain Python 3 with the standard library.
+depth on a tie, or the larger one for release 1.3 (see Release 1.3 testbench). It is plain Python 3
+with the standard library.
 
 ``tests/test_model.py`` holds hand-worked checks of the model: interpolation at the ends of the
 sample range, rounding of negative halves, saturation at both limits, the peak tie and the peak of
 -32768, the table field layout, a held time, single voxels worked out by hand, and the depth gate
 (reset value, a peak left out, one depth, depth 63, START > END, ties at both ends of the gate, the
-field mask and the flag bits of the case files), and the rehearsal option (see Rehearsal
-testbench). You run it with ``python3 tests/test_model.py`` (or with pytest), and it ends with a
-line such as ``24 passed, 0 failed``.
+field mask and the flag bits of the case files), the rehearsal option (see Rehearsal testbench)
+and release 1.3's tie rule. You run it with ``python3 tests/test_model.py`` (or with pytest), and
+it ends with a line such as ``28 passed, 0 failed``.
 
 Test cases
 ----------
 
-``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run, and two
-folders for the rehearsal (``rehearsal`` and ``rehearsal_gate``). Each folder
-holds four files that the testbench reads with ``$readmemh``. Each file starts with a comment line
-that says it was generated and by what. The cases take about 1.6 MB.
+``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run, two
+folders for the rehearsal (``rehearsal`` and ``rehearsal_gate``) and six for release 1.3 (see
+Release 1.3 testbench). Each folder holds four files that the testbench reads with
+``$readmemh``. Each file starts with a comment line that says it was generated and by what. The
+cases take about 2.3 MB.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +78,9 @@ that says it was generated and by what. The cases take about 1.6 MB.
      - The expected words follow the rehearsal (a tie keeps the larger depth). With bit 4 and
        without bit 3, GATE must hold the rehearsal's reset value 0x0000_3F01. Without bits 3 and 4
        the volume still runs with GATE at 0x0000_3F00, all 64 depths.
+   * - 7
+     - The expected words follow release 1.3 (a tie keeps the larger depth). GATE keeps its reset
+       value 0x0000_3F00.
 
 After you change the model or a case, regenerate the cases with ``python3 model/make_cases.py``
 and check them with ``python3 model/saft_model.py tests/cases/*/``, which recomputes every volume
@@ -731,9 +736,10 @@ seven runs pass there, since a write of 0x0000_3F00 to 0x20E has no effect on re
 What is not covered
 -------------------
 
-- A STATUS flag set by the engine in the same cycle as a write of 1 clears it is tested on the
-  register file alone, not through the ports of the engine. The signoff command's coverage and
-  mutants checks do not run that testbench.
+- In releases 1.0 to 1.2 a STATUS flag set by the engine in the same cycle as a write of 1 clears
+  it is tested on the register file alone, not through the ports of the engine. The signoff
+  command's coverage and mutants checks do not run that testbench. Release 1.3 checks it for
+  STALL through the ports (see Release 1.3 testbench).
 - The allowance of one more edge when a synchronizer's first stage misses a reset pin change is
   not exercised, since the pins change away from the clock edges.
 - Test mode and scan shift are not simulated by this testbench. ``test_mode`` and ``scan_en``
@@ -935,3 +941,312 @@ gate on GATE's reset value (0x0000_3F00 read, 0x0000_3F01 expected) and on the p
 ties, and r3_outstall and backpressure on STATUS, which reads DONE without STALL after volumes
 with stalls. Held passes there, since no tie, reset value or stall enters it. The coverage and
 mutants checks were not run on the rehearsal.
+
+Release 1.3 testbench
+---------------------
+
+Release 1.3 changes two rules of the interface specification. A peak tie keeps the largest depth
+in the gate, and STATUS bit 4 (STALL) records every ``clk_core`` edge at which a voxel word was
+offered and not taken. Its RTL is the 1.1 RTL with ``eco/release_1_3/peak_tie.patch`` and
+``eco/release_1_3/stall.patch`` applied, and its testbench is ``tb/saft_tb.sv`` with
+``eco/tb.patch`` and then ``eco/release_1_3/tb.patch``. ``make metal-src`` writes both to
+``build/metal/src``, and ``eco/release_1_3/design.json`` describes that copy for
+``signoff/saft.toml``. The testbench was written from the interface specification, not from the
+patches.
+
+``eco/release_1_3/design.json`` lists the twelve runs of release 1.2. The signoff command takes
+twelve at most, so the new checks run inside two of them: gate also plays the tie cases, and regs
+ends with the STALL checks. You can run either part alone with ``+test=peak_ties`` or
+``+test=stall``.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+Flag bit 7 of a case volume selects release 1.3's tie rule in the model
+(``run_volume(..., larger_depth=True)``). Every release 1.2 and rehearsal case checks as before.
+STALL depends on the timing of ``vox_ready``, so the model leaves it to the testbench, as it
+leaves every STATUS flag but HELD. ``model/make_cases.py`` counts for every release 1.2 case the
+peak words that the new rule changes. Only small (102 words), r1_position (129) and gate (28)
+have such words, and the generator stops if another case gains one. Release 1.3 plays copies of
+these three with its own expected words and every other case as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Contents
+   * - ``peak_ties``
+     - Class 0 alone with W0 = 16, so Q(z) = 256 S(z) and a sample of -128 gives -32768 exactly.
+       Volume 0 (N = 2, gate 0 to 63) holds, in turn, three to five equal magnitudes of either
+       sign, two to four depths of -32768 beside 32512, constant columns, silent columns, ties
+       with depth 0, adjacent ties, ties at depths 62 and 63, and single peaks. Volume 1 has
+       W0 = 255, where positive voxels tie at 0x7FFF, -32768 wins over them and ties with
+       itself, and ±32640 tie below saturation. 56 of the 64 peaks of volume 0 move to a larger
+       depth.
+   * - ``peak_tie_edges``
+     - Gates 10 to 40, 0 to 63, 0 to 1, 62 to 63 and 37 to 37, each with ties at START and END,
+       at START alone and at END alone with equal magnitudes just outside, -32768 at both ends
+       and just outside them, constant and silent columns, and larger magnitudes just outside.
+       A last volume has an empty gate (41 to 40) over the same kinds of columns, and every peak
+       word must be 0.
+   * - ``stall``
+     - Random data, N = 3, for the STALL checks.
+   * - ``small_1_3``, ``r1_position_1_3``, ``gate_1_3``
+     - The release 1.2 cases from the same seeds, with release 1.3's expected words.
+
+STALL in every run
+~~~~~~~~~~~~~~~~~~
+
+The testbench records each ``clk_core`` edge with ``vox_valid`` high and ``vox_ready`` low, and
+every STATUS read expects STALL from them. The flag must read 1 after a stall edge that came
+before the read's request, unless a write of 1 to bit 4 came between. It must read 0 when no
+stall edge came since such a write, or since the core reset. The clear's own cycle is not seen at
+the ports, so a stall edge while a write of 1 is in flight leaves the flag open until the next
+read, which then settles it. A volume with ``vox_ready`` high throughout must therefore end with
+STALL clear, and one with stalls with it set. The testbench clears STALL with the other flags
+after each volume, and its reads drive ones on ``reg_wdata``, so a read taken as a write clears
+flags and fails.
+
+The stall checks
+~~~~~~~~~~~~~~~~
+
+The run regs, or stall alone, plays these steps after the register checks of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - What it checks
+   * - no word offered
+     - ``vox_ready`` held low for 400 cycles while idle. STATUS reads 0 during it.
+   * - ``vox_ready`` high
+     - 300 words of the volume with no stall edge. STATUS reads BUSY alone.
+   * - one stall edge
+     - ``vox_ready`` lowered for one cycle every five until one edge meets an offered word.
+       STATUS reads BUSY and STALL.
+   * - writes that keep it
+     - Writes of 0 and of every STATUS bit but bit 4 to STATUS, N written while busy (DROPPED
+       set, N unchanged), DROPPED cleared, START while busy, and a register port reset.
+       STALL stays set after each.
+   * - write of 1
+     - A write of 1 to bit 4 with ``vox_ready`` high clears it.
+   * - clear in a stall
+     - A write of 1 while every cycle is a stall leaves it set.
+   * - placing the access
+     - Reads of STATUS, each after a clear and at one phase of ``clk_reg`` against ``clk_core``,
+       with a stall from a later edge after the request on. A read sees the stall only if its
+       first edge comes before the edge at which the access is made, so the reads find that edge.
+   * - clear at that edge
+     - Writes of 1 at the same phase, with the stall ending two edges before to two edges after
+       that edge. STALL must read 0 when the stall ended before it and 1 from that edge on, and an
+       assertion checks that the stall is there at the edge itself.
+   * - last word held
+     - The last word of the volume is offered and not taken for 50 cycles. STATUS reads BUSY and
+       STALL, then DONE and STALL once it is taken.
+   * - START alone
+     - The volume again with no register access from START until 200 cycles after its last word.
+       The engine takes no A-scan word past the volume.
+   * - core reset
+     - A core reset taking effect during a stall. STATUS reads 0 afterwards, and every register
+       its reset value.
+
+The specification states that a read returns the flags as they stand at the start of its cycle,
+and that register accesses raised at one clock phase are made equally many ``clk_core`` cycles
+after the request, whatever their address and direction. The two steps that place the clear rest
+on these two rules. The run waits up to 200 ``clk_reg`` cycles for a clock edge at the chosen
+phase, and fails when it finds none, and also when two of its accesses take different numbers of
+``clk_reg`` edges to their acknowledge. At 12.2 ns the phase repeats every 61 ``clk_reg``
+cycles.
+
+Results
+~~~~~~~
+
+These figures are from ``make test THREADS=4`` at commit e422b3e, which ended with status 0
+after 14 minutes (run ``test_1_3``). The STALL figures are from the regs run of its bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.3 (``make test-bench``)
+     - Release 1.2 and 1.0 benches
+   * - design
+     - 14 of 14
+     - 14 of 14 each
+   * - bench
+     - 16 of 16, twelve runs in 29.5 s of simulation
+     - 16 of 16 each
+   * - coverage, lines
+     - 99.7% (757 of 759)
+     - not run
+   * - coverage, branches
+     - 99.6% (282 of 283)
+     - not run
+   * - mutants, all modules
+     - 29 of 30
+     - not run
+   * - mutants, control logic
+     - 17 of 20
+     - not run
+
+The lines not reached are those of release 1.0 (``saft_stream_fetch``, line 120 and the line
+after it). The four survivors of the full draw are the four of release 1.1 (mutants 21, 91, 95
+and 102, the last being mutant 101 of the release 1.1 draw). The draw also put two mutants into
+the new logic, and both were caught: ``!vox_ready`` stuck at 0 in the stall event (mutant 16) and
+``magnitude >= peak_magnitude`` stuck at 0 (mutant 97).
+
+The runs take 12,649 (reset_both) to 78,918 (r2_jump) ``clk_core`` cycles. Against the 1.2 bench of the
+same make run, regs grows from 30,440 to 54,711 cycles with the STALL checks, and gate from 44,010
+to 77,082 with the tie cases.
+The simulation time of 29.5 s was taken while the machine ran other jobs, and stays within the
+40 s that keep the mutant and gate-level checks short.
+
+In the regs run the reads saw stalls from edges 3 and 5 after the request, and not one from edge
+6, so a STATUS access requested 6.60 ns after a ``clk_core`` edge is made at edge 6, and its
+acknowledge comes 5 ``clk_reg`` edges after the request. The writes of 1 then left STALL as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last edge of the stall
+     - 4
+     - 5
+     - 6 (the clear's edge)
+     - 7
+     - 8
+   * - STALL after the write
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+
+Faulty copies
+~~~~~~~~~~~~~
+
+``make test-tie-bad`` and ``make test-stall-clear-bad``, which ``make test`` runs, copy the 1.3
+RTL with one fault, run the bench on it in the four-state simulator of ``tools/tools.mk``, and
+pass only when it fails with the message of the check:
+
+.. code-block:: text
+
+   ERROR at 59176.1 ns, core cycle 4851: voxel word 32 (line 0, column 0, peak word): expected 003a7c00, seen 000d7c00
+   the testbench failed the copy whose peak tie keeps the smaller depth, as it must
+   ERROR at 98507.3 ns, core cycle 8074: a stall at edge 6, the edge of its clear, was lost: STALL reads 0
+   the testbench failed the copy whose clear of STALL wins over a stall in its cycle, as it must
+
+In the second copy the reads still place the access at edge 6, and only the write whose stall
+ends at edge 6 differs. Copies with one other fault each were kept in ``build/`` only and run the
+same way. The bench failed on every one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Fault
+     - Run
+     - Result
+   * - STALL set by ``vox_valid`` alone
+     - stall
+     - fails
+   * - STALL set by ``vox_ready`` low alone
+     - stall
+     - fails
+   * - STALL cleared by bit 3, or by any write of STATUS
+     - stall
+     - fails
+   * - STALL without reset
+     - stall
+     - fails
+   * - STALL not sticky
+     - stall
+     - fails
+   * - STALL not read back, or read in bit 5
+     - stall
+     - fails
+   * - a tie after END taken
+     - peak_ties
+     - fails
+   * - a tie taken from depth 0 up to END, even before START
+     - peak_ties
+     - fails on the empty gate
+   * - the peak compare back to ``>``
+     - gate
+     - fails
+   * - the output idle while its register holds a word
+     - stall
+     - fails on the last word held
+   * - a read of STATUS taken as a write
+     - regs
+     - fails
+   * - CTRL decoded without an access
+     - stall
+     - fails on START alone
+
+A tie taken before START changes nothing while the gate holds a depth, because the peak restarts
+at START. It shows only in the empty gate of ``peak_tie_edges``. The 1.3 bench also fails on the
+1.1 RTL, run directly in the four-state simulator: regs on STALL, gate and small on the peak
+words of the ties, and backpressure on STATUS after a volume with stalls. Workload passes there,
+since it has neither.
+
+Mutants in the release 1.3 logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/saft_mutants_1_3.toml`` includes ``signoff/saft.toml`` and keeps every module but the
+register file, the output unit and the top, which hold the new logic, as
+``signoff/saft_mutants_focus.toml`` does for release 1.1. That file still includes
+``signoff/saft_1_1.toml`` and draws on the 1.1 sources. You run the new draw with ``make
+mutants-focus-1.3``, which ``make test`` also runs.
+
+In run ``test_1_3`` it caught 26 of 30 over all modules and 20 of 20 in control logic (pass), with
+one mutant proved equivalent. Two lie in the new logic and are caught:
+``magnitude >= peak_magnitude`` stuck at 0 (mutant 91) and ``in_gate`` stuck at 0 in the new
+compare (mutant 98). The four survivors are those of ``make mutants-focus`` and have the reasons
+given in Mutants in the release 1.1 logic: ``iv_valid`` stuck at 1 at the last interpolator and
+``scan_en`` stuck at 0 at two clock gates change nothing in function mode, and ``!rst`` stuck at 1
+in ``accept`` of the register file changes only flops that no port reads during reset. No mutant
+of this draw falls in the STALL logic, which the full draw and the faulty copies above cover.
+
+Two more draws with ``--seed 2`` and ``--seed 3`` were run on the bench of commit c2e82a8. Seed 2
+gave 29 of 30 and 20 of 20, with ``!sv_z[0]`` stuck at 1 in the enable of the output's low-half
+clock gate left, which only loads that register at odd depths too, where its value is not used.
+Seed 3 gave 23 of 30 and 19 of 20 (fail). Three of its survivors, a read of STATUS taken as a
+write, the output idle while its register holds a word, and CTRL decoded without an access, are
+caught by the reads with ones on ``reg_wdata`` and by the steps last word held and START alone,
+which commit e422b3e adds. The same draw there gave 26 of 30 and 19 of 20 (pass). The other
+survivors were worked against the specification without a test that could catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor of seed 3
+     - Reason
+   * - ``table_access`` inverted at the enable of the table request register's clock gate
+     - The register then loads in every cycle but that of the table access, from address and data
+       that the held request has kept stable for cycles before it, so it holds the same values.
+   * - ``!access_write`` stuck at 1 in the read data load
+     - Read data is also loaded on writes, and the port defines ``reg_rdata`` only after a read.
+   * - ``!sum_busy`` stuck at 1 in the output idle
+     - No run failed. The last column's peak word stays pending until its last voxel has left
+       the class sum, so the output is not idle before. This was not proved.
+   * - ``clear`` stuck at 0 at the interpolator of stream 24
+     - No run failed. Its valid flag drains with the pipeline after an ABORT. This was not proved.
+   * - the reset value of the table enable inverted
+     - The table macro repeats its last access during reset, with the address and data that its
+       request register holds, so no word changes.
+
+What is not covered in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The exact cycle of a clear rests on the two timing rules above, at the one clock phase that
+  the run picks and at 12.2 ns. A design that met the set-wins rule but made reads and writes at
+  different cycles would fail the run, not pass it.
+- The gate-level check (``--only gatesim``), the layout and every check after it were not run.
+- r2_jump fails in the four-state simulator on the 1.1 and 1.3 RTL alike, because the delay set
+  that is never loaded reads as unknown there. The signoff command runs it in Verilator, where it
+  passes.
