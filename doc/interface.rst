@@ -221,9 +221,8 @@ y+3 and holds the 32 columns x = 0 to 31 in order. A column is 33 words:
 
 The peak word holds the largest magnitude of Q over the column's voxels whose depth lies in the
 depth gate, START ≤ z ≤ END (register GATE), as an unsigned 16-bit value (the magnitude of −32768
-reads 0x8000), and the largest depth z in the gate at which it occurs. A column whose magnitudes
-in the gate are all equal, all zero for example, therefore gives depth END. When START > END no
-depth is in the gate and the peak word is 0. The gate selects only the peak, so the voxel words do not
+reads 0x8000), and the smallest depth z in the gate at which it occurs. When START > END no depth
+is in the gate and the peak word is 0. The gate selects only the peak, so the voxel words do not
 depend on it. At its reset value (START 0, END 63) the gate holds all 64 depths. One volume gives
 1056N words.
 
@@ -321,10 +320,10 @@ reset leaves them as they are.
        was offered and not taken. ``vox_ready`` low while no word is offered does not set it.
 
 Release 1.0 of the block has no GATE register. It reads 0x20E as 0 and always takes the peak over
-all 64 depths, which equals release 1.1 with GATE at its reset value. Release 1.3 changes two
-rules of release 1.2. A peak tie now keeps the largest depth in the gate, where releases 1.0 to
-1.2 keep the smallest, and STALL is new. In releases 1.0 to 1.2 bit 4 of STATUS reads 0 and
-writing it has no effect.
+all 64 depths, which equals release 1.1 with GATE at its reset value. STALL is new in release
+1.3. In releases 1.0 to 1.2 bit 4 of STATUS reads 0 and writing it has no effect. A change that
+keeps the largest depth on a peak tie was asked for with STALL but is not in release 1.3, since
+it cannot be built in metal alone, so a tie still keeps the smallest depth.
 
 Engine states
 ~~~~~~~~~~~~~

@@ -38,19 +38,44 @@ else \
 fi
 endef
 
-.PHONY: test-tie-bad test-stall-clear-bad
-test: test-tie-bad test-stall-clear-bad
+.PHONY: tie-src test-tie test-tie-bad test-stall-clear-bad
+test: test-tie test-tie-bad test-stall-clear-bad
 
+TIE_DIR := build/peak_tie
+TIE_SRC := $(TIE_DIR)/src
+TIE_PATCHES := $(sort $(wildcard eco/peak_tie/*.patch))
 TIE_BAD := $(BENCH_BAD_DIR)/tie
 STALL_CLEAR_BAD := $(BENCH_BAD_DIR)/stall-clear
 
+# Sources of the larger-depth tie rule, which waits for a base-layer change: release 1.3's with
+# the tie patches on top
+tie-src: metal-src
+	rm -rf $(TIE_SRC) && mkdir -p $(TIE_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(TIE_SRC)/
+	@for patch in $(TIE_PATCHES); do \
+	  echo "tie-src: applying $$patch"; \
+	  patch -d $(TIE_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+
+# The tie rule's own runs on its sources
+test-tie: tie-src
+	printf '%s\n' $(patsubst rtl/%,$(TIE_SRC)/rtl/%,$(RTL)) $(sort $(wildcard tb/models/*.v)) $(TIE_SRC)/tb/saft_tb.sv > $(TIE_DIR)/files.f
+	@for run in gate peak_ties; do \
+	  $(SIMULATE_FOUR_STATE) -f $(TIE_DIR)/files.f --top saft_tb +test=$$run +period_ns=12.2 > $(TIE_DIR)/$$run.log 2>&1; \
+	  if grep -q 'BENCH PASS' $(TIE_DIR)/$$run.log; then \
+	    echo "test-tie: $$run passed"; \
+	  else \
+	    grep '^ERROR' $(TIE_DIR)/$$run.log | head -n 4; echo "test-tie: $$run failed, see $(TIE_DIR)/$$run.log"; exit 1; \
+	  fi; \
+	done
+
 # Peak compare back to release 1.2's, so that a tie keeps the smaller depth
-test-tie-bad: metal-src
+test-tie-bad: tie-src
 	@mkdir -p $(TIE_BAD)
-	sed 's/magnitude >= peak_magnitude/magnitude > peak_magnitude/' $(METAL_SRC)/rtl/saft_output.sv > $(TIE_BAD)/saft_output.sv
+	sed 's/magnitude >= peak_magnitude/magnitude > peak_magnitude/' $(TIE_SRC)/rtl/saft_output.sv > $(TIE_BAD)/saft_output.sv
 	test $$(grep -c 'magnitude > peak_magnitude' $(TIE_BAD)/saft_output.sv) -eq 1
-	printf '%s\n' $(filter-out $(METAL_SRC)/rtl/saft_output.sv,$(METAL_RTL)) $(TIE_BAD)/saft_output.sv \
-	  $(sort $(wildcard tb/models/*.v)) $(METAL_SRC)/tb/saft_tb.sv > $(TIE_BAD)/files.f
+	printf '%s\n' $(filter-out $(TIE_SRC)/rtl/saft_output.sv,$(patsubst rtl/%,$(TIE_SRC)/rtl/%,$(RTL))) $(TIE_BAD)/saft_output.sv \
+	  $(sort $(wildcard tb/models/*.v)) $(TIE_SRC)/tb/saft_tb.sv > $(TIE_BAD)/files.f
 	$(call bench_bad,$(TIE_BAD),peak_ties,peak word,whose peak tie keeps the smaller depth)
 
 # A write of 1 to STALL that wins over a stall in its own cycle

@@ -149,17 +149,17 @@ APODIZATION = [64, 60, 56, 48, 44, 36, 32]
 
 
 class Case:
-    def __init__(self, name, seed, about, rehearsal=False, release_1_3=False):
+    def __init__(self, name, seed, about, rehearsal=False, larger_tie=False):
         self.name = name
         self.about = about
         self.rehearsal = rehearsal
-        self.release_1_3 = release_1_3
+        self.larger_tie = larger_tie
         self.rng = random.Random(seed)
         self.tables = random_tables(self.rng)
         self.volumes = []
         self.inputs = []
         self.expected = []
-        # Peak words that release 1.3's tie rule would change in a case of release 1.2
+        # Peak words that the larger-depth tie rule would change in a case of release 1.2
         self.ties_changed = 0
 
     def volume(self, config, words=None, load=True, unloaded=False, gate=None, kept=False, busy=False):
@@ -176,7 +176,7 @@ class Case:
             config.gate = model.gate_reset(self.rehearsal)
         flags |= (model.FLAG_GATE_KEPT if kept else 0) | (model.FLAG_GATE_BUSY if busy else 0)
         flags |= model.FLAG_REHEARSAL if self.rehearsal else 0
-        flags |= model.FLAG_RELEASE_1_3 if self.release_1_3 else 0
+        flags |= model.FLAG_LARGER_TIE if self.larger_tie else 0
         larger_depth = model.larger_depth_wins(flags)
         output = []
         if not unloaded:
@@ -205,8 +205,8 @@ class Case:
         model.write_hex(folder / "expected.hex", self.expected, title + "expected voxel port words")
         print(f"{self.name}: {len(self.volumes)} volumes, {len(self.inputs)} input words, "
               f"{len(self.expected)} output words ({self.about})")
-        if not (self.rehearsal or self.release_1_3):
-            print(f"  {self.name}: {self.ties_changed} peak words differ under release 1.3's tie rule")
+        if not (self.rehearsal or self.larger_tie):
+            print(f"  {self.name}: {self.ties_changed} peak words differ under the larger-depth tie rule")
         return self
 
 
@@ -242,9 +242,9 @@ def backpressure():
     return case.write()
 
 
-def small(release_1_3=False):
-    if release_1_3:
-        case = Case("small_1_3", 4, "the small case with release 1.3's tie rule", release_1_3=True)
+def small(larger_tie=False):
+    if larger_tie:
+        case = Case("small_tie", 4, "the small case with the larger-depth tie rule", larger_tie=True)
     else:
         case = Case("small", 4, "N = 1 to 5 back to back")
     settings = [(0x0000, 0x0100, 0, 0), (0x0380, 0x00C0, 3, 1), (0x0100, 0x0120, 15, 2),
@@ -263,9 +263,9 @@ def regs():
     return case.write()
 
 
-def r1_position(release_1_3=False):
-    if release_1_3:
-        case = Case("r1_position_1_3", 6, "the r1_position case with release 1.3's tie rule", release_1_3=True)
+def r1_position(larger_tie=False):
+    if larger_tie:
+        case = Case("r1_position_tie", 6, "the r1_position case with the larger-depth tie rule", larger_tie=True)
     else:
         case = Case("r1_position", 6, "T0 = 0, records ending exactly at z = 63, STEP 0, requests passed while waiting")
     zero = [[0] * model.DEPTHS for _ in range(6)]
@@ -402,11 +402,11 @@ def tie_profiles(rng, start, end):
     return columns
 
 
-def gate(rehearsal=False, release_1_3=False):
+def gate(rehearsal=False, larger_tie=False):
     if rehearsal:
         case = Case("rehearsal_gate", 13, "the gate case with the rehearsal's tie rule and GATE reset", rehearsal=True)
-    elif release_1_3:
-        case = Case("gate_1_3", 13, "the gate case with release 1.3's tie rule", release_1_3=True)
+    elif larger_tie:
+        case = Case("gate_tie", 13, "the gate case with the larger-depth tie rule", larger_tie=True)
     else:
         case = Case("gate", 13, "the depth gate of the column peak")
     no_delay = 3
@@ -443,7 +443,7 @@ def gate(rehearsal=False, release_1_3=False):
     words = profile_words(tie_profiles(case.rng, start, end))
     output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), words, gate=gate_value(start, end))
     depths = [(word >> 16) & 0x3F for word in output[32::33]]
-    if rehearsal or release_1_3:
+    if rehearsal or larger_tie:
         assert depths.count(end) >= 16 and depths.count(start) == 0, depths
     else:
         assert depths.count(start) >= 16 and depths.count(end) == 4, depths
@@ -601,7 +601,7 @@ def saturated_columns(rng):
 
 
 def peak_ties():
-    case = Case("peak_ties", 15, "release 1.3: ties of the column peak keep the larger depth", release_1_3=True)
+    case = Case("peak_ties", 15, "the larger-depth tie rule: ties of the column peak keep the larger depth", larger_tie=True)
     no_delay = 3
     put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
 
@@ -664,7 +664,7 @@ def edge_columns(rng, start, end):
 
 
 def peak_tie_edges():
-    case = Case("peak_tie_edges", 16, "release 1.3: peak ties at START and END of the gate", release_1_3=True)
+    case = Case("peak_tie_edges", 16, "the larger-depth tie rule: peak ties at START and END of the gate", larger_tie=True)
     no_delay = 3
     put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
     center = [16, 0, 0, 0, 0, 0, 0]
@@ -688,13 +688,13 @@ def peak_tie_edges():
 
 
 def stall():
-    case = Case("stall", 17, "release 1.3: random data for the STALL trials", release_1_3=True)
+    case = Case("stall", 17, "release 1.3: random data for the STALL trials")
     case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng)))
     return case.write()
 
 
-# Cases whose words release 1.3's tie rule changes, written again with it for the release 1.3 bench
-RELEASE_1_3_COPIES = {"small": small, "r1_position": r1_position, "gate": gate}
+# Cases whose words the larger-depth tie rule changes, written again with it for the bench of that rule
+LARGER_TIE_COPIES = {"small": small, "r1_position": r1_position, "gate": gate}
 
 
 def main():
@@ -707,10 +707,10 @@ def main():
     gate(rehearsal=True)
     rehearsal()
 
-    # Release 1.3 plays every other case of release 1.2 as it is
-    assert sorted(changed) == sorted(RELEASE_1_3_COPIES), changed
-    for make in RELEASE_1_3_COPIES.values():
-        make(release_1_3=True)
+    # The tie rule's bench plays every other case of release 1.2 as it is
+    assert sorted(changed) == sorted(LARGER_TIE_COPIES), changed
+    for make in LARGER_TIE_COPIES.values():
+        make(larger_tie=True)
     peak_ties()
     peak_tie_edges()
     stall()

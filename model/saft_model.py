@@ -189,7 +189,7 @@ def column_words(voxels, gate=GATE_RESET, larger_depth=False):
 
 def run_volume(config, tables, words, larger_depth=False):
     """Output words of one volume, and the HELD flag that it leaves. With larger_depth a peak tie
-    keeps the larger depth, as in release 1.3 and the rehearsal."""
+    keeps the larger depth, as in the rehearsal and the tie rule that waits for a base-layer change."""
     config = config.masked()
     times, decreased = class_times(config, tables)
     if config.lines == 0:
@@ -232,19 +232,19 @@ FLAGS_GATE_SHIFT = 16
 # The expected words follow the rehearsal. Such a volume without FLAG_GATE still runs with
 # GATE = 0x3F00, written by the testbench, unless FLAG_GATE_KEPT leaves the rehearsal's reset value.
 FLAG_REHEARSAL = 64
-# The expected words follow release 1.3, whose peak tie keeps the larger depth. GATE keeps the
+# The expected words follow the larger-depth tie rule, which no release builds yet. GATE keeps the
 # reset value of release 1.1.
-FLAG_RELEASE_1_3 = 128
+FLAG_LARGER_TIE = 128
 
 
 def larger_depth_wins(flags):
     """Whether a volume's peak tie keeps the larger depth, from its flags word."""
-    return bool(flags & (FLAG_REHEARSAL | FLAG_RELEASE_1_3))
+    return bool(flags & (FLAG_REHEARSAL | FLAG_LARGER_TIE))
 
 
 def rule_name(flags):
-    if flags & FLAG_RELEASE_1_3:
-        return " (release 1.3)"
+    if flags & FLAG_LARGER_TIE:
+        return " (larger-depth tie)"
     if flags & FLAG_REHEARSAL:
         return " (rehearsal)"
     return ""

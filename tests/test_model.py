@@ -265,9 +265,9 @@ def test_rehearsal_changes_only_tied_peaks():
     assert rehearsal[20 * 33 + 32] == 63 << 16
 
 
-# release 1.3
+# larger-depth tie rule
 
-def test_release_1_3_tie_takes_larger_depth():
+def test_larger_tie_tie_takes_larger_depth():
     voxels = [0] * 64
     voxels[3], voxels[5], voxels[9], voxels[40] = -700, 700, 699, -700
     assert model.peak(voxels, larger_depth=True) == (700, 40)
@@ -284,7 +284,7 @@ def test_release_1_3_tie_takes_larger_depth():
     assert model.peak([0] * 64, gate(7, 20), larger_depth=True) == (0, 20)
 
 
-def test_release_1_3_ties_at_both_ends_of_the_gate():
+def test_larger_tie_ties_at_both_ends_of_the_gate():
     voxels = [300] * 64
     voxels[9], voxels[41] = 301, 301
     assert model.peak(voxels, gate(10, 40), larger_depth=True) == (300, 40)
@@ -299,11 +299,11 @@ def test_release_1_3_ties_at_both_ends_of_the_gate():
     assert model.peak(voxels, gate(41, 40), larger_depth=True) == (0, 0)
 
 
-def test_release_1_3_flags():
-    flags = model.FLAG_RELEASE_1_3
+def test_larger_tie_flags():
+    flags = model.FLAG_LARGER_TIE
     assert model.larger_depth_wins(flags) and model.larger_depth_wins(model.FLAG_REHEARSAL)
     assert not model.larger_depth_wins(model.FLAG_GATE_KEPT | model.FLAG_HELD | model.gate_flags(gate(2, 9)))
-    # release 1.3 keeps the GATE reset value of release 1.1
+    # the tie rule keeps the GATE reset value of release 1.1
     assert model.flags_gate(flags) == model.GATE_RESET
     assert model.flags_gate(flags | model.FLAG_GATE_KEPT) == model.GATE_RESET
     assert model.flags_gate(flags | model.gate_flags(gate(2, 9))) == gate(2, 9)
@@ -311,26 +311,26 @@ def test_release_1_3_flags():
         assert model.flags_gate(low_flags | flags) == model.flags_gate(low_flags)
 
 
-def test_release_1_3_changes_only_tied_peaks():
+def test_larger_tie_changes_only_tied_peaks():
     samples = [0] * 64
     samples[7], samples[30], samples[44] = -90, 90, -128
     samples[50], samples[59] = -128, 127
     words = single_position_volume(samples, position=6)
     config = model.Config(1, 0, 0x0100, 0, 0, [16, 0, 0, 0, 0, 0, 0])
     release_1_2, _ = model.run_volume(config, empty_tables(), words)
-    release_1_3, _ = model.run_volume(config, empty_tables(), words, larger_depth=True)
-    for index, (old, new) in enumerate(zip(release_1_2, release_1_3)):
+    larger_tie, _ = model.run_volume(config, empty_tables(), words, larger_depth=True)
+    for index, (old, new) in enumerate(zip(release_1_2, larger_tie)):
         if index % 33 != 32:
             assert old == new
     # Q = 256 S, so -128 gives -32768 exactly at depths 44 and 50
     assert release_1_2[6 * 33 + 22] == 0x8000 and release_1_2[6 * 33 + 25] == 0x8000
     assert release_1_2[6 * 33 + 32] == (44 << 16) | 0x8000
-    assert release_1_3[6 * 33 + 32] == (50 << 16) | 0x8000
+    assert larger_tie[6 * 33 + 32] == (50 << 16) | 0x8000
     config.gate = gate(0, 40)
-    release_1_3, _ = model.run_volume(config, empty_tables(), words, larger_depth=True)
-    assert release_1_3[6 * 33 + 32] == (30 << 16) | (90 * 256)
-    # silent columns give END in release 1.3 and START in 1.2
-    assert release_1_3[33 + 32] == 40 << 16
+    larger_tie, _ = model.run_volume(config, empty_tables(), words, larger_depth=True)
+    assert larger_tie[6 * 33 + 32] == (30 << 16) | (90 * 256)
+    # silent columns give END under the tie rule and START in 1.2
+    assert larger_tie[33 + 32] == 40 << 16
     assert release_1_2[33 + 32] == 0
 
 
