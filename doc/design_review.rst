@@ -12,7 +12,10 @@ release 1.1 by a reviewer who had no part in it, who tried its steps on copies o
 H1 to H3 are findings on the hand-off of release 1.0. S1 to S8 come from a review of the spare
 cell and metal-only ECO plan of release 1.2 by a reviewer who had no part in it, who recomputed
 its figures from the slow Liberty and tried the spare cells in small timing and database runs. G1
-to G3 are findings on release 1.1. The plan carries every fix below.
+to G3 are findings on release 1.1. P1 to P14 come from a review of the plan's section on release
+1.3 by a reviewer who had no part in it, who recomputed its figures from the slow Liberty, the 1.2
+layout and the try reports, and M1 and M2 are findings on the record of release 1.2. The plan
+carries every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +343,99 @@ to G3 are findings on release 1.1. The plan carries every fix below.
      - low
      - The configuration is committed with its own make target.
      - ``make mutants-focus``
+   * - P1
+     - The tie's enable, ``valid && !(keep_compare && keep_other && !(in_gate && equal))``, must be
+       the old enable OR a tie inside the gate.
+     - note
+     - Checked by hand against the 1.2 netlist and by simulation of the structure; it holds.
+     - SAT proof of the structure's outputs in run peak_tie_tries
+   * - P2
+     - The equality identity for a negative voxel was worded so that it could be read as two bits
+       of one word.
+     - low
+     - The plan states it bit by bit. The reviewer checked all 2^32 pairs, -32768 included.
+     - plan, section on release 1.3
+   * - P3
+     - A comment of the structure file said that mixed repeater pairs take an XNOR, which no bit
+       does.
+     - low
+     - The comment gives the real rule and why bit 15 takes an XNOR.
+     - ``eco/peak_tie/peak_structure.v``
+   * - P4
+     - The required time of the peak enable, 13.84 ns, must match the 1.2 timing.
+     - note
+     - It matches (14.569 - 0.400 - 0.409 + 0.077).
+     - timing of the 1.2 layout, run peak_tie_tries
+   * - P5
+     - The stage budget left out the layout's ``buf_1``, the repeater and the real loads, so its
+       1.7 ns to spare was about 1.4 ns too hopeful.
+     - medium
+     - The budget follows try 4's path with the measured loads at 0.22 fF per um, misses by
+       0.38 ns and shows the 1.77 ns transition of the magnitude gate.
+     - plan, section on release 1.3, and run peak_tie_tries
+   * - P6
+     - 0.2 fF per um lies 10 to 20% below the extracted wire.
+     - low
+     - The budgets of the section use 0.22 fF per um.
+     - plan, section on release 1.3
+   * - P7
+     - The near clusters hold 60 spares, not 68.
+     - medium
+     - Corrected in the plan and the run record.
+     - ``build/spares/reports/spares.txt``
+   * - P8
+     - The distances to the next clusters and the flops' reach were given without their reference
+       point and load, and two-gate XORs were not counted.
+     - medium
+     - The plan measures from the nearest peak register, counts the flops' present load and the
+       two-gate XORs; the shortfall stands.
+     - plan, section on release 1.3
+   * - P9
+     - The plan said three structures were tried, where four forms of one structure were built and
+       two structures were judged without a build.
+     - high
+     - The plan and the record say what was built and what was argued.
+     - run peak_tie_tries
+   * - P10
+     - A decision one cycle later fails on the output buffer's one word a cycle, not on the
+       interface, and needs about 23 flops, not 16.
+     - low
+     - Reworded in the plan.
+     - plan, section on release 1.3
+   * - P11
+     - The plan named no run for STALL, and STALL's spares span 11 clusters from the east port to
+       the register file, not the register file alone.
+     - medium
+     - The release record gives the STALL build, and the plan describes its spares as they are.
+     - run release_1_3
+   * - P12
+     - The outer bands' read registers already drive a buffer toward the centre, which a fix can
+       tap.
+     - low
+     - The plan says so.
+     - plan, section on release 1.3
+   * - P13
+     - Try 4's repeaters put every input of a multi-input spare on the weak net.
+     - medium
+     - Listed as a weakness of try 4 in its record; the form with one input on the net was not
+       tried, and the spare count decides the outcome.
+     - run peak_tie_tries (open)
+   * - P14
+     - The record cited a report that a later build overwrote, and "the 1.3 netlist" became
+       ambiguous once 1.3 carried STALL alone.
+     - low
+     - The record keeps the paths as read and says that the reports were overwritten; the plan
+       names the netlist of the STALL and tie patches.
+     - run peak_tie_tries
+   * - M1
+     - The 1.2 record and README said nothing of 1.2 stands open, while 500 logic cells of the
+       outer bands are farther than 150 um from every cluster (largest 361 um).
+     - medium
+     - The README lists it as an open item of 1.2 with its cause, and the plan gives the fix and
+       its cost (a ``buf_8`` of the cluster, 0.81 ns at ss for 361 um).
+     - README, Open items; plan, section on release 1.3
+   * - M2
+     - The rehearsal's three attempts were one structure.
+     - medium
+     - Its record stays as it was, and the tries of release 1.3 are recorded beside it.
+     - runs metal_eco_rehearsal and peak_tie_tries

@@ -1044,15 +1044,16 @@ Release 1.3
 
 Release 1.3 is the first metal-only release. It starts from the 1.2 final database and changes
 only signal metal and vias, for two changes of the specification: the column peak keeps the
-larger depth on a tie, and STATUS gains the sticky STALL flag (bit 4). The flag is built. The tie
-rule is not: three structures were tried on extracted parasitics, and each misses timing or the
-transition limit because the output unit has too few spares near it (run ``peak_tie_tries``). The
-interface document keeps the 1.2 tie rule, and the tie rule stands open with the base-layer
-change that it needs.
+larger depth on a tie, and STATUS gains the sticky STALL flag (bit 4). The flag is built (run
+``release_1_3``). The tie rule is not: four forms of one structure were built on extracted
+parasitics, and each misses both setup and the transition limit, because the output unit has too
+few spares near it (run ``peak_tie_tries``). The two other structures were judged without a
+build. The interface document keeps the 1.2 tie rule, and the tie rule stands open with the
+base-layer change that it needs.
 
 STALL takes a spare flop on an ungated leaf of ``clk_core``, as the section on spare flops gives,
-and its set, clear and read-back come from the cut cones of the 1.3 netlist, mapped onto spares
-of the register file's clusters.
+and its set, clear and read-back come from the cut cones of the 1.3 netlist, mapped onto 31
+spares in 11 clusters between the east port and the register file.
 
 Forming the tie rule
 ^^^^^^^^^^^^^^^^^^^^
@@ -1073,54 +1074,66 @@ The tie rule was to be formed so that the late compare meets no new gate:
   clock gate keep their enable net.
 * ``equal`` is the equality of the magnitude and the peak. It comes either from the voxel and peak
   registers without the negation (a negative voxel matches when voxel + peak is 0, which holds
-  when each bit of voxel ^ peak equals the OR of the two bits below it) or from the layout's own
-  magnitude nets, one XOR a bit and an AND tree of 15 gates.
+  when bit 0 of voxel and peak agree and each higher bit of voxel ^ peak equals bit i-1 of
+  voxel | peak) or from the layout's own magnitude nets, one XOR a bit and an AND tree of 15
+  gates.
 * The carry chain is rebuilt as trees of spare ``nor2_4``, ``nand2_2`` and ``inv_2`` that drive
   the loads of the old chain nets, so that the magnitude nets arrive some 3 ns earlier.
 
 The structure is written in layout nets (``eco/peak_tie/peak_structure.v``) and proved: the patch
 search maps it with the cut cones of the other endpoints and proves by SAT every output and every
-register that a rewired pin reaches against the 1.3 netlist, before layout.
+register that a rewired pin reaches against the netlist of the STALL and tie patches together,
+before layout.
 
 The budget below is from the slow Liberty with the 1.092 late derate (``eco/stage_budget.py``),
-at 0.2 fF per um and the wire lengths given, for the latest bit of the tie path. It assumes spares
-within 100 to 150 um:
+at 0.22 fF per um, along the latest bit of the structure as try 4 built it: the carry tree, the
+layout's ``o21ai_0``, ``buf_1`` and ``xor2_1`` of the magnitude, a repeater, the XOR at 100 um, the
+AND tree, the new ``a21oi_2`` and ``eco_151`` with its 21 fF of GATE pins and wire:
 
 .. code-block:: text
 
    stage                                   load fF  delay ns  arrival ns  transition ns
-   start (sv_voxel buffer)                                         4.360          0.300
-   nor2_4 A to Y, 100 um                      24.4     0.430       4.790          0.292
-   nand2_2 A to Y, 20 um                      12.8     0.255       5.045          0.150
-   nor2_4 A to Y, 20 um                        8.5     0.243       5.288          0.141
-   inv_2 A to Y, 20 um                        12.8     0.163       5.451          0.111
-   nor2_4 A to Y, 20 um                        8.4     0.224       5.675          0.140
-   nand2_2 A to Y, 100 um                     25.0     0.263       5.938          0.225
-   o21ai_0 A2 to Y, 20 um (layout)            12.8     0.776       6.714          0.767
-   xor2_1 A to X, 100 um (layout)             38.1     1.440       8.153          1.251
-   xor2_2 A to X, 150 um                      34.4     1.184       9.338          0.741
-   nand2_2 A to Y, 100 um                     28.8     0.568       9.906          0.334
-   nor2_4 A to Y, 100 um                      24.4     0.444      10.350          0.294
-   nand2_2 A to Y, 100 um                     28.8     0.360      10.710          0.266
-   nor2_4 A to Y, 100 um                      24.9     0.419      11.129          0.294
-   a21oi_2 A2 to Y, 60 um                     14.3     0.492      11.621          0.332
-   a21oi_1 A2 to Y, 20 um (eco_151)           10.0     0.547      12.168          0.400
-   required 13.840 ns, slack 1.672 ns
+   start                                                           4.360          0.300
+   nor2_4 A to Y, 100 um                      26.4     0.445       4.805          0.310
+   nand2_2 A to Y, 20 um                      13.2     0.266       5.071          0.155
+   nor2_4 A to Y, 20 um                        8.9     0.248       5.319          0.144
+   inv_2 A to Y, 20 um                        13.2     0.167       5.487          0.114
+   nor2_4 A to Y, 20 um                        8.8     0.229       5.715          0.144
+   nand2_2 A to Y, 100 um                     27.0     0.277       5.992          0.241
+   o21ai_0 A2 to Y, 20 um                      8.5     0.602       6.594          0.545
+   buf_1 A to X, 20 um                         8.8     0.436       7.030          0.186
+   xor2_1 A to X, 152 um                      55.8     1.601       8.632          1.774
+   a21oi_2 A1 to Y, 150 um                    42.1     1.519      10.150          0.918
+   xor2_2 A to X, 100 um                      26.4     0.928      11.078          0.583
+   nand2_2 A to Y, 100 um                     30.8     0.517      11.595          0.320
+   nor2_4 A to Y, 100 um                      26.4     0.454      12.049          0.311
+   nand2_2 A to Y, 100 um                     30.8     0.380      12.430          0.284
+   nor2_4 A to Y, 100 um                      26.9     0.442      12.871          0.313
+   a21oi_2 A2 to Y, 60 um                     15.5     0.518      13.389          0.354
+   a21oi_1 A2 to Y, 0 um                      21.0     0.835      14.224          0.739
+   required 13.840 ns, slack -0.384 ns
 
-The budget meets setup with 1.7 ns to spare, but it already shows the limit that decided the
-tries: the layout's magnitude gate (``xor2_1``) reaches 1.25 ns of transition with 100 um of new
-wire, against the 1.0 ns limit. The equality needs 16 XOR-type spares and some 20 other gates next
-to the output unit. The two clusters within 100 um of it hold 68 spares, only 4 ``xor2_2``,
-4 ``xnor2_2`` and 4 ``mux2_2`` among them, and the next clusters stand 219 to 420 um away, beyond
-the reach of the layout's X1 drivers (59 to 116 um) and of the peak flops (270 um). Repeaters at
-the weak nets use up the near clusters, which pushes the carry trees out and lengthens the late
-path instead.
+The budget misses by 0.38 ns, and the layout's magnitude gate (``xor2_1``) reaches 1.77 ns of
+transition against the 1.0 ns limit, because it drives the repeater 85 um away on top of its own
+net. A first budget, written before the tries, took 0.2 fF per um, 10 fF on ``eco_151``, no
+repeater and no ``buf_1``, and gave 1.7 ns to spare. The review of this section found it about
+1.4 ns too hopeful (finding P5). The equality needs 16 XOR-type spares and some 20 other gates next
+to the output unit. The two clusters within 100 um of the peak registers, ``c09_02`` and
+``c09_03``, are double clusters of 30 spares each, 60 in all with 44 logic gates, of which 4 are
+``xor2_2``, 4 ``xnor2_2`` and 4 ``mux2_2``. Two-gate XORs (nor2 with a21oi, nand2 with o21ai)
+would give 8 more, but take the nand2 and nor2 that the carry and AND trees need. The next
+clusters stand 162 to 236 um from the nearest peak register, farther than the peak flops reach
+with their present load (about 185 um of new wire) and far beyond the layout's X1 magnitude gates
+(59 to 116 um). Repeaters at the weak nets use up the near clusters, which pushes the carry trees
+out and lengthens the late path instead, and try 4's repeaters, multi-input spares with every
+input on the weak net, load it more than the XOR that they shield.
 
 Both other structures need the same equality. Loading only the depth registers on a tie, behind
 their own clock gate, changes which registers the enable reaches but not the logic that forms it.
-Deciding one cycle later needs the magnitude held for a cycle, 16 more spare flops on new clock
-leaves, besides the equality, and pushes the peak word out one cycle after the column, where the
-next column's first pair may already be pushed.
+Deciding one cycle later needs the magnitude, its depth and the qualifier held for a cycle, about
+23 spare flops on new clock leaves where the near clusters hold 4, besides the equality. The
+interface would let the peak word come later, but the output buffer takes one word a cycle, and a
+peak word one cycle later would be pushed in the same cycle as the next column's first pair.
 
 A tie rule built in metal therefore needs a base-layer change first: about 40 cells of equality
 logic, or a cluster with 16 XOR-type spares, placed among the output unit's peak registers.
@@ -1133,5 +1146,7 @@ the farthest 361 um (402 um along the routing grid), because the legalizer kept 
 under the SRAM pin wiring there. A fix in a band takes its cluster's ``buf_8``: from an ``xor2_2``
 through the buffer and 361 um of wire costs 0.81 ns at ss with the aging derate, against 1.38 ns
 and a 1.42 ns transition for the ``xor2_2`` driving the wire itself (``eco/stage_budget.py``). The
-band's read registers are ``sdfxtp_1``, which reach about 270 um, so a fix that reads one of them
-from a cluster beyond that takes a second buffer near the register, and none stands there.
+band's read registers are ``sdfxtp_1``, which reach about 270 um less their present load, so a
+fix that reads one of them from a cluster beyond that taps the buffered net that the register
+already drives toward the centre (``read_data[17]`` drives a ``clkbuf_4`` 10 um away, for
+example), which the patch search's choice among equal nets can take.

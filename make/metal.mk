@@ -99,12 +99,30 @@ metal-timing: $(METAL_REPORTS)/timing.txt $(METAL_REPORTS)/timing_start.txt
 
 # The patch closes only without a miss: no spare or leaf beyond its reach, and no setup, hold or
 # transition miss on the extracted parasitics
+define metal_check
+@if grep -q '^miss ' $(1); then \
+  grep '^miss ' $(1); echo "metal-check: the patch misses, see $(1)"; exit 1; \
+elif ! grep -q '^misses:' $(1); then \
+  echo "metal-check: $(1) has no list of misses"; exit 1; \
+else \
+  echo "metal-check: the patch closes"; \
+fi
+endef
 metal-check: $(METAL_REPORTS)/timing.txt
-	@if grep -q '^miss' $<; then \
-	  grep '^miss' $<; echo "metal-check: the patch misses, see $<"; exit 1; \
+	$(call metal_check,$<)
+
+# The check on a timing report with a miss, which it must fail
+.PHONY: metal-check-bad
+test: metal-check-bad
+metal-check-bad:
+	@if $(MAKE) --no-print-directory metal-check-report METAL_CHECK_REPORT=tests/cases/metal_timing_miss.txt; then \
+	  echo "metal-check passed a timing report with a miss"; exit 1; \
 	else \
-	  echo "metal-check: the patch closes"; \
+	  echo "metal-check failed the timing report with a miss, as it must"; \
 	fi
+.PHONY: metal-check-report
+metal-check-report:
+	$(call metal_check,$(METAL_CHECK_REPORT))
 
 # The view, report and check rules on the patched layout, for a second make
 METAL_VARS = FINAL_ODB=$(METAL_FLOW)/12_finish.odb FINAL_DEF=$(METAL_FLOW)/final.def FINAL_NETLIST=$(METAL_FLOW)/final.v \

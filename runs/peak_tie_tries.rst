@@ -51,20 +51,25 @@ Cause
 -----
 
 The tie needs the equality of the 16-bit magnitude and peak: 16 XOR-type gates and an AND tree of
-15. The two spare clusters within 100 um of the peak registers, ``c09_02`` and ``c09_03``, hold 68
-spares, with 4 ``xor2_2``, 4 ``xnor2_2`` and 4 ``mux2_2``. The next clusters stand 219 to 420 um
-away. The XOR gates therefore land 210 to 420 um from their inputs, which the layout drives with
+15. The two spare clusters within 100 um of the peak registers, ``c09_02`` and ``c09_03``, hold 60
+spares (44 logic gates), with 4 ``xor2_2``, 4 ``xnor2_2`` and 4 ``mux2_2``. The next clusters
+stand 162 to 236 um from the nearest peak register. The XOR gates therefore land 210 to 420 um from their inputs, which the layout drives with
 X1 cells of the 1.1 ECO (reach 59 to 116 um) and with the peak flops (``sdfxtp_1``, 270 um). Try 1
 also put a spare gate on the late path and found the least-area mapping of the carry chain a
 ripple of nine levels. Try 2 removed both, but its peak taps took 2.37 ns at the flop. Try 3 cut
 the equality to 16 XOR gates, whose weak inputs then took 3.04 ns. Try 4 gave every weak net a
 repeater at the net, which used up the two near clusters and pushed the carry trees 219 um out,
-onto the compare's path.
+onto the compare's path. Its repeaters are multi-input spares with every input on the weak net
+(nor2_4 17.5 fF, a21oi_2 and o21ai_2 13.7 fF), which load the net more than the XOR input that
+they shield (9.1 fF). A repeater with one input on the net and the others on the cluster tie's
+free HI output would load it about half as much. That form was not tried, and the spare count
+above would still decide the outcome.
 
 Paths
 -----
 
-Try 1, worst path (``build/metal/reports/timing.txt``):
+The reports of each try were written to ``build/metal/reports/timing.txt`` and overwritten by the
+next build, so the paths are kept here as they were read. Try 1, worst path:
 
 .. code-block:: text
 

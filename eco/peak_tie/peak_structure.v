@@ -64,8 +64,9 @@ module peak_structure (
   // The layout has the complement of magnitude bits 1 to 14, bit 0 is the voxel's, and bit 15 is
   // set only by -32768, which is when carry_15 is low. The trees above make these nets early.
   // Their drivers and the peak flops cannot drive to the XOR spares, so each first meets a
-  // repeater at its own net, of whatever type the nearest clusters hold. Where one of the pair
-  // inverts and the other not, the bit takes an XNOR.
+  // repeater at its own net, of whatever type the nearest clusters hold. Both repeaters of a bit
+  // invert or neither does, so the XOR keeps its sense. Bit 15 compares carry_15, the complement
+  // of the magnitude bit, and so takes an XNOR.
   wire [14:1] magnitude_n_copy;
   wire [15:0] peak_copy;
   wire [15:0] match;
