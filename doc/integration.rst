@@ -13,8 +13,20 @@ GATE register at 0x20E, which release 1.0 reads as 0. Release 1.2 (commit 1a3add
 cells to the base layers of the 1.1 layout, which keep the function of 1.1 and every 1.1 cell in
 its place, so that a later fix can change only the metal masks (see Spare cells below). The views of release 1.2 come
 from the spare layout in ``build/spares/flow`` and are written into ``build/spares/views`` by
-``make signoff``. ``make signoff RELEASE=1.1`` writes those of release 1.1 into
+``make signoff RELEASE=1.2``. ``make signoff RELEASE=1.1`` writes those of release 1.1 into
 ``build/eco/views``.
+
+Release 1.3 is a metal-only ECO of release 1.2. It keeps every base layer, every cell and its
+place, the pins, the outline, the power grid and the clock trunks, and adds STATUS bit 4, STALL,
+which is set at every ``clk_core`` edge where ``vox_valid`` is high and ``vox_ready`` low and is
+cleared by writing 1 (the interface document, section "Registers"). No port, pin or timing arc
+of the boundary changes. Only the masks of the signal metals and their vias change: met1 to met4
+with mcon and via to via3, where the patch nets, the tie nets that lost pins and the nets whose
+loads moved were routed again. The met5 and via4 masks, which hold only the power grid, and
+every base layer stay those of release 1.2, which the frozen check of sign-off holds. The new
+register is a spare flop of release 1.2, which joins a leaf of ``clk_core`` and scan chain 0 in
+metal, so the chain grows by one flop. The views of release 1.3 come from ``build/metal/flow``
+and are written into ``build/metal/views`` by ``make signoff``.
 
 Every figure below names the run that made it, and the runs are recorded in ``runs/``. Figures
 that rest on the SRAMs are estimates. Whether the block is signed off is stated at the top of the

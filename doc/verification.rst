@@ -16,7 +16,8 @@ exact word stream of the voxel port and the HELD flag that the volume leaves. It
 sections Travel time, Interpolation and sum, and Output stream of the interface specification
 step by step: the held class times, the 4-bit interpolation, the weighted 26-bit sum, rounding half
 up, saturation, and the peak word over the depths of the gate (register GATE) with the smaller
-depth on a tie, or the larger one for release 1.3 (see Release 1.3 testbench). It is plain Python 3
+depth on a tie, or the larger one for the tie rule that waits for new base layers (see Release
+1.3 testbench). It is plain Python 3
 with the standard library.
 
 ``tests/test_model.py`` holds hand-worked checks of the model: interpolation at the ends of the
@@ -24,15 +25,15 @@ sample range, rounding of negative halves, saturation at both limits, the peak t
 -32768, the table field layout, a held time, single voxels worked out by hand, and the depth gate
 (reset value, a peak left out, one depth, depth 63, START > END, ties at both ends of the gate, the
 field mask and the flag bits of the case files), the rehearsal option (see Rehearsal testbench)
-and release 1.3's tie rule. You run it with ``python3 tests/test_model.py`` (or with pytest), and
+and the larger-depth tie rule. You run it with ``python3 tests/test_model.py`` (or with pytest), and
 it ends with a line such as ``28 passed, 0 failed``.
 
 Test cases
 ----------
 
 ``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run, two
-folders for the rehearsal (``rehearsal`` and ``rehearsal_gate``) and six for release 1.3 (see
-Release 1.3 testbench). Each folder holds four files that the testbench reads with
+folders for the rehearsal (``rehearsal`` and ``rehearsal_gate``), one for release 1.3 and five
+for the larger-depth tie rule (see Release 1.3 testbench). Each folder holds four files that the testbench reads with
 ``$readmemh``. Each file starts with a comment line that says it was generated and by what. The
 cases take about 2.3 MB.
 
@@ -79,7 +80,7 @@ cases take about 2.3 MB.
        without bit 3, GATE must hold the rehearsal's reset value 0x0000_3F01. Without bits 3 and 4
        the volume still runs with GATE at 0x0000_3F00, all 64 depths.
    * - 7
-     - The expected words follow release 1.3 (a tie keeps the larger depth). GATE keeps its reset
+     - The expected words follow the larger-depth tie rule. GATE keeps its reset
        value 0x0000_3F00.
 
 After you change the model or a case, regenerate the cases with ``python3 model/make_cases.py``
@@ -945,30 +946,32 @@ mutants checks were not run on the rehearsal.
 Release 1.3 testbench
 ---------------------
 
-Release 1.3 changes two rules of the interface specification. A peak tie keeps the largest depth
-in the gate, and STATUS bit 4 (STALL) records every ``clk_core`` edge at which a voxel word was
-offered and not taken. Its RTL is the 1.1 RTL with ``eco/release_1_3/peak_tie.patch`` and
-``eco/release_1_3/stall.patch`` applied, and its testbench is ``tb/saft_tb.sv`` with
-``eco/tb.patch`` and then ``eco/release_1_3/tb.patch``. ``make metal-src`` writes both to
-``build/metal/src``, and ``eco/release_1_3/design.json`` describes that copy for
-``signoff/saft.toml``. The testbench was written from the interface specification, not from the
-patches.
+Release 1.3 adds STATUS bit 4 (STALL), which records every ``clk_core`` edge at which a voxel
+word was offered and not taken. A second change, the larger depth on a peak tie, was asked for
+with it but is not built (the plan, section "Release 1.3"), and its bench is kept for the release
+that builds it. The RTL of release 1.3 is the 1.1 RTL with ``eco/release_1_3/stall.patch``
+applied, and its testbench is ``tb/saft_tb.sv`` with ``eco/tb.patch`` and then
+``eco/release_1_3/tb.patch``. ``make metal-src`` writes both to ``build/metal/src``, and
+``eco/release_1_3/design.json`` describes that copy for ``signoff/saft.toml``. The tie rule's
+sources add ``eco/peak_tie/rtl.patch`` and ``eco/peak_tie/tb.patch`` on top, in
+``build/peak_tie/src`` (``make tie-src``), and ``make test-tie`` runs its gate and peak_ties runs
+there. The testbench was written from the interface specification, not from the patches.
 
 ``eco/release_1_3/design.json`` lists the twelve runs of release 1.2. The signoff command takes
-twelve at most, so the new checks run inside two of them: gate also plays the tie cases, and regs
-ends with the STALL checks. You can run either part alone with ``+test=peak_ties`` or
-``+test=stall``.
+twelve at most, so the STALL checks run at the end of regs. You can run them alone with
+``+test=stall``. On the tie rule's sources gate also plays the tie cases, which
+``+test=peak_ties`` runs alone.
 
 Model and cases
 ~~~~~~~~~~~~~~~
 
-Flag bit 7 of a case volume selects release 1.3's tie rule in the model
+Flag bit 7 of a case volume selects the larger-depth tie rule in the model
 (``run_volume(..., larger_depth=True)``). Every release 1.2 and rehearsal case checks as before.
 STALL depends on the timing of ``vox_ready``, so the model leaves it to the testbench, as it
 leaves every STATUS flag but HELD. ``model/make_cases.py`` counts for every release 1.2 case the
 peak words that the new rule changes. Only small (102 words), r1_position (129) and gate (28)
-have such words, and the generator stops if another case gains one. Release 1.3 plays copies of
-these three with its own expected words and every other case as it is.
+have such words, and the generator stops if another case gains one. The tie rule's bench plays
+copies of these three with their own expected words and every other case as it is.
 
 .. list-table::
    :header-rows: 1
@@ -991,9 +994,9 @@ these three with its own expected words and every other case as it is.
        A last volume has an empty gate (41 to 40) over the same kinds of columns, and every peak
        word must be 0.
    * - ``stall``
-     - Random data, N = 3, for the STALL checks.
-   * - ``small_1_3``, ``r1_position_1_3``, ``gate_1_3``
-     - The release 1.2 cases from the same seeds, with release 1.3's expected words.
+     - Random data, N = 3, for the STALL checks, with the 1.2 tie rule.
+   * - ``small_tie``, ``r1_position_tie``, ``gate_tie``
+     - The release 1.2 cases from the same seeds, with the tie rule's expected words.
 
 STALL in every run
 ~~~~~~~~~~~~~~~~~~

@@ -95,17 +95,27 @@ release 1.1"), so the outline, pins and every 1.0 cell's place stay as frozen.
 
 Release 1.2 adds spare cells and no function, so its RTL is that of release 1.1. The rehearsal
 of the metal-only ECO changes the RTL by `eco/rehearsal/rtl.patch` only on a copy, and is not
-released.
+released. Release 1.3 changes the RTL for a change of the specification, STATUS bit 4 STALL
+(`eco/release_1_3/stall.patch` on top of release 1.1's patches), and builds it into the 1.2
+layout in metal alone.
 
 ## Open items
 
-`signoff/pending` lists what stands open, all in the rehearsal of the metal-only ECO, which is
-not a release: its tie-rule change rebuilds the 16-bit peak compare from spare gates on a path
-that had 0.19 ns of slack, and misses setup by 6.82 ns at ss with 244 pins over the transition
-limit after three attempts ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)).
-A patch search that reuses the layout's own compare and adds only the equality of the two words
-would be smaller, and is not written. The outer bands under the SRAM port wiring hold no spares,
-so their read registers are up to 360 µm from a cluster.
+`signoff/pending` lists what stands open.
+
+- The larger depth on a peak tie, asked for with STALL for release 1.3, is not built. Four forms of
+  one structure were built from the 1.2 spares and each misses setup and the transition limit
+  (best -0.112 ns with 209 pins over the limit), because the two clusters next to the peak
+  registers hold 4 `xor2` and 4 `xnor2` where the word equality needs 16
+  ([runs/peak_tie_tries.rst](runs/peak_tie_tries.rst)). The two other structures of the plan were
+  judged without a build. The change needs new base layers, and its RTL, bench patch and cases are
+  kept in `eco/peak_tie/` and `tests/cases/` (`make test-tie`).
+- Release 1.2 leaves 500 logic cells of the outer bands, under the SRAM port wiring, farther than
+  150 µm from every spare cluster (largest 361 µm), because the legalizer kept spares out from
+  under routed wire there. A fix there takes its cluster's `buf_8` (0.81 ns at ss for 361 µm, the
+  plan, section "Release 1.3").
+- The rehearsal of the metal-only ECO, which is not a release, misses setup by 6.82 ns with 244
+  pins over the transition limit ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)).
 
 Runs are recorded in [runs/](runs/). Figures that rest on the SRAMs' typical-only timing view are
 estimates.
@@ -128,7 +138,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), the top-level testbench's run on an RTL copy whose `vox_valid` waits for `vox_ready` (`make test-vox-wait-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's patched sources, the mutant draw held to the register file and output unit (`make mutants-focus`, about two minutes), and the 1.0 bench on the 1.0 RTL. This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.3's patched sources, the 1.2 and 1.0 benches on their sources, the mutant draws held to the register file and output unit of 1.1 and 1.3 (`make mutants-focus`, `make mutants-focus-1.3`, about two minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`), the tie rule's runs on its own sources and on a faulty copy (`make test-tie`, `make test-tie-bad`), and the metal-only check on a report with a miss (`make metal-check-bad`). This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
 | `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test` it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
@@ -139,8 +149,8 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
 | `make eco-layout` | Release 1.1's ECO: the patched sources in `build/eco/src`, their synthesis, the patch search (`make eco-patch`), and the patch, repair and finish stages on the 1.0 final database, in `build/eco/flow`. `make eco-check` holds the frozen exceptions to the cells that the ECO removes, and `make eco-picture` draws the new cells. |
 | `make spare-layout` | Release 1.2's spare stage on the 1.1 final database and its finish, in `build/spares/flow`. `make spare-report` measures the spares' distances to the logic, and `make spare-picture` draws the clusters. |
-| `make signoff` | Release 1.2: the 1.0 flow to GDS, the 1.1 ECO, the spare stage, the hand-off views of the spare layout in `build/spares/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back and SRAM ratios. `make signoff RELEASE=1.1` does the same for the ECO's layout with `signoff/saft_1_1.toml` and the ECO's exceptions, and `make signoff RELEASE=1.0` for the 1.0 layout with `signoff/saft_1_0.toml`. |
-| `make metal-layout` | The metal-only ECO, rehearsed on `eco/rehearsal/rtl.patch` (not a release): the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it; the rehearsal is judged with `signoff run signoff/metal_eco.toml --only ...` as [runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst) gives. |
+| `make signoff` | Release 1.3: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout, the hand-off views of the 1.3 layout in `build/metal/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and `metal-check`. `make signoff RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
+| `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`; the tie rule's tries with `METAL_DIR=build/peak_tie METAL_PATCHES="eco/release_1_3/stall.patch eco/peak_tie/rtl.patch" METAL_STRUCTURES=eco/peak_tie/peak_structure.v`. |
 
 `build/` holds every result and is not kept in git. Link it to a cache folder if you want results
 to survive a fresh checkout.
