@@ -1138,6 +1138,27 @@ peak word one cycle later would be pushed in the same cycle as the next column's
 A tie rule built in metal therefore needs a base-layer change first: about 40 cells of equality
 logic, or a cluster with 16 XOR-type spares, placed among the output unit's peak registers.
 
+Changes to the metal-only flow
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 changed the flow that the rehearsal ran. The rehearsal's record stays as the flow was
+then, and its patches now build in ``build/rehearsal``.
+
+* The patch search takes structures written in layout nets (a file ``*_structure.v`` beside the
+  patches). A structure's output drives named pins, or takes over every load of a layout net, and
+  its cone replaces the cut cone of the endpoint that it covers. Its gates may be given as spare
+  types, which the mapping keeps.
+* Before layout the search proves by SAT every output of the mapped patch against the new netlist,
+  or against the layout net that it replaces, and every register that a rewired pin reaches.
+* A gate named as a repeater takes the free spare nearest to its input net, ahead of the others.
+* Among layout nets equal to a net of the patch, those whose driver reaches less than 150 um rank
+  last. The first build of STALL tapped two X1 drivers of the 1.1 ECO for its read-back, one of
+  them at 2.00 ns of transition, and with this rule it takes equal nets with stronger drivers.
+* The mapping takes the least area by default. The rehearsal mapped for a 2.0 ns period, which
+  ``METAL_MAP_PERIOD=2.0`` still gives.
+* ``make metal-check`` fails a report without its list of misses, no longer takes the heading of
+  that list for a miss, and is seen to fail on a report with one (``make metal-check-bad``).
+
 Outer bands
 ^^^^^^^^^^^
 
