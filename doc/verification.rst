@@ -1066,8 +1066,9 @@ cycles.
 Results
 ~~~~~~~
 
-These figures are from ``make test THREADS=4`` at commit e422b3e, which ended with status 0
-after 14 minutes (run ``test_1_3``). The STALL figures are from the regs run of its bench check.
+These figures are from ``make test THREADS=4`` at commit 36bbaf1, with release 1.3 carrying
+STALL alone, which ended with status 0 (run ``test_1_3``). The STALL figures are from the regs run
+of its bench check.
 
 .. list-table::
    :header-rows: 1
@@ -1080,7 +1081,7 @@ after 14 minutes (run ``test_1_3``). The STALL figures are from the regs run of 
      - 14 of 14
      - 14 of 14 each
    * - bench
-     - 16 of 16, twelve runs in 29.5 s of simulation
+     - 16 of 16
      - 16 of 16 each
    * - coverage, lines
      - 99.7% (757 of 759)
@@ -1096,16 +1097,15 @@ after 14 minutes (run ``test_1_3``). The STALL figures are from the regs run of 
      - not run
 
 The lines not reached are those of release 1.0 (``saft_stream_fetch``, line 120 and the line
-after it). The four survivors of the full draw are the four of release 1.1 (mutants 21, 91, 95
-and 102, the last being mutant 101 of the release 1.1 draw). The draw also put two mutants into
-the new logic, and both were caught: ``!vox_ready`` stuck at 0 in the stall event (mutant 16) and
-``magnitude >= peak_magnitude`` stuck at 0 (mutant 97).
+after it). The four survivors of the full draw are those of release 1.2 (mutants 21, 91, 95 and
+101). The draw put one mutant into the STALL logic, ``!vox_ready`` stuck at 0 in the stall event
+(mutant 16), which backpressure caught. The tie rule's runs (``make test-tie``) passed gate and
+peak_ties on its own sources in the same make run.
 
-The runs take 12,649 (reset_both) to 78,918 (r2_jump) ``clk_core`` cycles. Against the 1.2 bench of the
-same make run, regs grows from 30,440 to 54,711 cycles with the STALL checks, and gate from 44,010
-to 77,082 with the tie cases.
-The simulation time of 29.5 s was taken while the machine ran other jobs, and stays within the
-40 s that keep the mutant and gate-level checks short.
+A first run of these checks, at commit e422b3e with the tie rule still in release 1.3, gave
+the same figures, caught ``magnitude >= peak_magnitude`` stuck at 0 (mutant 97), and took 29.5 s of
+simulation for the twelve runs. Against the 1.2 bench regs grows from 30,440 to 54,711 cycles
+with the STALL checks.
 
 In the regs run the reads saw stalls from edges 3 and 5 after the request, and not one from edge
 6, so a STATUS access requested 6.60 ns after a ``clk_core`` edge is made at edge 6, and its
@@ -1131,9 +1131,9 @@ follows:
 Faulty copies
 ~~~~~~~~~~~~~
 
-``make test-tie-bad`` and ``make test-stall-clear-bad``, which ``make test`` runs, copy the 1.3
-RTL with one fault, run the bench on it in the four-state simulator of ``tools/tools.mk``, and
-pass only when it fails with the message of the check:
+``make test-tie-bad`` and ``make test-stall-clear-bad``, which ``make test`` runs, copy the tie
+rule's RTL and the 1.3 RTL with one fault, run the bench on it in the four-state simulator of
+``tools/tools.mk``, and pass only when it fails with the message of the check:
 
 .. code-block:: text
 
@@ -1190,11 +1190,12 @@ same way. The bench failed on every one:
      - stall
      - fails on START alone
 
-A tie taken before START changes nothing while the gate holds a depth, because the peak restarts
-at START. It shows only in the empty gate of ``peak_tie_edges``. The 1.3 bench also fails on the
-1.1 RTL, run directly in the four-state simulator: regs on STALL, gate and small on the peak
-words of the ties, and backpressure on STATUS after a volume with stalls. Workload passes there,
-since it has neither.
+These copies were run at commit e422b3e, when release 1.3 still held the tie rule; the tie faults
+now apply to the tie rule's sources. A tie taken before START changes nothing while the gate
+holds a depth, because the peak restarts at START. It shows only in the empty gate of
+``peak_tie_edges``. The bench with the tie rule also failed on the 1.1 RTL, run directly in the
+four-state simulator: regs on STALL, gate and small on the peak words of the ties, and
+backpressure on STATUS after a volume with stalls. Workload passed there, since it has neither.
 
 Mutants in the release 1.3 logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1205,14 +1206,14 @@ register file, the output unit and the top, which hold the new logic, as
 ``signoff/saft_1_1.toml`` and draws on the 1.1 sources. You run the new draw with ``make
 mutants-focus-1.3``, which ``make test`` also runs.
 
-In run ``test_1_3`` it caught 26 of 30 over all modules and 20 of 20 in control logic (pass), with
-one mutant proved equivalent. Two lie in the new logic and are caught:
-``magnitude >= peak_magnitude`` stuck at 0 (mutant 91) and ``in_gate`` stuck at 0 in the new
-compare (mutant 98). The four survivors are those of ``make mutants-focus`` and have the reasons
+In run ``test_1_3`` it caught 26 of 30 over all modules and 20 of 20 in control logic (pass). No
+mutant of this draw falls in the STALL logic, which the full draw (mutant 16) and the faulty
+copies above cover. The four survivors are those of ``make mutants-focus`` and have the reasons
 given in Mutants in the release 1.1 logic: ``iv_valid`` stuck at 1 at the last interpolator and
 ``scan_en`` stuck at 0 at two clock gates change nothing in function mode, and ``!rst`` stuck at 1
-in ``accept`` of the register file changes only flops that no port reads during reset. No mutant
-of this draw falls in the STALL logic, which the full draw and the faulty copies above cover.
+in ``accept`` of the register file changes only flops that no port reads during reset. At commit
+e422b3e, with the tie rule in release 1.3, the draw put two mutants into the new compare
+(mutants 91 and 98), and both were caught.
 
 Two more draws with ``--seed 2`` and ``--seed 3`` were run on the bench of commit c2e82a8. Seed 2
 gave 29 of 30 and 20 of 20, with ``!sv_z[0]`` stuck at 1 in the enable of the output's low-half
