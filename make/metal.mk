@@ -134,3 +134,10 @@ METAL_VARS = FINAL_ODB=$(METAL_FLOW)/12_finish.odb FINAL_DEF=$(METAL_FLOW)/final
 .PHONY: metal-reports
 metal-reports: metal-layout
 	$(MAKE) --no-print-directory gds trunk-report clock-report scan-shift $(METAL_VARS)
+
+# Picture of the spares that the patch uses, over the logic
+.PHONY: metal-picture
+metal-picture: $(METAL_REPORTS)/metal_cells.png
+$(METAL_REPORTS)/metal_cells.png: $(METAL_FLOW)/final.def $(METAL_REPORTS)/used.txt $(call hash,eco/cells_picture.py) $(KIT_FILES)
+	python3 eco/cells_picture.py --def $(METAL_FLOW)/final.def $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
+	  --new-cells $(METAL_REPORTS)/used.txt --output $@

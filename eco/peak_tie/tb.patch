@@ -1,5 +1,14 @@
 --- a/tb/saft_tb.sv
 +++ b/tb/saft_tb.sv
+@@ -1146,7 +1146,7 @@
+             total = -32768;
+           end
+           voxels[z] = int'(total);
+-          if ((voxels[z] < 0 ? -voxels[z] : voxels[z]) > best) begin
++          if ((voxels[z] < 0 ? -voxels[z] : voxels[z]) >= best) begin
+             best = voxels[z] < 0 ? -voxels[z] : voxels[z];
+             depth = z;
+           end
 @@ -1216,7 +1216,7 @@
  
    task automatic run_small();

@@ -230,15 +230,6 @@
      end
      note($sformatf("volume %0d done: N = %0d, %0d words checked, %0d mismatches, STATUS %08h, line cycles up to %0d",
                     volume, volume_lines(volume), sink_index, mismatches, status, line_cycles(volume_lines(volume))));
-@@ -1058,7 +1146,7 @@
-             total = -32768;
-           end
-           voxels[z] = int'(total);
--          if ((voxels[z] < 0 ? -voxels[z] : voxels[z]) > best) begin
-+          if ((voxels[z] < 0 ? -voxels[z] : voxels[z]) >= best) begin
-             best = voxels[z] < 0 ? -voxels[z] : voxels[z];
-             depth = z;
-           end
 @@ -1287,6 +1375,7 @@
      status_expect(32'h0, "after START with ABORT while busy");
      release_streams();
