@@ -13,6 +13,20 @@ saft,setup_slack_ns,0.270809
 saft,synth_cells,39036
 saft,timed_endpoints,47830
 saft,wire_length_um,4.02972e+06
+saft_1_2,bench_line_cycles,2060
+saft_1_2,cell_area_um2,616205
+saft_1_2,core_area_um2,6.69734e+06
+saft_1_2,die_area_um2,6.84086e+06
+saft_1_2,excepted_endpoints,1032
+saft_1_2,exceptions,28
+saft_1_2,hold_slack_ns,0.08531
+saft_1_2,max_delays_ns,12.2
+saft_1_2,period_ns,12.2
+saft_1_2,power_mw,158.527
+saft_1_2,setup_slack_ns,0.270809
+saft_1_2,synth_cells,39036
+saft_1_2,timed_endpoints,47830
+saft_1_2,wire_length_um,4.02972e+06
 saft_1_0,bench_line_cycles,2060
 saft_1_0,cell_area_um2,585721
 saft_1_0,core_area_um2,6.69734e+06
