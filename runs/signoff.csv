@@ -3,16 +3,16 @@ saft,bench_line_cycles,2060
 saft,cell_area_um2,616205
 saft,core_area_um2,6.69734e+06
 saft,die_area_um2,6.84086e+06
-saft,excepted_endpoints,1032
+saft,excepted_endpoints,1036
 saft,exceptions,28
-saft,hold_slack_ns,0.08531
+saft,hold_slack_ns,0.08562
 saft,max_delays_ns,12.2
 saft,period_ns,12.2
-saft,power_mw,158.527
-saft,setup_slack_ns,0.270809
-saft,synth_cells,39036
-saft,timed_endpoints,47830
-saft,wire_length_um,4.02972e+06
+saft,power_mw,158.567
+saft,setup_slack_ns,0.250969
+saft,synth_cells,39042
+saft,timed_endpoints,47834
+saft,wire_length_um,4.03825e+06
 saft_1_2,bench_line_cycles,2060
 saft_1_2,cell_area_um2,616205
 saft_1_2,core_area_um2,6.69734e+06
