@@ -86,10 +86,10 @@ counted from the pin, with the late derates of the timing set-up (1.092 on cells
 corner). The specification's limits are 3.5 ns of insertion delay and 0.6 ns of skew. The figures
 change with every new clock tree, and the table is updated from ``make clock-report``
 (``clock_*.txt`` beside the final database, ``build/flow`` for release 1.0 and
-``build/eco/flow`` for release 1.1, ``build/spares/flow`` for release 1.2) each time. The figures
-are those of release 1.2. Its spare flops and clock gates have their clock pins tied low and join
-no clock, so the tree is that of release 1.1, and the figures differ from 1.1's by a few
-picoseconds where the router moved clock wires around spare cells.
+``build/eco/flow`` for release 1.1, ``build/spares/flow`` for release 1.2, ``build/metal/flow``
+for release 1.3) each time. The figures are those of release 1.3. Its tree is that of release 1.1
+with one more sink, the STALL flop on a leaf of ``clk_core``, and the figures differ from 1.2's by
+a few picoseconds where the router moved signal wires beside clock wires.
 
 .. list-table::
    :header-rows: 1
@@ -102,40 +102,40 @@ picoseconds where the router moved clock wires around spare cells.
      - Run
    * - ``clk_core``
      - ss_100C_1v60
-     - 3.360
-     - 0.510
-     - 3.179
-     - ``release_1_2``
+     - 3.366
+     - 0.516
+     - 3.186
+     - ``release_1_3``
    * - ``clk_core``
      - tt_025C_1v80
-     - 1.825
-     - 0.281
-     - 1.726
-     - ``release_1_2``
+     - 1.827
+     - 0.283
+     - 1.730
+     - ``release_1_3``
    * - ``clk_core``
      - ff_n40C_1v95
-     - 1.229
-     - 0.196
-     - 1.169
-     - ``release_1_2``
+     - 1.231
+     - 0.198
+     - 1.171
+     - ``release_1_3``
    * - ``clk_reg``
      - ss_100C_1v60
      - 2.232
      - 0.143
      - 2.135
-     - ``release_1_2``
+     - ``release_1_3``
    * - ``clk_reg``
      - tt_025C_1v80
      - 1.187
      - 0.090
      - 1.118
-     - ``release_1_2``
+     - ``release_1_3``
    * - ``clk_reg``
      - ff_n40C_1v95
      - 0.793
      - 0.064
      - 0.743
-     - ``release_1_2``
+     - ``release_1_3``
 
 The latest ``clk_core`` sink at the slow corner is a register of the output FIFO, the earliest a
 port 0 register of bank 1. At the typical and fast corners the latest is ``clk0`` of table 0.
@@ -243,11 +243,13 @@ Test mode and scan
    * - ``scan_en``
      - 1 during shift, 0 in function. It also opens every clock gate.
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - Chains 0 to 14, shifted by ``clk_core``, of 716 or 717 flops each
+     - Chains 0 to 14, shifted by ``clk_core``, of 716 to 723 flops each (chain 0 of release 1.3
+       holds the STALL flop and 723)
    * - ``scan_in[15]``, ``scan_out[15]``
      - Chain 15, shifted by ``clk_reg``, of 87 flops
 
-The chain lengths are those of the scan-shift simulation of ``signoff_record``. The reset
+The chain lengths are those of the scan-shift simulation of ``signoff_record`` and, for chain 0 of
+release 1.3, of ``release_1_3``. The reset
 synchronizers are in the chains, so the tester controls the synchronized resets directly. The
 macros are outside the scan test, and the block contains no memory self-test. The chains are
 stitched in the layout, so ``scan_out`` reads 0 in the RTL and in the synthesized netlist.

@@ -1042,7 +1042,8 @@ that cannot meet timing from spares needs new base layers.
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 is the first metal-only release. It starts from the 1.2 final database and changes
+Release 1.3 (commit f837430, run ``release_1_3``) is the first metal-only release. It starts
+from the 1.2 final database and changes
 only signal metal and vias, for two changes of the specification: the column peak keeps the
 larger depth on a tie, and STATUS gains the sticky STALL flag (bit 4). The flag is built (run
 ``release_1_3``). The tie rule is not: four forms of one structure were built on extracted
@@ -1053,7 +1054,8 @@ base-layer change that it needs.
 
 STALL takes a spare flop on an ungated leaf of ``clk_core``, as the section on spare flops gives,
 and its set, clear and read-back come from the cut cones of the 1.3 netlist, mapped onto 31
-spares in 11 clusters between the east port and the register file.
+spares in 11 clusters between the east port and the register file, with 2 more buffers from the
+slew repair.
 
 Forming the tie rule
 ^^^^^^^^^^^^^^^^^^^^

@@ -44,8 +44,8 @@ layout (24 outputs), so the misses are of timing and transition only.
      - -2.665 ns
      - 97
 
-The structure of try 4 is ``eco/peak_tie/peak_structure.v``. Tries 1 to 3 were earlier forms of
-the same file and are described here only.
+The structure of try 4 is ``eco/peak_tie/peak_structure.v``. Tries 1 to 3 were earlier,
+uncommitted forms of the same file and are described here only.
 
 Cause
 -----

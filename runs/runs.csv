@@ -28,3 +28,9 @@ release_1_1,b406449,signoff,0.271,0.00,0.085,,0,587169,"clean clone with an empt
 signoff_1_2,fcfd5ca,signoff,0.271,0.00,0.085,,0,616205,"spare layout of release 1.2 on the working build; make signoff with --record SIGNOFF PASS (30 passed, frozen judged with the spare flops and gates excepted from the clock-tree comparison), every own check passed; 2,670 spares added, 0 moved; clk_core 3.360 ns and 0.510 ns at ss; see release_1_2.rst"
 release_1_2,1a3add4,signoff,0.271,0.00,0.085,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged) with every own check passing, then signoff --release on the same build, then make signoff RELEASE=1.1 (SIGNOFF PASS, 31 passed) and RELEASE=1.0 (SIGNOFF PASS, 30 passed), record within 2% for each; see release_1_2.rst"
 metal_eco_rehearsal,6751ad4,signoff,-6.822,,0.087,,0,616205,"metal-only ECO of the rehearsal patch on the 1.2 layout; 0 cells added, removed, moved or resized, trunks unchanged; signoff --only: equiv, frozen, placement, routing, antenna, drc, lvs, clocks, structure, crossings pass; slack fails by 6.82 ns on the peak enable and electrical on 244 pins; see metal_eco_rehearsal.rst"
+peak_tie_try_1,uncommitted,metal-timing,-0.533,,0.097,,,616205,"tie rule on the 1.2 spares: a spare a21oi in place of the enable gate, carry-free equality from the registers, least-area carry chain; 125 spare gates, 163 pins over the transition limit; see peak_tie_tries.rst"
+peak_tie_try_2,uncommitted,metal-timing,-0.112,,0.097,,,616205,"tie on the enable gate's early input, carry-free equality, carry trees given gate by gate; 176 spare gates, 209 pins over the transition limit; see peak_tie_tries.rst"
+peak_tie_try_3,uncommitted,metal-timing,-0.376,,0.097,,,616205,"as try 2 with the equality from the layout's magnitude nets; 83 spare gates, 116 pins over the transition limit; see peak_tie_tries.rst"
+peak_tie_try_4,4069c58,metal-timing,-2.665,-8.02,0.097,,,616205,"as try 3 with a repeater at each weak net; 113 spare gates, 97 pins over the transition limit; the tie rule is not built; see peak_tie_tries.rst"
+r13_layout,36bbaf1,signoff,0.251,0.00,0.0856,,0,616205,"STALL-only metal ECO on the working build; signoff --only frozen, equiv, slack, electrical, placement, routing, antenna, drc, lvs, clocks, structure, crossings: 12 passed; metal-check passed"
+release_1_3_first,19a5474,signoff,0.251,0.00,0.0856,,0,616205,"clean clone; make signoff: 30 passed, record failed (excepted endpoints 1036 against 1032 of 1.2), every own check passed; the 1.3 figures were recorded and the release built again"
