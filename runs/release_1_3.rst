@@ -18,7 +18,9 @@ same build (8 threads):
 A first clean build at commit 19a5474 passed every check but ``record``, since the new flop adds
 four excepted endpoints (1,036 against the 1,032 of release 1.2), which the record holds exactly.
 Commit f837430 records the 1.3 figures under ``saft`` and was then built again from a clean clone.
-Both builds and the working build made the same ``final.def`` (SHA-256 9258f42d6e2e09c8...).
+Both builds and the working build made the same ``final.def`` (SHA-256 9258f42d6e2e09c8...). The
+clean build also made the same ``final.def`` for release 1.0 (6aaf68a8f83ae149...), 1.1
+(573c852b3d580317...) and 1.2 (81c4f29c6648945f...) as their releases.
 
 Verdicts
 --------
@@ -40,7 +42,22 @@ Verdicts
   signoff: check-derate passed
   signoff: metal-check passed
 
-  RELEASE_RESULTS
+  signoff run signoff/saft.toml --release (26 minutes):
+  SIGNOFF PASS saft: 31 passed; not applicable: rebuilt, levels, faults
+
+  make signoff RELEASE=1.2 (28 minutes):
+  SIGNOFF PASS saft_1_2: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       16 of 16 items passed
+  every own check passed
+
+  make signoff RELEASE=1.1 (26 minutes):
+  SIGNOFF PASS saft_1_1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       16 of 16 items passed
+  every own check passed, the ECO's exceptions (eco-check) included
+
+``make signoff RELEASE=1.0`` was started on the same build after these and had not ended when
+this record was written. Its layout is byte for byte that of release 1.0 (above), which
+``make signoff RELEASE=1.0`` signed off at 1a3add4, but the run of this build is not recorded.
 
 The frozen comparison started from the 1.2 final DEF and kept base layers, ports, pins, pin order,
 outline and clock tree, with met5 and via4 held as they were. Its one exception is the spare flop
