@@ -55,9 +55,15 @@ Verdicts
   PASS  record       16 of 16 items passed
   every own check passed, the ECO's exceptions (eco-check) included
 
-``make signoff RELEASE=1.0`` was started on the same build after these and had not ended when
-this record was written. Its layout is byte for byte that of release 1.0 (above), which
-``make signoff RELEASE=1.0`` signed off at 1a3add4, but the run of this build is not recorded.
+  make signoff RELEASE=1.0 (23 minutes):
+  SIGNOFF PASS saft_1_0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       16 of 16 items passed
+  figures: setup_slack_ns=0.29815 hold_slack_ns=0.076487 synth_cells=38981 power_mw=158.37
+  every own check passed
+
+``make signoff RELEASE=1.0`` ran last, on the same build, after the record above was first
+written; its layout is byte for byte that of release 1.0, and record passed all 16 items against
+the 1.0 figures (setup 0.298 ns, hold 0.076 ns, as in release 1.0).
 
 The frozen comparison started from the 1.2 final DEF and kept base layers, ports, pins, pin order,
 outline and clock tree, with met5 and via4 held as they were. Its one exception is the spare flop

@@ -34,4 +34,4 @@ peak_tie_try_3,uncommitted,metal-timing,-0.376,,0.097,,,616205,"as try 2 with th
 peak_tie_try_4,4069c58,metal-timing,-2.665,-8.02,0.097,,,616205,"as try 3 with a repeater at each weak net; 113 spare gates, 97 pins over the transition limit; the tie rule is not built; see peak_tie_tries.rst"
 r13_layout,36bbaf1,signoff,0.251,0.00,0.0856,,0,616205,"STALL-only metal ECO on the working build; signoff --only frozen, equiv, slack, electrical, placement, routing, antenna, drc, lvs, clocks, structure, crossings: 12 passed; metal-check passed"
 release_1_3_first,19a5474,signoff,0.251,0.00,0.0856,,0,616205,"clean clone; make signoff: 30 passed, record failed (excepted endpoints 1036 against 1032 of 1.2), every own check passed; the 1.3 figures were recorded and the release built again"
-release_1_3,f837430,signoff,0.251,0.00,0.0856,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged with base layers kept, record 16 of 16) with every own check passing, metal-check included, then signoff --release SIGNOFF PASS on the same build, then make signoff RELEASE=1.2 and RELEASE=1.1 SIGNOFF PASS (31 passed each, record 16 of 16); RELEASE=1.0 not recorded; see release_1_3.rst"
+release_1_3,f837430,signoff,0.251,0.00,0.0856,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged with base layers kept, record 16 of 16) with every own check passing, metal-check included, then signoff --release SIGNOFF PASS on the same build, then make signoff RELEASE=1.2 and RELEASE=1.1 SIGNOFF PASS (31 passed each, record 16 of 16) and RELEASE=1.0 SIGNOFF PASS (30 passed, record 16 of 16); see release_1_3.rst"

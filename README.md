@@ -34,7 +34,7 @@ STALL, is not built: it cannot be made from the 1.2 spares at 82 MHz and needs n
 
 | Release | Commit | Content | Run record | Verdict |
 |---|---|---|---|---|
-| 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.0` at `1a3add4` (the run at `f837430` is not recorded) |
+| 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.0` at `1a3add4` and at `f837430` |
 | 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.1` at `1a3add4` and `f837430` |
 | 1.2 | `1a3add4` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.2` at `f837430` |
 | 1.3 | `f837430` | 1.2 plus STATUS bit 4 STALL, by a metal-only ECO on the 1.2 layout | [runs/release_1_3.rst](runs/release_1_3.rst) | SIGNOFF PASS, `make signoff` and `--release` |
