@@ -1068,7 +1068,9 @@ Results
 
 These figures are from ``make test THREADS=4`` at commit 36bbaf1, with release 1.3 carrying
 STALL alone, which ended with status 0 (run ``test_1_3``). The STALL figures are from the regs run
-of its bench check.
+of its bench check. The release build of commit f837430 (run ``release_1_3``), whose bench patch
+differs from 36bbaf1 only in the in-bench peak of a never-loaded delay set, gave the same bench,
+coverage and mutant figures in its sign-off, and gatesim 24 of 24.
 
 .. list-table::
    :header-rows: 1
