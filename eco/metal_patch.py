@@ -195,6 +195,38 @@ STRUCTURE_PORT = re.compile(r'^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\
 KEYWORDS = {'assign', 'wire', 'reg', 'logic', 'input', 'output', 'for', 'genvar', 'begin', 'end', 'if', 'else'}
 
 
+def read_taken_flops(path):
+    """The registers that an earlier metal-only patch put on spare flops, by register name."""
+    taken = {}
+    lines = pathlib.Path(path).read_text().splitlines()
+    if not any(line.startswith('spares (') for line in lines):
+        sys.exit(f'metal_patch: {path} has no list of the spares used')
+    section = False
+    for line in lines:
+        if line.startswith('spares ('):
+            section = True
+        elif section and not line.strip():
+            break
+        elif section:
+            fields = line.split()
+            if len(fields) < 3:
+                sys.exit(f'metal_patch: {path}: unparsed line in the list of the spares used: {line}')
+            if fields[2] == 'flop':
+                taken[fields[0]] = fields[1]
+    return taken
+
+
+def rename_registers(layout, taken):
+    """Give each register that sits on a spare flop its own name in the layout netlist, in memory."""
+    for register, spare in taken.items():
+        if spare not in layout.cells or register in layout.cells:
+            sys.exit(f'metal_patch: register {register} on spare {spare} does not match the layout netlist')
+        layout.cells[register] = layout.cells.pop(spare)
+        for net, driver in layout.driver.items():
+            if driver[0] == spare:
+                layout.driver[net] = (register, driver[1])
+
+
 def read_structure(path):
     """Ports and body of a structure module whose ports name layout nets, pins or loads."""
     text = pathlib.Path(path).read_text()
@@ -365,6 +397,8 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--structure', action='append', default=[],
                         help='module in layout nets that replaces the cones of the endpoints that it drives')
+    parser.add_argument('--start-report',
+                        help='metal-only report of the layout, which names the spare flops that took registers')
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -377,6 +411,9 @@ def main():
     old = Netlist(arguments.old, library)
     new = Netlist(arguments.new, library)
     layout = Netlist(arguments.layout, library)
+    taken = read_taken_flops(arguments.start_report) if arguments.start_report else {}
+    rename_registers(layout, taken)
+    layout_names = dict(taken)
     if old.ports != new.ports:
         sys.exit('metal_patch: the two synthesized netlists have different ports')
     cell_counts = [len(old.cells), len(new.cells), len(layout.cells)]
@@ -647,6 +684,8 @@ def main():
     spares = read_spares(arguments.spares)
     free = []
     for name, master, label, cluster, x, y in spares:
+        if name in layout_names.values():
+            continue
         if name not in layout.cells:
             sys.exit(f'metal_patch: spare {name} of the inventory is not in the layout netlist')
         cell_master, connections = layout.cells[name]
@@ -837,7 +876,7 @@ def main():
         elif reference[0] == 'port':
             text = f'port {tcl_word(reference[1])}'
         else:
-            text = f'pin {tcl_word(reference[0])} {reference[1]}'
+            text = f'pin {tcl_word(layout_names.get(reference[0], reference[0]))} {reference[1]}'
         patch.append(f'  {{{name} {{{text}}}}}')
     patch.append('}')
     patch.append('set metal_gates {')
@@ -859,9 +898,9 @@ def main():
     for key in moved:
         if key[0] in added:
             continue
-        patch.append(f'  {{{tcl_word(key[0])} {key[1]} {resolve(outputs[key])}}}')
+        patch.append(f'  {{{tcl_word(layout_names.get(key[0], key[0]))} {key[1]} {resolve(outputs[key])}}}')
     for name, pin, out in structure_endpoints:
-        patch.append(f'  {{{tcl_word(name)} {pin} {resolve(out)}}}')
+        patch.append(f'  {{{tcl_word(layout_names.get(name, name))} {pin} {resolve(out)}}}')
     patch.append('}')
     patch.append('set metal_reach {')
     for master, label in sorted(spare_types.items(), key=lambda item: item[1]):

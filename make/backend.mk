@@ -228,7 +228,8 @@ OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim che
 SIGNOFF_CONFIG_1.0 := signoff/saft_1_0.toml
 SIGNOFF_CONFIG_1.1 := signoff/saft_1_1.toml
 SIGNOFF_CONFIG_1.2 := signoff/saft_1_2.toml
-SIGNOFF_CONFIG_1.3 := signoff/saft.toml
+SIGNOFF_CONFIG_1.3 := signoff/saft_1_3.toml
+SIGNOFF_CONFIG_1.4 := signoff/saft.toml
 RELEASE_VARS_1.0 = SCAN_NETLIST=$(FLOW_DIR)/final.v
 RELEASE_VARS_1.1 = $(ECO_VARS)
 RELEASE_TARGETS_1.1 = eco-src eco-picture

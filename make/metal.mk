@@ -1,6 +1,7 @@
-# Release 1.3: a metal-only ECO on the release 1.2 layout
-# The rehearsal of this flow builds with METAL_DIR=build/rehearsal and
-# METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch".
+# Metal-only ECOs: release 1.3 on the release 1.2 layout, release 1.4 on the release 1.3 layout
+# The variables give release 1.3's build. Release 1.4 builds with the same rules in a second make,
+# with the variables of METAL_1_4 below. The rehearsal of this flow builds with
+# METAL_DIR=build/rehearsal and METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch".
 
 METAL_DIR ?= build/metal
 METAL_SRC := $(METAL_DIR)/src
@@ -10,8 +11,12 @@ METAL_FLOW := $(METAL_DIR)/flow
 METAL_REPORTS := $(METAL_DIR)/reports
 # The patches of the change on top of release 1.1's, and the 1.2 layout that it starts from
 METAL_PATCHES ?= $(sort $(wildcard eco/release_1_3/*.patch))
-METAL_START := build/spares/flow
+METAL_START ?= build/spares/flow
 METAL_SPARES := build/spares/reports/spares.txt
+# The netlist synthesized from the RTL of the start layout, and the metal-only report of the start
+# layout if it has one, which names the spare flops that took registers
+METAL_OLD ?= $(ECO_SYNTH)/saft.v
+METAL_START_REPORT ?=
 
 .PHONY: metal-src metal-synth
 
@@ -49,9 +54,9 @@ METAL_REACH := --transition 0.8 --input-transition 0.3 --wire-capacitance 0.2
 METAL_STRUCTURES ?= $(sort $(wildcard $(dir $(firstword $(METAL_PATCHES)))*_structure.v))
 .PHONY: metal-patch
 metal-patch: $(METAL_REPORTS)/patch.tcl
-$(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(ECO_SYNTH)/saft.v $(METAL_SYNTH)/saft.v $(METAL_LAYOUT)/final.v $(METAL_SPARES) eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl $(METAL_STRUCTURES)) $(KIT_FILES)
+$(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(METAL_OLD) $(METAL_SYNTH)/saft.v $(METAL_LAYOUT)/final.v $(METAL_SPARES) eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl $(METAL_STRUCTURES) $(METAL_START_REPORT)) $(KIT_FILES)
 	@mkdir -p $(@D)
-	python3 eco/metal_patch.py --old $(ECO_SYNTH)/saft.v --new $(METAL_SYNTH)/saft.v --layout $(METAL_LAYOUT)/final.v \
+	python3 eco/metal_patch.py --old $(METAL_OLD) $(if $(METAL_START_REPORT),--start-report $(METAL_START_REPORT)) --new $(METAL_SYNTH)/saft.v --layout $(METAL_LAYOUT)/final.v \
 	  --def $(METAL_LAYOUT)/final.def $(addprefix --liberty ,$(ECO_LIBERTY)) --map "$(MAP_SPARES)" \
 	  --spares $(METAL_SPARES) $(METAL_REACH) $(if $(METAL_MAP_PERIOD),--period $(METAL_MAP_PERIOD)) $(addprefix --structure ,$(METAL_STRUCTURES)) \
 	  --work $(METAL_DIR)/proof --patch $@.part --report $(METAL_REPORTS)/patch.txt
@@ -125,10 +130,11 @@ metal-check-report:
 	$(call metal_check,$(METAL_CHECK_REPORT))
 
 # The view, report and check rules on the patched layout, for a second make
-METAL_VARS = FINAL_ODB=$(METAL_FLOW)/12_finish.odb FINAL_DEF=$(METAL_FLOW)/final.def FINAL_NETLIST=$(METAL_FLOW)/final.v \
-  FINAL_GDS=$(METAL_FLOW)/final.gds SYNTH_NETLIST=$(METAL_SYNTH)/saft.v VIEW_DIR=$(METAL_DIR)/views \
-  SCAN_NETLIST=$(METAL_FLOW)/final.v SCAN_CHAINS=$(METAL_FLOW)/chains.txt FLOORPLAN_DEF=$(METAL_FLOW)/final.def \
-  RESET_RTL="$(METAL_RTL)" RESET_NETLIST=$(METAL_SYNTH)/saft.v
+metal_vars = FINAL_ODB=$(1)/flow/12_finish.odb FINAL_DEF=$(1)/flow/final.def FINAL_NETLIST=$(1)/flow/final.v \
+  FINAL_GDS=$(1)/flow/final.gds SYNTH_NETLIST=$(1)/synth/saft.v VIEW_DIR=$(1)/views \
+  SCAN_NETLIST=$(1)/flow/final.v SCAN_CHAINS=$(1)/flow/chains.txt FLOORPLAN_DEF=$(1)/flow/final.def \
+  RESET_RTL="$(patsubst rtl/%,$(1)/src/rtl/%,$(RTL))" RESET_NETLIST=$(1)/synth/saft.v
+METAL_VARS = $(call metal_vars,$(METAL_DIR))
 
 # GDS, trunk and clock reports and the scan shift of the patched layout
 .PHONY: metal-reports
@@ -141,3 +147,19 @@ metal-picture: $(METAL_REPORTS)/metal_cells.png
 $(METAL_REPORTS)/metal_cells.png: $(METAL_FLOW)/final.def $(METAL_REPORTS)/used.txt $(call hash,eco/cells_picture.py) $(KIT_FILES)
 	python3 eco/cells_picture.py --def $(METAL_FLOW)/final.def $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
 	  --new-cells $(METAL_REPORTS)/used.txt --output $@
+
+# Release 1.4: the larger depth on a peak tie, a metal-only ECO on the release 1.3 layout
+# Its sources are release 1.3's with the patches of eco/release_1_4 on top, and its patch is the
+# structure there, in the nets of the 1.3 layout. The rules above build it in build/metal_1_4
+# once the 1.3 layout is built.
+METAL_1_4_DIR := build/metal_1_4
+METAL_1_4 = METAL_DIR=$(METAL_1_4_DIR) METAL_START=build/metal/flow METAL_OLD=build/metal/synth/saft.v \
+  METAL_START_REPORT=build/metal/reports/metal_layout.txt \
+  METAL_PATCHES="$(sort $(wildcard eco/release_1_3/*.patch)) $(sort $(wildcard eco/release_1_4/*.patch))" \
+  METAL_STRUCTURES="$(sort $(wildcard eco/release_1_4/*_structure.v))"
+METAL_1_4_VARS = $(METAL_1_4) $(call metal_vars,$(METAL_1_4_DIR))
+.PHONY: metal-1.4-src metal-1.4-synth metal-1.4-patch metal-1.4-layout metal-1.4-timing metal-1.4-check metal-1.4-picture
+metal-1.4-src metal-1.4-synth:
+	$(MAKE) --no-print-directory $(patsubst metal-1.4-%,metal-%,$@) $(METAL_1_4)
+metal-1.4-patch metal-1.4-layout metal-1.4-timing metal-1.4-check metal-1.4-picture: metal-synth metal-layout
+	$(MAKE) --no-print-directory $(patsubst metal-1.4-%,metal-%,$@) $(METAL_1_4)

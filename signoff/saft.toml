@@ -1,23 +1,20 @@
-# Hohhot-SAFT engine, level saft, release 1.3
+# Hohhot-SAFT engine, level saft, release 1.4
 include = "signoff/saft.limits.toml"
-design = "eco/release_1_3/design.json"
+design = "eco/release_1_4/design.json"
 
-# The patched 1.2 layout, and the 1.3 RTL's netlist, against which equivalence proves it
+# The patched 1.3 layout, and the 1.4 RTL's netlist, against which equivalence proves it
 [files]
-synth = "build/metal/synth/saft.v"
-def = "build/metal/flow/final.def"
-gds = "build/metal/flow/final.gds"
+synth = "build/metal_1_4/synth/saft.v"
+def = "build/metal_1_4/flow/final.def"
+gds = "build/metal_1_4/flow/final.gds"
 
-# A metal-only change of the release 1.2 layout
+# A metal-only change of the release 1.3 layout
 # Signal routes keep to met1 to met4, so met5 and via4 hold the power grid alone and stay as they
-# are. The clock tree keeps its cells and sinks but for the spare flop that the patch hangs on a
-# leaf.
+# are. The clock tree keeps its cells and sinks.
 [frozen]
-start = "build/spares/flow/final.def"
+start = "build/metal/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["spare_c05_03_flop_1"]
-reason = "the new STALL register of release 1.3 is the spare flop spare_c05_03_flop_1, whose clock pin leaves its tie for a leaf of clk_core, as the metal-only stage reports in build/metal/reports/metal_layout.txt"
 
 # Metal-only targets
 [[goal]]

@@ -1,5 +1,5 @@
 # Hohhot-SAFT engine, release 1.3, mutants of the register file, the output unit and the top
-include = "signoff/saft.toml"
+include = "signoff/saft_1_3.toml"
 
 # Every other module, simulated as written
 # A module instantiated only inside one listed here (streams, arbiters, crossbar, SRAM wrappers) is
