@@ -52,7 +52,7 @@ foreach entry $metal_inputs {
       set net [[$block findBTerm $first] getNet]
     }
     new {
-      set net [odb::dbNet_create $block "metal_q_$name"]
+      set net [odb::dbNet_create $block "${net_prefix}q_$name"]
       $net setSigType SIGNAL
     }
   }
@@ -63,7 +63,10 @@ foreach entry $metal_inputs {
 }
 proc patch_net {name} {
   if {![dict exists $::patch_nets $name]} {
-    set net [odb::dbNet_create $::block "metal_$name"]
+    set net [odb::dbNet_create $::block "$::net_prefix$name"]
+    if {$net eq "NULL"} {
+      error "metal: net $::net_prefix$name is already in the database"
+    }
     $net setSigType SIGNAL
     dict set ::patch_nets $name $net
   }
@@ -115,7 +118,7 @@ dict for {name item} $items {
 proc fixed_points {net_name} {
   set points {}
   if {[dict exists $::patch_nets $net_name] && [string match in_* $net_name]} {
-    if {![string match metal_q_* [[dict get $::patch_nets $net_name] getName]]} {
+    if {![string match ${::net_prefix}q_* [[dict get $::patch_nets $net_name] getName]]} {
       set points [net_points [dict get $::patch_nets $net_name]]
     }
   }
@@ -495,7 +498,7 @@ foreach flop $metal_flops {
   set ports {}
   set drivers [dict create]
   foreach input [cone_inputs $d_net] {
-    if {[string match metal_q_* [[dict get $patch_nets $input] getName]]} {
+    if {[string match ${net_prefix}q_* [[dict get $patch_nets $input] getName]]} {
       continue
     }
     lassign [sources_of [dict get $patch_nets $input]] found registers

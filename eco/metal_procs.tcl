@@ -1,5 +1,10 @@
 # Procedures of the metal-only ECO stages
 
+# Prefix of the nets that a patch adds
+# A patch on a layout that an earlier patch made takes a prefix of its own, since the earlier
+# patch's nets keep theirs.
+set net_prefix [expr {[info exists ::env(METAL_NET_PREFIX)] ? $::env(METAL_NET_PREFIX) : "metal_"}]
+
 # Record every cell, fill included
 proc cell_record {} {
   set record [dict create]

@@ -105,7 +105,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     dict set used [$buffer getName] 1
-    set output [odb::dbNet_create $block "metal_repair_${round}_$buffered"]
+    set output [odb::dbNet_create $block "${net_prefix}repair_${round}_$buffered"]
     $output setSigType SIGNAL
     rewire [$buffer findITerm A] $net
     rewire [$buffer findITerm X] $output

@@ -38,6 +38,7 @@ if {[info exists ::env(TIMING_SPARES)] && [file exists $::env(TIMING_SPARES)]} {
 # one line each beginning with "miss".
 if {[info exists ::env(TIMING_SPARES)] && [file exists $::env(TIMING_SPARES)]} {
   set block [ord::get_db_block]
+  set net_prefix [expr {[info exists ::env(METAL_NET_PREFIX)] ? $::env(METAL_NET_PREFIX) : "metal_"}]
   set used [dict create]
   foreach name $names {
     dict set used $name 1
@@ -45,7 +46,7 @@ if {[info exists ::env(TIMING_SPARES)] && [file exists $::env(TIMING_SPARES)]} {
   set handle [open $report a]
   puts $handle "\nlayout nets with new loads (net, driver, loads added, slack ns, largest transition ns):"
   foreach net [$block getNets] {
-    if {[string match metal_* [$net getName]] || [string match spare_* [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+    if {[string match $net_prefix* [$net getName]] || [string match spare_* [$net getName]] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set added 0
@@ -66,6 +67,16 @@ if {[info exists ::env(TIMING_SPARES)] && [file exists $::env(TIMING_SPARES)]} {
       $added [get_property $driver_pin slack_max] [tcl::mathfunc::max {*}$slews]]
   }
   close $handle
+}
+
+# Worst path through each changed pin, stage by stage
+if {[info exists ::env(TIMING_THROUGH)] && $::env(TIMING_THROUGH) ne ""} {
+  foreach pin $::env(TIMING_THROUGH) {
+    set handle [open $report a]
+    puts $handle "\nworst path through $pin:"
+    close $handle
+    report_checks -path_delay max -scenes slow -through [get_pins $pin] -format full >> $report
+  }
 }
 set handle [open $report a]
 puts $handle "\nmisses:"

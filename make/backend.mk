@@ -220,10 +220,11 @@ check-trunk-bad: $(FINAL_ODB)
 	fi
 
 # Whole sign-off from the sources to GDS, with the project's own checks
-# RELEASE=1.3 (the default) signs off the metal-only ECO, RELEASE=1.2 the spare layout, RELEASE=1.1 the ECO's
-# layout and RELEASE=1.0 the 1.0 layout.
+# RELEASE=1.4 (the default) signs off the metal-only ECO on the 1.3 layout, RELEASE=1.3 the metal-only
+# ECO on the 1.2 layout, RELEASE=1.2 the spare layout, RELEASE=1.1 the ECO's layout and RELEASE=1.0
+# the 1.0 layout.
 # Each own check that fails must have a row under its key in signoff/pending.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-views check-derate
 SIGNOFF_CONFIG_1.0 := signoff/saft_1_0.toml
 SIGNOFF_CONFIG_1.1 := signoff/saft_1_1.toml
@@ -239,8 +240,13 @@ RELEASE_TARGETS_1.2 = eco-src spare-layout spare-report spare-picture
 RELEASE_VARS_1.3 = $(METAL_VARS)
 RELEASE_TARGETS_1.3 = eco-src metal-src metal-layout metal-timing
 RELEASE_CHECKS_1.3 = metal-check
+RELEASE_FIRST_1.4 = eco-src metal-src metal-layout
+RELEASE_VARS_1.4 = $(METAL_1_4_VARS)
+RELEASE_TARGETS_1.4 = metal-src metal-layout metal-timing
+RELEASE_CHECKS_1.4 = metal-check
 SIGNOFF_FLAGS ?=
 signoff:
+	$(if $(RELEASE_FIRST_$(RELEASE)),$(MAKE) --no-print-directory $(RELEASE_FIRST_$(RELEASE)))
 	$(MAKE) --no-print-directory views routed-picture $(RELEASE_TARGETS_$(RELEASE)) $(RELEASE_VARS_$(RELEASE))
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(RELEASE)) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$(RELEASE).log; \

@@ -17,6 +17,10 @@ METAL_SPARES := build/spares/reports/spares.txt
 # layout if it has one, which names the spare flops that took registers
 METAL_OLD ?= $(ECO_SYNTH)/saft.v
 METAL_START_REPORT ?=
+# Prefix of the nets that the patch adds, which must differ from an earlier patch's
+METAL_NET_PREFIX ?= metal_
+# Pins whose worst paths the timing reports give stage by stage, before and after the patch
+METAL_THROUGH ?=
 
 .PHONY: metal-src metal-synth
 
@@ -66,7 +70,7 @@ $(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(METAL_OLD) $(METAL_SYNTH
 $(METAL_FLOW)/13_metal.odb: $(METAL_START)/12_finish.odb $(METAL_START)/chains.txt $(METAL_REPORTS)/patch.tcl \
   $(METAL_DIR)/start/start_max.spef $(call hash,eco/metal.tcl eco/metal_procs.tcl flow/trunk_repair.tcl $(CONSTRAINTS)) $(SETTINGS)
 	@mkdir -p $(@D)
-	FLOW_DIR=$(METAL_FLOW) METAL_START=$(METAL_START)/12_finish.odb METAL_PATCH=$(METAL_REPORTS)/patch.tcl \
+	FLOW_DIR=$(METAL_FLOW) METAL_NET_PREFIX=$(METAL_NET_PREFIX) METAL_START=$(METAL_START)/12_finish.odb METAL_PATCH=$(METAL_REPORTS)/patch.tcl \
 	  METAL_START_PARASITICS=$(METAL_DIR)/start/start \
 	  METAL_REPORTS=$(METAL_REPORTS) METAL_CHAINS_IN=$(METAL_START)/chains.txt $(ROUTE) $(METAL_FLOW)/13_metal.log eco/metal.tcl
 $(METAL_FLOW)/chains.txt: $(METAL_FLOW)/13_metal.odb
@@ -74,22 +78,22 @@ $(METAL_FLOW)/chains.txt: $(METAL_FLOW)/13_metal.odb
 
 # Slew repair with spare buffers
 $(METAL_FLOW)/14_metal_repair.odb: $(METAL_FLOW)/13_metal.odb $(call hash,eco/metal_repair.tcl eco/metal_procs.tcl flow/trunk_repair.tcl $(CONSTRAINTS)) $(SETTINGS)
-	FLOW_DIR=$(METAL_FLOW) METAL_REPORTS=$(METAL_REPORTS) $(ROUTE) $(METAL_FLOW)/14_metal_repair.log eco/metal_repair.tcl
+	FLOW_DIR=$(METAL_FLOW) METAL_NET_PREFIX=$(METAL_NET_PREFIX) METAL_REPORTS=$(METAL_REPORTS) $(ROUTE) $(METAL_FLOW)/14_metal_repair.log eco/metal_repair.tcl
 
 # Parasitics and timing of the patched layout, and of the 1.2 layout before it
 # Timing repair would add or resize cells, so the timing stage only reports.
 $(METAL_FLOW)/metal_max.spef $(METAL_FLOW)/metal_nom.spef $(METAL_FLOW)/metal_min.spef &: $(METAL_FLOW)/14_metal_repair.odb $(call hash,flow/extract.tcl)
 	FLOW_DIR=$(METAL_FLOW) EXTRACT_STAGE=14_metal_repair EXTRACT_OUTPUT=$(METAL_FLOW)/metal $(ROUTE) $(METAL_FLOW)/metal_extract.log flow/extract.tcl
 $(METAL_REPORTS)/timing.txt: $(METAL_FLOW)/metal_max.spef $(call hash,eco/metal_timing.tcl $(CONSTRAINTS))
-	FLOW_DIR=$(METAL_FLOW) TIMING_STAGE=14_metal_repair TIMING_PARASITICS=$(METAL_FLOW)/metal TIMING_REPORT=$@.part \
-	  TIMING_SPARES=$(METAL_REPORTS)/used.txt TIMING_MISSES=$(METAL_REPORTS)/misses.txt $(ROUTE) $(METAL_FLOW)/timing.log eco/metal_timing.tcl
+	FLOW_DIR=$(METAL_FLOW) METAL_NET_PREFIX=$(METAL_NET_PREFIX) TIMING_STAGE=14_metal_repair TIMING_PARASITICS=$(METAL_FLOW)/metal TIMING_REPORT=$@.part \
+	  TIMING_SPARES=$(METAL_REPORTS)/used.txt TIMING_MISSES=$(METAL_REPORTS)/misses.txt TIMING_THROUGH="$(METAL_THROUGH)" $(ROUTE) $(METAL_FLOW)/timing.log eco/metal_timing.tcl
 	mv $@.part $@
 $(METAL_DIR)/start/start_max.spef $(METAL_DIR)/start/start_nom.spef $(METAL_DIR)/start/start_min.spef &: $(METAL_START)/12_finish.odb $(call hash,flow/extract.tcl)
 	@mkdir -p $(@D)
 	FLOW_DIR=$(METAL_START) EXTRACT_STAGE=12_finish EXTRACT_OUTPUT=$(METAL_DIR)/start/start $(ROUTE) $(METAL_DIR)/start/extract.log flow/extract.tcl
 $(METAL_REPORTS)/timing_start.txt: $(METAL_DIR)/start/start_max.spef $(call hash,eco/metal_timing.tcl $(CONSTRAINTS))
 	FLOW_DIR=$(METAL_START) TIMING_STAGE=12_finish TIMING_PARASITICS=$(METAL_DIR)/start/start TIMING_REPORT=$@.part \
-	  TIMING_SPARES=$(METAL_REPORTS)/used.txt $(ROUTE) $(METAL_DIR)/start/timing.log eco/metal_timing.tcl
+	  TIMING_SPARES=$(METAL_REPORTS)/used.txt TIMING_THROUGH="$(METAL_THROUGH)" $(ROUTE) $(METAL_DIR)/start/timing.log eco/metal_timing.tcl
 	mv $@.part $@
 
 # Final database, DEF and netlist, with the fill of the start database
@@ -151,12 +155,14 @@ $(METAL_REPORTS)/metal_cells.png: $(METAL_FLOW)/final.def $(METAL_REPORTS)/used.
 # Release 1.4: the larger depth on a peak tie, a metal-only ECO on the release 1.3 layout
 # Its sources are release 1.3's with the patches of eco/release_1_4 on top, and its patch is the
 # structure there, in the nets of the 1.3 layout. The rules above build it in build/metal_1_4
-# once the 1.3 layout is built.
-METAL_1_4_DIR := build/metal_1_4
-METAL_1_4 = METAL_DIR=$(METAL_1_4_DIR) METAL_START=build/metal/flow METAL_OLD=build/metal/synth/saft.v \
+# once the 1.3 layout is built. A try of another structure builds with its own METAL_1_4_DIR and
+# METAL_1_4_STRUCTURES.
+METAL_1_4_DIR ?= build/metal_1_4
+METAL_1_4_STRUCTURES ?= $(sort $(wildcard eco/release_1_4/*_structure.v))
+METAL_1_4 = METAL_DIR=$(METAL_1_4_DIR) METAL_NET_PREFIX=metal_1_4_ METAL_START=build/metal/flow METAL_OLD=build/metal/synth/saft.v \
   METAL_START_REPORT=build/metal/reports/metal_layout.txt \
   METAL_PATCHES="$(sort $(wildcard eco/release_1_3/*.patch)) $(sort $(wildcard eco/release_1_4/*.patch))" \
-  METAL_STRUCTURES="$(sort $(wildcard eco/release_1_4/*_structure.v))"
+  METAL_STRUCTURES="$(METAL_1_4_STRUCTURES)" METAL_THROUGH="eco_108/C eco_123/C1 eco_75/B2 eco_286/B"
 METAL_1_4_VARS = $(METAL_1_4) $(call metal_vars,$(METAL_1_4_DIR))
 .PHONY: metal-1.4-src metal-1.4-synth metal-1.4-patch metal-1.4-layout metal-1.4-timing metal-1.4-check metal-1.4-picture
 metal-1.4-src metal-1.4-synth:
