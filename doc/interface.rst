@@ -220,11 +220,19 @@ y+3 and holds the 32 columns x = 0 to 31 in order. A column is 33 words:
      - magnitude
 
 The peak word holds the largest magnitude of Q over the column's voxels whose depth lies in the
-depth gate, START ≤ z ≤ END (register GATE), as an unsigned 16-bit value (the magnitude of −32768
-reads 0x8000), and the smallest depth z in the gate at which it occurs. When START > END no depth
-is in the gate and the peak word is 0. The gate selects only the peak, so the voxel words do not
-depend on it. At its reset value (START 0, END 63) the gate holds all 64 depths. One volume gives
-1056N words.
+depth gate, START ≤ z ≤ END (register GATE), as an unsigned 16-bit value, and the largest depth z
+in the gate at which it occurs. A column whose voxels in the gate all have one magnitude (all
+zero, for example) therefore gives depth END. When START > END no depth is in the gate and the
+peak word is 0. The gate selects only the peak, so the voxel words do not depend on it. At its
+reset value (START 0, END 63) the gate holds all 64 depths. One volume gives 1056N words.
+
+The magnitude of −32768 reads 0x8000, above that of any other voxel, and it ties only with
+another voxel of −32768. Such a tie follows the same rule wherever it falls. Each column's peak
+is found afresh from START, so a voxel of −32768 at START is the peak unless a later depth in the
+gate also holds −32768, whatever the column before gave. A voxel of −32768 inside the gate or at
+END takes the depth over from an earlier one. With voxels of −32768 at depths 10, 25 and 40 and
+GATE at 10 to 40, for example, the peak word is 0x0028_8000, and with GATE at 10 to 39 it is
+0x0019_8000. A voxel saturated to −32768 counts the same as an exact one.
 
 A word that is ready to leave is offered whatever ``vox_ready`` does, so ``vox_valid`` never
 waits for ``vox_ready``. You may hold ``vox_ready`` low until you see ``vox_valid``.
@@ -321,9 +329,10 @@ reset leaves them as they are.
 
 Release 1.0 of the block has no GATE register. It reads 0x20E as 0 and always takes the peak over
 all 64 depths, which equals release 1.1 with GATE at its reset value. STALL is new in release
-1.3. In releases 1.0 to 1.2 bit 4 of STATUS reads 0 and writing it has no effect. A change that
-keeps the largest depth on a peak tie was asked for with STALL but is not in release 1.3, since
-it cannot be built in metal alone, so a tie still keeps the smallest depth.
+1.3. In releases 1.0 to 1.2 bit 4 of STATUS reads 0 and writing it has no effect. Releases 1.0
+to 1.3 keep the smallest depth on a peak tie, and release 1.4 keeps the largest. The two differ
+only in the peak words of columns whose largest magnitude in the gate occurs at more than one
+depth.
 
 Engine states
 ~~~~~~~~~~~~~
