@@ -687,13 +687,92 @@ def peak_tie_edges():
     return case.write()
 
 
+def full_scale_columns(rng, start, end, lowest, largest, spread):
+    """Columns in which voxels of -32768 tie a peak of magnitude 0x8000 at START, inside the gate and at END.
+
+    lowest() gives a sample whose voxel is -32768, largest() one whose magnitude comes next below
+    0x8000, and samples within +-spread give smaller voxels. The column before each START tie ends
+    with a peak of 0x8000, so the peak register already holds that magnitude when START comes.
+    Returns the columns and the depth that must win each.
+    """
+    before, after = start - 1 if start > 0 else None, end + 1 if end < 63 else None
+    inside = list(range(start + 1, end))
+    columns, winners = [], []
+    for x in range(model.POSITIONS):
+        kind = x % 8
+        middle = sorted(rng.sample(inside, min(2, len(inside))))
+        outside = {}
+        # START, inside and END, with more just outside
+        if kind == 0:
+            ties = [start] + middle[:1] + [end]
+            outside = {before: lowest(), after: lowest()}
+        # START and inside, the next magnitude at END
+        elif kind == 1:
+            ties = [start] + middle
+            outside = {end: largest(), after: lowest()}
+        # Twice inside
+        elif kind == 2:
+            ties = middle or [start]
+            outside = {start: largest()} if middle else {}
+        # START alone, after a peak of 0x8000
+        elif kind == 3:
+            ties = [start]
+            outside = {before: lowest()}
+            outside.update({depth: largest() for depth in middle + [end] if depth != start})
+        # Inside and END
+        elif kind == 4:
+            ties = middle[-1:] + [end]
+        # END alone
+        elif kind == 5:
+            ties = [end]
+            outside = {before: lowest()}
+            outside.update({start: largest()} if start != end else {})
+        # START and END
+        elif kind == 6:
+            ties = sorted({start, end})
+        # Every depth
+        else:
+            ties = list(range(start, end + 1))
+            outside = {depth: lowest() for depth in range(64)}
+        peaks = {depth: value for depth, value in outside.items() if depth is not None}
+        peaks.update({depth: lowest() for depth in ties})
+        columns.append(peak_column(rng, peaks, spread=spread))
+        winners.append(max(ties))
+    return columns, winners
+
+
+def peak_tie_full_scale():
+    case = Case("peak_tie_full_scale", 18, "release 1.4: voxels of -32768 tie a peak of 0x8000 at START, inside the gate and at END",
+                larger_tie=True)
+    no_delay = 3
+    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+
+    # W0 = 16 gives -32768 exactly from a sample of -128, and 32512 at most from others
+    exact = ([16, 0, 0, 0, 0, 0, 0], lambda: -128, lambda: 127, 126)
+    # W0 = 255 saturates every sample of -9 or less to -32768 and of 9 or more to 32767
+    saturated = ([255, 0, 0, 0, 0, 0, 0], lambda: case.rng.randint(-128, -9), lambda: case.rng.randint(9, 127), 8)
+
+    # Gates inside the column, across all of it, at both ends of it, and of one depth
+    for start, end, (weights, lowest, largest, spread) in ((10, 40, exact), (0, 63, exact), (1, 62, saturated),
+                                                           (0, 1, exact), (63, 63, saturated)):
+        columns, winners = full_scale_columns(case.rng, start, end, lowest, largest, spread)
+        output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, weights), profile_words(columns),
+                             gate=gate_value(start, end))
+        assert peak_depths(output) == winners, (start, end, peak_depths(output), winners)
+        assert set(peak_magnitudes(output)) == {0x8000}, (start, end, peak_magnitudes(output))
+        print(f"  peak_tie_full_scale {start} to {end}: {peak_depths(output).count(end)} of 32 peaks at END, "
+              f"{sum(1 for depth in winners if start < depth < end)} inside the gate and "
+              f"{sum(1 for depth in winners if depth == start and start != end)} at START")
+    return case.write()
+
+
 def stall():
     case = Case("stall", 17, "release 1.3: random data for the STALL trials")
     case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng)))
     return case.write()
 
 
-# Cases whose words the larger-depth tie rule changes, written again with it for the bench of that rule
+# Cases whose words the larger-depth tie rule changes, written again with it for release 1.4's bench
 LARGER_TIE_COPIES = {"small": small, "r1_position": r1_position, "gate": gate}
 
 
@@ -707,12 +786,13 @@ def main():
     gate(rehearsal=True)
     rehearsal()
 
-    # The tie rule's bench plays every other case of release 1.2 as it is
+    # Release 1.4's bench plays every other case of release 1.2 as it is
     assert sorted(changed) == sorted(LARGER_TIE_COPIES), changed
     for make in LARGER_TIE_COPIES.values():
         make(larger_tie=True)
     peak_ties()
     peak_tie_edges()
+    peak_tie_full_scale()
     stall()
     total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
     print(f"cases: {total / 1e6:.2f} MB in {CASES.relative_to(ROOT)}")

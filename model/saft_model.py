@@ -165,10 +165,11 @@ def gate_depths(gate):
 
 
 def peak(voxels, gate=GATE_RESET, larger_depth=False):
-    """(magnitude, depth) of the largest |Q| with START <= z <= END, the smaller depth on a tie,
-    or the larger one with larger_depth.
+    """(magnitude, depth) of the largest |Q| with START <= z <= END. A tie keeps the smaller depth
+    as in releases 1.0 to 1.3, or the larger one with larger_depth as in release 1.4.
 
-    With START > END no depth is in the gate, and the peak word is 0.
+    The magnitude of -32768 is 0x8000, so two voxels of -32768 tie. With START > END no depth is
+    in the gate, and the peak word is 0.
     """
     start, end = gate_depths(gate)
     best, depth = -1, 0
@@ -189,7 +190,8 @@ def column_words(voxels, gate=GATE_RESET, larger_depth=False):
 
 def run_volume(config, tables, words, larger_depth=False):
     """Output words of one volume, and the HELD flag that it leaves. With larger_depth a peak tie
-    keeps the larger depth, as in the rehearsal and the tie rule that waits for a base-layer change."""
+    keeps the larger depth, as in release 1.4 and the rehearsal, and without it the smaller depth
+    of releases 1.0 to 1.3."""
     config = config.masked()
     times, decreased = class_times(config, tables)
     if config.lines == 0:
@@ -232,8 +234,8 @@ FLAGS_GATE_SHIFT = 16
 # The expected words follow the rehearsal. Such a volume without FLAG_GATE still runs with
 # GATE = 0x3F00, written by the testbench, unless FLAG_GATE_KEPT leaves the rehearsal's reset value.
 FLAG_REHEARSAL = 64
-# The expected words follow the larger-depth tie rule, which no release builds yet. GATE keeps the
-# reset value of release 1.1.
+# The expected words follow the tie rule of release 1.4, which keeps the larger depth. GATE keeps
+# the reset value of release 1.1. Volumes without it keep the smaller depth of releases 1.0 to 1.3.
 FLAG_LARGER_TIE = 128
 
 
@@ -244,7 +246,7 @@ def larger_depth_wins(flags):
 
 def rule_name(flags):
     if flags & FLAG_LARGER_TIE:
-        return " (larger-depth tie)"
+        return " (release 1.4 tie rule)"
     if flags & FLAG_REHEARSAL:
         return " (rehearsal)"
     return ""

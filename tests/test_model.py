@@ -334,6 +334,63 @@ def test_larger_tie_changes_only_tied_peaks():
     assert release_1_2[33 + 32] == 0
 
 
+# release 1.4: ties of the full-scale magnitude
+
+def test_full_scale_tie_at_start_inside_and_end():
+    voxels = [32767] * 64
+    voxels[10], voxels[25], voxels[40] = -32768, -32768, -32768
+    assert model.peak(voxels, gate(10, 40), larger_depth=True) == (0x8000, 40)
+    assert model.peak(voxels, gate(10, 39), larger_depth=True) == (0x8000, 25)
+    assert model.peak(voxels, gate(10, 24), larger_depth=True) == (0x8000, 10)
+    assert model.peak(voxels, gate(25, 25), larger_depth=True) == (0x8000, 25)
+    # release 1.3 keeps START
+    assert model.peak(voxels, gate(10, 40)) == (0x8000, 10)
+    # ties just outside the gate take no part
+    voxels[9], voxels[41] = -32768, -32768
+    assert model.peak(voxels, gate(10, 40), larger_depth=True) == (0x8000, 40)
+    assert model.peak(voxels, gate(11, 39), larger_depth=True) == (0x8000, 25)
+    assert model.column_words(voxels, gate(10, 40), larger_depth=True)[32] == (40 << 16) | 0x8000
+    # a whole column of -32768
+    assert model.peak([-32768] * 64, larger_depth=True) == (0x8000, 63)
+    assert model.peak([-32768] * 64, gate(0, 0), larger_depth=True) == (0x8000, 0)
+
+
+def test_full_scale_tie_from_saturation():
+    samples = [8] * 64
+    samples[0], samples[12], samples[30], samples[63] = -9, -128, -9, -128
+    samples[50] = 127
+    words = single_position_volume(samples, position=2)
+    config = model.Config(1, 0, 0x0100, 0, 0, [255, 0, 0, 0, 0, 0, 0])
+    release_1_3, _ = model.run_volume(config, empty_tables(), words)
+    release_1_4, _ = model.run_volume(config, empty_tables(), words, larger_depth=True)
+    # Q = 4080 S saturates -9 and -128 alike to -32768, and 127 to 32767
+    column = release_1_4[2 * 33:3 * 33]
+    assert column[0] & 0xFFFF == 0x8000 and column[6] & 0xFFFF == 0x8000 and column[15] & 0xFFFF == 0x8000
+    assert column[25] & 0xFFFF == 0x7FFF and column[1] & 0xFFFF == 32640
+    assert release_1_3[2 * 33 + 32] == 0x8000
+    assert release_1_4[2 * 33 + 32] == (63 << 16) | 0x8000
+    for start, end, depth, magnitude in ((0, 62, 30, 0x8000), (1, 29, 12, 0x8000), (13, 40, 30, 0x8000),
+                                         (13, 29, 29, 32640), (50, 62, 50, 0x7FFF)):
+        config.gate = gate(start, end)
+        release_1_4, _ = model.run_volume(config, empty_tables(), words, larger_depth=True)
+        assert release_1_4[2 * 33 + 32] == (depth << 16) | magnitude, (start, end, hex(release_1_4[2 * 33 + 32]))
+
+
+def test_full_scale_case():
+    folder = pathlib.Path(__file__).resolve().parent / "cases" / "peak_tie_full_scale"
+    volumes, _ = model.read_case(folder)
+    places = set()
+    for settings, flags, _, expected in volumes:
+        assert flags & model.FLAG_LARGER_TIE
+        start, end = model.gate_depths(settings.gate)
+        peaks = expected[32::33]
+        assert len(peaks) == 32 and all(word & 0xFFFF == 0x8000 for word in peaks)
+        for depth in ((word >> 16) & 0x3F for word in peaks):
+            assert start <= depth <= end
+            places.add("START" if depth == start else "END" if depth == end else "inside")
+    assert places == {"START", "inside", "END"}
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
