@@ -1130,6 +1130,10 @@ with their present load (about 185 um of new wire) and far beyond the layout's X
 out and lengthens the late path instead, and try 4's repeaters, multi-input spares with every
 input on the weak net, load it more than the XOR that they shield.
 
+The next paragraph held when it was written and was found wrong for release 1.4 (section
+Release 1.4 below): the tie rule needs no equality, since ``>=`` differs from ``>`` only in the
+first term of the layout's ripple compare and in the term that folds the top bit.
+
 Both other structures need the same equality. Loading only the depth registers on a tie, behind
 their own clock gate, changes which registers the enable reaches but not the logic that forms it.
 Deciding one cycle later needs the magnitude, its depth and the qualifier held for a cycle, about
@@ -1173,3 +1177,163 @@ band's read registers are ``sdfxtp_1``, which reach about 270 um less their pres
 fix that reads one of them from a cluster beyond that taps the buffered net that the register
 already drives toward the centre (``read_data[17]`` drives a ``clkbuf_4`` 10 um away, for
 example), which the patch search's choice among equal nets can take.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 builds the tie rule that release 1.3 left open: within the gate, a magnitude equal to
+the peak loads the peak, so the larger depth is kept. It starts from the 1.3 final database and
+changes only signal metal and vias (met1 to met4, mcon to via3). The patch takes 20 spares and
+rewires four pins, and the enable of the peak's clock gate gains slack.
+
+Changed terms
+^^^^^^^^^^^^^
+
+The 1.1 ECO built ``magnitude > peak_magnitude`` as a ripple from bit 0. Each stage gives "not
+greater so far" from the peak bit, the complement of the magnitude bit and the stage below
+(``eco_108``, a ``maj3_1``, is the stage of bit 1). The stage of bit 0 is ``eco_107``
+(``nand2b_1``), and synthesis folded the top bit into ``eco_123`` (``a211oi_1``), whose input C1
+is ``peak_magnitude[15]``. A peak with its top bit set can only be 0x8000, and no magnitude
+exceeds it, so the top bit stops the lower compare. ``magnitude >= peak_magnitude`` differs in
+these two terms alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - 1.3 function
+     - 1.4 function
+   * - ``eco_108`` C (``eco_net_11``)
+     - ``!(m0 & !p0)``, from ``eco_107``
+     - ``p0 & !m0``
+   * - ``eco_123`` C1
+     - ``p15``
+     - ``p15 & !m15``
+
+Here m is the magnitude and p the peak. Magnitude bit 0 is voxel bit 0 (``net12382``), and
+``!m15`` is ``eco_net_262``, the ``or4b_2`` (``eco_74``) at the end of the 1.1 carry chain. With
+the first change alone, a voxel of -32768 fails to tie a peak of 0x8000, since the top bit still
+stops the compare. The patch search proves by SAT, before layout, that the enable of every copy
+of the peak's clock gate then equals the 1.4 netlist's.
+
+``eco_net_262`` arrives at 12.14 ns at ss in the 1.3 layout, 1.70 ns before the enable is
+required, and the enable path from it had 0.19 ns of slack in 1.3. An AND on that net in front of
+C1 adds two gates, which that slack cannot take (try 1 below). The release structure therefore
+forms ``!m15`` afresh from the voxel bits, in a tree of spares: -32768 is the sign with all 15
+lower bits clear, so ``!m15`` is a NAND of the sign and a 15-input NOR, four levels of
+``nor2_4`` and ``nand2_2`` after the layout's voxel buffers. The tree's output takes over every
+load of ``eco_net_262`` (``eco_75`` B2 in the compare and ``eco_286`` B on the way to
+``peak_magnitude[15]``), which the search proves equal to the net that it replaces, and feeds the
+new AND of the top term. The structure is ``eco/release_1_4/peak_structure.v``. ``eco_107`` and
+``eco_74`` are left driving nothing. They keep their place and their inputs.
+
+Spares
+^^^^^^
+
+The metal-only stage assigns the spares by slack and by the fewest choices within each type's
+reach. The inverter of ``peak_magnitude[0]`` is named as a repeater, so it takes the spare
+nearest to the X1 peak flop. Distances are from each gate's target, the mean of its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Type
+     - Spares (cluster, um from target)
+   * - ``!p0``, repeater at the peak flop
+     - ``inv_2``
+     - c09_02 (85)
+   * - ``p0 & !m0`` to ``eco_108`` C
+     - ``nor2_4``
+     - c10_02 (197)
+   * - Sign inverted
+     - ``inv_2``
+     - c10_03 (122)
+   * - Voxel bit pairs, none set
+     - ``nor2_4`` × 7
+     - c09_02 (72, 75, 86), c09_03 (126, 132, 145), c10_02 (223)
+   * - Bit 14 clear and sign set
+     - ``nor2_4``
+     - c10_03 (226)
+   * - Quads, any set
+     - ``nand2_2`` × 4
+     - c09_02 (1, 42), c09_03 (85, 95)
+   * - Halves, none set
+     - ``nor2_4`` × 2
+     - c09_02 (66), c09_03 (140)
+   * - ``!m15``, in place of ``eco_net_262``
+     - ``nand2_2``
+     - c09_02 (77)
+   * - ``p15 & !m15`` to ``eco_123`` C1
+     - ``nand2_2``, ``inv_2``
+     - c09_02 (57, 30)
+
+In all, 11 ``nor2_4``, 6 ``nand2_2`` and 3 ``inv_2`` in four clusters next to the output unit,
+none of them an XOR, which the 1.3 tries lacked.
+
+Budget
+^^^^^^
+
+The budget is from the slow Liberty with the 1.092 late derate (``eco/stage_budget.py``), at
+0.22 fF per um, with the wire lengths of the built patch rounded up. Its required time is 13.84 ns
+at the gate, as in 1.3. The voxel buffers stand some 500 um west of the output unit, so the first
+stage is the buffer with that wire. The arrivals on extracted parasitics come from
+``make metal-1.4-timing``, which reports the worst path through each rewired pin, before and after
+the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path to the enable of ``u_gate_peak``
+     - Budget, arrival ns
+     - 1.4 extracted, ns
+     - 1.3 extracted, ns
+   * - ``sv_voxel[0]``, first term, ripple of 15 stages
+     - 12.54
+     - 10.85
+     - 10.50
+   * - ``sv_voxel[15]``, tree, top term at ``eco_123`` C1
+     - 9.08
+     - 8.51
+     - 5.52 (from ``peak_magnitude[15]``)
+   * - ``sv_voxel[15]``, tree, ``eco_75`` B2
+     - 8.64
+     - 8.25
+     - 13.65 (carry chain)
+
+The budget of the top term, stage by stage:
+
+.. code-block:: text
+
+   stage                                   load fF  delay ns  arrival ns  transition ns
+   start                                                           3.860          0.300
+   buf_4 A to X, 520 um                      181.2     0.903       4.763          0.783
+   inv_2 A to Y, 100 um                       30.7     0.549       5.311          0.333
+   nor2_4 B to Y, 100 um                      26.4     0.419       5.731          0.319
+   nand2_2 A to Y, 100 um                     30.8     0.384       6.115          0.285
+   nor2_4 A to Y, 100 um                      26.4     0.439       6.554          0.309
+   nand2_2 A to Y, 100 um                     35.3     0.407       6.961          0.318
+   nand2_2 B to Y, 20 um                       8.9     0.259       7.220          0.132
+   inv_2 A to Y, 60 um                        15.6     0.175       7.395          0.128
+   a211oi_1 C1 to Y, 5 um                      2.8     0.334       7.728          0.307
+   o21ai_0 A2 to Y, 15 um                      5.7     0.512       8.241          0.401
+   a21oi_1 A1 to Y, 0 um                      21.0     0.837       9.078          0.720
+   required 13.840 ns, slack 4.762 ns
+
+The first term adds a ``nor2_4`` 200 um out where ``eco_107`` stood beside ``eco_108``, so its path
+is 0.35 ns later than in 1.3 and keeps 3.0 ns of slack. The top term's paths are 5.4 ns earlier
+at ``eco_75`` than the carry chain's. The enable's worst path is now the carry chain to magnitude
+bit 14 (``eco_69``, ``eco_76``, ``eco_77``) into ``eco_122``, with 0.25 ns of slack against
+0.19 ns in 1.3.
+
+Tries
+^^^^^
+
+Three structures were planned, each judged with ``make metal-1.4-timing`` on extracted
+parasitics (run ``release_1_4``). Try 1 was the two changes with the AND of the top term on
+``eco_net_262`` (``eco/release_1_4/tries/top_and_structure.v``). It missed setup by 0.218 ns on
+that net's path, as its budget from 12.14 ns said (-0.77 ns). Try 2 is the release structure.
+Its first build placed the inverter of ``peak_magnitude[0]`` 95 um out, and that net reached
+1.03 ns of transition. Named as a repeater, the inverter went next to the flop, and the net kept
+to 0.63 ns. The third structure, the 0x8000 tie on ``eco_151``'s early input A2 with the top bit
+still stopping the compare, was not needed and not built.
