@@ -26,7 +26,18 @@ loads moved were routed again. The met5 and via4 masks, which hold only the powe
 every base layer stay those of release 1.2, which the frozen check of sign-off holds. The new
 register is a spare flop of release 1.2, which joins a leaf of ``clk_core`` and scan chain 0 in
 metal, so the chain grows by one flop. The views of release 1.3 come from ``build/metal/flow``
-and are written into ``build/metal/views`` by ``make signoff``.
+and are written into ``build/metal/views`` by ``make signoff RELEASE=1.3``.
+
+Release 1.4 is a metal-only ECO of release 1.3. It keeps every base layer, every cell and its
+place, the pins, the outline, the power grid and the clock tree, and changes one thing at the
+boundary: when a magnitude within the gate equals the column's peak, the peak word takes the
+later, larger depth (the interface document, section "Output stream"). Its magnitude is the
+same either way. No port, pin, register or timing arc changes. Only the masks of met1 to met4 and
+of mcon and via to via3 change, where 20 spare gates were connected and their nets and the four
+rewired pins' nets were routed. The met5 and via4 masks and every base layer stay those of
+release 1.3. Two cells of the 1.3 layout, ``eco_74`` and ``eco_107``, are left with no load, in
+place and with their inputs connected. The views of release 1.4 come from
+``build/metal_1_4/flow`` and are written into ``build/metal_1_4/views`` by ``make signoff``.
 
 Every figure below names the run that made it, and the runs are recorded in ``runs/``. Figures
 that rest on the SRAMs are estimates. Whether the block is signed off is stated at the top of the

@@ -35,3 +35,6 @@ peak_tie_try_4,4069c58,metal-timing,-2.665,-8.02,0.097,,,616205,"as try 3 with a
 r13_layout,36bbaf1,signoff,0.251,0.00,0.0856,,0,616205,"STALL-only metal ECO on the working build; signoff --only frozen, equiv, slack, electrical, placement, routing, antenna, drc, lvs, clocks, structure, crossings: 12 passed; metal-check passed"
 release_1_3_first,19a5474,signoff,0.251,0.00,0.0856,,0,616205,"clean clone; make signoff: 30 passed, record failed (excepted endpoints 1036 against 1032 of 1.2), every own check passed; the 1.3 figures were recorded and the release built again"
 release_1_3,f837430,signoff,0.251,0.00,0.0856,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged with base layers kept, record 16 of 16) with every own check passing, metal-check included, then signoff --release SIGNOFF PASS on the same build, then make signoff RELEASE=1.2 and RELEASE=1.1 SIGNOFF PASS (31 passed each, record 16 of 16) and RELEASE=1.0 SIGNOFF PASS (30 passed, record 16 of 16); see release_1_3.rst"
+r14_try_1,b68d1c5,metal-timing,-0.218,-0.65,0.097,,,616205,"tie rule on the 1.3 layout: the ripple's first term and the top term as an AND on eco_net_262 (eco/release_1_4/tries/top_and_structure.v); 4 spare gates; misses on eco_net_262's path; see release_1_4.rst"
+r14_try_2a,uncommitted,metal-timing,0.003,0.00,0.097,,,616205,"the first term and the top term from a voxel tree that takes over eco_net_262; 20 spare gates; 5 pins 0.03 ns over the transition limit on peak_magnitude[0], whose inverter stood 95 um out; see release_1_4.rst"
+r14_try_2,b68d1c5,metal-timing,0.001,0.00,0.097,,,616205,"as try 2a with the inverter of peak_magnitude[0] named as a repeater; no miss, metal-check passes; peak enable slack 0.25 ns (0.19 ns in 1.3); the release structure; see release_1_4.rst"

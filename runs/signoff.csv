@@ -55,3 +55,17 @@ saft_1_1,setup_slack_ns,0.271452
 saft_1_1,synth_cells,39036
 saft_1_1,timed_endpoints,47830
 saft_1_1,wire_length_um,4.01693e+06
+saft_1_3,bench_line_cycles,2060
+saft_1_3,cell_area_um2,616205
+saft_1_3,core_area_um2,6.69734e+06
+saft_1_3,die_area_um2,6.84086e+06
+saft_1_3,excepted_endpoints,1036
+saft_1_3,exceptions,28
+saft_1_3,hold_slack_ns,0.08562
+saft_1_3,max_delays_ns,12.2
+saft_1_3,period_ns,12.2
+saft_1_3,power_mw,158.567
+saft_1_3,setup_slack_ns,0.250969
+saft_1_3,synth_cells,39042
+saft_1_3,timed_endpoints,47834
+saft_1_3,wire_length_um,4.03825e+06
