@@ -14,7 +14,10 @@ cell and metal-only ECO plan of release 1.2 by a reviewer who had no part in it,
 its figures from the slow Liberty and tried the spare cells in small timing and database runs. G1
 to G3 are findings on release 1.1. P1 to P14 come from a review of the plan's section on release
 1.3 by a reviewer who had no part in it, who recomputed its figures from the slow Liberty, the 1.2
-layout and the try reports, and M1 and M2 are findings on the record of release 1.2. The plan
+layout and the try reports, and M1 and M2 are findings on the record of release 1.2. N1 to N3 are
+findings on the record of release 1.3. T1 to T11 come from a review of the plan's section on
+release 1.4 by a reviewer who had no part in it, who evaluated the compare's cone in both layout
+netlists over every voxel and peak, measured the routed nets and recomputed the budget. The plan
 carries every fix below.
 
 .. list-table::
@@ -439,3 +442,91 @@ carries every fix below.
      - medium
      - Its record stays as it was, and the tries of release 1.3 are recorded beside it.
      - runs metal_eco_rehearsal and peak_tie_tries
+   * - N1
+     - ``>=`` and ``>`` differ only in the least significant term of the layout's ripple compare and
+       in the term that folds the top bit (``eco_107`` and C1 of ``eco_123``), so the tie rule
+       needs no word equality. The 1.3 plan and the ``peak_tie`` row said that it needs new base
+       layers.
+     - high
+     - Release 1.4 changes those two terms in metal alone. The plan marks the 1.3 conclusion wrong,
+       and the ``peak_tie`` row is removed once 1.4 signs off.
+     - plan, section on release 1.4; run release_1_4
+   * - N2
+     - Two of the three structures of 1.3 were judged by argument alone, and that argument was
+       wrong.
+     - medium
+     - Each structure of 1.4 that was needed was built and judged with ``make metal-1.4-timing``.
+       The first missed and the second closed, so the third was not built, and the plan says so.
+     - run release_1_4
+   * - N3
+     - Try 4's listed weakness (repeaters with every input on the weak net) stays as it is.
+     - low
+     - Kept in the 1.3 record and in P13.
+     - run peak_tie_tries
+   * - T1
+     - The budget's wires were not the built lengths (bit 15's buffer drives 769 um, not 520 um),
+       and three stages named the wrong input pin.
+     - medium
+     - The budget takes each net's routed length and the pins of the built patch (slack 4.38 ns
+       on the top term), and says that it takes the worse of rise and fall at every stage.
+     - plan, section on release 1.4
+   * - T2
+     - The 1.3 correction sat on a paragraph that is still true. The wrong conclusion was the
+       base-layer change and the section's opening.
+     - medium
+     - The correction follows the base-layer paragraph, and the opening points to release 1.4.
+     - plan, section on release 1.3
+   * - T3
+     - The enable's new worst slack came from a query outside the project's reports, and its
+       required time was that of a rising enable.
+     - medium
+     - ``make metal-1.4-timing`` reports the worst path to the enable, and the plan gives both
+       required times (13.84 ns rising, 13.78 ns falling).
+     - run release_1_4
+   * - T4
+     - The block's figures before and after the patch were not stated.
+     - low
+     - The plan gives setup, hold, the voxel nets' slack and transition and the hold of the new
+       paths on both layouts.
+     - plan, section on release 1.4
+   * - T5
+     - The arrivals table left out the path through ``eco_286`` to ``peak_magnitude[15]`` and did
+       not name the 1.3 startpoints.
+     - low
+     - Both added.
+     - plan, section on release 1.4
+   * - T6
+     - The first term's budget and try 1's were given without their stages.
+     - low
+     - The run record gives both, stage by stage.
+     - run release_1_4
+   * - T7
+     - The tries overstated agreement with try 1's budget and blurred the failed first build of
+       try 2.
+     - low
+     - Reworded: try 2's first build failed on transition and the third structure was not built.
+     - plan, section on release 1.4
+   * - T8
+     - What was run and what was not was not stated, and the tries' reports lived only in
+       ``build/``.
+     - medium
+     - The run record gives each try's figures and paths and the sign-off runs of the release.
+     - run release_1_4
+   * - T9
+     - The spares text called clusters 200 um out "next to the output unit" and did not say what
+       is left there.
+     - low
+     - The plan gives the split and the spares left in ``c09_02`` and ``c09_03``.
+     - plan, section on release 1.4
+   * - T10
+     - The tree's depth and the scope of the SAT proof were worded loosely.
+     - low
+     - Five levels on the sign's path, and the proof covers both changes together.
+     - plan, section on release 1.4
+   * - T11
+     - The two cells left with no load were named but not explained, and the patch report listed
+       only ``eco_74``.
+     - low
+     - The plan gives the reason and their remaining input loads. The patch report lists every
+       cell whose loads all move to the patch, pin rewires included.
+     - plan, section on release 1.4; patch report of run release_1_4

@@ -1050,7 +1050,7 @@ larger depth on a tie, and STATUS gains the sticky STALL flag (bit 4). The flag 
 parasitics, and each misses both setup and the transition limit, because the output unit has too
 few spares near it (run ``peak_tie_tries``). The two other structures were judged without a
 build. The interface document keeps the 1.2 tie rule, and the tie rule stands open with the
-base-layer change that it needs.
+base-layer change that it needs. Release 1.4 showed that it needs none (section Release 1.4).
 
 STALL takes a spare flop on an ungated leaf of ``clk_core``, as the section on spare flops gives,
 and its set, clear and read-back come from the cut cones of the 1.3 netlist, mapped onto 31
@@ -1130,10 +1130,6 @@ with their present load (about 185 um of new wire) and far beyond the layout's X
 out and lengthens the late path instead, and try 4's repeaters, multi-input spares with every
 input on the weak net, load it more than the XOR that they shield.
 
-The next paragraph held when it was written and was found wrong for release 1.4 (section
-Release 1.4 below): the tie rule needs no equality, since ``>=`` differs from ``>`` only in the
-first term of the layout's ripple compare and in the term that folds the top bit.
-
 Both other structures need the same equality. Loading only the depth registers on a tie, behind
 their own clock gate, changes which registers the enable reaches but not the logic that forms it.
 Deciding one cycle later needs the magnitude, its depth and the qualifier held for a cycle, about
@@ -1143,6 +1139,11 @@ peak word one cycle later would be pushed in the same cycle as the next column's
 
 A tie rule built in metal therefore needs a base-layer change first: about 40 cells of equality
 logic, or a cluster with 16 XOR-type spares, placed among the output unit's peak registers.
+
+That conclusion was wrong. Every structure above added a tie term beside the layout's compare,
+and so needed the equality. The 1.3 analysis did not consider changing the compare itself:
+``>=`` differs from the layout's ``>`` only in the first term of its ripple and in the term that
+folds the top bit, and release 1.4 builds the rule that way in metal alone (section Release 1.4).
 
 Changes to the metal-only flow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1184,7 +1185,7 @@ Release 1.4
 Release 1.4 builds the tie rule that release 1.3 left open: within the gate, a magnitude equal to
 the peak loads the peak, so the larger depth is kept. It starts from the 1.3 final database and
 changes only signal metal and vias (met1 to met4, mcon to via3). The patch takes 20 spares and
-rewires four pins, and the enable of the peak's clock gate gains slack.
+rewires four pins, and the late paths of the peak's enable gain slack.
 
 Changed terms
 ^^^^^^^^^^^^^
@@ -1212,27 +1213,36 @@ these two terms alone:
 
 Here m is the magnitude and p the peak. Magnitude bit 0 is voxel bit 0 (``net12382``), and
 ``!m15`` is ``eco_net_262``, the ``or4b_2`` (``eco_74``) at the end of the 1.1 carry chain. With
-the first change alone, a voxel of -32768 fails to tie a peak of 0x8000, since the top bit still
-stops the compare. The patch search proves by SAT, before layout, that the enable of every copy
-of the peak's clock gate then equals the 1.4 netlist's.
+both changes the enable equals that of ``>=`` for every voxel and every 16-bit peak, peaks above
+0x8000 included. With the first change alone, a voxel of -32768 fails to tie a peak of 0x8000,
+since the top bit still stops the compare. Before layout the patch search proves by SAT that, with
+both changes, the enable of each of the three copies of the peak's clock gate and the D input of
+``peak_magnitude[15]`` equal the 1.4 netlist's, and that the tree below equals ``eco_net_262``.
 
 ``eco_net_262`` arrives at 12.14 ns at ss in the 1.3 layout, 1.70 ns before the enable is
-required, and the enable path from it had 0.19 ns of slack in 1.3. An AND on that net in front of
-C1 adds two gates, which that slack cannot take (try 1 below). The release structure therefore
-forms ``!m15`` afresh from the voxel bits, in a tree of spares: -32768 is the sign with all 15
-lower bits clear, so ``!m15`` is a NAND of the sign and a 15-input NOR, four levels of
-``nor2_4`` and ``nand2_2`` after the layout's voxel buffers. The tree's output takes over every
-load of ``eco_net_262`` (``eco_75`` B2 in the compare and ``eco_286`` B on the way to
-``peak_magnitude[15]``), which the search proves equal to the net that it replaces, and feeds the
-new AND of the top term. The structure is ``eco/release_1_4/peak_structure.v``. ``eco_107`` and
-``eco_74`` are left driving nothing. They keep their place and their inputs.
+required, and the enable's path from it had 0.19 ns of slack. An AND on that net in front of C1
+adds two gates, which that slack cannot take (try 1 below). The release structure therefore
+forms ``!m15`` afresh from the voxel bits. -32768 is the sign with all 15 lower bits clear, so
+``!m15`` is a NAND of the sign and a 15-input NOR: four levels of ``nor2_4`` and ``nand2_2`` after
+the layout's voxel buffers, five on the sign's path with its inverter. The tree's output takes
+over every load of ``eco_net_262`` (``eco_75`` B2 in the compare and ``eco_286`` B on the way to
+``peak_magnitude[15]``) and feeds the new AND of the top term. The structure is
+``eco/release_1_4/peak_structure.v``.
+
+``eco_107`` and ``eco_74`` are left with no load. They keep their place and their inputs, since
+tying the inputs off would rewire more pins and floating inputs are not allowed, and their
+outputs keep no wire, so they leave no floating metal. Their inputs still load
+``peak_magnitude[0]`` (``eco_107`` A_N) and ``eco_net_280`` (``eco_74`` C, on the enable's worst
+path), about 1.4 fF each with a short wire.
 
 Spares
 ^^^^^^
 
 The metal-only stage assigns the spares by slack and by the fewest choices within each type's
-reach. The inverter of ``peak_magnitude[0]`` is named as a repeater, so it takes the spare
-nearest to the X1 peak flop. Distances are from each gate's target, the mean of its pins.
+reach. The inverter of ``peak_magnitude[0]`` is named as a repeater, so it takes the free
+``inv_2`` nearest to the X1 peak flop, about 76 um away (every free ``inv_2`` of ``c09_02`` and
+``c09_03`` stands 72 to 87 um from it). Distances are from each gate's target, the mean of its
+pins, as the metal-only report gives them.
 
 .. list-table::
    :header-rows: 1
@@ -1268,72 +1278,96 @@ nearest to the X1 peak flop. Distances are from each gate's target, the mean of 
      - ``nand2_2``, ``inv_2``
      - c09_02 (57, 30)
 
-In all, 11 ``nor2_4``, 6 ``nand2_2`` and 3 ``inv_2`` in four clusters next to the output unit,
-none of them an XOR, which the 1.3 tries lacked.
+In all, 11 ``nor2_4``, 6 ``nand2_2`` and 3 ``inv_2``: 16 in the two clusters next to the peak
+registers and 4 in ``c10_02`` and ``c10_03``, some 200 um out. The structure needs no XOR-type
+spare, of which those clusters hold too few for the word equality of the 1.3 tries. After 1.4,
+``c09_02`` and ``c09_03`` have no ``nor2_4`` and one ``nand2_2`` left, and still hold 6 ``inv_2``
+and 4 each of ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``xnor2_2`` and ``buf_8``. A later
+fix near the output unit takes its NAND and NOR functions from those or from farther clusters.
 
-Budget
-^^^^^^
+Budget and arrivals
+^^^^^^^^^^^^^^^^^^^
 
 The budget is from the slow Liberty with the 1.092 late derate (``eco/stage_budget.py``), at
-0.22 fF per um, with the wire lengths of the built patch rounded up. Its required time is 13.84 ns
-at the gate, as in 1.3. The voxel buffers stand some 500 um west of the output unit, so the first
-stage is the buffer with that wire. The arrivals on extracted parasitics come from
-``make metal-1.4-timing``, which reports the worst path through each rewired pin, before and after
-the patch.
+0.22 fF per um, with the routed length of each net of the built patch. It takes the worse of rise
+and fall at every stage, so it lands above the extracted arrival, by 0.4 to 0.8 ns on the top
+term's paths and by 2.3 ns on the first term's ripple of 15 stages. The extracted arrivals decide.
+They come from ``make metal-1.4-timing``, which reports the worst path through each rewired pin
+and to the enable, on the 1.4 layout and, with the same script, on the 1.3 layout. The enable is
+required at 13.84 ns when it rises and 13.78 ns when it falls (0.41 and 0.48 ns of setup at the
+clock gate). The run record, section Budgets, gives the first term's stages.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path to the enable of ``u_gate_peak``
-     - Budget, arrival ns
+   * - Path
+     - Budget, ns
      - 1.4 extracted, ns
      - 1.3 extracted, ns
-   * - ``sv_voxel[0]``, first term, ripple of 15 stages
-     - 12.54
-     - 10.85
-     - 10.50
-   * - ``sv_voxel[15]``, tree, top term at ``eco_123`` C1
-     - 9.08
-     - 8.51
-     - 5.52 (from ``peak_magnitude[15]``)
-   * - ``sv_voxel[15]``, tree, ``eco_75`` B2
-     - 8.64
-     - 8.25
-     - 13.65 (carry chain)
+   * - ``sv_voxel[0]``, first term, ripple to the enable
+     - 13.17
+     - 10.85 (slack 3.00)
+     - 10.50 (slack 3.34)
+   * - ``sv_voxel[15]``, tree, top term at ``eco_123`` C1, to the enable
+     - 9.46
+     - 8.51 (slack 5.33)
+     - 5.52 (slack 8.59), from ``peak_magnitude[15]``
+   * - ``sv_voxel[15]``, tree, ``eco_75`` B2, to the enable
+     - 9.00
+     - 8.25 (slack 5.60)
+     - 13.65 (slack 0.19), from ``sv_voxel[2]`` through the carry chain
+   * - ``sv_voxel[15]``, tree, ``eco_286`` B, to ``peak_magnitude[15]`` D
+     -
+     - 7.24 (slack 7.15)
+     - 12.65 (slack 1.74), from ``sv_voxel[2]``
 
-The budget of the top term, stage by stage:
+The budget of the top term to C1, stage by stage:
 
 .. code-block:: text
 
    stage                                   load fF  delay ns  arrival ns  transition ns
    start                                                           3.860          0.300
-   buf_4 A to X, 520 um                      181.2     0.903       4.763          0.783
-   inv_2 A to Y, 100 um                       30.7     0.549       5.311          0.333
-   nor2_4 B to Y, 100 um                      26.4     0.419       5.731          0.319
-   nand2_2 A to Y, 100 um                     30.8     0.384       6.115          0.285
-   nor2_4 A to Y, 100 um                      26.4     0.439       6.554          0.309
-   nand2_2 A to Y, 100 um                     35.3     0.407       6.961          0.318
-   nand2_2 B to Y, 20 um                       8.9     0.259       7.220          0.132
-   inv_2 A to Y, 60 um                        15.6     0.175       7.395          0.128
-   a211oi_1 C1 to Y, 5 um                      2.8     0.334       7.728          0.307
-   o21ai_0 A2 to Y, 15 um                      5.7     0.512       8.241          0.401
-   a21oi_1 A1 to Y, 0 um                      21.0     0.837       9.078          0.720
-   required 13.840 ns, slack 4.762 ns
+   buf_4 A to X, 769 um                      240.5     1.097       4.957          1.032
+   inv_2 A to Y, 10 um                        10.9     0.418       5.376          0.258
+   nor2_4 B to Y, 203 um                      49.1     0.556       5.932          0.515
+   nand2_2 B to Y, 30 um                      15.3     0.400       6.331          0.209
+   nor2_4 B to Y, 175 um                      42.9     0.487       6.819          0.458
+   nand2_2 B to Y, 99 um                      35.1     0.499       7.318          0.334
+   nand2_2 B to Y, 15 um                       7.8     0.257       7.575          0.128
+   inv_2 A to Y, 75 um                        18.9     0.192       7.767          0.148
+   a211oi_1 C1 to Y, 5 um                      2.8     0.341       8.108          0.307
+   o21ai_0 A2 to Y, 15 um                      5.7     0.512       8.621          0.401
+   a21oi_1 A1 to Y, 0 um                      21.0     0.837       9.458          0.720
+   required 13.840 ns, slack 4.382 ns
 
-The first term adds a ``nor2_4`` 200 um out where ``eco_107`` stood beside ``eco_108``, so its path
-is 0.35 ns later than in 1.3 and keeps 3.0 ns of slack. The top term's paths are 5.4 ns earlier
-at ``eco_75`` than the carry chain's. The enable's worst path is now the carry chain to magnitude
-bit 14 (``eco_69``, ``eco_76``, ``eco_77``) into ``eco_122``, with 0.25 ns of slack against
-0.19 ns in 1.3.
+The voxel buffers stand some 500 um west of the output unit, and bit 15's buffer now drives
+769 um of wire (485 um in 1.3), which the budget puts at 1.03 ns of transition and extraction at
+0.81 ns, under the 1.0 ns limit. The first term's ``nor2_4`` stands 200 um out where ``eco_107``
+stood beside ``eco_108``, so that path is 0.35 ns later than in 1.3 and keeps 3.0 ns of slack.
+The top term's paths are 5.4 ns earlier at ``eco_75`` than the carry chain's. The enable's worst
+path is now the carry chain to magnitude bit 14 (``eco_69``, ``eco_76``, ``eco_77``) into
+``eco_122``, with 0.25 ns of slack to the falling enable, against 0.19 ns in 1.3.
+
+The block's other figures on extracted parasitics, 1.3 layout against 1.4, with the same script:
+setup worst slack 0.008 and 0.001 ns (``u_class_sum.product[65]``, outside the patch), hold
+worst slack 0.097 ns both. Voxel bit 0's buffer (``load_slew12871``) takes 0.79 ns against
+0.68 ns and reaches 0.93 ns of transition on its 882 um net, and the voxel nets that gained a load
+keep 0.25 ns of slack or more. The new paths hold with 0.59 ns at ff into ``peak_magnitude[15]``
+D and 0.83 ns from ``peak_magnitude[15]`` to the enable. Sign-off's figures are in the run
+record.
 
 Tries
 ^^^^^
 
-Three structures were planned, each judged with ``make metal-1.4-timing`` on extracted
-parasitics (run ``release_1_4``). Try 1 was the two changes with the AND of the top term on
-``eco_net_262`` (``eco/release_1_4/tries/top_and_structure.v``). It missed setup by 0.218 ns on
-that net's path, as its budget from 12.14 ns said (-0.77 ns). Try 2 is the release structure.
-Its first build placed the inverter of ``peak_magnitude[0]`` 95 um out, and that net reached
-1.03 ns of transition. Named as a repeater, the inverter went next to the flop, and the net kept
-to 0.63 ns. The third structure, the 0x8000 tie on ``eco_151``'s early input A2 with the top bit
-still stopping the compare, was not needed and not built.
+Three structures were planned. Two were built and judged with ``make metal-1.4-timing`` on
+extracted parasitics (run ``release_1_4``), and the third was not needed:
+
+* Try 1, the two changes with the AND of the top term on ``eco_net_262``
+  (``eco/release_1_4/tries/top_and_structure.v``), missed setup by 0.218 ns on that net's path.
+  Its budget from 12.14 ns gave -0.79 ns.
+* Try 2, the release structure, failed its first build on transition: the inverter of
+  ``peak_magnitude[0]`` went to ``c10_02``, 95 um from its target, and five pins of that net
+  reached 1.03 ns against the 1.0 ns limit. Named as a repeater, the inverter took the nearest
+  free ``inv_2``, the net kept to 0.63 ns, and ``make metal-check`` passed.
+* The third structure, the tie of 0x8000 on ``eco_151``'s early input A2 with the top bit still
+  stopping the compare, was not built.
