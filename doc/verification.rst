@@ -16,26 +16,25 @@ exact word stream of the voxel port and the HELD flag that the volume leaves. It
 sections Travel time, Interpolation and sum, and Output stream of the interface specification
 step by step: the held class times, the 4-bit interpolation, the weighted 26-bit sum, rounding half
 up, saturation, and the peak word over the depths of the gate (register GATE) with the smaller
-depth on a tie, or the larger one for the tie rule that waits for new base layers (see Release
-1.3 testbench). It is plain Python 3
-with the standard library.
+depth on a tie as in releases 1.0 to 1.3, or the larger one as in release 1.4 (see Release 1.4
+testbench). It is plain Python 3 with the standard library.
 
 ``tests/test_model.py`` holds hand-worked checks of the model: interpolation at the ends of the
 sample range, rounding of negative halves, saturation at both limits, the peak tie and the peak of
 -32768, the table field layout, a held time, single voxels worked out by hand, and the depth gate
 (reset value, a peak left out, one depth, depth 63, START > END, ties at both ends of the gate, the
 field mask and the flag bits of the case files), the rehearsal option (see Rehearsal testbench)
-and the larger-depth tie rule. You run it with ``python3 tests/test_model.py`` (or with pytest), and
-it ends with a line such as ``28 passed, 0 failed``.
+and the larger-depth tie rule of release 1.4 with its ties of -32768. You run it with ``python3
+tests/test_model.py`` (or with pytest), and it ends with a line such as ``31 passed, 0 failed``.
 
 Test cases
 ----------
 
 ``model/make_cases.py`` writes the cases into ``tests/cases/NAME/``, one folder per run, two
-folders for the rehearsal (``rehearsal`` and ``rehearsal_gate``), one for release 1.3 and five
-for the larger-depth tie rule (see Release 1.3 testbench). Each folder holds four files that the testbench reads with
-``$readmemh``. Each file starts with a comment line that says it was generated and by what. The
-cases take about 2.3 MB.
+folders for the rehearsal (``rehearsal`` and ``rehearsal_gate``), one for release 1.3 and six
+for the larger-depth tie rule of release 1.4 (see Release 1.3 testbench and Release 1.4
+testbench). Each folder holds four files that the testbench reads with ``$readmemh``. Each file
+starts with a comment line that says it was generated and by what. The cases take about 2.3 MB.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +79,9 @@ cases take about 2.3 MB.
        without bit 3, GATE must hold the rehearsal's reset value 0x0000_3F01. Without bits 3 and 4
        the volume still runs with GATE at 0x0000_3F00, all 64 depths.
    * - 7
-     - The expected words follow the larger-depth tie rule. GATE keeps its reset
-       value 0x0000_3F00.
+     - The expected words follow the tie rule of release 1.4, the larger depth. GATE keeps its
+       reset value 0x0000_3F00. Without this bit a tie keeps the smaller depth, as in releases
+       1.0 to 1.3.
 
 After you change the model or a case, regenerate the cases with ``python3 model/make_cases.py``
 and check them with ``python3 model/saft_model.py tests/cases/*/``, which recomputes every volume
@@ -952,10 +952,12 @@ with it but is not built (the plan, section "Release 1.3"), and its bench is kep
 that builds it. The RTL of release 1.3 is the 1.1 RTL with ``eco/release_1_3/stall.patch``
 applied, and its testbench is ``tb/saft_tb.sv`` with ``eco/tb.patch`` and then
 ``eco/release_1_3/tb.patch``. ``make metal-src`` writes both to ``build/metal/src``, and
-``eco/release_1_3/design.json`` describes that copy for ``signoff/saft.toml``. The tie rule's
-sources add ``eco/peak_tie/rtl.patch`` and ``eco/peak_tie/tb.patch`` on top, in
-``build/peak_tie/src`` (``make tie-src``), and ``make test-tie`` runs its gate and peak_ties runs
-there. The testbench was written from the interface specification, not from the patches.
+``eco/release_1_3/design.json`` describes that copy for ``signoff/saft_1_3.toml``, and ``make
+test-bench-1.3`` runs its design and bench checks. At release 1.3 the tie rule's sources added
+``eco/peak_tie/rtl.patch`` and ``eco/peak_tie/tb.patch`` on top, in ``build/peak_tie/src``, and
+``make test-tie`` ran its gate and peak_ties runs there. Both patches are now release 1.4's (see
+Release 1.4 testbench). The testbench was written from the interface specification, not from the
+patches.
 
 ``eco/release_1_3/design.json`` lists the twelve runs of release 1.2. The signoff command takes
 twelve at most, so the STALL checks run at the end of regs. You can run them alone with
@@ -1256,3 +1258,164 @@ What is not covered in release 1.3
 - r2_jump fails in the four-state simulator on the 1.1 and 1.3 RTL alike, because the delay set
   that is never loaded reads as unknown there. The signoff command runs it in Verilator, where it
   passes.
+
+Release 1.4 testbench
+---------------------
+
+Release 1.4 keeps the largest depth on a peak tie, also when two voxels of -32768 tie at the
+magnitude 0x8000 (the interface specification, section Output stream). Its RTL is the 1.3 RTL
+with ``eco/release_1_4/rtl.patch``, which turns the peak compare of the output unit from ``>`` to
+``>=``. Its testbench is the 1.3 testbench with ``eco/release_1_4/tb.patch``, the bench patch
+kept for the tie rule at release 1.3 with the full-scale case added. ``make metal-1.4-src``
+writes both to ``build/metal_1_4/src``, and ``eco/release_1_4/design.json`` describes that copy
+for ``signoff/saft.toml``.
+
+As at release 1.3, small, r1_position and gate play ``small_tie``, ``r1_position_tie`` and
+``gate_tie``, and the expected words of the delay set that is never loaded (r2_jump) keep the
+larger depth. Gate then plays ``peak_ties``, ``peak_tie_edges`` and ``peak_tie_full_scale``. The
+signoff command takes twelve runs at most and the list of release 1.3 already has twelve, so the
+tie cases run inside gate and not as runs of their own. The bench check plays them on the RTL,
+and the gate-level check on both netlists. ``+test=peak_ties`` and ``+test=peak_tie_full_scale``
+run them alone. The error line of a wrong peak word names the depth and magnitude seen and
+expected, and says when a tie kept the smaller depth.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+Flag bit 7 marks a volume of release 1.4. Volumes without it keep the smaller depth, so the 1.3
+cases and the 1.3 bench stay as they were, and ``make test-bench-1.3`` still runs them on the 1.3
+sources. ``model/make_cases.py`` adds one case, and every other case file is written again
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Contents
+   * - ``peak_tie_full_scale``
+     - Five volumes of one line, with class 0 alone and no extra delay. At W0 = 16 a sample of
+       -128 gives -32768 exactly, and no other sample gives more than 32512. At W0 = 255 every
+       sample of -9 or less saturates to -32768 and every sample of 9 or more to 32767. The
+       gates are 10 to 40, 0 to 63 and 0 to 1 at W0 = 16, and 1 to 62 and 63 to 63 at W0 = 255.
+       Each volume holds eight kinds of column, with -32768 at START, inside and at END, at
+       START and inside, twice inside, at START alone, inside and at END, at END alone, at START
+       and END, and at every depth. Equal voxels just outside the gate and 32512 or 32767 in it
+       stand beside them. The column before a START tie ends with a peak of 0x8000. Every peak
+       word reads 0x8000, and in the wider gates 20 of the 32 peaks lie at END, 8 inside and 4
+       at START.
+
+``tests/test_model.py`` adds three tests: ties of -32768 at START, inside and at END under
+several gates, against the 1.3 rule, -32768 from saturation beside 32767 and 32640, and the case
+``peak_tie_full_scale``, whose peaks must all read 0x8000 and fall at START, inside and at END.
+
+Faulty copies
+~~~~~~~~~~~~~
+
+``make test-tie-bad`` and ``make test-tie-full-scale-bad`` copy the 1.4 output unit with one fault
+and run the bench on it in the four-state simulator. They pass only when it fails with the message
+of a tie that kept the smaller depth. The first copy has the 1.3 compare ``>``. The second loads
+the peak on ``magnitude >= peak_magnitude`` except when both the magnitude and the peak are
+0x8000, where it keeps the old peak, and runs ``+test=peak_tie_full_scale``:
+
+.. code-block:: text
+
+   ERROR at 59176.1 ns, core cycle 4851: voxel word 32 (line 0, column 0, peak word): expected 003a7c00, seen 000d7c00, depth 13 and magnitude 7c00 where depth 58 and magnitude 7c00 are expected: a tie kept the smaller depth
+   the testbench failed the copy whose peak tie keeps the smaller depth, as it must
+   ERROR at 52880.9 ns, core cycle 4335: voxel word 32 (line 0, column 0, peak word): expected 00288000, seen 000a8000, depth 10 and magnitude 8000 where depth 40 and magnitude 8000 are expected: a tie kept the smaller depth
+   the testbench failed the copy whose tie of two magnitudes of 0x8000 keeps the old peak, as it must
+
+On the second copy the run fails in each of the first twelve columns in which a voxel of -32768
+follows another in the gate, and stops there. It passes the columns with one voxel of -32768 in
+the gate, at START or at END. At START the peak loads whatever the compare gives, so the column
+before, which ends with a peak of 0x8000, does not matter there.
+
+Mutants in the release 1.4 logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/saft_mutants_1_4.toml`` includes ``signoff/saft.toml`` and holds the draw to the
+register file, the output unit and the top, as for release 1.3. You run it with ``make
+mutants-focus-1.4``. It caught 26 of 30 over all modules, with one more proved equivalent and
+replaced, and 20 of 20 in control logic (pass). Two mutants fall in the changed update of the
+peak, ``magnitude >= peak_magnitude`` stuck at 0 and ``in_gate`` stuck at 0, and both are caught.
+No drawn mutant turns ``>=`` back into ``>``, which ``make test-tie-bad`` covers. The four
+survivors change nothing that the specification states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor
+     - Reason
+   * - ``iv_valid`` stuck at 1 at interpolator 27
+     - The interpolator then loads in every cycle, and its result is right in every cycle whose
+       sum is used, since the class sum takes the valid flag of the stream fetch.
+   * - ``scan_en`` stuck at 0 at the clock gates of STEP and of output buffer entry 2
+     - ``scan_en`` is 0 in function. The scan-shift simulation covers the clock gates in shift.
+   * - ``!rst`` stuck at 1 in ``accept`` of the register file
+     - As at release 1.1, only holding flops without reset change, and no port reads them
+       during reset.
+
+A tighter draw, of the output unit and the top alone, was tried first. It caught 25 of 30 and 20
+of 20 (fail, one short of 26), with one mutant in the compare, caught. Besides ``iv_valid`` and
+two ``scan_en`` mutants it left the clock of output buffer entry 12 inverted, which loads the entry
+half a cycle early, and ``rst`` stuck at 0 at interpolator 9. The credit check never lets a word
+be pushed into the entry that is read in the same cycle, and the valid flag of the interpolator
+reloads from its input, which is low in reset, in every cycle. Neither was proved. No test from
+the specification could catch these five, so the configuration keeps the scope of release 1.3.
+
+Results
+~~~~~~~
+
+These figures are from ``make test THREADS=4`` and from each target run alone, on the sources
+of this section, which agreed. The times are wall-clock times of the runs alone at 4 threads,
+while layout jobs ran beside them, and vary with that load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Target
+     - Result
+     - Time
+   * - ``make test-model``
+     - 31 passed, every case agrees with the model
+     - 6 s
+   * - ``make test-bench``
+     - design 14 of 14, bench 16 of 16, coverage 99.7% of lines (757 of 759) and 99.6% of
+       branches (282 of 283), mutants 29 of 30 and 17 of 20 (pass)
+     - 7.2 min
+   * - ``make test-bench-1.3``
+     - design 14 of 14, bench 16 of 16 (pass)
+     - 1.2 min
+   * - ``make mutants-focus-1.4``
+     - 26 of 30 and 20 of 20 (pass)
+     - 3.2 min
+   * - ``make mutants-focus-1.3``
+     - 26 of 30 and 20 of 20 on the 1.3 sources (pass), the same survivors
+     - 5.4 min, in ``make test``
+   * - ``make test-tie``
+     - gate passes in the four-state simulator, 22 volumes in 95,305 cycles
+     - 3 s
+   * - ``make test-tie-bad``
+     - the bench fails the copy, as it must
+     - 1 s
+   * - ``make test-tie-full-scale-bad``
+     - the bench fails the copy, as it must
+     - 1 s
+   * - ``make test``
+     - every target passes, and each faulty copy fails as it must (status 0)
+     - 19.8 min
+
+The lines and branches not reached and the four survivors of the full draw are those of release
+1.3 (the survivors are numbered 21, 91, 95 and 102 in this draw, where 102 is mutant 101 of the
+list above). The full draw put one mutant into the new compare, ``magnitude >= peak_magnitude``
+stuck at 0 (mutant 97), which was caught. The gate run grows from 44,010 to 95,305 cycles with the
+tie cases, and the twelve runs from 451,537 to 502,832 cycles together. They took 29 to 35 s of
+simulation in the runs above, within the 40 s that keeps the gate-level and mutant checks short.
+
+What is not covered in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The gate-level check (``--only gatesim``), the layout and every check after it were not run.
+- The tie cases run inside gate, so the bench check gives them no item of their own.
