@@ -130,8 +130,8 @@ test-bench-1.2: eco-src
 test-bench-1.0:
 	$(SIGNOFF) run signoff/saft_1_0.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_1_0
 
-# Mutants drawn from the register file, the output unit and the top alone, which releases 1.1 and
-# 1.3 change, and from the output unit and the top alone, which release 1.4 changes
+# Mutants drawn from the register file, the output unit and the top alone, which releases 1.1, 1.3
+# and 1.4 change
 .PHONY: mutants-focus mutants-focus-1.3 mutants-focus-1.4
 mutants-focus: eco-src
 	$(SIGNOFF) run signoff/saft_mutants_focus.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants_focus

@@ -779,6 +779,24 @@ def main():
                        for pin, net in connections.items() if net == target and layout.base(pin) in library[master]['inputs'])
         structure_endpoints += [(name, pin, out) for name, pin in loads]
 
+    # Cells whose every load moves to the patch, by pin as well as by net
+    moved_pins = {(name, pin) for name, pin, _ in structure_endpoints}
+    moved_pins |= {key for key in moved if key[0] in layout.cells}
+    net_loads = collections.defaultdict(set)
+    for name, (master, connections) in layout.cells.items():
+        for pin, net in connections.items():
+            if layout.base(pin) in library[master]['inputs']:
+                net_loads[net].add((name, pin))
+    unloaded = set(dead)
+    for net in {layout.cells[name][1][pin] for name, pin in moved_pins}:
+        driver = layout.driver.get(net, ('undriven', net))[0]
+        if driver in ('port', 'undriven') or driver in unloaded:
+            continue
+        master, connections = layout.cells[driver]
+        driven = [net for pin, net in connections.items() if layout.base(pin) in library[master]['outputs']]
+        if all(net_loads[net] <= moved_pins for net in driven):
+            unloaded.add(driver)
+
     # Prove every output of the mapped patch in the layout netlist
     # The mapped gates join a copy of the layout netlist, a new register as a flop of its name. An
     # output that the new netlist has as an endpoint must equal it there, and one that replaces a
@@ -936,7 +954,7 @@ def main():
         'types barred after a shortfall: ' + (', '.join(spare_types[master] for master in sorted(barred)) or 'none'),
         f'outputs of the mapped patch proved equal by SAT: {proved_outputs}',
         f'structures {len(structures)}: {len(structure_outputs)} outputs, {len(structure_endpoints)} pins rewired, '
-        f'{len(dead)} layout cells left driving nothing',
+        f'{len(unloaded)} layout cells left driving nothing',
         '',
         'changed endpoints (cone gates, cut gates):',
     ]
@@ -945,7 +963,7 @@ def main():
         report.append(f'  {state} {key[0]} {key[1]}: {per_endpoint[key][0]} -> {per_endpoint[key][1]}')
     for out, kind, target in structure_outputs:
         report.append(f'  structure {out} {kind} {" ".join(target) if kind == "pins" else target}')
-    report += ['', 'layout cells left driving nothing: ' + ' '.join(sorted(dead))]
+    report += ['', 'layout cells left driving nothing: ' + ' '.join(sorted(unloaded))]
     report += ['', 'patch inputs:']
     for name, reference in sorted(inverse_input.items(), key=lambda item: int(item[0].split('_')[1])):
         nets = sorted({layout_net for entry in inputs.values() if entry[0] == 'layout'

@@ -162,10 +162,11 @@ METAL_1_4_STRUCTURES ?= $(sort $(wildcard eco/release_1_4/*_structure.v))
 METAL_1_4 = METAL_DIR=$(METAL_1_4_DIR) METAL_NET_PREFIX=metal_1_4_ METAL_START=build/metal/flow METAL_OLD=build/metal/synth/saft.v \
   METAL_START_REPORT=build/metal/reports/metal_layout.txt \
   METAL_PATCHES="$(sort $(wildcard eco/release_1_3/*.patch)) $(sort $(wildcard eco/release_1_4/*.patch))" \
-  METAL_STRUCTURES="$(METAL_1_4_STRUCTURES)" METAL_THROUGH="eco_108/C eco_123/C1 eco_75/B2 eco_286/B"
+  METAL_STRUCTURES="$(METAL_1_4_STRUCTURES)" METAL_THROUGH="eco_108/C eco_123/C1 eco_75/B2 eco_286/B u_output.u_gate_peak.u_cell/GATE"
 METAL_1_4_VARS = $(METAL_1_4) $(call metal_vars,$(METAL_1_4_DIR))
-.PHONY: metal-1.4-src metal-1.4-synth metal-1.4-patch metal-1.4-layout metal-1.4-timing metal-1.4-check metal-1.4-picture
+.PHONY: metal-1.4-src metal-1.4-synth metal-1.4-patch metal-1.4-layout metal-1.4-timing metal-1.4-check metal-1.4-picture \
+  metal-1.4-reports
 metal-1.4-src metal-1.4-synth:
 	$(MAKE) --no-print-directory $(patsubst metal-1.4-%,metal-%,$@) $(METAL_1_4)
-metal-1.4-patch metal-1.4-layout metal-1.4-timing metal-1.4-check metal-1.4-picture: metal-synth metal-layout
+metal-1.4-patch metal-1.4-layout metal-1.4-timing metal-1.4-check metal-1.4-picture metal-1.4-reports: metal-synth metal-layout
 	$(MAKE) --no-print-directory $(patsubst metal-1.4-%,metal-%,$@) $(METAL_1_4)

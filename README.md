@@ -145,7 +145,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.3's patched sources, the 1.2 and 1.0 benches on their sources, the mutant draws held to the register file and output unit of 1.1 and 1.3 (`make mutants-focus`, `make mutants-focus-1.3`, about two minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`), the tie rule's runs on its own sources and on a faulty copy (`make test-tie`, `make test-tie-bad`), and the metal-only check on a report with a miss (`make metal-check-bad`). This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's patched sources, the 1.3, 1.2 and 1.0 benches on their sources (`make test-bench-1.3`, `test-bench-1.2`, `test-bench-1.0`), the mutant draws held to the register file, output unit and top of 1.1, 1.3 and 1.4 (`make mutants-focus`, `make mutants-focus-1.3`, `make mutants-focus-1.4`, two to five minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`, `make test-tie-bad` with the 1.3 compare and `make test-tie-full-scale-bad` with a tie of two magnitudes of 0x8000 lost), the tie runs on the 1.4 sources (`make test-tie`), and the metal-only check on a report with a miss (`make metal-check-bad`). It takes about 20 minutes at 4 threads. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
 | `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test` it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
@@ -156,8 +156,9 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
 | `make eco-layout` | Release 1.1's ECO: the patched sources in `build/eco/src`, their synthesis, the patch search (`make eco-patch`), and the patch, repair and finish stages on the 1.0 final database, in `build/eco/flow`. `make eco-check` holds the frozen exceptions to the cells that the ECO removes, and `make eco-picture` draws the new cells. |
 | `make spare-layout` | Release 1.2's spare stage on the 1.1 final database and its finish, in `build/spares/flow`. `make spare-report` measures the spares' distances to the logic, and `make spare-picture` draws the clusters. |
-| `make signoff` | Release 1.3: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout, the hand-off views of the 1.3 layout in `build/metal/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and `metal-check`. `make signoff RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
-| `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`; the tie rule's tries with `METAL_DIR=build/peak_tie METAL_PATCHES="eco/release_1_3/stall.patch eco/peak_tie/rtl.patch" METAL_STRUCTURES=eco/peak_tie/peak_structure.v`. |
+| `make signoff` | Release 1.4: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout and that of 1.4 on the 1.3 layout, the hand-off views of the 1.4 layout in `build/metal_1_4/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and `metal-check`. `make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
+| `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`. |
+| `make metal-1.4-layout` | Release 1.4's metal-only ECO with the same rules: the 1.3 sources with `eco/release_1_4/` on top in `build/metal_1_4/src`, their synthesis, the patch search with the structure `eco/release_1_4/peak_structure.v` against the 1.3 netlist and layout, and the layout stages on the 1.3 final database, in `build/metal_1_4/flow`. `make metal-1.4-timing`, `metal-1.4-reports`, `metal-1.4-check` and `metal-1.4-picture` time, report, check and draw it. A try of another structure builds with `METAL_1_4_DIR=build/metal_1_4_try1 METAL_1_4_STRUCTURES=eco/release_1_4/tries/top_and_structure.v`. |
 
 `build/` holds every result and is not kept in git. Link it to a cache folder if you want results
 to survive a fresh checkout.
