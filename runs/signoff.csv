@@ -5,28 +5,14 @@ saft,core_area_um2,6.69734e+06
 saft,die_area_um2,6.84086e+06
 saft,excepted_endpoints,1036
 saft,exceptions,28
-saft,hold_slack_ns,0.08562
+saft,hold_slack_ns,0.085683
 saft,max_delays_ns,12.2
 saft,period_ns,12.2
-saft,power_mw,158.567
-saft,setup_slack_ns,0.250969
-saft,synth_cells,39042
+saft,power_mw,158.605
+saft,setup_slack_ns,0.251754
+saft,synth_cells,39077
 saft,timed_endpoints,47834
-saft,wire_length_um,4.03825e+06
-saft_1_2,bench_line_cycles,2060
-saft_1_2,cell_area_um2,616205
-saft_1_2,core_area_um2,6.69734e+06
-saft_1_2,die_area_um2,6.84086e+06
-saft_1_2,excepted_endpoints,1032
-saft_1_2,exceptions,28
-saft_1_2,hold_slack_ns,0.08531
-saft_1_2,max_delays_ns,12.2
-saft_1_2,period_ns,12.2
-saft_1_2,power_mw,158.527
-saft_1_2,setup_slack_ns,0.270809
-saft_1_2,synth_cells,39036
-saft_1_2,timed_endpoints,47830
-saft_1_2,wire_length_um,4.02972e+06
+saft,wire_length_um,4.04192e+06
 saft_1_0,bench_line_cycles,2060
 saft_1_0,cell_area_um2,585721
 saft_1_0,core_area_um2,6.69734e+06
@@ -55,6 +41,20 @@ saft_1_1,setup_slack_ns,0.271452
 saft_1_1,synth_cells,39036
 saft_1_1,timed_endpoints,47830
 saft_1_1,wire_length_um,4.01693e+06
+saft_1_2,bench_line_cycles,2060
+saft_1_2,cell_area_um2,616205
+saft_1_2,core_area_um2,6.69734e+06
+saft_1_2,die_area_um2,6.84086e+06
+saft_1_2,excepted_endpoints,1032
+saft_1_2,exceptions,28
+saft_1_2,hold_slack_ns,0.08531
+saft_1_2,max_delays_ns,12.2
+saft_1_2,period_ns,12.2
+saft_1_2,power_mw,158.527
+saft_1_2,setup_slack_ns,0.270809
+saft_1_2,synth_cells,39036
+saft_1_2,timed_endpoints,47830
+saft_1_2,wire_length_um,4.02972e+06
 saft_1_3,bench_line_cycles,2060
 saft_1_3,cell_area_um2,616205
 saft_1_3,core_area_um2,6.69734e+06
