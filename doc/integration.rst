@@ -98,9 +98,11 @@ corner). The specification's limits are 3.5 ns of insertion delay and 0.6 ns of 
 change with every new clock tree, and the table is updated from ``make clock-report``
 (``clock_*.txt`` beside the final database, ``build/flow`` for release 1.0 and
 ``build/eco/flow`` for release 1.1, ``build/spares/flow`` for release 1.2, ``build/metal/flow``
-for release 1.3) each time. The figures are those of release 1.3. Its tree is that of release 1.1
-with one more sink, the STALL flop on a leaf of ``clk_core``, and the figures differ from 1.2's by
-a few picoseconds where the router moved signal wires beside clock wires.
+for release 1.3, ``build/metal_1_4/flow`` for release 1.4) each time. The figures are those of
+release 1.4. Its tree is that of release 1.3, whose tree is that of release 1.1 with one more
+sink, the STALL flop on a leaf of ``clk_core``. The figures differ from 1.3's by a few picoseconds
+at most (``clk_core`` at ss 3.367 ns and 0.518 ns against 3.366 ns and 0.516 ns), where the router
+moved signal wires beside clock wires.
 
 .. list-table::
    :header-rows: 1
@@ -113,40 +115,40 @@ a few picoseconds where the router moved signal wires beside clock wires.
      - Run
    * - ``clk_core``
      - ss_100C_1v60
-     - 3.366
-     - 0.516
+     - 3.367
+     - 0.518
      - 3.186
-     - ``release_1_3``
+     - ``release_1_4``
    * - ``clk_core``
      - tt_025C_1v80
      - 1.827
-     - 0.283
+     - 0.284
      - 1.730
-     - ``release_1_3``
+     - ``release_1_4``
    * - ``clk_core``
      - ff_n40C_1v95
      - 1.231
      - 0.198
      - 1.171
-     - ``release_1_3``
+     - ``release_1_4``
    * - ``clk_reg``
      - ss_100C_1v60
      - 2.232
      - 0.143
      - 2.135
-     - ``release_1_3``
+     - ``release_1_4``
    * - ``clk_reg``
      - tt_025C_1v80
      - 1.187
      - 0.090
      - 1.118
-     - ``release_1_3``
+     - ``release_1_4``
    * - ``clk_reg``
      - ff_n40C_1v95
      - 0.793
      - 0.064
      - 0.743
-     - ``release_1_3``
+     - ``release_1_4``
 
 The latest ``clk_core`` sink at the slow corner is a register of the output FIFO, the earliest a
 port 0 register of bank 1. At the typical and fast corners the latest is ``clk0`` of table 0.
@@ -254,13 +256,13 @@ Test mode and scan
    * - ``scan_en``
      - 1 during shift, 0 in function. It also opens every clock gate.
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - Chains 0 to 14, shifted by ``clk_core``, of 716 to 723 flops each (chain 0 of release 1.3
-       holds the STALL flop and 723)
+     - Chains 0 to 14, shifted by ``clk_core``, of 716 to 723 flops each (chain 0 of releases 1.3
+       and 1.4 holds the STALL flop and 723)
    * - ``scan_in[15]``, ``scan_out[15]``
      - Chain 15, shifted by ``clk_reg``, of 87 flops
 
 The chain lengths are those of the scan-shift simulation of ``signoff_record`` and, for chain 0 of
-release 1.3, of ``release_1_3``. The reset
+releases 1.3 and 1.4, of ``release_1_3`` and ``release_1_4``. The reset
 synchronizers are in the chains, so the tester controls the synchronized resets directly. The
 macros are outside the scan test, and the block contains no memory self-test. The chains are
 stitched in the layout, so ``scan_out`` reads 0 in the RTL and in the synthesized netlist.

@@ -1182,10 +1182,12 @@ example), which the patch search's choice among equal nets can take.
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 builds the tie rule that release 1.3 left open: within the gate, a magnitude equal to
-the peak loads the peak, so the larger depth is kept. It starts from the 1.3 final database and
-changes only signal metal and vias (met1 to met4, mcon to via3). The patch takes 20 spares and
-rewires four pins, and the late paths of the peak's enable gain slack.
+Release 1.4 (commit d35336c, run ``release_1_4``) builds the tie rule that release 1.3 left open:
+within the gate, a magnitude equal to the peak loads the peak, so the larger depth is kept. It
+starts from the 1.3 final database and changes only signal metal and vias (met1 to met4, mcon to
+via3). The patch takes 20 spares and rewires four pins, and the late paths of the peak's enable
+gain slack. The structure that closed the rule is try 2 below: the two changed terms of the
+layout's compare, with the top term fed from a new tree of the voxel bits.
 
 Changed terms
 ^^^^^^^^^^^^^
