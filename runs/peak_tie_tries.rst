@@ -168,3 +168,11 @@ The two other structures of the plan were not built, since each needs the same e
 the peak registers: loading only the depth registers on a tie, behind their own clock gate, and a
 decision one cycle later, which also needs the magnitude held in 16 spare flops on new clock
 leaves. The plan's section gives the reasons. The tie rule needs a base-layer change.
+
+Later
+-----
+
+The conclusion above was wrong. Release 1.4 built the tie rule in metal alone by changing two
+terms of the layout's own compare, which needs no word equality (run ``release_1_4``). The RTL
+and bench patches of the rule moved from ``eco/peak_tie/`` to ``eco/release_1_4/``, and
+``eco/peak_tie/peak_structure.v`` stays as try 4 built it.

@@ -38,3 +38,6 @@ release_1_3,f837430,signoff,0.251,0.00,0.0856,,0,616205,"clean clone with an emp
 r14_try_1,b68d1c5,metal-timing,-0.218,-0.65,0.097,,,616205,"tie rule on the 1.3 layout: the ripple's first term and the top term as an AND on eco_net_262 (eco/release_1_4/tries/top_and_structure.v); 4 spare gates; misses on eco_net_262's path; see release_1_4.rst"
 r14_try_2a,uncommitted,metal-timing,0.003,0.00,0.097,,,616205,"the first term and the top term from a voxel tree that takes over eco_net_262; 20 spare gates; 5 pins 0.03 ns over the transition limit on peak_magnitude[0], whose inverter stood 95 um out; see release_1_4.rst"
 r14_try_2,b68d1c5,metal-timing,0.001,0.00,0.097,,,616205,"as try 2a with the inverter of peak_magnitude[0] named as a repeater; no miss, metal-check passes; peak enable slack 0.25 ns (0.19 ns in 1.3); the release structure; see release_1_4.rst"
+r14_layout,b68d1c5,signoff,0.252,0.00,0.0857,,0,616205,"working build of the 1.4 metal-only ECO; signoff --only of the layout checks (frozen, goals aside from the bench figure, equiv, slack, electrical, placement, routing, antenna, ir, drc, lvs, clocks, structure, crossings): 23 passed, goals failed only for the bench figure of a run without the bench"
+r14_record,0fa1f88,signoff,0.252,0.00,0.0857,,,616205,"same build; signoff --only of the bench and figure checks with --record, 15 passed, 14 figures written under saft; gatesim, coverage, mutants and rtl then passed in a run of their own (bench 16 of 16, gatesim 24 of 24)"
+release_1_4,d35336c,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged against the 1.3 layout with base layers kept, record 16 of 16) with every own check passing, metal-check included, then signoff --release SIGNOFF PASS on the same build, then make signoff RELEASE=1.3 SIGNOFF PASS (31 passed, record 16 of 16) and RELEASE=1.0 SIGNOFF PASS (30 passed, record 16 of 16); see release_1_4.rst"

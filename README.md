@@ -7,7 +7,7 @@ class, and streams out voxels with each column's peak inside a programmable dept
 82 MHz, with about 39,000 standard cells, eight 512x32 line-bank SRAMs and two 256x32 delay-table
 SRAMs.
 
-![Routed layout of release 1.3](doc/images/routed.png)
+![Routed layout of release 1.4](doc/images/routed.png)
 
 Release 1.2 added 2,670 spare cells in 138 clusters, in red, to the base layers of the 1.1 layout,
 so that a later fix can change only the metal masks
@@ -20,68 +20,77 @@ signal metals and vias:
 
 ![Spares used by release 1.3](doc/images/metal_1_3_spares.png)
 
-**The block is signed off.** Release 1.3, commit `f837430`, adds STATUS bit 4, STALL, to the
-signed-off 1.2 layout as a metal-only ECO, with no cell added, removed, moved or resized. It was
-built from a clean checkout with an empty `build/`. There `make signoff` ended in SIGNOFF PASS,
-with the `[frozen]` comparison against the 1.2 layout judged with its base layers kept and every
-check of the project's own passing, `make metal-check` included, and
-`signoff run signoff/saft.toml --release` on the same build ended in SIGNOFF PASS as well
-([runs/release_1_3.rst](runs/release_1_3.rst)). The larger depth on a peak tie, asked for with
-STALL, is not built: it cannot be made from the 1.2 spares at 82 MHz and needs new base layers
-(see Open items). Release 1.2 leaves its outer bands far from the spares (see Open items).
+Release 1.4 uses 20 more, in red below, so that a peak tie keeps the larger depth, again in the
+signal metals and vias alone:
+
+![Spares used by release 1.4](doc/images/metal_1_4_spares.png)
+
+**The block is signed off.** Release 1.4, commit `d35336c`, makes the column peak keep the larger
+depth on a tie, a voxel of -32768 against a peak of 0x8000 included, in the signed-off 1.3 layout
+as a metal-only ECO, with no cell added, removed, moved or resized. It was built from a clean
+checkout with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, with the `[frozen]`
+comparison against the 1.3 layout judged with its base layers kept and every check of the
+project's own passing, `make metal-check` included, and `signoff run signoff/saft.toml --release`
+on the same build ended in SIGNOFF PASS as well ([runs/release_1_4.rst](runs/release_1_4.rst)).
+The tie rule that release 1.3 left open is closed by changing two terms of the layout's own
+compare, the first term of its ripple and the term that folds the top bit, the latter fed from a
+new tree of 16 spares (the plan, section "Release 1.4"). Release 1.2 leaves its outer bands far
+from the spares (see Open items).
 
 ## Releases
 
 | Release | Commit | Content | Run record | Verdict |
 |---|---|---|---|---|
-| 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.0` at `1a3add4` and at `f837430` |
+| 1.0 | `3404ba6` | the engine, full layout | [runs/release_1_0.rst](runs/release_1_0.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.0` at `1a3add4`, at `f837430` and at `d35336c` |
 | 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.1` at `1a3add4` and `f837430` |
 | 1.2 | `1a3add4` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.2` at `f837430` |
-| 1.3 | `f837430` | 1.2 plus STATUS bit 4 STALL, by a metal-only ECO on the 1.2 layout | [runs/release_1_3.rst](runs/release_1_3.rst) | SIGNOFF PASS, `make signoff` and `--release` |
+| 1.3 | `f837430` | 1.2 plus STATUS bit 4 STALL, by a metal-only ECO on the 1.2 layout | [runs/release_1_3.rst](runs/release_1_3.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.3` at `d35336c` |
+| 1.4 | `d35336c` | 1.3 with the larger depth on a peak tie, by a metal-only ECO on the 1.3 layout | [runs/release_1_4.rst](runs/release_1_4.rst) | SIGNOFF PASS, `make signoff` and `--release` |
 
-A checkout of release 1.3 rebuilds all four layouts from its own files, without git history.
+A checkout of release 1.4 rebuilds all five layouts from its own files, without git history.
 The 1.0 RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0
 layout in `build/flow`, byte for byte the one that release 1.0 signed off (the flow runs at a
 fixed 8 threads). The 1.1 change lives in `eco/`: the RTL and testbench patches, which make
 applies to a copy in `build/eco/src`, and the ECO's scripts, which `make eco-layout` runs on the
 1.0 final database into `build/eco/flow`. `make spare-layout` puts the spares into the 1.1 final
 database, in `build/spares/flow`, and `make metal-layout` builds the metal-only ECO of 1.3 from the
-patches in `eco/release_1_3/` on the 1.2 final database, in `build/metal/flow`. `make signoff` signs
-off release 1.3 with `signoff/saft.toml`, and `make signoff RELEASE=1.2`, `RELEASE=1.1` and
-`RELEASE=1.0` the earlier releases with `signoff/saft_1_2.toml`, `saft_1_1.toml` and
-`saft_1_0.toml`. An older release can also
+patches in `eco/release_1_3/` on the 1.2 final database, in `build/metal/flow`, and
+`make metal-1.4-layout` that of 1.4 from `eco/release_1_4/` on the 1.3 final database, in
+`build/metal_1_4/flow`. `make signoff` signs off release 1.4 with `signoff/saft.toml`, and
+`make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` the earlier releases
+with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. An older release can also
 be rebuilt from its own commit with `git checkout` and `make signoff`.
 
 ## Targets and results
 
-Figures of release 1.3 from the release run `release_1_3` (`make signoff` from a clean checkout
-at `f837430`) unless another run is named. Timing is on extracted parasitics with 5% OCV
-and, at ss, the 1.092 late derate. The figures of release 1.2 beside them are in
-[runs/release_1_3.rst](runs/release_1_3.rst).
+Figures of release 1.4 from the release run `release_1_4` (`make signoff` from a clean checkout
+at `d35336c`) unless another run is named. Timing is on extracted parasitics with 5% OCV
+and, at ss, the 1.092 late derate. The figures of release 1.3 beside them are in
+[runs/release_1_4.rst](runs/release_1_4.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | ≥ 0 at ss | +0.251 ns (func, ss), +1.82 ns (shift, ss) | release_1_3 |
-| Hold, both modes | ≥ 0 at ss and ff | +0.086 ns worst (ff) | release_1_3 |
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.252 ns (func, ss), +1.82 ns (shift, ss) | release_1_4 |
+| Hold, both modes | ≥ 0 at ss and ff | +0.086 ns worst (ff) | release_1_4 |
 | Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.366 ns at ss with aging, 1.827 ns typical, 1.231 ns ff | make clock-report, release_1_3 |
-| Clock skew, `clk_core` | ≤ 0.6 ns | 0.516 ns at ss with aging, 0.283 ns typical, 0.198 ns ff | make clock-report, release_1_3 |
-| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_3 |
-| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | release_1_3 |
-| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_3 |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_3 |
-| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.6 mW | release_1_3 |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_3 |
-| Cells | about 36,000 (ceiling 72,000) | 39,042 standard cells and 10 SRAMs synthesized for 1.3 (39,036 for 1.1 and 1.2, 38,981 for 1.0), SRAMs aside as sign-off counts them | release_1_3 |
-| Spare cells | 1.1 cells keep their places | 2,670 spares in 138 clusters, 29,035 µm² (4.9% of cell area), of which release 1.3 uses 33 | frozen check, make spare-report, release_1_2, release_1_3 |
-| Metal-only change | no cell added, removed, moved or resized; base layers, met5 and via4 kept | 0, 0, 0, 0; frozen 9 of 9 with base layers kept; 165 nets rerouted | frozen and goals checks, release_1_3 |
-| Start utilization | 46% | 46.02% | make check-floorplan, release_1_3 |
-| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_3 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_3 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | release_1_3 |
-| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_3 |
-| Scan shift | every chain | 16 chains pass (716 to 723 flops, 87 on clk_reg) | make scan-shift, release_1_3 |
-| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, release_1_3 |
+| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.367 ns at ss with aging, 1.827 ns typical, 1.231 ns ff | make clock-report, release_1_4 |
+| Clock skew, `clk_core` | ≤ 0.6 ns | 0.518 ns at ss with aging, 0.284 ns typical, 0.198 ns ff | make clock-report, release_1_4 |
+| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_4 |
+| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | release_1_4 |
+| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_4 |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_4 |
+| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.6 mW | release_1_4 |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_4 |
+| Cells | about 36,000 (ceiling 72,000) | 39,077 standard cells and 10 SRAMs synthesized for 1.4 (39,042 for 1.3, 39,036 for 1.1 and 1.2, 38,981 for 1.0), SRAMs aside as sign-off counts them | release_1_4 |
+| Spare cells | 1.1 cells keep their places | 2,670 spares in 138 clusters, 29,035 µm² (4.9% of cell area), of which release 1.3 uses 33 and release 1.4 20 more | frozen check, make spare-report, release_1_2, release_1_3, release_1_4 |
+| Metal-only change | no cell added, removed, moved or resized; base layers, met5 and via4 kept | 0, 0, 0, 0; frozen 8 of 8 with base layers kept; 152 nets rerouted (165 in 1.3) | frozen and goals checks, release_1_4 |
+| Start utilization | 46% | 46.02% | make check-floorplan, release_1_4 |
+| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_4 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_4 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | release_1_4 |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_4 |
+| Scan shift | every chain | 16 chains pass (716 to 723 flops, 87 on clk_reg) | make scan-shift, release_1_4 |
+| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, release_1_4 |
 
 SRAM timing rests on the macros' typical-only view, scaled to the corners by the kit's cell
 ratios, so every figure through an SRAM is an estimate.
@@ -104,25 +113,24 @@ Release 1.2 adds spare cells and no function, so its RTL is that of release 1.1.
 of the metal-only ECO changes the RTL by `eco/rehearsal/rtl.patch` only on a copy, and is not
 released. Release 1.3 changes the RTL for a change of the specification, STATUS bit 4 STALL
 (`eco/release_1_3/stall.patch` on top of release 1.1's patches), and builds it into the 1.2
-layout in metal alone.
+layout in metal alone. Release 1.4 changes it for another, the larger depth on a peak tie
+(`eco/release_1_4/rtl.patch` on top of release 1.3's), and builds it into the 1.3 layout in metal
+alone.
 
 ## Open items
 
 `signoff/pending` lists what stands open.
 
-- The larger depth on a peak tie, asked for with STALL for release 1.3, is not built. Four forms of
-  one structure were built from the 1.2 spares and each misses setup and the transition limit
-  (best -0.112 ns with 209 pins over the limit), because the two clusters next to the peak
-  registers hold 4 `xor2` and 4 `xnor2` where the word equality needs 16
-  ([runs/peak_tie_tries.rst](runs/peak_tie_tries.rst)). The two other structures of the plan were
-  judged without a build. The change needs new base layers, and its RTL, bench patch and cases are
-  kept in `eco/peak_tie/` and `tests/cases/` (`make test-tie`).
 - Release 1.2 leaves 500 logic cells of the outer bands, under the SRAM port wiring, farther than
   150 µm from every spare cluster (largest 361 µm), because the legalizer kept spares out from
   under routed wire there. A fix there takes its cluster's `buf_8` (0.81 ns at ss for 361 µm, the
   plan, section "Release 1.3").
 - The rehearsal of the metal-only ECO, which is not a release, misses setup by 6.82 ns with 244
   pins over the transition limit ([runs/metal_eco_rehearsal.rst](runs/metal_eco_rehearsal.rst)).
+- After release 1.4 the two spare clusters next to the output unit's peak registers, `c09_02` and
+  `c09_03`, hold no `nor2_4` and one `nand2_2`. A later fix there takes its NAND and NOR functions
+  from their remaining `a21oi_2`, `o21ai_2` and `mux2_2` or from clusters about 200 µm out (the
+  plan, section "Release 1.4").
 
 Runs are recorded in [runs/](runs/). Figures that rest on the SRAMs' typical-only timing view are
 estimates.
