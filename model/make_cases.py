@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
+import argparse
 import math
 import pathlib
 import random
@@ -23,6 +24,9 @@ GATE_LEAD_SAMPLES: float = 2.0
 
 ONE = 0x100  # 1.0 sample in the T0 and STEP format
 EXTRA_MAX = 0x3FF
+
+# Cases of the derivative at radius 2 have a folder of their own
+RADIUS_FOLDERS = {3: CASES, 2: CASES / "saft_r2"}
 
 
 def one_way_us(offset_mm, depth_mm):
@@ -54,10 +58,10 @@ def extra_delay_samples(r2, depth):
     return 2 * (one_way_us(offset, depth) - one_way_us(0.0, depth)) * SAMPLE_RATE_MHZ
 
 
-def water_path_delays(t0, step, frozen_depth=None):
-    """Ec(z) in 1/16 samples for classes 1 to 6; frozen_depth holds every depth at one value."""
+def water_path_delays(t0, step, frozen_depth=None, radius=model.RADIUS):
+    """Ec(z) in 1/16 samples for classes 1 and up; frozen_depth holds every depth at one value."""
     delays = []
-    for r2 in model.CLASS_R2[1:]:
+    for r2 in model.aperture(radius).class_r2[1:]:
         row = []
         for z in range(model.DEPTHS):
             depth = depth_mm((t0 + z * step) / ONE) if frozen_depth is None else frozen_depth
@@ -66,11 +70,11 @@ def water_path_delays(t0, step, frozen_depth=None):
     return delays
 
 
-def monotone_delays(rng, step, rise_max=12):
-    """Random Ec(z) for classes 1 to 6 whose class times never decrease at this STEP."""
+def monotone_delays(rng, step, rise_max=12, classes=6):
+    """Random Ec(z) for classes 1 and up whose class times never decrease at this STEP."""
     fall_max = min(step // 16, 24)
     delays = []
-    for _ in range(6):
+    for _ in range(classes):
         value = rng.randrange(0, 240)
         row = []
         for z in range(model.DEPTHS):
@@ -88,21 +92,27 @@ def steep_delays(rises, offsets):
 
 
 def put_set(tables, delay_set, delays, rng):
-    """Pack classes 1 to 6 into both tables at one set; bits 31:30 get random filler."""
+    """Pack classes 1 and up into the tables at one set; bits 31:30 get random filler."""
     for z in range(model.DEPTHS):
         address = (delay_set << 6) | z
-        for table in range(2):
+        for table in range(len(tables)):
             first = 3 * table
             word = delays[first][z] | (delays[first + 1][z] << 10) | (delays[first + 2][z] << 20)
             tables[table][address] = word | (rng.randrange(4) << 30)
 
 
-def random_tables(rng):
+def random_tables(rng, radius=model.RADIUS):
     """Every set holds random delays that stay monotone down to STEP = 0.5."""
-    tables = [[0] * model.TABLE_WORDS for _ in range(2)]
+    aperture = model.aperture(radius)
+    tables = [[0] * model.TABLE_WORDS for _ in range(aperture.tables)]
     for delay_set in range(4):
-        put_set(tables, delay_set, monotone_delays(rng, ONE // 2), rng)
+        put_set(tables, delay_set, monotone_delays(rng, ONE // 2, classes=aperture.classes - 1), rng)
     return tables
+
+
+def no_delays(radius):
+    """Ec(z) = 0 for classes 1 and up."""
+    return [[0] * model.DEPTHS for _ in range(model.aperture(radius).classes - 1)]
 
 
 def pack(samples):
@@ -141,21 +151,32 @@ def echo_volume(rng, lines, reflectors, back_wall=None):
     return words
 
 
-def random_weights(rng):
-    return [rng.randrange(256) for _ in range(model.CLASSES)]
+def random_weights(rng, radius=model.RADIUS):
+    return [rng.randrange(256) for _ in range(model.aperture(radius).classes)]
+
+
+def center_only(weight, radius=model.RADIUS):
+    """Weights of class 0 alone."""
+    return [weight] + [0] * (model.aperture(radius).classes - 1)
 
 
 APODIZATION = [64, 60, 56, 48, 44, 36, 32]
 
 
+def apodization(radius=model.RADIUS):
+    return APODIZATION[:model.aperture(radius).classes]
+
+
 class Case:
-    def __init__(self, name, seed, about, rehearsal=False, larger_tie=False):
+    def __init__(self, name, seed, about, rehearsal=False, larger_tie=False, radius=model.RADIUS):
         self.name = name
         self.about = about
         self.rehearsal = rehearsal
-        self.larger_tie = larger_tie
+        # The derivative has the function of release 1.4, whose tie rule every case of radius 2 follows
+        self.larger_tie = larger_tie or radius != model.RADIUS
+        self.radius = radius
         self.rng = random.Random(seed)
-        self.tables = random_tables(self.rng)
+        self.tables = random_tables(self.rng, radius)
         self.volumes = []
         self.inputs = []
         self.expected = []
@@ -168,6 +189,9 @@ class Case:
         the volume runs."""
         if words is None:
             words = random_volume(self.rng, config.lines)
+        # Fill the fields of weights that the radius lacks, which the engine must ignore
+        absent = model.WEIGHT_FIELDS - len(config.weights)
+        config.weights = config.weights + [self.rng.randrange(1, 256) for _ in range(absent)]
         flags = (model.FLAG_LOAD if load else 0) | (model.FLAG_UNLOADED if unloaded else 0)
         if gate is not None:
             config.gate = gate
@@ -180,10 +204,10 @@ class Case:
         larger_depth = model.larger_depth_wins(flags)
         output = []
         if not unloaded:
-            output, held = model.run_volume(config, self.tables, words, larger_depth)
+            output, held = model.run_volume(config, self.tables, words, larger_depth, self.radius)
             flags |= model.FLAG_HELD if held else 0
             if not larger_depth:
-                other, _ = model.run_volume(config, self.tables, words, True)
+                other, _ = model.run_volume(config, self.tables, words, True, self.radius)
                 self.ties_changed += sum(1 for old, new in zip(output, other) if old != new)
         self.volumes.append((config, flags, len(self.inputs), len(self.expected), len(output)))
         self.inputs.extend(words)
@@ -191,16 +215,24 @@ class Case:
         return output
 
     def write(self):
-        folder = CASES / self.name
+        folder = RADIUS_FOLDERS[self.radius] / self.name
         folder.mkdir(parents=True, exist_ok=True)
-        title = f"generated by model/make_cases.py, case {self.name}: "
+        if self.radius == model.RADIUS:
+            title = f"generated by model/make_cases.py, case {self.name}: "
+            table_names = "TABLE0 then TABLE1"
+        else:
+            title = f"generated by model/make_cases.py --radius {self.radius}, case {self.name} of saft_r2: "
+            table_names = "TABLE0 alone"
         config = [len(self.volumes)] + [0] * (model.CONFIG_STRIDE - 1)
+        if self.radius != model.RADIUS:
+            config[model.HEADER_RADIUS] = self.radius
         for settings, flags, input_base, expected_base, expected_words in self.volumes:
             fields = [settings.lines, settings.t0, settings.step, settings.shift, settings.delay_set,
                       *settings.weights, flags, input_base, expected_base, expected_words]
             config.extend(fields)
-        model.write_hex(folder / "config.hex", config, title + "volume count, then 16 words a volume")
-        model.write_hex(folder / "tables.hex", self.tables[0] + self.tables[1], title + "TABLE0 then TABLE1")
+        header = "volume count" if self.radius == model.RADIUS else "volume count and radius"
+        model.write_hex(folder / "config.hex", config, title + header + ", then 16 words a volume")
+        model.write_hex(folder / "tables.hex", [word for table in self.tables for word in table], title + table_names)
         model.write_hex(folder / "ascan.hex", self.inputs, title + "A-scan words of every volume")
         model.write_hex(folder / "expected.hex", self.expected, title + "expected voxel port words")
         print(f"{self.name}: {len(self.volumes)} volumes, {len(self.inputs)} input words, "
@@ -215,51 +247,51 @@ def saturated(output):
     return sum(1 for value in voxels if value in (0x7FFF, 0x8000))
 
 
-def workload():
-    case = Case("workload", 1, "water path, STEP 1.0, N 12")
+def workload(radius=model.RADIUS):
+    case = Case("workload", 1, "water path, STEP 1.0, N 12", radius=radius)
     t0, step = int(GATE_LEAD_SAMPLES * ONE), ONE
-    put_set(case.tables, 0, water_path_delays(t0, step), case.rng)
+    put_set(case.tables, 0, water_path_delays(t0, step, radius=radius), case.rng)
     reflectors = [(8.3, 4.0, 1.5, 70.0), (20.0, 7.5, 3.0, 60.0), (26.4, 2.2, 4.2, 80.0),
                   (13.0, 9.0, 0.8, 50.0), (4.0, 10.6, 3.6, 65.0)]
     words = echo_volume(case.rng, 12, reflectors)
-    config = model.Config(12, t0, step, 5, 0, APODIZATION)
+    config = model.Config(12, t0, step, 5, 0, apodization(radius))
     output = case.volume(config, words)
     print(f"  workload: {saturated(output)} saturated voxels")
     return case.write()
 
 
-def slope125():
-    case = Case("slope125", 2, "every class time rising 1.25 samples a depth, N 7")
+def slope125(radius=model.RADIUS):
+    case = Case("slope125", 2, "every class time rising 1.25 samples a depth, N 7", radius=radius)
     depth = depth_mm(32 * 1.25)
-    put_set(case.tables, 1, water_path_delays(0, 0x140, frozen_depth=depth), case.rng)
-    case.volume(model.Config(7, 0, 0x140, 9, 1, random_weights(case.rng)))
+    put_set(case.tables, 1, water_path_delays(0, 0x140, frozen_depth=depth, radius=radius), case.rng)
+    case.volume(model.Config(7, 0, 0x140, 9, 1, random_weights(case.rng, radius)))
     return case.write()
 
 
-def backpressure():
-    case = Case("backpressure", 3, "random data and tables under stalls")
-    case.volume(model.Config(3, 0x0100, 0x0100, 9, 2, random_weights(case.rng)))
+def backpressure(radius=model.RADIUS):
+    case = Case("backpressure", 3, "random data and tables under stalls", radius=radius)
+    case.volume(model.Config(3, 0x0100, 0x0100, 9, 2, random_weights(case.rng, radius)))
     return case.write()
 
 
-def small(larger_tie=False):
+def small(larger_tie=False, radius=model.RADIUS):
     if larger_tie:
         case = Case("small_tie", 4, "the small case with the larger-depth tie rule", larger_tie=True)
     else:
-        case = Case("small", 4, "N = 1 to 5 back to back")
+        case = Case("small", 4, "N = 1 to 5 back to back", radius=radius)
     settings = [(0x0000, 0x0100, 0, 0), (0x0380, 0x00C0, 3, 1), (0x0100, 0x0120, 15, 2),
                 (0x0050, 0x0080, 12, 3), (0x0A00, 0x00E0, 8, 0)]
     for lines, (t0, step, shift, delay_set) in enumerate(settings, 1):
-        output = case.volume(model.Config(lines, t0, step, shift, delay_set, random_weights(case.rng)))
+        output = case.volume(model.Config(lines, t0, step, shift, delay_set, random_weights(case.rng, radius)))
         print(f"  small N = {lines}: {saturated(output)} saturated voxels")
     return case.write()
 
 
-def regs():
-    case = Case("regs", 5, "busy, dropped writes, abort and a clean volume")
-    case.volume(model.Config(2, 0x0200, 0x0100, 9, 1, random_weights(case.rng)))
-    case.volume(model.Config(2, 0x0080, 0x0110, 9, 1, random_weights(case.rng)))
-    case.volume(model.Config(1, 0x0300, 0x00F0, 9, 2, random_weights(case.rng)))
+def regs(radius=model.RADIUS):
+    case = Case("regs", 5, "busy, dropped writes, abort and a clean volume", radius=radius)
+    case.volume(model.Config(2, 0x0200, 0x0100, 9, 1, random_weights(case.rng, radius)))
+    case.volume(model.Config(2, 0x0080, 0x0110, 9, 1, random_weights(case.rng, radius)))
+    case.volume(model.Config(1, 0x0300, 0x00F0, 9, 2, random_weights(case.rng, radius)))
     return case.write()
 
 
@@ -311,29 +343,29 @@ def r2_jump():
     return case.write()
 
 
-def r3_outstall():
-    case = Case("r3_outstall", 8, "vox_ready low at every phase of a column")
-    put_set(case.tables, 1, water_path_delays(0x0200, ONE), case.rng)
-    case.volume(model.Config(2, 0x0200, ONE, 9, 1, random_weights(case.rng)))
+def r3_outstall(radius=model.RADIUS):
+    case = Case("r3_outstall", 8, "vox_ready low at every phase of a column", radius=radius)
+    put_set(case.tables, 1, water_path_delays(0x0200, ONE, radius=radius), case.rng)
+    case.volume(model.Config(2, 0x0200, ONE, 9, 1, random_weights(case.rng, radius)))
     return case.write()
 
 
-def reset_core():
-    case = Case("reset_core", 9, "core reset in traffic and in table writes")
-    put_set(case.tables, 0, water_path_delays(0x0200, ONE), case.rng)
-    case.volume(model.Config(2, 0x0200, ONE, 9, 0, random_weights(case.rng)))
+def reset_core(radius=model.RADIUS):
+    case = Case("reset_core", 9, "core reset in traffic and in table writes", radius=radius)
+    put_set(case.tables, 0, water_path_delays(0x0200, ONE, radius=radius), case.rng)
+    case.volume(model.Config(2, 0x0200, ONE, 9, 0, random_weights(case.rng, radius)))
     return case.write()
 
 
-def reset_reg():
-    case = Case("reset_reg", 10, "register port reset while the engine runs")
-    case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng)))
+def reset_reg(radius=model.RADIUS):
+    case = Case("reset_reg", 10, "register port reset while the engine runs", radius=radius)
+    case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng, radius)))
     return case.write()
 
 
-def reset_both():
-    case = Case("reset_both", 11, "both resets from a random state")
-    case.volume(model.Config(1, 0x0100, ONE, 9, 3, random_weights(case.rng)))
+def reset_both(radius=model.RADIUS):
+    case = Case("reset_both", 11, "both resets from a random state", radius=radius)
+    case.volume(model.Config(1, 0x0100, ONE, 9, 3, random_weights(case.rng, radius)))
     return case.write()
 
 
@@ -402,21 +434,21 @@ def tie_profiles(rng, start, end):
     return columns
 
 
-def gate(rehearsal=False, larger_tie=False):
+def gate(rehearsal=False, larger_tie=False, radius=model.RADIUS):
     if rehearsal:
         case = Case("rehearsal_gate", 13, "the gate case with the rehearsal's tie rule and GATE reset", rehearsal=True)
     elif larger_tie:
         case = Case("gate_tie", 13, "the gate case with the larger-depth tie rule", larger_tie=True)
     else:
-        case = Case("gate", 13, "the depth gate of the column peak")
+        case = Case("gate", 13, "the depth gate of the column peak", radius=radius)
     no_delay = 3
-    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+    put_set(case.tables, no_delay, no_delays(radius), case.rng)
     t0 = int(GATE_LEAD_SAMPLES * ONE)
-    put_set(case.tables, 0, water_path_delays(t0, ONE), case.rng)
-    center = [1, 0, 0, 0, 0, 0, 0]
+    put_set(case.tables, 0, water_path_delays(t0, ONE, radius=radius), case.rng)
+    center = center_only(1, radius)
 
     # GATE at its reset value, never written, gives the peak of release 1.0
-    output = case.volume(model.Config(1, 0x0100, 0x0080, 9, 1, random_weights(case.rng)), kept=True)
+    output = case.volume(model.Config(1, 0x0100, 0x0080, 9, 1, random_weights(case.rng, radius)), kept=True)
     if rehearsal:
         assert all((word >> 16) & 0x3F >= 1 for word in output[32::33])
     else:
@@ -426,16 +458,16 @@ def gate(rehearsal=False, larger_tie=False):
     start, end = 12, 54
     reflectors = [(6.0, 0.0, 1.5, 70.0), (18.0, 0.5, 3.0, 60.0), (27.0, 1.0, 4.2, 80.0)]
     words = echo_volume(case.rng, 2, reflectors, back_wall=60.0)
-    output = case.volume(model.Config(2, t0, ONE, 5, 0, APODIZATION), words, gate=gate_value(start, end))
+    output = case.volume(model.Config(2, t0, ONE, 5, 0, apodization(radius)), words, gate=gate_value(start, end))
     full = [(word >> 16) & 0x3F for word in full_peaks(output)]
     front, back = sum(1 for depth in full if depth < start), sum(1 for depth in full if depth > end)
     assert front >= 8 and back >= 8, (front, back)
     print(f"  gate {start} to {end}: the true peak lies before it in {front} and after it in {back} of 64 columns")
 
     # One depth, the last depth alone, and an empty gate
-    case.volume(model.Config(1, 0x0200, 0x00C0, 8, 2, random_weights(case.rng)), gate=gate_value(37, 37))
-    case.volume(model.Config(1, 0x0000, 0x00F0, 8, 1, random_weights(case.rng)), gate=gate_value(63, 63))
-    output = case.volume(model.Config(1, 0x0100, 0x0100, 9, 2, random_weights(case.rng)), gate=gate_value(33, 32))
+    case.volume(model.Config(1, 0x0200, 0x00C0, 8, 2, random_weights(case.rng, radius)), gate=gate_value(37, 37))
+    case.volume(model.Config(1, 0x0000, 0x00F0, 8, 1, random_weights(case.rng, radius)), gate=gate_value(63, 63))
+    output = case.volume(model.Config(1, 0x0100, 0x0100, 9, 2, random_weights(case.rng, radius)), gate=gate_value(33, 32))
     assert all(word == 0 for word in output[32::33])
 
     # Ties inside the gate, with larger magnitudes at START - 1 and END + 1
@@ -443,14 +475,14 @@ def gate(rehearsal=False, larger_tie=False):
     words = profile_words(tie_profiles(case.rng, start, end))
     output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center), words, gate=gate_value(start, end))
     depths = [(word >> 16) & 0x3F for word in output[32::33]]
-    if rehearsal or larger_tie:
+    if case.rehearsal or case.larger_tie:
         assert depths.count(end) >= 16 and depths.count(start) == 0, depths
     else:
         assert depths.count(start) >= 16 and depths.count(end) == 4, depths
 
     # A GATE write while busy is dropped, and the gate before it stays for the next volume too
-    case.volume(model.Config(1, 0x0080, 0x00E0, 9, 1, random_weights(case.rng)), gate=gate_value(5, 58), busy=True)
-    case.volume(model.Config(1, 0x0180, 0x00A0, 9, 2, random_weights(case.rng)), gate=gate_value(5, 58), kept=True)
+    case.volume(model.Config(1, 0x0080, 0x00E0, 9, 1, random_weights(case.rng, radius)), gate=gate_value(5, 58), busy=True)
+    case.volume(model.Config(1, 0x0180, 0x00A0, 9, 2, random_weights(case.rng, radius)), gate=gate_value(5, 58), kept=True)
     return case.write()
 
 
@@ -600,14 +632,15 @@ def saturated_columns(rng):
     return columns, winners
 
 
-def peak_ties():
-    case = Case("peak_ties", 15, "the larger-depth tie rule: ties of the column peak keep the larger depth", larger_tie=True)
+def peak_ties(radius=model.RADIUS):
+    case = Case("peak_ties", 15, "the larger-depth tie rule: ties of the column peak keep the larger depth", larger_tie=True,
+                radius=radius)
     no_delay = 3
-    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+    put_set(case.tables, no_delay, no_delays(radius), case.rng)
 
     # Ties over all 64 depths, -32768 among them
     columns, winners = tie_columns(case.rng, 2)
-    output = case.volume(model.Config(2, 0x0000, ONE, 0, no_delay, [16, 0, 0, 0, 0, 0, 0]), profile_words(columns),
+    output = case.volume(model.Config(2, 0x0000, ONE, 0, no_delay, center_only(16, radius)), profile_words(columns),
                          gate=gate_value(0, 63))
     assert peak_depths(output) == winners, (peak_depths(output), winners)
     assert peak_magnitudes(output).count(0x8000) == 8 and peak_magnitudes(output).count(0) == 8
@@ -616,7 +649,7 @@ def peak_ties():
 
     # Saturated voxels tie at 0x7FFF and 0x8000
     columns, winners = saturated_columns(case.rng)
-    output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, [255, 0, 0, 0, 0, 0, 0]), profile_words(columns),
+    output = case.volume(model.Config(1, 0x0000, ONE, 0, no_delay, center_only(255, radius)), profile_words(columns),
                          gate=gate_value(0, 63))
     assert peak_depths(output) == winners, (peak_depths(output), winners)
     assert set(peak_magnitudes(output)[0::4]) == {0x7FFF} and set(peak_magnitudes(output)[1::4]) == {0x8000}
@@ -663,11 +696,12 @@ def edge_columns(rng, start, end):
     return columns, winners
 
 
-def peak_tie_edges():
-    case = Case("peak_tie_edges", 16, "the larger-depth tie rule: peak ties at START and END of the gate", larger_tie=True)
+def peak_tie_edges(radius=model.RADIUS):
+    case = Case("peak_tie_edges", 16, "the larger-depth tie rule: peak ties at START and END of the gate", larger_tie=True,
+                radius=radius)
     no_delay = 3
-    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
-    center = [16, 0, 0, 0, 0, 0, 0]
+    put_set(case.tables, no_delay, no_delays(radius), case.rng)
+    center = center_only(16, radius)
 
     # Gates inside the column, across all of it, at both ends of it, and of one depth
     for start, end in ((10, 40), (0, 63), (0, 1), (62, 63), (37, 37)):
@@ -741,16 +775,16 @@ def full_scale_columns(rng, start, end, lowest, largest, spread):
     return columns, winners
 
 
-def peak_tie_full_scale():
+def peak_tie_full_scale(radius=model.RADIUS):
     case = Case("peak_tie_full_scale", 18, "release 1.4: voxels of -32768 tie a peak of 0x8000 at START, inside the gate and at END",
-                larger_tie=True)
+                larger_tie=True, radius=radius)
     no_delay = 3
-    put_set(case.tables, no_delay, [[0] * model.DEPTHS for _ in range(6)], case.rng)
+    put_set(case.tables, no_delay, no_delays(radius), case.rng)
 
     # W0 = 16 gives -32768 exactly from a sample of -128, and 32512 at most from others
-    exact = ([16, 0, 0, 0, 0, 0, 0], lambda: -128, lambda: 127, 126)
+    exact = (center_only(16, radius), lambda: -128, lambda: 127, 126)
     # W0 = 255 saturates every sample of -9 or less to -32768 and of 9 or more to 32767
-    saturated = ([255, 0, 0, 0, 0, 0, 0], lambda: case.rng.randint(-128, -9), lambda: case.rng.randint(9, 127), 8)
+    saturated = (center_only(255, radius), lambda: case.rng.randint(-128, -9), lambda: case.rng.randint(9, 127), 8)
 
     # Gates inside the column, across all of it, at both ends of it, and of one depth
     for start, end, (weights, lowest, largest, spread) in ((10, 40, exact), (0, 63, exact), (1, 62, saturated),
@@ -766,9 +800,9 @@ def peak_tie_full_scale():
     return case.write()
 
 
-def stall():
-    case = Case("stall", 17, "release 1.3: random data for the STALL trials")
-    case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng)))
+def stall(radius=model.RADIUS):
+    case = Case("stall", 17, "release 1.3: random data for the STALL trials", radius=radius)
+    case.volume(model.Config(3, 0x0100, ONE, 9, 2, random_weights(case.rng, radius)))
     return case.write()
 
 
@@ -776,7 +810,62 @@ def stall():
 LARGER_TIE_COPIES = {"small": small, "r1_position": r1_position, "gate": gate}
 
 
-def main():
+# Cases of saft_r2 whose delay tables follow the classes of radius 2
+
+def r1_position_saft_r2():
+    case = Case("r1_position", 6, "T0 = 0, records ending exactly at z = 63, STEP 0, requests passed while waiting",
+                radius=2)
+    put_set(case.tables, 2, no_delays(2), case.rng)
+    put_set(case.tables, 0, water_path_delays(0x00F0, ONE, radius=2), case.rng)
+    ending = [[round(16 * share * (63 - z)) for z in range(model.DEPTHS)] for share in (0.2, 0.55, 0.95)]
+    put_set(case.tables, 1, ending, case.rng)
+    case.volume(model.Config(2, 0x0000, ONE, 9, 2, random_weights(case.rng, 2)))
+    case.volume(model.Config(1, 0x00F0, ONE, 9, 0, random_weights(case.rng, 2)))
+    case.volume(model.Config(1, 0x0000, ONE, 9, 1, random_weights(case.rng, 2)))
+    # Read one word a position, so that requests run ahead to the next position at once
+    case.volume(model.Config(4, 0x0150, 0x0000, 9, 2, random_weights(case.rng, 2)))
+    # Leave requests waiting for a grant in rows other than the center when the head passes them
+    put_set(case.tables, 3, steep_delays((10, 12, 14), (0, 36, 28)), case.rng)
+    case.volume(model.Config(5, 0x0280, 0x0020, 9, 3, random_weights(case.rng, 2)))
+    return case.write()
+
+
+def r2_jump_saft_r2():
+    case = Case("r2_jump", 7, "forward jumps, the largest STEP, an unloaded delay set, every row in use", radius=2)
+    jumps = no_delays(2)
+    for z in range(model.DEPTHS):
+        jumps[2][z] = 0 if z < 11 else (20 * 16 if z < 40 else 33 * 16)
+        jumps[1][z] = 5 * 16 if z < 30 else 25 * 16
+        jumps[0][z] = 0 if z < 5 else (63 * 16 if z >= 50 else 30 * 16)
+    put_set(case.tables, 0, jumps, case.rng)
+    put_set(case.tables, 1, water_path_delays(0x0200, ONE, radius=2), case.rng)
+    case.volume(model.Config(2, 0x0000, ONE, 9, 0, random_weights(case.rng, 2)))
+    case.volume(model.Config(1, 0x0123, 0xFFFF, 9, 1, random_weights(case.rng, 2)))
+    case.volume(model.Config(1, 0x0180, 0x1400, 9, 1, random_weights(case.rng, 2)))
+    case.volume(model.Config(1, 0x0000, ONE, 9, 3, random_weights(case.rng, 2)), load=False, unloaded=True)
+    # Repeat the steep cases with every row of the aperture in use
+    case.volume(model.Config(5, 0x0180, 0x1400, 9, 1, random_weights(case.rng, 2)))
+    case.volume(model.Config(5, 0x0000, ONE, 9, 0, random_weights(case.rng, 2)))
+    # Pass words whose requests still wait for a grant
+    put_set(case.tables, 2, steep_delays((14, 10, 14), (20, 20, 28)), case.rng)
+    case.volume(model.Config(5, 0x0300, 0x0010, 9, 2, random_weights(case.rng, 2)))
+    return case.write()
+
+
+def held_saft_r2():
+    case = Case("held", 12, "decreasing class times", radius=2)
+    delays = monotone_delays(case.rng, ONE, classes=3)
+    for z in range(model.DEPTHS):
+        delays[1][z] = 4 * 16 if z < 20 else 16
+        delays[2][z] = 40 + (24 if z % 2 else 0)
+        delays[0][z] = 300 - 24 * min(max(z - 30, 0), 10)
+    put_set(case.tables, 1, delays, case.rng)
+    case.volume(model.Config(1, 0x0100, ONE, 9, 1, random_weights(case.rng, 2)))
+    case.volume(model.Config(1, 0x0100, ONE, 9, 2, random_weights(case.rng, 2)))
+    return case.write()
+
+
+def saft_cases():
     changed = []
     for make in (workload, slope125, backpressure, small, regs, r1_position, r2_jump, r3_outstall,
                  reset_core, reset_reg, reset_both, held, gate):
@@ -794,8 +883,29 @@ def main():
     peak_tie_edges()
     peak_tie_full_scale()
     stall()
-    total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
-    print(f"cases: {total / 1e6:.2f} MB in {CASES.relative_to(ROOT)}")
+
+
+def saft_r2_cases():
+    for make in (workload, slope125, backpressure, small, regs, r3_outstall, reset_core, reset_reg, reset_both,
+                 gate, peak_ties, peak_tie_edges, peak_tie_full_scale, stall):
+        make(radius=2)
+    r1_position_saft_r2()
+    r2_jump_saft_r2()
+    held_saft_r2()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases of one aperture radius.")
+    parser.add_argument("--radius", type=int, choices=model.RADII, default=model.RADIUS,
+                        help="3 for saft, into tests/cases, or 2 for saft_r2, into tests/cases/saft_r2")
+    arguments = parser.parse_args()
+    if arguments.radius == model.RADIUS:
+        saft_cases()
+    else:
+        saft_r2_cases()
+    folder = RADIUS_FOLDERS[arguments.radius]
+    total = sum(path.stat().st_size for path in folder.glob("*/*.hex"))
+    print(f"cases: {total / 1e6:.2f} MB in {folder.relative_to(ROOT)}")
 
 
 if __name__ == "__main__":

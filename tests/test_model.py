@@ -391,6 +391,73 @@ def test_full_scale_case():
     assert places == {"START", "inside", "END"}
 
 
+# saft_r2: radius 2
+
+def test_radius_2_aperture():
+    aperture = model.aperture(2)
+    assert len(aperture.streams) == 13
+    assert aperture.class_r2 == (0, 1, 2, 4) and aperture.classes == 4 and aperture.tables == 1
+    counts = [sum(1 for _, _, c in aperture.streams if c == class_index) for class_index in range(4)]
+    assert counts == [1, 4, 4, 4]
+    assert sorted({dy for _, dy, _ in aperture.streams}) == [-2, -1, 0, 1, 2]
+    assert model.aperture(3).tables == 2 and model.aperture(3).streams == tuple(model.STREAMS)
+    try:
+        model.aperture(4)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("radius 4 was taken")
+
+
+def test_radius_2_leaves_out_offsets_beyond_two():
+    words = single_position_volume([100] * 64, position=5)
+    config = model.Config(1, 0x0000, 0x0100, 0, 0, [0, 0, 0, 1, 0, 0, 1])
+    radius_3, _ = model.run_volume(config, empty_tables(), words)
+    radius_2, _ = model.run_volume(config, empty_tables(), words, radius=2)
+    # x = 8 sees position 5 through dx = -3, class 6, at radius 3 alone
+    assert radius_3[8 * 33] & 0xFFFF == 1600 and radius_2[8 * 33] == 0
+    # x = 7 sees it through dx = -2, class 3, at both radii
+    assert radius_3[7 * 33] & 0xFFFF == 1600 and radius_2[7 * 33] & 0xFFFF == 1600
+    assert radius_2[9 * 33:] == [0] * (len(radius_2) - 9 * 33)
+
+
+def test_radius_2_ignores_weights_4_to_6():
+    words = single_position_volume([((5 * i) % 90) - 45 for i in range(64)], position=10)
+    tables = empty_tables()
+    tables[0][5] = (0x030 << 20) | (0x020 << 10) | 0x010
+    config = model.Config(1, 0x0180, 0x0100, 2, 0, [3, 5, 7, 9])
+    reference, _ = model.run_volume(config, tables[:1], words, radius=2)
+    config.weights = [3, 5, 7, 9, 255, 255, 255]
+    filled, _ = model.run_volume(config, tables[:1], words, radius=2)
+    assert filled == reference and any(reference)
+
+
+def test_radius_2_line_edges():
+    words = [0] * (3 * model.LINE_WORDS)
+    words[:16] = single_position_volume([40] * 64)[:16]
+    config = model.Config(3, 0x0000, 0x0100, 0, 0, [0, 0, 0, 1])
+    output, _ = model.run_volume(config, empty_tables()[:1], words, radius=2)
+    # output line 2 reads line 0 through dy = -2, class 3
+    assert output[2 * model.LINE_OUT_WORDS] & 0xFFFF == 640
+    config.weights = [1, 1, 1, 0]
+    output, _ = model.run_volume(config, empty_tables()[:1], words, radius=2)
+    assert all(word == 0 for word in output[2 * model.LINE_OUT_WORDS:])
+    assert output[model.LINE_OUT_WORDS] & 0xFFFF == 640
+
+
+def test_radius_2_cases():
+    folder = pathlib.Path(__file__).resolve().parent / "cases" / "saft_r2" / "regs"
+    assert model.case_radius(model.read_hex(folder / "config.hex")) == 2
+    volumes, tables = model.read_case(folder)
+    assert len(tables) == 1 and len(tables[0]) == model.TABLE_WORDS
+    for settings, flags, _, _ in volumes:
+        assert flags & model.FLAG_LARGER_TIE
+        assert len(settings.weights) == 7 and all(weight for weight in settings.weights[4:])
+    saft = pathlib.Path(__file__).resolve().parent / "cases" / "regs"
+    assert model.case_radius(model.read_hex(saft / "config.hex")) == 3
+    assert model.check_case(folder, radius=3) == 1
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
