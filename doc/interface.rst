@@ -9,7 +9,8 @@ port, start the engine, stream the volume in on the A-scan port and take the vox
 voxel port.
 
 This document states what you see at the ports and in the registers. It is written so that a
-testbench can be built from it alone.
+testbench can be built from it alone. The derivative ``saft_r2``, the same engine at aperture
+radius 2, differs only as section Derivative saft_r2 states.
 
 Ports
 -----
@@ -437,3 +438,149 @@ more slowly.
 
 The line time is measured from the first word of one output line to the first word of the next,
 in steady state.
+
+Derivative saft_r2
+------------------
+
+``saft_r2`` is the engine at aperture radius 2, a block of its own for instruments that need less
+area. It has the function of release 1.4 (the GATE register, STATUS.STALL and the largest depth on
+a peak tie), and the same ports, pins, clocks, resets, modes, scan ports and port timing as
+``saft``, so the two are pin-compatible. This section states what differs. Whatever it does not
+name is as the sections above give it for release 1.4.
+
+Offsets and classes at radius 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each offset (dx, dy) with dx² + dy² ≤ 4 is one sample stream, 13 in all, in four classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r²
+     - Streams
+     - Offsets
+     - Extra delay
+   * - 0
+     - 0
+     - 1
+     - (0, 0)
+     - none
+   * - 1
+     - 1
+     - 4
+     - (±1, 0), (0, ±1)
+     - table 0, bits 9:0
+   * - 2
+     - 2
+     - 4
+     - (±1, ±1)
+     - table 0, bits 19:10
+   * - 3
+     - 4
+     - 4
+     - (±2, 0), (0, ±2)
+     - table 0, bits 29:20
+
+The aperture has five rows, dy = −2 to 2, and the engine keeps six line banks. Output line y is
+computed from input lines y − 2 to y + 2, and a line outside 0 to N − 1 reads as zero, as in
+section Interpolation and sum. The voxel sums classes 0 to 3 alone:
+
+- V = Σc Wc · Σ p over the streams of class c, for c = 0 to 3, a signed 26-bit value, exact.
+
+Rounding, shift and saturation, the output stream, the peak word and its depth gate are those of
+sections Interpolation and sum and Output stream. A volume of N lines gives N output lines and
+1056N words, as in ``saft``.
+
+There is one delay table, TABLE0, laid out as section Delay tables gives: 256 words at {SET, z},
+with classes 1 to 3 in bits 9:0, 19:10 and 29:20 and bits 31:30 stored but not used. The times of
+section Travel time apply to classes 0 to 3, and STATUS.HELD is set as described there.
+
+Registers at radius 2
+~~~~~~~~~~~~~~~~~~~~~
+
+The register map keeps its addresses. The rows below differ from section Registers, and every
+other register, CTRL, STATUS (with DONE, DROPPED, HELD and STALL), N, T0, STEP, SHIFT, SET and GATE,
+is as given there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 62
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x000-0x0FF
+     - TABLE0
+     - kept
+     - Delay table 0 (classes 1 to 3), 32 bits a word.
+   * - 0x100-0x1FF
+     - (TABLE1 window)
+     - 
+     - Holds nothing. Reads as 0, and a write has no effect.
+   * - 0x207-0x20A
+     - W0-W3
+     - 0
+     - Bits 7:0, unsigned apodization weight of class 0 to 3.
+   * - 0x20B-0x20D
+     - (W4-W6)
+     - 
+     - Holds nothing. Reads as 0, and a write has no effect.
+
+An address that holds nothing reads as 0 at any time, and a write to it has no effect, whether
+the engine is busy or idle. Such a write sets no flag. STATUS.DROPPED is set only by a write while
+busy to a register or table that exists (N, T0, STEP, SHIFT, SET, W0 to W3, GATE and TABLE0), as
+section Accesses that meet states. Every access is acknowledged, as at any other address.
+
+For example, while the engine is busy and DROPPED reads 0, a write of 0x5A to W5 (0x20C) or to
+0x180 leaves DROPPED at 0, and both addresses read 0 afterwards. The same write to W2 (0x209) is
+dropped, sets DROPPED, and W2 keeps its value.
+
+Telling the parts apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Software that serves both parts can tell them apart by W4:
+
+1. Read STATUS until BUSY reads 0, and start no volume until step 3 is done.
+2. Write a nonzero value to W4 (0x20B), for example 0x5A, and read W4 back. It reads 0 only on
+   ``saft_r2``. On ``saft`` it reads the value written.
+3. Write W4 with the weight that you use for class 4. On ``saft`` the probe value stays in W4
+   until you do, and on ``saft_r2`` the write has no effect.
+
+The probe must run while the engine is idle and with a nonzero value. On ``saft`` a write while
+busy is dropped and sets DROPPED, so W4 keeps its old value, which is 0 after a core reset, and
+the part reads as ``saft_r2``. You would then load only TABLE0 and W0 to W3, and every later volume
+would run with classes 4 to 6 at weight 0. A probe value of 0 reads 0 on both parts. On
+``saft_r2`` the probe reads 0 whether the engine is busy or idle, and leaves nothing behind.
+
+Line order at radius 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Input line L is stored in bank L mod 6. Its bank last held line L − 6, which output line L − 4
+reads last, so the engine takes the first word of line L only once it has computed output line
+L − 4. Lines 0 to 5 fill without waiting. Output line y starts once input line min(y + 2, N − 1)
+is complete and output line y − 1 has been computed. While output line y is computed the engine
+can therefore take line y + 3. ``ain_ready`` falls at the edge that takes the last word of a line
+and stays low until the next line may fill.
+
+A line counts as computed when its last voxel has left the interpolation head, which may be
+before its last words leave the voxel port. The two streams are coupled, so you must take voxel
+words while you send lines. If you hold ``vox_ready`` low from the start of a volume, the engine
+takes lines 0 to 5 (lines 0 to N − 1 when N ≤ 6) and then holds ``ain_ready`` low.
+
+Throughput and resets at radius 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``saft_r2`` gives the guarantee of section Throughput. It produces an output line within 2,400
+``clk_core`` cycles while every held class time rises by at most 1.25 samples per depth, while
+the input lines that the output line needs (y − 2 to y + 2) have arrived and ``vox_ready`` is
+high. The line time is measured as described there. Steeper class times still give the correct
+output, more slowly.
+
+Both resets act as section Resets gives, with the same minimum length of 320 ns and the same edge
+counts. A core reset returns the engine to idle, discards the volume, gives CTRL to GATE their
+reset values and keeps the contents of TABLE0 and the six line banks. The addresses that hold
+nothing read 0 before, during and after either reset, and W4 reads 0 on ``saft_r2`` whatever was
+written to it. In test mode every chip select of the seven SRAMs is held off, as section Test mode
+gives.
