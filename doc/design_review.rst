@@ -17,8 +17,10 @@ to G3 are findings on release 1.1. P1 to P14 come from a review of the plan's se
 layout and the try reports, and M1 and M2 are findings on the record of release 1.2. N1 to N3 are
 findings on the record of release 1.3. T1 to T11 come from a review of the plan's section on
 release 1.4 by a reviewer who had no part in it, who evaluated the compare's cone in both layout
-netlists over every voxel and peak, measured the routed nets and recomputed the budget. The plan
-carries every fix below.
+netlists over every voxel and peak, measured the routed nets and recomputed the budget. D1 to D3
+come from a review of the plan's section on the derivative ``saft_r2`` by a reviewer who had no
+part in it, who worked the register probe, the clock tree and the register decode at radius 2
+through the section. The plan carries every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -530,3 +532,34 @@ carries every fix below.
      - The plan gives the reason and their remaining input loads. The patch report lists every
        cell whose loads all move to the patch, pin rewires included.
      - plan, section on release 1.4; patch report of run release_1_4
+   * - D1
+     - After a core reset W4 reads 0 on ``saft``. A host that probes W4 with 0x5A while a volume
+       runs has its write dropped (DROPPED set), reads 0, takes the part for ``saft_r2``, loads
+       only TABLE0 and W0 to W3, and runs every later volume with classes 4 to 6 at weight 0. A
+       probe value of 0 reads 0 on both parts, and an idle probe leaves 0x5A in W4 on ``saft``.
+     - high
+     - The probe runs while STATUS.BUSY reads 0 with a nonzero value, and W4 is written again
+       with the weight in use (interface, section Telling the parts apart).
+     - testbench: the W4 probe while idle and while busy on ``saft`` and on ``saft_r2``, with the
+       reads that each gives
+   * - D2
+     - On a core of about 2,717 x 1,698 um the four first-level nodes of an H-tree centred on the
+       die fall inside banks 0, 2, 3 and 5. Each arm detours by 280 to 430 um, equal lengths are
+       lost, and the SRAM clock pins on the detoured arms come late, which brings back the hold
+       miss at the SRAM inputs that ``saft`` closed by balancing both branches to one target.
+     - high
+     - The tree of ``saft`` as built: inverter trunk to the register region, an H-tree fitted to
+       that region, a macro branch with a wire of its own to each bank-gap mouth and the west
+       channel, both balanced to one target, with the budget derived for this core (plan, section
+       Derivative saft_r2).
+     - ``saft_r2`` first full pass: clock report at ss with the aging derate over every sink,
+       SRAM clock pins included, and hold at the SRAM inputs at ss and ff
+   * - D3
+     - At radius 2 the register file still decoded 0x100 to 0x1FF as a table and W4 to W6 as
+       writable, so a write there while busy was dropped and set DROPPED, against the rule that
+       these addresses hold nothing.
+     - medium
+     - The decode of the table window and of the last weight follows the radius. A write there has
+       no effect and sets no flag, busy or idle (interface, section Registers at radius 2).
+     - testbench: busy and idle writes to the TABLE1 window and to W4 to W6 at radius 2, with reads
+       of those addresses and of STATUS afterwards
