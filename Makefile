@@ -9,11 +9,17 @@ include tools/tools.mk
 
 RTL := rtl/saft_pkg.sv $(filter-out rtl/saft_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := constraints/saft_func.sdc constraints/derate.tcl constraints/transition.tcl
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
 KIT_DIR := build/kit
 HASH_DIR := build/hash
-export SYNTH_DIR FLOW_DIR
+
+# Level and its folders
+# A level other than saft sets these on the command line of a make of its own, with its
+# settings in flow/level_$(LEVEL).tcl (make/saft_r2_flow.mk).
+LEVEL ?= saft
+TOP ?= saft
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+export LEVEL SYNTH_DIR FLOW_DIR
 
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -58,14 +64,17 @@ check-derate-bad:
 	fi
 
 # Synthesis
-synth: $(SYNTH_DIR)/saft.v
+# Another level's netlist comes from that level's own make file.
+synth: $(SYNTH_DIR)/$(TOP).v
+ifeq ($(LEVEL),saft)
 $(SYNTH_DIR)/saft.v: $(call hash,$(RTL) tools/synth.tcl $(CONSTRAINTS)) $(KIT_FILES)
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 # Layout stages, each on the database of the one before
-SETTINGS := $(call hash,flow/settings.tcl)
-$(FLOW_DIR)/2_floorplan.odb: $(call hash,$(SYNTH_DIR)/saft.v flow/floorplan.tcl) $(SETTINGS) $(KIT_FILES)
+SETTINGS := $(call hash,flow/settings.tcl flow/level_$(LEVEL).tcl)
+$(FLOW_DIR)/2_floorplan.odb: $(call hash,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl) $(SETTINGS) $(KIT_FILES)
 $(FLOW_DIR)/3_macros.odb: $(FLOW_DIR)/2_floorplan.odb $(call hash,flow/macros.tcl) $(SETTINGS)
 $(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/3_macros.odb $(call hash,flow/pins.tcl) $(SETTINGS)
 $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_pins.odb $(call hash,flow/pdn.tcl) $(SETTINGS)
@@ -89,10 +98,11 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def $(call hash,flow/picture.tcl)
 
 # Early sign-off on the placed DEF
 early: $(FLOW_DIR)/placed.def
-	$(SIGNOFF) run signoff/saft.toml --early $(FLOW_DIR)/placed.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/placed.def
 
 # Floorplan and scan check, and its run on a DEF with a moved pin, which must fail
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --figures $(FLOW_DIR)/floorplan.txt --settings flow/settings.tcl \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --figures $(FLOW_DIR)/floorplan.txt \
+  --settings flow/settings.tcl --settings flow/level_$(LEVEL).tcl \
   --lef $(CELL_LEF) $(foreach sram,$(SRAMS),--lef $(KIT_DIR)/$(sram).lef)
 FLOORPLAN_DEF ?= $(FLOW_DIR)/placed.def
 check-floorplan: $(FLOORPLAN_DEF)

@@ -5,4 +5,4 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $::env(VIEW_DATABASE)
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/saft.lef
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top.lef

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     set north_row_bottom [expr {min($north_row_bottom, [microns [$box yMin]])}]
   }
 }
-if {[llength $macros] != 10 || $south_row_top == 0.0 || $north_row_bottom == 1e9} {
+if {[llength $macros] != $line_banks + $delay_tables || $south_row_top == 0.0 || $north_row_bottom == 1e9} {
   error "cts: found [llength $macros] macros and no bank rows"
 }
 puts [format "cts: center band from %.1f to %.1f" $south_row_top $north_row_bottom]

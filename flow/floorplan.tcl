@@ -11,8 +11,8 @@ foreach lef $macro_lefs {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_verilog $synth_dir/saft.v
-link_design saft
+read_verilog $synth_dir/$top.v
+link_design $top
 
 # Sum the synthesized cell area from the synthesis report
 set cell_area 0.0
@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
     incr macro_count
   }
 }
-if {$macro_count != 10} {
-  error "floorplan: expected 10 macros, found $macro_count"
+if {$macro_count != $line_banks + $delay_tables} {
+  error "floorplan: expected [expr {$line_banks + $delay_tables}] macros, found $macro_count"
 }
 
 # Size the core for the start utilization, wider than tall

@@ -22,9 +22,11 @@ foreach inst [$block getInsts] {
     dict set tables $index $inst
   }
 }
-if {[dict size $banks] != 8 || [dict size $tables] != 2} {
-  error "macros: found [dict size $banks] banks and [dict size $tables] tables, expected 8 and 2"
+if {[dict size $banks] != $line_banks || [dict size $tables] != $delay_tables || $line_banks % 2 ||
+    $delay_tables < 1 || $delay_tables > 2} {
+  error "macros: found [dict size $banks] banks and [dict size $tables] tables, expected $line_banks and $delay_tables"
 }
+set column_count [expr {$line_banks / 2}]
 
 # Snap a position down to the placement grid
 proc on_grid_x {x} {
@@ -50,13 +52,13 @@ set table_master_db [[dict get $tables 0] getMaster]
 set table_width [expr {double([$table_master_db getWidth]) / $dbu}]
 set table_height [expr {double([$table_master_db getHeight]) / $dbu}]
 
-# Columns of the bank rows, each with a gap on its east side
+# Columns of the bank rows, half the banks each, each column with a gap on its east side
 # The gap east of the last column lets port 1's addr1[6:2], low on the bank's east side, take a
 # short route from the center band. The west channel takes what is left, for the clock entry and
 # the clk_reg logic.
 set columns {}
 set x [expr {$core_right - $bank_gap - $bank_width}]
-for {set column 3} {$column >= 0} {incr column -1} {
+for {set column [expr {$column_count - 1}]} {$column >= 0} {incr column -1} {
   set columns [linsert $columns 0 [on_grid_x $x]]
   set x [expr {$x - $bank_gap - $bank_width}]
 }
@@ -64,23 +66,25 @@ set south_y [on_grid_y [expr {$core_bottom + $outer_band}]]
 set north_y [on_grid_y [expr {$core_top - $outer_band - $bank_height}]]
 
 # Place the south row mirrored, so that port 0 faces north into the center band
-for {set bank 0} {$bank < 4} {incr bank} {
+for {set bank 0} {$bank < $column_count} {incr bank} {
   put_macro [dict get $banks $bank] [lindex $columns $bank] $south_y MX
 }
 
 # Place the north row upright, so that port 0 faces south into the center band
-for {set bank 4} {$bank < 8} {incr bank} {
-  put_macro [dict get $banks $bank] [lindex $columns [expr {$bank - 4}]] $north_y R0
+for {set bank $column_count} {$bank < $line_banks} {incr bank} {
+  put_macro [dict get $banks $bank] [lindex $columns [expr {$bank - $column_count}]] $north_y R0
 }
 
 # Place the tables in the west of the center band
-# Table 1 is mirrored so that the read ports of both tables face the gap between them,
+# A second table is mirrored so that the read ports of both tables face the gap between them,
 # where the delay generator sits.
 set band_middle [expr {($south_y + $bank_height + $north_y) / 2}]
 set table_y [on_grid_y [expr {$band_middle - $table_height / 2}]]
 set table_x [lindex $columns 0]
 put_macro [dict get $tables 0] $table_x $table_y R0
-put_macro [dict get $tables 1] [on_grid_x [expr {$table_x + $table_width + $table_gap}]] $table_y MY
+if {$delay_tables == 2} {
+  put_macro [dict get $tables 1] [on_grid_x [expr {$table_x + $table_width + $table_gap}]] $table_y MY
+}
 
 # Hold the port 1 read registers in the outer band beside their bank
 # Port 1's read data leaves on the bank's outer edge after the falling edge, with half a cycle
@@ -111,9 +115,9 @@ foreach {bank inst} $banks {
 # Keep soft blockages at both mouths of each bank gap
 # The placer would fill the gaps, whose ends then overflow with the port 1 wires.
 foreach row_y [list $south_y $north_y] {
-  for {set column 0} {$column < 4} {incr column} {
+  for {set column 0} {$column < $column_count} {incr column} {
     set left [expr {[lindex $columns $column] + $bank_width + $macro_halo}]
-    set right [expr {$column < 3 ? [lindex $columns [expr {$column + 1}]] - $macro_halo : $core_right}]
+    set right [expr {$column < $column_count - 1 ? [lindex $columns [expr {$column + 1}]] - $macro_halo : $core_right}]
     foreach {low high} [list $row_y [expr {$row_y + $gap_mouth_depth}] \
         [expr {$row_y + $bank_height - $gap_mouth_depth}] [expr {$row_y + $bank_height}]] {
       create_blockage -region [list $left $low $right $high] -soft

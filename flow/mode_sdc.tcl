@@ -32,7 +32,7 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(VIEW_DATABASE)
-read_spef $view_dir/saft_$rc.spef
+read_spef $view_dir/${top}_$rc.spef
 
 # Read the mode's sign-off constraints with the built tree
 set flow_corner $corner
@@ -47,6 +47,6 @@ foreach clock {clk_core clk_reg} {
 }
 
 # Write every constraint out as plain SDC
-set output $view_dir/saft_${mode}_$library.sdc
+set output $view_dir/${top}_${mode}_$library.sdc
 write_sdc -digits 6 $output
 puts "mode sdc: wrote $output"

@@ -16,6 +16,13 @@ set slow_libs [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
 set func_sdc constraints/saft_func.sdc
 set flow_corner slow
 
+# Level: the engine saft or its derivative saft_r2, each with a settings file of its own
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "saft"}]
+if {![file exists flow/level_$level.tcl]} {
+  error "settings: no level $level, flow/level_$level.tcl is missing"
+}
+source flow/level_$level.tcl
+
 # Floorplan
 # Start utilization counts the synthesized cells and the macros over the core.
 set start_utilization 0.46
@@ -25,10 +32,6 @@ set site_width 0.46
 set row_height 2.72
 set core_margin_y [expr {4 * $row_height}]
 set core_margin_x [expr {38 * $site_width}]
-# Keep the outline of RTL freeze
-# The core was sized from the frozen netlist at 46% and 1.6:1, and later netlists keep it.
-set frozen_core_width 3274.28
-set frozen_core_height 2045.44
 
 # Macros
 # The outer bands hold the port 1 read registers, the gaps let their wires reach the center.

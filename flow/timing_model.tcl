@@ -34,7 +34,7 @@ read_db $::env(VIEW_DATABASE)
 
 # Name the library after the corner, and a mode other than func as well
 # A view of shift is a library of its own, so that no session takes it for the func view.
-set library [expr {$mode eq "func" ? "saft_$corner_name" : "saft_${mode}_$corner_name"}]
+set library [expr {$mode eq "func" ? "${top}_$corner_name" : "${top}_${mode}_$corner_name"}]
 
 # Time with the built tree, from a copy of the constraints without the board's driving cells
 # A driving cell on the clock port would be counted into every arc of the view.
@@ -42,8 +42,8 @@ set flow_corner $corner
 set clock_tree_built 1
 read_sdc $view_dir/model/saft_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $view_dir/saft_$rc.spef
+read_spef $view_dir/${top}_$rc.spef
 puts [format "timing model: %s, %s mode, from %s parasitics, late cell derate %.3f, SRAM derates %.3f early and %.3f late" \
   $library $mode $rc $derate_cell_late $sram_early $sram_late]
 
-write_timing_model -library_name $library -cell_name saft $view_dir/$library.lib
+write_timing_model -library_name $library -cell_name $top $view_dir/$library.lib

@@ -15,7 +15,7 @@ FINAL_ODB ?= $(FLOW_DIR)/12_finish.odb
 FINAL_DEF ?= $(FLOW_DIR)/final.def
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_GDS ?= $(FLOW_DIR)/final.gds
-SYNTH_NETLIST ?= $(SYNTH_DIR)/saft.v
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VIEW_DIR ?= build/views
 REPORT_DIR ?= $(patsubst %/,%,$(dir $(FINAL_ODB)))
 export VIEW_DIR
@@ -44,42 +44,42 @@ $(FLOW_DIR)/route_max.spef $(FLOW_DIR)/route_nom.spef $(FLOW_DIR)/route_min.spef
 	EXTRACT_STAGE=10_route EXTRACT_OUTPUT=$(FLOW_DIR)/route $(ROUTE) $(FLOW_DIR)/route_extract.log flow/extract.tcl
 
 # GDS: the DEF merged with the kit's cell and SRAM layouts
-gds: $(FINAL_GDS) $(VIEW_DIR)/saft.gds
+gds: $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 $(FINAL_GDS): $(FINAL_DEF) $(call hash,flow/gds.py) $(KIT_FILES)
 	$(KLAYOUT) -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)" \
 	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd output=$@ 2>&1 | tee $(@D)/gds.log; test $${PIPESTATUS[0]} -eq 0
-$(VIEW_DIR)/saft.gds: $(FINAL_GDS)
+$(VIEW_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # LEF abstract
-lef: $(VIEW_DIR)/saft.lef
-$(VIEW_DIR)/saft.lef: $(FINAL_ODB) $(call hash,flow/abstract.tcl)
+lef: $(VIEW_DIR)/$(TOP).lef
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(call hash,flow/abstract.tcl)
 	@mkdir -p $(@D)
 	VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/abstract.log flow/abstract.tcl
 
 # Parasitics of the final layout at each RC corner
 # The extraction script reads the stage EXTRACT_STAGE from FLOW_DIR, and it is left as it is
 # because routing's own extraction runs it too, so both are pointed at the final database.
-spef: $(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef
-$(VIEW_DIR)/saft_max.spef $(VIEW_DIR)/saft_nom.spef $(VIEW_DIR)/saft_min.spef &: $(FINAL_ODB) $(call hash,flow/extract.tcl)
+spef: $(VIEW_DIR)/$(TOP)_max.spef $(VIEW_DIR)/$(TOP)_nom.spef $(VIEW_DIR)/$(TOP)_min.spef
+$(VIEW_DIR)/$(TOP)_max.spef $(VIEW_DIR)/$(TOP)_nom.spef $(VIEW_DIR)/$(TOP)_min.spef &: $(FINAL_ODB) $(call hash,flow/extract.tcl)
 	@mkdir -p $(@D)
 	FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_ODB))) EXTRACT_STAGE=$(basename $(notdir $(FINAL_ODB))) \
-	  EXTRACT_OUTPUT=$(VIEW_DIR)/saft $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
+	  EXTRACT_OUTPUT=$(VIEW_DIR)/$(TOP) $(ROUTE) $(VIEW_DIR)/extract.log flow/extract.tcl
 
 # Constraints of each mode at each corner, written out as plain SDC, and the set-up scripts
 # The sign-off constraints source the sign-off command's helper, which counts every port budget
 # from the register nearest the mean clock arrival. These files name that register and hold every
 # value, each from a session with its corner and parasitics alone, as sign-off reads them.
-MODE_SDC := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEW_DIR)/saft_$(mode)_$(corner).sdc))
+MODE_SDC := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 MODE_SDC_INPUTS := $(FINAL_ODB) $(call hash,flow/mode_sdc.tcl constraints/saft_shift.sdc $(CONSTRAINTS))
 sdc: $(MODE_SDC) $(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl
-$(VIEW_DIR)/saft_%_ss_100C_1v60.sdc: $(VIEW_DIR)/saft_max.spef $(MODE_SDC_INPUTS)
+$(VIEW_DIR)/$(TOP)_%_ss_100C_1v60.sdc: $(VIEW_DIR)/$(TOP)_max.spef $(MODE_SDC_INPUTS)
 	VIEW_MODE=$* VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_slow.log flow/mode_sdc.tcl
-$(VIEW_DIR)/saft_%_tt_025C_1v80.sdc: $(VIEW_DIR)/saft_nom.spef $(MODE_SDC_INPUTS)
+$(VIEW_DIR)/$(TOP)_%_tt_025C_1v80.sdc: $(VIEW_DIR)/$(TOP)_nom.spef $(MODE_SDC_INPUTS)
 	VIEW_MODE=$* VIEW_CORNER=typical VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_typical.log flow/mode_sdc.tcl
-$(VIEW_DIR)/saft_%_ff_n40C_1v95.sdc: $(VIEW_DIR)/saft_min.spef $(MODE_SDC_INPUTS)
+$(VIEW_DIR)/$(TOP)_%_ff_n40C_1v95.sdc: $(VIEW_DIR)/$(TOP)_min.spef $(MODE_SDC_INPUTS)
 	VIEW_MODE=$* VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/sdc_$*_fast.log flow/mode_sdc.tcl
 $(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl: $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(@D)
@@ -88,8 +88,8 @@ $(VIEW_DIR)/derate.tcl $(VIEW_DIR)/transition.tcl: $(VIEW_DIR)/%: constraints/%
 # Liberty view at each corner, one session each, from constraints without the board's drivers
 # The slow view carries the aging derate, and the typical view rests on the nominal parasitics.
 # Shift has a view of its own at the slow and the fast corner, for the chip's shift timing.
-FUNC_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_ss_100C_1v60.lib saft_tt_025C_1v80.lib saft_ff_n40C_1v95.lib)
-SHIFT_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/,saft_shift_ss_100C_1v60.lib saft_shift_ff_n40C_1v95.lib)
+FUNC_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/$(TOP)_,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib)
+SHIFT_LIBERTY_VIEWS := $(addprefix $(VIEW_DIR)/$(TOP)_,shift_ss_100C_1v60.lib shift_ff_n40C_1v95.lib)
 LIBERTY_VIEWS := $(FUNC_LIBERTY_VIEWS) $(SHIFT_LIBERTY_VIEWS)
 lib: $(LIBERTY_VIEWS)
 MODEL_SETUP := $(addprefix $(VIEW_DIR)/model/,derate.tcl transition.tcl)
@@ -98,24 +98,24 @@ $(VIEW_DIR)/model/%: constraints/%
 	sed '/^set_driving_cell/d' $< > $@
 FUNC_MODEL := $(FINAL_ODB) $(VIEW_DIR)/model/saft_func.sdc $(MODEL_SETUP) $(call hash,flow/timing_model.tcl)
 SHIFT_MODEL := $(FINAL_ODB) $(VIEW_DIR)/model/saft_shift.sdc $(MODEL_SETUP) $(call hash,flow/timing_model.tcl)
-$(VIEW_DIR)/saft_ss_100C_1v60.lib: $(VIEW_DIR)/saft_max.spef $(FUNC_MODEL)
+$(VIEW_DIR)/$(TOP)_ss_100C_1v60.lib: $(VIEW_DIR)/$(TOP)_max.spef $(FUNC_MODEL)
 	VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_slow.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_tt_025C_1v80.lib: $(VIEW_DIR)/saft_nom.spef $(FUNC_MODEL)
+$(VIEW_DIR)/$(TOP)_tt_025C_1v80.lib: $(VIEW_DIR)/$(TOP)_nom.spef $(FUNC_MODEL)
 	VIEW_CORNER=typical VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_typical.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_ff_n40C_1v95.lib: $(VIEW_DIR)/saft_min.spef $(FUNC_MODEL)
+$(VIEW_DIR)/$(TOP)_ff_n40C_1v95.lib: $(VIEW_DIR)/$(TOP)_min.spef $(FUNC_MODEL)
 	VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_fast.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_shift_ss_100C_1v60.lib: $(VIEW_DIR)/saft_max.spef $(SHIFT_MODEL)
+$(VIEW_DIR)/$(TOP)_shift_ss_100C_1v60.lib: $(VIEW_DIR)/$(TOP)_max.spef $(SHIFT_MODEL)
 	VIEW_MODE=shift VIEW_CORNER=slow VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_shift_slow.log flow/timing_model.tcl
-$(VIEW_DIR)/saft_shift_ff_n40C_1v95.lib: $(VIEW_DIR)/saft_min.spef $(SHIFT_MODEL)
+$(VIEW_DIR)/$(TOP)_shift_ff_n40C_1v95.lib: $(VIEW_DIR)/$(TOP)_min.spef $(SHIFT_MODEL)
 	VIEW_MODE=shift VIEW_CORNER=fast VIEW_DATABASE=$(FINAL_ODB) $(ROUTE) $(VIEW_DIR)/model_shift_fast.log flow/timing_model.tcl
 
 # Netlists: the sign-off netlist, routed with its scan chains and without fill and taps, and the
 # synthesized one
-netlist: $(VIEW_DIR)/saft.v $(VIEW_DIR)/saft_synth.v
-$(VIEW_DIR)/saft.v: $(FINAL_NETLIST)
+netlist: $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_synth.v
+$(VIEW_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEW_DIR)/saft_synth.v: $(SYNTH_NETLIST)
+$(VIEW_DIR)/$(TOP)_synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -125,12 +125,12 @@ views: gds lef lib netlist spef sdc
 # The abstract and the timing views are read in a fresh router session, each netlist is linked
 # with the kit's cells, and each parasitics file and mode is read on the sign-off netlist. A
 # second parasitics file in one session would only add to the first, so each gets its own.
-VIEW_FILES := $(addprefix $(VIEW_DIR)/,saft.gds saft.lef saft.v saft_synth.v saft_max.spef saft_nom.spef \
-  saft_min.spef derate.tcl transition.tcl) $(MODE_SDC) $(LIBERTY_VIEWS)
-check_views = VIEW_LEF=$(VIEW_DIR)/saft.lef $(1) $(ROUTE) $(2) scripts/check_views.tcl
-CHECK_GDS = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(VIEW_DIR)/saft.gds -rd lef_file=$(VIEW_DIR)/saft.lef \
-  -rd netlist_file=$(VIEW_DIR)/saft.v -rd macros="$(SRAMS)"
-SIGNOFF_NETLIST := VIEW_NETLIST=$(VIEW_DIR)/saft.v
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_synth.v $(TOP)_max.spef $(TOP)_nom.spef \
+  $(TOP)_min.spef derate.tcl transition.tcl) $(MODE_SDC) $(LIBERTY_VIEWS)
+check_views = VIEW_LEF=$(VIEW_DIR)/$(TOP).lef $(1) $(ROUTE) $(2) scripts/check_views.tcl
+CHECK_GDS = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(VIEW_DIR)/$(TOP).gds -rd lef_file=$(VIEW_DIR)/$(TOP).lef \
+  -rd netlist_file=$(VIEW_DIR)/$(TOP).v -rd macros="$(SRAMS)"
+SIGNOFF_NETLIST := VIEW_NETLIST=$(VIEW_DIR)/$(TOP).v
 
 # Read one mode's SDC at one corner: mode, corner, RC corner, library corner, more settings, log,
 # and the SDC's folder if not VIEW_DIR
@@ -138,8 +138,8 @@ SIGNOFF_NETLIST := VIEW_NETLIST=$(VIEW_DIR)/saft.v
 # reference pin.
 MODE_CLOCKS_func := clk_core=12.2 clk_reg=40.0
 MODE_CLOCKS_shift := clk_core=40.0 clk_reg=40.0
-check_sdc = $(call check_views,$(SIGNOFF_NETLIST) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/saft_$(3).spef \
-  VIEW_SDC=$(or $(7),$(VIEW_DIR))/saft_$(1)_$(4).sdc VIEW_CLOCKS="$(MODE_CLOCKS_$(1))" VIEW_UNREFERENCED="rst_core_n rst_reg_n" $(5),$(6))
+check_sdc = $(call check_views,$(SIGNOFF_NETLIST) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(3).spef \
+  VIEW_SDC=$(or $(7),$(VIEW_DIR))/$(TOP)_$(1)_$(4).sdc VIEW_CLOCKS="$(MODE_CLOCKS_$(1))" VIEW_UNREFERENCED="rst_core_n rst_reg_n" $(5),$(6))
 check-views: $(VIEW_FILES) $(KIT_FILES)
 	$(call check_views,VIEW_LIBERTY="$(LIBERTY_VIEWS)",$(VIEW_DIR)/check_abstract.log)
 	$(call check_sdc,func,slow,max,ss_100C_1v60,VIEW_CHAINS='scan_out*',$(VIEW_DIR)/check_func_slow.log)
@@ -148,7 +148,7 @@ check-views: $(VIEW_FILES) $(KIT_FILES)
 	$(call check_sdc,shift,slow,max,ss_100C_1v60,,$(VIEW_DIR)/check_shift_slow.log)
 	$(call check_sdc,shift,typical,nom,tt_025C_1v80,,$(VIEW_DIR)/check_shift_typical.log)
 	$(call check_sdc,shift,fast,min,ff_n40C_1v95,,$(VIEW_DIR)/check_shift_fast.log)
-	$(call check_views,VIEW_NETLIST=$(VIEW_DIR)/saft_synth.v,$(VIEW_DIR)/check_synth.log)
+	$(call check_views,VIEW_NETLIST=$(VIEW_DIR)/$(TOP)_synth.v,$(VIEW_DIR)/check_synth.log)
 	$(CHECK_GDS) 2>&1 | tee $(VIEW_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
 	@echo "check-views: every view read back"
 
@@ -158,17 +158,17 @@ check-views: $(VIEW_FILES) $(KIT_FILES)
 VIEW_BAD_DIR ?= $(VIEW_DIR)_bad
 check-views-bad: $(VIEW_FILES) $(KIT_FILES)
 	@mkdir -p $(VIEW_BAD_DIR)
-	python3 tests/cases/dropped_pin.py $(VIEW_DIR)/saft.lef $(VIEW_BAD_DIR)/saft.lef
-	python3 tests/cases/cut_spef.py $(VIEW_DIR)/saft_max.spef $(VIEW_BAD_DIR)/saft_max.spef
-	cp constraints/saft_shift.sdc $(VIEW_BAD_DIR)/saft_shift_ss_100C_1v60.sdc
+	python3 tests/cases/dropped_pin.py $(VIEW_DIR)/$(TOP).lef $(VIEW_BAD_DIR)/$(TOP).lef
+	python3 tests/cases/cut_spef.py $(VIEW_DIR)/$(TOP)_max.spef $(VIEW_BAD_DIR)/$(TOP)_max.spef
+	cp constraints/saft_shift.sdc $(VIEW_BAD_DIR)/$(TOP)_shift_ss_100C_1v60.sdc
 	cp constraints/derate.tcl constraints/transition.tcl $(VIEW_BAD_DIR)/
-	python3 tests/cases/dropped_clock.py $(VIEW_DIR)/saft_func_ss_100C_1v60.sdc $(VIEW_BAD_DIR)/saft_func_ss_100C_1v60.sdc clk_reg
-	@if $(call check_views,VIEW_LEF=$(VIEW_BAD_DIR)/saft.lef VIEW_LIBERTY="$(LIBERTY_VIEWS)" $(SIGNOFF_NETLIST),$(VIEW_BAD_DIR)/check_lef.log); then \
+	python3 tests/cases/dropped_clock.py $(VIEW_DIR)/$(TOP)_func_ss_100C_1v60.sdc $(VIEW_BAD_DIR)/$(TOP)_func_ss_100C_1v60.sdc clk_reg
+	@if $(call check_views,VIEW_LEF=$(VIEW_BAD_DIR)/$(TOP).lef VIEW_LIBERTY="$(LIBERTY_VIEWS)" $(SIGNOFF_NETLIST),$(VIEW_BAD_DIR)/check_lef.log); then \
 	  echo "the read-back passed a LEF without a pin"; exit 1; \
 	else \
 	  echo "the read-back failed the LEF without a pin, as it must"; \
 	fi
-	@if $(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_BAD_DIR)/saft_max.spef,$(VIEW_BAD_DIR)/check_spef.log); then \
+	@if $(call check_views,$(SIGNOFF_NETLIST) VIEW_SPEF=$(VIEW_BAD_DIR)/$(TOP)_max.spef,$(VIEW_BAD_DIR)/check_spef.log); then \
 	  echo "the read-back passed a SPEF without half its nets"; exit 1; \
 	else \
 	  echo "the read-back failed the SPEF without half its nets, as it must"; \
@@ -195,9 +195,9 @@ $(REPORT_DIR)/routed.png: $(FINAL_DEF) $(call hash,flow/routed_picture.tcl)
 
 # Clock insertion and skew at each corner, on the final parasitics
 clock-report: $(foreach corner,slow typical fast,$(REPORT_DIR)/clock_$(corner).txt)
-$(REPORT_DIR)/clock_%.txt: $(FINAL_ODB) $(VIEW_DIR)/saft_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
+$(REPORT_DIR)/clock_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
 	CLOCK_CORNER=$* CLOCK_DATABASE=$(FINAL_ODB) CLOCK_REPORT=$@.part \
-	  CLOCK_PARASITICS=$(VIEW_DIR)/saft_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
+	  CLOCK_PARASITICS=$(VIEW_DIR)/$(TOP)_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
 	  $(ROUTE) $(REPORT_DIR)/clock_$*.log scripts/clock_report.tcl
 	mv $@.part $@
 

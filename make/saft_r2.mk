@@ -28,3 +28,51 @@ $(R2_SRC)/applied: $(call hash,$(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v)) 
 	touch $@
 $(R2_RTL): $(R2_SRC)/applied
 	@test -f $@
+
+# Synthesis at radius 2, with the top and defines of the level's design file
+R2_SYNTH := $(R2_DIR)/synth
+R2_TOP := $(shell python3 -c 'import json; print(json.load(open("saft_r2/design.json"))["top"])')
+R2_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("saft_r2/design.json"))["defines"]))')
+.PHONY: r2-synth r2-equivalence-synth
+r2-synth: $(R2_SYNTH)/$(R2_TOP).v
+$(R2_SYNTH)/$(R2_TOP).v: $(call hash,$(R2_RTL) saft_r2/design.json tools/synth.tcl $(CONSTRAINTS)) $(KIT_FILES)
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(R2_TOP) SYNTH_DEFINES="$(R2_DEFINES)" $(SYNTHESIZE) $(R2_SYNTH) $(FLOW_THREADS) $(R2_RTL) 2>&1 | tee $(R2_SYNTH)/synth.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of the synthesized netlist with the reference of the same run
+r2-equivalence-synth: $(R2_SYNTH)/$(R2_TOP).v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_TOP=$(R2_TOP) EQUIVALENCE_SYNTH=$(R2_SYNTH) \
+	  EQUIVALENCE_NETLIST=$(R2_SYNTH)/$(R2_TOP).v EQUIVALENCE_FOLDER=$(R2_DIR)/equivalence_synth
+
+# The derivative's sources at radius 3 against the release 1.4 netlist
+# The reference of the patched sources at SAFT_RADIUS=3 is proved equal to the netlist that
+# synthesis made of the 1.4 sources, which is itself proved equal to them. The check takes a
+# few seconds once both exist.
+R2_SAME_DIR ?= build/saft_r2/same_at_radius_3
+R2_SAME_RTL ?= $(R2_RTL)
+METAL_1_4_SYNTH := build/metal_1_4/synth
+.PHONY: r2-same-at-radius-3 r2-same-at-radius-3-check r2-same-at-radius-3-bad
+r2-same-at-radius-3: r2-src metal-1.4-synth
+	$(MAKE) --no-print-directory r2-same-at-radius-3-check
+r2-same-at-radius-3-check:
+	@mkdir -p $(R2_SAME_DIR)
+	$(call write_reference,$(R2_SAME_DIR)/reference.v,saft_r2,SAFT_RADIUS=3,$(R2_SAME_RTL))
+	$(call check_equivalence,$(R2_SAME_DIR)/check,$(R2_SAME_DIR)/reference.v,$(METAL_1_4_SYNTH)/saft.v,$(METAL_1_4_SYNTH)/stages,saft_r2,saft)
+
+# The same check on a copy in which a busy write to GATE no longer sets DROPPED, which it must
+# find not equivalent (the checker's exit 1, not a check that gave no answer)
+R2_BAD_DIR := build/saft_r2/same_at_radius_3_bad
+r2-same-at-radius-3-bad: r2-src metal-1.4-synth
+	rm -rf $(R2_BAD_DIR) && mkdir -p $(R2_BAD_DIR)
+	cp -r $(R2_SRC)/rtl $(R2_BAD_DIR)/
+	sed -i 's/|| offset == ADDR_GATE);$$/|| offset == ADDR_SET);/' $(R2_BAD_DIR)/rtl/saft_regs.sv
+	test $$(grep -c '|| offset == ADDR_SET);$$' $(R2_BAD_DIR)/rtl/saft_regs.sv) -eq 1
+	@if $(MAKE) --no-print-directory r2-same-at-radius-3-check R2_SAME_DIR=$(R2_BAD_DIR)/same \
+	  R2_SAME_RTL="$(patsubst $(R2_SRC)/%,$(R2_BAD_DIR)/%,$(R2_RTL))"; then \
+	  echo "r2-same-at-radius-3 passed a changed copy"; exit 1; \
+	elif ! grep -q 'exit 1' $(R2_BAD_DIR)/same/check/equivalence.log; then \
+	  echo "r2-same-at-radius-3 gave no verdict on the changed copy, see $(R2_BAD_DIR)/same/check/equivalence.log"; exit 1; \
+	else \
+	  echo "r2-same-at-radius-3 found the changed copy not equivalent, as it must"; \
+	fi

@@ -30,8 +30,9 @@ PIN_EDGES = [
     (r"VDD|VSS", "west or east"),
 ]
 
-# DEF orientations of the macros: banks 0 to 3 mirrored (south row), 4 to 7 upright
-BANK_ORIENTATIONS = {0: "FS", 1: "FS", 2: "FS", 3: "FS", 4: "N", 5: "N", 6: "N", 7: "N"}
+# DEF orientations of the banks: the first half mirrored (south row), the second half upright
+SOUTH_ORIENTATION = "FS"
+NORTH_ORIENTATION = "N"
 
 failures = []
 
@@ -45,13 +46,14 @@ def note(message):
     print(f"  ok   {message}", flush=True)
 
 
-def read_settings(path):
-    """Plain 'set name value' lines of the flow's settings."""
+def read_settings(paths):
+    """Plain 'set name value' lines of the flow's settings, a later file over an earlier one."""
     settings = {}
-    for line in path.read_text().splitlines():
-        found = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-        if found:
-            settings[found[1]] = found[2]
+    for path in paths:
+        for line in path.read_text().splitlines():
+            found = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+            if found:
+                settings[found[1]] = found[2]
     return settings
 
 
@@ -220,7 +222,7 @@ def check_outline(design, figures):
              f"macros {figures['macro_area_um2']:.0f} um2, core {core_width:.1f} x {core_height:.1f} um)")
 
 
-def check_macros(design, sizes, halo):
+def check_macros(design, sizes, halo, bank_count, table_count):
     print("checking macros, orientations and keep-outs", flush=True)
     core = design["core"]
     banks, tables = {}, {}
@@ -230,9 +232,11 @@ def check_macros(design, sizes, halo):
             banks[int(index[2])] = component
         elif component["master"] == TABLE_MASTER and index:
             tables[int(index[2])] = component
-    if sorted(banks) != list(range(8)) or sorted(tables) != [0, 1]:
-        fail(f"found banks {sorted(banks)} and tables {sorted(tables)}, expected 0 to 7 and 0 to 1")
+    if sorted(banks) != list(range(bank_count)) or sorted(tables) != list(range(table_count)):
+        fail(f"found banks {sorted(banks)} and tables {sorted(tables)}, expected 0 to {bank_count - 1} "
+             f"and 0 to {table_count - 1}")
         return
+    columns = bank_count // 2
     macros = list(banks.values()) + list(tables.values())
     boxes = {}
     for macro in macros:
@@ -243,22 +247,23 @@ def check_macros(design, sizes, halo):
 
     # Orientation and rows
     for index, bank in sorted(banks.items()):
-        if bank["orientation"] != BANK_ORIENTATIONS[index]:
-            fail(f"bank {index} is {bank['orientation']}, expected {BANK_ORIENTATIONS[index]}")
-    south = [boxes[banks[index]["name"]] for index in range(4)]
-    north = [boxes[banks[index]["name"]] for index in range(4, 8)]
+        wanted = SOUTH_ORIENTATION if index < columns else NORTH_ORIENTATION
+        if bank["orientation"] != wanted:
+            fail(f"bank {index} is {bank['orientation']}, expected {wanted}")
+    south = [boxes[banks[index]["name"]] for index in range(columns)]
+    north = [boxes[banks[index]["name"]] for index in range(columns, bank_count)]
     if max(box[3] for box in south) >= min(box[1] for box in north):
-        fail("banks 0 to 3 do not lie south of banks 4 to 7")
+        fail(f"banks 0 to {columns - 1} do not lie south of banks {columns} to {bank_count - 1}")
     for row in (south, north):
-        if any(row[index][0] >= row[index + 1][0] for index in range(3)):
+        if any(row[index][0] >= row[index + 1][0] for index in range(columns - 1)):
             fail("the banks of a row are not in order from west to east")
-    for index in (0, 1):
+    for index in range(table_count):
         box = boxes[tables[index]["name"]]
         if not (max(b[3] for b in south) < box[1] and box[3] < min(b[1] for b in north)):
             fail(f"table {index} is not in the center band")
-    note(f"banks 0 to 3 {sorted({banks[i]['orientation'] for i in range(4)})}, "
-         f"banks 4 to 7 {sorted({banks[i]['orientation'] for i in range(4, 8)})}, "
-         f"tables {tables[0]['orientation']} {tables[1]['orientation']}")
+    note(f"banks 0 to {columns - 1} {sorted({banks[i]['orientation'] for i in range(columns)})}, "
+         f"banks {columns} to {bank_count - 1} {sorted({banks[i]['orientation'] for i in range(columns, bank_count)})}, "
+         f"tables {' '.join(tables[i]['orientation'] for i in range(table_count))}")
 
     # Inside the core, on the grid, apart, and no short rows beside them
     for name, box in boxes.items():
@@ -298,7 +303,7 @@ def check_macros(design, sizes, halo):
 
     # Soft blockages in the bank gaps
     for row in (south, north):
-        for index in range(3):
+        for index in range(columns - 1):
             gap = [row[index][2], row[index][1], row[index + 1][0], row[index][3]]
             if not any(overlaps(blockage, gap) for blockage in design["soft_blockages"]):
                 fail(f"no soft blockage in the gap east of a bank at x {row[index][2]:.1f}")
@@ -369,10 +374,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, type=Path)
     parser.add_argument("--figures", required=True, type=Path)
-    parser.add_argument("--settings", default=Path("flow/settings.tcl"), type=Path)
+    parser.add_argument("--settings", action="append", type=Path,
+                        help="settings file, the common one first and then the level's")
     parser.add_argument("--lef", action="append", required=True)
     arguments = parser.parse_args()
-    for path in [arguments.def_path, arguments.figures, arguments.settings] + [Path(p) for p in arguments.lef]:
+    arguments.settings = arguments.settings or [Path("flow/settings.tcl"), Path("flow/level_saft.tcl")]
+    for path in [arguments.def_path, arguments.figures] + arguments.settings + [Path(p) for p in arguments.lef]:
         if not path.exists():
             sys.exit(f"error: {path} is missing")
 
@@ -384,7 +391,12 @@ def main():
 
     check_settings(settings)
     check_outline(design, figures)
-    check_macros(design, sizes, float(settings.get("macro_halo", 0)))
+    counts = [settings.get(name, "") for name in ("line_banks", "delay_tables")]
+    if not all(count.isdigit() for count in counts) or int(counts[0]) < 2 or int(counts[0]) % 2:
+        fail(f"settings give line_banks '{counts[0]}' and delay_tables '{counts[1]}', not an even bank count "
+             f"and a table count")
+    else:
+        check_macros(design, sizes, float(settings.get("macro_halo", 0)), int(counts[0]), int(counts[1]))
     check_pins(design)
     check_layers(design)
     check_scan(design)

@@ -17,10 +17,10 @@ CELL_MODELS = [
 TESTBENCH = Path(__file__).with_name("reset_sim.sv")
 
 
-def simulate(name, simulator, sources, work, reset_ns):
+def simulate(name, simulator, sources, work, reset_ns, top, defines):
     """Run the testbench on one view of the design; true if it passes."""
     work.mkdir(parents=True, exist_ok=True)
-    files = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
+    files = ["-DFUNCTIONAL", "-DUNIT_DELAY=", f"-DDESIGN_TOP={top}"] + [f"-D{define}" for define in defines]
     files += [f"-v {model}" for model in CELL_MODELS]
     files += [str(source.resolve()) for source in sources] + [str(TESTBENCH.resolve())]
     (work / "files.f").write_text("\n".join(files) + "\n")
@@ -54,15 +54,18 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, taking -f FILE and --top NAME")
     parser.add_argument("--netlist-simulator", required=True, help="the same for gate netlists")
     parser.add_argument("--reset-ns", type=float, help="hold the resets this long, not their minimum length")
+    parser.add_argument("--top", default="saft", help="module of the design that the testbench instantiates")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL, such as the radius")
     arguments = parser.parse_args()
     for path in arguments.rtl + [arguments.netlist, TESTBENCH] + CELL_MODELS:
         if not path.exists():
             sys.exit(f"error: {path} is missing")
 
     results = {
-        "RTL": simulate("RTL", arguments.simulator, arguments.rtl, arguments.work / "rtl", arguments.reset_ns),
+        "RTL": simulate("RTL", arguments.simulator, arguments.rtl, arguments.work / "rtl", arguments.reset_ns,
+                        arguments.top, arguments.define),
         "netlist": simulate("netlist", arguments.netlist_simulator, [arguments.netlist],
-                            arguments.work / "netlist", arguments.reset_ns),
+                            arguments.work / "netlist", arguments.reset_ns, arguments.top, []),
     }
     failed = [name for name, passed in results.items() if not passed]
     if failed:

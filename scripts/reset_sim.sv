@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Design under test, saft unless the file list names another level
+`ifndef DESIGN_TOP
+`define DESIGN_TOP saft
+`endif
+
 module saft_reset_tb;
 
   localparam realtime CORE_PERIOD = 12.2;
@@ -21,7 +26,7 @@ module saft_reset_tb;
   wire  [15:0] scan_out;
 
   // Control inputs idle, data inputs unknown
-  saft dut (
+  `DESIGN_TOP dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_reg    (clk_reg),

@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--chains", required=True, type=Path)
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--simulator", required=True, help="simulator command, taking -f FILE and --top NAME")
+    parser.add_argument("--top", default="saft", help="module of the netlist that the testbench instantiates")
     parser.add_argument("--break-chain", type=int, help="simulate a copy with this chain cut")
     arguments = parser.parse_args()
     for path in [arguments.netlist, arguments.chains, TESTBENCH] + MODELS:
@@ -87,7 +88,7 @@ def main():
         print(f"chain {index:2d} on {chains[index]['clock']}: {chains[index]['length']} flops", flush=True)
 
     # Write the file list and run the simulator
-    files = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
+    files = ["-DFUNCTIONAL", "-DUNIT_DELAY=", f"-DDESIGN_TOP={arguments.top}"]
     files += [f"-v {model}" for model in MODELS]
     files += [str(netlist.resolve()), str(TESTBENCH.resolve())]
     (arguments.work / "files.f").write_text("\n".join(files) + "\n")

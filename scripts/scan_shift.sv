@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Design under test, saft unless the file list names another level
+`ifndef DESIGN_TOP
+`define DESIGN_TOP saft
+`endif
+
 module saft_scan_tb;
 
   localparam int CHAINS = 16;
@@ -23,7 +28,7 @@ module saft_scan_tb;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
 
-  saft dut (
+  `DESIGN_TOP dut (
     .clk_core   (clk_core),
     .rst_core_n (1'b1),
     .clk_reg    (clk_reg),
