@@ -4,6 +4,20 @@
 set output [lindex $argv 0]
 set threads [lindex $argv 1]
 set sources [lrange $argv 2 end]
+
+# Take the level's top and defines, saft's by default
+# SYNTH_TOP names the top module, and SYNTH_DEFINES holds NAME=VALUE words for the sources.
+set top saft
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+}
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 file mkdir $output
@@ -41,8 +55,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top saft {*}$sources
-link_design saft
+read_rtl -top $top {*}$defines {*}$sources
+link_design $top
 
 # Constrain at the slow corner
 set flow_corner slow
@@ -62,7 +76,7 @@ report_results
 report_cell_usage > $output/cells.txt
 report_design_area > $output/area.txt
 report_estimate > $output/estimate.txt
-write_netlist $output/saft.v
+write_netlist $output/$top.v
 
 # Write the reference of the same sources for the equivalence check
 write_reference -findings $output/reference.found $output/reference.v

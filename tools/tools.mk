@@ -1,6 +1,7 @@
 # Tool commands of the SAFT build
 
-# Synthesis: tools/synth.tcl OUTPUT_DIR THREADS SOURCES..
+# Synthesis: tools/synth.tcl OUTPUT_DIR THREADS SOURCES.., with SYNTH_TOP and SYNTH_DEFINES in the
+# environment for a level other than saft
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # Router: runs one stage script, with a log of its own
