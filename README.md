@@ -131,6 +131,13 @@ alone.
   `c09_03`, hold no `nor2_4` and one `nand2_2`. A later fix there takes its NAND and NOR functions
   from their remaining `a21oi_2`, `o21ai_2` and `mux2_2` or from clusters about 200 µm out (the
   plan, section "Release 1.4").
+- After release 1.4 the net of voxel bit 0 behind the repeater `load_slew12871` (a `buf_4` with
+  ten loads) runs 882.5 µm of routed wire, and its worst transition is 0.926 ns at ss, at
+  `spare_c10_02_nor2_2/B`, against the 1.0 ns limit. It meets the limit, but the next metal-only
+  change that puts a load on a voxel net needs a repeater there, from a spare `buf_8` of a nearby
+  cluster. The figures were read on the release 1.4 final database (`build/metal_1_4/flow`) in
+  a router session of its own at ss, with `saft_max.spef` and the sign-off derate and transition
+  scripts.
 
 Runs are recorded in [runs/](runs/). Figures that rest on the SRAMs' typical-only timing view are
 estimates.
