@@ -1,0 +1,67 @@
+# Layout of the derivative saft_r2
+
+# The common stage, view and check rules serve the derivative in a make of their own, with the
+# level's folders on its command line. The core follows the netlist until the derivative's RTL
+# freeze (flow/level_saft_r2.tcl).
+R2_FLOW := $(R2_DIR)/flow
+R2_VIEWS := $(R2_DIR)/views
+R2_REPORTS := $(R2_DIR)/reports
+
+# Database that the clock tree starts from: the spare stage once its rule is there
+R2_CLOCK_START ?= $(if $(wildcard make/saft_r2_spares.mk),8_spares,8_stitch)
+
+R2_FLOW_VARS = LEVEL=saft_r2 TOP=$(R2_TOP) SYNTH_DIR=$(R2_SYNTH) FLOW_DIR=$(R2_FLOW) VIEW_DIR=$(R2_VIEWS) \
+  REPORT_DIR=$(R2_REPORTS) CLOCK_START=$(R2_CLOCK_START) SCAN_WORK=$(R2_REPORTS)/scan \
+  RESET_RTL="$(R2_RTL)" RESET_DEFINES="$(R2_DEFINES)"
+R2_MAKE = $(MAKE) --no-print-directory $(R2_FLOW_VARS)
+
+.PHONY: r2-floorplan r2-place r2-stitch r2-cts r2-route r2-finish r2-gds r2-views r2-picture r2-early \
+  r2-timing r2-checks r2-ci-flow r2-equivalence
+
+# Layout stages
+r2-floorplan: r2-synth
+	$(R2_MAKE) floorplan
+r2-place: r2-synth
+	$(R2_MAKE) place
+r2-stitch: r2-synth
+	$(R2_MAKE) stitch
+r2-cts: r2-synth
+	$(R2_MAKE) cts
+r2-route: r2-synth
+	$(R2_MAKE) route
+r2-finish: r2-synth
+	$(R2_MAKE) finish
+
+# GDS, hand-off views and pictures
+r2-gds: r2-finish
+	$(R2_MAKE) gds
+r2-views: r2-finish
+	$(R2_MAKE) views
+r2-picture: r2-finish
+	$(R2_MAKE) picture routed-picture
+	cp $(R2_REPORTS)/routed.png $(R2_FLOW)/routed.png
+
+# Equivalence of the placed netlist with the RTL, and early sign-off on the placed DEF
+# The early run checks what a placed layout can show, in an output folder of its own.
+r2-equivalence: r2-place
+	$(R2_MAKE) equivalence EQUIVALENCE_TOP=$(R2_TOP) EQUIVALENCE_SYNTH=$(R2_SYNTH) \
+	  EQUIVALENCE_NETLIST=$(R2_FLOW)/placed.v EQUIVALENCE_FOLDER=$(R2_DIR)/equivalence
+R2_EARLY_CHECKS ?= lock,design,sdc,constrained,placement
+r2-early: r2-place
+	$(SIGNOFF) run signoff/saft_r2.toml --early $(R2_FLOW)/placed.def --only $(R2_EARLY_CHECKS) \
+	  -j $(THREADS) --out build/signoff/r2_early
+
+# The level's own checks, each beside the run on a bad input that must fail
+R2_CHECKS := check-floorplan check-floorplan-bad check-floorplan-stitched clock-report trunk-report check-trunk-bad \
+  scan-shift check-scan-bad reset-sim check-reset-bad check-views check-views-bad
+R2_FINAL_VARS = SCAN_NETLIST=$(R2_FLOW)/final.v FLOORPLAN_DEF=$(R2_FLOW)/final.def
+r2-checks: r2-views check-derate check-derate-bad
+	$(R2_MAKE) $(R2_CHECKS) $(R2_FINAL_VARS)
+	$(R2_MAKE) sram-hold
+
+# Continuous integration of the derivative
+# Floorplan to global placement, the floorplan check and its bad input, the placed netlist's
+# equivalence and the early sign-off subset.
+r2-ci-flow: r2-place
+	$(R2_MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory r2-equivalence r2-early
