@@ -1,0 +1,140 @@
+# Spare cell clusters of saft_r2
+
+source flow/settings.tcl
+read_stage 8_stitch
+source $::env(SPARE_CLUSTERS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir [expr {[info exists ::env(SPARE_REPORTS)] ? $::env(SPARE_REPORTS) : $flow_dir}]
+file mkdir $report_dir
+
+# Record the stitched places
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Create each cluster, every input on the tie's low output
+# Clock pins are tied low too, so the spare flops and clock gates join no clock tree or scan
+# chain until a metal-only change wires them.
+set spares {}
+foreach cluster $spare_clusters {
+  lassign $cluster name x y kind region_name
+  set region NULL
+  if {$region_name ne ""} {
+    set region [$block findRegion $region_name]
+  }
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${name}_tie]
+  set tie_net [odb::dbNet_create $block spare_${name}_tie_lo]
+  [$tie findITerm LO] connect $tie_net
+  set members [list $tie]
+  foreach {type master lean rich} $spare_types {
+    set count [expr {$kind eq "rich" ? $rich : $lean}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${type}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend members $inst
+    }
+  }
+  $tie_net setDoNotTouch 1
+
+  # Drop the cluster at its target, in the outer band's region where it stands in one
+  foreach inst $members {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    if {$region ne "NULL"} {
+      $region addInst $inst
+    }
+    lappend spares [list $inst $name $x $y]
+  }
+}
+puts "spares: [llength $spares] cells, ties included, in [llength $spare_clusters] clusters"
+
+# Legalize the spares with every stitched cell locked
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" && ![string match spare_* [$inst getName]]} {
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -masters $spare_tie -left 1 -right 1
+detailed_placement
+foreach entry $held {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement
+
+# Every stitched cell must stand where it stood
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} {
+    continue
+  }
+  lassign [dict get $start_places $name] x y orient
+  lassign [$inst getLocation] now_x now_y
+  if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+    puts "spares: stitched cell $name moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "spares: $moved stitched cells moved in legalization"
+}
+
+# Keep the spares from clock tree, repair and buffering
+# The displacement from each cluster's target is reported, since the reach is measured from
+# where the cells stand.
+set farthest 0.0
+set handle [open $report_dir/spares.txt w]
+foreach entry $spares {
+  lassign $entry inst cluster x y
+  $inst setDoNotTouch 1
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set farthest [expr {max($farthest, hypot($center_x - $x, $center_y - $y))}]
+  puts $handle [format "%s %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] $cluster $center_x $center_y]
+}
+close $handle
+puts [format "spares: stitched cells moved 0, farthest spare %.1f um from its cluster's target" $farthest]
+
+write_db $flow_dir/8_spares.odb
+write_verilog $flow_dir/8_spares.v
+
+# Write the DEF with the scan chains of the stitched DEF
+# The database keeps no scan chains, and the spare flops join none.
+write_def $flow_dir/8_spares.def
+set def_file [open $flow_dir/8_stitch.def]
+set stitched [read $def_file]
+close $def_file
+set chains_start [string first "\nSCANCHAINS " $stitched]
+set chains_end [string first "\nEND SCANCHAINS\n" $stitched]
+if {$chains_start < 0 || $chains_end < 0} {
+  error "spares: no scan chains in $flow_dir/8_stitch.def"
+}
+set section [string range $stitched [expr {$chains_start + 1}] [expr {$chains_end + 15}]]
+set def_file [open $flow_dir/8_spares.def]
+set def [read $def_file]
+close $def_file
+set nets_end [string first "\nEND NETS\n" $def]
+set place [string first "\nGROUPS " $def $nets_end]
+if {$place < 0} {
+  set place [string first "\nEND DESIGN" $def $nets_end]
+}
+if {$nets_end < 0 || $place < 0} {
+  error "spares: no place for the scan chains in $flow_dir/8_spares.def"
+}
+set def_file [open $flow_dir/8_spares.def w]
+puts -nonewline $def_file [string range $def 0 $place]
+puts -nonewline $def_file "$section\n"
+puts -nonewline $def_file [string range $def [expr {$place + 1}] end]
+close $def_file
