@@ -7,8 +7,9 @@ R2_FLOW := $(R2_DIR)/flow
 R2_VIEWS := $(R2_DIR)/views
 R2_REPORTS := $(R2_DIR)/reports
 
-# Database that the clock tree starts from: the spare stage once its rule is there
-R2_CLOCK_START ?= $(if $(wildcard make/saft_r2_spares.mk),8_spares,8_stitch)
+# Database that the clock tree starts from, the spare stage behind stitching
+# R2_CLOCK_START=8_stitch builds the tree on the stitched database without spares.
+R2_CLOCK_START ?= 8_spares
 
 R2_FLOW_VARS = LEVEL=saft_r2 TOP=$(R2_TOP) SYNTH_DIR=$(R2_SYNTH) FLOW_DIR=$(R2_FLOW) VIEW_DIR=$(R2_VIEWS) \
   REPORT_DIR=$(R2_REPORTS) CLOCK_START=$(R2_CLOCK_START) SCAN_WORK=$(R2_REPORTS)/scan \
@@ -57,7 +58,7 @@ R2_CHECKS := check-floorplan check-floorplan-bad check-floorplan-stitched clock-
 R2_FINAL_VARS = SCAN_NETLIST=$(R2_FLOW)/final.v FLOORPLAN_DEF=$(R2_FLOW)/final.def
 r2-checks: r2-views check-derate check-derate-bad
 	$(R2_MAKE) $(R2_CHECKS) $(R2_FINAL_VARS)
-	$(R2_MAKE) sram-hold
+	$(R2_MAKE) sram-hold check-sram-hold-bad
 
 # Continuous integration of the derivative
 # Floorplan to global placement, the floorplan check and its bad input, the placed netlist's
@@ -65,3 +66,29 @@ r2-checks: r2-views check-derate check-derate-bad
 r2-ci-flow: r2-place
 	$(R2_MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory r2-equivalence r2-early
+
+# Hold at the SRAM inputs at the slow and the fast corner, on the final parasitics
+# The clock tree must bring the SRAM clock pins within the skew of the registers that drive their
+# address and data pins, or a path with no logic between misses hold.
+.PHONY: sram-hold check-sram-hold-bad
+sram-hold: $(REPORT_DIR)/sram_hold_slow.txt $(REPORT_DIR)/sram_hold_fast.txt
+$(REPORT_DIR)/sram_hold_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef $(call hash,scripts/sram_hold.tcl $(CONSTRAINTS))
+	@mkdir -p $(@D)
+	HOLD_CORNER=$* HOLD_DATABASE=$(FINAL_ODB) HOLD_REPORT=$@.part \
+	  HOLD_PARASITICS=$(VIEW_DIR)/$(TOP)_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
+	  $(ROUTE) $(REPORT_DIR)/sram_hold_$*.log scripts/sram_hold.tcl
+	mv $@.part $@
+
+# The same report with the SRAM clock pins 1.1 ns late, as the first macro branch had them, which
+# must fail
+check-sram-hold-bad: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef
+	@mkdir -p $(REPORT_DIR)
+	@if HOLD_CORNER=slow HOLD_DATABASE=$(FINAL_ODB) HOLD_REPORT=$(REPORT_DIR)/sram_hold_bad.txt \
+	  HOLD_PARASITICS=$(VIEW_DIR)/$(TOP)_max.spef HOLD_SRAM_CLOCK_LATE=1.1 \
+	  $(ROUTE) $(REPORT_DIR)/sram_hold_bad.log scripts/sram_hold.tcl; then \
+	  echo "the SRAM hold report passed SRAM clocks 1.1 ns late"; exit 1; \
+	elif ! grep -q 'SRAM HOLD FAIL' $(REPORT_DIR)/sram_hold_bad.log; then \
+	  echo "the SRAM hold report failed SRAM clocks 1.1 ns late, but gave no verdict"; exit 1; \
+	else \
+	  echo "the SRAM hold report failed SRAM clocks 1.1 ns late, as it must"; \
+	fi
