@@ -1373,3 +1373,452 @@ extracted parasitics (run ``release_1_4``), and the third was not needed:
   free ``inv_2``, the net kept to 0.63 ns, and ``make metal-check`` passed.
 * The third structure, the tie of 0x8000 on ``eco_151``'s early input A2 with the top bit still
   stopping the compare, was not built.
+
+Derivative saft_r2
+------------------
+
+``saft_r2`` is the engine at aperture radius 2, a block of its own for instruments that need less
+area. It has the function of release 1.4, ``saft``'s ports, clocks, modes and targets, and the
+differences that the SAFT engine interface gives in its section Derivative saft_r2: 13 streams in
+four classes, five aperture rows, six line banks and one delay table. It is built from the same
+RTL with the radius set by its design file, and by the same layout scripts with its settings in
+``flow/level_saft_r2.tcl``. This section sizes it, derives its floorplan, clock tree, power grid and
+spares by the methods above, and budgets its two fixed latencies.
+
+Sizing
+~~~~~~
+
+The trial synthesis (run ``trial_synthesis_r2``, ``make r2-synth`` at commit 5d18e95) gives
+19,789 standard cells, 5,951 registers and 219 clock gates, with 224,031 um² of cell area. The
+netlist is flat, so cells were given to units by ``scripts/unit_cells.py``, which puts a cell
+without a hierarchical name in the unit of the cells that it drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um²)
+     - Share of area
+   * - Stream fetch (52 slots, 5 arbiters, crossbar)
+     - 11,024
+     - 3,245
+     - 120,403
+     - 53.7%
+   * - Interpolators (13)
+     - 1,795
+     - 442
+     - 23,132
+     - 10.3%
+   * - Class sum and scaling
+     - 1,874
+     - 259
+     - 19,439
+     - 8.7%
+   * - Delay generator
+     - 1,542
+     - 558
+     - 18,061
+     - 8.1%
+   * - Line bank fill path, address select and read registers
+     - 1,203
+     - 490
+     - 14,513
+     - 6.5%
+   * - Output
+     - 1,180
+     - 598
+     - 16,396
+     - 7.3%
+   * - Sequencer, register file, register port, reset synchronizers
+     - 1,154
+     - 359
+     - 12,024
+     - 5.4%
+   * - Scan outputs
+     - 17
+     -
+     - 64
+     - 0.0%
+   * - Total
+     - 19,789
+     - 5,951
+     - 224,031
+     - 100%
+
+That is 51% of the cells and 53% of the cell area of ``saft``'s frozen netlist, for 13 of 29
+streams, because the output unit and the register file do not shrink with the radius. The six
+banks and the table take 1,897,943 um², more than eight times the cell area, so the macros set the
+outline.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is derived as for ``saft``, by the same scripts, from the cell area and the macros
+of the netlist. The figures below are those of the trial synthesis. The outline follows the
+netlist until the RTL freeze of ``saft_r2`` fixes it in ``flow/level_saft_r2.tcl``, and the
+floorplan stage of the first layout of ``saft_r2`` gave exactly these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macro area, 6 x 683.10 x 416.54 um + 479.78 x 397.50 um
+     - 1,897,943 um²
+   * - Cell area, trial synthesis
+     - 224,031 um²
+   * - Core area, (cells + macros) / 0.46
+     - 4,612,988 um²
+   * - Core width, √(1.6 × core area), on the 0.46 um site grid
+     - 2,716.76 um (5,906 sites)
+   * - Core height, width / 1.6, on the 2.72 um row grid
+     - 1,697.28 um (624 rows)
+   * - Start utilization, aspect ratio
+     - 46.02%, 1.601
+   * - Die, with 17.48 um (38 sites) and 10.88 um (4 rows) around the core
+     - 2,751.72 x 1,719.04 um
+   * - Die area
+     - 4,730,317 um² (69% of ``saft``'s)
+
+Three banks stand in each row, with a gap east of each bank as in ``saft``. The columns are laid
+from the east edge, so the west channel takes what is left, 450 um against 252 um in ``saft``.
+Coordinates below are from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Region
+     - Extent
+     - Contents
+   * - South outer band
+     - y 10.9 to 108.8 um
+     - Port 1 read registers of banks 0 to 2, held beside their bank
+   * - South row
+     - y 108.8 to 525.3 um
+     - Banks 0 to 2 at x 467.36, 1,223.14 and 1,978.46 um, mirrored so that port 0 faces north
+   * - Center band
+     - y 525.3 to 1,191.4 um, 666 um
+     - From west to east: the table, with the delay generator and register file, then arbiters
+       and crossbar, streams and interpolators, class sum, output
+   * - Table
+     - x 467.4 to 947.1, y 658.2 to 1,055.7 um
+     - ``u_delay_gen.g_table[0].u_table``, in the middle of the band's height, in line with bank 0
+   * - North row
+     - y 1,191.4 to 1,607.9 um
+     - Banks 3 to 5 above banks 0 to 2, unmirrored so that port 0 faces south
+   * - North outer band
+     - y 1,607.9 to 1,708.2 um
+     - Port 1 read registers of banks 3 to 5
+   * - West channel
+     - x 17.5 to 467.4 um
+     - Clock entry, ``clk_reg`` logic, register port
+   * - Bank gaps
+     - 72.2 to 72.7 um
+     - One east of each bank, the last against the east edge of the core
+
+Vertically, 97.9 + 416.5 + 666.0 + 416.5 + 100.3 = 1,697.3 um. Horizontally, 449.9 + 3 × 683.1 +
+72.7 + 72.2 + 72.7 = 2,716.8 um. The center band holds 0.22 mm² of cells in about 1.6 mm² beside the
+table, so it is sparse, and the distance from the arbiters to the bank pins, not congestion, sets
+the one-cycle path.
+
+Pins are placed by the pin script, found by name, on the same edges as in ``saft``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Range
+   * - South
+     - ``clk_core`` and ``clk_reg`` on met4
+     - x 20 and 45 um
+   * - South
+     - ``rst_core_n``, ``rst_reg_n`` and the register port, 79 pins
+     - x 40 to 467 um, below the west channel
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, 34 pins
+     - x 487 to 2,732 um
+   * - West
+     - ``ain_data[31:0]``, ``ain_valid``, ``ain_ready``
+     - y 535 to 1,181 um, the center band
+   * - East
+     - ``vox_data[31:0]``, ``vox_valid``, ``vox_ready``
+     - y 535 to 1,181 um, the center band
+
+Clock plan
+~~~~~~~~~~
+
+``saft_r2`` uses the tree of ``saft`` as built (section Clock plan), not a tree centred on the die,
+whose first-level nodes would stand inside banks 0, 2, 3 and 5 (design review, D2). An untapped
+inverter trunk runs from the pin to the middle of the register region, an inverter H-tree fitted
+to that region reaches 64 taps, and a macro branch gives each group of SRAM clock pins and outer
+band registers a wire of its own from a ``clkbuf_16`` beside the hub. Both are balanced by cell
+size to one target, on met3 and met4 at double width and spacing, with one leaf level. The region
+and the groups are found from the placement. On the first placement of ``saft_r2`` the tree stage
+found a register region of 1,157 x 599 um (x 630 to 1,787, y 561 to 1,160), a hub at (1,208, 861),
+a trunk of 2,038 um in two inverters and nine macro groups.
+
+The farthest sinks are the port 1 read registers of bank 5 in the north outer band, about 4.4 mm
+Manhattan from the pin against 5.1 mm in ``saft``. The trunk, however, is about as long as in
+``saft``, because the register region lies at the middle of the center band in both.
+
+The budget below follows the rising edge at the pin through each inverter (section Budgets that
+follow the edge), at ss with the 1.092 late derate, from the port's drive of 0.25 ns and 0.33 ns
+of transition measured in ``saft``. Wire is taken at 0.20 fF per um and 0.078 ohm per um, the
+values at which the same budget of ``saft``'s latest path gives 3.26 ns against 3.35 ns on the
+routed layout of run ``signoff_record``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 34 12 20
+
+   * - Stage
+     - Cell
+     - Load
+     - Wire
+     - Arrival at ss
+   * - ``T1``
+     - ``clkinv_16``
+     - three ``T2``
+     - 1,019 um
+     - 0.73 ns (fall)
+   * - ``T2``
+     - ``clkinv_16``
+     - two hub inverters
+     - 1,019 um
+     - 1.16 ns
+   * - Hub
+     - ``clkinv_16``
+     - one ``L1``
+     - 439 um
+     - 1.44 ns
+   * - ``L1``
+     - ``clkinv_16``
+     - H of 289 x 150 um, four ``L2``
+     - 589 um
+     - 1.77 ns
+   * - ``L2``
+     - ``clkinv_16``
+     - H of 145 x 75 um, four taps
+     - 295 um
+     - 2.11 ns
+   * - Tap
+     - ``clkinv_16``
+     - about 9 leaf cells
+     - 200 um
+     - 2.32 ns
+   * - Leaf
+     - ``sdlclkp_4``
+     - 10 registers
+     - 150 um
+     - 2.83 ns (rise)
+
+The macro branch to bank 5's outer band runs from ``T1`` through the macro trunk inverter
+(1,019 um to nine ``M0``), ``M0`` (``clkbuf_16``, 1,145 um), an inverter halfway (``clkinv_16``,
+1,145 um) and the group inverter (``clkinv_8``, 300 um to 7 leaves) to a ``clkbuf_4`` leaf at the
+SRAM clock pin, and reaches it at 2.86 ns before balancing. The two branches therefore meet one
+target near 2.9 ns without long delay cells, and the budget keeps 0.6 ns of the 3.5 ns limit.
+
+The first routed layout of ``saft_r2`` (route stage, maximum extraction, the project's clock
+report at ss with the aging derate) gives 2.984 ns of insertion over 5,878 ``clk_core`` sinks,
+SRAM clock pins included, and 0.411 ns of skew, earliest at bank 2's ``clk1`` (2.574 ns). The
+budget lies 0.16 ns under that insertion. ``clk_reg`` gives 1.410 ns and 0.067 ns. These are the
+first figures. The first full pass gives them on the final layout, at every corner, with hold at
+the SRAM inputs at ss and ff (design review, D2).
+
+Power plan
+~~~~~~~~~~
+
+The grid is that of ``saft``: met1 rails, met4 straps every 54.28 um, met5 straps 1.6 um wide every
+150 um for each net, fed from the west and east edges. Across the 2,716.76 um core a met5 strap has
+48.4 ohm (60.8 ohm at the kit's maximum sheet resistance), and with its load spread along it drops
+I·R/8 at its middle.
+
+The seven SRAMs count at the specification's 6 mW each, 42 mW. The logic is taken at 28 mW,
+1.41 uW a cell, which is what ``saft``'s logic drew in the workload of run ``signoff_record``
+(about 55 mW for 38,981 cells beside the SRAMs). A macro row is 416.5 um high and holds 2.78
+straps of each net, which carry its three banks' 18 mW. The center band's 666 um holds 4.44 straps,
+which carry the logic and the table, 34 mW, as if all the logic stood there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Current
+     - Drop, nominal
+     - Drop, maximum sheet resistance
+   * - Across a macro row
+     - 3.6 mA
+     - 21.8 mV
+     - 27.4 mV
+   * - Across the center band
+     - 4.3 mA
+     - 25.7 mV
+     - 32.3 mV
+
+The worst strap keeps 22 mV of the 54 mV limit for met4, the vias and the rails, so the pitch of
+150 um stays. The estimate rests on ``saft``'s measured power per cell, and the sign-off drop
+check of the first full pass, with the activity of ``saft_r2``'s own workload run, replaces it.
+
+Spare cells
+~~~~~~~~~~~
+
+``saft_r2`` has spare clusters in its base layers from its first layout, placed after scan
+stitching and before the clock tree, so that no routed wire keeps them out of the outer bands.
+The types are those of section Spare types, the ones that the two metal-only ECOs of ``saft``
+drew. The plan is held to three rules, which the spare report measures on the layout.
+
+* Every logic cell, the outer bands and the bank gaps included, lies within 150 um of a cluster
+  in a straight line. ``saft``'s release 1.2 left 500 cells of the outer bands beyond that, up to
+  361 um away. Clusters are planned to reach 135 um from their targets, because the legalized
+  cells of a cluster spread around it.
+* Within 150 um of the output unit and of the register file the spares hold, type by type, at
+  least twice what the metal-only ECO of ``saft`` drew there: release 1.4 took 11 ``nor2_4``,
+  6 ``nand2_2`` and 3 ``inv_2`` next to the peak registers and left ``c09_02`` and ``c09_03``
+  without a ``nor2_4``, and release 1.3 took 33 spares between the east port and the register
+  file. The clusters there are rich, the rest lean.
+* The spares take 5 to 7% of the cell area, 11,200 to 15,700 um².
+
+The die is sparse, so coverage needs more clusters for less logic than in ``saft``, which is why
+most clusters are lean. The spare stage places them by these rules on the placement, and its
+report gives the largest distance from a logic cell to a cluster and the spares by type near the
+output unit and the register file beside the ECOs' draws.
+
+Budgets that follow the edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of release 1.4 took the worse of rise and fall at every stage. No transition takes
+the slow edge at every stage of a chain of inverting gates, so that budget of the first term's
+ripple lay 2.3 ns above its extracted arrival and could not rank structures that differ by a few
+tenths of a nanosecond. The budgets of ``saft_r2`` use ``scripts/edge_budget.py``, which carries
+the rise and the fall separately, each through the arc that the Liberty gives for it (an
+inverting arc turns a rising input into a falling output, and a non-unate arc takes both), and
+takes the latest edge at the end. It still prints the worse-edge figure beside it.
+
+Run on the stages of paths that were extracted, it lands within about 0.2 ns of the extraction.
+The first two rows use the stages and loads of the run record of release 1.4, the others the
+stages and extracted loads of the 1.0 layout of ``saft`` (route stage, maximum extraction) and, for
+the clock, the budget table above at 0.20 fF per um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path of ``saft``
+     - Worse edge
+     - Edge budget
+     - Extracted
+   * - First term of release 1.4 to the peak enable, arrival
+     - 13.18 ns
+     - 10.84 ns
+     - 10.85 ns
+   * - Try 1 of release 1.4, slack
+     - -0.80 ns
+     - -0.42 ns
+     - -0.22 ns
+   * - Arbitration to bank 0 ``addr0[7]``, slack
+     - -0.23 ns
+     - +1.57 ns
+     - +1.51 ns
+   * - Bank 0 read to ``read_data[19]``, slack
+     - +3.37 ns
+     - +3.49 ns
+     - +3.47 ns
+   * - Latest ``clk_core`` sink, arrival
+     - 3.35 ns
+     - 3.26 ns
+     - 3.35 ns (run ``signoff_record``)
+
+The budgets below are at ss with the 1.092 late derate on cells, 1.852 on the SRAM arcs and 1.05
+on wire resistance, at 0.21 fF and 0.157 ohm per um of wire. They start at the launching clock
+pin, so the required time counts the capture clock relative to it. A capture pin may see its
+clock up to 0.35 ns before the launch pin, from about 0.27 ns of derate on the 2.1 ns of tree below
+the common trunk (0.95 early against 1.092 late) and the 0.08 ns window of the balance. SRAM timing
+rests on the typical-only view, so these figures are estimates.
+
+The one-cycle path from a request or grant flop of an arbiter to an SRAM address pin takes the
+latest path of the trial synthesis, after the scan swap, and the route from the register region's
+hub to the far end of bank 5's port 0 edge, 1,783 um Manhattan, which the repair stage breaks into
+250 um pieces with ``inv_2`` repeaters, as it did in ``saft``. It is required at 12.2 − 0.4
+(uncertainty) − 0.191 (SRAM setup) − 0.35 = 11.26 ns::
+
+   stage                                         load fF  rise ns  fall ns  tr rise  tr fall  worse-edge ns
+   start                                                    0.000             0.250                   0.000
+   sdfxtp_1 CLK to Q, 60 um                         41.3    1.209    0.990    0.616    0.365          1.209
+   a22oi_1 A2 to Y, 10 um                            3.7    1.455    1.623    0.272    0.180          1.776
+   o21ai_0 B1 to Y, 10 um                            4.4    1.844    1.742    0.165    0.174          2.069
+   a21oi_1 B1 to Y, 10 um                            3.7    2.009    1.969    0.199    0.070          2.338
+   a21boi_1 B1_N to Y, 50 um                        24.6    2.894    2.403    0.843    0.230          3.224
+   nor2_1 B to Y, 10 um                              4.4    2.663    3.213    0.183    0.175          3.691
+   a221o_2 C1 to X, 250 um                          57.0    3.263    4.180    0.468    0.323          4.707
+   inv_2 A to Y, 250 um                             57.0    4.681    3.708    0.423    0.273          5.282
+   inv_2 A to Y, 250 um                             57.0    4.184    5.104    0.420    0.268          5.839
+   inv_2 A to Y, 250 um                             57.0    5.577    4.606    0.420    0.268          6.394
+   inv_2 A to Y, 250 um                             57.0    5.079    5.998    0.420    0.268          6.950
+   inv_2 A to Y, 250 um                             57.0    6.471    5.500    0.420    0.268          7.505
+   inv_2 A to Y, 250 um                             59.4    5.986    6.902    0.436    0.276          8.075
+   latest edge fall at 6.902 ns, worse-edge bound 8.075 ns, difference 1.173 ns
+   required 11.259 ns, slack 4.357 ns (worse-edge bound 3.184 ns)
+
+The half-cycle SRAM read starts at the falling edge, 6.1 ns, with the macro's clock to output at
+its load, and the read register within 100 um of the port as the plan places it. It is required
+at 12.2 − 0.4 − 0.53 (setup of ``sdfxtp_1``) − 0.35 = 10.92 ns. The data reaches the register at
+7.03 ns, which keeps 3.89 ns. Both edges of the read data take the same arc, so the worse-edge figure is the same.
+
+The first routed layout of ``saft_r2`` (route stage, maximum extraction, timed at ss with the
+aging derate and propagated clocks) gives the first extracted figures, against which the
+budgets stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 18 20
+
+   * - Path
+     - Budget slack
+     - Worse-edge slack
+     - Extracted slack
+     - Error of the budget
+   * - Arbitration to SRAM address, one cycle
+     - +4.36 ns
+     - +3.18 ns
+     - +4.31 ns, bank 5 ``addr0[3]`` from ``g_row[2]``'s ``grant_first[1]``
+     - +0.05 ns
+   * - SRAM read to read register, half cycle
+     - +3.89 ns
+     - +3.89 ns
+     - +3.20 ns, bank 0 ``dout0[1]`` to ``read_data[1]``
+     - +0.69 ns
+   * - ``clk_core`` insertion, latest sink
+     - 2.83 ns
+     - 2.89 ns
+     - 2.984 ns
+     - −0.16 ns
+
+The edge budget of the one-cycle path lands within 0.05 ns, where the worse-edge figure would
+have been 1.1 ns pessimistic. The half-cycle read misses by 0.69 ns for a reason of placement,
+not of the method: the placer put bank 0's port 0 read registers about 850 um from their port,
+toward the crossbar, behind two repeaters (``inv_4`` and ``inv_2``), where the plan holds them
+within 100 um. On the extracted stages of that path the edge budget gives +3.24 ns. The path
+still keeps 3.2 ns, and the table's read into the register file keeps 3.00 ns. Holding the port 0
+read registers beside their port, as the outer bands hold those of port 1, is left to the first
+full pass if its hold or setup at ss and ff asks for it.
+
+The budgets are reproduced by ``scripts/edge_budget.py`` with the slow Liberty of the kit and the
+SRAM view, for example the one-cycle path above::
+
+   python3 scripts/edge_budget.py \
+     --liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+     --liberty build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+     --derate 1.092 --macro-derate 1.852 --wire-capacitance 0.21 --wire-resistance 0.157 \
+     --net-derate 1.05 --start 0 --start-transition 0.25 --start-edge rise --required 11.259 \
+     --end-load 6.89 --stage sdfxtp_1:CLK:Q:12:60 --stage a22oi_1:A2:Y:1:10 \
+     --stage o21ai_0:B1:Y:1:10 --stage a21oi_1:B1:Y:1:10 --stage a21boi_1:B1_N:Y:6:50 \
+     --stage nor2_1:B:Y:1:10 --stage a221o_2:C1:X:1:250 --stage inv_2:A:Y:1:250 \
+     --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:1:250 \
+     --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:0:250
+
+A stage is ``CELL:INPUT:OUTPUT:FANOUT:WIRE_UM``, with an optional sixth field of extra load in
+fF, and the fanout counts inputs of the next stage's kind.
