@@ -1562,8 +1562,8 @@ found a register region of 1,157 x 599 um (x 630 to 1,787, y 561 to 1,160), a hu
 a trunk of 2,038 um in two inverters and nine macro groups.
 
 The farthest sinks are the port 1 read registers of bank 5 in the north outer band, about 4.4 mm
-Manhattan from the pin against 5.1 mm in ``saft``. The trunk, however, is about as long as in
-``saft``, because the register region lies at the middle of the center band in both.
+Manhattan from the pin against 5.1 mm in ``saft``. The trunk shrinks less, to 2,038 um against
+2,640 um, because it ends at the register region in the middle of the center band.
 
 The budget below follows the rising edge at the pin through each inverter (section Budgets that
 follow the edge), at ss with the 1.092 late derate, from the port's drive of 0.25 ns and 0.33 ns
@@ -1701,7 +1701,7 @@ takes the latest edge at the end. It still prints the worse-edge figure beside i
 Run on the stages of paths that were extracted, it lands within about 0.2 ns of the extraction.
 The first two rows use the stages and loads of the run record of release 1.4, the others the
 stages and extracted loads of the 1.0 layout of ``saft`` (route stage, maximum extraction) and, for
-the clock, the budget table above at 0.20 fF per um.
+the clock, the stages of section Clock plan at 0.20 fF per um.
 
 .. list-table::
    :header-rows: 1
