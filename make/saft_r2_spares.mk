@@ -29,20 +29,28 @@ r2-spares: r2-synth
 # The check fails when a logic cell lies beyond 150 um of every cluster, when the output unit or
 # register file holds fewer spares of a type than twice the metal-only draw of saft there, or
 # when the spare area leaves 5 to 7% of the logic cell area.
+# Set R2_SPARE_DEF to measure a later layout, the final one for instance.
 R2_SPARE_MEASURE = python3 scripts/spare_plan.py --measure $(R2_SPARE_LEFS)
+R2_SPARE_DEF ?= $(R2_FLOW)/8_spares.def
+R2_SPARE_STAGE = $(basename $(notdir $(R2_SPARE_DEF)))
 r2-spare-report: r2-spares
 	$(MAKE) --no-print-directory r2-spare-report-check
 r2-spare-report-check:
-	$(R2_SPARE_MEASURE) --def $(R2_FLOW)/8_spares.def --report $(R2_SPARES)/report.txt --names $(R2_SPARES)/names.txt
+	$(R2_SPARE_MEASURE) --def $(R2_SPARE_DEF) --report $(R2_SPARES)/report_$(R2_SPARE_STAGE).txt \
+	  --names $(R2_SPARES)/names_$(R2_SPARE_STAGE).txt
 
 # The same check on a copy of the DEF without the cluster that alone reaches the most logic,
 # which must fail
 r2-spare-report-bad: r2-spares
 	$(MAKE) --no-print-directory r2-spare-report-bad-check
 r2-spare-report-bad-check:
-	python3 scripts/spare_plan.py $(R2_SPARE_LEFS) --def $(R2_FLOW)/8_spares.def --cut $(R2_SPARES)/cut_cluster.def
-	@if $(R2_SPARE_MEASURE) --def $(R2_SPARES)/cut_cluster.def --report $(R2_SPARES)/report_bad.txt; then \
+	python3 scripts/spare_plan.py $(R2_SPARE_LEFS) --def $(R2_SPARE_DEF) --cut $(R2_SPARES)/cut_cluster_$(R2_SPARE_STAGE).def
+	rm -f $(R2_SPARES)/report_bad_$(R2_SPARE_STAGE).txt
+	@if $(R2_SPARE_MEASURE) --def $(R2_SPARES)/cut_cluster_$(R2_SPARE_STAGE).def \
+	  --report $(R2_SPARES)/report_bad_$(R2_SPARE_STAGE).txt; then \
 	  echo "the spare check passed a layout without one cluster"; exit 1; \
+	elif ! grep -q '^FAIL .* beyond 150 um' $(R2_SPARES)/report_bad_$(R2_SPARE_STAGE).txt; then \
+	  echo "the spare check stopped without measuring the layout without one cluster"; exit 1; \
 	else \
 	  echo "the spare check failed the layout without one cluster, as it must"; \
 	fi
@@ -51,5 +59,5 @@ r2-spare-report-bad-check:
 r2-spare-picture: r2-spares
 	$(MAKE) --no-print-directory r2-spare-picture-draw
 r2-spare-picture-draw: r2-spare-report-check
-	python3 eco/cells_picture.py --def $(R2_FLOW)/8_spares.def $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
-	  --new-cells $(R2_SPARES)/names.txt --output $(R2_SPARES)/spare_clusters.png
+	python3 eco/cells_picture.py --def $(R2_SPARE_DEF) $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
+	  --new-cells $(R2_SPARES)/names_$(R2_SPARE_STAGE).txt --output $(R2_SPARES)/spare_clusters_$(R2_SPARE_STAGE).png
