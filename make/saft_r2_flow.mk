@@ -43,14 +43,14 @@ r2-picture: r2-finish
 	cp $(R2_REPORTS)/routed.png $(R2_FLOW)/routed.png
 
 # Equivalence of the placed netlist with the RTL, and early sign-off on the placed DEF
-# The early run checks what a placed layout can show, in an output folder of its own.
+# The early run is a sign-off subset of its own (constraints, exceptions and taps), in an output
+# folder of its own.
 r2-equivalence: r2-place
 	$(R2_MAKE) equivalence EQUIVALENCE_TOP=$(R2_TOP) EQUIVALENCE_SYNTH=$(R2_SYNTH) \
 	  EQUIVALENCE_NETLIST=$(R2_FLOW)/placed.v EQUIVALENCE_FOLDER=$(R2_DIR)/equivalence
-R2_EARLY_CHECKS ?= lock,design,sdc,constrained,placement
 r2-early: r2-place
-	$(SIGNOFF) run signoff/saft_r2.toml --early $(R2_FLOW)/placed.def --only $(R2_EARLY_CHECKS) \
-	  -j $(THREADS) --out build/signoff/r2_early
+	$(SIGNOFF) run signoff/saft_r2.toml --early $(R2_FLOW)/placed.def -j $(THREADS) \
+	  --out build/signoff/r2_early
 
 # The level's own checks, each beside the run on a bad input that must fail
 R2_CHECKS := check-floorplan check-floorplan-bad check-floorplan-stitched clock-report trunk-report check-trunk-bad \
