@@ -106,6 +106,45 @@ def is_logic(master):
     return master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master)
 
 
+def clock_pins(path):
+    """Places of the ports whose nets reach a clock pin of a cell, where the clock trees start."""
+    text = pathlib.Path(path).read_text()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    pins = text[text.index('\nPINS '):text.index('END PINS')]
+    nets = text[text.index('\nNETS '):text.index('END NETS')]
+    places = []
+    for match in re.finditer(r'- (\S+) \+ NET (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)', pins):
+        name, net, x, y = match.groups()
+        found = re.search(r'\n    - ' + re.escape(net) + r' ([^;]*);', nets)
+        if found and re.search(r'\( \S+ CLK \)', found.group(1)):
+            places.append((name, int(x) / units, int(y) / units))
+    return places
+
+
+def channels(cells, rows, step):
+    """Points every step along the middle of each channel beside a bank, where the clock tree
+    and repair add cells after the spare stage."""
+    core_x0 = min(x for x, _, _, _ in rows)
+    core_x1 = max(x + count * width for x, _, count, width in rows)
+    banks = {}
+    for name, master, x, y in cells:
+        if 'sram' in master and master in SIZES:
+            width, height = SIZES[master]
+            banks.setdefault((y, height), []).append((x, x + width))
+    points = []
+    for (y, height), spans in banks.items():
+        if len(spans) < 2:
+            continue
+        edges = [core_x0] + [edge for span in sorted(spans) for edge in span] + [core_x1]
+        for left, right in zip(edges[0::2], edges[1::2]):
+            if right - left <= 0:
+                continue
+            middle = (left + right) / 2
+            for index in range(int(height // step) + 1):
+                points.append((middle, y + min(index * step, height)))
+    return points
+
+
 def free_room(cells, rows, blockages, sizes):
     """Free row length in each bin, in microns, with blockages and placed cells taken out."""
     taken = {}
@@ -201,6 +240,12 @@ def plan(args):
         raise SystemExit(f'spare_plan: {args.def_path} already holds {len(existing)} spares')
     logic = [(x + SIZES[master][0] / 2, y + SIZES[master][1] / 2) for name, master, x, y in cells if is_logic(master)]
     log(f'{len(logic)} logic cells in {args.def_path}')
+
+    # Cover the clock pins and the channels beside the banks too, where later stages add cells
+    roots = clock_pins(args.def_path)
+    later = [(x, y) for _, x, y in roots] + channels(cells, rows, args.pitch / 4)
+    log(f'{len(later)} more points to reach: clock pins {", ".join(name for name, _, _ in roots)} '
+        f'and the channels beside the banks')
     free = free_room(cells, rows, blockages, SIZES)
     widths = cluster_widths()
     reach = args.reach - args.spread
@@ -218,10 +263,10 @@ def plan(args):
         anchor = min(points, key=lambda point: (point[0] - mean_x) ** 2 + (point[1] - mean_y) ** 2)
         anchors.append((f'c{column:02d}_{row:02d}', anchor))
 
-    # Add clusters where logic is still beyond reach, each at the uncovered cell that covers most
-    # of the others
+    # Add clusters where logic or those points are still beyond reach, each at the uncovered point
+    # that covers most of the others
     def uncovered(targets):
-        return [(x, y) for x, y in logic
+        return [(x, y) for x, y in logic + later
                 if all((x - tx) ** 2 + (y - ty) ** 2 > reach * reach for tx, ty in targets)]
     targets = [anchor for _, anchor in anchors]
     names = {name for name, _ in anchors}
