@@ -52,6 +52,10 @@ r2-early: r2-place
 	$(SIGNOFF) run signoff/saft_r2.toml --early $(R2_FLOW)/placed.def -j $(THREADS) \
 	  --out build/signoff/r2_early
 
+# Timing of the routed layout in both modes at every corner, with the clock and slew checks
+r2-timing: r2-gds
+	$(SIGNOFF) run signoff/saft_r2.toml --only slack,clocks,electrical -j $(THREADS) --out build/signoff/r2_timing
+
 # The level's own checks, each beside the run on a bad input that must fail
 R2_CHECKS := check-floorplan check-floorplan-bad check-floorplan-stitched clock-report trunk-report check-trunk-bad \
   scan-shift check-scan-bad reset-sim check-reset-bad check-views check-views-bad
@@ -61,10 +65,12 @@ r2-checks: r2-views check-derate check-derate-bad
 	$(R2_MAKE) sram-hold check-sram-hold-bad
 
 # Continuous integration of the derivative
-# Floorplan to global placement, the floorplan check and its bad input, the placed netlist's
-# equivalence and the early sign-off subset.
+# As saft's: the flow to global placement, the floorplan check, the placed netlist's equivalence
+# and the early sign-off, then the stitched design's floorplan check, scan shift and reset
+# simulation, each with its bad input.
 r2-ci-flow: r2-place
-	$(R2_MAKE) check-floorplan check-floorplan-bad
+	$(R2_MAKE) check-floorplan check-floorplan-bad stitch check-floorplan-stitched scan-shift check-scan-bad \
+	  reset-sim check-reset-bad
 	$(MAKE) --no-print-directory r2-equivalence r2-early
 
 # Hold at the SRAM inputs at the slow and the fast corner, on the final parasitics
