@@ -223,11 +223,12 @@ proc off_macros {x y} {
 
 # Copy each clock gate until no copy drives more than gate_fanout registers
 # A gate that drives more would need a buffer behind it to keep its edge sharp, one more level
-# than the other registers have. The copies share the enable and the scan enable.
+# than the other registers have. The copies share the enable and the scan enable. Spare gates
+# drive nothing and stay out of the tree.
 set gate_master [$db findMaster $clock_gate]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
     lappend gates $inst
   }
 }
