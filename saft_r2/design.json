@@ -63,13 +63,16 @@
       "+test=backpressure",
       "+test=small",
       "+test=regs",
-      "+test=r1_position",
-      "+test=r2_jump",
+      "+test=stale_words",
       "+test=r3_outstall",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=gate"
+      "+test=gate",
+      "+test=empty"
+    ],
+    "defines": [
+      "SAFT_RADIUS=2"
     ]
   },
   "spec": "doc/interface.rst",
