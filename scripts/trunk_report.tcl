@@ -37,11 +37,11 @@ proc microns {value} {
   format "%.2f" [expr {double($value) / $::dbu}]
 }
 
-# Input pins of clock buffers, inverters and gates
+# Input pins of clock buffers, delay buffers, inverters and gates
 proc clock_cell_input {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  expr {([regexp {__(clk)?(buf|inv)_\d+$} $master] && $pin eq "A") || ([regexp {__s?dlclkp_\d+$} $master] && $pin eq "CLK")}
+  expr {([regexp {__(clk)?(buf|inv|dlybuf4s\d+)_\d+$} $master] && $pin eq "A") || ([regexp {__s?dlclkp_\d+$} $master] && $pin eq "CLK")}
 }
 
 # Follow each clock from its port, keeping every net that drives a clock buffer, inverter or gate
