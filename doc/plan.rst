@@ -1382,8 +1382,25 @@ area. It has the function of release 1.4, ``saft``'s ports, clocks, modes and ta
 differences that the SAFT engine interface gives in its section Derivative saft_r2: 13 streams in
 four classes, five aperture rows, six line banks and one delay table. It is built from the same
 RTL with the radius set by its design file, and by the same layout scripts with its settings in
-``flow/level_saft_r2.tcl``. This section sizes it, derives its floorplan, clock tree, power grid and
-spares by the methods above, and budgets its two fixed latencies.
+``flow/level_saft_r2.tcl``. This section gives its bank rotation, sizes it, derives its floorplan,
+clock tree, power grid and spares by the methods above, and budgets its two fixed latencies.
+
+Bank rotation
+~~~~~~~~~~~~~
+
+Input line L is stored in bank L mod 6. While output line y is computed, aperture row r (dy = r − 2,
+r from 0 to 4) reads bank (y + r − 2) mod 6, and the sixth bank takes the fill. Six is not a power
+of two, so the rotation is kept out of the one-cycle path. The sequencer counts the fill bank and
+the output bank with a wrap after bank 5. Once a line, when the next output line may start, it
+computes two row maps with one addition and one conditional subtraction of 6 and loads them into
+registers behind one clock gate: the bank of each row (``row_bank``) and the row of each bank
+(``bank_row``). The line banks decode ``bank_row`` into one-hot row-select flops ahead of the
+line's first request. The address select of each bank port is then an AND-OR of the rows' granted
+addresses with those flops, and the crossbar selects each row's read data by comparing
+``row_bank``, a register, with constant bank numbers. No adder or modulo stands before an SRAM
+address pin or in the crossbar select. The RTL of the sequencer (``rtl/saft_sequencer.sv``, Row
+maps), the line banks and the crossbar shows this, and the derivative's patch leaves those three
+files unchanged.
 
 Sizing
 ~~~~~~
@@ -1524,29 +1541,44 @@ Vertically, 97.9 + 416.5 + 666.0 + 416.5 + 100.3 = 1,697.3 um. Horizontally, 449
 table, so it is sparse, and the distance from the arbiters to the bank pins, not congestion, sets
 the one-cycle path.
 
-Pins are placed by the pin script, found by name, on the same edges as in ``saft``.
+Pins are placed by the pin script, found by name, on the same edges as in ``saft``. The script
+gives each group a segment of its edge, and the pin placer puts each pin within it nearest its
+logic. After stitching, the scan ports move along the south edge below the ends of their chains.
+The last column gives the span and layer that the pins took on a working final layout of
+``saft_r2`` (commit a49698d, not recorded).
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 36 24 30
 
    * - Edge
      - Pins
-     - Range
+     - Segment allowed
+     - Placed
    * - South
-     - ``clk_core`` and ``clk_reg`` on met4
-     - x 20 and 45 um
+     - ``clk_core``
+     - x 20 um
+     - x 19.8 um, met4
+   * - South
+     - ``clk_reg``
+     - x 45 um
+     - x 44.6 um, met4
    * - South
      - ``rst_core_n``, ``rst_reg_n`` and the register port, 79 pins
      - x 40 to 467 um, below the west channel
+     - x 394.9 to 466.7 um, met2
    * - South
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, 34 pins
      - x 487 to 2,732 um
+     - x 486.4 to 2,513.7 um, met2
    * - West
-     - ``ain_data[31:0]``, ``ain_valid``, ``ain_ready``
+     - ``ain_data[31:0]``, ``ain_valid``, ``ain_ready``, 34 pins
      - y 535 to 1,181 um, the center band
+     - y 1,087.0 to 1,168.6 um, met3
    * - East
-     - ``vox_data[31:0]``, ``vox_valid``, ``vox_ready``
+     - ``vox_data[31:0]``, ``vox_valid``, ``vox_ready``, 34 pins
      - y 535 to 1,181 um, the center band
+     - y 571.5 to 676.3 um, met3
 
 Clock plan
 ~~~~~~~~~~
@@ -1559,7 +1591,10 @@ band registers a wire of its own from a ``clkbuf_16`` beside the hub. Both are b
 size to one target, on met3 and met4 at double width and spacing, with one leaf level. The region
 and the groups are found from the placement. On the first placement of ``saft_r2`` the tree stage
 found a register region of 1,157 x 599 um (x 630 to 1,787, y 561 to 1,160), a hub at (1,208, 861),
-a trunk of 2,038 um in two inverters and nine macro groups.
+a trunk of 2,038 um in two inverters and nine macro groups. The table stands inside that region,
+and the tree stage moved seven points of the tree off it, by up to 207 um, so the arms that were
+built differ from those of the budget below (design review, F1). The first full pass derives the
+region without the macros.
 
 The farthest sinks are the port 1 read registers of bank 5 in the north outer band, about 4.4 mm
 Manhattan from the pin against 5.1 mm in ``saft``. The trunk shrinks less, to 2,038 um against
@@ -1619,15 +1654,47 @@ routed layout of run ``signoff_record``.
 The macro branch to bank 5's outer band runs from ``T1`` through the macro trunk inverter
 (1,019 um to nine ``M0``), ``M0`` (``clkbuf_16``, 1,145 um), an inverter halfway (``clkinv_16``,
 1,145 um) and the group inverter (``clkinv_8``, 300 um to 7 leaves) to a ``clkbuf_4`` leaf at the
-SRAM clock pin, and reaches it at 2.86 ns before balancing. The two branches therefore meet one
-target near 2.9 ns without long delay cells, and the budget keeps 0.6 ns of the 3.5 ns limit.
+SRAM clock pin, and reaches it at 2.86 ns before balancing. The two branches therefore start
+within 0.03 ns of each other, but balancing them to one target took delay cells on the first routed
+layout (working build, not recorded). The table's group is driven by a ``clkdlybuf4s50_1`` of about
+1.05 ns at ss, and 50 ``clkdlybuf4s15_1`` and ``clkdlybuf4s25_1`` stand among the leaves.
 
-The first routed layout of ``saft_r2`` (route stage, maximum extraction, the project's clock
-report at ss with the aging derate) gives 2.984 ns of insertion over 5,878 ``clk_core`` sinks,
-SRAM clock pins included, and 0.411 ns of skew, earliest at bank 2's ``clk1`` (2.574 ns). The
-budget lies 0.16 ns under that insertion. ``clk_reg`` gives 1.410 ns and 0.067 ns. These are the
-first figures. The first full pass gives them on the final layout, at every corner, with hold at
-the SRAM inputs at ss and ff (design review, D2).
+The budget lies under the extracted insertion at both points where it can be compared, by 0.09 ns
+on ``saft`` (3.26 ns against 3.35 ns, run ``signoff_record``) and by 0.16 ns on ``saft_r2`` (2.83 ns
+against 2.984 ns, first routed layout). It is therefore taken with 0.16 ns added, 2.99 ns, which
+keeps 0.51 ns of the 3.5 ns limit.
+
+The project's clock report at ss with the aging derate, on the finish stage of the first routed
+layout with its maximum extraction (working build, not recorded; the first full pass replaces these
+figures), gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Latest
+     - Earliest
+     - Median
+     - Skew
+   * - ``clk_core``
+     - 5,878, SRAM clock pins included
+     - 2.984 ns
+     - 2.574 ns, bank 2's ``clk1``
+     - 2.830 ns
+     - 0.411 ns
+   * - ``clk_reg``
+     -
+     - 1.410 ns
+     -
+     -
+     - 0.067 ns
+
+The measured insertion keeps 0.52 ns of the limit. The routed trunk nets are longer than budgeted,
+1,187 um for the net that ``T2`` drives and 515 um for a hub inverter's net, against 1,019 um and
+439 um. The SRAM clock pins are the earliest sinks, which the budgets below take into account. The
+first full pass gives these figures on the final layout, at every corner, with hold at the SRAM
+inputs at ss and ff (design review, D2).
 
 Power plan
 ~~~~~~~~~~
@@ -1674,18 +1741,27 @@ drew. The plan is held to three rules, which the spare report measures on the la
 * Every logic cell, the outer bands and the bank gaps included, lies within 150 um of a cluster
   in a straight line. ``saft``'s release 1.2 left 500 cells of the outer bands beyond that, up to
   361 um away. Clusters are planned to reach 135 um from their targets, because the legalized
-  cells of a cluster spread around it.
+  cells of a cluster spread around it. The rule covers the cells that the clock tree and the
+  repair stages add after the spare stage, so clusters are also planned at the clock pins and in
+  the channels beside the banks, where those cells go.
 * Within 150 um of the output unit and of the register file the spares hold, type by type, at
   least twice what the metal-only ECO of ``saft`` drew there: release 1.4 took 11 ``nor2_4``,
   6 ``nand2_2`` and 3 ``inv_2`` next to the peak registers and left ``c09_02`` and ``c09_03``
   without a ``nor2_4``, and release 1.3 took 33 spares between the east port and the register
   file. The clusters there are rich, the rest lean.
-* The spares take 5 to 7% of the cell area, 11,200 to 15,700 um².
+* The spares take 5 to 7% of the area of the logic cells as placed after scan stitching, with
+  fill, decap, tap and diode cells left out. This is the area that the spare stage and its report
+  measure. It is larger than the synthesized cell area, because the scan swap and the placement's
+  buffers add to it.
 
 The die is sparse, so coverage needs more clusters for less logic than in ``saft``, which is why
 most clusters are lean. The spare stage places them by these rules on the placement, and its
 report gives the largest distance from a logic cell to a cluster and the spares by type near the
-output unit and the register file beside the ECOs' draws.
+output unit and the register file beside the ECOs' draws. On a working build at commit f618e87
+(not recorded; the first full pass replaces these figures) the stage planned 99 clusters, 13 of
+them rich, with 1,508 spares and 99 ties, 17,213 um² or 6.0% of 288,973 um² of placed logic, and
+every logic cell lay within 137.1 um of a cluster's target. The report on the final layout,
+after the clock tree and repair, is part of the first full pass (design review, F7).
 
 Budgets that follow the edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1734,16 +1810,49 @@ the clock, the stages of section Clock plan at 0.20 fF per um.
 
 The budgets below are at ss with the 1.092 late derate on cells, 1.852 on the SRAM arcs and 1.05
 on wire resistance, at 0.21 fF and 0.157 ohm per um of wire. They start at the launching clock
-pin, so the required time counts the capture clock relative to it. A capture pin may see its
-clock up to 0.35 ns before the launch pin, from about 0.27 ns of derate on the 2.1 ns of tree below
-the common trunk (0.95 early against 1.092 late) and the 0.08 ns window of the balance. SRAM timing
-rests on the typical-only view, so these figures are estimates.
+pin, so the required time counts the capture clock relative to it. The clock report of the first
+routed layout (section Clock plan) gives the SRAM clock pins as the earliest sinks, 2.574 ns
+against 2.984 ns for the latest register. A capture pin may therefore see its clock up to 0.41 ns
+before the launch pin, and 0.68 ns once the 0.27 ns of derate on the 2.1 ns of tree below the common
+trunk (0.95 early against 1.092 late) is added. Both budgets take 0.68 ns. SRAM timing rests on the
+typical-only view, so these figures are estimates.
 
-The one-cycle path from a request or grant flop of an arbiter to an SRAM address pin takes the
-latest path of the trial synthesis, after the scan swap, and the route from the register region's
-hub to the far end of bank 5's port 0 edge, 1,783 um Manhattan, which the repair stage breaks into
-250 um pieces with ``inv_2`` repeaters, as it did in ``saft``. It is required at 12.2 − 0.4
-(uncertainty) − 0.191 (SRAM setup) − 0.35 = 11.26 ns::
+The one-cycle path from a stream's request flop, an arbiter's grant flop or a row-select flop to
+an SRAM address pin takes the latest path of the trial synthesis, after the scan swap, and the
+longest route of any bank port. A port's route is the Manhattan distance from the farthest of
+those flops to the farthest of its address pins, which the bank gaps allow. The routes below are
+taken from the placement of a working build (commit a49698d, not recorded; the first full pass
+replaces these figures), where those flops lie within x 1,077 to 1,490 and y 615 to 854 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Port 0 route
+     - Port 1 route
+   * - 0
+     - 1,421 um
+     - 1,060 um
+   * - 1
+     - 665 um
+     - 1,478 um
+   * - 2
+     - 1,287 um
+     - 2,116 um
+   * - 3
+     - 1,726 um
+     - 1,366 um
+   * - 4
+     - 971 um
+     - 1,748 um
+   * - 5
+     - 1,617 um
+     - 2,447 um
+
+Port 1 gives the longest routes east of the first column, because ``addr1[1:0]`` sit on the far
+edge. The repair stage breaks a route into 250 um pieces with ``inv_2`` repeaters, as it did in
+``saft``. The longest, to bank 5's ``addr1[0]``, is budgeted below in ten pieces. It is required
+at 12.2 − 0.4 (uncertainty) − 0.191 (SRAM setup) − 0.68 = 10.93 ns::
 
    stage                                         load fF  rise ns  fall ns  tr rise  tr fall  worse-edge ns
    start                                                    0.000             0.250                   0.000
@@ -1759,18 +1868,26 @@ hub to the far end of bank 5's port 0 edge, 1,783 um Manhattan, which the repair
    inv_2 A to Y, 250 um                             57.0    5.577    4.606    0.420    0.268          6.394
    inv_2 A to Y, 250 um                             57.0    5.079    5.998    0.420    0.268          6.950
    inv_2 A to Y, 250 um                             57.0    6.471    5.500    0.420    0.268          7.505
-   inv_2 A to Y, 250 um                             59.4    5.986    6.902    0.436    0.276          8.075
-   latest edge fall at 6.902 ns, worse-edge bound 8.075 ns, difference 1.173 ns
-   required 11.259 ns, slack 4.357 ns (worse-edge bound 3.184 ns)
+   inv_2 A to Y, 250 um                             57.0    5.973    6.892    0.420    0.268          8.061
+   inv_2 A to Y, 250 um                             57.0    7.365    6.394    0.420    0.268          8.616
+   inv_2 A to Y, 250 um                             57.0    6.867    7.786    0.420    0.268          9.172
+   inv_2 A to Y, 250 um                             59.4    8.273    7.297    0.436    0.276          9.741
+   latest edge rise at 8.273 ns, worse-edge bound 9.741 ns, difference 1.469 ns
+   required 10.929 ns, slack 2.656 ns (worse-edge bound 1.188 ns)
+
+The longest port 0 route, bank 3's at 1,726 um in seven pieces, keeps 4.03 ns.
 
 The half-cycle SRAM read starts at the falling edge, 6.1 ns, with the macro's clock to output at
-its load, and the read register within 100 um of the port as the plan places it. It is required
-at 12.2 − 0.4 − 0.53 (setup of ``sdfxtp_1``) − 0.35 = 10.92 ns. The data reaches the register at
-7.03 ns, which keeps 3.89 ns. Both edges of the read data take the same arc, so the worse-edge figure is the same.
+its load, and the read register within 100 um of the port. The outer bands hold port 1's read
+registers there, and the first full pass must hold port 0's there too (design review, F4). It is
+required at 12.2 − 0.4 − 0.53 (setup of ``sdfxtp_1``) − 0.68 = 10.59 ns. The data reaches the
+register at 7.03 ns, which keeps 3.56 ns. With no repeater between port and register, both edges
+of the read data take the same arc, so the worse-edge figure is the same.
 
-The first routed layout of ``saft_r2`` (route stage, maximum extraction, timed at ss with the
-aging derate and propagated clocks) gives the first extracted figures, against which the
-budgets stand as follows.
+The first routed layout of ``saft_r2`` (working build, not recorded; the first full pass replaces
+these figures), timed at ss with the aging derate, propagated clocks and maximum extraction, gives
+the first extracted figures. The one-cycle row budgets the 1,783 um route of bank 5's port 0 edge
+that the first budget took, beside the extracted worst path.
 
 .. list-table::
    :header-rows: 1
@@ -1781,42 +1898,48 @@ budgets stand as follows.
      - Worse-edge slack
      - Extracted slack
      - Error of the budget
-   * - Arbitration to SRAM address, one cycle
-     - +4.36 ns
-     - +3.18 ns
+   * - Arbitration to SRAM address, one cycle, 1,783 um
+     - +4.03 ns
+     - +2.85 ns
      - +4.31 ns, bank 5 ``addr0[3]`` from ``g_row[2]``'s ``grant_first[1]``
-     - +0.05 ns
+     - −0.28 ns
    * - SRAM read to read register, half cycle
-     - +3.89 ns
-     - +3.89 ns
+     - +3.56 ns
+     - +3.56 ns
      - +3.20 ns, bank 0 ``dout0[1]`` to ``read_data[1]``
-     - +0.69 ns
+     - +0.36 ns
    * - ``clk_core`` insertion, latest sink
      - 2.83 ns
      - 2.89 ns
      - 2.984 ns
      - −0.16 ns
 
-The edge budget of the one-cycle path lands within 0.05 ns, where the worse-edge figure would
-have been 1.1 ns pessimistic. The half-cycle read misses by 0.69 ns for a reason of placement,
-not of the method: the placer put bank 0's port 0 read registers about 850 um from their port,
-toward the crossbar, behind two repeaters (``inv_4`` and ``inv_2``), where the plan holds them
-within 100 um. On the extracted stages of that path the edge budget gives +3.24 ns. The path
-still keeps 3.2 ns, and the table's read into the register file keeps 3.00 ns. Holding the port 0
-read registers beside their port, as the outer bands hold those of port 1, is left to the first
-full pass if its hold or setup at ss and ff asks for it.
+The edge budget of the one-cycle path lies 0.28 ns under the extracted slack, and the worse-edge
+figure 1.46 ns under it. With the 0.35 ns clock term taken before, the budget had landed within
+0.05 ns, because its clock term and its route were off in opposite directions (design review,
+F5). The budget of the longest route, +2.66 ns, is a bound that takes the farthest flop to the
+farthest pin of a port through ``inv_2`` repeaters, and the extracted worst lies 1.65 ns above
+it. The routed timing of every bank port, both ports, on the first full pass shows where each
+port stands (design review, F6).
+
+The half-cycle read misses by 0.36 ns for a reason of placement, not of the method: the placer put
+bank 0's port 0 read registers about 850 um from their port, toward the crossbar, behind two
+repeaters (``inv_4`` and ``inv_2``). On the extracted stages of that path the edge budget gives
++2.91 ns. The path still keeps 3.2 ns, and the table's read into the register file keeps
+3.00 ns.
 
 The budgets are reproduced by ``scripts/edge_budget.py`` with the slow Liberty of the kit and the
-SRAM view, for example the one-cycle path above::
+SRAM view, for example the longest one-cycle route above::
 
    python3 scripts/edge_budget.py \
      --liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
      --liberty build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
      --derate 1.092 --macro-derate 1.852 --wire-capacitance 0.21 --wire-resistance 0.157 \
-     --net-derate 1.05 --start 0 --start-transition 0.25 --start-edge rise --required 11.259 \
+     --net-derate 1.05 --start 0 --start-transition 0.25 --start-edge rise --required 10.929 \
      --end-load 6.89 --stage sdfxtp_1:CLK:Q:12:60 --stage a22oi_1:A2:Y:1:10 \
      --stage o21ai_0:B1:Y:1:10 --stage a21oi_1:B1:Y:1:10 --stage a21boi_1:B1_N:Y:6:50 \
      --stage nor2_1:B:Y:1:10 --stage a221o_2:C1:X:1:250 --stage inv_2:A:Y:1:250 \
+     --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:1:250 \
      --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:1:250 \
      --stage inv_2:A:Y:1:250 --stage inv_2:A:Y:0:250
 
