@@ -20,7 +20,8 @@ release 1.4 by a reviewer who had no part in it, who evaluated the compare's con
 netlists over every voxel and peak, measured the routed nets and recomputed the budget. D1 to D3
 come from a review of the plan's section on the derivative ``saft_r2`` by a reviewer who had no
 part in it, who worked the register probe, the clock tree and the register decode at radius 2
-through the section. The plan carries every fix below.
+through the section. The plan carries every fix below. F1 to F10 come from a second review of that
+section and stand in their own subsection after the table.
 
 .. list-table::
    :header-rows: 1
@@ -563,3 +564,160 @@ through the section. The plan carries every fix below.
        no effect and sets no flag, busy or idle (interface, section Registers at radius 2).
      - testbench: busy and idle writes to the TABLE1 window and to W4 to W6 at radius 2, with reads
        of those addresses and of STATUS afterwards
+
+Review of the plan's section on saft_r2
+---------------------------------------
+
+After D1 to D3, the plan's section Derivative saft_r2 was read against the block implementation
+specification by a reviewer who had no part in it. It covered ordinary operation, limits, mode
+changes and budgets. The reviewer recomputed the section's figures by hand, reproduced the
+one-cycle edge budget, and measured the first routed layout of ``saft_r2`` from its DEF and
+reports. That layout is a working build of the flow of commit 65a81b9 and was not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 50
+
+   * - ID
+     - Severity
+     - Kind
+     - Fixed in
+   * - F1
+     - high
+     - budgets (clock tree, D2 again)
+     - first full pass
+   * - F2
+     - high
+     - limits (trunk report)
+     - trunk report and plan
+   * - F3
+     - medium
+     - figures without a run
+     - plan wording, first full pass
+   * - F4
+     - medium
+     - budgets (half-cycle SRAM read)
+     - first full pass
+   * - F5
+     - medium
+     - budgets (clock term of both latencies)
+     - plan
+   * - F6
+     - medium
+     - budgets (one-cycle route)
+     - plan
+   * - F7
+     - medium
+     - limits (spares)
+     - plan wording, first full pass
+   * - F8
+     - low
+     - ordinary operation (bank rotation)
+     - plan, bench run open
+   * - F9
+     - low
+     - budgets (insertion bias)
+     - plan
+   * - F10
+     - low
+     - floorplan (pin table)
+     - plan
+
+Where a fix waits for the first full pass of ``saft_r2``, its run record, First full pass of
+saft_r2, gives the result.
+
+**F1. Tree points land on the table.** The H-tree is fitted to the register region found from the
+placement, x 630 to 1,787 and y 561 to 1,160 um on the first routed layout. The table stands at
+x 467 to 947 and y 658 to 1,056 um, inside that region. The tree stage moved seven points off the
+table, by up to 207 um, for example (919, 711) to y 646 and (597, 861) to y 1,068. The arms that
+were built are therefore not the 589 um and 295 um arms of the budget, and the table's group
+needed a 1.05 ns ``clkdlybuf4s50_1`` to reach the target. This is the fault of D2 on a smaller
+scale. The skew still held, 0.410 ns against 0.6 ns. Fix: the register region is derived from the
+register leaves with the macro footprints and their halos cut out, or the table leaves it, and a
+check of the tree stage fails on any point moved off a macro, with a bad input that must fail.
+Run: the first full pass, with that check, the clock report at ss with the aging derate over every
+sink and hold at the SRAM inputs at ss and ff.
+
+**F2. The trunk report skipped nets into delay buffers.** The report followed a clock net only
+into a clock buffer, inverter or clock gate. On ``saft_r2`` it left out ``clock_macro_1`` and
+``clock_macro_1_group``, which lead into and out of the table group's delay buffer, and still
+printed a pass. On ``saft`` the same rule left out ``clock_macro_1_group`` and
+``clock_macro_6_group``. The hand-off rule on trunk layers and width rests on this report, and a
+check that cannot see a net must not pass. The plan also said that the two branches meet one
+target without long delay cells. Fix: the report follows nets into clock delay buffers as well
+(commit a49698d). On the release 1.4 layout of ``saft`` it now reports 167 trunk nets, against 165
+before, none off the rule, and the netlist and layout are unchanged. The plan now gives the delay
+cells that the balance inserted. On a later working layout of ``saft_r2`` (commit a49698d, not
+recorded) the corrected report finds ``clock_macro_1`` off the rule, with vias down to met2 away
+from its pins where the net passes the table. Run: the trunk report on both levels, on the first
+full pass for ``saft_r2``, and its bad-input run (``make check-trunk-bad``), which breaks
+``clock_trunk_0`` and must fail. A bad copy of a net behind a delay buffer is not yet among the
+bad inputs.
+
+**F3. The first extracted figures named no run.** The clock figures (2.984 ns, 0.411 ns and 5,878
+sinks, 1.410 ns and 0.067 ns on ``clk_reg``) and the extracted slacks (+4.31 ns and +3.20 ns)
+were credited to "the first routed layout (route stage, maximum extraction)", with no commit or
+record. The clock report had in fact read the finish stage with the maximum parasitics of the
+views. Fix: the plan names them as figures of the first routed layout, a working build that was
+not recorded, and says that the first full pass replaces them. Run: the first full pass, whose
+figures take their place.
+
+**F4. Nothing places the port 0 read registers.** The half-cycle budget puts the read register
+within 100 um of the macro's port, but only port 1's read registers are held beside their bank, in
+the outer bands. On the first routed layout bank 0's port 0 read registers stood about 850 um away,
+behind an ``inv_4`` and an ``inv_2``, and the budget missed the extracted slack by 0.69 ns. Fix: a
+placement rule holds each port 0 read register beside its ``dout0`` pins, as the outer bands do
+for port 1. Run: the first full pass, with a check that measures the distance from each read
+register to its data pin per bank port against 100 um and fails on a bad copy, and the routed
+half-cycle slack per bank port at ss with the aging derate.
+
+**F5. The clock term of both budgets did not match the tree.** The budgets allowed a capture clock
+0.35 ns ahead of the launch clock. The clock report of the first routed layout gives the SRAM clock
+pins as the earliest sinks, bank 2's ``clk1`` at 2.574 ns against 2.984 ns latest and 2.830 ns
+median. An SRAM clock pin can therefore see its edge 0.41 ns before a register leaf, and 0.68 ns
+before it once the 0.27 ns between the early and late derates is added. The one-cycle budget's
+agreement within 0.05 ns came from errors that cancel. Fix: the plan takes 0.68 ns from the clock
+report, the required times become 10.93 ns and 10.59 ns, and the one-cycle budget now lies 0.28 ns
+below the extracted slack. Run: the clock report with arrivals by group (SRAM clock pins against
+the arbiter and read register leaves) at ss with the aging derate, on the first full pass.
+
+**F6. The one-cycle route was not the worst case.** The budget took the route from the register
+region's hub to the far end of bank 5's port 0 edge, 1,783 um. The path starts at any request,
+grant or row-select flop anywhere in the stream fetch, and port 1's ``addr1[1:0]`` lie on the far
+edge of the bank. Fix: the plan takes the longest route of each bank port, both ports, from the
+placement of a working build (commit a49698d, not recorded). The longest is bank 5's ``addr1[0]``,
+2,447 um, where the edge budget keeps 2.66 ns. Run: routed timing of the arbitration-to-address
+paths of every bank port, both ports, reported per port, on the first full pass.
+
+**F7. The spare rules did not match what the stage builds.** The plan gave 5 to 7% of the
+synthesized cell area, 11,200 to 15,700 um². The spare stage measures against the placed logic
+cells after scan stitching, and on a working build at commit f618e87 (not recorded) it planned
+1,508 spares and 99 ties, 17,213 um², 6.0% of 288,973 um².
+The plan placed the spares before the clock tree and said nothing of the cells that the tree and
+the repair add later. A trial final layout had three cells beyond 150 um, the farthest 462 um away
+at the clock root. Fix: the plan states the base that the stage measures and that the clusters
+also reach the clock pins and the channels beside the banks (commit f618e87). Run: the spare
+report on the final layout of the first full pass (``make r2-spare-report`` with ``R2_SPARE_DEF``
+set to the final DEF), and its bad-input run.
+
+**F8. The plan did not give the six-bank rotation.** Only the interface gave bank L mod 6, and
+nothing in the plan said where the map is held. Fix: the plan gives the rotation, the row maps in
+registers loaded once a line, and no modulo logic before the address or crossbar select, as the
+RTL of the sequencer, line banks and crossbar shows. Test: a bench run over at least 13 lines, so
+that the fill passes from bank 5 to bank 0 twice. The cases of ``saft_r2`` do not cover it. The
+workload has N = 12, the slope run 7 and every other case 5 or fewer, so the fill passes from bank
+5 to bank 0 at most once in any run. This test is open. Routed timing on the first full pass must
+also show that the address-select paths start at the row-select flops.
+
+**F9. The insertion budget comes in low.** The budget lies under the extracted insertion at both
+calibration points, by 0.09 ns on ``saft`` (3.26 ns against 3.35 ns) and by 0.16 ns on ``saft_r2``
+(2.83 ns against 2.984 ns), and the routed trunk nets are longer than budgeted (1,187 um and 515 um
+against 1,019 um and 439 um). The plan had called this agreement and claimed 0.6 ns of margin.
+Fix: the plan adds 0.16 ns to the budget, 2.99 ns, and gives the margin from the measured figure,
+0.52 ns. Run: the clock report at ss with the aging derate on the first full pass.
+
+**F10. The pin table did not describe the placed pins.** The register port range, x 40 to 467 um,
+overlapped ``clk_reg`` at x 45 um, and the A-scan and voxel pins were given across the whole center
+band. The counts were right. Fix: the plan gives the region that the pin script allows and the
+span and layer that the pins took on a working final layout. Run: the floorplan check's pin-edge
+step on the first full pass.
