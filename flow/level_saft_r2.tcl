@@ -9,3 +9,14 @@ set delay_tables 1
 # Outline
 # The core follows the netlist at 46% and 1.6:1 until the RTL freeze, which fixes it here as
 # frozen_core_width and frozen_core_height.
+
+# Clock tree
+# Balancing makes some macro-branch buffers clock delay buffers, which count as clock buffers,
+# so that their input nets keep the trunk rule and layers.
+set follow_delay_buffers 1
+
+# Clock trunk repair after routing
+# The trunk nets from the hub to the west crowd past the southeast corner of the table, where the
+# router narrows them again after each of the first rounds. It took seven rounds in the first
+# full pass.
+set trunk_repair_rounds 10

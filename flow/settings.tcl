@@ -16,13 +16,6 @@ set slow_libs [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
 set func_sdc constraints/saft_func.sdc
 set flow_corner slow
 
-# Level: the engine saft or its derivative saft_r2, each with a settings file of its own
-set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "saft"}]
-if {![file exists flow/level_$level.tcl]} {
-  error "settings: no level $level, flow/level_$level.tcl is missing"
-}
-source flow/level_$level.tcl
-
 # Floorplan
 # Start utilization counts the synthesized cells and the macros over the core.
 set start_utilization 0.46
@@ -156,10 +149,18 @@ set trunk_repair_rounds 5
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 
 # Find the trunk nets: every clock net that drives a clock buffer, inverter or gate
+# Balancing can turn a buffer of the macro branch into a clock delay buffer. A level that sets
+# follow_delay_buffers counts those as clock buffers, so that their input nets stay trunk nets
+# and arrivals are taken at the sinks behind them. saft leaves it unset, so that its released
+# layouts rebuild unchanged.
 proc clock_cell_input {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  expr {([regexp {__(clk)?(buf|inv)_\d+$} $master] && $pin eq "A") || ([regexp {__s?dlclkp_\d+$} $master] && $pin eq "CLK")}
+  set buffers {__(clk)?(buf|inv)_\d+$}
+  if {[info exists ::follow_delay_buffers] && $::follow_delay_buffers} {
+    set buffers {__(clk)?(buf|inv|dlybuf4s\d+)_\d+$}
+  }
+  expr {([regexp $buffers $master] && $pin eq "A") || ([regexp {__s?dlclkp_\d+$} $master] && $pin eq "CLK")}
 }
 proc trunk_nets {} {
   set block [ord::get_db_block]
@@ -271,3 +272,11 @@ proc read_stage {name} {
   read_db $::flow_dir/$name.odb
   source $::platform_dir/setRC.tcl
 }
+
+# Level: the engine saft or its derivative saft_r2, each with a settings file of its own
+# It is read last, so that a level's own value of a setting above takes the place of the common one.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "saft"}]
+if {![file exists flow/level_$level.tcl]} {
+  error "settings: no level $level, flow/level_$level.tcl is missing"
+}
+source flow/level_$level.tcl
