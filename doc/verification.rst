@@ -1425,3 +1425,243 @@ What is not covered in release 1.4
   on the synthesized and the final netlists, coverage 99.7% and 99.6%, and mutants 29 of 30 and
   17 of 20, the same figures as ``make test-bench``.
 - The tie cases run inside gate, so the bench check gives them no item of their own.
+
+Derivative saft_r2
+------------------
+
+``saft_r2`` is verified by the same testbench as ``saft``, run at aperture radius 2 on the
+derivative's sources. ``saft_r2/tb.patch`` makes the testbench follow the define
+``SAFT_RADIUS``, which ``saft_r2/design.json`` gives to both the RTL and the testbench. At radius
+2 the testbench drives 13 streams in four classes and one delay table, reads its cases from
+``tests/cases/saft_r2`` (the committed generator with ``--radius 2``), and refuses a case of the
+other radius. Its in-bench reference for an unloaded delay set sums classes 0 to 3 alone. Without
+the define it runs at radius 3 on the cases of ``saft``. ``make r2-src`` applies the patch to the
+copy in ``build/saft_r2/src``, after the patches of releases 1.1 to 1.4.
+
+Expected register values follow the interface specification, section Derivative saft_r2: W4 to
+W6 and the TABLE1 window read 0 whatever was written, and a write to them sets no flag, idle or
+busy. The cases still give W4 to W6 values, which the testbench writes and the engine must
+ignore, and the testbench fills the TABLE1 window with words unlike those of TABLE0, so that a
+write that lands anywhere shows.
+
+Runs at radius 2
+~~~~~~~~~~~~~~~~
+
+The signoff command takes twelve runs at most. The list of release 1.4 is kept where the radius
+does not matter, r1_position and r2_jump share one run, and the new run empty takes the free place.
+HELD runs inside small and the STALL trials inside regs, as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - What it checks
+     - Covers
+   * - workload
+     - STEP = 1.0 with water-path tables, N = 12, both streams never stalled. Every word, and the
+       largest line time printed as ``FIGURE line_cycles``, at most 2,400.
+     - throughput guarantee
+   * - slope125
+     - Every class time rises 1.25 samples per depth, N = 7, with its ``FIGURE line_cycles`` at
+       most 2,400. Then the volume again with ``vox_ready`` low from START: the engine must take
+       exactly lines 0 to 5 (3,072 words) and hold ``ain_ready`` low for two line times, and the
+       whole volume is checked once ``vox_ready`` rises.
+     - throughput guarantee, line order at radius 2
+   * - backpressure
+     - Random ``ain_valid`` and ``vox_ready`` stalls in changing proportions, N = 3.
+     - order under back-pressure
+   * - small
+     - Volumes of N = 1 to 5 back to back, so that rows outside the volume read zero at both
+       ends, then decreasing class times with HELD set again after a clear.
+     - line and volume edges, HELD
+   * - regs
+     - Reset values and field masks (W4 to W6 read 0), unlisted addresses, TABLE0 read-back with
+       the TABLE1 window reading 0, START and ABORT while idle, N = 0, the flags, busy writes
+       dropped with DROPPED, ABORT with a full output buffer and at four points with both streams
+       flowing, each followed by a clean volume, and the STALL trials of release 1.3.
+     - register map, busy writes, ABORT, STALL
+   * - stale_words
+     - The r2_jump volumes (forward jumps in each class, STEP = 255.996 and 20.0, a delay set that
+       was never loaded, every row in use), then the r1_position volumes (T0 = 0, a record that
+       ends exactly at depth 63, STEP = 0, waiting requests passed by the head).
+     - R1, R2 at radius 2
+   * - r3_outstall
+     - ``vox_ready`` low at every word of a column, then a sink that waits for ``vox_valid``.
+     - R3, ``vox_valid`` never waits
+   * - reset_core
+     - The core reset alone in mid-traffic at six phases, in each cycle around a TABLE0 write,
+       and around writes of W2.
+     - resets at radius 2
+   * - reset_reg
+     - The port reset alone in each cycle of a transfer while the engine runs, then across writes
+       to TABLE0 and to the TABLE1 window, which must read 0 afterwards.
+     - resets at radius 2
+   * - reset_both
+     - Both resets from a random start state and together in mid-volume.
+     - resets at radius 2
+   * - gate
+     - The peak over the depth gate, a busy GATE write dropped, the reset value after a core
+       reset, then ``peak_ties``, ``peak_tie_edges`` and ``peak_tie_full_scale``: ties at START,
+       inside the gate and at END, of either sign and of -32768, each won by the larger depth.
+     - GATE, peak tie rule of release 1.4
+   * - empty
+     - The TABLE1 window and W4 to W6 written while idle and while busy, with STATUS, TABLE0 and
+       those addresses read after each, and a busy write to W3 that must set DROPPED. Then the W4
+       probe (the run probe).
+     - D3, D1
+
+D1 and D3 tests
+~~~~~~~~~~~~~~~
+
+The run empty writes all 256 words of the TABLE1 window and W4 to W6 while idle, and every fifth
+word of the window and W4 to W6 while busy. STATUS must then read 0 idle and BUSY alone while
+busy, the window and W4 to W6 must read 0, and TABLE0 and the configuration must be unchanged.
+A busy write to W3 right after must set DROPPED, so that a run in which no busy write reaches
+the register file cannot pass.
+
+The run probe follows the interface specification, section Telling the parts apart. After a core
+reset it writes 0 to W4 and reads 0 back, then writes 0x5A and reads W4 with STATUS.BUSY at 0. It
+then writes the weights in use, starts a volume, and writes 0x5A to W4 while busy. At radius 2
+both reads give 0 and no flag is set. At radius 3 the idle probe reads 0x5A, and the busy probe
+reads the weight in use and sets DROPPED. ``make test-probe-r3`` runs it on the derivative's
+sources without the define (release 1.4 at radius 3) in the four-state simulator:
+
+.. code-block:: text
+
+   [72787.3 ns] probe: at radius 3 W4 reads 5a after the idle probe and 02 after the busy one, so the idle probe finds saft
+   test-probe-r3: the probe passed at radius 3
+
+Two faulty copies must fail in the four-state simulator. ``make test-probe-r3-bad`` runs the
+probe at radius 3 on a register file whose W4 to W6 read 0, as a ``saft`` that looks like
+``saft_r2``. ``make test-empty-r2-bad`` runs empty at radius 2 on a register file in which a busy
+write to the TABLE1 window sets DROPPED, the fault of D3:
+
+.. code-block:: text
+
+   ERROR at 3027.3 ns, core cycle 248: W4 probed with 5a while idle reads 00000000 at radius 3
+   the testbench failed the copy whose W4 reads 0 at radius 3, as it must
+   ERROR at 319347.3 ns, core cycle 26176: after writes to the TABLE1 window while busy: STATUS reads 00000005, expected 00000001
+   the testbench failed the copy whose busy writes to the TABLE1 window set DROPPED, as it must
+
+Results at radius 2
+~~~~~~~~~~~~~~~~~~~
+
+These figures come from ``signoff run signoff/saft_r2.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_r2`` on the sources of commit
+77880b5, with layout jobs running beside it (11 min).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - design, bench
+     - 14 of 14 and 16 of 16, every run passes. 18.8 s of simulation for the twelve runs.
+   * - ``FIGURE line_cycles``
+     - 2,059 cycles in workload (the recorded ``bench_line_cycles``) and 2,058 in slope125,
+       against 2,400
+   * - line order
+     - 3,072 A-scan words taken with ``vox_ready`` low from START (lines 0 to 5)
+   * - coverage
+     - 99.7% of lines (756 of 758) and 99.6% of branches (281 of 282), against 90%
+   * - mutants
+     - 28 of 30 over all modules (one more proved equivalent and replaced) and 15 of 20 in control
+       logic (pass, bars 26 and 14)
+
+The line and branch not reached are the ``else if (advance)`` of the record buffer in the stream
+fetch, as at radius 3. Every survivor lies in the stream fetch or the sequencer and changes only
+when a word is fetched, not which word leaves the voxel port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor
+     - Reason
+   * - 19, bit 2 of the need word stuck at 0 in the staleness of slot 3 of stream 4
+     - The slot is freed a position later, when its tag falls behind, so the stream waits with
+       three slots.
+   * - 26 and 99, the withdrawal of a waiting request in streams 4 and 2
+     - A stale request that is not withdrawn is granted and its word dropped on arrival. Slot 2
+       of stream 2 would be freed wrongly on a withdrawal in that stream, which no run brought
+       about.
+   * - 92, ``target_allowed`` stuck at 0 in stream 9
+     - The catch-up request waits one cycle.
+   * - 97, the end-of-line check of the head copy of row 3
+     - The copy runs on past position 31 until the next line start resets it, with requests that
+       are never used.
+   * - 103, ``state == LINE_WAIT`` stuck at 1 in the map load
+     - The maps also load outside the line wait, but only while no line runs, and each line
+       still starts with the maps loaded in its own line wait.
+   * - 107, the clear of the request flop in a row 2 arbiter
+     - After a clear the head is inactive, so the request turns stale and is withdrawn a cycle
+       later.
+
+The four aborts with both streams flowing were added to regs as a test for 107, which still
+survives. To catch these survivors a run would have to check when each word is fetched, which the
+specification does not state.
+
+The full draw takes about eleven minutes, so ``make test`` draws from the logic that the radius
+changes most instead. ``signoff/saft_r2_mutants.toml`` includes ``signoff/saft_r2.toml`` and keeps
+every module but the register file, the sequencer, the line banks, the output unit and the top
+as written, in the way of the focused draws of ``saft``. You run it with ``make test-bench-r2``,
+and the full draw with ``make test-bench-r2-full``. The focused draw caught 27 of 30 over all
+modules and 18 of 20 in control logic (pass), with one more of each proved equivalent. Its
+survivors change nothing that the specification states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor
+     - Reason
+   * - 12 and 28, ``!fill_write[bank]`` stuck at 1 where banks 0 and 1 note a read
+     - The filling bank never serves a row (section Accesses that meet), and an assertion in the
+       line banks holds that.
+   * - 22, bit 6 of ``out_line + r`` stuck at 0 where a row turns valid
+     - It differs only from output line 60 on, and the runs have at most 12 lines.
+   * - 97, ``state == LINE_WAIT`` stuck at 1 in the map load
+     - Survivor 103 of the full draw.
+   * - 100, ``state != IDLE`` stuck at 1 in the ABORT of the sequencer
+     - ABORT while idle then clears a sequencer that holds nothing, which shows at no port.
+
+The make targets of this section are part of ``make test``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Target
+     - Result
+     - Time
+   * - ``make test-bench-r2``
+     - design 14 of 14, bench 16 of 16, coverage 99.7% and 99.6%, mutants 27 of 30 and 18 of 20
+       (pass)
+     - 4.8 min
+   * - ``make test-probe-r3``
+     - the probe passes at radius 3
+     - 2 s
+   * - ``make test-probe-r3-bad``
+     - the bench fails the copy, as it must
+     - 2 s
+   * - ``make test-empty-r2-bad``
+     - the bench fails the copy, as it must
+     - 4 s
+
+What is not covered at radius 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The gate-level check and the layout checks were not run, since the derivative has no final
+  netlist yet.
+- The line order is checked with ``vox_ready`` low from START only. The cycle at which line L
+  starts to fill against output line L - 4 is not measured.
+- The throughput guarantee is measured at slopes of 1.0 and 1.25 alone.
+- At radius 3 the derivative's sources run only the probe. The rest of the release 1.4 bench runs
+  on the release 1.4 sources (``make test-bench``), and ``make r2-same-at-radius-3`` checks the
+  derivative's sources at radius 3 against the release 1.4 netlist.
+- The four-state simulator runs the probe and the faulty copies. The twelve runs were not run in
+  it.
+- ``make test`` was not run whole after these targets joined it. They add about five minutes at
+  4 threads.
