@@ -1648,7 +1648,7 @@ The make targets of this section are part of ``make test``:
      - 2 s
    * - ``make test-empty-r2-bad``
      - the bench fails the copy, as it must
-     - 4 s
+     - 2 s
 
 What is not covered at radius 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
