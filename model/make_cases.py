@@ -248,13 +248,15 @@ def saturated(output):
 
 
 def workload(radius=model.RADIUS):
-    case = Case("workload", 1, "water path, STEP 1.0, N 12", radius=radius)
+    # Run 16 lines at radius 2, so that the fill passes from bank 5 to bank 0 twice (13 at least)
+    lines = 12 if radius == model.RADIUS else 16
+    case = Case("workload", 1, f"water path, STEP 1.0, N {lines}", radius=radius)
     t0, step = int(GATE_LEAD_SAMPLES * ONE), ONE
     put_set(case.tables, 0, water_path_delays(t0, step, radius=radius), case.rng)
     reflectors = [(8.3, 4.0, 1.5, 70.0), (20.0, 7.5, 3.0, 60.0), (26.4, 2.2, 4.2, 80.0),
                   (13.0, 9.0, 0.8, 50.0), (4.0, 10.6, 3.6, 65.0)]
-    words = echo_volume(case.rng, 12, reflectors)
-    config = model.Config(12, t0, step, 5, 0, apodization(radius))
+    words = echo_volume(case.rng, lines, reflectors)
+    config = model.Config(lines, t0, step, 5, 0, apodization(radius))
     output = case.volume(config, words)
     print(f"  workload: {saturated(output)} saturated voxels")
     return case.write()
