@@ -613,7 +613,7 @@ reports. That layout is a working build of the flow of commit 65a81b9 and was no
    * - F8
      - low
      - ordinary operation (bank rotation)
-     - plan, bench run open
+     - plan, bench run workload
    * - F9
      - low
      - budgets (insertion bias)
@@ -704,10 +704,11 @@ set to the final DEF), and its bad-input run.
 nothing in the plan said where the map is held. Fix: the plan gives the rotation, the row maps in
 registers loaded once a line, and no modulo logic before the address or crossbar select, as the
 RTL of the sequencer, line banks and crossbar shows. Test: a bench run over at least 13 lines, so
-that the fill passes from bank 5 to bank 0 twice. The cases of ``saft_r2`` do not cover it. The
-workload has N = 12, the slope run 7 and every other case 5 or fewer, so the fill passes from bank
-5 to bank 0 at most once in any run. This test is open. Routed timing on the first full pass must
-also show that the address-select paths start at the row-select flops.
+that the fill passes from bank 5 to bank 0 twice. The run workload at radius 2 now takes N = 16,
+so lines 6 and 12 both fill bank 0, and every word of the 16 output lines is checked against the
+model. It passed in ``signoff run signoff/saft_r2.toml --only lock,design,bench,coverage`` on the
+sources of commit f558708, with ``FIGURE line_cycles`` at 2,059. Routed timing on the first full
+pass must also show that the address-select paths start at the row-select flops.
 
 **F9. The insertion budget comes in low.** The budget lies under the extracted insertion at both
 calibration points, by 0.09 ns on ``saft`` (3.26 ns against 3.35 ns) and by 0.16 ns on ``saft_r2``
