@@ -1459,9 +1459,10 @@ HELD runs inside small and the STALL trials inside regs, as in release 1.4.
      - What it checks
      - Covers
    * - workload
-     - STEP = 1.0 with water-path tables, N = 12, both streams never stalled. Every word, and the
-       largest line time printed as ``FIGURE line_cycles``, at most 2,400.
-     - throughput guarantee
+     - STEP = 1.0 with water-path tables, N = 16, both streams never stalled. Every word, and the
+       largest line time printed as ``FIGURE line_cycles``, at most 2,400. The fill passes from
+       bank 5 to bank 0 twice (lines 6 and 12), which takes 13 lines at least.
+     - throughput guarantee, bank rotation (F8)
    * - slope125
      - Every class time rises 1.25 samples per depth, N = 7, with its ``FIGURE line_cycles`` at
        most 2,400. Then the volume again with ``vox_ready`` low from START: the engine must take
@@ -1547,9 +1548,11 @@ write to the TABLE1 window sets DROPPED, the fault of D3:
 Results at radius 2
 ~~~~~~~~~~~~~~~~~~~
 
-These figures come from ``signoff run signoff/saft_r2.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_r2`` on the sources of commit
-77880b5, with layout jobs running beside it (11 min).
+These figures come from ``signoff run signoff/saft_r2.toml --only lock,design,bench,coverage -j 4
+--out build/signoff/lines13_r2`` on the sources of commit f558708, whose workload takes 16 lines
+(2.3 min). The full mutant draw comes from the same command with ``mutants`` added, run on the
+sources of commit 77880b5, whose workload took 12 lines, with layout jobs running beside it
+(11 min). It was not run again on the 16-line workload.
 
 .. list-table::
    :header-rows: 1
@@ -1558,7 +1561,8 @@ lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_r2`` on the so
    * - Check
      - Result
    * - design, bench
-     - 14 of 14 and 16 of 16, every run passes. 18.8 s of simulation for the twelve runs.
+     - 14 of 14 and 16 of 16, every run passes. 16.4 s of simulation for the twelve runs, of
+       which the workload takes 1.3 s (18.8 s with the 12-line workload on 77880b5).
    * - ``FIGURE line_cycles``
      - 2,059 cycles in workload (the recorded ``bench_line_cycles``) and 2,058 in slope125,
        against 2,400
@@ -1566,7 +1570,7 @@ lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_r2`` on the so
      - 3,072 A-scan words taken with ``vox_ready`` low from START (lines 0 to 5)
    * - coverage
      - 99.7% of lines (756 of 758) and 99.6% of branches (281 of 282), against 90%
-   * - mutants
+   * - mutants (77880b5)
      - 28 of 30 over all modules (one more proved equivalent and replaced) and 15 of 20 in control
        logic (pass, bars 26 and 14)
 
@@ -1608,8 +1612,10 @@ changes most instead. ``signoff/saft_r2_mutants.toml`` includes ``signoff/saft_r
 every module but the register file, the sequencer, the line banks, the output unit and the top
 as written, in the way of the focused draws of ``saft``. You run it with ``make test-bench-r2``,
 and the full draw with ``make test-bench-r2-full``. The focused draw caught 27 of 30 over all
-modules and 18 of 20 in control logic (pass), with one more of each proved equivalent. Its
-survivors change nothing that the specification states:
+modules and 18 of 20 in control logic (pass), with one more of each proved equivalent. It gave the
+same figures and survivors on the 16-line workload (``signoff run signoff/saft_r2_mutants.toml
+--only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lines13_r2_mutants`` on the
+sources of commit f558708, 4.7 min). Its survivors change nothing that the specification states:
 
 .. list-table::
    :header-rows: 1
@@ -1621,7 +1627,7 @@ survivors change nothing that the specification states:
      - The filling bank never serves a row (section Accesses that meet), and an assertion in the
        line banks holds that.
    * - 22, bit 6 of ``out_line + r`` stuck at 0 where a row turns valid
-     - It differs only from output line 60 on, and the runs have at most 12 lines.
+     - It differs only from output line 60 on, and the runs have at most 16 lines.
    * - 97, ``state == LINE_WAIT`` stuck at 1 in the map load
      - Survivor 103 of the full draw.
    * - 100, ``state != IDLE`` stuck at 1 in the ABORT of the sequencer
