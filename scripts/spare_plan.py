@@ -145,6 +145,33 @@ def channels(cells, rows, step):
     return points
 
 
+def center_band(cells, rows, step):
+    """Points on a grid of step over the band between the bank rows, outside the macros, where
+    repair adds buffers on the long wires to the banks after the spare stage."""
+    core_x0 = min(x for x, _, _, _ in rows)
+    core_x1 = max(x + count * width for x, _, count, width in rows)
+    macros = []
+    for name, master, x, y in cells:
+        if 'sram' in master and master in SIZES:
+            width, height = SIZES[master]
+            macros.append((x, y, x + width, y + height))
+    rows_y = sorted({y for _, y, _, _ in macros})
+    if len(rows_y) < 2:
+        return []
+    south_top = max(y1 for _, y0, _, y1 in macros if y0 == rows_y[0])
+    north_bottom = min(y0 for _, y0, _, _ in macros if y0 == rows_y[-1])
+    points = []
+    y = south_top
+    while y <= north_bottom:
+        x = core_x0
+        while x <= core_x1:
+            if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in macros):
+                points.append((x, y))
+            x += step
+        y += step
+    return points
+
+
 def free_room(cells, rows, blockages, sizes):
     """Free row length in each bin, in microns, with blockages and placed cells taken out."""
     taken = {}
@@ -241,11 +268,13 @@ def plan(args):
     logic = [(x + SIZES[master][0] / 2, y + SIZES[master][1] / 2) for name, master, x, y in cells if is_logic(master)]
     log(f'{len(logic)} logic cells in {args.def_path}')
 
-    # Cover the clock pins and the channels beside the banks too, where later stages add cells
+    # Cover the clock pins, the channels beside the banks and the center band too, where later
+    # stages add cells
     roots = clock_pins(args.def_path)
-    later = [(x, y) for _, x, y in roots] + channels(cells, rows, args.pitch / 4)
-    log(f'{len(later)} more points to reach: clock pins {", ".join(name for name, _, _ in roots)} '
-        f'and the channels beside the banks')
+    later = [(x, y) for _, x, y in roots] + channels(cells, rows, args.pitch / 4) + \
+        center_band(cells, rows, args.pitch / 4)
+    log(f'{len(later)} more points to reach: clock pins {", ".join(name for name, _, _ in roots)}, '
+        f'the channels beside the banks and the band between the bank rows')
     free = free_room(cells, rows, blockages, SIZES)
     widths = cluster_widths()
     reach = args.reach - args.spread
