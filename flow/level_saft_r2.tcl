@@ -6,9 +6,10 @@ set top saft_r2
 set line_banks 6
 set delay_tables 1
 
-# Outline
-# The core follows the netlist at 46% and 1.6:1 until the RTL freeze, which fixes it here as
-# frozen_core_width and frozen_core_height.
+# Keep the outline of RTL freeze
+# The core was sized from the frozen netlist at 46% and 1.6:1, and later netlists keep it.
+set frozen_core_width 2716.76
+set frozen_core_height 1697.28
 
 # Clock tree
 # Balancing makes some macro-branch buffers clock delay buffers, which count as clock buffers,
