@@ -42,3 +42,5 @@ r14_layout,b68d1c5,signoff,0.252,0.00,0.0857,,0,616205,"working build of the 1.4
 r14_record,0fa1f88,signoff,0.252,0.00,0.0857,,,616205,"same build; signoff --only of the bench and figure checks with --record, 15 passed, 14 figures written under saft; gatesim, coverage, mutants and rtl then passed in a run of their own (bench 16 of 16, gatesim 24 of 24)"
 release_1_4,d35336c,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an empty build; make signoff SIGNOFF PASS (31 passed, frozen judged against the 1.3 layout with base layers kept, record 16 of 16) with every own check passing, metal-check included, then signoff --release SIGNOFF PASS on the same build, then make signoff RELEASE=1.3 SIGNOFF PASS (31 passed, record 16 of 16) and RELEASE=1.0 SIGNOFF PASS (30 passed, record 16 of 16); see release_1_4.rst"
 trial_synthesis_r2,5d18e95,synthesis,,,,,,224031,"make r2-synth: 19789 cells and 7 SRAMs, 5951 registers, 219 clock gates; stream fetch 54% of the cell area; layout estimate met by 0.04 ns; see trial_synthesis_r2.rst"
+r2_first_pass,8e36bc4,signoff,0.555,0.00,0.0911,,0,329781,"saft_r2 first full pass, whole signoff run: SIGNOFF FAIL, 28 passed, gatesim (bench run empty at a random power-up state) and record failed; placed setup +0.26 ns at ss; spare report on the final layout failed (one cell at 159.9 um); see first_pass_r2.rst"
+r2_second_pass,7ab775b,signoff,0.577,0.00,0.0769,,0,331897,"saft_r2 with the bench fix, 112 spare clusters and the frozen outline (die 2751.72 x 1719.04 um); whole signoff run with --record: SIGNOFF PASS, 29 passed; every own check and the spare report pass; see first_pass_r2.rst"

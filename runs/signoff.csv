@@ -69,3 +69,17 @@ saft_1_3,setup_slack_ns,0.250969
 saft_1_3,synth_cells,39042
 saft_1_3,timed_endpoints,47834
 saft_1_3,wire_length_um,4.03825e+06
+saft_r2,bench_line_cycles,2059
+saft_r2,cell_area_um2,331897
+saft_r2,core_area_um2,4.6111e+06
+saft_r2,die_area_um2,4.73032e+06
+saft_r2,excepted_endpoints,908
+saft_r2,exceptions,28
+saft_r2,hold_slack_ns,0.076924
+saft_r2,max_delays_ns,12.2
+saft_r2,period_ns,12.2
+saft_r2,power_mw,103.645
+saft_r2,setup_slack_ns,0.577251
+saft_r2,synth_cells,19789
+saft_r2,timed_endpoints,26388
+saft_r2,wire_length_um,2.14695e+06
