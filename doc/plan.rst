@@ -1473,9 +1473,9 @@ Floorplan
 ~~~~~~~~~
 
 The floorplan is derived as for ``saft``, by the same scripts, from the cell area and the macros
-of the netlist. The figures below are those of the trial synthesis. The outline follows the
-netlist until the RTL freeze of ``saft_r2`` fixes it in ``flow/level_saft_r2.tcl``, and the
-floorplan stage of the first layout of ``saft_r2`` gave exactly these figures.
+of the netlist. The netlist of the trial synthesis is the one frozen at the RTL freeze (section RTL
+freeze below), so the outline below is frozen. ``flow/level_saft_r2.tcl`` keeps it for every later
+netlist, and the layout of run ``r2_second_pass`` was built on it.
 
 .. list-table::
    :header-rows: 1
@@ -1484,7 +1484,7 @@ floorplan stage of the first layout of ``saft_r2`` gave exactly these figures.
      - Value
    * - Macro area, 6 x 683.10 x 416.54 um + 479.78 x 397.50 um
      - 1,897,943 um²
-   * - Cell area, trial synthesis
+   * - Cell area, frozen netlist
      - 224,031 um²
    * - Core area, (cells + macros) / 0.46
      - 4,612,988 um²
@@ -1544,8 +1544,8 @@ the one-cycle path.
 Pins are placed by the pin script, found by name, on the same edges as in ``saft``. The script
 gives each group a segment of its edge, and the pin placer puts each pin within it nearest its
 logic. After stitching, the scan ports move along the south edge below the ends of their chains.
-The last column gives the span and layer that the pins took on a working final layout of
-``saft_r2`` (commit a49698d, not recorded).
+The last column gives the span and layer that the pins took on the final layout of run
+``r2_second_pass``.
 
 .. list-table::
    :header-rows: 1
@@ -1589,12 +1589,17 @@ inverter trunk runs from the pin to the middle of the register region, an invert
 to that region reaches 64 taps, and a macro branch gives each group of SRAM clock pins and outer
 band registers a wire of its own from a ``clkbuf_16`` beside the hub. Both are balanced by cell
 size to one target, on met3 and met4 at double width and spacing, with one leaf level. The region
-and the groups are found from the placement. On the first placement of ``saft_r2`` the tree stage
-found a register region of 1,157 x 599 um (x 630 to 1,787, y 561 to 1,160), a hub at (1,208, 861),
-a trunk of 2,038 um in two inverters and nine macro groups. The table stands inside that region,
-and the tree stage moved seven points of the tree off it, by up to 207 um, so the arms that were
-built differ from those of the budget below (design review, F1). The first full pass derives the
-region without the macros.
+and the groups are found from the placement. On the layout of run ``r2_second_pass`` the tree
+stage found a register region of 1,157 x 599 um (x 630 to 1,787, y 561 to 1,160), a hub at
+(1,208, 861), a trunk of 2,038 um in two inverters and nine macro groups.
+
+The table stands inside the register region, and the tree is kept as built. As in ``saft``, the
+tree stage moves a point that lands on a macro to the macro's edge and balances by cell size after
+the moves. On run ``r2_second_pass`` it moved seven points off the table, by up to 207 um, and four
+off banks 0 and 3, so the arms that were built differ from those of the budget below (design
+review, F1). A register region fitted east of the table was tried and dropped, because it cost
+0.064 ns of setup and made the trunk repair worse. The measured skew and SRAM input hold below
+cover the moves.
 
 The farthest sinks are the port 1 read registers of bank 5 in the north outer band, about 4.4 mm
 Manhattan from the pin against 5.1 mm in ``saft``. The trunk shrinks less, to 2,038 um against
@@ -1655,46 +1660,55 @@ The macro branch to bank 5's outer band runs from ``T1`` through the macro trunk
 (1,019 um to nine ``M0``), ``M0`` (``clkbuf_16``, 1,145 um), an inverter halfway (``clkinv_16``,
 1,145 um) and the group inverter (``clkinv_8``, 300 um to 7 leaves) to a ``clkbuf_4`` leaf at the
 SRAM clock pin, and reaches it at 2.86 ns before balancing. The two branches therefore start
-within 0.03 ns of each other, but balancing them to one target took delay cells on the first routed
-layout (working build, not recorded). The table's group is driven by a ``clkdlybuf4s50_1`` of about
+within 0.03 ns of each other, but balancing them to one target takes delay cells. On the final
+layout of run ``r2_second_pass`` the table's group is driven by a ``clkdlybuf4s50_1`` of about
 1.05 ns at ss, and 50 ``clkdlybuf4s15_1`` and ``clkdlybuf4s25_1`` stand among the leaves.
 
 The budget lies under the extracted insertion at both points where it can be compared, by 0.09 ns
-on ``saft`` (3.26 ns against 3.35 ns, run ``signoff_record``) and by 0.16 ns on ``saft_r2`` (2.83 ns
-against 2.984 ns, first routed layout). It is therefore taken with 0.16 ns added, 2.99 ns, which
-keeps 0.51 ns of the 3.5 ns limit.
+on ``saft`` (3.26 ns against 3.35 ns, run ``signoff_record``) and by 0.21 ns on ``saft_r2`` (2.83 ns
+against 3.040 ns, run ``r2_second_pass``). It is therefore taken with 0.21 ns added, 3.04 ns, which
+keeps 0.46 ns of the 3.5 ns limit.
 
-The project's clock report at ss with the aging derate, on the finish stage of the first routed
-layout with its maximum extraction (working build, not recorded; the first full pass replaces these
-figures), gives the following.
+The project's clock report (``make r2-checks`` on the final layout of run ``r2_second_pass``, with
+its extraction at each corner and the aging derate at ss) gives the following over 5,878 sinks of
+``clk_core``, the 14 SRAM clock pins included, and 87 of ``clk_reg``. The earliest ``clk_core``
+sink is bank 2's ``clk1`` at every corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Sinks
+   * - Clock and corner
      - Latest
      - Earliest
      - Median
      - Skew
-   * - ``clk_core``
-     - 5,878, SRAM clock pins included
-     - 2.984 ns
-     - 2.574 ns, bank 2's ``clk1``
-     - 2.830 ns
-     - 0.411 ns
-   * - ``clk_reg``
-     -
-     - 1.410 ns
-     -
-     -
-     - 0.067 ns
+   * - ``clk_core``, ss
+     - 3.040 ns
+     - 2.570 ns
+     - 2.841 ns
+     - 0.470 ns
+   * - ``clk_core``, tt
+     - 1.644 ns
+     - 1.402 ns
+     - 1.545 ns
+     - 0.242 ns
+   * - ``clk_core``, ff
+     - 1.113 ns
+     - 0.952 ns
+     - 1.049 ns
+     - 0.161 ns
+   * - ``clk_reg``, ss
+     - 1.586 ns
+     - 1.541 ns
+     - 1.563 ns
+     - 0.045 ns
 
-The measured insertion keeps 0.52 ns of the limit. The routed trunk nets are longer than budgeted,
-1,187 um for the net that ``T2`` drives and 515 um for a hub inverter's net, against 1,019 um and
-439 um. The SRAM clock pins are the earliest sinks, which the budgets below take into account. The
-first full pass gives these figures on the final layout, at every corner, with hold at the SRAM
-inputs at ss and ff (design review, D2).
+The insertion keeps 0.46 ns of the 3.5 ns limit and the skew 0.13 ns of the 0.6 ns limit. Hold at
+the SRAM inputs, on the same layout, is +0.363 ns at ss and +0.133 ns at ff, both at the table's
+``din0[13]`` (design review, D2). The routed trunk nets are longer than budgeted, 1,194 um for the
+longer net that a ``T2`` drives and 537 um for a hub inverter's net, against 1,019 um and 439 um.
+The trunk report gives 125 trunk nets, none off the rule. The SRAM clock pins are the earliest
+sinks, which the budgets below take into account.
 
 Power plan
 ~~~~~~~~~~
@@ -1727,8 +1741,11 @@ which carry the logic and the table, 34 mW, as if all the logic stood there.
      - 32.3 mV
 
 The worst strap keeps 22 mV of the 54 mV limit for met4, the vias and the rails, so the pitch of
-150 um stays. The estimate rests on ``saft``'s measured power per cell, and the sign-off drop
-check of the first full pass, with the activity of ``saft_r2``'s own workload run, replaces it.
+150 um stays. The estimate rests on ``saft``'s measured power per cell. The sign-off drop check of
+run ``r2_second_pass``, with the activity of ``saft_r2``'s own workload run, gives 1.23% of the
+supply, 22.1 mV on VDD at bank 4 and 19.0 mV on VSS, under the 25.7 mV estimated for one strap
+alone. The same run gives 103.6 mW at tt in the workload, 72.5 mW of it in the SRAMs, whose
+figure rests on their typical-only view and is an estimate.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1742,8 +1759,9 @@ drew. The plan is held to three rules, which the spare report measures on the la
   in a straight line. ``saft``'s release 1.2 left 500 cells of the outer bands beyond that, up to
   361 um away. Clusters are planned to reach 135 um from their targets, because the legalized
   cells of a cluster spread around it. The rule covers the cells that the clock tree and the
-  repair stages add after the spare stage, so clusters are also planned at the clock pins and in
-  the channels beside the banks, where those cells go.
+  repair stages add after the spare stage, so clusters are also planned at the clock pins, in
+  the channels beside the banks and over the center band between the bank rows, where repair
+  puts buffers on the long wires to the banks.
 * Within 150 um of the output unit and of the register file the spares hold, type by type, at
   least twice what the metal-only ECO of ``saft`` drew there: release 1.4 took 11 ``nor2_4``,
   6 ``nand2_2`` and 3 ``inv_2`` next to the peak registers and left ``c09_02`` and ``c09_03``
@@ -1757,11 +1775,68 @@ drew. The plan is held to three rules, which the spare report measures on the la
 The die is sparse, so coverage needs more clusters for less logic than in ``saft``, which is why
 most clusters are lean. The spare stage places them by these rules on the placement, and its
 report gives the largest distance from a logic cell to a cluster and the spares by type near the
-output unit and the register file beside the ECOs' draws. On a working build at commit f618e87
-(not recorded; the first full pass replaces these figures) the stage planned 99 clusters, 13 of
-them rich, with 1,508 spares and 99 ties, 17,213 um² or 6.0% of 288,973 um² of placed logic, and
-every logic cell lay within 137.1 um of a cluster's target. The report on the final layout,
-after the clock tree and repair, is part of the first full pass (design review, F7).
+output unit and the register file beside the ECOs' draws. You can run it on any DEF of the level
+with ``make r2-spare-report-check R2_SPARE_DEF=<def>``. On the final layout of run
+``r2_second_pass``, after the clock tree and repair, it gives the following (design review, F7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final layout, run ``r2_second_pass``
+   * - Clusters
+     - 112, 14 rich and 98 lean
+   * - Spares, ties included
+     - 1,806, of which 112 ties
+   * - Spare area
+     - 19,339 um², 6.20% of 311,968 um² of the other logic cells
+   * - Largest distance from a logic cell to a cluster
+     - 141.6 um, 128.5 um in the outer bands
+   * - Logic cells beyond 150 um
+     - 0 of 25,640
+
+Near the two units the spares hold, type by type, at least twice what ``saft``'s metal-only
+changes drew there. The report counts the spares of clusters within 150 um of at least 20 cells
+of the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - NAND2
+     - NOR2
+     - Inverter
+     - ``buf_8``
+     - Scan flop
+     - Clock gate
+   * - Output unit (676 cells)
+     - 30
+     - 30
+     - 24
+     - 12
+     - 12
+     - 6
+   * - Drawn there by release 1.4
+     - 6
+     - 11
+     - 3
+     - 0
+     - 0
+     - 0
+   * - Register file (296 cells)
+     - 38
+     - 38
+     - 32
+     - 16
+     - 16
+     - 8
+   * - Drawn there by release 1.3
+     - 15
+     - 7
+     - 4
+     - 6
+     - 1
+     - 0
 
 Budgets that follow the edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1810,19 +1885,21 @@ the clock, the stages of section Clock plan at 0.20 fF per um.
 
 The budgets below are at ss with the 1.092 late derate on cells, 1.852 on the SRAM arcs and 1.05
 on wire resistance, at 0.21 fF and 0.157 ohm per um of wire. They start at the launching clock
-pin, so the required time counts the capture clock relative to it. The clock report of the first
-routed layout (section Clock plan) gives the SRAM clock pins as the earliest sinks, 2.574 ns
-against 2.984 ns for the latest register. A capture pin may therefore see its clock up to 0.41 ns
-before the launch pin, and 0.68 ns once the 0.27 ns of derate on the 2.1 ns of tree below the common
-trunk (0.95 early against 1.092 late) is added. Both budgets take 0.68 ns. SRAM timing rests on the
+pin, so the required time counts the capture clock relative to it. The clock report of run
+``r2_second_pass`` (section Clock plan) gives the SRAM clock pins as the earliest sinks, 2.570 ns
+against 3.040 ns for the latest register. A capture pin may therefore see its clock up to 0.47 ns
+before the launch pin, and 0.74 ns once the 0.27 ns of derate on the 2.1 ns of tree below the common
+trunk (0.95 early against 1.092 late) is added. Both budgets take 0.74 ns. SRAM timing rests on the
 typical-only view, so these figures are estimates.
 
 The one-cycle path from a stream's request flop, an arbiter's grant flop or a row-select flop to
 an SRAM address pin takes the latest path of the trial synthesis, after the scan swap, and the
 longest route of any bank port. A port's route is the Manhattan distance from the farthest of
 those flops to the farthest of its address pins, which the bank gaps allow. The routes below are
-taken from the placement of a working build (commit a49698d, not recorded; the first full pass
-replaces these figures), where those flops lie within x 1,077 to 1,490 and y 615 to 854 um.
+taken from the placement of a working build (commit a49698d, not recorded), where those flops lie
+within x 1,077 to 1,490 and y 615 to 854 um. The last two columns give the worst extracted slack
+to each port's address pins at ss with the aging derate, from the setup slacks of the func mode in
+run ``r2_second_pass``.
 
 .. list-table::
    :header-rows: 1
@@ -1830,29 +1907,43 @@ replaces these figures), where those flops lie within x 1,077 to 1,490 and y 615
    * - Bank
      - Port 0 route
      - Port 1 route
+     - Port 0 slack
+     - Port 1 slack
    * - 0
      - 1,421 um
      - 1,060 um
+     - +5.10 ns
+     - +6.42 ns
    * - 1
      - 665 um
      - 1,478 um
+     - +5.53 ns
+     - +5.82 ns
    * - 2
      - 1,287 um
      - 2,116 um
+     - +5.59 ns
+     - +5.50 ns
    * - 3
      - 1,726 um
      - 1,366 um
+     - +4.68 ns
+     - +6.13 ns
    * - 4
      - 971 um
      - 1,748 um
+     - +5.51 ns
+     - +5.66 ns
    * - 5
      - 1,617 um
      - 2,447 um
+     - +4.26 ns
+     - +4.80 ns
 
 Port 1 gives the longest routes east of the first column, because ``addr1[1:0]`` sit on the far
 edge. The repair stage breaks a route into 250 um pieces with ``inv_2`` repeaters, as it did in
 ``saft``. The longest, to bank 5's ``addr1[0]``, is budgeted below in ten pieces. It is required
-at 12.2 − 0.4 (uncertainty) − 0.191 (SRAM setup) − 0.68 = 10.93 ns::
+at 12.2 − 0.4 (uncertainty) − 0.191 (SRAM setup) − 0.74 = 10.87 ns::
 
    stage                                         load fF  rise ns  fall ns  tr rise  tr fall  worse-edge ns
    start                                                    0.000             0.250                   0.000
@@ -1873,21 +1964,23 @@ at 12.2 − 0.4 (uncertainty) − 0.191 (SRAM setup) − 0.68 = 10.93 ns::
    inv_2 A to Y, 250 um                             57.0    6.867    7.786    0.420    0.268          9.172
    inv_2 A to Y, 250 um                             59.4    8.273    7.297    0.436    0.276          9.741
    latest edge rise at 8.273 ns, worse-edge bound 9.741 ns, difference 1.469 ns
-   required 10.929 ns, slack 2.656 ns (worse-edge bound 1.188 ns)
+   required 10.869 ns, slack 2.596 ns (worse-edge bound 1.128 ns)
 
-The longest port 0 route, bank 3's at 1,726 um in seven pieces, keeps 4.03 ns.
+The longest port 0 route, bank 3's at 1,726 um in seven pieces, keeps 3.97 ns. Extracted, bank 5's
+port 1 keeps 4.80 ns, 2.20 ns above this bound, and no port keeps less than bank 5's port 0,
++4.26 ns.
 
 The half-cycle SRAM read starts at the falling edge, 6.1 ns, with the macro's clock to output at
-its load, and the read register within 100 um of the port. The outer bands hold port 1's read
-registers there, and the first full pass must hold port 0's there too (design review, F4). It is
-required at 12.2 − 0.4 − 0.53 (setup of ``sdfxtp_1``) − 0.68 = 10.59 ns. The data reaches the
-register at 7.03 ns, which keeps 3.56 ns. With no repeater between port and register, both edges
-of the read data take the same arc, so the worse-edge figure is the same.
+its load, and the read register within 100 um of the port. It is required at 12.2 − 0.4 − 0.53
+(setup of ``sdfxtp_1``) − 0.74 = 10.53 ns. The data reaches the register at 7.03 ns, which keeps
+3.50 ns. With no repeater between port and register, both edges of the read data take the same
+arc, so the worse-edge figure is the same. The outer bands hold port 1's read registers beside
+their bank, but no rule holds port 0's, and the placer puts them toward the crossbar (design
+review, F4).
 
-The first routed layout of ``saft_r2`` (working build, not recorded; the first full pass replaces
-these figures), timed at ss with the aging derate, propagated clocks and maximum extraction, gives
-the first extracted figures. The one-cycle row budgets the 1,783 um route of bank 5's port 0 edge
-that the first budget took, beside the extracted worst path.
+Run ``r2_second_pass``, timed by the sign-off command at ss with the aging derate, propagated
+clocks and extracted parasitics, gives the extracted figures below. The one-cycle row budgets the
+1,783 um route of bank 5's port 0 edge that the first budget took, beside the extracted worst path.
 
 .. list-table::
    :header-rows: 1
@@ -1899,34 +1992,35 @@ that the first budget took, beside the extracted worst path.
      - Extracted slack
      - Error of the budget
    * - Arbitration to SRAM address, one cycle, 1,783 um
-     - +4.03 ns
-     - +2.85 ns
-     - +4.31 ns, bank 5 ``addr0[3]`` from ``g_row[2]``'s ``grant_first[1]``
-     - −0.28 ns
+     - +3.97 ns
+     - +2.79 ns
+     - +4.26 ns, bank 5 ``addr0[3]`` from ``g_row[2]``'s ``grant_first[1]``
+     - −0.29 ns
    * - SRAM read to read register, half cycle
-     - +3.56 ns
-     - +3.56 ns
-     - +3.20 ns, bank 0 ``dout0[1]`` to ``read_data[1]``
-     - +0.36 ns
+     - +3.50 ns
+     - +3.50 ns
+     - +2.98 ns, bank 0 ``dout0[11]`` to ``read_data[11]``
+     - +0.52 ns
    * - ``clk_core`` insertion, latest sink
      - 2.83 ns
      - 2.89 ns
-     - 2.984 ns
-     - −0.16 ns
+     - 3.040 ns
+     - −0.21 ns
 
-The edge budget of the one-cycle path lies 0.28 ns under the extracted slack, and the worse-edge
-figure 1.46 ns under it. With the 0.35 ns clock term taken before, the budget had landed within
-0.05 ns, because its clock term and its route were off in opposite directions (design review,
-F5). The budget of the longest route, +2.66 ns, is a bound that takes the farthest flop to the
-farthest pin of a port through ``inv_2`` repeaters, and the extracted worst lies 1.65 ns above
-it. The routed timing of every bank port, both ports, on the first full pass shows where each
-port stands (design review, F6).
+The edge budget of the one-cycle path lies 0.29 ns under the extracted slack, and the worse-edge
+figure 1.47 ns under it. The 0.35 ns clock term taken before had hidden the error of the route
+behind an opposite error of the clock term (design review, F5). The budget of the longest route,
++2.60 ns, is a bound that takes the farthest flop to the farthest pin of a port through ``inv_2``
+repeaters, and the extracted worst of every port lies at least 1.66 ns above it.
 
-The half-cycle read misses by 0.36 ns for a reason of placement, not of the method: the placer put
-bank 0's port 0 read registers about 850 um from their port, toward the crossbar, behind two
-repeaters (``inv_4`` and ``inv_2``). On the extracted stages of that path the edge budget gives
-+2.91 ns. The path still keeps 3.2 ns, and the table's read into the register file keeps
-3.00 ns.
+The half-cycle budget is 0.52 ns optimistic for a reason of placement, not of the method. It takes
+the read register within 100 um of the port, but on the final layout of run ``r2_second_pass`` the
+port 0 read registers stand 22 to 889 um from their ``dout0`` pins (Manhattan, register origin to
+pin centre), toward the crossbar, and the worst path reaches a register 680 um away behind three
+repeaters that repair added. Bank 0's port 0 is the worst of the six, and bank 3's keeps +3.35 ns.
+The table's read into the register file keeps +3.10 ns, and port 1's reads at least +4.37 ns. Since
+every half-cycle read keeps more than 2.9 ns, no placement rule was added for port 0's read
+registers, and the budget is taken with its error of 0.52 ns.
 
 The budgets are reproduced by ``scripts/edge_budget.py`` with the slow Liberty of the kit and the
 SRAM view, for example the longest one-cycle route above::
@@ -1935,7 +2029,7 @@ SRAM view, for example the longest one-cycle route above::
      --liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
      --liberty build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
      --derate 1.092 --macro-derate 1.852 --wire-capacitance 0.21 --wire-resistance 0.157 \
-     --net-derate 1.05 --start 0 --start-transition 0.25 --start-edge rise --required 10.929 \
+     --net-derate 1.05 --start 0 --start-transition 0.25 --start-edge rise --required 10.869 \
      --end-load 6.89 --stage sdfxtp_1:CLK:Q:12:60 --stage a22oi_1:A2:Y:1:10 \
      --stage o21ai_0:B1:Y:1:10 --stage a21oi_1:B1:Y:1:10 --stage a21boi_1:B1_N:Y:6:50 \
      --stage nor2_1:B:Y:1:10 --stage a221o_2:C1:X:1:250 --stage inv_2:A:Y:1:250 \
@@ -1945,3 +2039,30 @@ SRAM view, for example the longest one-cycle route above::
 
 A stage is ``CELL:INPUT:OUTPUT:FANOUT:WIRE_UM``, with an optional sixth field of extra load in
 fF, and the fanout counts inputs of the next stage's kind.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of ``saft_r2`` is frozen at commit 7ab775b, after the first full pass. Its netlist is that
+of the trial synthesis, and 46% start utilization at 1.6:1 gives the outline below.
+``flow/level_saft_r2.tcl`` keeps the core as ``frozen_core_width`` and ``frozen_core_height``, so
+that a later netlist changes the utilization and not the outline. The layout built on the frozen
+outline is the one derived from the netlist, and run ``r2_second_pass`` signed it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells of the frozen netlist, SRAMs aside
+     - 19,789
+   * - Cell area of the frozen netlist
+     - 224,031 um²
+   * - Seven macros
+     - 1,897,943 um²
+   * - Core
+     - 2,716.76 x 1,697.28 um
+   * - Die
+     - 2,751.72 x 1,719.04 um
+   * - Die area
+     - 4,730,316.75 um² (4,730,317)
