@@ -553,8 +553,9 @@ section and stand in their own subsection after the table.
        that region, a macro branch with a wire of its own to each bank-gap mouth and the west
        channel, both balanced to one target, with the budget derived for this core (plan, section
        Derivative saft_r2).
-     - ``saft_r2`` first full pass: clock report at ss with the aging derate over every sink,
-       SRAM clock pins included, and hold at the SRAM inputs at ss and ff
+     - ``make r2-checks`` on the layout of run ``r2_second_pass``: clock report at ss with the
+       aging derate over 5,878 sinks, SRAM clock pins included (3.040 ns, skew 0.470 ns), and hold
+       at the SRAM inputs (+0.363 ns at ss, +0.133 ns at ff)
    * - D3
      - At radius 2 the register file still decoded 0x100 to 0x1FF as a table and W4 to W6 as
        writable, so a write there while busy was dropped and set DROPPED, against the rule that
@@ -572,59 +573,71 @@ After D1 to D3, the plan's section Derivative saft_r2 was read against the block
 specification by a reviewer who had no part in it. It covered ordinary operation, limits, mode
 changes and budgets. The reviewer recomputed the section's figures by hand, reproduced the
 one-cycle edge budget, and measured the first routed layout of ``saft_r2`` from its DEF and
-reports. That layout is a working build of the flow of commit 65a81b9 and was not recorded.
+reports. That layout is a working build of the flow of commit 65a81b9 and was not recorded. The
+runs that cover the findings are the first full pass of ``saft_r2``, recorded as runs
+``r2_first_pass`` and ``r2_second_pass``, and the project's own checks on its layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 34 50
+   :widths: 6 9 27 26 32
 
    * - ID
      - Severity
      - Kind
      - Fixed in
+     - Covered by
    * - F1
      - high
      - budgets (clock tree, D2 again)
-     - first full pass
+     - none to the tree, kept as built; plan
+     - clock report and SRAM input hold, ``make r2-checks`` on run ``r2_second_pass``
    * - F2
      - high
      - limits (trunk report)
      - trunk report and plan
+     - trunk report on both levels, ``make check-trunk-bad``
    * - F3
      - medium
      - figures without a run
-     - plan wording, first full pass
+     - plan wording
+     - run ``r2_second_pass`` and ``make r2-checks`` on it
    * - F4
      - medium
      - budgets (half-cycle SRAM read)
-     - first full pass
+     - plan, budget with its placed distance and error
+     - half-cycle setup slacks of run ``r2_second_pass``
    * - F5
      - medium
      - budgets (clock term of both latencies)
      - plan
+     - clock report, ``make r2-checks`` on run ``r2_second_pass``
    * - F6
      - medium
      - budgets (one-cycle route)
      - plan
+     - setup slacks of every bank port, run ``r2_second_pass``
    * - F7
      - medium
      - limits (spares)
-     - plan wording, first full pass
+     - plan wording, spare plan over the center band
+     - spare report on the final layout of run ``r2_second_pass``
    * - F8
      - low
      - ordinary operation (bank rotation)
      - plan, bench run workload
+     - bench run workload over 16 lines
    * - F9
      - low
      - budgets (insertion bias)
      - plan
+     - clock report, ``make r2-checks`` on run ``r2_second_pass``
    * - F10
      - low
      - floorplan (pin table)
      - plan
+     - floorplan check, ``make r2-checks`` on run ``r2_second_pass``
 
-Where a fix waits for the first full pass of ``saft_r2``, its run record, First full pass of
-saft_r2, gives the result.
+The run record First full pass of saft_r2 gives the runs and checks named below.
 
 **F1. Tree points land on the table.** The H-tree is fitted to the register region found from the
 placement, x 630 to 1,787 and y 561 to 1,160 um on the first routed layout. The table stands at
@@ -632,11 +645,15 @@ x 467 to 947 and y 658 to 1,056 um, inside that region. The tree stage moved sev
 table, by up to 207 um, for example (919, 711) to y 646 and (597, 861) to y 1,068. The arms that
 were built are therefore not the 589 um and 295 um arms of the budget, and the table's group
 needed a 1.05 ns ``clkdlybuf4s50_1`` to reach the target. This is the fault of D2 on a smaller
-scale. The skew still held, 0.410 ns against 0.6 ns. Fix: the register region is derived from the
-register leaves with the macro footprints and their halos cut out, or the table leaves it, and a
-check of the tree stage fails on any point moved off a macro, with a bad input that must fail.
-Run: the first full pass, with that check, the clock report at ss with the aging derate over every
-sink and hold at the SRAM inputs at ss and ff.
+scale. The skew still held, 0.410 ns against 0.6 ns. Fix: none to the tree, which is kept as
+built. A register region fitted east of the table was tried on the flow, but it cost 0.064 ns of
+setup and made the trunk repair worse, so it was dropped. As in ``saft``, the tree stage moves the
+points that land on a macro to its edge and balances by cell size after the moves, and the plan
+says that the built arms differ from those of the budget. Run: ``make r2-checks`` on the layout of
+run ``r2_second_pass``, where seven points moved off the table again. The clock report at ss with
+the aging derate gives 3.040 ns of insertion and 0.470 ns of skew over 5,878 sinks, the 14 SRAM
+clock pins included, against 3.5 ns and 0.6 ns. Hold at the SRAM inputs is +0.363 ns at ss and
++0.133 ns at ff, both at the table's ``din0[13]``.
 
 **F2. The trunk report skipped nets into delay buffers.** The report followed a clock net only
 into a clock buffer, inverter or clock gate. On ``saft_r2`` it left out ``clock_macro_1`` and
@@ -655,21 +672,25 @@ full pass for ``saft_r2``, and its bad-input run (``make check-trunk-bad``), whi
 bad inputs.
 
 **F3. The first extracted figures named no run.** The clock figures (2.984 ns, 0.411 ns and 5,878
-sinks, 1.410 ns and 0.067 ns on ``clk_reg``) and the extracted slacks (+4.31 ns and +3.20 ns)
-were credited to "the first routed layout (route stage, maximum extraction)", with no commit or
-record. The clock report had in fact read the finish stage with the maximum parasitics of the
-views. Fix: the plan names them as figures of the first routed layout, a working build that was
-not recorded, and says that the first full pass replaces them. Run: the first full pass, whose
-figures take their place.
+sinks, 1.410 ns and 0.067 ns on ``clk_reg``) and the extracted slacks (+4.31 ns and +3.20 ns) were
+credited to "the first routed layout (route stage, maximum extraction)", with no commit or record.
+The clock report had in fact read the finish stage with the maximum parasitics of the views. Fix:
+the plan now gives these figures from run ``r2_second_pass`` and from ``make r2-checks`` on its
+layout, and names the run of each. The routes of the one-cycle budget still come from the placement
+of a working build (commit a49698d, not recorded), which the plan says, beside the extracted slack
+of every bank port from run ``r2_second_pass``. Run: ``r2_second_pass`` (SIGNOFF PASS, 29 passed)
+and ``make r2-checks`` on it.
 
 **F4. Nothing places the port 0 read registers.** The half-cycle budget puts the read register
 within 100 um of the macro's port, but only port 1's read registers are held beside their bank, in
 the outer bands. On the first routed layout bank 0's port 0 read registers stood about 850 um away,
-behind an ``inv_4`` and an ``inv_2``, and the budget missed the extracted slack by 0.69 ns. Fix: a
-placement rule holds each port 0 read register beside its ``dout0`` pins, as the outer bands do
-for port 1. Run: the first full pass, with a check that measures the distance from each read
-register to its data pin per bank port against 100 um and fails on a bad copy, and the routed
-half-cycle slack per bank port at ss with the aging derate.
+behind an ``inv_4`` and an ``inv_2``, and the budget missed the extracted slack by 0.69 ns. Fix:
+no placement rule was added, because the routed half-cycle reads kept about +3.2 ns on that
+layout. The plan states the budget with the placed distance and its error instead. Run: the setup
+slacks of run ``r2_second_pass`` at ss with the aging derate. The worst half-cycle read is bank 0's
+``dout0[11]`` to ``read_data[11]`` at +2.98 ns, into a register 680 um from its pin, against a
+budget of +3.50 ns, so the budget is 0.52 ns optimistic. The port 0 read registers stand 22 to
+889 um from their pins on that layout, and port 1's reads keep at least +4.37 ns.
 
 **F5. The clock term of both budgets did not match the tree.** The budgets allowed a capture clock
 0.35 ns ahead of the launch clock. The clock report of the first routed layout gives the SRAM clock
@@ -678,16 +699,21 @@ median. An SRAM clock pin can therefore see its edge 0.41 ns before a register l
 before it once the 0.27 ns between the early and late derates is added. The one-cycle budget's
 agreement within 0.05 ns came from errors that cancel. Fix: the plan takes 0.68 ns from the clock
 report, the required times become 10.93 ns and 10.59 ns, and the one-cycle budget now lies 0.28 ns
-below the extracted slack. Run: the clock report with arrivals by group (SRAM clock pins against
-the arbiter and read register leaves) at ss with the aging derate, on the first full pass.
+below the extracted slack. Run: the clock report at ss with the aging derate, ``make r2-checks``
+on run ``r2_second_pass``. It gives bank 2's ``clk1`` at 2.570 ns against 3.040 ns latest, so the
+plan now takes 0.74 ns, with required times of 10.87 ns and 10.53 ns, and the one-cycle budget lies
+0.29 ns below the extracted slack of that run. The report gives the earliest and latest sink, not
+arrivals by group.
 
 **F6. The one-cycle route was not the worst case.** The budget took the route from the register
 region's hub to the far end of bank 5's port 0 edge, 1,783 um. The path starts at any request,
 grant or row-select flop anywhere in the stream fetch, and port 1's ``addr1[1:0]`` lie on the far
 edge of the bank. Fix: the plan takes the longest route of each bank port, both ports, from the
 placement of a working build (commit a49698d, not recorded). The longest is bank 5's ``addr1[0]``,
-2,447 um, where the edge budget keeps 2.66 ns. Run: routed timing of the arbitration-to-address
-paths of every bank port, both ports, reported per port, on the first full pass.
+2,447 um, where the edge budget keeps 2.66 ns (2.60 ns with the clock term of F5 from run
+``r2_second_pass``). Run: the setup slacks at the address pins of every bank port, both ports, in
+run ``r2_second_pass``, which the plan gives per port. The worst is bank 5's ``addr0[3]`` at
++4.26 ns, and bank 5's port 1 keeps +4.80 ns.
 
 **F7. The spare rules did not match what the stage builds.** The plan gave 5 to 7% of the
 synthesized cell area, 11,200 to 15,700 um². The spare stage measures against the placed logic
@@ -696,9 +722,15 @@ cells after scan stitching, and on a working build at commit f618e87 (not record
 The plan placed the spares before the clock tree and said nothing of the cells that the tree and
 the repair add later. A trial final layout had three cells beyond 150 um, the farthest 462 um away
 at the clock root. Fix: the plan states the base that the stage measures and that the clusters
-also reach the clock pins and the channels beside the banks (commit f618e87). Run: the spare
-report on the final layout of the first full pass (``make r2-spare-report`` with ``R2_SPARE_DEF``
-set to the final DEF), and its bad-input run.
+also reach the clock pins and the channels beside the banks (commit f618e87). Run ``r2_first_pass``
+still left one buffer that repair had added in the east of the center band 159.9 um from every
+cluster, so the clusters now also cover the band between the bank rows (commit 3fc2c21). Run: the
+spare report on the final layout of run ``r2_second_pass`` (``make r2-spare-report-check
+R2_SPARE_DEF=build/saft_r2/flow/final.def``) passes with 112 clusters and 1,806 spares, ties
+included, 19,339 um² or 6.20% of 311,968 um² of the other logic cells. Every one of 25,640 logic
+cells lies within 141.6 um of a cluster, 128.5 um in the outer bands. Its bad-input run is
+``make r2-spare-report-bad``, which CI runs on the spare stage. It was not run on this final
+layout.
 
 **F8. The plan did not give the six-bank rotation.** Only the interface gave bank L mod 6, and
 nothing in the plan said where the map is held. Fix: the plan gives the rotation, the row maps in
@@ -714,11 +746,13 @@ pass must also show that the address-select paths start at the row-select flops.
 calibration points, by 0.09 ns on ``saft`` (3.26 ns against 3.35 ns) and by 0.16 ns on ``saft_r2``
 (2.83 ns against 2.984 ns), and the routed trunk nets are longer than budgeted (1,187 um and 515 um
 against 1,019 um and 439 um). The plan had called this agreement and claimed 0.6 ns of margin.
-Fix: the plan adds 0.16 ns to the budget, 2.99 ns, and gives the margin from the measured figure,
-0.52 ns. Run: the clock report at ss with the aging derate on the first full pass.
+Fix: the plan adds the measured bias to the budget and gives the margin from the measured figure.
+Run: the clock report at ss with the aging derate, ``make r2-checks`` on run ``r2_second_pass``,
+which gives 3.040 ns. The bias is now 0.21 ns and the margin 0.46 ns.
 
 **F10. The pin table did not describe the placed pins.** The register port range, x 40 to 467 um,
 overlapped ``clk_reg`` at x 45 um, and the A-scan and voxel pins were given across the whole center
 band. The counts were right. Fix: the plan gives the region that the pin script allows and the
-span and layer that the pins took on a working final layout. Run: the floorplan check's pin-edge
-step on the first full pass.
+span and layer that the pins took on the final layout of run ``r2_second_pass``, the same as on
+the working layout. Run: the floorplan check's pin-edge step, ``make r2-checks`` on run
+``r2_second_pass``, which passed.
