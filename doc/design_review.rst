@@ -739,8 +739,11 @@ RTL of the sequencer, line banks and crossbar shows. Test: a bench run over at l
 that the fill passes from bank 5 to bank 0 twice. The run workload at radius 2 now takes N = 16,
 so lines 6 and 12 both fill bank 0, and every word of the 16 output lines is checked against the
 model. It passed in ``signoff run signoff/saft_r2.toml --only lock,design,bench,coverage`` on the
-sources of commit f558708, with ``FIGURE line_cycles`` at 2,059. Routed timing on the first full
-pass must also show that the address-select paths start at the row-select flops.
+sources of commit f558708, with ``FIGURE line_cycles`` at 2,059. In the routed timing of run
+``r2_second_pass`` at ss, the worst path to an address pin starts at an arbiter's grant register
+(bank 5 ``addr0[3]`` from ``g_row[2]`` ``grant_first[1]``, +4.26 ns), and the worst path through
+the crossbar select starts at the ``row_bank`` register of the sequencer (+5.46 ns), so no
+rotation logic lies in either path.
 
 **F9. The insertion budget comes in low.** The budget lies under the extracted insertion at both
 calibration points, by 0.09 ns on ``saft`` (3.26 ns against 3.35 ns) and by 0.16 ns on ``saft_r2``
