@@ -1,7 +1,7 @@
 # Layout of the derivative saft_r2
 
 # The common stage, view and check rules serve the derivative in a make of their own, with the
-# level's folders on its command line. The core follows the netlist until the derivative's RTL
+# level's folders on its command line. The core keeps the outline of the derivative's RTL
 # freeze (flow/level_saft_r2.tcl).
 R2_FLOW := $(R2_DIR)/flow
 R2_VIEWS := $(R2_DIR)/views
@@ -98,3 +98,21 @@ check-sram-hold-bad: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef
 	else \
 	  echo "the SRAM hold report failed SRAM clocks 1.1 ns late, as it must"; \
 	fi
+
+# Whole sign-off of the derivative and its own checks
+# The layout, views and sources are brought up to date first. Each own check runs even when the
+# sign-off fails, and the target fails if any of them did.
+.PHONY: r2-signoff
+r2-signoff: r2-src r2-gds r2-views
+	@status=0; \
+	$(SIGNOFF) run signoff/saft_r2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/saft_r2 2>&1 | tee build/signoff_saft_r2.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in r2-checks "r2-spare-report-check R2_SPARE_DEF=$(R2_FLOW)/final.def" r2-spare-report-bad; do \
+	  echo "r2-signoff: running $$check"; \
+	  if $(MAKE) --no-print-directory $$check > build/signoff_saft_r2_$${check%% *}.log 2>&1; then \
+	    echo "r2-signoff: $$check passed"; \
+	  else \
+	    echo "r2-signoff: $$check failed, see build/signoff_saft_r2_$${check%% *}.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
