@@ -5,7 +5,8 @@ reconstructs a volume from A-scans replayed from DRAM: for every raster position
 29 interpolated samples from the positions inside a disk of radius three, weights them by distance
 class, and streams out voxels with each column's peak inside a programmable depth gate. It is one flat level, `saft`, on sky130hd at
 82 MHz, with about 39,000 standard cells, eight 512x32 line-bank SRAMs and two 256x32 delay-table
-SRAMs.
+SRAMs. Its derivative `saft_r2`, the same engine at radius 2 on a smaller die, is described in
+section Derivative saft_r2.
 
 ![Routed layout of release 1.4](doc/images/routed.png)
 
@@ -60,6 +61,59 @@ patches in `eco/release_1_3/` on the 1.2 final database, in `build/metal/flow`, 
 `make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` the earlier releases
 with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. An older release can also
 be rebuilt from its own commit with `git checkout` and `make signoff`.
+
+## Derivative saft_r2
+
+`saft_r2` is the same engine at an aperture radius of 2, for instruments that need less area: 13
+streams in four distance classes, five aperture rows, six line banks and one delay table, with the
+function of release 1.4 (GATE, STALL, the larger depth on a peak tie). It has `saft`'s ports,
+clocks, modes and scan chains, so the two are pin-compatible, and its own outline with seven SRAMs.
+At radius 2 the TABLE1 window and W4 to W6 hold nothing: they read 0, and a write to them has no
+effect and sets no flag, busy or not (the interface document, section Derivative saft_r2).
+
+![Routed layout of saft_r2, second pass](doc/images/saft_r2_routed.png)
+
+Both levels are built from one RTL. `make r2-src` patches a copy of the release 1.4 sources in
+`build/saft_r2/src` with `saft_r2/rtl.patch` and `saft_r2/tb.patch` and names its top `saft_r2`,
+and the radius comes from the define `SAFT_RADIUS=2` that `saft_r2/design.json` gives.
+`make r2-same-at-radius-3` proves that copy, without the define, equal to the release 1.4
+netlist. The layout runs the scripts of `saft` with the settings of `flow/level_saft_r2.tcl`, and
+adds a spare stage between scan stitching and the clock tree. `signoff/saft_r2.toml` signs it off
+against the locked limits of the level.
+
+**The RTL of `saft_r2` is frozen** at the commit that declares it ("Declare RTL freeze of
+saft_r2"). The frozen netlist has 19,789 standard cells (SRAMs aside) with 224,031 µm² of cell
+area, and the seven macros take 1,897,943 µm². At 46% start utilization and 1.6:1 they give a core
+of 2,716.76 x 1,697.28 µm and a die of 2,751.72 x 1,719.04 µm (4,730,316.75 µm²), which
+`flow/level_saft_r2.tcl` keeps from now on. Later RTL changes need a reason from a report, a review
+or a failing test.
+
+| Item | State | Commit and run |
+|---|---|---|
+| Interface, plan and design review at radius 2 | written; the plan section read by a reviewer with no part in it, F1 to F10 in the design review | the documents, section Derivative saft_r2 |
+| Bench at radius 2 | 12 runs, 16 of 16 bench items, `FIGURE line_cycles` 2,059 (workload, 16 lines) and 2,058 (slope 1.25) against 2,400, coverage 99.7% of lines and 99.6% of branches, mutants 28 of 30 and 15 of 20 | `r2_second_pass` at 7ab775b |
+| W4 probe at both radii (D1), empty windows (D3) | pass, with runs on faulty copies that fail | `make test-probe-r3`, `test-probe-r3-bad`, `test-empty-r2-bad` |
+| First full pass | SIGNOFF FAIL on a bench fault at a random power-up state and the missing record row, both fixed | `r2_first_pass` at 8e36bc4, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
+| Second pass | **SIGNOFF PASS**, 29 passed, with the bench fix, 112 spare clusters and the frozen outline, the figures recorded | `r2_second_pass` at 7ab775b, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
+| Own checks | floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and the spare report all pass | `make r2-checks` and `make r2-spare-report-check R2_SPARE_DEF=build/saft_r2/flow/final.def` on the second pass |
+| Release | not yet; the outline joins the locked limits as a goal first | |
+
+Figures of the second pass (`r2_second_pass`, 7ab775b, and `make r2-checks` on its layout):
+| Target | Limit | Measured |
+|---|---|---|
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.577 ns (func, ss), +3.385 ns (shift, ss) |
+| Hold, both modes | ≥ 0 at ss and ff | +0.077 ns worst (ff) |
+| Output line time | ≤ 2,400 cycles | 2,059 (workload), 2,058 (slope 1.25) |
+| Clock insertion and skew, `clk_core` | ≤ 3.5 ns, ≤ 0.6 ns | 3.040 ns and 0.470 ns at ss with aging, over 5,878 sinks with the SRAM clock pins |
+| Hold at the SRAM inputs | ≥ 0 | +0.363 ns at ss, +0.133 ns at ff |
+| Static IR drop | 3% per rail | 1.23% (22.1 mV) at 103.6 mW |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets |
+| Cells | about 20,000 (ceiling 40,000) | 19,789 standard cells and 7 SRAMs synthesized |
+| Spares | every logic cell within 150 µm of a cluster | 112 clusters, 1,806 cells, 6.20% of the logic area, largest distance 141.6 µm (outer bands 128.5 µm) |
+| Die | 1.6:1 at 46%, fixed at RTL freeze | 2,751.72 x 1,719.04 µm (4,730,317 µm²) |
+| Coverage, mutants | 90%; 85% and 70% | 99.7% of lines, 99.6% of branches; 28 of 30 and 15 of 20 |
+
+Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 ## Targets and results
 
@@ -139,6 +193,21 @@ alone.
   a router session of its own at ss, with `saft_max.spef` and the sign-off derate and transition
   scripts.
 
+- `saft_r2` has no release yet. Its outline is frozen and joins the locked limits as a goal on
+  `die_area_um2` before its closure, and its release run with `--release` follows.
+- On `saft_r2` the tree stage moves the tree points that land on the delay table to its edge, as
+  on `saft`, so the built arms differ from the budget's (design review, F1). The clock report of
+  run `r2_second_pass` gives 0.470 ns of skew against 0.6 ns, and hold at the SRAM inputs keeps
+  +0.133 ns at ff.
+- On `saft_r2` the port 0 read registers stand up to 889 µm from their bank's `dout0` pins, behind
+  repeaters, and no placement rule holds them near the port. The half-cycle read keeps +2.98 ns at
+  ss in run `r2_second_pass` (design review, F4).
+- `make test` draws the mutants of `saft_r2` from five units only. The draw over every module
+  (`make test-bench-r2-full`, about 11 minutes, and the whole sign-off) caught 28 of 30 and 15 of
+  20 in run `r2_second_pass`. Its survivors, in the stream fetch and the sequencer, change
+  when a word is fetched but not what leaves the voxel port (the verification document, section
+  Derivative saft_r2).
+
 Runs are recorded in [runs/](runs/). Figures that rest on the SRAMs' typical-only timing view are
 estimates.
 
@@ -160,9 +229,9 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's patched sources, the 1.3, 1.2 and 1.0 benches on their sources (`make test-bench-1.3`, `test-bench-1.2`, `test-bench-1.0`), the mutant draws held to the register file, output unit and top of 1.1, 1.3 and 1.4 (`make mutants-focus`, `make mutants-focus-1.3`, `make mutants-focus-1.4`, two to five minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`, `make test-tie-bad` with the 1.3 compare and `make test-tie-full-scale-bad` with a tie of two magnitudes of 0x8000 lost), the tie runs on the 1.4 sources (`make test-tie`), and the metal-only check on a report with a miss (`make metal-check-bad`). It takes about 20 minutes at 4 threads. This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's patched sources, the 1.3, 1.2 and 1.0 benches on their sources (`make test-bench-1.3`, `test-bench-1.2`, `test-bench-1.0`), the mutant draws held to the register file, output unit and top of 1.1, 1.3 and 1.4 (`make mutants-focus`, `make mutants-focus-1.3`, `make mutants-focus-1.4`, two to five minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`, `make test-tie-bad` with the 1.3 compare and `make test-tie-full-scale-bad` with a tie of two magnitudes of 0x8000 lost), the tie runs on the 1.4 sources (`make test-tie`), the metal-only check on a report with a miss (`make metal-check-bad`), and for `saft_r2` its bench with coverage and a mutant draw held to the register file, sequencer, line banks, output unit and top (`make test-bench-r2`), the W4 probe on its sources at radius 3 (`make test-probe-r3`) and the runs on faulty copies (`make test-probe-r3-bad`, `make test-empty-r2-bad`). It takes about 25 minutes at 4 threads. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
-| `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test` it is what CI runs. |
+| `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test`, `make r2-ci-flow`, `make r2-same-at-radius-3` and `make r2-spare-report` (each with its bad input) it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
 | `make picture` | The picture of the placed layout. |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty of func at the slow, typical and fast corners and of shift at the slow and fast ones, the sign-off and synthesized netlists, SPEF, and plain SDC for each mode and corner, as [doc/integration.rst](doc/integration.rst) describes. |
@@ -173,6 +242,9 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make spare-layout` | Release 1.2's spare stage on the 1.1 final database and its finish, in `build/spares/flow`. `make spare-report` measures the spares' distances to the logic, and `make spare-picture` draws the clusters. |
 | `make signoff` | Release 1.4: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout and that of 1.4 on the 1.3 layout, the hand-off views of the 1.4 layout in `build/metal_1_4/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and `metal-check`. `make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
 | `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`. |
+| `make r2-finish` | `saft_r2`: the patched sources (`make r2-src`), their synthesis (`make r2-synth`), and the layout stages with the spare stage (`make r2-spares`) in `build/saft_r2/flow`; `make r2-views` and `make r2-picture` give its views and pictures. |
+| `make r2-signoff` | The whole sign-off of `saft_r2` with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back and SRAM ratios, each with its bad input) and the spare report on the final layout with its bad input. |
+| `make r2-ci-flow` | `saft_r2` through global placement with the floorplan check, equivalence, `--early` sign-off, stitching, scan shift and reset simulation, each with its bad input. |
 | `make metal-1.4-layout` | Release 1.4's metal-only ECO with the same rules: the 1.3 sources with `eco/release_1_4/` on top in `build/metal_1_4/src`, their synthesis, the patch search with the structure `eco/release_1_4/peak_structure.v` against the 1.3 netlist and layout, and the layout stages on the 1.3 final database, in `build/metal_1_4/flow`. `make metal-1.4-timing`, `metal-1.4-reports`, `metal-1.4-check` and `metal-1.4-picture` time, report, check and draw it. A try of another structure builds with `METAL_1_4_DIR=build/metal_1_4_try1 METAL_1_4_STRUCTURES=eco/release_1_4/tries/top_and_structure.v`. |
 
 `build/` holds every result and is not kept in git. Link it to a cache folder if you want results
