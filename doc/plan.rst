@@ -2043,8 +2043,9 @@ fF, and the fanout counts inputs of the next stage's kind.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of ``saft_r2`` is frozen at commit 7ab775b, after the first full pass. Its netlist is that
-of the trial synthesis, and 46% start utilization at 1.6:1 gives the outline below.
+The RTL of ``saft_r2`` is frozen at commit f5b8d0b ("Declare RTL freeze of saft_r2"), after the
+first full pass, which called for no RTL change. Its netlist is that of the trial synthesis, and
+46% start utilization at 1.6:1 gives the outline below, written into the settings at commit 7ab775b.
 ``flow/level_saft_r2.tcl`` keeps the core as ``frozen_core_width`` and ``frozen_core_height``, so
 that a later netlist changes the utilization and not the outline. The layout built on the frozen
 outline is the one derived from the netlist, and run ``r2_second_pass`` signed it off.

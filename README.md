@@ -81,8 +81,8 @@ netlist. The layout runs the scripts of `saft` with the settings of `flow/level_
 adds a spare stage between scan stitching and the clock tree. `signoff/saft_r2.toml` signs it off
 against the locked limits of the level.
 
-**The RTL of `saft_r2` is frozen** at the commit that declares it ("Declare RTL freeze of
-saft_r2"). The frozen netlist has 19,789 standard cells (SRAMs aside) with 224,031 µm² of cell
+**The RTL of `saft_r2` is frozen** at commit `f5b8d0b`, which declares it ("Declare RTL freeze of
+saft_r2"), after the first full pass, which called for no RTL change. The frozen netlist has 19,789 standard cells (SRAMs aside) with 224,031 µm² of cell
 area, and the seven macros take 1,897,943 µm². At 46% start utilization and 1.6:1 they give a core
 of 2,716.76 x 1,697.28 µm and a die of 2,751.72 x 1,719.04 µm (4,730,316.75 µm²), which
 `flow/level_saft_r2.tcl` keeps from now on. Later RTL changes need a reason from a report, a review
