@@ -61,6 +61,7 @@ R2_CHECKS := check-floorplan check-floorplan-bad check-floorplan-stitched clock-
   scan-shift check-scan-bad reset-sim check-reset-bad check-views check-views-bad
 R2_FINAL_VARS = SCAN_NETLIST=$(R2_FLOW)/final.v FLOORPLAN_DEF=$(R2_FLOW)/final.def
 r2-checks: r2-views check-derate check-derate-bad
+	@mkdir -p $(R2_REPORTS)
 	$(R2_MAKE) $(R2_CHECKS) $(R2_FINAL_VARS)
 	$(R2_MAKE) sram-hold check-sram-hold-bad
 
