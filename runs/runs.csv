@@ -44,3 +44,6 @@ release_1_4,d35336c,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an emp
 trial_synthesis_r2,5d18e95,synthesis,,,,,,224031,"make r2-synth: 19789 cells and 7 SRAMs, 5951 registers, 219 clock gates; stream fetch 54% of the cell area; layout estimate met by 0.04 ns; see trial_synthesis_r2.rst"
 r2_first_pass,8e36bc4,signoff,0.555,0.00,0.0911,,0,329781,"saft_r2 first full pass, whole signoff run: SIGNOFF FAIL, 28 passed, gatesim (bench run empty at a random power-up state) and record failed; placed setup +0.26 ns at ss; spare report on the final layout failed (one cell at 159.9 um); see first_pass_r2.rst"
 r2_second_pass,7ab775b,signoff,0.577,0.00,0.0769,,0,331897,"saft_r2 with the bench fix, 112 spare clusters and the frozen outline (die 2751.72 x 1719.04 um); whole signoff run with --record: SIGNOFF PASS, 29 passed; every own check and the spare report pass; see first_pass_r2.rst"
+clean_1_4,0c04e51,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an empty build on a machine with no earlier results; make signoff SIGNOFF PASS (31 passed, record 16 of 16) with every own check passing, metal-check included; final DEFs of 1.0 to 1.4 equal to their releases; trunk report 167 nets with the delay buffers followed; see clean_rebuild_r2_freeze.rst"
+clean_r2,0c04e51,signoff,0.577,0.00,0.0769,,0,331897,"same clone after clean_1_4; make r2-signoff: SIGNOFF PASS saft_r2 (30 passed, record 16 of 16, goals 1 of 1), r2-checks and the spare report on the final layout passing; final.def cb1a61fb as in r2_second_pass; see clean_rebuild_r2_freeze.rst"
+ci_0c04e51,0c04e51,ci,,,,,,,"clean clone, empty HOME, THREADS=4: .ci/run passed in 54 minutes beside clean_1_4"

@@ -96,6 +96,7 @@ or a failing test.
 | First full pass | SIGNOFF FAIL on a bench fault at a random power-up state and the missing record row, both fixed | `r2_first_pass` at 8e36bc4, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
 | Second pass | **SIGNOFF PASS**, 29 passed, with the bench fix, 112 spare clusters and the frozen outline, the figures recorded | `r2_second_pass` at 7ab775b, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
 | Own checks | floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and the spare report all pass | `make r2-checks` and `make r2-spare-report-check R2_SPARE_DEF=build/saft_r2/flow/final.def` on the second pass |
+| Clean rebuild | `make signoff` (release 1.4 of `saft`: SIGNOFF PASS, 31 passed, every own check passing, final DEFs of 1.0 to 1.4 equal to their releases) and then `make r2-signoff` (SIGNOFF PASS, 30 passed, the same `final.def` and figures as `r2_second_pass`) from a clean clone with an empty `build/`; `.ci/run` passed on another | `clean_1_4`, `clean_r2` and `ci_0c04e51` at 0c04e51, [runs/clean_rebuild_r2_freeze.rst](runs/clean_rebuild_r2_freeze.rst) |
 | Release | not yet; the outline joins the locked limits as a goal first | |
 
 Figures of the second pass (`r2_second_pass`, 7ab775b, and `make r2-checks` on its layout):
@@ -131,7 +132,7 @@ and, at ss, the 1.092 late derate. The figures of release 1.3 beside them are in
 | Clock skew, `clk_core` | ≤ 0.6 ns | 0.518 ns at ss with aging, 0.284 ns typical, 0.198 ns ff | make clock-report, release_1_4 |
 | Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_4 |
 | Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | release_1_4 |
-| Clock trunks | met3/met4, double width and spacing | 165 trunk nets, none off the rule, with 3,722 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_4 |
+| Clock trunks | met3/met4, double width and spacing | 167 trunk nets (165 in the release run, before the report followed the tree's delay buffers), none off the rule, with 3,730 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, clean_1_4 |
 | Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_4 |
 | Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.6 mW | release_1_4 |
 | DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_4 |
