@@ -71,3 +71,9 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 2400
+
+# outline fixed at RTL freeze: die 2,751.72 x 1,719.04 um, 1.6:1 at 46% start utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4729800
+max = 4730800
