@@ -5,40 +5,17 @@ import argparse
 import pathlib
 import re
 import struct
+import sys
 import zlib
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / 'scripts'))
+from spare_layout import read_def, read_sizes  # noqa: E402
 
 WHITE = (255, 255, 255)
 MACRO = (176, 196, 222)
 OLD_CELL = (200, 200, 200)
 NEW_CELL = (220, 20, 20)
 FRAME = (60, 60, 60)
-
-
-def read_sizes(lef_paths):
-    """Width and height of every macro in the LEF files, in microns."""
-    sizes = {}
-    for path in lef_paths:
-        name = None
-        for line in pathlib.Path(path).read_text(errors='replace').splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == 'MACRO':
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == 'SIZE':
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_def(path):
-    """Units, die area and the placed components of a DEF file."""
-    text = pathlib.Path(path).read_text()
-    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    die = [int(value) / units for value in re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text).groups()]
-    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
-    components = []
-    for match in re.finditer(r'- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', section):
-        name, master, x, y, orient = match.groups()
-        components.append((name.replace('\\', ''), master, int(x) / units, int(y) / units, orient))
-    return die, components
 
 
 class Canvas:
@@ -107,13 +84,14 @@ def main():
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
-    die, components = read_def(arguments.def_file)
+    layout = read_def(arguments.def_file)
+    components = [(name, master, x, y, layout.orients[name]) for name, master, x, y in layout.cells]
     new_cells = {line.strip().replace('\\', '') for line in open(arguments.new_cells) if line.strip()}
     found = sum(1 for component in components if component[0] in new_cells)
     print(f'cells_picture: {len(components)} components, {found} of {len(new_cells)} new cells placed')
     if found != len(new_cells):
         raise SystemExit('cells_picture: some new cells are not in the DEF')
-    draw(arguments.output, 1600, die, components, sizes, new_cells, grow=1)
+    draw(arguments.output, 1600, layout.die, components, sizes, new_cells, grow=1)
     if arguments.zoom:
         output = pathlib.Path(arguments.output)
         draw(output.with_name(output.stem + '_units' + output.suffix), 1600, arguments.zoom, components, sizes, new_cells, grow=0)

@@ -5,6 +5,11 @@ import argparse
 import math
 import pathlib
 import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / 'scripts'))
+from spare_layout import (Reach, cluster_widths, is_logic, plan_totals, read_def, read_sizes, room_near,  # noqa: E402
+                          tiles_of, write_cluster_list)
 
 # Cluster contents
 # Type, cell, count in a single and in a double cluster
@@ -24,7 +29,7 @@ SINGLE = [
     ('flop', 'sky130_fd_sc_hd__sdfxtp_1', 1, 2),
     ('gate', 'sky130_fd_sc_hd__sdlclkp_4', 0, 1),
 ]
-TIE = ('tie', 'sky130_fd_sc_hd__conb_1')
+TIE = 'sky130_fd_sc_hd__conb_1'
 
 # Units where late fixes are likeliest
 # Every register of these units counts, and of the stream fetch and the delay generator only
@@ -32,29 +37,12 @@ TIE = ('tie', 'sky130_fd_sc_hd__conb_1')
 FIX_UNITS = ('u_sequencer.', 'u_regs.', 'u_reg_port.', 'u_output.', 'u_reset_core.', 'u_reset_reg.')
 CONTROL = re.compile(r'^u_(stream_fetch|delay_gen)\.(?!.*\.(data|word|sample_[ab]|request_address|position)\[)'
                      r'.*(valid|allowed|full|used|stale|grant|round_robin|active|empty|need|pointer|_z|index|slot|state|count)')
-WIDTHS = {'sky130_fd_sc_hd__inv_2': 1.38, 'sky130_fd_sc_hd__nand2_2': 2.30, 'sky130_fd_sc_hd__nor2_4': 4.14,
-          'sky130_fd_sc_hd__a21oi_2': 3.22, 'sky130_fd_sc_hd__o21ai_2': 3.22, 'sky130_fd_sc_hd__mux2_2': 4.14,
-          'sky130_fd_sc_hd__xor2_2': 5.98, 'sky130_fd_sc_hd__xnor2_2': 5.98, 'sky130_fd_sc_hd__buf_8': 5.52,
-          'sky130_fd_sc_hd__dlygate4sd3_1': 3.68, 'sky130_fd_sc_hd__sdfxtp_1': 9.66,
-          'sky130_fd_sc_hd__sdlclkp_4': 8.28, 'sky130_fd_sc_hd__conb_1': 1.38}
 BIN = 10.0
-NOT_LOGIC = re.compile(r'__(fill|decap|tapvpwrvgnd|diode)')
 
 
-def read_def(path):
-    text = pathlib.Path(path).read_text()
-    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
-    cells = []
-    for match in re.finditer(r'- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)', section):
-        name, master, x, y = match.groups()
-        cells.append((name.replace('\\', ''), master, int(x) / units, int(y) / units))
-    return cells, units
-
-
-def measure(def_path, inventory, report):
+def measure(def_path, inventory, report, sizes):
     """Distances from the logic to the spares as placed, and the spare counts and area."""
-    cells, _ = read_def(def_path)
+    cells = read_def(def_path).cells
     spares = {}
     for line in pathlib.Path(inventory).read_text().splitlines():
         name, master, cluster, x, y = line.split()
@@ -63,37 +51,29 @@ def measure(def_path, inventory, report):
     missing = sorted(set(spares) - placed)
     if missing:
         raise SystemExit(f'spare_clusters: {len(missing)} spares of the inventory are not in the layout, first {missing[0]}')
-    logic = [(x, y) for name, master, x, y in cells
-             if master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master) and name not in spares]
-    total = sum(1 for name, master, *_ in cells if master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master))
 
-    # Cluster centres, and the nearest cluster of each logic cell
-    members = {}
-    for master, cluster, x, y in spares.values():
-        members.setdefault(cluster, []).append((x, y))
-    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-               for points in members.values()]
-    distances = sorted(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in logic)
-    manhattan = sorted(min(abs(x - cx) + abs(y - cy) for cx, cy in centres) for x, y in logic)
-    far = sum(1 for distance in distances if distance > 150.0)
-    spread = max(math.hypot(x - cx, y - cy) for points, (cx, cy) in zip(members.values(), centres) for x, y in points)
+    # Distances from the corner of each logic cell, as release 1.2 measured them
+    logic = [(x, y) for name, master, x, y in cells if is_logic(master) and name not in spares]
+    total = sum(1 for name, master, *_ in cells if is_logic(master))
+    reach = Reach(logic, spares)
+    far = sum(1 for distance in reach.distances if distance > 150.0)
+    manhattan = reach.manhattan
 
     # Counts and area by master
-    sizes = {}
+    by_master = {}
     area = 0.0
     for master, *_ in spares.values():
-        sizes[master] = sizes.get(master, 0) + 1
-        area += WIDTHS[master] * 2.72
+        by_master[master] = by_master.get(master, 0) + 1
+        area += sizes[master][0] * sizes[master][1]
     lines = [
-        f'spare cells {len(spares)} in {len(members)} clusters, area {area:.0f} um2, '
+        f'spare cells {len(spares)} in {len(reach.centres)} clusters, area {area:.0f} um2, '
         f'{100.0 * len(spares) / (total - len(spares)):.1f}% of the {total - len(spares)} other logic cells of the layout',
-        f'distance from a logic cell to the nearest cluster centre: largest {distances[-1]:.1f} um, '
-        f'99% within {distances[int(0.99 * (len(distances) - 1))]:.1f} um, mean {sum(distances) / len(distances):.1f} um',
+        reach.distance_line(),
         f'Manhattan distance from a logic cell to the nearest cluster centre: largest {manhattan[-1]:.1f} um, '
         f'99% within {manhattan[int(0.99 * (len(manhattan) - 1))]:.1f} um',
         f'logic cells farther than 150 um from every cluster centre: {far}',
-        f'largest distance from a spare to its cluster centre {spread:.1f} um',
-        'spares by master: ' + ', '.join(f'{master.split("__")[1]} {count}' for master, count in sorted(sizes.items())),
+        reach.spread_line(),
+        'spares by master: ' + ', '.join(f'{master.split("__")[1]} {count}' for master, count in sorted(by_master.items())),
     ]
     pathlib.Path(report).write_text('\n'.join(lines) + '\n')
     print('\n'.join(f'spare_clusters: {line}' for line in lines))
@@ -102,29 +82,28 @@ def measure(def_path, inventory, report):
 def main():
     parser = argparse.ArgumentParser(description='Place spare clusters over the logic of a layout.')
     parser.add_argument('--def', dest='def_path', required=True)
+    parser.add_argument('--lef', action='append', required=True, help='a LEF of the cells or macros')
     parser.add_argument('--pitch', type=float, default=200.0)
     parser.add_argument('--tcl', help='cluster list for the spare stage')
     parser.add_argument('--measure', help='spare inventory of the placed layout, to measure instead of plan')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
+    sizes = read_sizes(args.lef)
     if args.measure:
-        measure(args.def_path, args.measure, args.report)
+        measure(args.def_path, args.measure, args.report, sizes)
         return
     if not args.tcl:
         parser.error('--tcl or --measure is needed')
 
     # Logic cells, and the registers that mark a tile as likely to need fixes
-    cells, _ = read_def(args.def_path)
-    logic = [(name, x, y) for name, master, x, y in cells
-             if master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master)]
+    cells = read_def(args.def_path).cells
+    logic = [(name, x, y) for name, master, x, y in cells if is_logic(master)]
     registers = [(name, x, y) for name, master, x, y in cells if '__sdfxtp' in master]
     print(f'spare_clusters: {len(logic)} logic cells, {len(registers)} registers')
 
     # One cluster in every tile of the lattice that holds logic
     pitch = args.pitch
-    tiles = {}
-    for name, x, y in logic:
-        tiles.setdefault((int(x // pitch), int(y // pitch)), []).append((x, y))
+    tiles = tiles_of([(x, y) for name, x, y in logic], pitch)
     likely = set()
     for name, x, y in registers:
         if name.startswith(FIX_UNITS) or CONTROL.search(name):
@@ -142,8 +121,7 @@ def main():
     # A bin counts when it and the bins within 20 um hold one and a half times the cluster's
     # width in free sites, so that the legalizer finds room without moving spares far. A tile
     # with no such bin takes its roomiest.
-    widths = {kind: sum(WIDTHS[master] * counts[index] for _, master, *counts in SINGLE) + WIDTHS[TIE[1]]
-              for index, kind in enumerate(('single', 'double'))}
+    widths = cluster_widths(SINGLE, TIE, ('single', 'double'), sizes)
     clusters = []
     for (column, row), points in sorted(tiles.items()):
         cx = (column + 0.5) * pitch
@@ -155,7 +133,7 @@ def main():
         roomiest = None
         for bin_x in range(int(column * pitch // BIN), int((column + 1) * pitch // BIN)):
             for bin_y in range(int(row * pitch // BIN), int((row + 1) * pitch // BIN)):
-                room = sum(free.get((bin_x + dx, bin_y + dy), 0.0) for dx in range(-2, 3) for dy in range(-2, 3))
+                room = room_near(free, bin_x, bin_y)
                 x = (bin_x + 0.5) * BIN
                 y = (bin_y + 0.5) * BIN
                 distance = math.hypot(x - anchor_x, y - anchor_y)
@@ -175,33 +153,13 @@ def main():
         distance = min(math.hypot(x - tx, y - ty) for tx, ty in targets)
         worst = max(worst, distance)
 
-    # Counts and area
-    count = 0
-    area = 0.0
-    by_type = {}
-    for _, _, _, kind in clusters:
-        for label, master, single, double in SINGLE:
-            number = double if kind == 'double' else single
-            by_type[label] = by_type.get(label, 0) + number
-            count += number
-            area += number * WIDTHS[master] * 2.72
-        by_type['tie'] = by_type.get('tie', 0) + 1
-        count += 1
-        area += WIDTHS[TIE[1]] * 2.72
+    # Counts and area, ties included
+    by_type, count, area = plan_totals(clusters, SINGLE, TIE, 'double', sizes)
+    by_type['tie'] = len(clusters)
+    count += len(clusters)
     doubles = sum(1 for cluster in clusters if cluster[3] == 'double')
 
-    # Cluster list for the spare stage
-    with open(args.tcl, 'w') as handle:
-        handle.write('set spare_types {\n')
-        for label, master, single, double in SINGLE:
-            handle.write(f'  {label} {master} {single} {double}\n')
-        handle.write('}\n')
-        handle.write(f'set spare_tie {TIE[1]}\n')
-        handle.write('set spare_clusters {\n')
-        for name, x, y, kind in clusters:
-            handle.write(f'  {{{name} {x:.2f} {y:.2f} {kind}}}\n')
-        handle.write('}\n')
-
+    write_cluster_list(args.tcl, SINGLE, TIE, clusters)
     lines = [
         f'lattice pitch {pitch:.0f} um, {len(clusters)} clusters ({doubles} double, {len(clusters) - doubles} single)',
         f'spare cells {count} including {len(clusters)} ties, area {area:.0f} um2',

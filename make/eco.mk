@@ -72,6 +72,6 @@ eco-check: $(ECO_FLOW)/13_patch.odb
 # Pictures of the new cells, on the whole die and on the register file and output unit
 .PHONY: eco-picture
 eco-picture: $(ECO_REPORTS)/eco_cells.png
-$(ECO_REPORTS)/eco_cells.png: $(ECO_FLOW)/final.def $(call hash,eco/cells_picture.py) $(KIT_FILES)
+$(ECO_REPORTS)/eco_cells.png: $(ECO_FLOW)/final.def $(call hash,eco/cells_picture.py scripts/spare_layout.py) $(KIT_FILES)
 	python3 eco/cells_picture.py --def $(ECO_FLOW)/final.def $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
 	  --new-cells $(ECO_REPORTS)/new_cells.txt --output $@ --zoom 850 450 2150 950

@@ -148,7 +148,7 @@ metal-reports: metal-layout
 # Picture of the spares that the patch uses, over the logic
 .PHONY: metal-picture
 metal-picture: $(METAL_REPORTS)/metal_cells.png
-$(METAL_REPORTS)/metal_cells.png: $(METAL_FLOW)/final.def $(METAL_REPORTS)/used.txt $(call hash,eco/cells_picture.py) $(KIT_FILES)
+$(METAL_REPORTS)/metal_cells.png: $(METAL_FLOW)/final.def $(METAL_REPORTS)/used.txt $(call hash,eco/cells_picture.py scripts/spare_layout.py) $(KIT_FILES)
 	python3 eco/cells_picture.py --def $(METAL_FLOW)/final.def $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
 	  --new-cells $(METAL_REPORTS)/used.txt --output $@
 

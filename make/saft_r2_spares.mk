@@ -9,7 +9,7 @@ R2_SPARE_MAKE = $(MAKE) --no-print-directory LEVEL=saft_r2 TOP=$(R2_TOP) SYNTH_D
   r2-spare-report-check r2-spare-report-bad-check r2-spare-picture-draw
 
 # Clusters over the stitched placement
-$(R2_SPARES)/clusters.tcl: $(call hash,$(R2_FLOW)/8_stitch.def scripts/spare_plan.py) $(KIT_FILES)
+$(R2_SPARES)/clusters.tcl: $(call hash,$(R2_FLOW)/8_stitch.def scripts/spare_plan.py scripts/spare_layout.py) $(KIT_FILES)
 	@mkdir -p $(@D)
 	python3 scripts/spare_plan.py --def $(R2_FLOW)/8_stitch.def $(R2_SPARE_LEFS) --tcl $@.part --report $(R2_SPARES)/plan.txt
 	mv $@.part $@

@@ -3,6 +3,7 @@
 SPARE_DIR := build/spares
 SPARE_FLOW := $(SPARE_DIR)/flow
 SPARE_REPORTS := $(SPARE_DIR)/reports
+SPARE_LEFS := $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef))
 
 # The view, report and check rules on the spare layout, for a second make
 # Spares add no function, so the 1.1 sources and netlist stay the reference.
@@ -12,9 +13,9 @@ SPARE_VARS = FINAL_ODB=$(SPARE_FLOW)/12_finish.odb FINAL_DEF=$(SPARE_FLOW)/final
   RESET_RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_SYNTH)/saft.v
 
 # Clusters over the logic of the 1.1 layout
-$(SPARE_REPORTS)/clusters.tcl: $(call hash,$(ECO_FLOW)/final.def eco/spare_clusters.py)
+$(SPARE_REPORTS)/clusters.tcl: $(call hash,$(ECO_FLOW)/final.def eco/spare_clusters.py scripts/spare_layout.py) $(KIT_FILES)
 	@mkdir -p $(@D)
-	python3 eco/spare_clusters.py --def $(ECO_FLOW)/final.def --tcl $@.part --report $(SPARE_REPORTS)/clusters.txt
+	python3 eco/spare_clusters.py --def $(ECO_FLOW)/final.def $(SPARE_LEFS) --tcl $@.part --report $(SPARE_REPORTS)/clusters.txt
 	mv $@.part $@
 
 # Spare stage on the 1.1 final database, then fill and the final files
@@ -35,13 +36,13 @@ spare-layout: $(SPARE_FLOW)/12_finish.odb $(SPARE_FLOW)/chains.txt
 
 # Distances from the logic to the spares as placed
 spare-report: $(SPARE_REPORTS)/distances.txt
-$(SPARE_REPORTS)/distances.txt: $(SPARE_FLOW)/final.def $(call hash,eco/spare_clusters.py)
-	python3 eco/spare_clusters.py --def $(SPARE_FLOW)/final.def --measure $(SPARE_REPORTS)/spares.txt --report $@.part
+$(SPARE_REPORTS)/distances.txt: $(SPARE_FLOW)/final.def $(call hash,eco/spare_clusters.py scripts/spare_layout.py) $(KIT_FILES)
+	python3 eco/spare_clusters.py --def $(SPARE_FLOW)/final.def $(SPARE_LEFS) --measure $(SPARE_REPORTS)/spares.txt --report $@.part
 	mv $@.part $@
 
 # Picture of the spare clusters over the logic
 spare-picture: $(SPARE_REPORTS)/spare_clusters.png
-$(SPARE_REPORTS)/spare_clusters.png: $(SPARE_FLOW)/final.def $(call hash,eco/cells_picture.py) $(KIT_FILES)
+$(SPARE_REPORTS)/spare_clusters.png: $(SPARE_FLOW)/final.def $(call hash,eco/cells_picture.py scripts/spare_layout.py) $(KIT_FILES)
 	cut -d ' ' -f 1 $(SPARE_REPORTS)/spares.txt > $(SPARE_REPORTS)/spare_names.txt
-	python3 eco/cells_picture.py --def $(SPARE_FLOW)/final.def $(addprefix --lef ,$(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)) \
+	python3 eco/cells_picture.py --def $(SPARE_FLOW)/final.def $(SPARE_LEFS) \
 	  --new-cells $(SPARE_REPORTS)/spare_names.txt --output $@

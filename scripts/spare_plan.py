@@ -7,6 +7,9 @@ import pathlib
 import re
 import sys
 
+from spare_layout import (Reach, cluster_centres, cluster_widths, is_logic, plan_totals, read_def, read_sizes, room_near,
+                          tiles_of, write_cluster_list)
+
 # Cluster contents: type, cell, count in a lean and in a rich cluster
 # Two-input gates come in drives 2 and 4, since the metal-only changes of saft took nor2_4 and
 # nand2_2 for wires of up to 230 um. Every cluster has a buf_8 for a longer wire and a scan flop.
@@ -53,57 +56,11 @@ BIN = 10.0
 ROOM_FACTOR = 1.5
 NEAR_CELLS = 20
 AREA_SHARE = (0.05, 0.07)
-NOT_LOGIC = re.compile(r'__(fill|decap|tapvpwrvgnd|diode)')
 SPARE_NAME = re.compile(r'^spare_(c\d\d_\d\d[a-z]?)_')
 
 
 def log(text):
     print(f'spare_plan: {text}', flush=True)
-
-
-def read_sizes(lef_paths):
-    sizes = {}
-    for path in lef_paths:
-        name = None
-        for line in pathlib.Path(path).read_text(errors='replace').splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == 'MACRO':
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == 'SIZE':
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_def(path):
-    text = pathlib.Path(path).read_text()
-    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
-    cells = []
-    for match in re.finditer(r'- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)', section):
-        name, master, x, y = match.groups()
-        cells.append((name.replace('\\', ''), master, int(x) / units, int(y) / units))
-    declared = int(re.search(r'\nCOMPONENTS (\d+) ;', text).group(1))
-    if declared != section.count('\n    - '):
-        raise SystemExit(f'spare_plan: {path} declares {declared} components and holds {section.count(chr(10) + "    - ")}')
-    if len(cells) != declared:
-        raise SystemExit(f'spare_plan: {declared - len(cells)} components of {path} are not placed')
-    rows = []
-    for match in re.finditer(r'\nROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;', text):
-        x, y, count, step = (int(value) for value in match.groups())
-        rows.append((x / units, y / units, count, step / units))
-    blockages = []
-    for match in re.finditer(r'- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text):
-        blockages.append(tuple(int(value) / units for value in match.groups()))
-    regions = {}
-    if '\nREGIONS ' in text:
-        part = text[text.index('\nREGIONS '):text.index('END REGIONS')]
-        for match in re.finditer(r'- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', part):
-            regions[match.group(1)] = tuple(int(value) / units for value in match.groups()[1:])
-    return cells, rows, blockages, regions
-
-
-def is_logic(master):
-    return master.startswith('sky130_fd_sc_hd__') and not NOT_LOGIC.search(master)
 
 
 def clock_pins(path):
@@ -205,13 +162,6 @@ def free_room(cells, rows, blockages, sizes):
     return free
 
 
-def cluster_widths():
-    widths = {}
-    for index, kind in enumerate(('lean', 'rich')):
-        widths[kind] = sum(SIZES[master][0] * counts[index] for _, master, *counts in TYPES) + SIZES[TIE][0]
-    return widths
-
-
 def place_target(anchor, free, need, search):
     """The bin nearest the anchor whose neighbourhood holds the room, or the roomiest in reach."""
     ax, ay = anchor
@@ -222,7 +172,7 @@ def place_target(anchor, free, need, search):
         for dy in range(-steps, steps + 1):
             bin_x = int(ax // BIN) + dx
             bin_y = int(ay // BIN) + dy
-            room = sum(free.get((bin_x + i, bin_y + j), 0.0) for i in range(-2, 3) for j in range(-2, 3))
+            room = room_near(free, bin_x, bin_y)
             x = (bin_x + 0.5) * BIN
             y = (bin_y + 0.5) * BIN
             distance = math.hypot(x - ax, y - ay)
@@ -261,7 +211,8 @@ def near_count(point, points, reach):
 
 
 def plan(args):
-    cells, rows, blockages, regions = read_def(args.def_path)
+    layout = read_def(args.def_path)
+    cells = layout.cells
     existing = [name for name, *_ in cells if name.startswith('spare_')]
     if existing:
         raise SystemExit(f'spare_plan: {args.def_path} already holds {len(existing)} spares')
@@ -271,20 +222,18 @@ def plan(args):
     # Cover the clock pins, the channels beside the banks and the center band too, where later
     # stages add cells
     roots = clock_pins(args.def_path)
-    later = [(x, y) for _, x, y in roots] + channels(cells, rows, args.pitch / 4) + \
-        center_band(cells, rows, args.pitch / 4)
+    later = [(x, y) for _, x, y in roots] + channels(cells, layout.rows, args.pitch / 4) + \
+        center_band(cells, layout.rows, args.pitch / 4)
     log(f'{len(later)} more points to reach: clock pins {", ".join(name for name, _, _ in roots)}, '
         f'the channels beside the banks and the band between the bank rows')
-    free = free_room(cells, rows, blockages, SIZES)
-    widths = cluster_widths()
+    free = free_room(cells, layout.rows, layout.blockages, SIZES)
+    widths = cluster_widths(TYPES, TIE, ('lean', 'rich'), SIZES)
     reach = args.reach - args.spread
     pitch = args.pitch
 
     # Anchor a cluster in every tile of the lattice that holds logic, at the logic cell nearest the
     # middle of that tile's logic
-    tiles = {}
-    for x, y in logic:
-        tiles.setdefault((int(x // pitch), int(y // pitch)), []).append((x, y))
+    tiles = tiles_of(logic, pitch)
     anchors = []
     for (column, row), points in sorted(tiles.items()):
         mean_x = sum(x for x, _ in points) / len(points)
@@ -329,7 +278,7 @@ def plan(args):
         # Pull a target at the edge of an outer band's region into it, since the legalizer keeps
         # every other cell out of the region
         region = ''
-        for region_name, (x0, y0, x1, y1) in regions.items():
+        for region_name, (x0, y0, x1, y1) in layout.regions.items():
             if x0 - 2 * BIN <= x <= x1 + 2 * BIN and y0 - 2 * BIN <= y <= y1 + 2 * BIN:
                 region = region_name
                 x = min(max(x, x0 + BIN), x1 - BIN)
@@ -342,31 +291,11 @@ def plan(args):
     worst = max(min(math.hypot(x - tx, y - ty) for _, tx, ty, _, _ in clusters) for x, y in logic)
 
     # Counts and area
-    count = 0
-    area = 0.0
-    by_type = {}
-    for _, _, _, kind, _ in clusters:
-        for label, master, lean, rich in TYPES:
-            number = rich if kind == 'rich' else lean
-            by_type[label] = by_type.get(label, 0) + number
-            count += number
-            area += number * SIZES[master][0] * SIZES[master][1]
-        area += SIZES[TIE][0] * SIZES[TIE][1]
+    by_type, count, area = plan_totals(clusters, TYPES, TIE, 'rich', SIZES)
     logic_area = sum(SIZES[master][0] * SIZES[master][1] for _, master, _, _ in cells if is_logic(master))
     rich = sum(1 for cluster in clusters if cluster[3] == 'rich')
 
-    # Cluster list for the spare stage
-    with open(args.tcl, 'w') as handle:
-        handle.write('set spare_types {\n')
-        for label, master, lean, rich_count in TYPES:
-            handle.write(f'  {label} {master} {lean} {rich_count}\n')
-        handle.write('}\n')
-        handle.write(f'set spare_tie {TIE}\n')
-        handle.write('set spare_clusters {\n')
-        for name, x, y, kind, region in clusters:
-            handle.write(f'  {{{name} {x:.2f} {y:.2f} {kind} {{{region}}}}}\n')
-        handle.write('}\n')
-
+    write_cluster_list(args.tcl, TYPES, TIE, clusters)
     lines = [
         f'lattice pitch {pitch:.0f} um, {len(clusters)} clusters ({rich} rich, {len(clusters) - rich} lean), '
         f'{len(clusters) - len(tiles)} of them added for reach',
@@ -398,7 +327,7 @@ def group_of(master):
 
 
 def measure(args):
-    cells, _, _, _ = read_def(args.def_path)
+    cells = read_def(args.def_path).cells
     spares = spares_of(cells)
     if not spares:
         raise SystemExit(f'spare_plan: {args.def_path} holds no spares')
@@ -406,22 +335,10 @@ def measure(args):
              if is_logic(master) and name not in spares]
     failures = []
 
-    # Cluster centres and the nearest one to each logic cell
-    members = {}
-    for master, cluster, x, y in spares.values():
-        members.setdefault(cluster, []).append((x, y))
-    centres = {cluster: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-               for cluster, points in members.items()}
-    nearest = []
-    for x, y in logic:
-        distance, cluster = min((math.hypot(x - cx, y - cy), name) for name, (cx, cy) in centres.items())
-        nearest.append((distance, x, y, cluster))
-    nearest.sort()
-    distances = [entry[0] for entry in nearest]
+    # Nearest cluster centre of each logic cell
+    reach = Reach(logic, spares)
+    nearest = reach.nearest
     far = [entry for entry in nearest if entry[0] > args.reach]
-    manhattan = max(min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values()) for x, y in logic)
-    spread = max(math.hypot(x - centres[cluster][0], y - centres[cluster][1])
-                 for master, cluster, x, y in spares.values())
 
     # Outer bands, below the south banks and above the north banks
     banks = [(x, y, SIZES[master][1]) for name, master, x, y in cells if master == args.bank_master]
@@ -443,15 +360,14 @@ def measure(args):
     gates = {cluster for master, cluster, *_ in spares.values() if '__sdlclkp_' in master}
 
     lines = [
-        f'spare cells {len(spares)} in {len(members)} clusters ({len(gates)} rich, {len(members) - len(gates)} lean), '
-        f'ties included',
+        f'spare cells {len(spares)} in {len(reach.centres)} clusters ({len(gates)} rich, '
+        f'{len(reach.centres) - len(gates)} lean), ties included',
         f'spare area {area:.0f} um2, {100.0 * share:.2f}% of the {logic_area:.0f} um2 of the other logic cells',
-        f'distance from a logic cell to the nearest cluster centre: largest {distances[-1]:.1f} um, '
-        f'99% within {distances[int(0.99 * (len(distances) - 1))]:.1f} um, mean {sum(distances) / len(distances):.1f} um',
+        reach.distance_line(),
         f'largest in the outer bands {max(band):.1f} um over {len(band)} logic cells',
-        f'largest Manhattan distance {manhattan:.1f} um',
+        f'largest Manhattan distance {reach.manhattan[-1]:.1f} um',
         f'logic cells farther than {args.reach:.0f} um from every cluster centre: {len(far)} of {len(logic)}',
-        f'largest distance from a spare to its cluster centre {spread:.1f} um',
+        reach.spread_line(),
         'spares by cell: ' + ', '.join(f'{master.split("__")[1]} {count}' for master, count in sorted(by_master.items())),
     ]
     if far:
@@ -499,13 +415,9 @@ def measure(args):
 
 def cut_cluster(args):
     """Copy a DEF without the cluster that alone reaches the most logic cells."""
-    cells, _, _, _ = read_def(args.def_path)
+    cells = read_def(args.def_path).cells
     spares = spares_of(cells)
-    members = {}
-    for master, cluster, x, y in spares.values():
-        members.setdefault(cluster, []).append((x, y))
-    centres = {cluster: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-               for cluster, points in members.items()}
+    centres = cluster_centres(spares)
     alone = dict.fromkeys(centres, 0)
     for name, master, x, y in cells:
         if not is_logic(master) or name in spares:
