@@ -1,6 +1,7 @@
 # Functional ECO of release 1.1 on the release 1.0 layout
 
 source flow/settings.tcl
+source flow/new_cells.tcl
 foreach lib $slow_libs {
   read_liberty $lib
 }
@@ -23,10 +24,7 @@ foreach {layer adjustment} $route_adjustments {
 hold_trunk_layers
 
 # Record the 1.0 places
-set start_places [dict create]
-foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+set start_places [cell_places]
 set start_cells [dict size $start_places]
 
 # Take the fill out and start the incremental router before the first edit
@@ -413,43 +411,11 @@ foreach gate_entry $new_gates {
 }
 
 # Place the new cells at their positions and legalize them with the 1.0 cells locked
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] ne "FIRM"} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-foreach inst $added {
-  lassign [dict get $position [$inst getName]] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement
+legalize_new_cells [lmap inst $added {list $inst {*}[dict get $position [$inst getName]]}]
 set position [dict create]
 
-# Every 1.0 cell must stand where it stood
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_places $name]} {
-    lassign [dict get $start_places $name] x y orient
-    lassign [$inst getLocation] now_x now_y
-    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
-      puts "eco: 1.0 cell $name moved"
-      incr moved
-    }
-  }
-}
-if {$moved > 0} {
-  error "eco: $moved cells of 1.0 moved in legalization"
-}
+# Check that every 1.0 cell stands where it stood
+check_unmoved $start_places eco 1.0
 
 # Hang the new gates on the tap of the nearest 1.0 gate of their unit
 set old_gates {}

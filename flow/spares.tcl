@@ -1,19 +1,16 @@
 # Spare cell clusters of saft_r2
 
 source flow/settings.tcl
+source flow/new_cells.tcl
 read_stage 8_stitch
 source $::env(SPARE_CLUSTERS)
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir [expr {[info exists ::env(SPARE_REPORTS)] ? $::env(SPARE_REPORTS) : $flow_dir}]
 file mkdir $report_dir
 
 # Record the stitched places
-set start_places [dict create]
-foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
+set start_places [cell_places]
 
 # Create each cluster, every input on the tie's low output
 # Clock pins are tied low too, so the spare flops and clock gates join no clock tree or scan
@@ -21,74 +18,31 @@ foreach inst [$block getInsts] {
 set spares {}
 foreach cluster $spare_clusters {
   lassign $cluster name x y kind region_name
-  set region NULL
+  set members [create_spare_cluster $name $spare_types $spare_tie [expr {$kind eq "rich"}]]
+  [[[lindex $members 0] findITerm LO] getNet] setDoNotTouch 1
+
+  # Keep the cluster in the outer band's region where its target stands in one
   if {$region_name ne ""} {
     set region [$block findRegion $region_name]
-  }
-  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${name}_tie]
-  set tie_net [odb::dbNet_create $block spare_${name}_tie_lo]
-  [$tie findITerm LO] connect $tie_net
-  set members [list $tie]
-  foreach {type master lean rich} $spare_types {
-    set count [expr {$kind eq "rich" ? $rich : $lean}]
-    for {set index 1} {$index <= $count} {incr index} {
-      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${type}_$index]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $tie_net
-        }
-      }
-      lappend members $inst
-    }
-  }
-  $tie_net setDoNotTouch 1
-
-  # Drop the cluster at its target, in the outer band's region where it stands in one
-  foreach inst $members {
-    set master [$inst getMaster]
-    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
-    $inst setPlacementStatus PLACED
-    if {$region ne "NULL"} {
+    foreach inst $members {
       $region addInst $inst
     }
+  }
+  foreach inst $members {
     lappend spares [list $inst $name $x $y]
   }
 }
 puts "spares: [llength $spares] cells, ties included, in [llength $spare_clusters] clusters"
 
-# Legalize the spares with every stitched cell locked
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "FIRM" && ![string match spare_* [$inst getName]]} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
+# Drop the spares at their targets and legalize them with every stitched cell locked
 set_placement_padding -masters $spare_tie -left 1 -right 1
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement
+legalize_new_cells [lmap entry $spares {
+  lassign $entry inst cluster x y
+  list $inst [expr {$x * $dbu}] [expr {$y * $dbu}]
+}]
 
-# Every stitched cell must stand where it stood
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_places $name]} {
-    continue
-  }
-  lassign [dict get $start_places $name] x y orient
-  lassign [$inst getLocation] now_x now_y
-  if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
-    puts "spares: stitched cell $name moved"
-    incr moved
-  }
-}
-if {$moved > 0} {
-  error "spares: $moved stitched cells moved in legalization"
-}
+# Check that every stitched cell stands where it stood
+check_unmoved $start_places spares stitched
 
 # Keep the spares from clock tree, repair and buffering
 # The displacement from each cluster's target is reported, since the reach is measured from

@@ -44,7 +44,7 @@ $(ECO_REPORTS)/patch.tcl: $(call hash,$(SYNTH_DIR)/saft.v $(ECO_SYNTH)/saft.v ec
 	mv $@.part $@
 
 # Layout stages of the ECO on the 1.0 final database
-$(ECO_FLOW)/13_patch.odb: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/chains.txt $(ECO_REPORTS)/patch.tcl $(call hash,eco/patch.tcl) $(SETTINGS)
+$(ECO_FLOW)/13_patch.odb: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/chains.txt $(ECO_REPORTS)/patch.tcl $(call hash,eco/patch.tcl flow/new_cells.tcl) $(SETTINGS)
 	@mkdir -p $(@D)
 	FLOW_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/12_finish.odb ECO_PATCH=$(ECO_REPORTS)/patch.tcl ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_CHAINS_IN=$(FLOW_DIR)/chains.txt $(ROUTE) $(ECO_FLOW)/13_patch.log eco/patch.tcl

@@ -19,7 +19,7 @@ $(SPARE_REPORTS)/clusters.tcl: $(call hash,$(ECO_FLOW)/final.def eco/spare_clust
 	mv $@.part $@
 
 # Spare stage on the 1.1 final database, then fill and the final files
-$(SPARE_FLOW)/15_spares.odb: $(ECO_FLOW)/12_finish.odb $(SPARE_REPORTS)/clusters.tcl $(call hash,eco/spares.tcl flow/trunk_repair.tcl) $(SETTINGS)
+$(SPARE_FLOW)/15_spares.odb: $(ECO_FLOW)/12_finish.odb $(SPARE_REPORTS)/clusters.tcl $(call hash,eco/spares.tcl flow/new_cells.tcl flow/trunk_repair.tcl) $(SETTINGS)
 	@mkdir -p $(@D)
 	FLOW_DIR=$(SPARE_FLOW) SPARE_START=$(ECO_FLOW)/12_finish.odb SPARE_CLUSTERS=$(SPARE_REPORTS)/clusters.tcl \
 	  SPARE_REPORTS=$(SPARE_REPORTS) $(ROUTE) $(SPARE_FLOW)/15_spares.log eco/spares.tcl
