@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/new_cells.tcl
+source flow/scan_chains.tcl
 read_stage 8_stitch
 source $::env(SPARE_CLUSTERS)
 set block [ord::get_db_block]
@@ -65,30 +66,6 @@ write_db $flow_dir/8_spares.odb
 write_verilog $flow_dir/8_spares.v
 
 # Write the DEF with the scan chains of the stitched DEF
-# The database keeps no scan chains, and the spare flops join none.
+# The spare flops join no chain.
 write_def $flow_dir/8_spares.def
-set def_file [open $flow_dir/8_stitch.def]
-set stitched [read $def_file]
-close $def_file
-set chains_start [string first "\nSCANCHAINS " $stitched]
-set chains_end [string first "\nEND SCANCHAINS\n" $stitched]
-if {$chains_start < 0 || $chains_end < 0} {
-  error "spares: no scan chains in $flow_dir/8_stitch.def"
-}
-set section [string range $stitched [expr {$chains_start + 1}] [expr {$chains_end + 15}]]
-set def_file [open $flow_dir/8_spares.def]
-set def [read $def_file]
-close $def_file
-set nets_end [string first "\nEND NETS\n" $def]
-set place [string first "\nGROUPS " $def $nets_end]
-if {$place < 0} {
-  set place [string first "\nEND DESIGN" $def $nets_end]
-}
-if {$nets_end < 0 || $place < 0} {
-  error "spares: no place for the scan chains in $flow_dir/8_spares.def"
-}
-set def_file [open $flow_dir/8_spares.def w]
-puts -nonewline $def_file [string range $def 0 $place]
-puts -nonewline $def_file "$section\n"
-puts -nonewline $def_file [string range $def [expr {$place + 1}] end]
-close $def_file
+add_scan_chains $flow_dir/8_spares.def [scan_chain_section $flow_dir/8_stitch.def]

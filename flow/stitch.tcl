@@ -1,6 +1,7 @@
 # Scan chain stitching of the SAFT engine
 
 source flow/settings.tcl
+source flow/scan_chains.tcl
 read_stage 7_place
 read_sdc $func_sdc
 set_dont_use $dont_use_cells
@@ -513,9 +514,8 @@ write_db $flow_dir/8_stitch.odb
 write_verilog $flow_dir/8_stitch.v
 
 # Write the DEF with its scan chains
-# The database keeps no scan chains, so the section is added to the written DEF. Each chain's
-# partition is its clock, and every flop names its pins, since OpenROAD's DEF reader stops on a
-# chain without them.
+# Each chain's partition is its clock, and every flop names its pins, since OpenROAD's DEF reader
+# stops on a chain without them.
 write_def $flow_dir/8_stitch.def
 set section "SCANCHAINS [llength $chains] ;\n"
 set chain 0
@@ -528,19 +528,4 @@ foreach order $chains {
   incr chain
 }
 append section "END SCANCHAINS\n\n"
-set def_file [open $flow_dir/8_stitch.def]
-set def [read $def_file]
-close $def_file
-set nets_end [string first "\nEND NETS\n" $def]
-set place [string first "\nGROUPS " $def $nets_end]
-if {$place < 0} {
-  set place [string first "\nEND DESIGN" $def $nets_end]
-}
-if {$nets_end < 0 || $place < 0} {
-  error "stitch: no place for the scan chains in $flow_dir/8_stitch.def"
-}
-set def_file [open $flow_dir/8_stitch.def w]
-puts -nonewline $def_file [string range $def 0 $place]
-puts -nonewline $def_file $section
-puts -nonewline $def_file [string range $def [expr {$place + 1}] end]
-close $def_file
+add_scan_chains $flow_dir/8_stitch.def $section

@@ -16,7 +16,7 @@ $(R2_SPARES)/clusters.tcl: $(call hash,$(R2_FLOW)/8_stitch.def scripts/spare_pla
 
 # Spare stage between scan stitching and the clock tree
 $(R2_FLOW)/8_spares.odb: $(R2_FLOW)/8_stitch.odb $(R2_SPARES)/clusters.tcl \
-  $(call hash,flow/spares.tcl flow/new_cells.tcl flow/settings.tcl flow/level_saft_r2.tcl)
+  $(call hash,flow/spares.tcl flow/new_cells.tcl flow/scan_chains.tcl flow/settings.tcl flow/level_saft_r2.tcl)
 	LEVEL=saft_r2 FLOW_DIR=$(R2_FLOW) SPARE_CLUSTERS=$(R2_SPARES)/clusters.tcl SPARE_REPORTS=$(R2_SPARES) \
 	  $(ROUTE) $(R2_FLOW)/8_spares.log flow/spares.tcl
 # The stage writes these files too. The recipe makes make read their dates again.

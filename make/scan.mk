@@ -3,7 +3,7 @@
 .PHONY: stitch scan-shift reset-sim check-scan-bad check-reset-bad
 
 # Stitching on the placed database
-$(FLOW_DIR)/8_stitch.odb: $(FLOW_DIR)/7_place.odb $(call hash,flow/stitch.tcl $(CONSTRAINTS)) $(SETTINGS)
+$(FLOW_DIR)/8_stitch.odb: $(FLOW_DIR)/7_place.odb $(call hash,flow/stitch.tcl flow/scan_chains.tcl $(CONSTRAINTS)) $(SETTINGS)
 # The stage writes these files too. The recipe makes make read their dates again, without which
 # the views behind them were not rebuilt after the stage ran.
 $(FLOW_DIR)/8_stitch.def $(FLOW_DIR)/8_stitch.v $(FLOW_DIR)/chains.txt: $(FLOW_DIR)/8_stitch.odb
