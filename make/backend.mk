@@ -1,7 +1,7 @@
 # Clock tree, routing, hand-off views and the sign-off run
 
 .PHONY: cts route eco finish gds lef lib netlist spef sdc views check-views check-views-bad routed-picture \
-  clock-report trunk-report check-trunk-bad signoff
+  clock-report check-clock-bad trunk-report check-trunk-bad signoff
 
 # Database the clock tree starts from
 CLOCK_START ?= 8_stitch
@@ -200,6 +200,21 @@ $(REPORT_DIR)/clock_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef $(call hash,
 	  CLOCK_PARASITICS=$(VIEW_DIR)/$(TOP)_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
 	  $(ROUTE) $(REPORT_DIR)/clock_$*.log scripts/clock_report.tcl
 	mv $@.part $@
+
+# The same report at the slow corner on a copy of the database with one SRAM clock pin behind two
+# delay cells, which must fail
+check-clock-bad: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef
+	@mkdir -p $(REPORT_DIR)
+	BAD_INPUT=$(FINAL_ODB) BAD_OUTPUT=$(REPORT_DIR)/clock_bad.odb \
+	  $(ROUTE) $(REPORT_DIR)/clock_bad_make.log tests/cases/late_sram_clock.tcl
+	@if CLOCK_CORNER=slow CLOCK_DATABASE=$(REPORT_DIR)/clock_bad.odb CLOCK_REPORT=$(REPORT_DIR)/clock_bad.txt \
+	  CLOCK_PARASITICS=$(VIEW_DIR)/$(TOP)_max.spef $(ROUTE) $(REPORT_DIR)/clock_bad.log scripts/clock_report.tcl; then \
+	  echo "the clock report passed an SRAM clock pin behind two delay cells"; exit 1; \
+	elif ! grep -q '^clk_core .* FAIL$$' $(REPORT_DIR)/clock_bad.txt; then \
+	  echo "the clock report failed the late SRAM clock pin, but without a clk_core finding"; exit 1; \
+	else \
+	  echo "the clock report failed the SRAM clock pin behind two delay cells, as it must"; \
+	fi
 
 # Clock trunk report on the final database, and its run on a database with a narrow trunk
 # segment, one off the trunk layers and one too long for pin access, which must fail on all three
