@@ -195,7 +195,7 @@ $(REPORT_DIR)/routed.png: $(FINAL_DEF) $(call hash,flow/routed_picture.tcl)
 
 # Clock insertion and skew at each corner, on the final parasitics
 clock-report: $(foreach corner,slow typical fast,$(REPORT_DIR)/clock_$(corner).txt)
-$(REPORT_DIR)/clock_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef $(call hash,scripts/clock_report.tcl $(CONSTRAINTS))
+$(REPORT_DIR)/clock_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef $(call hash,scripts/clock_report.tcl scripts/corner_session.tcl $(CONSTRAINTS))
 	CLOCK_CORNER=$* CLOCK_DATABASE=$(FINAL_ODB) CLOCK_REPORT=$@.part \
 	  CLOCK_PARASITICS=$(VIEW_DIR)/$(TOP)_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \
 	  $(ROUTE) $(REPORT_DIR)/clock_$*.log scripts/clock_report.tcl

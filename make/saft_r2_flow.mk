@@ -79,7 +79,7 @@ r2-ci-flow: r2-place
 # address and data pins, or a path with no logic between misses hold.
 .PHONY: sram-hold check-sram-hold-bad
 sram-hold: $(REPORT_DIR)/sram_hold_slow.txt $(REPORT_DIR)/sram_hold_fast.txt
-$(REPORT_DIR)/sram_hold_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef $(call hash,scripts/sram_hold.tcl $(CONSTRAINTS))
+$(REPORT_DIR)/sram_hold_%.txt: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef $(call hash,scripts/sram_hold.tcl scripts/corner_session.tcl $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	HOLD_CORNER=$* HOLD_DATABASE=$(FINAL_ODB) HOLD_REPORT=$@.part \
 	  HOLD_PARASITICS=$(VIEW_DIR)/$(TOP)_$(patsubst $*:%,%,$(filter $*:%,$(CORNER_RC))).spef \

@@ -1,57 +1,15 @@
 # Clock insertion and skew report
 
+source scripts/corner_session.tcl
+
 # Take the corner, the database, the parasitics and the report file from the environment
-foreach name {CLOCK_CORNER CLOCK_DATABASE CLOCK_PARASITICS CLOCK_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "clock report: $name is not set"
-    exit 2
-  }
-}
-set corner $::env(CLOCK_CORNER)
-set database $::env(CLOCK_DATABASE)
-set parasitics $::env(CLOCK_PARASITICS)
-set report_file $::env(CLOCK_REPORT)
+lassign [report_inputs "clock report" CLOCK] corner database parasitics report_file
 set insertion_limit 3.5
 set skew_limit 0.6
 
-source flow/settings.tcl
-switch $corner {
-  slow { set cell_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib }
-  typical { set cell_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib }
-  fast { set cell_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib }
-  default {
-    puts "clock report: unknown corner $corner"
-    exit 2
-  }
-}
-foreach path [list $cell_lib $database {*}[lrange $slow_libs 1 end]] {
-  if {![file exists $path]} {
-    puts "clock report: $path is missing"
-    exit 2
-  }
-}
-if {$parasitics ne "estimate" && ![file exists $parasitics]} {
-  puts "clock report: $parasitics is missing"
-  exit 2
-}
-
 # Read the design at the corner, with its derates and the built tree
-puts "clock report: reading $database at the $corner corner"
-read_liberty $cell_lib
-foreach lib [lrange $slow_libs 1 end] {
-  read_liberty $lib
-}
-read_db $database
-set flow_corner $corner
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-if {$parasitics eq "estimate"} {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-} else {
-  read_spef $parasitics
-}
+source flow/settings.tcl
+read_corner "clock report" $corner $database $parasitics
 
 # Collect the clock pins of every register and SRAM, with the clock that reaches each
 set block [ord::get_db_block]

@@ -1,46 +1,14 @@
 # Hold at the SRAM inputs
 
+source scripts/corner_session.tcl
+
 # Take the corner, the database, the parasitics and the report file from the environment
-foreach name {HOLD_CORNER HOLD_DATABASE HOLD_PARASITICS HOLD_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "SRAM hold: $name is not set"
-    exit 2
-  }
-}
-set corner $::env(HOLD_CORNER)
-set database $::env(HOLD_DATABASE)
-set parasitics $::env(HOLD_PARASITICS)
-set report_file $::env(HOLD_REPORT)
+lassign [report_inputs "SRAM hold" HOLD] corner database parasitics report_file
 set late_clock [expr {[info exists ::env(HOLD_SRAM_CLOCK_LATE)] ? $::env(HOLD_SRAM_CLOCK_LATE) : 0.0}]
 
-source flow/settings.tcl
-switch $corner {
-  slow { set cell_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib }
-  fast { set cell_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib }
-  default {
-    puts "SRAM hold: unknown corner $corner"
-    exit 2
-  }
-}
-foreach path [list $cell_lib $database $parasitics {*}[lrange $slow_libs 1 end]] {
-  if {![file exists $path]} {
-    puts "SRAM hold: $path is missing"
-    exit 2
-  }
-}
-
 # Read the design at the corner, with its derates, the built tree and the routed parasitics
-puts "SRAM hold: reading $database at the $corner corner"
-read_liberty $cell_lib
-foreach lib [lrange $slow_libs 1 end] {
-  read_liberty $lib
-}
-read_db $database
-set flow_corner $corner
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-read_spef $parasitics
+source flow/settings.tcl
+read_corner "SRAM hold" $corner $database $parasitics
 
 # Whether a net is driven by a tie cell
 proc tied {net} {
