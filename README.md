@@ -203,6 +203,19 @@ alone.
 - On `saft_r2` the port 0 read registers stand up to 889 µm from their bank's `dout0` pins, behind
   repeaters, and no placement rule holds them near the port. The half-cycle read keeps +2.98 ns at
   ss in run `r2_second_pass` (design review, F4).
+- The spare planners of release 1.2 (`eco/spare_clusters.py`) and `saft_r2`
+  (`scripts/spare_plan.py`) share their readers, cluster list, totals and reach measure in
+  `scripts/spare_layout.py`, and the spare stages share cluster creation, legalization and the
+  check of unmoved cells in `flow/new_cells.tcl`. Each planner still keeps its own type list,
+  because the two lists give different cells the same instance names (`nor2` is a `nor2_4` in
+  release 1.2 and a `nor2_2` in `saft_r2`). Each also keeps its own way of placing clusters.
+  Release 1.2 put one cluster per 200 µm tile into the fill of the routed 1.1 layout, while
+  `saft_r2` plans on the stitched placement, adds clusters for reach and keeps the outer-band
+  clusters in their regions. Either method run on the other level would place the spares
+  elsewhere and change a signed-off layout, release 1.2 with 1.3 and 1.4 built on it, or the
+  `saft_r2` layout of run `r2_second_pass`. For the same reason the spare report of release 1.2
+  measures from the lower left corner of each logic cell, as its recorded figures were taken, and
+  that of `saft_r2` from the centre.
 - `make test` draws the mutants of `saft_r2` from five units only. The draw over every module
   (`make test-bench-r2-full`, about 11 minutes, and the whole sign-off) caught 28 of 30 and 15 of
   20 in run `r2_second_pass`. Its survivors, in the stream fetch and the sequencer, change
