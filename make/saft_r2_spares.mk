@@ -9,14 +9,14 @@ R2_SPARE_MAKE = $(MAKE) --no-print-directory LEVEL=saft_r2 TOP=$(R2_TOP) SYNTH_D
   r2-spare-report-check r2-spare-report-bad-check r2-spare-picture-draw
 
 # Clusters over the stitched placement
-$(R2_SPARES)/clusters.tcl: $(call hash,$(R2_FLOW)/8_stitch.def scripts/spare_plan.py) $(KIT_FILES)
+$(R2_SPARES)/clusters.tcl: $(call hash,$(R2_FLOW)/8_stitch.def scripts/spare_plan.py scripts/spare_layout.py) $(KIT_FILES)
 	@mkdir -p $(@D)
 	python3 scripts/spare_plan.py --def $(R2_FLOW)/8_stitch.def $(R2_SPARE_LEFS) --tcl $@.part --report $(R2_SPARES)/plan.txt
 	mv $@.part $@
 
 # Spare stage between scan stitching and the clock tree
 $(R2_FLOW)/8_spares.odb: $(R2_FLOW)/8_stitch.odb $(R2_SPARES)/clusters.tcl \
-  $(call hash,flow/spares.tcl flow/settings.tcl flow/level_saft_r2.tcl)
+  $(call hash,flow/spares.tcl flow/new_cells.tcl flow/scan_chains.tcl flow/settings.tcl flow/level_saft_r2.tcl)
 	LEVEL=saft_r2 FLOW_DIR=$(R2_FLOW) SPARE_CLUSTERS=$(R2_SPARES)/clusters.tcl SPARE_REPORTS=$(R2_SPARES) \
 	  $(ROUTE) $(R2_FLOW)/8_spares.log flow/spares.tcl
 # The stage writes these files too. The recipe makes make read their dates again.
