@@ -60,11 +60,11 @@
     "plusargs": [
       "+test=workload",
       "+test=slope125",
-      "+test=backpressure",
+      "+test=long_volume",
+      "+test=stalls",
       "+test=small",
       "+test=regs",
       "+test=stale_words",
-      "+test=r3_outstall",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
