@@ -102,13 +102,15 @@ check-sram-hold-bad: $(FINAL_ODB) $(VIEW_DIR)/$(TOP)_max.spef
 
 # Whole sign-off of the derivative and its own checks
 # The layout, views and sources are brought up to date first. Each own check runs even when the
-# sign-off fails, and the target fails if any of them did.
+# sign-off fails, and the target fails if any of them did. The largest volume, which the sign-off's
+# bench does not run, is among them.
 .PHONY: r2-signoff
 r2-signoff: r2-src r2-gds r2-views
 	@status=0; \
 	$(SIGNOFF) run signoff/saft_r2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/saft_r2 2>&1 | tee build/signoff_saft_r2.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	for check in r2-checks "r2-spare-report-check R2_SPARE_DEF=$(R2_FLOW)/final.def" r2-spare-report-bad; do \
+	for check in r2-checks "r2-spare-report-check R2_SPARE_DEF=$(R2_FLOW)/final.def" r2-spare-report-bad \
+	  test-volume-max test-volume-max-bad; do \
 	  echo "r2-signoff: running $$check"; \
 	  if $(MAKE) --no-print-directory $$check > build/signoff_saft_r2_$${check%% *}.log 2>&1; then \
 	    echo "r2-signoff: $$check passed"; \
