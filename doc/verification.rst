@@ -1448,8 +1448,9 @@ Runs at radius 2
 ~~~~~~~~~~~~~~~~
 
 The signoff command takes twelve runs at most. The list of release 1.4 is kept where the radius
-does not matter, r1_position and r2_jump share one run, and the new run empty takes the free place.
-HELD runs inside small and the STALL trials inside regs, as in release 1.4.
+does not matter. r1_position and r2_jump share the run stale_words, backpressure and r3_outstall
+share the run stalls, and the runs empty and long_volume take the two places that this frees. HELD
+runs inside small and the STALL trials inside regs, as in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -1469,9 +1470,17 @@ HELD runs inside small and the STALL trials inside regs, as in release 1.4.
        exactly lines 0 to 5 (3,072 words) and hold ``ain_ready`` low for two line times, and the
        whole volume is checked once ``vox_ready`` rises.
      - throughput guarantee, line order at radius 2
-   * - backpressure
-     - Random ``ain_valid`` and ``vox_ready`` stalls in changing proportions, N = 3.
-     - order under back-pressure
+   * - long_volume
+     - N = 70 with random A-scans and delay tables, every word checked. Output lines 64 to 69, the
+       last line and the rows past it carry bit 6 of the line number. ``vox_ready`` is held low
+       from the first word of output line 62, and the engine must then take whole lines, at
+       least lines 0 to 65 and at most lines 0 to 67, before the rest of the volume is checked.
+     - line counters, last line, row window and fill order past line 63
+   * - stalls
+     - Random ``ain_valid`` and ``vox_ready`` stalls in changing proportions, N = 3. Then the
+       r3_outstall volumes: ``vox_ready`` low at every word of a column, and a sink that waits for
+       ``vox_valid``.
+     - order under back-pressure, R3, ``vox_valid`` never waits
    * - small
      - Volumes of N = 1 to 5 back to back, so that rows outside the volume read zero at both
        ends, then decreasing class times with HELD set again after a clear.
@@ -1487,9 +1496,6 @@ HELD runs inside small and the STALL trials inside regs, as in release 1.4.
        was never loaded, every row in use), then the r1_position volumes (T0 = 0, a record that
        ends exactly at depth 63, STEP = 0, waiting requests passed by the head).
      - R1, R2 at radius 2
-   * - r3_outstall
-     - ``vox_ready`` low at every word of a column, then a sink that waits for ``vox_valid``.
-     - R3, ``vox_valid`` never waits
    * - reset_core
      - The core reset alone in mid-traffic at six phases, in each cycle around a TABLE0 write,
        and around writes of W2.
@@ -1544,6 +1550,127 @@ write to the TABLE1 window sets DROPPED, the fault of D3:
    the testbench failed the copy whose W4 reads 0 at radius 3, as it must
    ERROR at 319347.3 ns, core cycle 26176: after writes to the TABLE1 window while busy: STATUS reads 00000005, expected 00000001
    the testbench failed the copy whose busy writes to the TABLE1 window set DROPPED, as it must
+
+Long volumes
+~~~~~~~~~~~~
+
+Register N holds 10 bits, so a volume can have up to 1,023 lines. The other runs at either radius
+have 16 lines at most, which leaves bit 6 and up of the line counters, of the last-line compare, of
+the row window and of the fill order against the output line untried. The run long_volume and the
+make target ``test-volume-max`` cover them.
+
+long_volume plays the case ``tests/cases/saft_r2/long_volume``: N = 70, random A-scan words, STEP =
+1.0 and a delay set of random tables. The number of lines follows from section Line order at
+radius 2:
+
+- input line 64 is first read by output line 62, so output lines 62 to 69 read rows at line 64 or
+  past it,
+- the last line, 69, and the rows past it that output lines 68 and 69 read as zero have bit 6 set,
+- lines 68 and 69 fill only once output lines 64 and 65 have been computed, so the fill order
+  compares two line numbers that both have bit 6 set.
+
+The run also holds ``vox_ready`` low from the first word of output line 62 until no A-scan word has
+been taken for two line times. Output line 61 has then been computed, so lines 0 to 65 may fill and
+must be taken. With ``vox_ready`` low from START the engine takes lines 0 to 5 alone, so it computes
+fewer than three output lines while no word leaves, and no line past 67 may fill. The engine must
+stop at the end of a line within these bounds, with ``ain_ready`` low and a voxel word offered. The
+RTL takes lines 0 to 65 (33,792 words). The rest of the volume is then checked, and STATUS must show
+STALL after it.
+
+The run takes 153,066 ``clk_core`` cycles. These figures come from ``signoff run
+signoff/saft_r2.toml --only lock,design,bench -j 4`` and from ``make test-bench-r2``, both on
+commit efbfd2f, with other jobs loading the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Figure
+     - Measured
+     - Limit
+   * - long_volume at RTL (Verilator CPU time)
+     - 5.9 s in the bench check, 5.3 to 6.7 s run alone three times
+     - 20 s a run (``seconds`` in ``saft_r2/design.json``)
+   * - the twelve runs at RTL
+     - 23.2 s in ``make test-bench-r2``, 29.0 s in the bench check and 32.8 s inside ``make test``,
+       against 18.7 s for the list of commit 55d6ef9 in a run beside the bench check
+     - 40 s together, as the signoff command asks
+   * - long_volume on the synthesized netlist, four-state simulator
+     - passes, 7.7 s (30 s of CPU at 4 threads)
+     - 
+   * - focused mutant draw
+     - survivor 22 caught by long_volume, 28 of 30 and 18 of 20 (pass), 5.3 min
+     - 26 of 30, 14 of 20
+
+The netlist of this gate-level run was synthesized from the sources of commit efbfd2f at 4
+threads, in a folder of its own (``make r2-synth FLOW_THREADS=4
+R2_SYNTH=build/saft_r2/synth_4threads``), with the frozen netlist's 19,789 cells. The whole sign-off
+repeats every run on the synthesized and the final netlist from four starts each, so long_volume
+adds eight runs there. A run on the final netlist of ``saft`` took seven to nine times its RTL time
+(section Coverage, mutants and gate-level runs), which gives about 40 to 60 s for long_volume. The
+gate-level check has not run with long_volume yet. A Verilator build of the synthesized netlist
+with the kit's Verilog cell models, tried in its place, gave voxel words of zero in each of the three
+runs tried, so the Verilator time is estimated and not measured.
+
+``make test-volume-max`` runs the largest volume, N = 1,023, at radius 2 on the derivative's
+sources with ``SAFT_RADIUS=2``, and at radius 3 on the same sources without the define (release
+1.4, as ``make test-probe-r3`` runs them). Its cases hold 14 MB of hex each, so they are not
+committed. The target writes them into ``build/saft_r2/volume_max/radius_2`` and ``radius_3`` with
+the committed generator (``python3 model/make_cases.py --radius 2 --volume-max FOLDER``), random
+A-scan words and tables as in the other cases, and the first line of each file says that it was
+generated. The bench's run volume_max reads the case from the folder given by ``+cases=``. It checks
+all 1056 x 1023 = 1,080,288 voxel words against the model's and the 523,776 A-scan words taken, and
+the target passes only on ``BENCH PASS`` together with the line ``volume 0 done: N = 1023, 1080288
+words checked, 0 mismatches``.
+
+The volumes run in the four-state simulator of ``tools/tools.mk``, which runs them in seconds,
+five to eight times faster than the Verilator build of the same bench. The figures below are from
+the commit that adds the target, 46f25a2, in two runs with other jobs loading the machine, the
+first quieter than the second:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Radius 2
+     - Radius 3
+   * - case written by the model
+     - 23 s
+     - 46 s
+   * - run in the four-state simulator
+     - 8 s and 13 s, 2,108,997 cycles
+     - 17 s and 27 s, 2,169,502 cycles
+   * - run in Verilator (the bench built by ``make test-bench-r2``)
+     - 66 s
+     - not run
+   * - largest line time
+     - 2,058 cycles
+     - 2,115 cycles
+
+With its cases written afresh, the target took 1.7 min in the first run, and together with ``make
+test-volume-max-bad`` 2.4 min in the second.
+
+``make test-volume-max-bad`` runs the same volume at radius 2 on a copy of the sequencer whose row
+window drops bit 9 of the output line, so that from output line 512 on the rows above the center
+read zero as at the top of the volume. It passes only when the bench fails on that line, which it
+does halfway through the volume, in 6 to 8 s:
+
+.. code-block:: text
+
+   ERROR at 12899017.3 ns, core cycle 1057297: voxel word 540672 (line 512, column 0, depths 0 and 1): expected 01970046, seen 03970134
+   the testbench failed the copy whose row window drops bit 9 of the output line, as it must
+
+Both targets run in ``make test``, where they add about 2.5 minutes to the 54 minutes of the
+continuous integration, and among the own checks of ``make r2-signoff``. They cost little beside
+the rest, and they keep the whole range of N tried on every landing. The largest volume does
+not run at gate level. At seven to nine times Verilator's 66 s it would take about 8 to 10 minutes
+a start, and the gate-level check runs each run from four starts on two netlists.
+
+``saft`` gets no long run. The full draw of release 1.4 left survivors 21, 91, 95 and 102, in the
+stream fetch and the line banks, and none of them acts on a high bit of a line number. The largest
+volume at radius 3 runs on the derivative's sources without the define, which ``make
+r2-same-at-radius-3`` proves equal to the release 1.4 netlist.
 
 Results at radius 2
 ~~~~~~~~~~~~~~~~~~~
@@ -1615,7 +1742,12 @@ and the full draw with ``make test-bench-r2-full``. The focused draw caught 27 o
 modules and 18 of 20 in control logic (pass), with one more of each proved equivalent. It gave the
 same figures and survivors on the 16-line workload (``signoff run signoff/saft_r2_mutants.toml
 --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lines13_r2_mutants`` on the
-sources of commit f558708, 4.7 min). Its survivors change nothing that the specification states:
+sources of commit f558708, 4.7 min). With long_volume (``make test-bench-r2`` on commit efbfd2f,
+5.3 min) it catches survivor 22, bit 6 of ``out_line + r`` stuck at 0 where a row turns valid,
+which differs only from output line 60 on, and gives 28 of 30 and 18 of 20 (pass). The draw is the
+same, since it comes from the RTL alone. The full draw on the same commit (``make
+test-bench-r2-full``, 8.7 min) gave 28 of 30 and 15 of 20 (pass) with its survivors unchanged. The
+four survivors left in the focused draw change nothing that the specification states:
 
 .. list-table::
    :header-rows: 1
@@ -1626,8 +1758,6 @@ sources of commit f558708, 4.7 min). Its survivors change nothing that the speci
    * - 12 and 28, ``!fill_write[bank]`` stuck at 1 where banks 0 and 1 note a read
      - The filling bank never serves a row (section Accesses that meet), and an assertion in the
        line banks holds that.
-   * - 22, bit 6 of ``out_line + r`` stuck at 0 where a row turns valid
-     - It differs only from output line 60 on, and the runs have at most 16 lines.
    * - 97, ``state == LINE_WAIT`` stuck at 1 in the map load
      - Survivor 103 of the full draw.
    * - 100, ``state != IDLE`` stuck at 1 in the ABORT of the sequencer
@@ -1643,9 +1773,9 @@ The make targets of this section are part of ``make test``:
      - Result
      - Time
    * - ``make test-bench-r2``
-     - design 14 of 14, bench 16 of 16, coverage 99.7% and 99.6%, mutants 27 of 30 and 18 of 20
-       (pass)
-     - 4.8 min
+     - design 14 of 14, bench 16 of 16, coverage 99.7% (756 of 758 lines) and 99.6% (281 of 282
+       branches), mutants 28 of 30 and 18 of 20 (pass), at commit efbfd2f
+     - 5.3 min
    * - ``make test-probe-r3``
      - the probe passes at radius 3
      - 2 s
@@ -1655,19 +1785,31 @@ The make targets of this section are part of ``make test``:
    * - ``make test-empty-r2-bad``
      - the bench fails the copy, as it must
      - 2 s
+   * - ``make test-volume-max``
+     - N = 1,023 passes at radius 2 and at radius 3, 1,080,288 words checked in each, at commit
+       46f25a2
+     - 1.7 to 2.3 min with its cases
+   * - ``make test-volume-max-bad``
+     - the bench fails the copy at output line 512, as it must
+     - 6 to 8 s
 
 What is not covered at radius 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The gate-level check and the layout checks were not run, since the derivative has no final
-  netlist yet.
-- The line order is checked with ``vox_ready`` low from START only. The cycle at which line L
-  starts to fill against output line L - 4 is not measured.
+- The gate-level check was not run with long_volume. The whole sign-off of run ``clean_r2``
+  (commit 0c04e51) passed it with the list before. The largest volume runs at RTL alone.
+- The line order is checked with ``vox_ready`` low from START and from output line 62. From START
+  the lines taken are exact, and from line 62 they are held within two lines, since the
+  specification bounds how many output lines the engine computes while no word leaves only
+  through the case from START. The cycle at which line L starts to fill against output line L - 4
+  is not measured.
 - The throughput guarantee is measured at slopes of 1.0 and 1.25 alone.
 - At radius 3 the derivative's sources run only the probe. The rest of the release 1.4 bench runs
   on the release 1.4 sources (``make test-bench``), and ``make r2-same-at-radius-3`` checks the
   derivative's sources at radius 3 against the release 1.4 netlist.
-- The four-state simulator runs the probe and the faulty copies. The twelve runs were not run in
-  it.
-- ``make test`` was not run whole after these targets joined it. They add about five minutes at
-  4 threads.
+- The four-state simulator runs the probe, the largest volume and the faulty copies. Of the
+  twelve runs only long_volume was run in it, on the RTL and on a synthesized netlist.
+- ``make test`` passed whole at commit 46f25a2, in 40 min at 4 threads with other jobs loading
+  the machine (its release 1.4 bench check alone took 17 min there, against 7.2 min in section
+  Release 1.4 testbench). The largest volume's cases were already written, and its runs took 9 s
+  and 19 s.

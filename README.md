@@ -92,6 +92,7 @@ or a failing test.
 |---|---|---|
 | Interface, plan and design review at radius 2 | written; the plan section read by a reviewer with no part in it, F1 to F10 in the design review | the documents, section Derivative saft_r2 |
 | Bench at radius 2 | 12 runs, 16 of 16 bench items, `FIGURE line_cycles` 2,059 (workload, 16 lines) and 2,058 (slope 1.25) against 2,400, coverage 99.7% of lines and 99.6% of branches, mutants 28 of 30 and 15 of 20 | `r2_second_pass` at 7ab775b |
+| Long volumes | `long_volume` (N = 70) in the bench catches survivor 22 of the focused draw, now 28 of 30 and 18 of 20; N = 1,023 at radius 2 and 3 passes with every word checked, and fails a copy whose row window drops bit 9 | `make test-bench-r2` at efbfd2f, `make test-volume-max` and `test-volume-max-bad` at 46f25a2 |
 | W4 probe at both radii (D1), empty windows (D3) | pass, with runs on faulty copies that fail | `make test-probe-r3`, `test-probe-r3-bad`, `test-empty-r2-bad` |
 | First full pass | SIGNOFF FAIL on a bench fault at a random power-up state and the missing record row, both fixed | `r2_first_pass` at 8e36bc4, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
 | Second pass | **SIGNOFF PASS**, 29 passed, with the bench fix, 112 spare clusters and the frozen outline, the figures recorded | `r2_second_pass` at 7ab775b, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
@@ -230,7 +231,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's patched sources, the 1.3, 1.2 and 1.0 benches on their sources (`make test-bench-1.3`, `test-bench-1.2`, `test-bench-1.0`), the mutant draws held to the register file, output unit and top of 1.1, 1.3 and 1.4 (`make mutants-focus`, `make mutants-focus-1.3`, `make mutants-focus-1.4`, two to five minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`, `make test-tie-bad` with the 1.3 compare and `make test-tie-full-scale-bad` with a tie of two magnitudes of 0x8000 lost), the tie runs on the 1.4 sources (`make test-tie`), the metal-only check on a report with a miss (`make metal-check-bad`), and for `saft_r2` its bench with coverage and a mutant draw held to the register file, sequencer, line banks, output unit and top (`make test-bench-r2`), the W4 probe on its sources at radius 3 (`make test-probe-r3`) and the runs on faulty copies (`make test-probe-r3-bad`, `make test-empty-r2-bad`). It takes about 25 minutes at 4 threads. This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's patched sources, the 1.3, 1.2 and 1.0 benches on their sources (`make test-bench-1.3`, `test-bench-1.2`, `test-bench-1.0`), the mutant draws held to the register file, output unit and top of 1.1, 1.3 and 1.4 (`make mutants-focus`, `make mutants-focus-1.3`, `make mutants-focus-1.4`, two to five minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`, `make test-tie-bad` with the 1.3 compare and `make test-tie-full-scale-bad` with a tie of two magnitudes of 0x8000 lost), the tie runs on the 1.4 sources (`make test-tie`), the metal-only check on a report with a miss (`make metal-check-bad`), and for `saft_r2` its bench with coverage and a mutant draw held to the register file, sequencer, line banks, output unit and top (`make test-bench-r2`), the W4 probe on its sources at radius 3 (`make test-probe-r3`), the largest volume, N = 1,023, at radius 2 and 3 in the four-state simulator (`make test-volume-max`, about two minutes with its cases) and the runs on faulty copies (`make test-probe-r3-bad`, `make test-empty-r2-bad`, `make test-volume-max-bad`). It takes 25 to 40 minutes at 4 threads, 40 at commit 46f25a2 with other jobs loading the machine. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
 | `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test`, `make r2-ci-flow`, `make r2-same-at-radius-3` and `make r2-spare-report` (each with its bad input) it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
@@ -244,7 +245,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff` | Release 1.4: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout and that of 1.4 on the 1.3 layout, the hand-off views of the 1.4 layout in `build/metal_1_4/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and `metal-check`. `make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
 | `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`. |
 | `make r2-finish` | `saft_r2`: the patched sources (`make r2-src`), their synthesis (`make r2-synth`), and the layout stages with the spare stage (`make r2-spares`) in `build/saft_r2/flow`; `make r2-views` and `make r2-picture` give its views and pictures. |
-| `make r2-signoff` | The whole sign-off of `saft_r2` with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back and SRAM ratios, each with its bad input) and the spare report on the final layout with its bad input. |
+| `make r2-signoff` | The whole sign-off of `saft_r2` with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back and SRAM ratios, each with its bad input), the spare report on the final layout with its bad input, and the largest volume with its bad input (`make test-volume-max`, `make test-volume-max-bad`). |
 | `make r2-ci-flow` | `saft_r2` through global placement with the floorplan check, equivalence, `--early` sign-off, stitching, scan shift and reset simulation, each with its bad input. |
 | `make metal-1.4-layout` | Release 1.4's metal-only ECO with the same rules: the 1.3 sources with `eco/release_1_4/` on top in `build/metal_1_4/src`, their synthesis, the patch search with the structure `eco/release_1_4/peak_structure.v` against the 1.3 netlist and layout, and the layout stages on the 1.3 final database, in `build/metal_1_4/flow`. `make metal-1.4-timing`, `metal-1.4-reports`, `metal-1.4-check` and `metal-1.4-picture` time, report, check and draw it. A try of another structure builds with `METAL_1_4_DIR=build/metal_1_4_try1 METAL_1_4_STRUCTURES=eco/release_1_4/tries/top_and_structure.v`. |
 
