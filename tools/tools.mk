@@ -13,6 +13,9 @@ EQUIVALENCE = eqcheck --config
 # Pictures: OpenROAD's own viewer, since the router draws none
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# Read-back of the hand-off views in OpenROAD, which writes none of them; takes a log and a script
+OPEN_ROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log
+
 # Sign-off
 SIGNOFF = signoff
 
