@@ -1,6 +1,7 @@
 # Clock tree, routing, hand-off views and the sign-off run
 
-.PHONY: cts route eco finish gds lef lib netlist spef sdc views check-views check-views-bad routed-picture \
+.PHONY: cts route eco finish gds lef lib netlist spef sdc views check-views check-views-read check-views-bad \
+  check-views-open check-views-open-bad routed-picture \
   clock-report check-clock-bad trunk-report check-trunk-bad signoff
 
 # Database the clock tree starts from
@@ -140,17 +141,29 @@ MODE_CLOCKS_func := clk_core=12.2 clk_reg=40.0
 MODE_CLOCKS_shift := clk_core=40.0 clk_reg=40.0
 check_sdc = $(call check_views,$(SIGNOFF_NETLIST) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(3).spef \
   VIEW_SDC=$(or $(7),$(VIEW_DIR))/$(TOP)_$(1)_$(4).sdc VIEW_CLOCKS="$(MODE_CLOCKS_$(1))" VIEW_UNREFERENCED="rst_core_n rst_reg_n" $(5),$(6))
-check-views: $(VIEW_FILES) $(KIT_FILES)
-	$(call check_views,VIEW_LIBERTY="$(LIBERTY_VIEWS)",$(VIEW_DIR)/check_abstract.log)
-	$(call check_sdc,func,slow,max,ss_100C_1v60,VIEW_CHAINS='scan_out*',$(VIEW_DIR)/check_func_slow.log)
-	$(call check_sdc,func,typical,nom,tt_025C_1v80,,$(VIEW_DIR)/check_func_typical.log)
-	$(call check_sdc,func,fast,min,ff_n40C_1v95,,$(VIEW_DIR)/check_func_fast.log)
-	$(call check_sdc,shift,slow,max,ss_100C_1v60,,$(VIEW_DIR)/check_shift_slow.log)
-	$(call check_sdc,shift,typical,nom,tt_025C_1v80,,$(VIEW_DIR)/check_shift_typical.log)
-	$(call check_sdc,shift,fast,min,ff_n40C_1v95,,$(VIEW_DIR)/check_shift_fast.log)
-	$(call check_views,VIEW_NETLIST=$(VIEW_DIR)/$(TOP)_synth.v,$(VIEW_DIR)/check_synth.log)
+CHECK_LOG_DIR ?= $(VIEW_DIR)
+check-views: check-views-read
 	$(CHECK_GDS) 2>&1 | tee $(VIEW_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
 	@echo "check-views: every view read back"
+check-views-read: $(VIEW_FILES) $(KIT_FILES)
+	@mkdir -p $(CHECK_LOG_DIR)
+	$(call check_views,VIEW_LIBERTY="$(LIBERTY_VIEWS)",$(CHECK_LOG_DIR)/check_abstract.log)
+	$(call check_sdc,func,slow,max,ss_100C_1v60,VIEW_CHAINS='scan_out*',$(CHECK_LOG_DIR)/check_func_slow.log)
+	$(call check_sdc,func,typical,nom,tt_025C_1v80,,$(CHECK_LOG_DIR)/check_func_typical.log)
+	$(call check_sdc,func,fast,min,ff_n40C_1v95,,$(CHECK_LOG_DIR)/check_func_fast.log)
+	$(call check_sdc,shift,slow,max,ss_100C_1v60,,$(CHECK_LOG_DIR)/check_shift_slow.log)
+	$(call check_sdc,shift,typical,nom,tt_025C_1v80,,$(CHECK_LOG_DIR)/check_shift_typical.log)
+	$(call check_sdc,shift,fast,min,ff_n40C_1v95,,$(CHECK_LOG_DIR)/check_shift_fast.log)
+	$(call check_views,VIEW_NETLIST=$(VIEW_DIR)/$(TOP)_synth.v,$(CHECK_LOG_DIR)/check_synth.log)
+
+# Read the same views back in OpenROAD, which wrote none of them, with their bad inputs
+# The router wrote the LEF, Liberty, SPEF, SDC and routed netlist, and synthesis the synthesized
+# netlist. The GDS, which KLayout merged, is read by the sign-off's LVS extraction.
+check-views-open: $(VIEW_FILES) $(KIT_FILES)
+	$(MAKE) --no-print-directory check-views-read ROUTE="$(OPEN_ROAD)" CHECK_LOG_DIR=$(VIEW_DIR)/open
+	@echo "check-views-open: every view but the GDS read back in OpenROAD"
+check-views-open-bad: $(VIEW_FILES) $(KIT_FILES)
+	$(MAKE) --no-print-directory check-views-bad ROUTE="$(OPEN_ROAD)" VIEW_BAD_DIR=$(VIEW_DIR)_open_bad
 
 # The read-back on a LEF without one pin, on a SPEF cut after half its nets, on the sign-off SDC of
 # shift, which sources the helper, and on the plain SDC of func without clk_reg, each of which must
@@ -240,7 +253,7 @@ check-trunk-bad: $(FINAL_ODB)
 # the 1.0 layout.
 # Each own check that fails must have a row under its key in signoff/pending.
 RELEASE ?= 1.4
-OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-views check-derate
+OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-views check-views-open check-derate
 SIGNOFF_CONFIG_1.0 := signoff/saft_1_0.toml
 SIGNOFF_CONFIG_1.1 := signoff/saft_1_1.toml
 SIGNOFF_CONFIG_1.2 := signoff/saft_1_2.toml

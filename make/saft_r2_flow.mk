@@ -58,7 +58,7 @@ r2-timing: r2-gds
 
 # The level's own checks, each beside the run on a bad input that must fail
 R2_CHECKS := check-floorplan check-floorplan-bad check-floorplan-stitched clock-report check-clock-bad trunk-report check-trunk-bad \
-  scan-shift check-scan-bad reset-sim check-reset-bad check-views check-views-bad
+  scan-shift check-scan-bad reset-sim check-reset-bad check-views check-views-bad check-views-open check-views-open-bad
 R2_FINAL_VARS = SCAN_NETLIST=$(R2_FLOW)/final.v FLOORPLAN_DEF=$(R2_FLOW)/final.def
 r2-checks: r2-views check-derate check-derate-bad
 	@mkdir -p $(R2_REPORTS)

@@ -181,6 +181,15 @@ foreach path $liberty_views {
       lappend clocks [get_name $pin]
     }
   }
+
+  # Drop each bus whose bits are listed too, as OpenROAD lists both
+  set names [dict keys $pins]
+  foreach name $names {
+    if {[lsearch -glob $names "${name}\\\[*"] >= 0} {
+      dict unset pins $name
+      set clocks [lsearch -all -inline -exact -not $clocks $name]
+    }
+  }
   compare_pins $path $pins
   set clocks [lsort $clocks]
   puts "check views: $path, library $library, [expr {[llength $pins] / 2}] pins, clocks $clocks"
