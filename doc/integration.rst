@@ -5,7 +5,8 @@ The SAFT engine is a hard block, ``saft``, on sky130hd. It measures 3,309.24 x 2
 contains ten SRAM macros. You place it as one macro of class BLOCK, feed it two clocks, two resets
 and one 1.8 V supply, and connect its A-scan input on the west edge, its voxel output on the east
 edge and its register port on the south edge. What the ports do is specified in the SAFT engine
-interface, and the layout is described in the SAFT engine plan.
+interface, and the layout is described in the SAFT engine plan. The derivative ``saft_r2``,
+the same engine at radius 2 on a smaller die, is described in section Derivative saft_r2.
 
 Release 1.1 is an ECO of release 1.0 and keeps its outline, pins, macros, power grid and the
 place of every 1.0 cell, so the block drops into a floorplan made for 1.0 unchanged. It adds the
@@ -421,6 +422,209 @@ the mean arrival of its clock. It prints the worst setup and hold slack of the s
 
 In the GDS every pin is drawn on the metal's drawing datatype (20) as well as its pin datatype, with
 its label on datatype 5, so that your wires connect to it in DRC and LVS.
+
+Derivative saft_r2
+------------------
+
+``saft_r2`` is the engine at aperture radius 2, a hard block of its own on a smaller die. It is
+pin-compatible with ``saft``: a chip that takes it in place of ``saft`` keeps its netlist
+connections, its constraints and its test program, and changes its floorplan, its power budget
+and the software that loads the tables. The function is that of ``saft`` release 1.4 at radius 2,
+as the SAFT engine interface gives it in section Derivative saft_r2. Release 1.0 of ``saft_r2``
+is named in the README with its commit, and its figures below come from its release run
+``r2_release_1_0`` unless another run is named.
+
+What stays
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - As in ``saft``
+   * - Ports
+     - The same names, directions and widths, on the same edges and layers: ``ain_*`` on met3 on
+       the west edge, ``vox_*`` on met3 on the east edge, the two clocks on met4 at the
+       southwest corner, and the register port, resets, ``test_mode``, ``scan_en`` and the 16 scan
+       ports on met2 on the south edge. ``VDD`` and ``VSS`` are the met5 strap ends on the west and
+       east edges.
+   * - Clocks and modes
+     - ``clk_core`` at 12.2 ns and ``clk_reg`` at 40 ns in func, both at 40 ns in shift, with the
+       same uncertainties, port budgets, board drivers and loads (section Port budgets).
+   * - Resets
+     - 16 ``clk_core`` and 3 ``clk_reg`` synchronizer stages, 320 ns minimum length, the same
+       effects (section Resets).
+   * - Scan
+     - 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_reg``, with ``test_mode`` holding every
+       SRAM chip select off and ``scan_en`` opening every clock gate.
+   * - Register addresses
+     - Every address of the register map, with CTRL, STATUS (DONE, DROPPED, HELD, STALL), N, T0,
+       STEP, SHIFT, SET, W0 to W3, GATE and TABLE0 as in release 1.4.
+   * - Data formats
+     - 512 words an input line, 1056 words an output line, the voxel and peak words, the depth
+       gate and the larger depth on a peak tie.
+   * - Hand-off views
+     - The same set, made by the same make rules, with the same derate and transition set-up
+       scripts (``derate.tcl`` and ``transition.tcl``).
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``saft`` release 1.4
+     - ``saft_r2`` release 1.0
+   * - Outline
+     - 3,309.24 x 2,067.20 um
+     - 2,751.72 x 1,719.04 um (4,730,317 um²)
+   * - Macros
+     - eight ``sky130_sram_2kbyte_1rw1r_32x512_8``, two ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - six ``sky130_sram_2kbyte_1rw1r_32x512_8``, one ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - Standard cells, synthesized
+     - 39,077
+     - 19,789
+   * - Pins, west edge
+     - ``ain_*`` at y 1,475 to 1,520
+     - ``ain_*`` at y 1,087 to 1,169
+   * - Pins, east edge
+     - ``vox_*`` at y 569 to 761
+     - ``vox_*`` at y 571 to 676
+   * - Pins, south edge
+     - clocks at x 19.8 and 44.6, register port and resets at x 153 to 340, scan and test at
+       x 361 to 3,073
+     - clocks at x 19.8 and 44.6, register port and resets at x 395 to 467, scan and test at
+       x 486 to 2,514
+   * - Supply pins
+     - 13 ``VDD`` and 14 ``VSS`` met5 straps, y 48 to 1,999
+     - 11 ``VDD`` and 12 ``VSS`` met5 straps at the same 150 um pitch, y 48 to 1,698
+   * - Power, workload run
+     - 158.6 mW
+     - 103.6 mW
+   * - Static drop, worst rail
+     - 27.6 mV (1.53%)
+     - 22.1 mV (1.23%) on ``VDD``, 19.0 mV (1.05%) on ``VSS``
+   * - ``clk_core`` at ss with aging
+     - 3.367 ns insertion, 0.518 ns skew
+     - 3.040 ns insertion, 0.470 ns skew, over 5,878 sinks with the SRAM clock pins
+   * - Scan chains 0 to 14
+     - 716 to 723 flops each
+     - 390 or 391 flops each (chain 15 keeps 87)
+   * - TABLE1 window and W4 to W6
+     - delay table 1 and the weights of classes 4 to 6
+     - hold nothing, read 0, a write has no effect and sets no flag
+   * - Line order
+     - bank L mod 8, output line y from input lines y − 3 to y + 3
+     - bank L mod 6, output line y from input lines y − 2 to y + 2
+
+The pin spans are those of the LEF abstract of the release layout. Every other pin position, the
+clock pins' included, moves with the outline, so the chip's pin-side routes must be drawn again.
+
+Clocks at radius 2
+~~~~~~~~~~~~~~~~~~
+
+The arrivals count from the pin, with the late derates of the timing set-up, as in the table of
+section Pins and clocks, from ``make r2-checks`` on the release layout (``clock_*.txt`` in
+``build/saft_r2/reports``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Median arrival (ns)
+   * - ``clk_core``
+     - ss_100C_1v60
+     - 3.040
+     - 0.470
+     - 2.841
+   * - ``clk_core``
+     - tt_025C_1v80
+     - 1.644
+     - 0.242
+     - 1.545
+   * - ``clk_core``
+     - ff_n40C_1v95
+     - 1.113
+     - 0.161
+     - 1.049
+   * - ``clk_reg``
+     - ss_100C_1v60
+     - 1.586
+     - 0.045
+     - 1.563
+   * - ``clk_reg``
+     - tt_025C_1v80
+     - 0.838
+     - 0.033
+     - 0.819
+   * - ``clk_reg``
+     - ff_n40C_1v95
+     - 0.562
+     - 0.027
+     - 0.544
+
+The median ``clk_core`` arrival is about 0.35 ns earlier at ss than in ``saft``, and the port
+budgets count from the mean arrival, so a chip tree balanced for ``saft`` must be balanced again
+to these figures. The latest ``clk_core`` sink is a row-valid register of the sequencer, the
+earliest the port 1 clock of bank 2.
+
+Power at radius 2
+~~~~~~~~~~~~~~~~~
+
+Sign-off measured 103.6 mW for the workload run and a static drop of 22.1 mV (1.23%) on ``VDD``
+and 19.0 mV (1.05%) on ``VSS`` from the supply pins, with the seven SRAMs at the specification's
+6 mW each. If the chip holds this block's cells to the same 3%, your grid may drop at most 31.9 mV
+(1.77%) up to the block's pins at this power. Connect both ends of every strap, as for ``saft``.
+
+Telling the parts apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Software that serves both parts reads the radius from W4, as the SAFT engine interface gives in
+section Derivative saft_r2: while the engine is idle, write a nonzero value (0x5A) to W4 and read
+it back. ``saft_r2`` reads 0 and ``saft`` the value written. On ``saft`` the probe is then
+overwritten with the class 4 weight. A probe while busy, or with the value 0, can't tell the
+parts apart. On ``saft_r2`` load only TABLE0 and W0 to W3. Writes to the TABLE1 window and to W4
+to W6 are harmless there, so a driver for ``saft`` runs unchanged and gives the radius 2 volume.
+
+Line order and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input line L fills bank L mod 6, so the engine takes the first word of line L once output line
+L − 4 is computed, and takes lines 0 to 5 without waiting. While output line y is computed it can
+take line y + 3, against y + 4 in ``saft`` (the SAFT engine plan, section Line banks and
+sequencing). A source that holds ``vox_ready`` low from the start of
+a volume therefore sees ``ain_ready`` fall after six lines instead of eight. The guarantee is the
+same, an output line within 2,400 ``clk_core`` cycles. The bench measured 2,059 cycles a line in
+the workload run and 2,058 with class times rising by 1.25 samples a depth (``FIGURE
+line_cycles`` in the bench of the release run), against 2,060 and 2,139 for ``saft``.
+
+Views of saft_r2
+~~~~~~~~~~~~~~~~
+
+``make r2-views`` writes the views of the release layout into ``build/saft_r2/views``, under the
+names of section Views with ``saft_r2`` for ``saft``: ``saft_r2.lef``, ``saft_r2.gds``,
+``saft_r2.v`` and ``saft_r2_synth.v``, the Liberty views of func at the slow, typical and fast
+corners and of shift at the slow and fast ones, ``saft_r2_max.spef``, ``saft_r2_nom.spef`` and
+``saft_r2_min.spef``, and the plain SDC of both modes at the three corners, with ``derate.tcl`` and
+``transition.tcl``. ``make r2-checks`` reads them back as ``make check-views`` and
+``make check-views-open`` do for ``saft``, in the router and in OpenROAD, and writes the trunk
+report to ``build/saft_r2/reports/trunk.txt``. The run record of release 1.0
+of ``saft_r2`` lists every view with its hash.
+
+Open items of saft_r2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The clock tree moves tree points that land on the delay table to its edge, so the built arms
+  differ from the plan's budget. Skew is 0.470 ns against the limit of 0.6 ns.
+- No placement rule holds the port 0 read registers near their bank's ``dout0`` pins. They stand
+  up to 889 um away, and the half-cycle read keeps +2.98 ns at ss (run ``r2_second_pass``).
+- The SRAM figures are estimates, as for ``saft`` (section SRAM timing).
 
 Known limits and open items
 ---------------------------
