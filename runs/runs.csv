@@ -48,3 +48,6 @@ clean_1_4,0c04e51,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an empty
 clean_r2,0c04e51,signoff,0.577,0.00,0.0769,,0,331897,"same clone after clean_1_4; make r2-signoff: SIGNOFF PASS saft_r2 (30 passed, record 16 of 16, goals 1 of 1), r2-checks and the spare report on the final layout passing; final.def cb1a61fb as in r2_second_pass; see clean_rebuild_r2_freeze.rst"
 ci_0c04e51,0c04e51,ci,,,,,,,"clean clone, empty HOME, THREADS=4: .ci/run passed in 54 minutes beside clean_1_4"
 r2_lock_goal,55d6ef9,signoff,0.577,0.00,0.0769,,0,331897,"make r2-signoff THREADS=4 on the kept build after the locked limits gained the die area goal: SIGNOFF PASS saft_r2 (30 passed, goals 3 of 3 with die_area_um2 4.7303e+06), r2-checks and the spare report passing, 33 minutes; final.def cb1a61fb unchanged"
+rel_1_4_a1189c5,a1189c5,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an empty build; make signoff THREADS=4: SIGNOFF PASS saft (31 passed, record 16 of 16) with every own check passing, metal-check included; final DEFs of 1.0 to 1.4 equal to their releases; 82 minutes beside ci_a1189c5; see release_r2_1_0.rst"
+r2_release_1_0,a1189c5,signoff,0.577,0.00,0.0769,,0,331897,"clean clone with an empty build; make r2-signoff THREADS=4 SIGNOFF_FLAGS=--release: SIGNOFF PASS saft_r2 with the release bars (30 passed, goals 3 of 3, record 16 of 16); r2-checks, the spare report and test-volume-max with their bad inputs passing; final.def cb1a61fb as in r2_second_pass; release 1.0 of saft_r2; see release_r2_1_0.rst"
+ci_a1189c5,a1189c5,ci,,,,,,,"clean clone, empty HOME, THREADS=4: .ci/run passed in 65 minutes beside rel_1_4_a1189c5 and r2_release_1_0"
