@@ -5,8 +5,8 @@ reconstructs a volume from A-scans replayed from DRAM: for every raster position
 29 interpolated samples from the positions inside a disk of radius three, weights them by distance
 class, and streams out voxels with each column's peak inside a programmable depth gate. It is one flat level, `saft`, on sky130hd at
 82 MHz, with about 39,000 standard cells, eight 512x32 line-bank SRAMs and two 256x32 delay-table
-SRAMs. Its derivative `saft_r2`, the same engine at radius 2 on a smaller die, is described in
-section Derivative saft_r2.
+SRAMs. Its derivative `saft_r2`, the same engine at radius 2 on a smaller die, is signed off as
+its release 1.0 and described in section Derivative saft_r2.
 
 ![Routed layout of release 1.4](doc/images/routed.png)
 
@@ -46,7 +46,8 @@ from the spares (see Open items).
 | 1.1 | `b406449` | 1.0 plus the GATE register, by ECO on the 1.0 layout | [runs/release_1_1.rst](runs/release_1_1.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.1` at `1a3add4` and `f837430` |
 | 1.2 | `1a3add4` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.2` at `f837430` |
 | 1.3 | `f837430` | 1.2 plus STATUS bit 4 STALL, by a metal-only ECO on the 1.2 layout | [runs/release_1_3.rst](runs/release_1_3.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.3` at `d35336c` |
-| 1.4 | `d35336c` | 1.3 with the larger depth on a peak tie, by a metal-only ECO on the 1.3 layout | [runs/release_1_4.rst](runs/release_1_4.rst) | SIGNOFF PASS, `make signoff` and `--release` |
+| 1.4 | `d35336c` | 1.3 with the larger depth on a peak tie, by a metal-only ECO on the 1.3 layout | [runs/release_1_4.rst](runs/release_1_4.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff` at `a1189c5` |
+| `saft_r2` 1.0 | `a1189c5` | the engine at radius 2 on its own die, with six line banks and one delay table, full layout | [runs/release_r2_1_0.rst](runs/release_r2_1_0.rst) | SIGNOFF PASS, `make r2-signoff SIGNOFF_FLAGS=--release` |
 
 A checkout of release 1.4 rebuilds all five layouts from its own files, without git history.
 The 1.0 RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0
@@ -71,7 +72,14 @@ clocks, modes and scan chains, so the two are pin-compatible, and its own outlin
 At radius 2 the TABLE1 window and W4 to W6 hold nothing: they read 0, and a write to them has no
 effect and sets no flag, busy or not (the interface document, section Derivative saft_r2).
 
-![Routed layout of saft_r2, second pass](doc/images/saft_r2_routed.png)
+![Routed layout of saft_r2, release 1.0](doc/images/saft_r2_routed.png)
+
+**`saft_r2` is signed off as its release 1.0**, commit `a1189c5`. From a clean clone with an empty
+`build/`, `make r2-signoff SIGNOFF_FLAGS=--release` ran the whole sign-off with the release bars and
+the die area goal among the locked limits, and it ended in SIGNOFF PASS, with every own check of the
+level passing ([runs/release_r2_1_0.rst](runs/release_r2_1_0.rst)). Its layout is that of the
+second pass, with the same `final.def`. The hand-off views and the integration notes for a chip that
+takes `saft_r2` in place of `saft` are in the integration document, section Derivative saft_r2.
 
 Both levels are built from one RTL. `make r2-src` patches a copy of the release 1.4 sources in
 `build/saft_r2/src` with `saft_r2/rtl.patch` and `saft_r2/tb.patch` and names its top `saft_r2`,
@@ -91,16 +99,18 @@ or a failing test.
 | Item | State | Commit and run |
 |---|---|---|
 | Interface, plan and design review at radius 2 | written; the plan section read by a reviewer with no part in it, F1 to F10 in the design review | the documents, section Derivative saft_r2 |
-| Bench at radius 2 | 12 runs, 16 of 16 bench items, `FIGURE line_cycles` 2,059 (workload, 16 lines) and 2,058 (slope 1.25) against 2,400, coverage 99.7% of lines and 99.6% of branches, mutants 28 of 30 and 15 of 20 | `r2_second_pass` at 7ab775b |
+| Bench at radius 2 | 12 runs with `long_volume` (N = 70), 16 of 16 bench items, `FIGURE line_cycles` 2,059 (workload, 16 lines) and 2,058 (slope 1.25) against 2,400, coverage 99.7% of lines and 99.6% of branches, mutants 28 of 30 and 15 of 20 (full draw) | `r2_release_1_0` at a1189c5 |
 | Long volumes | `long_volume` (N = 70) in the bench catches survivor 22 of the focused draw, now 28 of 30 and 18 of 20; N = 1,023 at radius 2 and 3 passes with every word checked, and fails a copy whose row window drops bit 9 | `make test-bench-r2` at efbfd2f, `make test-volume-max` and `test-volume-max-bad` at 46f25a2 |
 | W4 probe at both radii (D1), empty windows (D3) | pass, with runs on faulty copies that fail | `make test-probe-r3`, `test-probe-r3-bad`, `test-empty-r2-bad` |
 | First full pass | SIGNOFF FAIL on a bench fault at a random power-up state and the missing record row, both fixed | `r2_first_pass` at 8e36bc4, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
 | Second pass | **SIGNOFF PASS**, 29 passed, with the bench fix, 112 spare clusters and the frozen outline, the figures recorded | `r2_second_pass` at 7ab775b, [runs/first_pass_r2.rst](runs/first_pass_r2.rst) |
-| Own checks | floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and the spare report all pass | `make r2-checks` and `make r2-spare-report-check R2_SPARE_DEF=build/saft_r2/flow/final.def` on the second pass |
+| Own checks | floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and the spare report all pass, each failing its bad input | `make r2-checks` and `make r2-spare-report-check R2_SPARE_DEF=build/saft_r2/flow/final.def` in `r2_release_1_0` |
 | Clean rebuild | `make signoff` (release 1.4 of `saft`: SIGNOFF PASS, 31 passed, every own check passing, final DEFs of 1.0 to 1.4 equal to their releases) and then `make r2-signoff` (SIGNOFF PASS, 30 passed, the same `final.def` and figures as `r2_second_pass`) from a clean clone with an empty `build/`; `.ci/run` passed on another | `clean_1_4`, `clean_r2` and `ci_0c04e51` at 0c04e51, [runs/clean_rebuild_r2_freeze.rst](runs/clean_rebuild_r2_freeze.rst) |
-| Release | not yet; the outline joins the locked limits as a goal first | |
+| Die area goal | the locked limits gained the goal on `die_area_um2`; the whole sign-off on the kept layout passed, goals 3 of 3 | `r2_lock_goal` at 55d6ef9 |
+| Release 1.0 | **SIGNOFF PASS** with `--release`, 30 passed, from a clean clone; own checks, the spare report and the largest volumes pass, and the view read-back in OpenROAD passed on the same build after it; hand-off views listed with their hashes | `r2_release_1_0` at a1189c5, [runs/release_r2_1_0.rst](runs/release_r2_1_0.rst) |
 
-Figures of the second pass (`r2_second_pass`, 7ab775b, and `make r2-checks` on its layout):
+Figures of release 1.0 (`r2_release_1_0`, a1189c5, and `make r2-checks` in the same run), equal to those of the
+second pass on the same layout:
 | Target | Limit | Measured |
 |---|---|---|
 | Setup, `func` and `shift` | ≥ 0 at ss | +0.577 ns (func, ss), +3.385 ns (shift, ss) |
@@ -195,15 +205,13 @@ alone.
   a router session of its own at ss, with `saft_max.spef` and the sign-off derate and transition
   scripts.
 
-- `saft_r2` has no release yet. Its outline is frozen and joins the locked limits as a goal on
-  `die_area_um2` before its closure, and its release run with `--release` follows.
 - On `saft_r2` the tree stage moves the tree points that land on the delay table to its edge, as
   on `saft`, so the built arms differ from the budget's (design review, F1). The clock report of
-  run `r2_second_pass` gives 0.470 ns of skew against 0.6 ns, and hold at the SRAM inputs keeps
-  +0.133 ns at ff.
+  release 1.0 (run `r2_release_1_0`) gives 0.470 ns of skew against 0.6 ns, as on the second pass,
+  and hold at the SRAM inputs keeps +0.133 ns at ff.
 - On `saft_r2` the port 0 read registers stand up to 889 µm from their bank's `dout0` pins, behind
   repeaters, and no placement rule holds them near the port. The half-cycle read keeps +2.98 ns at
-  ss in run `r2_second_pass` (design review, F4).
+  ss in run `r2_second_pass` (design review, F4), whose layout release 1.0 keeps unchanged.
 - The spare planners of release 1.2 (`eco/spare_clusters.py`) and `saft_r2`
   (`scripts/spare_plan.py`) share their readers, cluster list, totals and reach measure in
   `scripts/spare_layout.py`, and the spare stages share cluster creation, legalization and the
@@ -217,11 +225,11 @@ alone.
   `saft_r2` layout of run `r2_second_pass`. For the same reason the spare report of release 1.2
   measures from the lower left corner of each logic cell, as its recorded figures were taken, and
   that of `saft_r2` from the centre.
-- `make test` draws the mutants of `saft_r2` from five units only. The draw over every module
-  (`make test-bench-r2-full`, about 11 minutes, and the whole sign-off) caught 28 of 30 and 15 of
-  20 in run `r2_second_pass`. Its survivors, in the stream fetch and the sequencer, change
-  when a word is fetched but not what leaves the voxel port (the verification document, section
-  Derivative saft_r2).
+- `make test` draws the mutants of `saft_r2` from five units only (28 of 30 and 18 of 20 with
+  `long_volume`). The draw over every module (`make test-bench-r2-full`, about 11 minutes, and the
+  whole sign-off) caught 28 of 30 and 15 of 20 in run `r2_release_1_0`. Its survivors, in the
+  stream fetch and the sequencer, change when a word is fetched but not what leaves the voxel
+  port (the verification document, section Derivative saft_r2).
 
 Runs are recorded in [runs/](runs/). Figures that rest on the SRAMs' typical-only timing view are
 estimates.
@@ -250,15 +258,15 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
 | `make picture` | The picture of the placed layout. |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty of func at the slow, typical and fast corners and of shift at the slow and fast ones, the sign-off and synthesized netlists, SPEF, and plain SDC for each mode and corner, as [doc/integration.rst](doc/integration.rst) describes. |
-| `make check-views` | Reads every view back: the LEF and Liberty in a fresh router session, both netlists linked with the kit's cells, each SDC on the sign-off netlist with its corner's SPEF, in a session that can source no file, and the GDS. `make check-views-bad` must fail on a LEF without a pin, on a cut SPEF, on the sign-off SDC of shift, which sources the sign-off helper, and on an SDC without `clk_reg`. |
+| `make check-views` | Reads every view back: the LEF and Liberty in a fresh router session, both netlists linked with the kit's cells, each SDC on the sign-off netlist with its corner's SPEF, in a session that can source no file, and the GDS. `make check-views-bad` must fail on a LEF without a pin, on a cut SPEF, on the sign-off SDC of shift, which sources the sign-off helper, and on an SDC without `clk_reg`. `make check-views-open` reads every view but the GDS back in the same way in OpenROAD, which wrote none of them, and `make check-views-open-bad` must fail on the same bad inputs there. The GDS, which KLayout merged, is read by the LVS extraction of the sign-off. |
 | `make views FINAL_ODB=... VIEW_DIR=...` | The same views, `check-views`, `clock-report`, `trunk-report` and `routed-picture` from another final database. `FINAL_ODB`, `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_GDS` and `SYNTH_NETLIST` name its files (by default those of `build/flow` and `build/synth`), `VIEW_DIR` its views, and the reports go into the database's folder (`REPORT_DIR`). |
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
 | `make eco-layout` | Release 1.1's ECO: the patched sources in `build/eco/src`, their synthesis, the patch search (`make eco-patch`), and the patch, repair and finish stages on the 1.0 final database, in `build/eco/flow`. `make eco-check` holds the frozen exceptions to the cells that the ECO removes, and `make eco-picture` draws the new cells. |
 | `make spare-layout` | Release 1.2's spare stage on the 1.1 final database and its finish, in `build/spares/flow`. `make spare-report` measures the spares' distances to the logic, and `make spare-picture` draws the clusters. |
-| `make signoff` | Release 1.4: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout and that of 1.4 on the 1.3 layout, the hand-off views of the 1.4 layout in `build/metal_1_4/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back, SRAM ratios and `metal-check`. `make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
+| `make signoff` | Release 1.4: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout and that of 1.4 on the 1.3 layout, the hand-off views of the 1.4 layout in `build/metal_1_4/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD, SRAM ratios and `metal-check`. `make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
 | `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`. |
 | `make r2-finish` | `saft_r2`: the patched sources (`make r2-src`), their synthesis (`make r2-synth`), and the layout stages with the spare stage (`make r2-spares`) in `build/saft_r2/flow`; `make r2-views` and `make r2-picture` give its views and pictures. |
-| `make r2-signoff` | The whole sign-off of `saft_r2` with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back and SRAM ratios, each with its bad input), the spare report on the final layout with its bad input, and the largest volume with its bad input (`make test-volume-max`, `make test-volume-max-bad`). |
+| `make r2-signoff` | The whole sign-off of `saft_r2` with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD and SRAM ratios, each with its bad input), the spare report on the final layout with its bad input, and the largest volume with its bad input (`make test-volume-max`, `make test-volume-max-bad`). |
 | `make r2-ci-flow` | `saft_r2` through global placement with the floorplan check, equivalence, `--early` sign-off, stitching, scan shift and reset simulation, each with its bad input. |
 | `make metal-1.4-layout` | Release 1.4's metal-only ECO with the same rules: the 1.3 sources with `eco/release_1_4/` on top in `build/metal_1_4/src`, their synthesis, the patch search with the structure `eco/release_1_4/peak_structure.v` against the 1.3 netlist and layout, and the layout stages on the 1.3 final database, in `build/metal_1_4/flow`. `make metal-1.4-timing`, `metal-1.4-reports`, `metal-1.4-check` and `metal-1.4-picture` time, report, check and draw it. A try of another structure builds with `METAL_1_4_DIR=build/metal_1_4_try1 METAL_1_4_STRUCTURES=eco/release_1_4/tries/top_and_structure.v`. |
 
