@@ -51,3 +51,4 @@ r2_lock_goal,55d6ef9,signoff,0.577,0.00,0.0769,,0,331897,"make r2-signoff THREAD
 rel_1_4_a1189c5,a1189c5,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an empty build; make signoff THREADS=4: SIGNOFF PASS saft (31 passed, record 16 of 16) with every own check passing, metal-check included; final DEFs of 1.0 to 1.4 equal to their releases; 82 minutes beside ci_a1189c5; see release_r2_1_0.rst"
 r2_release_1_0,a1189c5,signoff,0.577,0.00,0.0769,,0,331897,"clean clone with an empty build; make r2-signoff THREADS=4 SIGNOFF_FLAGS=--release: SIGNOFF PASS saft_r2 with the release bars (30 passed, goals 3 of 3, record 16 of 16); r2-checks, the spare report and test-volume-max with their bad inputs passing; final.def cb1a61fb as in r2_second_pass; release 1.0 of saft_r2; see release_r2_1_0.rst"
 ci_a1189c5,a1189c5,ci,,,,,,,"clean clone, empty HOME, THREADS=4: .ci/run passed in 65 minutes beside rel_1_4_a1189c5 and r2_release_1_0"
+ci_e83dce4,e83dce4,ci,,,,,,,"clean clone, empty HOME, THREADS=8: .ci/run passed in 50 minutes at the commit that names release 1.0 of saft_r2, with check-views-open in the make files"
