@@ -399,6 +399,9 @@ def main():
                         help='module in layout nets that replaces the cones of the endpoints that it drives')
     parser.add_argument('--start-report',
                         help='metal-only report of the layout, which names the spare flops that took registers')
+    parser.add_argument('--removed', action='append', default=[],
+                        help='output net of a register of the old netlist that the new one removes; the register stays '
+                        'in the layout, and the patch must take every load of its output but scan data pins')
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -424,8 +427,18 @@ def main():
     old_state = {name for name in old.cells if old.is_state(name)}
     new_state = {name for name in new.cells if new.is_state(name)}
     missing = sorted(old_state - new_state)
-    if missing:
-        sys.exit('metal_patch: registers of the old netlist are missing from the new one: ' + ' '.join(missing[:20]))
+    removed = []
+    for net in arguments.removed:
+        names = [name for name in missing if old.cells[name][1].get('Q') == net]
+        if len(names) != 1:
+            sys.exit(f'metal_patch: {net} is given as the output of a removed register, but no register of the old '
+                     'netlist alone drives it')
+        if names[0] not in layout.cells:
+            sys.exit(f'metal_patch: removed register {names[0]} is not in the layout')
+        removed += names
+    unexpected = [name for name in missing if name not in removed]
+    if unexpected:
+        sys.exit('metal_patch: registers of the old netlist are missing from the new one: ' + ' '.join(unexpected[:20]))
     added = sorted(new_state - old_state)
     old_cones = Cones(old)
     new_cones = Cones(new)
@@ -797,6 +810,15 @@ def main():
         if all(net_loads[net] <= moved_pins for net in driven):
             unloaded.add(driver)
 
+    # A removed register may keep only its scan chain, so no function reads it after the patch
+    for name in removed:
+        q_net = layout.cells[name][1].get('Q')
+        kept = sorted(load for load in net_loads.get(q_net, set()) if load not in moved_pins and load[1] != 'SCD')
+        if kept:
+            sys.exit(f'metal_patch: removed register {name} still drives ' +
+                     ' '.join(f'{cell}/{pin}' for cell, pin in kept[:10]))
+        print(f'metal_patch: removed register {name} keeps {len(net_loads.get(q_net, set()) - moved_pins)} scan loads')
+
     # Prove every output of the mapped patch in the layout netlist
     # The mapped gates join a copy of the layout netlist, a new register as a flop of its name. An
     # output that the new netlist has as an endpoint must equal it there, and one that replaces a
@@ -945,6 +967,7 @@ def main():
         f'layout netlist {arguments.layout}: {cell_counts[2]} cells',
         f'shared endpoints {len(shared)}: {len(same)} alike in structure, {len(proved)} proved equal, {len(differ)} differ',
         f'new state elements {len(added)}',
+        'removed state elements, kept in the layout for their scan chains: ' + (' '.join(removed) or 'none'),
         f'cone gates {len(cone_cells)}, cut to {len(patch_cells)}, mapped to {len(gates)} spare gates and {len(added)} spare flops',
         f'nets of the cones {len(cone_nets)}: {len(candidates)} equal to layout nets on {WORDS * 64} random patterns, '
         f'{len(matches)} proved',

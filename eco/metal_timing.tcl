@@ -21,11 +21,14 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $report
 }
 
-# Paths through the spares that the patch uses
+# Paths through the spares that the patch uses, if it uses any
+set names {}
 if {[info exists ::env(TIMING_SPARES)] && [file exists $::env(TIMING_SPARES)]} {
   set handle [open $::env(TIMING_SPARES)]
   set names [split [string trim [read $handle]] \n]
   close $handle
+}
+if {[llength $names] > 0} {
   set pins [get_pins -of_objects [get_cells $names]]
   foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -through $pins -group_path_count 5 -format full_clock_expanded >> $report
@@ -36,7 +39,7 @@ if {[info exists ::env(TIMING_SPARES)] && [file exists $::env(TIMING_SPARES)]} {
 # Layout nets that gained a load of the patch, with their slack and transition
 # The misses of the patch stage, then every setup, hold and transition miss, close the report,
 # one line each beginning with "miss".
-if {[info exists ::env(TIMING_SPARES)] && [file exists $::env(TIMING_SPARES)]} {
+if {[llength $names] > 0} {
   set block [ord::get_db_block]
   set net_prefix [expr {[info exists ::env(METAL_NET_PREFIX)] ? $::env(METAL_NET_PREFIX) : "metal_"}]
   set used [dict create]

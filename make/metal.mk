@@ -21,6 +21,8 @@ METAL_START_REPORT ?=
 METAL_NET_PREFIX ?= metal_
 # Pins whose worst paths the timing reports give stage by stage, before and after the patch
 METAL_THROUGH ?=
+# Registers that the change removes, which stay in the layout
+METAL_REMOVED ?=
 
 .PHONY: metal-src metal-synth
 
@@ -63,6 +65,7 @@ $(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(METAL_OLD) $(METAL_SYNTH
 	python3 eco/metal_patch.py --old $(METAL_OLD) $(if $(METAL_START_REPORT),--start-report $(METAL_START_REPORT)) --new $(METAL_SYNTH)/saft.v --layout $(METAL_LAYOUT)/final.v \
 	  --def $(METAL_LAYOUT)/final.def $(addprefix --liberty ,$(ECO_LIBERTY)) --map "$(MAP_SPARES)" \
 	  --spares $(METAL_SPARES) $(METAL_REACH) $(if $(METAL_MAP_PERIOD),--period $(METAL_MAP_PERIOD)) $(addprefix --structure ,$(METAL_STRUCTURES)) \
+	  $(addprefix --removed ,$(METAL_REMOVED)) \
 	  --work $(METAL_DIR)/proof --patch $@.part --report $(METAL_REPORTS)/patch.txt
 	mv $@.part $@
 
