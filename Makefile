@@ -122,17 +122,20 @@ include tools/equivalence.mk
 
 # Tests: the model, the cases, and the sign-off function checks of the bench
 # Mutants and coverage run from the first landing whose bench passes.
-# Release 1.4 is tested in full on its patched sources, the 1.3 bench on the 1.3 sources, the 1.2
-# bench still on the 1.1 sources and the 1.0 bench on the 1.0 RTL. The focused mutant draws of the
+# Release 1.5 is tested in full on its patched sources, the 1.4 and 1.3 benches on their sources,
+# the 1.2 bench still on the 1.1 sources and the 1.0 bench on the 1.0 RTL. The focused mutant draws of the
 # 1.1, 1.3 and 1.4 logic take about two minutes each at 4 threads, so they run here too.
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: test test-model test-bench test-bench-1.3 test-bench-1.2 test-bench-1.0
-test: test-model test-bench test-bench-1.3 test-bench-1.2 test-bench-1.0 mutants-focus mutants-focus-1.3 mutants-focus-1.4
+.PHONY: test test-model test-bench test-bench-1.4 test-bench-1.3 test-bench-1.2 test-bench-1.0
+test: test-model test-bench test-bench-1.4 test-bench-1.3 test-bench-1.2 test-bench-1.0 mutants-focus mutants-focus-1.3 \
+  mutants-focus-1.4
 test-model:
 	python3 tests/test_model.py
 	python3 model/saft_model.py $(sort $(wildcard tests/cases/*/))
-test-bench: metal-1.4-src
+test-bench: metal-1.5-src
 	$(SIGNOFF) run signoff/saft.toml --only $(TEST_CHECKS) -j $(THREADS) --out build/signoff/test
+test-bench-1.4: metal-1.4-src
+	$(SIGNOFF) run signoff/saft_1_4.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_1_4
 test-bench-1.3: metal-src
 	$(SIGNOFF) run signoff/saft_1_3.toml --only lock,design,bench -j $(THREADS) --out build/signoff/test_1_3
 test-bench-1.2: eco-src

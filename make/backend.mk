@@ -248,17 +248,18 @@ check-trunk-bad: $(FINAL_ODB)
 	fi
 
 # Whole sign-off from the sources to GDS, with the project's own checks
-# RELEASE=1.4 (the default) signs off the metal-only ECO on the 1.3 layout, RELEASE=1.3 the metal-only
-# ECO on the 1.2 layout, RELEASE=1.2 the spare layout, RELEASE=1.1 the ECO's layout and RELEASE=1.0
-# the 1.0 layout.
+# RELEASE=1.5 (the default) signs off the metal-only ECO on the 1.4 layout, RELEASE=1.4 that on the
+# 1.3 layout, RELEASE=1.3 that on the 1.2 layout, RELEASE=1.2 the spare layout, RELEASE=1.1 the
+# ECO's layout and RELEASE=1.0 the 1.0 layout.
 # Each own check that fails must have a row under its key in signoff/pending.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 OWN_CHECKS := check-floorplan clock-report trunk-report scan-shift reset-sim check-views check-views-open check-derate
 SIGNOFF_CONFIG_1.0 := signoff/saft_1_0.toml
 SIGNOFF_CONFIG_1.1 := signoff/saft_1_1.toml
 SIGNOFF_CONFIG_1.2 := signoff/saft_1_2.toml
 SIGNOFF_CONFIG_1.3 := signoff/saft_1_3.toml
-SIGNOFF_CONFIG_1.4 := signoff/saft.toml
+SIGNOFF_CONFIG_1.4 := signoff/saft_1_4.toml
+SIGNOFF_CONFIG_1.5 := signoff/saft.toml
 RELEASE_VARS_1.0 = SCAN_NETLIST=$(FLOW_DIR)/final.v
 RELEASE_VARS_1.1 = $(ECO_VARS)
 RELEASE_TARGETS_1.1 = eco-src eco-picture
@@ -272,6 +273,10 @@ RELEASE_FIRST_1.4 = eco-src metal-src metal-layout
 RELEASE_VARS_1.4 = $(METAL_1_4_VARS)
 RELEASE_TARGETS_1.4 = metal-src metal-layout metal-timing
 RELEASE_CHECKS_1.4 = metal-check
+RELEASE_FIRST_1.5 = eco-src metal-src metal-layout metal-1.4-layout
+RELEASE_VARS_1.5 = $(METAL_1_5_VARS)
+RELEASE_TARGETS_1.5 = metal-src metal-layout metal-timing
+RELEASE_CHECKS_1.5 = metal-check
 SIGNOFF_FLAGS ?=
 signoff:
 	$(if $(RELEASE_FIRST_$(RELEASE)),$(MAKE) --no-print-directory $(RELEASE_FIRST_$(RELEASE)))

@@ -1,11 +1,11 @@
-# Derivative saft_r2: the engine at aperture radius 2, from the release 1.4 sources
+# Derivative saft_r2: the engine at aperture radius 2, from the release 1.5 sources
 
 R2_DIR := build/saft_r2
 R2_SRC := $(R2_DIR)/src
 R2_RTL := $(patsubst rtl/%,$(R2_SRC)/rtl/%,$(subst rtl/saft.sv,rtl/saft_r2.sv,$(RTL)))
-# Release 1.1, 1.3 and 1.4 patches, then the derivative's own
+# Release 1.1, 1.3, 1.4 and 1.5 patches, then the derivative's own
 R2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/release_1_3/*.patch)) $(sort $(wildcard eco/release_1_4/*.patch)) \
-  $(sort $(wildcard saft_r2/*.patch))
+  $(sort $(wildcard eco/release_1_5/*.patch)) $(sort $(wildcard saft_r2/*.patch))
 
 .PHONY: r2-src
 
@@ -45,25 +45,25 @@ r2-equivalence-synth: $(R2_SYNTH)/$(R2_TOP).v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_TOP=$(R2_TOP) EQUIVALENCE_SYNTH=$(R2_SYNTH) \
 	  EQUIVALENCE_NETLIST=$(R2_SYNTH)/$(R2_TOP).v EQUIVALENCE_FOLDER=$(R2_DIR)/equivalence_synth
 
-# The derivative's sources at radius 3 against the release 1.4 netlist
+# The derivative's sources at radius 3 against the release 1.5 netlist
 # The reference of the patched sources at SAFT_RADIUS=3 is proved equal to the netlist that
-# synthesis made of the 1.4 sources, which is itself proved equal to them. The check takes a
+# synthesis made of the 1.5 sources, which is itself proved equal to them. The check takes a
 # few seconds once both exist.
 R2_SAME_DIR ?= build/saft_r2/same_at_radius_3
 R2_SAME_RTL ?= $(R2_RTL)
-METAL_1_4_SYNTH := build/metal_1_4/synth
+METAL_1_5_SYNTH := build/metal_1_5/synth
 .PHONY: r2-same-at-radius-3 r2-same-at-radius-3-check r2-same-at-radius-3-bad
-r2-same-at-radius-3: r2-src metal-1.4-synth
+r2-same-at-radius-3: r2-src metal-1.5-synth
 	$(MAKE) --no-print-directory r2-same-at-radius-3-check
 r2-same-at-radius-3-check:
 	@mkdir -p $(R2_SAME_DIR)
 	$(call write_reference,$(R2_SAME_DIR)/reference.v,saft_r2,SAFT_RADIUS=3,$(R2_SAME_RTL))
-	$(call check_equivalence,$(R2_SAME_DIR)/check,$(R2_SAME_DIR)/reference.v,$(METAL_1_4_SYNTH)/saft.v,$(METAL_1_4_SYNTH)/stages,saft_r2,saft)
+	$(call check_equivalence,$(R2_SAME_DIR)/check,$(R2_SAME_DIR)/reference.v,$(METAL_1_5_SYNTH)/saft.v,$(METAL_1_5_SYNTH)/stages,saft_r2,saft)
 
 # The same check on a copy in which a busy write to GATE no longer sets DROPPED, which it must
 # find not equivalent (the checker's exit 1, not a check that gave no answer)
 R2_BAD_DIR := build/saft_r2/same_at_radius_3_bad
-r2-same-at-radius-3-bad: r2-src metal-1.4-synth
+r2-same-at-radius-3-bad: r2-src metal-1.5-synth
 	rm -rf $(R2_BAD_DIR) && mkdir -p $(R2_BAD_DIR)
 	cp -r $(R2_SRC)/rtl $(R2_BAD_DIR)/
 	sed -i 's/|| offset == ADDR_GATE);$$/|| offset == ADDR_SET);/' $(R2_BAD_DIR)/rtl/saft_regs.sv

@@ -69,6 +69,20 @@ saft_1_3,setup_slack_ns,0.250969
 saft_1_3,synth_cells,39042
 saft_1_3,timed_endpoints,47834
 saft_1_3,wire_length_um,4.03825e+06
+saft_1_4,bench_line_cycles,2060
+saft_1_4,cell_area_um2,616205
+saft_1_4,core_area_um2,6.69734e+06
+saft_1_4,die_area_um2,6.84086e+06
+saft_1_4,excepted_endpoints,1036
+saft_1_4,exceptions,28
+saft_1_4,hold_slack_ns,0.085683
+saft_1_4,max_delays_ns,12.2
+saft_1_4,period_ns,12.2
+saft_1_4,power_mw,158.605
+saft_1_4,setup_slack_ns,0.251754
+saft_1_4,synth_cells,39077
+saft_1_4,timed_endpoints,47834
+saft_1_4,wire_length_um,4.04192e+06
 saft_r2,bench_line_cycles,2059
 saft_r2,cell_area_um2,331897
 saft_r2,core_area_um2,4.6111e+06

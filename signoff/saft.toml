@@ -1,18 +1,18 @@
-# Hohhot-SAFT engine, level saft, release 1.4
+# Hohhot-SAFT engine, level saft, release 1.5
 include = "signoff/saft.limits.toml"
-design = "eco/release_1_4/design.json"
+design = "eco/release_1_5/design.json"
 
-# The patched 1.3 layout, and the 1.4 RTL's netlist, against which equivalence proves it
+# The patched 1.4 layout, and the 1.5 RTL's netlist, against which equivalence proves it
 [files]
-synth = "build/metal_1_4/synth/saft.v"
-def = "build/metal_1_4/flow/final.def"
-gds = "build/metal_1_4/flow/final.gds"
+synth = "build/metal_1_5/synth/saft.v"
+def = "build/metal_1_5/flow/final.def"
+gds = "build/metal_1_5/flow/final.gds"
 
-# A metal-only change of the release 1.3 layout
+# A metal-only change of the release 1.4 layout
 # Signal routes keep to met1 to met4, so met5 and via4 hold the power grid alone and stay as they
 # are. The clock tree keeps its cells and sinks.
 [frozen]
-start = "build/metal/flow/final.def"
+start = "build/metal_1_4/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
 

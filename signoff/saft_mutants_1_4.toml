@@ -1,5 +1,5 @@
 # Hohhot-SAFT engine, release 1.4, mutants of the register file, the output unit and the top
-include = "signoff/saft.toml"
+include = "signoff/saft_1_4.toml"
 
 # Every other module, simulated as written
 # A module instantiated only inside one listed here (streams, arbiters, crossbar, SRAM wrappers) is
