@@ -341,12 +341,20 @@ Engine states
 The engine is idle after reset. Writing CTRL.START while it is idle starts a volume, and
 STATUS.BUSY reads 1 from the acknowledge of that write until the last word of the volume has been
 taken at the voxel port. Then BUSY falls and DONE is set. START with N = 0 sets DONE and leaves the
-engine idle. START while busy is ignored.
+engine idle. START while busy is ignored. START and ABORT act one ``clk_core`` cycle after the
+cycle in which the write is made, so they see the engine as a read made one cycle later does.
 
-Writing CTRL.ABORT while busy returns the engine to idle at once. The rest of the volume is
-discarded: ``ain_ready`` and ``vox_valid`` are low from the edge after the write takes effect,
-words still in the output buffer are dropped, and DONE is not set. ABORT while idle has no effect.
-START and ABORT written together act as ABORT.
+Writing CTRL.ABORT while busy returns the engine to idle and discards the rest of the volume.
+Counting the ``clk_core`` edge that ends the cycle in which the write is made as the first, the
+engine takes A-scan words up to the second edge and hands out voxel words up to the third, and
+none later. Words still in the output buffer are dropped. Words taken up to then belong to the
+discarded volume and leave DONE clear. The volume counts as finished, with DONE set and ABORT
+without effect, only when its last voxel word was taken before the first edge. ABORT while idle
+has no effect. START and ABORT written together act as ABORT.
+
+ABORT and a core reset do not reach the A-scan source. Restart it before the next START, because
+the engine takes the word on the bus as word 0 of the next volume. After ABORT or a core reset
+the source may lower ``ain_valid`` without a transfer.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -377,7 +385,10 @@ The register port is a four-phase handshake on ``clk_reg``:
 4. The engine lowers ``reg_ack``. You may raise ``reg_req`` for the next access at any edge after
    ``reg_ack`` has fallen.
 
-An access takes about 5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. The engine makes an
+At the rated clocks and outside resets, ``reg_ack`` rises at the 3rd ``clk_reg`` edge after the
+first edge at which ``reg_req`` is high for an address of 0x200 and up, and at the 3rd or 4th for
+a table word, never later. That is 5 or 6 ``clk_reg`` cycles from raising ``reg_req`` to seeing
+``reg_ack`` high. The engine makes an
 access to a register (0x200 and up) in one ``clk_core`` cycle. Requests raised at the same phase
 of ``clk_reg`` against ``clk_core`` are made the same number of ``clk_core`` cycles after the
 request, whether they read or write and whichever register they address.
@@ -406,6 +417,8 @@ that edge:
   ``reg_ack`` never rises while the core is in reset.
 
 A word that the A-scan or voxel port transferred at an earlier edge was transferred normally.
+The A-scan source must be restarted before the next START, as section Engine states gives for
+ABORT, and it may lower ``ain_valid`` without a transfer.
 The core leaves reset at the 16th rising edge of ``clk_core`` after ``rst_core_n`` rises. A register
 access that was pending and not yet acknowledged when the core reset took effect is performed
 after the core leaves reset, and then acknowledged. Its effect therefore lands on the reset
@@ -437,7 +450,7 @@ have arrived and ``vox_ready`` is high. Steeper class times still give the corre
 more slowly.
 
 The line time is measured from the first word of one output line to the first word of the next,
-in steady state.
+for every output line of a volume, the first included.
 
 Derivative saft_r2
 ------------------

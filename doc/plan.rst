@@ -706,7 +706,7 @@ ff_n40C_1v95.
 The early factor at the slow corner and the late factor at the fast corner stay at least 10% off
 the typical view, so hold remains pessimistic. Figures that rest on the SRAM views are estimates.
 
-The SRAM views limit the transition at the address, mask and chip-select pins to 0.04 ns, the
+The SRAM views limit the transition at the address and mask pins to 0.04 ns, the
 largest transition at which the macros were characterized. No cell of the kit meets it, so these pins
 are listed as macro pins in the sign-off configuration and held to the SDC's 1.0 ns data limit.
 
