@@ -38,7 +38,19 @@ of mcon and via to via3 change, where 20 spare gates were connected and their ne
 rewired pins' nets were routed. The met5 and via4 masks and every base layer stay those of
 release 1.3. Two cells of the 1.3 layout, ``eco_74`` and ``eco_107``, are left with no load, in
 place and with their inputs connected. The views of release 1.4 come from
-``build/metal_1_4/flow`` and are written into ``build/metal_1_4/views`` by ``make signoff``.
+``build/metal_1_4/flow`` and are written into ``build/metal_1_4/views`` by
+``make signoff RELEASE=1.4``.
+
+Release 1.5 is a metal-only ECO of release 1.4. It keeps every base layer, every cell and its
+place, the pins, the outline, the power grid and the clock tree, and changes one thing at the
+boundary: STATUS.DONE is set at the ``clk_core`` edge at which BUSY falls, where releases 1.0 to
+1.4 set it one edge later (the interface document, section "Registers"). A driver that polls
+STATUS until BUSY reads 0 and then tests DONE in the same value may rely on it from release 1.5
+on. No port, pin or timing arc changes. One pin was moved and two nets were routed again in met1
+to met4 with their vias, and no spare cell was used. The register ``u_sequencer.volume_done``,
+which the change removes, stays in place in its scan chain and no longer feeds the function. The
+views of release 1.5 come from ``build/metal_1_5/flow`` and are written into
+``build/metal_1_5/views`` by ``make signoff``.
 
 Every figure below names the run that made it, and the runs are recorded in ``runs/``. Figures
 that rest on the SRAMs are estimates. Whether the block is signed off is stated at the top of the

@@ -331,18 +331,21 @@ reset leaves them as they are.
 Release 1.0 of the block has no GATE register. It reads 0x20E as 0 and always takes the peak over
 all 64 depths, which equals release 1.1 with GATE at its reset value. STALL is new in release
 1.3. In releases 1.0 to 1.2 bit 4 of STATUS reads 0 and writing it has no effect. Releases 1.0
-to 1.3 keep the smallest depth on a peak tie, and release 1.4 keeps the largest. The two differ
-only in the peak words of columns whose largest magnitude in the gate occurs at more than one
-depth.
+to 1.3 keep the smallest depth on a peak tie, and releases 1.4 and 1.5 keep the largest. The two
+differ only in the peak words of columns whose largest magnitude in the gate occurs at more than
+one depth. Releases 1.0 to 1.4 set DONE one ``clk_core`` cycle after BUSY falls, and one cycle
+later after START with N = 0, so a read of STATUS in that cycle returns BUSY 0 with DONE 0. From
+release 1.5 BUSY falls and DONE is set at the same edge.
 
 Engine states
 ~~~~~~~~~~~~~
 
 The engine is idle after reset. Writing CTRL.START while it is idle starts a volume, and
 STATUS.BUSY reads 1 from the acknowledge of that write until the last word of the volume has been
-taken at the voxel port. Then BUSY falls and DONE is set. START with N = 0 sets DONE and leaves the
-engine idle. START while busy is ignored. START and ABORT act one ``clk_core`` cycle after the
-cycle in which the write is made, so they see the engine as a read made one cycle later does.
+taken at the voxel port. Then BUSY falls and DONE is set, at the same ``clk_core`` edge. START with
+N = 0 sets DONE and leaves the engine idle. START while busy is ignored. START and ABORT act one
+``clk_core`` cycle after the cycle in which the write is made, so they see the engine as a read
+made one cycle later does.
 
 Writing CTRL.ABORT while busy returns the engine to idle and discards the rest of the volume.
 Counting the ``clk_core`` edge that ends the cycle in which the write is made as the first, the
@@ -456,10 +459,11 @@ Derivative saft_r2
 ------------------
 
 ``saft_r2`` is the engine at aperture radius 2, a block of its own for instruments that need less
-area. It has the function of release 1.4 (the GATE register, STATUS.STALL and the largest depth on
-a peak tie), and the same ports, pins, clocks, resets, modes, scan ports and port timing as
-``saft``, so the two are pin-compatible. This section states what differs. Whatever it does not
-name is as the sections above give it for release 1.4.
+area. Its release 1.1 has the function of release 1.5 (the GATE register, STATUS.STALL, the
+largest depth on a peak tie, and BUSY and DONE changing at the same edge), and its release 1.0
+that of release 1.4. It has the same ports, pins, clocks, resets, modes, scan ports and port
+timing as ``saft``, so the two are pin-compatible. This section states what differs. Whatever it
+does not name is as the sections above give it for release 1.5.
 
 Offsets and classes at radius 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

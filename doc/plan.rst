@@ -1374,16 +1374,43 @@ extracted parasitics (run ``release_1_4``), and the third was not needed:
 * The third structure, the tie of 0x8000 on ``eco_151``'s early input A2 with the top bit still
   stopping the compare, was not built.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 sets DONE at the edge that clears BUSY. In releases 1.0 to 1.4 the sequencer cleared
+``busy`` and raised the register ``volume_done`` at the same edge, and the register file set its
+DONE flag from that register one edge later, so a STATUS read in the cycle between showed BUSY 0
+with DONE 0. In release 1.5 ``volume_done`` is the register's former next state, high in the
+cycle whose edge ends the volume (DRAIN with the output idle, or START with N = 0, and no ABORT in
+that cycle), and the register is gone from the RTL.
+
+The change is a metal-only ECO of the 1.4 layout that moves one pin and takes no spare. The DONE
+flag's next state is ``_56542_`` (``o21a_1``), whose input A1 read ``u_sequencer.volume_done``
+and now reads ``_30481_``, the output of ``_58208_`` (``a21oi_4``) at the removed register's D
+input. That net is low in reset, as the flag's own gate is, and the two cells stand 17 um apart.
+The structure is ``eco/release_1_5/done_structure.v``. Before layout the patch search proves by
+SAT that the flag's D input equals that of the 1.5 netlist, and that the register
+``u_sequencer.volume_done$_DFF_P_`` keeps only its scan chain's load, the SCD pin of the next flop
+of its chain. The register stays in place with its clock, so the chains and the clock tree keep
+every flop.
+
+The stage reroutes two nets and adds no cell. With the same script on extracted parasitics, the
+path through the moved pin keeps 4.32 ns of slack at ss, from ``u_stream_fetch.iv_valid`` by the
+sequencer's end condition. The block's worst setup slack stays 0.001 ns
+(``u_class_sum.product[65]``, outside the patch) and its worst hold slack 0.097 ns, as on the
+1.4 layout. Sign-off's figures are in the run record.
+
 Derivative saft_r2
 ------------------
 
 ``saft_r2`` is the engine at aperture radius 2, a block of its own for instruments that need less
-area. It has the function of release 1.4, ``saft``'s ports, clocks, modes and targets, and the
-differences that the SAFT engine interface gives in its section Derivative saft_r2: 13 streams in
-four classes, five aperture rows, six line banks and one delay table. It is built from the same
-RTL with the radius set by its design file, and by the same layout scripts with its settings in
-``flow/level_saft_r2.tcl``. This section gives its bank rotation, sizes it, derives its floorplan,
-clock tree, power grid and spares by the methods above, and budgets its two fixed latencies.
+area. It has the function of release 1.5 (release 1.4 in its own release 1.0), ``saft``'s ports,
+clocks, modes and targets, and the differences that the SAFT engine interface gives in its section
+Derivative saft_r2: 13 streams in four classes, five aperture rows, six line banks and one delay
+table. It is built from the same RTL with the radius set by its design file, and by the same
+layout scripts with its settings in ``flow/level_saft_r2.tcl``. This section gives its bank
+rotation, sizes it, derives its floorplan, clock tree, power grid and spares by the methods above,
+and budgets its two fixed latencies.
 
 Bank rotation
 ~~~~~~~~~~~~~

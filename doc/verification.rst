@@ -1336,7 +1336,7 @@ before, which ends with a peak of 0x8000, does not matter there.
 Mutants in the release 1.4 logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/saft_mutants_1_4.toml`` includes ``signoff/saft.toml`` and holds the draw to the
+``signoff/saft_mutants_1_4.toml`` includes ``signoff/saft_1_4.toml`` and holds the draw to the
 register file, the output unit and the top, as for release 1.3. You run it with ``make
 mutants-focus-1.4``. It caught 26 of 30 over all modules, with one more proved equivalent and
 replaced, and 20 of 20 in control logic (pass). Two mutants fall in the changed update of the
@@ -1426,6 +1426,57 @@ What is not covered in release 1.4
   17 of 20, the same figures as ``make test-bench``.
 - The tie cases run inside gate, so the bench check gives them no item of their own.
 
+Release 1.5 testbench
+---------------------
+
+Release 1.5 sets DONE at the ``clk_core`` edge at which BUSY falls (the interface specification,
+sections Engine states and Registers). Its RTL is the 1.4 RTL with ``eco/release_1_5/rtl.patch``
+and its testbench the 1.4 testbench with ``eco/release_1_5/tb.patch``. ``make metal-1.5-src``
+writes both to ``build/metal_1_5/src``, and ``eco/release_1_5/design.json`` describes that copy
+for ``signoff/saft.toml``. The same patch reaches ``saft_r2`` through ``make r2-src``.
+
+The patch adds the run status_end, which ends the run small, since the signoff command takes
+twelve runs at most. It plays volume 1 of case ``held`` (N = 1) 17 times. Each time DONE is
+cleared before START and the last voxel word is held with ``vox_ready`` low, which sets STALL.
+The testbench then raises a STATUS read at one phase of ``clk_reg`` against ``clk_core`` and
+releases the word so that it is taken k ``clk_core`` edges after the request, for k = 2 to 18, one
+edge later in each volume. The first read at that phase measures the acknowledge (five ``clk_reg``
+edges), and k runs one edge past it, so the cycle in which the read is made lies inside the sweep.
+
+- Every read must show BUSY alone or DONE alone, with STALL and HELD as expected. BUSY 0 with
+  DONE 0 fails the run with an error that says so.
+- Both kinds must be seen, every DONE read at an earlier k than every BUSY read, on adjacent k, so
+  that the sweep cannot pass without reading on both sides of the end of the volume.
+- Each read must take as many ``clk_reg`` edges to its acknowledge as the first, and the word must
+  be taken at the planned edge.
+- Every voxel word and DONE after the volume are checked as in the other runs.
+
+``+test=status_end`` runs it alone. On the 1.5 RTL the reads show DONE up to k = 4 and BUSY from
+k = 5, at both radii. ``make test-status-end-bad`` runs the 1.5 bench on the 1.5 sources and on
+the ``saft_r2`` sources, each with the 1.4 sequencer, and passes only when small fails with
+"BUSY 0 with DONE 0". It does at both radii, at k = 4.
+
+Results
+~~~~~~~
+
+The release run ``release_1_5`` (``make signoff`` with ``--release``) gave bench 16 of 16,
+gatesim 24 of 24 on the synthesized and the final netlists, coverage 99.7% of lines (752 of 754)
+and 99.6% of branches (282 of 283), and mutants 29 of 30 and 17 of 20. The survivors are those of
+release 1.4 (21, 91, 95 and 102 in this draw). The status_end sweep adds 17 volumes of one line to
+small, which the four-state simulator runs in about 2 s and Verilator in under 4 s alone. The
+twelve runs took 37.8 s of simulation together in that run, within the 40 s that keeps the
+gate-level and mutant checks short.
+
+What is not covered in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- START with N = 0 also sets DONE one edge earlier than in release 1.4. No read can fall in that
+  cycle, because the next access after the START write comes at least five ``clk_reg`` cycles
+  later, so the testbench does not measure it.
+- No mutant draw is held to the sequencer. The full draw of the release run put one mutant into
+  the end of a volume, the DRAIN branch of ``busy`` stuck at 0 (mutant 94), which was caught, and
+  none into the new ``volume_done``.
+
 Derivative saft_r2
 ------------------
 
@@ -1436,7 +1487,7 @@ derivative's sources. ``saft_r2/tb.patch`` makes the testbench follow the define
 ``tests/cases/saft_r2`` (the committed generator with ``--radius 2``), and refuses a case of the
 other radius. Its in-bench reference for an unloaded delay set sums classes 0 to 3 alone. Without
 the define it runs at radius 3 on the cases of ``saft``. ``make r2-src`` applies the patch to the
-copy in ``build/saft_r2/src``, after the patches of releases 1.1 to 1.4.
+copy in ``build/saft_r2/src``, after the patches of releases 1.1 to 1.5.
 
 Expected register values follow the interface specification, section Derivative saft_r2: W4 to
 W6 and the TABLE1 window read 0 whatever was written, and a write to them sets no flag, idle or
@@ -1450,7 +1501,7 @@ Runs at radius 2
 The signoff command takes twelve runs at most. The list of release 1.4 is kept where the radius
 does not matter. r1_position and r2_jump share the run stale_words, backpressure and r3_outstall
 share the run stalls, and the runs empty and long_volume take the two places that this frees. HELD
-runs inside small and the STALL trials inside regs, as in release 1.4.
+and status_end run inside small and the STALL trials inside regs, as in release 1.5.
 
 .. list-table::
    :header-rows: 1

@@ -52,3 +52,4 @@ rel_1_4_a1189c5,a1189c5,signoff,0.252,0.00,0.0857,,0,616205,"clean clone with an
 r2_release_1_0,a1189c5,signoff,0.577,0.00,0.0769,,0,331897,"clean clone with an empty build; make r2-signoff THREADS=4 SIGNOFF_FLAGS=--release: SIGNOFF PASS saft_r2 with the release bars (30 passed, goals 3 of 3, record 16 of 16); r2-checks, the spare report and test-volume-max with their bad inputs passing; final.def cb1a61fb as in r2_second_pass; release 1.0 of saft_r2; see release_r2_1_0.rst"
 ci_a1189c5,a1189c5,ci,,,,,,,"clean clone, empty HOME, THREADS=4: .ci/run passed in 65 minutes beside rel_1_4_a1189c5 and r2_release_1_0"
 ci_e83dce4,e83dce4,ci,,,,,,,"clean clone, empty HOME, THREADS=8: .ci/run passed in 50 minutes at the commit that names release 1.0 of saft_r2, with check-views-open in the make files"
+release_1_5,7cea828,signoff,0.252,0.00,0.0857,,0,616205,"make signoff THREADS=12 SIGNOFF_FLAGS=--release on the working build (1.0 to 1.4 rebuilt from an empty build/ with their release DEFs): SIGNOFF PASS saft with the release bars (31 passed, frozen 8 of 8 against the 1.4 layout, goals 7 of 7, record 16 of 16) and every own check passing, metal-check included; one pin moved, no spare used, 2 nets rerouted; final.def 4b4d71fe; 42 minutes; release 1.5; see release_1_5.rst"

@@ -8,7 +8,7 @@ class, and streams out voxels with each column's peak inside a programmable dept
 SRAMs. Its derivative `saft_r2`, the same engine at radius 2 on a smaller die, is signed off as
 its release 1.0 and described in section Derivative saft_r2.
 
-![Routed layout of release 1.4](doc/images/routed.png)
+![Routed layout of release 1.5](doc/images/routed.png)
 
 Release 1.2 added 2,670 spare cells in 138 clusters, in red, to the base layers of the 1.1 layout,
 so that a later fix can change only the metal masks
@@ -26,17 +26,18 @@ signal metals and vias alone:
 
 ![Spares used by release 1.4](doc/images/metal_1_4_spares.png)
 
-**The block is signed off.** Release 1.4, commit `d35336c`, makes the column peak keep the larger
-depth on a tie, a voxel of -32768 against a peak of 0x8000 included, in the signed-off 1.3 layout
-as a metal-only ECO, with no cell added, removed, moved or resized. It was built from a clean
-checkout with an empty `build/`. There `make signoff` ended in SIGNOFF PASS, with the `[frozen]`
-comparison against the 1.3 layout judged with its base layers kept and every check of the
-project's own passing, `make metal-check` included, and `signoff run signoff/saft.toml --release`
-on the same build ended in SIGNOFF PASS as well ([runs/release_1_4.rst](runs/release_1_4.rst)).
-The tie rule that release 1.3 left open is closed by changing two terms of the layout's own
-compare, the first term of its ripple and the term that folds the top bit, the latter fed from a
-new tree of 16 spares (the plan, section "Release 1.4"). Release 1.2 leaves its outer bands far
-from the spares (see Open items).
+Release 1.5 uses no spare. It moves one pin in metal, so that DONE is set at the edge that clears
+BUSY.
+
+**The block is signed off.** Release 1.5, commit `7cea828`, sets STATUS.DONE at the `clk_core`
+edge at which BUSY falls, where releases 1.0 to 1.4 set it one edge later, so that no STATUS read
+shows BUSY 0 with DONE 0 at the end of a volume that was not aborted. It is built into the
+signed-off 1.4 layout as a metal-only ECO that moves one pin, with no cell added, removed, moved
+or resized and no spare used. There `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS,
+with the release bars, the `[frozen]` comparison against the 1.4 layout judged with its base
+layers kept, and every check of the project's own passing, `make metal-check` included
+([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.2 leaves its outer bands far from the
+spares (see Open items).
 
 ## Releases
 
@@ -47,9 +48,10 @@ from the spares (see Open items).
 | 1.2 | `1a3add4` | 1.1 plus 2,670 spare cells in the base layers, no 1.1 cell moved | [runs/release_1_2.rst](runs/release_1_2.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.2` at `f837430` |
 | 1.3 | `f837430` | 1.2 plus STATUS bit 4 STALL, by a metal-only ECO on the 1.2 layout | [runs/release_1_3.rst](runs/release_1_3.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff RELEASE=1.3` at `d35336c` |
 | 1.4 | `d35336c` | 1.3 with the larger depth on a peak tie, by a metal-only ECO on the 1.3 layout | [runs/release_1_4.rst](runs/release_1_4.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff` at `a1189c5` |
+| 1.5 | `7cea828` | 1.4 with DONE set at the edge at which BUSY falls, by a metal-only ECO on the 1.4 layout | [runs/release_1_5.rst](runs/release_1_5.rst) | SIGNOFF PASS, `make signoff SIGNOFF_FLAGS=--release` |
 | `saft_r2` 1.0 | `a1189c5` | the engine at radius 2 on its own die, with six line banks and one delay table, full layout | [runs/release_r2_1_0.rst](runs/release_r2_1_0.rst) | SIGNOFF PASS, `make r2-signoff SIGNOFF_FLAGS=--release` |
 
-A checkout of release 1.4 rebuilds all five layouts from its own files, without git history.
+A checkout of release 1.5 rebuilds all six layouts from its own files, without git history.
 The 1.0 RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0
 layout in `build/flow`, byte for byte the one that release 1.0 signed off (the flow runs at a
 fixed 8 threads). The 1.1 change lives in `eco/`: the RTL and testbench patches, which make
@@ -58,9 +60,11 @@ applies to a copy in `build/eco/src`, and the ECO's scripts, which `make eco-lay
 database, in `build/spares/flow`, and `make metal-layout` builds the metal-only ECO of 1.3 from the
 patches in `eco/release_1_3/` on the 1.2 final database, in `build/metal/flow`, and
 `make metal-1.4-layout` that of 1.4 from `eco/release_1_4/` on the 1.3 final database, in
-`build/metal_1_4/flow`. `make signoff` signs off release 1.4 with `signoff/saft.toml`, and
-`make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` the earlier releases
-with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. An older release can also
+`build/metal_1_4/flow`, and `make metal-1.5-layout` that of 1.5 from `eco/release_1_5/` on the
+1.4 final database, in `build/metal_1_5/flow`. `make signoff` signs off release 1.5 with
+`signoff/saft.toml`, and `make signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1`
+and `RELEASE=1.0` the earlier releases with `signoff/saft_1_4.toml`, `saft_1_3.toml`,
+`saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. An older release can also
 be rebuilt from its own commit with `git checkout` and `make signoff`.
 
 ## Derivative saft_r2
@@ -129,34 +133,34 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 
 ## Targets and results
 
-Figures of release 1.4 from the release run `release_1_4` (`make signoff` from a clean checkout
-at `d35336c`) unless another run is named. Timing is on extracted parasitics with 5% OCV
-and, at ss, the 1.092 late derate. The figures of release 1.3 beside them are in
-[runs/release_1_4.rst](runs/release_1_4.rst).
+Figures of release 1.5 from its release run `release_1_5` (`make signoff SIGNOFF_FLAGS=--release`
+at `7cea828`) unless another run is named. Timing is on extracted parasitics with 5% OCV and, at
+ss, the 1.092 late derate. The figures of release 1.4 beside them are in
+[runs/release_1_5.rst](runs/release_1_5.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | ≥ 0 at ss | +0.252 ns (func, ss), +1.82 ns (shift, ss) | release_1_4 |
-| Hold, both modes | ≥ 0 at ss and ff | +0.086 ns worst (ff) | release_1_4 |
-| Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125 |
-| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.367 ns at ss with aging, 1.827 ns typical, 1.231 ns ff | make clock-report, release_1_4 |
-| Clock skew, `clk_core` | ≤ 0.6 ns | 0.518 ns at ss with aging, 0.284 ns typical, 0.198 ns ff | make clock-report, release_1_4 |
-| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_4 |
-| Clock-pin transition | 150 ps at typical (sign-off) | met (clocks 16 of 16) | release_1_4 |
-| Clock trunks | met3/met4, double width and spacing | 167 trunk nets (165 in the release run, before the report followed the tree's delay buffers), none off the rule, with 3,730 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, clean_1_4 |
-| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_4 |
-| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.6 mW | release_1_4 |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_4 |
-| Cells | about 36,000 (ceiling 72,000) | 39,077 standard cells and 10 SRAMs synthesized for 1.4 (39,042 for 1.3, 39,036 for 1.1 and 1.2, 38,981 for 1.0), SRAMs aside as sign-off counts them | release_1_4 |
-| Spare cells | 1.1 cells keep their places | 2,670 spares in 138 clusters, 29,035 µm² (4.9% of cell area), of which release 1.3 uses 33 and release 1.4 20 more | frozen check, make spare-report, release_1_2, release_1_3, release_1_4 |
-| Metal-only change | no cell added, removed, moved or resized; base layers, met5 and via4 kept | 0, 0, 0, 0; frozen 8 of 8 with base layers kept; 152 nets rerouted (165 in 1.3) | frozen and goals checks, release_1_4 |
-| Start utilization | 46% | 46.02% | make check-floorplan, release_1_4 |
-| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_4 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_4 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | release_1_4 |
-| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_4 |
-| Scan shift | every chain | 16 chains pass (716 to 723 flops, 87 on clk_reg) | make scan-shift, release_1_4 |
-| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, release_1_4 |
+| Setup, `func` and `shift` | ≥ 0 at ss | +0.252 ns (func, ss), +1.816 ns (shift, ss) | release_1_5 |
+| Hold, both modes | ≥ 0 at ss and ff | +0.086 ns worst (ff) | release_1_5 |
+| Output line time | ≤ 2,400 cycles | 2,060 (workload, STEP 1.0), 2,139 (slope 1.25) | testbench runs workload, slope125, release_1_5 |
+| Clock insertion, `clk_core` | ≤ 3.5 ns | 3.367 ns at ss with aging, 1.827 ns typical, 1.231 ns ff | make clock-report, release_1_5 |
+| Clock skew, `clk_core` | ≤ 0.6 ns | 0.518 ns at ss with aging, 0.284 ns typical, 0.198 ns ff | make clock-report, release_1_5 |
+| Clock insertion and skew, `clk_reg` | ≤ 3.5 ns, ≤ 0.6 ns | 2.232 ns and 0.143 ns at ss with aging | make clock-report, release_1_5 |
+| Clock-pin transition | 150 ps at typical (sign-off) | 142.4 ps (clocks 16 of 16) | release_1_5 |
+| Clock trunks | met3/met4, double width and spacing | 167 trunk nets, none off the rule, with 3,730 pieces of pin access reaching at most 2.35 µm out of their pin (allowance 2.5 µm) | make trunk-report, release_1_5 |
+| Max transition | 1.0 ns data, 0.5 ns clock | met (electrical 19 of 19) | release_1_5 |
+| Static IR drop | 3% per rail | 1.53% (27.6 mV) at 158.6 mW | release_1_5 |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets | release_1_5 |
+| Cells | about 36,000 (ceiling 72,000) | 39,263 standard cells and 10 SRAMs synthesized for 1.5 (39,077 for 1.4, 39,042 for 1.3, 39,036 for 1.1 and 1.2, 38,981 for 1.0), SRAMs aside as sign-off counts them | release_1_5 |
+| Spare cells | 1.1 cells keep their places | 2,670 spares in 138 clusters, 29,035 µm² (4.9% of cell area), of which release 1.3 uses 33, release 1.4 20 more and release 1.5 none | frozen check, make spare-report, release_1_2, release_1_3, release_1_4, release_1_5 |
+| Metal-only change | no cell added, removed, moved or resized; base layers, met5 and via4 kept | 0, 0, 0, 0; frozen 8 of 8 with base layers kept; 2 nets rerouted (152 in 1.4, 165 in 1.3) | frozen and goals checks, release_1_5 |
+| Start utilization | 46% | 46.02% | make check-floorplan, release_1_5 |
+| Outline | 1.6:1, fixed at RTL freeze | die 3,309.24 x 2,067.20 µm (6,840,861 µm²), core 3,274.28 x 2,045.44 µm | release_1_5 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | release_1_5 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, survivors with their reasons in the verification document | release_1_5 |
+| Gate-level simulation | every run, synthesized and final netlists | 24 of 24 | release_1_5 |
+| Scan shift | every chain | 16 chains pass (716 to 723 flops, 87 on clk_reg) | make scan-shift, release_1_5 |
+| Four-state reset | no unknown control output | no unknown control value, RTL and netlist | make reset-sim, release_1_5 |
 
 SRAM timing rests on the macros' typical-only view, scaled to the corners by the kit's cell
 ratios, so every figure through an SRAM is an estimate.
@@ -181,7 +185,10 @@ released. Release 1.3 changes the RTL for a change of the specification, STATUS 
 (`eco/release_1_3/stall.patch` on top of release 1.1's patches), and builds it into the 1.2
 layout in metal alone. Release 1.4 changes it for another, the larger depth on a peak tie
 (`eco/release_1_4/rtl.patch` on top of release 1.3's), and builds it into the 1.3 layout in metal
-alone.
+alone. Release 1.5 changes it for a failing test: a STATUS read at the end of a volume showed BUSY
+0 with DONE 0, against the interface document, section Engine states (the status_end run fails on
+the 1.4 RTL). Its patch `eco/release_1_5/rtl.patch` goes on top of release 1.4's and is built
+into the 1.4 layout in metal alone.
 
 ## Open items
 
@@ -252,7 +259,7 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.4's patched sources, the 1.3, 1.2 and 1.0 benches on their sources (`make test-bench-1.3`, `test-bench-1.2`, `test-bench-1.0`), the mutant draws held to the register file, output unit and top of 1.1, 1.3 and 1.4 (`make mutants-focus`, `make mutants-focus-1.3`, `make mutants-focus-1.4`, two to five minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`, `make test-tie-bad` with the 1.3 compare and `make test-tie-full-scale-bad` with a tie of two magnitudes of 0x8000 lost), the tie runs on the 1.4 sources (`make test-tie`), the metal-only check on a report with a miss (`make metal-check-bad`), and for `saft_r2` its bench with coverage and a mutant draw held to the register file, sequencer, line banks, output unit and top (`make test-bench-r2`), the W4 probe on its sources at radius 3 (`make test-probe-r3`), the largest volume, N = 1,023, at radius 2 and 3 in the four-state simulator (`make test-volume-max`, about two minutes with its cases) and the runs on faulty copies (`make test-probe-r3-bad`, `make test-empty-r2-bad`, `make test-volume-max-bad`). It takes 25 to 40 minutes at 4 threads, 40 at commit 46f25a2 with other jobs loading the machine. This is the test command of CI. |
+| `make test` | The model's own tests, the cases against the model, the register file testbench with its run on a faulty copy (`make test-regs`, `make test-regs-bad`), `signoff run --only lock,design,bench,coverage,mutants` on release 1.5's patched sources, the 1.4, 1.3, 1.2 and 1.0 benches on their sources (`make test-bench-1.4`, `test-bench-1.3`, `test-bench-1.2`, `test-bench-1.0`), the mutant draws held to the register file, output unit and top of 1.1, 1.3 and 1.4 (`make mutants-focus`, `make mutants-focus-1.3`, `make mutants-focus-1.4`, two to five minutes each), the top-level testbench on faulty copies (`make test-vox-wait-bad`, `make test-stall-clear-bad`, `make test-tie-bad` with the 1.3 compare and `make test-tie-full-scale-bad` with a tie of two magnitudes of 0x8000 lost, and `make test-status-end-bad`, the 1.5 bench on the 1.4 sequencer at both radii), the tie runs on the 1.4 sources (`make test-tie`), the metal-only check on a report with a miss (`make metal-check-bad`), and for `saft_r2` its bench with coverage and a mutant draw held to the register file, sequencer, line banks, output unit and top (`make test-bench-r2`), the W4 probe on its sources at radius 3 (`make test-probe-r3`), the largest volume, N = 1,023, at radius 2 and 3 in the four-state simulator (`make test-volume-max`, about two minutes with its cases) and the runs on faulty copies (`make test-probe-r3-bad`, `make test-empty-r2-bad`, `make test-volume-max-bad`). It takes 25 to 40 minutes at 4 threads, 40 at commit 46f25a2 with other jobs loading the machine. This is the test command of CI. |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan swap and placement, each stage saved in `build/flow`. |
 | `make ci-flow` | The SRAM ratio check and its bad-input run, `place`, the equivalence check of the placed netlist, `signoff run --early` on the placed DEF, the floorplan check before and after scan stitching with its bad-input run, the scan shift and four-state reset simulations with their bad-input runs, and the synthesis and patch search of release 1.1. With `make test`, `make r2-ci-flow`, `make r2-same-at-radius-3` and `make r2-spare-report` (each with its bad input) it is what CI runs. |
 | `make check-floorplan-bad` | Runs the floorplan check on a DEF with a moved pin, which it must fail. |
@@ -263,12 +270,13 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make check-derate` | Holds the SRAM corner ratios of `constraints/derate.tcl` to the installed kit. `make check-derate-bad` must fail on a copy with a changed ratio. |
 | `make eco-layout` | Release 1.1's ECO: the patched sources in `build/eco/src`, their synthesis, the patch search (`make eco-patch`), and the patch, repair and finish stages on the 1.0 final database, in `build/eco/flow`. `make eco-check` holds the frozen exceptions to the cells that the ECO removes, and `make eco-picture` draws the new cells. |
 | `make spare-layout` | Release 1.2's spare stage on the 1.1 final database and its finish, in `build/spares/flow`. `make spare-report` measures the spares' distances to the logic, and `make spare-picture` draws the clusters. |
-| `make signoff` | Release 1.4: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECO of 1.3 on the 1.2 layout and that of 1.4 on the 1.3 layout, the hand-off views of the 1.4 layout in `build/metal_1_4/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD, SRAM ratios and `metal-check`. `make signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
+| `make signoff` | Release 1.5: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECOs of 1.3 on the 1.2 layout, of 1.4 on the 1.3 layout and of 1.5 on the 1.4 layout, the hand-off views of the 1.5 layout in `build/metal_1_5/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD, SRAM ratios and `metal-check`. `make signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_4.toml`, `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
 | `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`. |
 | `make r2-finish` | `saft_r2`: the patched sources (`make r2-src`), their synthesis (`make r2-synth`), and the layout stages with the spare stage (`make r2-spares`) in `build/saft_r2/flow`; `make r2-views` and `make r2-picture` give its views and pictures. |
 | `make r2-signoff` | The whole sign-off of `saft_r2` with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD and SRAM ratios, each with its bad input), the spare report on the final layout with its bad input, and the largest volume with its bad input (`make test-volume-max`, `make test-volume-max-bad`). |
 | `make r2-ci-flow` | `saft_r2` through global placement with the floorplan check, equivalence, `--early` sign-off, stitching, scan shift and reset simulation, each with its bad input. |
 | `make metal-1.4-layout` | Release 1.4's metal-only ECO with the same rules: the 1.3 sources with `eco/release_1_4/` on top in `build/metal_1_4/src`, their synthesis, the patch search with the structure `eco/release_1_4/peak_structure.v` against the 1.3 netlist and layout, and the layout stages on the 1.3 final database, in `build/metal_1_4/flow`. `make metal-1.4-timing`, `metal-1.4-reports`, `metal-1.4-check` and `metal-1.4-picture` time, report, check and draw it. A try of another structure builds with `METAL_1_4_DIR=build/metal_1_4_try1 METAL_1_4_STRUCTURES=eco/release_1_4/tries/top_and_structure.v`. |
+| `make metal-1.5-layout` | Release 1.5's metal-only ECO with the same rules: the 1.4 sources with `eco/release_1_5/` on top in `build/metal_1_5/src`, their synthesis, the patch search with the structure `eco/release_1_5/done_structure.v` and the register that the change removes (`u_sequencer.volume_done`, kept in the layout with its scan chain), and the layout stages on the 1.4 final database, in `build/metal_1_5/flow`. `make metal-1.5-timing`, `metal-1.5-reports` and `metal-1.5-check` time, report and check it. |
 
 `build/` holds every result and is not kept in git. Link it to a cache folder if you want results
 to survive a fresh checkout.
