@@ -7,12 +7,14 @@ METAL_DIR ?= build/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
 METAL_SYNTH := $(METAL_DIR)/synth
+# The netlist synthesized from the changed RTL, which saft_r2 takes from its own synthesis
+METAL_NEW ?= $(METAL_SYNTH)/saft.v
 METAL_FLOW := $(METAL_DIR)/flow
 METAL_REPORTS := $(METAL_DIR)/reports
 # The patches of the change on top of release 1.1's, and the 1.2 layout that it starts from
 METAL_PATCHES ?= $(sort $(wildcard eco/release_1_3/*.patch))
 METAL_START ?= build/spares/flow
-METAL_SPARES := build/spares/reports/spares.txt
+METAL_SPARES ?= build/spares/reports/spares.txt
 # The netlist synthesized from the RTL of the start layout, and the metal-only report of the start
 # layout if it has one, which names the spare flops that took registers
 METAL_OLD ?= $(ECO_SYNTH)/saft.v
@@ -60,9 +62,9 @@ METAL_REACH := --transition 0.8 --input-transition 0.3 --wire-capacitance 0.2
 METAL_STRUCTURES ?= $(sort $(wildcard $(dir $(firstword $(METAL_PATCHES)))*_structure.v))
 .PHONY: metal-patch
 metal-patch: $(METAL_REPORTS)/patch.tcl
-$(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(METAL_OLD) $(METAL_SYNTH)/saft.v $(METAL_LAYOUT)/final.v $(METAL_SPARES) eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl $(METAL_STRUCTURES) $(METAL_START_REPORT)) $(KIT_FILES)
+$(METAL_REPORTS)/patch.tcl: $(call hash,make/metal.mk $(METAL_OLD) $(METAL_NEW) $(METAL_LAYOUT)/final.v $(METAL_SPARES) eco/metal_patch.py eco/find_patch.py tools/spare_map.tcl $(METAL_STRUCTURES) $(METAL_START_REPORT)) $(KIT_FILES)
 	@mkdir -p $(@D)
-	python3 eco/metal_patch.py --old $(METAL_OLD) $(if $(METAL_START_REPORT),--start-report $(METAL_START_REPORT)) --new $(METAL_SYNTH)/saft.v --layout $(METAL_LAYOUT)/final.v \
+	python3 eco/metal_patch.py --old $(METAL_OLD) $(if $(METAL_START_REPORT),--start-report $(METAL_START_REPORT)) --new $(METAL_NEW) --layout $(METAL_LAYOUT)/final.v \
 	  --def $(METAL_LAYOUT)/final.def $(addprefix --liberty ,$(ECO_LIBERTY)) --map "$(MAP_SPARES)" \
 	  --spares $(METAL_SPARES) $(METAL_REACH) $(if $(METAL_MAP_PERIOD),--period $(METAL_MAP_PERIOD)) $(addprefix --structure ,$(METAL_STRUCTURES)) \
 	  $(addprefix --removed ,$(METAL_REMOVED)) \

@@ -33,14 +33,14 @@ r2-route: r2-synth
 r2-finish: r2-synth
 	$(R2_MAKE) finish
 
-# GDS, hand-off views and pictures
-r2-gds: r2-finish
-	$(R2_MAKE) gds
-r2-views: r2-finish
-	$(R2_MAKE) views
-r2-picture: r2-finish
-	$(R2_MAKE) picture routed-picture
-	cp $(R2_REPORTS)/routed.png $(R2_FLOW)/routed.png
+# GDS, hand-off views and pictures of the release layout
+r2-gds: r2-1.1-layout
+	$(R2_MAKE) gds $(R2_RELEASE_VARS)
+r2-views: r2-1.1-layout
+	$(R2_MAKE) views $(R2_RELEASE_VARS)
+r2-picture: r2-1.1-layout
+	$(R2_MAKE) picture routed-picture $(R2_RELEASE_VARS)
+	cp $(R2_REPORTS)/routed.png $(R2_ECO_FLOW)/routed.png
 
 # Equivalence of the placed netlist with the RTL, and early sign-off on the placed DEF
 # The early run is a sign-off subset of its own (constraints, exceptions and taps), in an output
@@ -59,11 +59,10 @@ r2-timing: r2-gds
 # The level's own checks, each beside the run on a bad input that must fail
 R2_CHECKS := check-floorplan check-floorplan-bad check-floorplan-stitched clock-report check-clock-bad trunk-report check-trunk-bad \
   scan-shift check-scan-bad reset-sim check-reset-bad check-views check-views-bad check-views-open check-views-open-bad
-R2_FINAL_VARS = SCAN_NETLIST=$(R2_FLOW)/final.v FLOORPLAN_DEF=$(R2_FLOW)/final.def
 r2-checks: r2-views check-derate check-derate-bad
 	@mkdir -p $(R2_REPORTS)
-	$(R2_MAKE) $(R2_CHECKS) $(R2_FINAL_VARS)
-	$(R2_MAKE) sram-hold check-sram-hold-bad
+	$(R2_MAKE) $(R2_CHECKS) $(R2_RELEASE_VARS)
+	$(R2_MAKE) sram-hold check-sram-hold-bad $(R2_RELEASE_VARS)
 
 # Continuous integration of the derivative
 # As saft's: the flow to global placement, the floorplan check, the placed netlist's equivalence
@@ -109,7 +108,8 @@ r2-signoff: r2-src r2-gds r2-views
 	@status=0; \
 	$(SIGNOFF) run signoff/saft_r2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/saft_r2 2>&1 | tee build/signoff_saft_r2.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	for check in r2-checks "r2-spare-report-check R2_SPARE_DEF=$(R2_FLOW)/final.def" r2-spare-report-bad \
+	for check in r2-checks r2-1.1-check "r2-spare-report-check R2_SPARE_DEF=$(R2_ECO_FLOW)/final.def" \
+	  "r2-spare-report-bad-check R2_SPARE_DEF=$(R2_ECO_FLOW)/final.def" \
 	  test-volume-max test-volume-max-bad; do \
 	  echo "r2-signoff: running $$check"; \
 	  if $(MAKE) --no-print-directory $$check > build/signoff_saft_r2_$${check%% *}.log 2>&1; then \

@@ -1,12 +1,38 @@
-# Hohhot-SAFT engine, level saft_r2, the derivative at aperture radius 2
+# Hohhot-SAFT engine, level saft_r2, the derivative at aperture radius 2, release 1.1
 include = "signoff/saft_r2.limits.toml"
 design = "saft_r2/design.json"
 
-# The derivative's netlist and layout
+# Release 1.1: the patched 1.0 layout, and the netlist of the level's RTL, against which
+# equivalence proves it
 [files]
 synth = "build/saft_r2/synth/saft_r2.v"
-def = "build/saft_r2/flow/final.def"
-gds = "build/saft_r2/flow/final.gds"
+def = "build/saft_r2_1_1/flow/final.def"
+gds = "build/saft_r2_1_1/flow/final.gds"
+
+# A metal-only change of the release 1.0 layout
+# Signal routes keep to met1 to met4, so met5 and via4 hold the power grid alone and stay as they
+# are. The clock tree keeps its cells and sinks.
+[frozen]
+start = "build/saft_r2_1_0/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["met5", "via4"]
+
+# Metal-only targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # Sign-off modes
 [[mode]]
