@@ -111,11 +111,12 @@ corner). The specification's limits are 3.5 ns of insertion delay and 0.6 ns of 
 change with every new clock tree, and the table is updated from ``make clock-report``
 (``clock_*.txt`` beside the final database, ``build/flow`` for release 1.0 and
 ``build/eco/flow`` for release 1.1, ``build/spares/flow`` for release 1.2, ``build/metal/flow``
-for release 1.3, ``build/metal_1_4/flow`` for release 1.4) each time. The figures are those of
-release 1.4. Its tree is that of release 1.3, whose tree is that of release 1.1 with one more
-sink, the STALL flop on a leaf of ``clk_core``. The figures differ from 1.3's by a few picoseconds
-at most (``clk_core`` at ss 3.367 ns and 0.518 ns against 3.366 ns and 0.516 ns), where the router
-moved signal wires beside clock wires.
+for release 1.3, ``build/metal_1_4/flow`` for release 1.4, ``build/metal_1_5/flow`` for release
+1.5) each time. The figures are those of release 1.5, equal to 1.4's to the picosecond. Its tree
+is that of release 1.3, whose tree is that of release 1.1 with one more sink, the STALL flop on a
+leaf of ``clk_core``. The figures of 1.4 differ from 1.3's by a few picoseconds at most
+(``clk_core`` at ss 3.367 ns and 0.518 ns against 3.366 ns and 0.516 ns), where the router moved
+signal wires beside clock wires.
 
 .. list-table::
    :header-rows: 1
@@ -131,37 +132,37 @@ moved signal wires beside clock wires.
      - 3.367
      - 0.518
      - 3.186
-     - ``release_1_4``
+     - ``release_1_5``
    * - ``clk_core``
      - tt_025C_1v80
      - 1.827
      - 0.284
      - 1.730
-     - ``release_1_4``
+     - ``release_1_5``
    * - ``clk_core``
      - ff_n40C_1v95
      - 1.231
      - 0.198
      - 1.171
-     - ``release_1_4``
+     - ``release_1_5``
    * - ``clk_reg``
      - ss_100C_1v60
      - 2.232
      - 0.143
      - 2.135
-     - ``release_1_4``
+     - ``release_1_5``
    * - ``clk_reg``
      - tt_025C_1v80
      - 1.187
      - 0.090
      - 1.118
-     - ``release_1_4``
+     - ``release_1_5``
    * - ``clk_reg``
      - ff_n40C_1v95
      - 0.793
      - 0.064
      - 0.743
-     - ``release_1_4``
+     - ``release_1_5``
 
 The latest ``clk_core`` sink at the slow corner is a register of the output FIFO, the earliest a
 port 0 register of bank 1. At the typical and fast corners the latest is ``clk0`` of table 0.
@@ -270,12 +271,12 @@ Test mode and scan
      - 1 during shift, 0 in function. It also opens every clock gate.
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - Chains 0 to 14, shifted by ``clk_core``, of 716 to 723 flops each (chain 0 of releases 1.3
-       and 1.4 holds the STALL flop and 723)
+       to 1.5 holds the STALL flop and 723)
    * - ``scan_in[15]``, ``scan_out[15]``
      - Chain 15, shifted by ``clk_reg``, of 87 flops
 
 The chain lengths are those of the scan-shift simulation of ``signoff_record`` and, for chain 0 of
-releases 1.3 and 1.4, of ``release_1_3`` and ``release_1_4``. The reset
+releases 1.3 to 1.5, of ``release_1_3``, ``release_1_4`` and ``release_1_5``. The reset
 synchronizers are in the chains, so the tester controls the synchronized resets directly. The
 macros are outside the scan test, and the block contains no memory self-test. The chains are
 stitched in the layout, so ``scan_out`` reads 0 in the RTL and in the synthesized netlist.
@@ -441,10 +442,13 @@ Derivative saft_r2
 ``saft_r2`` is the engine at aperture radius 2, a hard block of its own on a smaller die. It is
 pin-compatible with ``saft``: a chip that takes it in place of ``saft`` keeps its netlist
 connections, its constraints and its test program, and changes its floorplan, its power budget
-and the software that loads the tables. The function is that of ``saft`` release 1.4 at radius 2,
-as the SAFT engine interface gives it in section Derivative saft_r2. Release 1.0 of ``saft_r2``
-is named in the README with its commit, and its figures below come from its release run
-``r2_release_1_0`` unless another run is named.
+and the software that loads the tables. The function is that of ``saft`` release 1.5 at radius 2,
+as the SAFT engine interface gives it in section Derivative saft_r2. Release 1.1 of ``saft_r2``
+is a metal-only ECO of release 1.0 that sets DONE at the edge at which BUSY falls, as release 1.5
+of ``saft`` does. It keeps every base layer, cell, pin, the power grid and the clock tree of 1.0,
+and its boundary timing views equal 1.0's. Both releases are named in the README with their
+commits, and the figures below come from the release run ``r2_release_1_1``, equal to those of
+``r2_release_1_0``, unless another run is named.
 
 What stays
 ~~~~~~~~~~
@@ -472,7 +476,7 @@ What stays
        SRAM chip select off and ``scan_en`` opening every clock gate.
    * - Register addresses
      - Every address of the register map, with CTRL, STATUS (DONE, DROPPED, HELD, STALL), N, T0,
-       STEP, SHIFT, SET, W0 to W3, GATE and TABLE0 as in release 1.4.
+       STEP, SHIFT, SET, W0 to W3, GATE and TABLE0 as in release 1.5.
    * - Data formats
      - 512 words an input line, 1056 words an output line, the voxel and peak words, the depth
        gate and the larger depth on a peak tie.
@@ -488,8 +492,8 @@ What changes
    :widths: 22 39 39
 
    * - Item
-     - ``saft`` release 1.4
-     - ``saft_r2`` release 1.0
+     - ``saft`` release 1.5
+     - ``saft_r2`` release 1.1
    * - Outline
      - 3,309.24 x 2,067.20 um
      - 2,751.72 x 1,719.04 um (4,730,317 um²)
@@ -497,8 +501,8 @@ What changes
      - eight ``sky130_sram_2kbyte_1rw1r_32x512_8``, two ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - six ``sky130_sram_2kbyte_1rw1r_32x512_8``, one ``sky130_sram_1kbyte_1rw1r_32x256_8``
    * - Standard cells, synthesized
-     - 39,077
-     - 19,789
+     - 39,263
+     - 19,879
    * - Pins, west edge
      - ``ain_*`` at y 1,475 to 1,520
      - ``ain_*`` at y 1,087 to 1,169
@@ -619,15 +623,16 @@ line_cycles`` in the bench of the release run), against 2,060 and 2,139 for ``sa
 Views of saft_r2
 ~~~~~~~~~~~~~~~~
 
-``make r2-views`` writes the views of the release layout into ``build/saft_r2/views``, under the
+``make r2-views`` writes the views of the release layout (``build/saft_r2_1_1``) into
+``build/saft_r2/views``, under the
 names of section Views with ``saft_r2`` for ``saft``: ``saft_r2.lef``, ``saft_r2.gds``,
 ``saft_r2.v`` and ``saft_r2_synth.v``, the Liberty views of func at the slow, typical and fast
 corners and of shift at the slow and fast ones, ``saft_r2_max.spef``, ``saft_r2_nom.spef`` and
 ``saft_r2_min.spef``, and the plain SDC of both modes at the three corners, with ``derate.tcl`` and
 ``transition.tcl``. ``make r2-checks`` reads them back as ``make check-views`` and
 ``make check-views-open`` do for ``saft``, in the router and in OpenROAD, and writes the trunk
-report to ``build/saft_r2/reports/trunk.txt``. The run record of release 1.0
-of ``saft_r2`` lists every view with its hash.
+report to ``build/saft_r2/reports/trunk.txt``. The run record of release 1.0 of ``saft_r2`` lists
+every view with its hash, and that of release 1.1 the views that changed.
 
 Open items of saft_r2
 ~~~~~~~~~~~~~~~~~~~~~

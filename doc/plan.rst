@@ -2094,3 +2094,16 @@ outline is the one derived from the netlist, and run ``r2_second_pass`` signed i
      - 2,751.72 x 1,719.04 um
    * - Die area
      - 4,730,316.75 um² (4,730,317)
+
+Release 1.1 of saft_r2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 of ``saft_r2`` takes the change of ``saft`` release 1.5 (section Release 1.5) into its
+release 1.0 layout in metal alone. ``make r2-1.0-layout`` rebuilds release 1.0 from the release
+1.4 sources in ``build/saft_r2_1_0``, and the metal-only stages of ``saft`` run on its final
+database with the level's synthesis as the new netlist. The structure
+``saft_r2/release_1_1/done_structure.v`` moves pin B1 of ``_27934_`` (``a21oi_1``, in the DONE
+flag's next state) from ``u_sequencer.volume_done`` to ``_15059_``, the ``nor2b_2`` output at the
+removed register's D input, 6 um away. No spare is used and two nets are routed again. The path
+through the moved pin keeps 3.95 ns of slack at ss, and the block's worst slacks in the ECO's
+timing script stay those of 1.0 (0.497 ns of setup, 0.095 ns of hold).

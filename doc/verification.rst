@@ -1462,7 +1462,9 @@ Results
 The release run ``release_1_5`` (``make signoff`` with ``--release``) gave bench 16 of 16,
 gatesim 24 of 24 on the synthesized and the final netlists, coverage 99.7% of lines (752 of 754)
 and 99.6% of branches (282 of 283), and mutants 29 of 30 and 17 of 20. The survivors are those of
-release 1.4 (21, 91, 95 and 102 in this draw). The status_end sweep adds 17 volumes of one line to
+release 1.4 (21, 91, 95 and 102 in this draw). At radius 2 the release run ``r2_release_1_1`` of
+``saft_r2`` gave bench 16 of 16, gatesim 24 of 24, coverage 99.7% and 99.6%, and mutants 28 of 30
+and 15 of 20, the figures of its release 1.0. The status_end sweep adds 17 volumes of one line to
 small, which the four-state simulator runs in about 2 s and Verilator in under 4 s alone. The
 twelve runs took 37.8 s of simulation together in that run, within the 40 s that keeps the
 gate-level and mutant checks short.

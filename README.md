@@ -71,27 +71,36 @@ be rebuilt from its own commit with `git checkout` and `make signoff`.
 
 `saft_r2` is the same engine at an aperture radius of 2, for instruments that need less area: 13
 streams in four distance classes, five aperture rows, six line banks and one delay table, with the
-function of release 1.4 (GATE, STALL, the larger depth on a peak tie). It has `saft`'s ports,
+function of release 1.5 (GATE, STALL, the larger depth on a peak tie, DONE at the edge at which
+BUSY falls). It has `saft`'s ports,
 clocks, modes and scan chains, so the two are pin-compatible, and its own outline with seven SRAMs.
 At radius 2 the TABLE1 window and W4 to W6 hold nothing: they read 0, and a write to them has no
 effect and sets no flag, busy or not (the interface document, section Derivative saft_r2).
 
-![Routed layout of saft_r2, release 1.0](doc/images/saft_r2_routed.png)
+![Routed layout of saft_r2, release 1.1](doc/images/saft_r2_routed.png)
 
-**`saft_r2` is signed off as its release 1.0**, commit `a1189c5`. From a clean clone with an empty
-`build/`, `make r2-signoff SIGNOFF_FLAGS=--release` ran the whole sign-off with the release bars and
-the die area goal among the locked limits, and it ended in SIGNOFF PASS, with every own check of the
-level passing ([runs/release_r2_1_0.rst](runs/release_r2_1_0.rst)). Its layout is that of the
-second pass, with the same `final.def`. The hand-off views and the integration notes for a chip that
-takes `saft_r2` in place of `saft` are in the integration document, section Derivative saft_r2.
+**`saft_r2` is signed off as its release 1.1**, commit `a02d633`. It sets DONE at the edge at which
+BUSY falls, as `saft` release 1.5 does, in the release 1.0 layout as a metal-only ECO that moves one
+pin and uses no spare. `make r2-signoff SIGNOFF_FLAGS=--release` ran the whole sign-off with the
+release bars, the `[frozen]` comparison against the 1.0 layout and the metal-only goals, and it
+ended in SIGNOFF PASS, with every own check of the level passing
+([runs/release_r2_1_1.rst](runs/release_r2_1_1.rst)). Release 1.0,
+commit `a1189c5`, was signed off from a clean clone
+([runs/release_r2_1_0.rst](runs/release_r2_1_0.rst)). The hand-off views and the integration
+notes for a chip that takes `saft_r2` in place of `saft` are in the integration document, section
+Derivative saft_r2.
 
-Both levels are built from one RTL. `make r2-src` patches a copy of the release 1.4 sources in
+Both levels are built from one RTL. `make r2-src` patches a copy of the release 1.5 sources in
 `build/saft_r2/src` with `saft_r2/rtl.patch` and `saft_r2/tb.patch` and names its top `saft_r2`,
 and the radius comes from the define `SAFT_RADIUS=2` that `saft_r2/design.json` gives.
-`make r2-same-at-radius-3` proves that copy, without the define, equal to the release 1.4
+`make r2-same-at-radius-3` proves that copy, without the define, equal to the release 1.5
 netlist. The layout runs the scripts of `saft` with the settings of `flow/level_saft_r2.tcl`, and
-adds a spare stage between scan stitching and the clock tree. `signoff/saft_r2.toml` signs it off
-against the locked limits of the level.
+adds a spare stage between scan stitching and the clock tree. `make r2-1.0-layout` builds the
+release 1.0 layout so from the release 1.4 sources in `build/saft_r2_1_0`, and
+`make r2-1.1-layout` puts the patch of release 1.1 into it with the metal-only stages of `saft`
+and the structure `saft_r2/release_1_1/done_structure.v`, in `build/saft_r2_1_1`. The level's
+views, reports, own checks and `signoff/saft_r2.toml` read that layout, against the locked limits
+of the level.
 
 **The RTL of `saft_r2` is frozen** at commit `f5b8d0b`, which declares it ("Declare RTL freeze of
 saft_r2"), after the first full pass, which called for no RTL change. The frozen netlist has 19,789 standard cells (SRAMs aside) with 224,031 µm² of cell
@@ -112,9 +121,12 @@ or a failing test.
 | Clean rebuild | `make signoff` (release 1.4 of `saft`: SIGNOFF PASS, 31 passed, every own check passing, final DEFs of 1.0 to 1.4 equal to their releases) and then `make r2-signoff` (SIGNOFF PASS, 30 passed, the same `final.def` and figures as `r2_second_pass`) from a clean clone with an empty `build/`; `.ci/run` passed on another | `clean_1_4`, `clean_r2` and `ci_0c04e51` at 0c04e51, [runs/clean_rebuild_r2_freeze.rst](runs/clean_rebuild_r2_freeze.rst) |
 | Die area goal | the locked limits gained the goal on `die_area_um2`; the whole sign-off on the kept layout passed, goals 3 of 3 | `r2_lock_goal` at 55d6ef9 |
 | Release 1.0 | **SIGNOFF PASS** with `--release`, 30 passed, from a clean clone; own checks, the spare report and the largest volumes pass, and the view read-back in OpenROAD passed on the same build after it; hand-off views listed with their hashes | `r2_release_1_0` at a1189c5, [runs/release_r2_1_0.rst](runs/release_r2_1_0.rst) |
+| New run on the 1.1 sources | SIGNOFF FAIL on the record alone; the trunk report and the spare reach (170.3 µm) failed; not taken | `r2_new_run_1_1` at 7cea828, [runs/release_r2_1_1.rst](runs/release_r2_1_1.rst) |
+| Release 1.1 | **SIGNOFF PASS** with `--release`, 31 passed, frozen 8 of 8 against the 1.0 layout, goals 7 of 7; every own check, the ECO's `metal-check`, the spare report and the largest volumes pass | `r2_release_1_1` at a02d633, [runs/release_r2_1_1.rst](runs/release_r2_1_1.rst) |
 
-Figures of release 1.0 (`r2_release_1_0`, a1189c5, and `make r2-checks` in the same run), equal to those of the
-second pass on the same layout:
+Figures of release 1.1 (`r2_release_1_1`, a02d633, and `make r2-checks` in the same run), equal to
+those of release 1.0 on the same base layers but for the synthesized cell count:
+
 | Target | Limit | Measured |
 |---|---|---|
 | Setup, `func` and `shift` | ≥ 0 at ss | +0.577 ns (func, ss), +3.385 ns (shift, ss) |
@@ -124,8 +136,9 @@ second pass on the same layout:
 | Hold at the SRAM inputs | ≥ 0 | +0.363 ns at ss, +0.133 ns at ff |
 | Static IR drop | 3% per rail | 1.23% (22.1 mV) at 103.6 mW |
 | DRC, LVS, antennas | clean | 0 DRC violations, LVS clean, 0 antenna nets |
-| Cells | about 20,000 (ceiling 40,000) | 19,789 standard cells and 7 SRAMs synthesized |
-| Spares | every logic cell within 150 µm of a cluster | 112 clusters, 1,806 cells, 6.20% of the logic area, largest distance 141.6 µm (outer bands 128.5 µm) |
+| Cells | about 20,000 (ceiling 40,000) | 19,879 standard cells and 7 SRAMs synthesized (19,789 for 1.0) |
+| Spares | every logic cell within 150 µm of a cluster | 112 clusters, 1,806 cells, 6.20% of the logic area, largest distance 141.6 µm (outer bands 128.5 µm), none used |
+| Metal-only change | no cell added, removed, moved or resized; base layers, met5 and via4 kept | 0, 0, 0, 0; frozen 8 of 8; 2 nets rerouted |
 | Die | 1.6:1 at 46%, fixed at RTL freeze | 2,751.72 x 1,719.04 µm (4,730,317 µm²) |
 | Coverage, mutants | 90%; 85% and 70% | 99.7% of lines, 99.6% of branches; 28 of 30 and 15 of 20 |
 
@@ -214,11 +227,12 @@ into the 1.4 layout in metal alone.
 
 - On `saft_r2` the tree stage moves the tree points that land on the delay table to its edge, as
   on `saft`, so the built arms differ from the budget's (design review, F1). The clock report of
-  release 1.0 (run `r2_release_1_0`) gives 0.470 ns of skew against 0.6 ns, as on the second pass,
+  release 1.1 (run `r2_release_1_1`) gives 0.470 ns of skew against 0.6 ns, as release 1.0 and the second pass,
   and hold at the SRAM inputs keeps +0.133 ns at ff.
 - On `saft_r2` the port 0 read registers stand up to 889 µm from their bank's `dout0` pins, behind
   repeaters, and no placement rule holds them near the port. The half-cycle read keeps +2.98 ns at
-  ss in run `r2_second_pass` (design review, F4), whose layout release 1.0 keeps unchanged.
+  ss in run `r2_second_pass` (design review, F4), whose layout release 1.0 keeps unchanged and
+  release 1.1 keeps in its base layers. It was not measured again on release 1.1.
 - The spare planners of release 1.2 (`eco/spare_clusters.py`) and `saft_r2`
   (`scripts/spare_plan.py`) share their readers, cluster list, totals and reach measure in
   `scripts/spare_layout.py`, and the spare stages share cluster creation, legalization and the
@@ -272,8 +286,9 @@ installed `signoff` command: only its verdict SIGNOFF PASS counts as signed off.
 | `make spare-layout` | Release 1.2's spare stage on the 1.1 final database and its finish, in `build/spares/flow`. `make spare-report` measures the spares' distances to the logic, and `make spare-picture` draws the clusters. |
 | `make signoff` | Release 1.5: the 1.0 flow to GDS, the 1.1 ECO, the 1.2 spare stage, the metal-only ECOs of 1.3 on the 1.2 layout, of 1.4 on the 1.3 layout and of 1.5 on the 1.4 layout, the hand-off views of the 1.5 layout in `build/metal_1_5/views`, the whole sign-off with `signoff/saft.toml` and the project's own checks: floorplan, clock report, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD, SRAM ratios and `metal-check`. `make signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` do the same for the earlier layouts with `signoff/saft_1_4.toml`, `signoff/saft_1_3.toml`, `saft_1_2.toml`, `saft_1_1.toml` and `saft_1_0.toml`. |
 | `make metal-layout` | Release 1.3's metal-only ECO: the patched sources in `build/metal/src` and their synthesis, the patch search cut to layout nets and mapped onto the spare types (`make metal-patch`), which takes structures written in layout nets where a file `*_structure.v` stands beside the patches and proves every output by SAT, and the layout stages on the 1.2 final database, in `build/metal/flow`. `make metal-timing`, `make metal-reports` and `make metal-check` time and check it. The rehearsal builds with `METAL_DIR=build/rehearsal METAL_PATCHES="eco/rehearsal/rtl.patch eco/rehearsal/tb.patch" METAL_MAP_PERIOD=2.0` and is judged with `signoff/metal_eco.toml`. |
-| `make r2-finish` | `saft_r2`: the patched sources (`make r2-src`), their synthesis (`make r2-synth`), and the layout stages with the spare stage (`make r2-spares`) in `build/saft_r2/flow`; `make r2-views` and `make r2-picture` give its views and pictures. |
-| `make r2-signoff` | The whole sign-off of `saft_r2` with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD and SRAM ratios, each with its bad input), the spare report on the final layout with its bad input, and the largest volume with its bad input (`make test-volume-max`, `make test-volume-max-bad`). |
+| `make r2-finish` | `saft_r2`: the patched sources (`make r2-src`), their synthesis (`make r2-synth`), and the layout stages with the spare stage (`make r2-spares`) in `build/saft_r2/flow`, a new run on the 1.1 sources that the release does not use (`make r2-ci-flow` runs it through stitching). |
+| `make r2-1.1-layout` | `saft_r2` release 1.1: the release 1.0 layout (`make r2-1.0-layout`, in `build/saft_r2_1_0`) and the metal-only stages of `saft` on it, in `build/saft_r2_1_1`; `make r2-1.1-timing` and `make r2-1.1-check` time and check the patch, and `make r2-views` and `make r2-picture` give the views and pictures of the patched layout. |
+| `make r2-signoff` | The whole sign-off of `saft_r2` release 1.1 with `signoff/saft_r2.toml`, then its own checks (`make r2-checks`: floorplan, clock report, hold at the SRAM inputs, trunk report, scan shift, reset simulation, view read-back in the router and in OpenROAD and SRAM ratios, each with its bad input), the ECO's `metal-check` (`make r2-1.1-check`), the spare report on the final layout with its bad input, and the largest volume with its bad input (`make test-volume-max`, `make test-volume-max-bad`). |
 | `make r2-ci-flow` | `saft_r2` through global placement with the floorplan check, equivalence, `--early` sign-off, stitching, scan shift and reset simulation, each with its bad input. |
 | `make metal-1.4-layout` | Release 1.4's metal-only ECO with the same rules: the 1.3 sources with `eco/release_1_4/` on top in `build/metal_1_4/src`, their synthesis, the patch search with the structure `eco/release_1_4/peak_structure.v` against the 1.3 netlist and layout, and the layout stages on the 1.3 final database, in `build/metal_1_4/flow`. `make metal-1.4-timing`, `metal-1.4-reports`, `metal-1.4-check` and `metal-1.4-picture` time, report, check and draw it. A try of another structure builds with `METAL_1_4_DIR=build/metal_1_4_try1 METAL_1_4_STRUCTURES=eco/release_1_4/tries/top_and_structure.v`. |
 | `make metal-1.5-layout` | Release 1.5's metal-only ECO with the same rules: the 1.4 sources with `eco/release_1_5/` on top in `build/metal_1_5/src`, their synthesis, the patch search with the structure `eco/release_1_5/done_structure.v` and the register that the change removes (`u_sequencer.volume_done`, kept in the layout with its scan chain), and the layout stages on the 1.4 final database, in `build/metal_1_5/flow`. `make metal-1.5-timing`, `metal-1.5-reports` and `metal-1.5-check` time, report and check it. |
