@@ -7,24 +7,16 @@ STATUS_END_BAD := $(BENCH_BAD_DIR)/status-end
 STATUS_END_RTL = $(patsubst rtl/%,$(METAL_1_5_DIR)/src/rtl/%,$(RTL))
 STATUS_END_FAULT = $(METAL_1_4_DIR)/src/rtl/saft_sequencer.sv
 
-# $(call status_end_bad,FOLDER,RTL,OPTIONS,FAULT): the small run, which ends with status_end, must
-# fail with BUSY 0 and DONE 0
+# $(call status_end_bad,FOLDER,RTL,DEFINES,FAULT): the small run, which ends with status_end, must
+# fail with BUSY 0 and DONE 0 on the sources with the 1.4 sequencer
 define status_end_bad
 @mkdir -p $(1)
 printf '%s\n' $(filter-out %/saft_sequencer.sv,$(2)) $(STATUS_END_FAULT) $(sort $(wildcard tb/models/*.v)) \
   $(dir $(firstword $(2)))../tb/saft_tb.sv > $(1)/files.f
-$(SIMULATE_FOUR_STATE) -f $(1)/files.f $(3) --top saft_tb +test=small +period_ns=12.2 > $(1)/simulation.log 2>&1 || true
-@if grep -q 'BENCH PASS' $(1)/simulation.log; then \
-  echo "the testbench passed $(4)"; exit 1; \
-elif grep -q 'BUSY 0 with DONE 0' $(1)/simulation.log; then \
-  grep '^ERROR' $(1)/simulation.log | head -n 2; \
-  echo "the testbench failed $(4), as it must"; \
-else \
-  echo "the testbench gave no verdict on $(4)"; exit 1; \
-fi
+$(call bench_bad,$(1),small $(3),BUSY 0 with DONE 0,$(4))
 endef
 
 # The release 1.4 sequencer sets DONE one clk_core edge after BUSY falls
 test-status-end-bad: metal-1.4-src metal-1.5-src r2-src
-	$(call status_end_bad,$(STATUS_END_BAD)/r3,$(STATUS_END_RTL),,the release 1.5 sources with the release 1.4 sequencer)
-	$(call status_end_bad,$(STATUS_END_BAD)/r2,$(R2_RTL),+define+SAFT_RADIUS=2,the saft_r2 sources with the release 1.4 sequencer)
+	$(call status_end_bad,$(STATUS_END_BAD)/r3,$(STATUS_END_RTL),,of the release 1.5 sources with the release 1.4 sequencer)
+	$(call status_end_bad,$(STATUS_END_BAD)/r2,$(R2_RTL),+define+SAFT_RADIUS=2,of the saft_r2 sources with the release 1.4 sequencer)
