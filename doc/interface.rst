@@ -333,9 +333,9 @@ all 64 depths, which equals release 1.1 with GATE at its reset value. STALL is n
 1.3. In releases 1.0 to 1.2 bit 4 of STATUS reads 0 and writing it has no effect. Releases 1.0
 to 1.3 keep the smallest depth on a peak tie, and releases 1.4 and 1.5 keep the largest. The two
 differ only in the peak words of columns whose largest magnitude in the gate occurs at more than
-one depth. Releases 1.0 to 1.4 set DONE one ``clk_core`` cycle after BUSY falls, and one cycle
-later after START with N = 0, so a read of STATUS in that cycle returns BUSY 0 with DONE 0. From
-release 1.5 BUSY falls and DONE is set at the same edge.
+one depth. Releases 1.0 to 1.4 set DONE one ``clk_core`` cycle after BUSY falls, so a read of
+STATUS in that cycle returns BUSY 0 with DONE 0, and they set it one cycle later after START with
+N = 0 too. From release 1.5 BUSY falls and DONE is set at the same edge.
 
 Engine states
 ~~~~~~~~~~~~~

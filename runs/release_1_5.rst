@@ -52,10 +52,10 @@ radii::
 
   ERROR at 974031.7 ns, core cycle 79839: STATUS reads 00000010 with the last word taken at clk_core
   edge 4 after the request: BUSY 0 with DONE 0 at the end of a volume that was not aborted
-  the testbench failed the release 1.5 sources with the release 1.4 sequencer, as it must
+  the testbench failed the copy of the release 1.5 sources with the release 1.4 sequencer, as it must
   ERROR at 805513.1 ns, core cycle 66026: STATUS reads 00000010 with the last word taken at clk_core
   edge 4 after the request: BUSY 0 with DONE 0 at the end of a volume that was not aborted
-  the testbench failed the saft_r2 sources with the release 1.4 sequencer, as it must
+  the testbench failed the copy of the saft_r2 sources with the release 1.4 sequencer, as it must
 
 The test was also run on its own (``+test=status_end``) in the four-state simulator and in
 Verilator, at radius 3 and 2, on the 1.4 and the 1.5 RTL, and failed and passed in the same way.
