@@ -60,14 +60,15 @@ r2-same-at-radius-3-check:
 	$(call write_reference,$(R2_SAME_DIR)/reference.v,saft_r2,SAFT_RADIUS=3,$(R2_SAME_RTL))
 	$(call check_equivalence,$(R2_SAME_DIR)/check,$(R2_SAME_DIR)/reference.v,$(METAL_1_5_SYNTH)/saft.v,$(METAL_1_5_SYNTH)/stages,saft_r2,saft)
 
-# The same check on a copy in which a busy write to GATE no longer sets DROPPED, which it must
-# find not equivalent (the checker's exit 1, not a check that gave no answer)
+# The same check on a copy whose GATE resets with END at depth 0, which it must find not
+# equivalent (the checker's exit 1, not a check that gave no answer)
+# A fault that shows only after a volume has started lies too deep for the checker's budget.
 R2_BAD_DIR := build/saft_r2/same_at_radius_3_bad
 r2-same-at-radius-3-bad: r2-src metal-1.5-synth
 	rm -rf $(R2_BAD_DIR) && mkdir -p $(R2_BAD_DIR)
 	cp -r $(R2_SRC)/rtl $(R2_BAD_DIR)/
-	sed -i 's/|| offset == ADDR_GATE);$$/|| offset == ADDR_SET);/' $(R2_BAD_DIR)/rtl/saft_regs.sv
-	test $$(grep -c '|| offset == ADDR_SET);$$' $(R2_BAD_DIR)/rtl/saft_regs.sv) -eq 1
+	sed -i "s/^      gate_end <= '1;$$/      gate_end <= '0;/" $(R2_BAD_DIR)/rtl/saft_regs.sv
+	test $$(grep -c "^      gate_end <= '0;$$" $(R2_BAD_DIR)/rtl/saft_regs.sv) -eq 1
 	@if $(MAKE) --no-print-directory r2-same-at-radius-3-check R2_SAME_DIR=$(R2_BAD_DIR)/same \
 	  R2_SAME_RTL="$(patsubst $(R2_SRC)/%,$(R2_BAD_DIR)/%,$(R2_RTL))"; then \
 	  echo "r2-same-at-radius-3 passed a changed copy"; exit 1; \
