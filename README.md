@@ -6,7 +6,7 @@ reconstructs a volume from A-scans replayed from DRAM: for every raster position
 class, and streams out voxels with each column's peak inside a programmable depth gate. It is one flat level, `saft`, on sky130hd at
 82 MHz, with about 39,000 standard cells, eight 512x32 line-bank SRAMs and two 256x32 delay-table
 SRAMs. Its derivative `saft_r2`, the same engine at radius 2 on a smaller die, is signed off as
-its release 1.0 and described in section Derivative saft_r2.
+its release 1.1 and described in section Derivative saft_r2.
 
 ![Routed layout of release 1.5](doc/images/routed.png)
 
@@ -50,6 +50,7 @@ spares (see Open items).
 | 1.4 | `d35336c` | 1.3 with the larger depth on a peak tie, by a metal-only ECO on the 1.3 layout | [runs/release_1_4.rst](runs/release_1_4.rst) | SIGNOFF PASS, `make signoff` and `--release`; again with `make signoff` at `a1189c5` |
 | 1.5 | `7cea828` | 1.4 with DONE set at the edge at which BUSY falls, by a metal-only ECO on the 1.4 layout | [runs/release_1_5.rst](runs/release_1_5.rst) | SIGNOFF PASS, `make signoff SIGNOFF_FLAGS=--release` |
 | `saft_r2` 1.0 | `a1189c5` | the engine at radius 2 on its own die, with six line banks and one delay table, full layout | [runs/release_r2_1_0.rst](runs/release_r2_1_0.rst) | SIGNOFF PASS, `make r2-signoff SIGNOFF_FLAGS=--release` |
+| `saft_r2` 1.1 | `a02d633` | `saft_r2` 1.0 with DONE set at the edge at which BUSY falls, by a metal-only ECO on the 1.0 layout | [runs/release_r2_1_1.rst](runs/release_r2_1_1.rst) | SIGNOFF PASS, `make r2-signoff SIGNOFF_FLAGS=--release` |
 
 A checkout of release 1.5 rebuilds all six layouts from its own files, without git history.
 The 1.0 RTL, testbench and flow scripts are kept as they were, and `make finish` rebuilds the 1.0
