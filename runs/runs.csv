@@ -56,3 +56,4 @@ release_1_5,7cea828,signoff,0.252,0.00,0.0857,,0,616205,"make signoff THREADS=12
 r2_new_run_1_1,7cea828,signoff,0.708,0.00,0.0821,,0,337086,"new run of the layout flow on the saft_r2 1.1 sources (final.def 3fe28ee0), make r2-signoff THREADS=12 SIGNOFF_FLAGS=--release: SIGNOFF FAIL on record alone (excepted_endpoints 900 against 908); the trunk report (a via 2.5 um from every pin) and the spare reach (170.3 um) failed; not taken; see release_r2_1_1.rst"
 r2_release_1_1,a02d633,signoff,0.577,0.00,0.0769,,0,331897,"make r2-signoff THREADS=12 SIGNOFF_FLAGS=--release on the metal-only ECO of the rebuilt 1.0 layout (cb1a61fb): SIGNOFF PASS saft_r2 with the release bars (31 passed, frozen 8 of 8, goals 7 of 7, record 16 of 16); r2-checks, r2-1.1-check, the spare report and its bad copy and test-volume-max with its bad copy passing; one pin moved, no spare used; final.def 5f0172e9; 27 minutes; release 1.1 of saft_r2; see release_r2_1_1.rst"
 ci_898d510,898d510,ci,,,,,,,"clean clone, empty HOME, THREADS=8: .ci/run failed after 63 minutes at make r2-same-at-radius-3-bad, whose faulty copy (a busy write to GATE no longer setting DROPPED) the checker left without an answer at its 1800 s budget against the 1.5 netlist; make test, ci-flow and r2-ci-flow had passed; fixed at cfcf00d"
+ci_cfcf00d,cfcf00d,ci,,,,,,,"clean clone, empty HOME, THREADS=8: .ci/run passed in 34 minutes, with make test-status-end-bad and the new faulty copy of r2-same-at-radius-3 failing as they must"
